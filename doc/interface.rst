@@ -1,0 +1,580 @@
+Interface
+=========
+
+The ``tte`` block moves PCIe transactions between the PCIe transaction layer on its north edge and a UniPro link of four lanes on its south edge. This document gives what is seen at the block's ports and in its registers, fully enough to build a testbench and a reference model from it. The internals are in the plan.
+
+All north-side ports and all registers of the core run on ``core_clk``. Each receive lane runs on its own ``rx_lclkN``, and the register ring on ``ring_clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 1.1 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous assertion
+   * - ``ring_clk``
+     - in
+     - 1
+     - Register ring clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     - Scan clock, 100 MHz, used only when ``test_mode`` is 1
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - Scan chain inputs and outputs. ``scan_out`` is 0 before scan insertion
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - Register ring, upstream side
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - Register ring, downstream side
+   * - ``tlp_in_valid``, ``tlp_in_ready``
+     - in, out
+     - 1, 1
+     - Handshake of the inbound TLP stream
+   * - ``tlp_in_sop``, ``tlp_in_eop``
+     - in
+     - 1, 1
+     - First and last beat of a TLP
+   * - ``tlp_in_hdr``
+     - in
+     - 128
+     - TLP header, valid on the first beat
+   * - ``tlp_in_data``
+     - in
+     - 128
+     - Payload beat
+   * - ``tlp_in_np_ok``, ``tlp_in_cpl_ok``
+     - out
+     - 1, 1
+     - Room for a non-posted request, for a completion
+   * - ``tlp_out_valid``, ``tlp_out_ready``
+     - out, in
+     - 1, 1
+     - Handshake of the outbound TLP stream
+   * - ``tlp_out_sop``, ``tlp_out_eop``, ``tlp_out_hdr``, ``tlp_out_data``
+     - out
+     - 1, 1, 128, 128
+     - As on ``tlp_in``
+   * - ``tlp_out_np_ok``
+     - in
+     - 1
+     - The transaction layer has room for a non-posted request
+   * - ``tx_laneN_data``, ``tx_laneN_valid``
+     - out
+     - 32, 1
+     - Transmit lane N (N = 0 to 3)
+   * - ``tx_lclkN``
+     - out
+     - 1
+     - Forwarded clock of transmit lane N, the same frequency as ``core_clk``
+   * - ``rx_laneN_data``, ``rx_laneN_valid``
+     - in
+     - 32, 1
+     - Receive lane N, sampled on the rising edge of ``rx_lclkN``
+   * - ``rx_lclkN``
+     - in
+     - 1
+     - Clock of receive lane N, 1.1 GHz within 300 ppm, asynchronous
+   * - ``rx_laneN_rst_n``
+     - in
+     - 1
+     - Reset of receive lane N, active low
+
+PCIe streams
+------------
+
+Handshake
+~~~~~~~~~
+
+Both streams use valid and ready. A beat transfers on a rising edge of ``core_clk`` at which valid and ready are both 1. Once the sender asserts valid it holds the beat unchanged until it transfers. The first beat of a TLP has ``sop`` set and carries the header on ``hdr``; the last has ``eop`` set. A TLP without payload is one beat with both set. The transaction layer may leave gaps between the beats of a TLP.
+
+``hdr`` holds the TLP header as four doublewords: DW0 in bits 31:0, DW1 in 63:32, DW2 in 95:64 and DW3 in 127:96. Inside each doubleword the bits are numbered as in the PCIe specification, so the Fmt field of DW0 is ``hdr[31:29]`` and the Length field is ``hdr[9:0]``. A 3DW header leaves bits 127:96 unused.
+
+Payload is address aligned. Beat k of a TLP carries the 16-byte block that holds the address of its first byte plus 16k, and byte b of a beat sits in bits 8b+7 to 8b. Bytes outside the payload are don't care. A completion's first byte has the address given by its Lower Address field, so a completion with Lower Address 0x24 carries its first byte in byte 4 of its first beat.
+
+Supported TLPs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - TLP
+     - Fmt, Type
+     - On ``tlp_in``
+     - On ``tlp_out``
+   * - Memory write, 3DW or 4DW
+     - 010 or 011, 00000
+     - Length up to 64 DW (256 bytes)
+     - Up to 16 DW, inside one aligned 64-byte block
+   * - Memory read, 3DW or 4DW
+     - 000 or 001, 00000
+     - Length up to 128 DW (512 bytes)
+     - Up to 16 DW, inside one aligned 64-byte block
+   * - Completion with data
+     - 010, 01010
+     - Up to 16 DW, inside one aligned 64-byte block
+     - As many as the read needs, one per 64-byte block
+   * - Completion without data
+     - 000, 01010
+     - Yes
+     - Yes
+
+Any other TLP on ``tlp_in``, and a supported one beyond its limit, is taken from the stream and dropped, and the UNSUPPORTED counter counts it. A 4DW header with address bits 63:32 all zero is accepted. On ``tlp_out`` the engine uses a 3DW header when address bits 63:32 are zero and a 4DW header otherwise.
+
+Ingress cutting
+~~~~~~~~~~~~~~~
+
+The ingress cuts every memory write and every memory read into pieces, each inside one aligned 64-byte block. A piece keeps the original's requester ID, tag, traffic class and attributes. Its address is that of its first byte, and its byte enables follow from the original's: the first piece takes the original First BE, the last takes its Last BE, and every other doubleword is fully enabled. A piece of one doubleword puts its enables in First BE and has Last BE 0. For example, a 128-byte write at 0x1020 becomes three pieces: 32 bytes at 0x1020, 64 bytes at 0x1040 and 32 bytes at 0x1080.
+
+Each piece is a transaction of its own. It has its own sequence number, its own tracking entry and credit when posted, and its own tag when non-posted. The far end sees only pieces.
+
+CPort mapping
+~~~~~~~~~~~~~
+
+Each request is mapped to one of 16 CPorts by its address bits 31:16. Window n matches when ``(address[31:16] XOR ADDR_BASE[n]) AND ADDR_MASK[n]`` is zero, and the lowest matching n is the CPort. With the reset values, address bits 31:28 select the CPort. A completion from ``tlp_in`` is mapped the same way by its Requester ID against RID_BASE and RID_MASK, whose reset values select the CPort by Requester ID bits 3:0. A TLP that matches no window goes to CPort 0 and is counted in UNMATCHED. All pieces of one TLP use the CPort of its first piece.
+
+Flow control on tlp_in
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tlp_in_ready`` is low while the core is in reset and while the ingress is full. Memory writes are never held back by reads or completions waiting for credit.
+
+The transaction layer may start a memory read (transfer its ``sop`` beat) only on an edge at which ``tlp_in_np_ok`` is 1, and a completion only on an edge at which ``tlp_in_cpl_ok`` is 1. The engine lowers each signal while it still has room for every TLP of that kind already started. A TLP whose ``sop`` beat transfers while the matching signal is 0 is dropped and counted in UNSUPPORTED. ``tlp_in_np_ok`` is low while tags are quarantined after a core reset.
+
+Completions may hold at most 32 of the 128 staging beats, so posted writes always find room.
+
+Flow control on tlp_out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine asserts ``tlp_out_valid`` with the ``sop`` beat of a memory read only if ``tlp_out_np_ok`` was 1 on the previous edge. Memory writes and completions ignore ``tlp_out_np_ok``.
+
+Ordering at the ports
+~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted piece gets the next 16-bit sequence number. The rules below are what the far end's ``tlp_out`` and this engine's lanes show.
+
+1. Writes on one CPort leave in the order they were accepted. Writes on different CPorts may pass each other.
+2. A completion leaves only after every write accepted before it, on every CPort, has left. Completions on one CPort leave in order.
+3. A read leaves only after every write accepted before it on its own CPort has left. Reads on one CPort leave in order.
+4. Writes are never held back by reads or completions.
+5. The ingress stops accepting pieces while the oldest unsent write is 32,767 or more sequence numbers behind the next one.
+6. On ``tlp_out``, received writes are served ahead of completions and received reads, so a completion never passes a write that arrived on the lanes before it.
+
+Where several CPorts have a T-PDU ready and the credit to send it, the order between them is free (the engine uses a round-robin). Reads and completions on different CPorts may pass each other.
+
+Latency
+~~~~~~~
+
+Without contention, the header beat of a write reaches the lane pins no more than 9 core cycles after its first beat transferred on ``tlp_in``. Contention here means a lack of credit, a T-PDU or alignment beat already on the lanes, or an older T-PDU chosen by the round-robin.
+
+Lanes
+-----
+
+Lane words
+~~~~~~~~~~
+
+The four transmit lanes together carry one 128-bit beat per lane cycle. Lane N carries beat bits 32N+31 to 32N, and the four lanes always change valid together. Each lane cycle on each lane is one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - valid
+     - data
+     - Meaning
+   * - 1
+     - any
+     - A word of a beat
+   * - 0
+     - 0x00000000
+     - Idle
+   * - 0
+     - 0xBC5AC35A (ALIGN)
+     - Alignment word
+   * - 0
+     - any other
+     - Not sent. A receiver treats it as idle
+
+The data of transmit lanes is launched on the rising edge of ``tx_lclkN`` and is meant to be captured by the far end on the next rising edge. A receive lane samples ``rx_laneN_data`` and ``rx_laneN_valid`` on the rising edge of ``rx_lclkN``.
+
+Because the alignment word has valid low, no payload can be mistaken for it.
+
+T-PDUs
+~~~~~~
+
+A T-PDU is a header beat followed by 0 to 4 data beats. Idle cycles may stand between its beats. The header's beat count says how many data beats follow. A posted or non-posted T-PDU carries one piece, and a completion T-PDU carries one completion.
+
+Header beat, common fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - type
+     - 1 posted, 2 non-posted, 3 completion, 4 credit, 5 link reset, 6 credit init. 0 and 7 are not sent
+   * - 6:3
+     - cport
+     - CPort of the T-PDU
+   * - 9:7
+     - beats
+     - Number of data beats, 0 to 4
+   * - 10
+     - credit_valid
+     - 1 when bits 21:11 carry a credit update
+   * - 11
+     - credit_class
+     - 0 posted, 1 non-posted
+   * - 15:12
+     - credit_cport
+     - CPort of the update
+   * - 21:16
+     - credit_total
+     - Running total of credit granted for that class and CPort, modulo 64
+
+Posted (type 1) and non-posted (type 2) fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 83:22
+     - address[63:2]
+   * - 88:84
+     - length in doublewords, 1 to 16
+   * - 92:89
+     - First BE
+   * - 96:93
+     - Last BE
+   * - 112:97
+     - Requester ID
+   * - 115:113
+     - traffic class
+   * - 118:116
+     - attributes {ID-based ordering, relaxed ordering, no snoop}
+   * - 127:119
+     - posted: the TLP's tag bits 7:0 in 126:119, bit 127 zero. Non-posted: the engine tag in 126:119 and the tag generation in 127
+
+Completion (type 3) fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 37:22
+     - Completer ID
+   * - 40:38
+     - status
+   * - 41
+     - BCM
+   * - 53:42
+     - byte count
+   * - 69:54
+     - Requester ID
+   * - 79:70
+     - tag, 10 bits as the PCIe header carries it (bit 8 is T8, bit 9 is T9)
+   * - 86:80
+     - lower address
+   * - 91:87
+     - length in doublewords, 0 to 16
+   * - 94:92
+     - traffic class
+   * - 97:95
+     - attributes
+
+All unused header bits are 0. Data beats are address aligned, as on the PCIe streams, and a T-PDU carries only the beats that hold payload. A piece of 64 bytes at an aligned address has four data beats, and one of 8 bytes has one.
+
+Credit (type 4) and link reset (type 5) T-PDUs have no data beat. A credit init (type 6) has two: byte n of the first data beat is the posted credit granted to CPort n, and byte n of the second the non-posted credit.
+
+Far-end requests on tlp_out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A received posted T-PDU goes north as a memory write with the T-PDU's fields and tag. A received non-posted T-PDU goes north as a memory read whose 10-bit tag is the engine tag in bits 7:0, the generation in bit 8 (T8) and 0 in bit 9 (T9). The host answers with a completion that returns the same Requester ID and tag, and the engine sends it back unchanged in a completion T-PDU. This is how the far end recognises its own tag and generation.
+
+Credits
+~~~~~~~
+
+Posted and non-posted T-PDUs need end-to-end credit, counted apart for each class and CPort. One credit is one T-PDU, whatever its size. Completions need no credit, because the requester reserved their space.
+
+The receiving end keeps, for each class and CPort, a running total of the credit that it has granted, modulo 64. The total grows by one each time a received T-PDU of that class and CPort has left its request queue for ``tlp_out`` (for a write, when its last beat transferred; for a read, when its header beat transferred). The sending end keeps the last total it received and a count of T-PDUs it has sent since the last credit init, and may send while the two differ modulo 64.
+
+Every header beat carries one update. The engine sends the lowest-numbered counter that changed since it was last sent (posted counters 0 to 15 first, then non-posted), or else the next counter in a round of all 32. So a lost update heals at the next header. When a counter has changed and no header beat has been sent for CREDIT_IDLE lane cycles, the engine sends a credit T-PDU to carry it.
+
+This engine grants the credits in CREDIT_GRANT. Its receive request queue holds 24 beats of writes and 8 read headers, so the posted grants times 5 should not exceed 24 and the non-posted grants 8. A received T-PDU that does not fit is dropped and counted in LOST_PDU.
+
+Alignment beats
+~~~~~~~~~~~~~~~
+
+An alignment beat is one lane cycle with the alignment word on all four lanes. It is sent only between T-PDUs: at the first T-PDU boundary after every 1,024 lane cycles, as the first beat after a core reset ends, and as the first beat of every link reset. The receiving lane does not store it, which absorbs the difference between the two ends' clocks, and marks its next stored word. The deskew unit realigns the four lanes on these marks after a flush. When the parser meets a marked beat while a T-PDU is unfinished, it discards that T-PDU, counts it in LOST_PDU and takes the marked beat as a header. An unfinished T-PDU has never sent anything north.
+
+Link reset
+~~~~~~~~~~
+
+A link reset recovers from T-PDUs lost on the way. The engine starts one when its core reset ends, when any receive lane's reset is seen, when it receives a link-reset T-PDU, and when CONTROL.link_reset is written with 1. It then:
+
+1. finishes the T-PDU that it is sending (not after a core reset, which ended it), sends an alignment beat and, unless a received link-reset T-PDU started it, a link-reset T-PDU,
+2. stops sending posted and non-posted T-PDUs,
+3. once its receive request queue is empty, sends a credit init that grants the CREDIT_GRANT values,
+4. on receiving the far end's credit init, takes its values as the credit it may now use and sets its sent counts to 0,
+5. leaves the link reset when it has both sent and received a credit init. Completion T-PDUs may be sent throughout.
+
+A link-reset T-PDU received during a link reset is ignored. LINK_RESETS counts link resets. Reads whose completions were lost time out, and the tag generation rejects completions from before the reset.
+
+Tags and completions
+--------------------
+
+Tags
+~~~~
+
+Each read piece holds one of 256 engine tags from the cycle its tag is allocated until its completion has gone north, or its timeout has ended. Each tag has a generation bit, which is inverted at every allocation and sent in the non-posted T-PDU. A completion whose tag is not outstanding, or whose generation does not match, is dropped and counted in DROPPED_CPL.
+
+A read that finds no free tag waits, and ``tlp_in_np_ok`` falls before that can happen.
+
+Completions north
+~~~~~~~~~~~~~~~~~
+
+A piece is complete when completions have brought all of its bytes. The pieces of one read go north in address order, each as one completion whose header carries the original Requester ID, tag, traffic class and attributes, the piece's lower address (address bits 6:0 of its first byte), and the byte count that remains of the original read from that piece on. Completer ID is the COMPLETER_ID register, and status is Successful Completion.
+
+A piece fails when a completion for it has a status other than Successful Completion, or when it times out. A failed piece goes north in its turn as a completion without data, with the received status, or Completer Abort after a timeout, and the byte count that remains. Nothing more goes north for that read, and its remaining pieces are discarded as they complete or time out. Their tags are freed by the normal rules.
+
+Completion timeout
+~~~~~~~~~~~~~~~~~~
+
+T is TIMEOUT times 256 core cycles. A timeout tick comes every T/2, from a counter that restarts at each tick and compares with the TIMEOUT value in force. A tag times out no earlier than T/2 and no later than T + 256 core cycles after the header beat of its read was sent. Tags whose pieces are complete do not time out. A timed-out tag stays out of use for at least T/2 after its timeout, and a completion that arrives for it is dropped. TIMEOUTS counts timeouts.
+
+After a core reset every tag is out of use, and ``tlp_in_np_ok`` is low, for four ticks (2T), so that a completion sent before the reset is dropped as not outstanding. The far end must answer every read within 2T.
+
+Register ring
+-------------
+
+A ring frame is two words on consecutive ``ring_clk`` cycles with valid high: a command word and a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the command word
+     - Field
+     - Values
+   * - 15:14
+     - op
+     - 1 read, 2 write
+   * - 13:12
+     - status
+     - 0 request, 1 OK, 2 error
+   * - 11:8
+     - hop
+     - Slices still to pass
+   * - 7:0
+     - address
+     - Register address
+
+A slice takes a frame whose status is 0 and hop is 0. It forwards a request with a non-zero hop with hop lowered by one, and a response (status 1 or 2) unchanged. Forwarding takes two ``ring_clk`` cycles.
+
+A taken frame is answered by a response frame in its place on the ring: the command word with status OK and hop 0, then the read data for a read or the written data for a write. The response follows after the access has crossed into the core and back. The chiplet's ring master has at most one access in flight on the ring. If a request reaches this slice while it still has one, it is forwarded at once as an error response and is not performed. A frame whose op is neither read nor write is answered with error.
+
+While the core is in reset, an access is answered with error and not performed. A write whose response is OK has taken effect.
+
+Registers
+~~~~~~~~~
+
+All registers are 16 bits. Reading an address that is not listed returns 0 with status OK, and writing one has no effect. Counters stop at 0xFFFF, and writing any value to a counter clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x7E01
+     - Block identifier
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0
+     - Bit 0: write 1 to start a link reset, reads 0. Bit 1: 1 stops ``tx_lclk0`` to ``tx_lclk3`` (only while the lanes are idle)
+   * - 0x02
+     - STATUS
+     - RO
+     - n/a
+     - Bit 0: link up (no link reset in progress). Bit 1: tags quarantined after core reset
+   * - 0x03
+     - TIMEOUT
+     - RW
+     - 200
+     - Completion timeout T in units of 256 core cycles. 0 acts as 1
+   * - 0x04
+     - CREDIT_IDLE
+     - RW
+     - 64
+     - Lane cycles before a standalone credit T-PDU, 1 to 65,535. 0 acts as 1
+   * - 0x05
+     - COMPLETER_ID
+     - RW
+     - 0
+     - Completer ID of completions sent north
+   * - 0x08
+     - DROPPED_CPL
+     - RC
+     - 0
+     - Completions dropped as not outstanding or of the wrong generation
+   * - 0x09
+     - LOST_PDU
+     - RC
+     - 0
+     - T-PDUs discarded unfinished, of type 0 or 7, or without room
+   * - 0x0A
+     - TIMEOUTS
+     - RC
+     - 0
+     - Completion timeouts
+   * - 0x0B
+     - UNSUPPORTED
+     - RC
+     - 0
+     - TLPs dropped at ``tlp_in``
+   * - 0x0C
+     - UNMATCHED
+     - RC
+     - 0
+     - TLPs that matched no window
+   * - 0x0D
+     - LINK_RESETS
+     - RC
+     - 0
+     - Link resets started
+   * - 0x20 + n
+     - ADDR_BASE[n]
+     - RW
+     - n << 12
+     - Address window n, compared with address bits 31:16
+   * - 0x30 + n
+     - ADDR_MASK[n]
+     - RW
+     - 0xF000
+     - Bits of the address window that are compared
+   * - 0x40 + n
+     - RID_BASE[n]
+     - RW
+     - n
+     - Requester ID window n
+   * - 0x50 + n
+     - RID_MASK[n]
+     - RW
+     - 0x000F
+     - Bits of the Requester ID window that are compared
+   * - 0x60 + n
+     - CREDIT_GRANT[n]
+     - RW
+     - 0x0201 for n < 4, else 0
+     - Bits 4:0 posted credit and bits 12:8 non-posted credit granted to CPort n at the next credit init
+
+Resets
+------
+
+Each reset is asserted asynchronously and released in its own domain through a two-flop synchronizer. In scan shift (``test_mode`` 1) every reset is held inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What a reset of this domain alone does
+   * - ``core_rst_n``
+     - 20 ns, with ``core_clk``, ``ring_clk`` and every ``rx_lclkN`` running
+     - Clears the core and every register. ``tlp_in_ready``, ``tlp_in_np_ok``, ``tlp_in_cpl_ok``, ``tlp_out_valid`` and every ``tx_laneN_valid`` are 0 from the first ``core_clk`` edge after assertion, and lane data is idle. The receive lanes discard what arrives. Ring accesses are answered with error. Two to eight core cycles after release ``tlp_in_ready`` rises, an alignment beat is sent and a link reset starts. Tags stay quarantined for 2T
+   * - ``ring_rst_n``
+     - 20 ns, with ``ring_clk`` and ``core_clk`` running
+     - Clears the ring slice. ``ring_out_valid`` is 0 until release. Registers in the core keep their values. An access in flight is lost without a response, and a write in it may or may not take effect
+   * - ``rx_laneN_rst_n``
+     - 8 cycles of ``rx_lclkN``, with ``core_clk`` running
+     - Clears lane N's capture logic and blocks its writes. The core flushes all four lane FIFOs, realigns on the next alignment beat and starts a link reset. The lane's FIFO write pointer keeps its value, so no pointer jump reaches the core
+
+Resets may overlap in any combination. A lane reset that overlaps a core reset also clears that lane's write pointer, which is how the pointers get a known value at power-up. Every reset must be asserted at power-up.
+
+A transfer offered in the first cycle after a reset ends is handled like any other: on ``tlp_in`` it waits for ``tlp_in_ready``, and on the ring it is answered.
+
+Scan
+----
+
+In scan shift, ``test_mode`` and ``scan_en`` are 1, ``scan_clk`` drives every clock domain, and clock gates are open. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 10 hold ``core_clk`` flops, 11 to 14 the flops of ``rx_lclk0`` to ``rx_lclk3``, and 15 the ``ring_clk`` flops. Reset synchronizers are not on any chain. In functional mode ``test_mode`` and ``scan_en`` must be 0.
+
+Throughput
+----------
+
+Each direction moves one 128-bit beat per lane cycle. A 64-byte write at an aligned address takes five lane cycles on the transmit lanes (a header and four data beats), and a 64-byte completion five on the receive lanes. The testbench's sustained workload reports both as lane cycles per 64-byte transfer, leaving alignment beats out, and both must be 5.0 or less.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - Tag
+     - A completion for a tag that timed out, or arrives after a core reset
+     - Dropped and counted. A reused tag has the other generation
+   * - Tag
+     - Two completions for one piece
+     - The second finds the piece complete or released and is dropped as not outstanding, unless the first left bytes missing
+   * - Staging beat
+     - A write and a completion from ``tlp_in``
+     - Completions hold at most 32 beats. Each beat has one owner from ingress to transmit
+   * - Reassembly bank
+     - A completion's data write and the egress read of the same bank
+     - The write goes first and the read waits one cycle
+   * - ``tlp_out``
+     - A received write, a released completion and a received read
+     - Write first, then completion and read in turn
+   * - CPorts with credit
+     - Several T-PDUs ready in one cycle
+     - Round-robin, order free
+   * - Ring slice
+     - A second request while one is in flight
+     - The second is answered with error and not performed
+   * - Ring slice
+     - An access during a core reset
+     - Answered with error, not performed
+   * - Ring slice
+     - An access in flight at a ring reset
+     - No response. A write may or may not take effect
+   * - Ring slice
+     - An access in flight when the core reset is asserted
+     - Answered with error. Registers then hold their reset values whatever the write did

@@ -1,0 +1,909 @@
+-- Two engines on one UniPro link, at the level of T-PDUs
+
+const
+  CPORTS: 2;
+  TAGS: 2;
+  BEATS: 2;
+  CPL_BEATS: 1;
+  GRANT: 1;
+  MODULUS: 4;
+  LINK_DEPTH: 4;
+  PIDS: 4;
+  RX_POSTED: 2;
+  RX_NP: 2;
+
+  -- Engine 0 reads, engine 1 answers. Both write.
+  READER: 0;
+
+  -- false gives the link reset as first written: only the initiator sends
+  -- a link-reset T-PDU and a credit init waits only for an empty queue
+  MARKED_LINK_RESET: true;
+
+type
+  engine_t: 0..1;
+  cport_t: 0..CPORTS-1;
+  tag_t: 0..TAGS-1;
+  rid_t: 0..TAGS-1;
+  beat_t: 0..BEATS-1;
+  slot_t: 0..BEATS-1;
+  pid_t: 0..PIDS-1;
+  count_t: 0..MODULUS-1;
+  class_t: enum {POSTED, NONPOSTED};
+
+  slotmask_t: array[slot_t] of boolean;
+  tagmask_t: array[tag_t] of boolean;
+  pidmask_t: array[pid_t] of boolean;
+  counter_t: array[class_t] of array[cport_t] of count_t;
+
+  kind_t: enum {PDU_P, PDU_NP, PDU_CPL, PDU_CREDIT, PDU_LR, PDU_CI};
+
+  -- before: writes of the sending host issued ahead of this one and
+  -- not yet delivered or lost (checking only, not carried by the link)
+  pdu_t: record
+    kind: kind_t;
+    cport: cport_t;
+    tag: tag_t;
+    gen: boolean;
+    data: rid_t;
+    pid: pid_t;
+    before: pidmask_t;
+    credit_valid: boolean;
+    credit_class: class_t;
+    credit_cport: cport_t;
+    credit_total: count_t;
+  end;
+
+  link_t: record
+    count: 0..LINK_DEPTH;
+    pdu: array[0..LINK_DEPTH-1] of pdu_t;
+  end;
+
+  track_t: record
+    valid: boolean;
+    cport: cport_t;
+    beat: beat_t;
+    pid: pid_t;
+    older: slotmask_t;
+    before: pidmask_t;
+  end;
+
+  cpl_t: record
+    valid: boolean;
+    cport: cport_t;
+    tag: tag_t;
+    gen: boolean;
+    data: rid_t;
+    beat: beat_t;
+    after: slotmask_t;
+    before: pidmask_t;
+  end;
+
+  tagstate_t: enum {T_FREE, T_QUEUED, T_SENT, T_RELEASED, T_QUARANTINE};
+
+  tag_entry_t: record
+    state: tagstate_t;
+    gen: boolean;
+    rid: rid_t;
+    cport: cport_t;
+    after: slotmask_t;
+    older: tagmask_t;
+    before: pidmask_t;
+    data: rid_t;
+    cpl_before: pidmask_t;
+  end;
+
+  answer_t: record
+    valid: boolean;
+    cport: cport_t;
+    tag: tag_t;
+    gen: boolean;
+    data: rid_t;
+  end;
+
+  rx_posted_t: record
+    cport: cport_t;
+    pid: pid_t;
+    before: pidmask_t;
+  end;
+
+  rx_np_t: record
+    cport: cport_t;
+    tag: tag_t;
+    gen: boolean;
+    data: rid_t;
+    before: pidmask_t;
+  end;
+
+  engine_state_t: record
+    -- host
+    rid_busy: array[rid_t] of boolean;
+    answer: array[tag_t] of answer_t;
+
+    -- transmit
+    beat_busy: array[beat_t] of boolean;
+    track: array[slot_t] of track_t;
+    cpl: cpl_t;
+    tags: array[tag_t] of tag_entry_t;
+
+    -- credit to send with
+    total: counter_t;
+    sent: counter_t;
+
+    -- credit granted to the far end
+    granted: counter_t;
+    reported: counter_t;
+
+    -- receive
+    rxp_count: 0..RX_POSTED;
+    rxp: array[0..RX_POSTED-1] of rx_posted_t;
+    rxnp_count: 0..RX_NP;
+    rxnp: array[0..RX_NP-1] of rx_np_t;
+    release_count: 0..TAGS;
+    release: array[0..TAGS-1] of tag_t;
+
+    -- link reset
+    in_reset: boolean;
+    far_marker: boolean;
+    init_sent: boolean;
+    init_received: boolean;
+    lossy: boolean;
+
+    -- checking only
+    pid_live: array[pid_t] of boolean;
+    pid_cport: array[pid_t] of cport_t;
+  end;
+
+var
+  eng: array[engine_t] of engine_state_t;
+  link: array[engine_t] of link_t;
+
+
+function Far(e: engine_t): engine_t;
+begin
+  return 1 - e;
+end;
+
+function Inc(x: count_t): count_t;
+begin
+  return (x + 1) % MODULUS;
+end;
+
+function LinkRoom(e: engine_t; n: 0..LINK_DEPTH): boolean;
+begin
+  return link[e].count + n <= LINK_DEPTH;
+end;
+
+function HasCredit(e: engine_t; k: class_t; c: cport_t): boolean;
+begin
+  return eng[e].sent[k][c] != eng[e].total[k][c];
+end;
+
+function LivePids(e: engine_t): pidmask_t;
+var m: pidmask_t;
+begin
+  for p: pid_t do m[p] := eng[e].pid_live[p]; end;
+  return m;
+end;
+
+function PendingSlots(e: engine_t): slotmask_t;
+var m: slotmask_t;
+begin
+  for s: slot_t do m[s] := eng[e].track[s].valid; end;
+  return m;
+end;
+
+function PendingSlotsOn(e: engine_t; c: cport_t): slotmask_t;
+var m: slotmask_t;
+begin
+  for s: slot_t do m[s] := eng[e].track[s].valid & eng[e].track[s].cport = c; end;
+  return m;
+end;
+
+function Empty(m: slotmask_t): boolean;
+begin
+  return forall s: slot_t do !m[s] end;
+end;
+
+-- a write that was issued earlier on the same CPort is still on its way
+function PassesWrite(e: engine_t; m: pidmask_t; c: cport_t): boolean;
+begin
+  return exists p: pid_t do m[p] & eng[e].pid_live[p] & eng[e].pid_cport[p] = c end;
+end;
+
+function PassesAnyWrite(m: pidmask_t): boolean;
+begin
+  return exists p: pid_t do m[p] end;
+end;
+
+function BeatsHeldByCompletions(e: engine_t): 0..BEATS;
+begin
+  if eng[e].cpl.valid then return 1; end;
+  return 0;
+end;
+
+function FreeBeat(e: engine_t): beat_t;
+begin
+  for b: beat_t do
+    if !eng[e].beat_busy[b] then return b; end;
+  end;
+  error "no free beat";
+end;
+
+function HasFreeBeat(e: engine_t): boolean;
+begin
+  return exists b: beat_t do !eng[e].beat_busy[b] end;
+end;
+
+function FreeSlot(e: engine_t): slot_t;
+begin
+  for s: slot_t do
+    if !eng[e].track[s].valid then return s; end;
+  end;
+  error "no free tracking entry";
+end;
+
+function FreePid(e: engine_t): pid_t;
+begin
+  for p: pid_t do
+    if !eng[e].pid_live[p] then return p; end;
+  end;
+  error "no free write id";
+end;
+
+function HasFreePid(e: engine_t): boolean;
+begin
+  return exists p: pid_t do !eng[e].pid_live[p] end;
+end;
+
+function RxPostedOn(e: engine_t; c: cport_t): 0..RX_POSTED;
+var n: 0..RX_POSTED;
+begin
+  n := 0;
+  for i := 0 to RX_POSTED - 1 do
+    if i < eng[e].rxp_count then
+      if eng[e].rxp[i].cport = c then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function RxNpOn(e: engine_t; c: cport_t): 0..RX_NP;
+var n: 0..RX_NP;
+begin
+  n := 0;
+  for i := 0 to RX_NP - 1 do
+    if i < eng[e].rxnp_count then
+      if eng[e].rxnp[i].cport = c then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- a request or completion for tag t of engine e with generation g is
+-- still somewhere between the two hosts
+function TagInFlight(e: engine_t; t: tag_t; g: boolean): boolean;
+var f: engine_t;
+begin
+  f := Far(e);
+  for i := 0 to LINK_DEPTH - 1 do
+    if i < link[e].count then
+      if link[e].pdu[i].kind = PDU_NP & link[e].pdu[i].tag = t & link[e].pdu[i].gen = g then return true; end;
+    end;
+    if i < link[f].count then
+      if link[f].pdu[i].kind = PDU_CPL & link[f].pdu[i].tag = t & link[f].pdu[i].gen = g then return true; end;
+    end;
+  end;
+  for i := 0 to RX_NP - 1 do
+    if i < eng[f].rxnp_count then
+      if eng[f].rxnp[i].tag = t & eng[f].rxnp[i].gen = g then return true; end;
+    end;
+  end;
+  for a: tag_t do
+    if eng[f].answer[a].valid then
+      if eng[f].answer[a].tag = t & eng[f].answer[a].gen = g then return true; end;
+    end;
+  end;
+  if eng[f].cpl.valid then
+    if eng[f].cpl.tag = t & eng[f].cpl.gen = g then return true; end;
+  end;
+  return false;
+end;
+
+
+-- link
+procedure Push(e: engine_t; m: pdu_t);
+begin
+  assert link[e].count < LINK_DEPTH "link overflow";
+  link[e].pdu[link[e].count] := m;
+  link[e].count := link[e].count + 1;
+end;
+
+procedure Pop(e: engine_t);
+begin
+  for i := 0 to LINK_DEPTH - 2 do
+    if i + 1 < link[e].count then
+      link[e].pdu[i] := link[e].pdu[i + 1];
+    end;
+  end;
+  link[e].count := link[e].count - 1;
+  undefine link[e].pdu[link[e].count];
+end;
+
+-- Every header carries the lowest counter that changed since it was last
+-- reported. The round of unchanged counters is left out.
+procedure AttachCredit(e: engine_t; var m: pdu_t);
+begin
+  m.credit_valid := false;
+  for k: class_t do
+    for c: cport_t do
+      if !m.credit_valid & eng[e].granted[k][c] != eng[e].reported[k][c] then
+        m.credit_valid := true;
+        m.credit_class := k;
+        m.credit_cport := c;
+        m.credit_total := eng[e].granted[k][c];
+        eng[e].reported[k][c] := eng[e].granted[k][c];
+      end;
+    end;
+  end;
+end;
+
+function CreditChanged(e: engine_t): boolean;
+begin
+  return exists k: class_t do exists c: cport_t do
+    eng[e].granted[k][c] != eng[e].reported[k][c] end end;
+end;
+
+procedure TakeCredit(e: engine_t; m: pdu_t);
+begin
+  if m.credit_valid then
+    eng[e].total[m.credit_class][m.credit_cport] := m.credit_total;
+  end;
+end;
+
+
+-- a write of engine e is delivered or lost
+procedure Forget(e: engine_t; p: pid_t);
+var f: engine_t;
+begin
+  f := Far(e);
+  eng[e].pid_live[p] := false;
+  undefine eng[e].pid_cport[p];
+  for s: slot_t do
+    if eng[e].track[s].valid then eng[e].track[s].before[p] := false; end;
+  end;
+  if eng[e].cpl.valid then eng[e].cpl.before[p] := false; end;
+  for t: tag_t do
+    if eng[e].tags[t].state = T_QUEUED then eng[e].tags[t].before[p] := false; end;
+    if eng[f].tags[t].state = T_RELEASED then eng[f].tags[t].cpl_before[p] := false; end;
+  end;
+  for i := 0 to LINK_DEPTH - 1 do
+    if i < link[e].count then
+      if link[e].pdu[i].kind = PDU_P | link[e].pdu[i].kind = PDU_NP | link[e].pdu[i].kind = PDU_CPL then
+        link[e].pdu[i].before[p] := false;
+      end;
+    end;
+  end;
+  for i := 0 to RX_POSTED - 1 do
+    if i < eng[f].rxp_count then eng[f].rxp[i].before[p] := false; end;
+  end;
+  for i := 0 to RX_NP - 1 do
+    if i < eng[f].rxnp_count then eng[f].rxnp[i].before[p] := false; end;
+  end;
+end;
+
+
+-- link reset
+procedure StartLinkReset(e: engine_t; send_pdu: boolean);
+var m: pdu_t;
+begin
+  eng[e].in_reset := true;
+  eng[e].far_marker := false;
+  eng[e].init_sent := false;
+  eng[e].init_received := false;
+  if send_pdu then
+    undefine m;
+    m.kind := PDU_LR;
+    Push(e, m);
+  end;
+end;
+
+procedure MaybeLeaveLinkReset(e: engine_t);
+begin
+  if eng[e].init_sent & eng[e].init_received then
+    eng[e].in_reset := false;
+    eng[e].far_marker := false;
+    eng[e].init_sent := false;
+    eng[e].init_received := false;
+  end;
+end;
+
+function NoLinkResetAnywhere(): boolean;
+begin
+  return forall e: engine_t do
+    !eng[e].in_reset &
+    forall i: 0..LINK_DEPTH-1 do
+      i < link[e].count -> (link[e].pdu[i].kind != PDU_LR & link[e].pdu[i].kind != PDU_CI)
+    end
+  end;
+end;
+
+
+ruleset e: engine_t do
+
+  -- host issues
+
+  ruleset c: cport_t do
+    rule "host write"
+      HasFreeBeat(e) & HasFreePid(e) &
+      exists s: slot_t do !eng[e].track[s].valid end
+    ==>
+    var s: slot_t; b: beat_t; p: pid_t;
+    begin
+      s := FreeSlot(e);
+      b := FreeBeat(e);
+      p := FreePid(e);
+      eng[e].beat_busy[b] := true;
+      eng[e].track[s].older := PendingSlots(e);
+      eng[e].track[s].valid := true;
+      eng[e].track[s].cport := c;
+      eng[e].track[s].beat := b;
+      eng[e].track[s].pid := p;
+      eng[e].track[s].before := LivePids(e);
+      eng[e].pid_live[p] := true;
+      eng[e].pid_cport[p] := c;
+    end;
+  end;
+
+  ruleset c: cport_t; r: rid_t; t: tag_t do
+    rule "host read"
+      e = READER & !eng[e].rid_busy[r] & eng[e].tags[t].state = T_FREE &
+      !(exists q: rid_t do q < r & !eng[e].rid_busy[q] end) &
+      !(exists u: tag_t do u < t & eng[e].tags[u].state = T_FREE end) &
+      !TagInFlight(e, t, !eng[e].tags[t].gen)
+    ==>
+    begin
+      eng[e].rid_busy[r] := true;
+      alias g: eng[e].tags[t] do
+        g.state := T_QUEUED;
+        g.gen := !g.gen;
+        g.rid := r;
+        g.cport := c;
+        g.after := PendingSlotsOn(e, c);
+        for u: tag_t do
+          g.older[u] := eng[e].tags[u].state = T_QUEUED & eng[e].tags[u].cport = c;
+        end;
+        g.before := LivePids(e);
+      end;
+    end;
+  end;
+
+  ruleset a: tag_t do
+    rule "host completion"
+      eng[e].answer[a].valid & !eng[e].cpl.valid &
+      BeatsHeldByCompletions(e) < CPL_BEATS & HasFreeBeat(e)
+    ==>
+    var b: beat_t;
+    begin
+      b := FreeBeat(e);
+      eng[e].beat_busy[b] := true;
+      alias q: eng[e].cpl; n: eng[e].answer[a] do
+        q.valid := true;
+        q.cport := n.cport;
+        q.tag := n.tag;
+        q.gen := n.gen;
+        q.data := n.data;
+        q.beat := b;
+        q.after := PendingSlots(e);
+        q.before := LivePids(e);
+        undefine n;
+        n.valid := false;
+      end;
+    end;
+  end;
+
+
+  -- transmit
+
+  ruleset s: slot_t do
+    rule "send write"
+      eng[e].track[s].valid &
+      !(exists u: slot_t do eng[e].track[s].older[u] & eng[e].track[u].valid &
+          eng[e].track[u].cport = eng[e].track[s].cport end) &
+      HasCredit(e, POSTED, eng[e].track[s].cport) &
+      !eng[e].in_reset & LinkRoom(e, 1)
+    ==>
+    var m: pdu_t; c: cport_t;
+    begin
+      c := eng[e].track[s].cport;
+      undefine m;
+      m.kind := PDU_P;
+      m.cport := c;
+      m.pid := eng[e].track[s].pid;
+      m.before := eng[e].track[s].before;
+      AttachCredit(e, m);
+      Push(e, m);
+      eng[e].sent[POSTED][c] := Inc(eng[e].sent[POSTED][c]);
+
+      eng[e].beat_busy[eng[e].track[s].beat] := false;
+      undefine eng[e].track[s];
+      eng[e].track[s].valid := false;
+      for u: slot_t do
+        if eng[e].track[u].valid then eng[e].track[u].older[s] := false; end;
+      end;
+      for t: tag_t do
+        if eng[e].tags[t].state = T_QUEUED then eng[e].tags[t].after[s] := false; end;
+      end;
+      if eng[e].cpl.valid then eng[e].cpl.after[s] := false; end;
+    end;
+  end;
+
+  ruleset t: tag_t do
+    rule "send read"
+      eng[e].tags[t].state = T_QUEUED &
+      Empty(eng[e].tags[t].after) &
+      !(exists u: tag_t do eng[e].tags[t].older[u] & eng[e].tags[u].state = T_QUEUED end) &
+      HasCredit(e, NONPOSTED, eng[e].tags[t].cport) &
+      !eng[e].in_reset & LinkRoom(e, 1)
+    ==>
+    var m: pdu_t; c: cport_t;
+    begin
+      alias g: eng[e].tags[t] do
+        c := g.cport;
+        undefine m;
+        m.kind := PDU_NP;
+        m.cport := c;
+        m.tag := t;
+        m.gen := g.gen;
+        m.data := g.rid;
+        m.before := g.before;
+        AttachCredit(e, m);
+        Push(e, m);
+        eng[e].sent[NONPOSTED][c] := Inc(eng[e].sent[NONPOSTED][c]);
+        g.state := T_SENT;
+        undefine g.after;
+        undefine g.older;
+        undefine g.before;
+      end;
+      for u: tag_t do
+        if eng[e].tags[u].state = T_QUEUED then eng[e].tags[u].older[t] := false; end;
+      end;
+    end;
+  end;
+
+  -- completions need no credit and may leave during a link reset
+  rule "send completion"
+    eng[e].cpl.valid & Empty(eng[e].cpl.after) & LinkRoom(e, 1)
+  ==>
+  var m: pdu_t;
+  begin
+    alias q: eng[e].cpl do
+      undefine m;
+      m.kind := PDU_CPL;
+      m.cport := q.cport;
+      m.tag := q.tag;
+      m.gen := q.gen;
+      m.data := q.data;
+      m.before := q.before;
+      AttachCredit(e, m);
+      Push(e, m);
+      eng[e].beat_busy[q.beat] := false;
+      undefine q;
+      q.valid := false;
+    end;
+  end;
+
+  rule "send credit"
+    CreditChanged(e) & LinkRoom(e, 1)
+  ==>
+  var m: pdu_t;
+  begin
+    undefine m;
+    m.kind := PDU_CREDIT;
+    AttachCredit(e, m);
+    Push(e, m);
+  end;
+
+
+  -- receive
+
+  rule "receive"
+    link[Far(e)].count > 0 & !eng[e].lossy
+  ==>
+  var m: pdu_t; f: engine_t;
+  begin
+    f := Far(e);
+    m := link[f].pdu[0];
+    Pop(f);
+
+    switch m.kind
+    case PDU_P:
+      TakeCredit(e, m);
+      assert RxPostedOn(e, m.cport) < GRANT "write received without credit";
+      eng[e].rxp[eng[e].rxp_count].cport := m.cport;
+      eng[e].rxp[eng[e].rxp_count].pid := m.pid;
+      eng[e].rxp[eng[e].rxp_count].before := m.before;
+      eng[e].rxp_count := eng[e].rxp_count + 1;
+
+    case PDU_NP:
+      TakeCredit(e, m);
+      assert RxNpOn(e, m.cport) < GRANT "read received without credit";
+      eng[e].rxnp[eng[e].rxnp_count].cport := m.cport;
+      eng[e].rxnp[eng[e].rxnp_count].tag := m.tag;
+      eng[e].rxnp[eng[e].rxnp_count].gen := m.gen;
+      eng[e].rxnp[eng[e].rxnp_count].data := m.data;
+      eng[e].rxnp[eng[e].rxnp_count].before := m.before;
+      eng[e].rxnp_count := eng[e].rxnp_count + 1;
+
+    case PDU_CPL:
+      TakeCredit(e, m);
+      alias g: eng[e].tags[m.tag] do
+        -- not outstanding or wrong generation: dropped and counted
+        if g.state = T_SENT & g.gen = m.gen then
+          g.state := T_RELEASED;
+          g.data := m.data;
+          g.cpl_before := m.before;
+          eng[e].release[eng[e].release_count] := m.tag;
+          eng[e].release_count := eng[e].release_count + 1;
+        end;
+      end;
+
+    case PDU_CREDIT:
+      TakeCredit(e, m);
+
+    case PDU_LR:
+      if !eng[e].in_reset then
+        StartLinkReset(e, MARKED_LINK_RESET);
+      end;
+      eng[e].far_marker := true;
+
+    case PDU_CI:
+      assert eng[e].in_reset "credit init outside a link reset";
+      for k: class_t do
+        for c: cport_t do
+          eng[e].total[k][c] := GRANT;
+          eng[e].sent[k][c] := 0;
+        end;
+      end;
+      eng[e].init_received := true;
+      MaybeLeaveLinkReset(e);
+    end;
+  end;
+
+
+  -- tlp_out: received writes first, then completions and reads in turn
+
+  rule "deliver write"
+    eng[e].rxp_count > 0
+  ==>
+  var f: engine_t; h: rx_posted_t;
+  begin
+    f := Far(e);
+    h := eng[e].rxp[0];
+    assert !PassesWrite(f, h.before, h.cport) "write passed an earlier write on its CPort";
+    for i := 0 to RX_POSTED - 2 do
+      if i + 1 < eng[e].rxp_count then eng[e].rxp[i] := eng[e].rxp[i + 1]; end;
+    end;
+    eng[e].rxp_count := eng[e].rxp_count - 1;
+    undefine eng[e].rxp[eng[e].rxp_count];
+    eng[e].granted[POSTED][h.cport] := Inc(eng[e].granted[POSTED][h.cport]);
+    Forget(f, h.pid);
+  end;
+
+  rule "deliver completion"
+    eng[e].rxp_count = 0 & eng[e].release_count > 0
+  ==>
+  var t: tag_t;
+  begin
+    t := eng[e].release[0];
+    alias g: eng[e].tags[t] do
+      assert !PassesAnyWrite(g.cpl_before) "completion passed an earlier write";
+      assert eng[e].rid_busy[g.rid] "completion for a read that is not outstanding";
+      assert g.data = g.rid "completion data of another read";
+      eng[e].rid_busy[g.rid] := false;
+      g.state := T_FREE;
+      undefine g.rid;
+      undefine g.cport;
+      undefine g.data;
+      undefine g.cpl_before;
+    end;
+    for i := 0 to TAGS - 2 do
+      if i + 1 < eng[e].release_count then eng[e].release[i] := eng[e].release[i + 1]; end;
+    end;
+    eng[e].release_count := eng[e].release_count - 1;
+    undefine eng[e].release[eng[e].release_count];
+  end;
+
+  ruleset a: tag_t do
+    rule "deliver read"
+      eng[e].rxp_count = 0 & eng[e].rxnp_count > 0 & !eng[e].answer[a].valid &
+      !(exists u: tag_t do u < a & !eng[e].answer[u].valid end)
+    ==>
+    var h: rx_np_t;
+    begin
+      h := eng[e].rxnp[0];
+      assert !PassesWrite(Far(e), h.before, h.cport) "read passed an earlier write on its CPort";
+      for i := 0 to RX_NP - 2 do
+        if i + 1 < eng[e].rxnp_count then eng[e].rxnp[i] := eng[e].rxnp[i + 1]; end;
+      end;
+      eng[e].rxnp_count := eng[e].rxnp_count - 1;
+      undefine eng[e].rxnp[eng[e].rxnp_count];
+      eng[e].granted[NONPOSTED][h.cport] := Inc(eng[e].granted[NONPOSTED][h.cport]);
+      eng[e].answer[a].valid := true;
+      eng[e].answer[a].cport := h.cport;
+      eng[e].answer[a].tag := h.tag;
+      eng[e].answer[a].gen := h.gen;
+      eng[e].answer[a].data := h.data;
+    end;
+  end;
+
+
+  -- tags
+
+  ruleset t: tag_t do
+    rule "timeout"
+      eng[e].tags[t].state = T_SENT
+    ==>
+    begin
+      alias g: eng[e].tags[t] do
+        -- Completer Abort goes north
+        assert eng[e].rid_busy[g.rid] "timeout of a read that is not outstanding";
+        eng[e].rid_busy[g.rid] := false;
+        g.state := T_QUARANTINE;
+        undefine g.rid;
+        undefine g.cport;
+      end;
+    end;
+
+    rule "quarantine ends"
+      eng[e].tags[t].state = T_QUARANTINE
+    ==>
+    begin
+      eng[e].tags[t].state := T_FREE;
+    end;
+  end;
+
+
+  -- link reset
+
+  rule "link reset by register"
+    !eng[e].in_reset & LinkRoom(e, 1)
+  ==>
+  begin
+    StartLinkReset(e, true);
+  end;
+
+  -- A second lane reset during a link reset is left out.
+  rule "lane reset"
+    !eng[e].lossy & NoLinkResetAnywhere() & LinkRoom(e, 1)
+  ==>
+  begin
+    eng[e].lossy := true;
+    StartLinkReset(e, true);
+  end;
+
+  -- Every link-reset T-PDU follows an alignment beat, so a loss window
+  -- ends at the latest when one arrives.
+  rule "lose"
+    eng[e].lossy & link[Far(e)].count > 0
+  ==>
+  var m: pdu_t;
+  begin
+    m := link[Far(e)].pdu[0];
+    if m.kind = PDU_LR then
+      eng[e].lossy := false;
+    else
+      Pop(Far(e));
+      if m.kind = PDU_P then Forget(Far(e), m.pid); end;
+    end;
+  end;
+
+  rule "periodic alignment"
+    eng[e].lossy
+  ==>
+  begin
+    eng[e].lossy := false;
+  end;
+
+  rule "send credit init"
+    eng[e].in_reset & !eng[e].init_sent &
+    (eng[e].far_marker | !MARKED_LINK_RESET) &
+    eng[e].rxp_count = 0 & eng[e].rxnp_count = 0 & LinkRoom(e, 1)
+  ==>
+  var m: pdu_t;
+  begin
+    for k: class_t do
+      for c: cport_t do
+        eng[e].granted[k][c] := GRANT;
+        eng[e].reported[k][c] := GRANT;
+      end;
+    end;
+    undefine m;
+    m.kind := PDU_CI;
+    Push(e, m);
+    eng[e].init_sent := true;
+    MaybeLeaveLinkReset(e);
+  end;
+
+end;
+
+
+startstate
+begin
+  for e: engine_t do
+    undefine eng[e];
+    undefine link[e];
+    link[e].count := 0;
+    for r: rid_t do eng[e].rid_busy[r] := false; end;
+    for t: tag_t do
+      eng[e].answer[t].valid := false;
+      eng[e].tags[t].state := T_FREE;
+      eng[e].tags[t].gen := false;
+    end;
+    for b: beat_t do eng[e].beat_busy[b] := false; end;
+    for s: slot_t do eng[e].track[s].valid := false; end;
+    eng[e].cpl.valid := false;
+    for k: class_t do
+      for c: cport_t do
+        eng[e].total[k][c] := GRANT;
+        eng[e].sent[k][c] := 0;
+        eng[e].granted[k][c] := GRANT;
+        eng[e].reported[k][c] := GRANT;
+      end;
+    end;
+    eng[e].rxp_count := 0;
+    eng[e].rxnp_count := 0;
+    eng[e].release_count := 0;
+    eng[e].in_reset := false;
+    eng[e].far_marker := false;
+    eng[e].init_sent := false;
+    eng[e].init_received := false;
+    eng[e].lossy := false;
+    for p: pid_t do eng[e].pid_live[p] := false; end;
+  end;
+end;
+
+
+-- staging beats: one owner each, none lost
+invariant "beat ownership"
+  forall e: engine_t do forall b: beat_t do
+    eng[e].beat_busy[b] =
+      ((exists s: slot_t do eng[e].track[s].valid & eng[e].track[s].beat = b end) |
+       (eng[e].cpl.valid & eng[e].cpl.beat = b))
+    &
+    !(eng[e].cpl.valid & eng[e].cpl.beat = b &
+      exists s: slot_t do eng[e].track[s].valid & eng[e].track[s].beat = b end)
+    &
+    forall s: slot_t do forall u: slot_t do
+      (s != u & eng[e].track[s].valid & eng[e].track[u].valid) -> eng[e].track[s].beat != eng[e].track[u].beat
+    end end
+  end end;
+
+-- a read id is busy exactly while its tag is queued, sent or released
+invariant "tag ownership"
+  forall e: engine_t do forall r: rid_t do
+    eng[e].rid_busy[r] =
+      exists t: tag_t do
+        (eng[e].tags[t].state = T_QUEUED | eng[e].tags[t].state = T_SENT |
+         eng[e].tags[t].state = T_RELEASED) & eng[e].tags[t].rid = r
+      end
+    &
+    forall t: tag_t do forall u: tag_t do
+      (t != u & (eng[e].tags[t].state = T_QUEUED | eng[e].tags[t].state = T_SENT |
+                 eng[e].tags[t].state = T_RELEASED) &
+                (eng[e].tags[u].state = T_QUEUED | eng[e].tags[u].state = T_SENT |
+                 eng[e].tags[u].state = T_RELEASED)) -> eng[e].tags[t].rid != eng[e].tags[u].rid
+    end end
+  end end;
+
+invariant "completion beats"
+  forall e: engine_t do BeatsHeldByCompletions(e) <= CPL_BEATS end;
+
+-- from every state the engines can drain: no request is stuck for good
+liveness "drains"
+  forall e: engine_t do
+    !eng[e].in_reset & link[e].count = 0 &
+    (forall r: rid_t do !eng[e].rid_busy[r] end) &
+    (forall s: slot_t do !eng[e].track[s].valid end) &
+    !eng[e].cpl.valid &
+    (forall a: tag_t do !eng[e].answer[a].valid end)
+  end;
