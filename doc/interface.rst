@@ -190,6 +190,8 @@ Every accepted piece gets the next 16-bit sequence number. The rules below are w
 
 Where several CPorts have a T-PDU ready and the credit to send it, the order between them is free (the engine uses a round-robin). Reads and completions on different CPorts may pass each other.
 
+T-PDUs lost on the link are not sent again. A completion sent after a write that was lost during a link reset can therefore reach the far end's host without that write, so rules 2 and 6 hold for the writes that arrive.
+
 Latency
 ~~~~~~~
 
@@ -343,13 +345,13 @@ Link reset
 
 A link reset recovers from T-PDUs lost on the way. The engine starts one when its core reset ends, when any receive lane's reset is seen, when it receives a link-reset T-PDU, and when CONTROL.link_reset is written with 1. It then:
 
-1. finishes the T-PDU that it is sending (not after a core reset, which ended it), sends an alignment beat and, unless a received link-reset T-PDU started it, a link-reset T-PDU,
+1. finishes the T-PDU that it is sending (not after a core reset, which ended it), then sends an alignment beat and a link-reset T-PDU,
 2. stops sending posted and non-posted T-PDUs,
-3. once its receive request queue is empty, sends a credit init that grants the CREDIT_GRANT values,
+3. once it has received the far end's link-reset T-PDU and its receive request queue is empty, sends a credit init that grants the CREDIT_GRANT values,
 4. on receiving the far end's credit init, takes its values as the credit it may now use and sets its sent counts to 0,
 5. leaves the link reset when it has both sent and received a credit init. Completion T-PDUs may be sent throughout.
 
-A link-reset T-PDU received during a link reset is ignored. LINK_RESETS counts link resets. Reads whose completions were lost time out, and the tag generation rejects completions from before the reset.
+Both ends therefore always send a link-reset T-PDU, also when a received one started the link reset. A link-reset T-PDU received during a link reset starts nothing new. It tells the engine that the far end has stopped sending writes and reads, so that every T-PDU sent under the old credit is already in the receive request queue, or lost, before the credit init grants the new credit. LINK_RESETS counts link resets. Reads whose completions were lost time out, and the tag generation rejects completions from before the reset.
 
 Tags and completions
 --------------------

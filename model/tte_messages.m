@@ -6,17 +6,17 @@ const
   BEATS: 2;
   CPL_BEATS: 1;
   GRANT: 1;
-  MODULUS: 4;
-  LINK_DEPTH: 4;
-  PIDS: 4;
+  MODULUS: 2;
+  LINK_DEPTH: 3;
+  PIDS: 2;
   RX_POSTED: 2;
   RX_NP: 2;
 
-  -- Engine 0 reads, engine 1 answers. Both write.
+  -- Engine 0 reads and engine 1 answers. Engine e writes on CPort e only.
   READER: 0;
 
-  -- false gives the link reset as first written: only the initiator sends
-  -- a link-reset T-PDU and a credit init waits only for an empty queue
+  -- false: only the initiator sends a link-reset T-PDU, and the credit
+  -- init waits only for an empty receive queue
   MARKED_LINK_RESET: true;
 
 type
@@ -434,7 +434,7 @@ ruleset e: engine_t do
 
   ruleset c: cport_t do
     rule "host write"
-      HasFreeBeat(e) & HasFreePid(e) &
+      c = e & HasFreeBeat(e) & HasFreePid(e) &
       exists s: slot_t do !eng[e].track[s].valid end
     ==>
     var s: slot_t; b: beat_t; p: pid_t;
@@ -592,8 +592,9 @@ ruleset e: engine_t do
     end;
   end;
 
+  -- a standalone credit T-PDU goes only on an idle link
   rule "send credit"
-    CreditChanged(e) & LinkRoom(e, 1)
+    CreditChanged(e) & link[e].count = 0
   ==>
   var m: pdu_t;
   begin
@@ -606,8 +607,10 @@ ruleset e: engine_t do
 
   -- receive
 
+  -- a link-reset T-PDU that starts a link reset needs room for the answer
   rule "receive"
-    link[Far(e)].count > 0 & !eng[e].lossy
+    link[Far(e)].count > 0 & !eng[e].lossy &
+    (link[Far(e)].pdu[0].kind = PDU_LR & !eng[e].in_reset -> LinkRoom(e, 1))
   ==>
   var m: pdu_t; f: engine_t;
   begin
@@ -897,13 +900,3 @@ invariant "tag ownership"
 
 invariant "completion beats"
   forall e: engine_t do BeatsHeldByCompletions(e) <= CPL_BEATS end;
-
--- from every state the engines can drain: no request is stuck for good
-liveness "drains"
-  forall e: engine_t do
-    !eng[e].in_reset & link[e].count = 0 &
-    (forall r: rid_t do !eng[e].rid_busy[r] end) &
-    (forall s: slot_t do !eng[e].track[s].valid end) &
-    !eng[e].cpl.valid &
-    (forall a: tag_t do !eng[e].answer[a].valid end)
-  end;

@@ -1,0 +1,211 @@
+Ordering models
+===============
+
+The ordering rules, the link reset and the ownership of tags and staging beats are checked in two Murphi models before tte_order is written. ``tte_messages.m`` follows T-PDUs between two engines. ``tte_order_pipeline.m`` follows the transmit pick of one engine cycle by cycle. ``make model`` (``make -C model``) translates both with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and runs them on four threads. It is not part of CI. ``make -C model counterexamples`` rebuilds each model with one of the decisions below turned off and expects every one of them to fail.
+
+Both models use plain Murphi. Every field of a free entry, an empty queue slot or an idle stage is undefined, so free entries do not multiply the states.
+
+Message model
+-------------
+
+Two engines, A (engine 0) and B (engine 1), are joined by a link that carries T-PDUs in order in each direction. Each engine keeps the structures below at the smallest size at which requests meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Model size
+     - Design size
+   * - CPorts
+     - 2
+     - 16
+   * - Tags, with a generation bit
+     - 2
+     - 256
+   * - Staging beats (one per write or completion)
+     - 2, completions at most 1
+     - 128, completions at most 32
+   * - End-to-end credit per class and CPort
+     - 1
+     - CREDIT_GRANT
+   * - Credit totals wrap at
+     - 2
+     - 64
+   * - Receive queue
+     - 2 writes, 2 read headers
+     - 24 beats, 8 read headers
+   * - T-PDUs in flight per direction
+     - 3
+     - not bounded by the design
+
+A reads and B answers. Engine e writes on CPort e. So B's host can write on CPort 1 and then complete A's read on CPort 0, which is the producer-consumer case, and A can write on CPort 0 and then read on CPort 0 (rule 3) or on CPort 1 (free order).
+
+A host write takes a staging beat and a tracking entry. A read takes the lowest free tag, inverts its generation and waits in the read queue with the tracking entries of its CPort that it must follow. A completion takes a beat and waits for every tracking entry that was occupied when it arrived. Writes and reads leave only with credit and never during a link reset. Completions need no credit and may leave at any time. Every header carries the lowest credit counter that changed since it was last reported, and a standalone credit T-PDU is sent only on an idle link.
+
+On receive, writes and read headers go to the receive queue, and a completion is accepted only if its tag is sent and its generation matches. tlp_out serves received writes first, then completions and reads in any order. A read that is sent may time out at any time. Its read then gets a Completer Abort, and the tag stays in quarantine for one step before it is freed.
+
+A lane reset opens a loss window at the receiving engine, which drops every arriving T-PDU until an alignment beat arrives, and starts a link reset there. Every link-reset T-PDU follows an alignment beat, so a loss window ends at the latest when one arrives. Either engine can also start a link reset by register at any time.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+   * - Every staging beat has exactly one owner while it is busy, and none while free
+     - invariant ``beat ownership``
+   * - A read id is busy while its tag is queued, sent or released, and no two tags carry one read
+     - invariant ``tag ownership``
+   * - A completion reaching the host carries the data of the read it answers, for a read still outstanding
+     - ``deliver completion``
+   * - A write or read reaching the far host has no earlier write on its CPort still on the way
+     - ``deliver write``, ``deliver read``
+   * - A completion reaching the far host has no earlier write of that side still on the way, on any CPort
+     - ``deliver completion``
+   * - A received write or read never exceeds the credit granted for its class and CPort
+     - ``receive``
+   * - A credit init arrives only during a link reset
+     - ``receive``
+   * - No state is stuck
+     - rumur deadlock detection (stuttering)
+
+The order checks use a ghost mask in every request: the writes of the sending host that were issued before it and not yet delivered. A write that is lost in a loss window leaves every mask, because a lost write is counted but never replayed (see below).
+
+Pipeline model
+--------------
+
+The pipeline model is tte_order of one engine, one rule firing per core_clk edge. In each edge the rule takes one new TLP at cycle 2 (or none) and at most one credit return from the far end, and updates every register at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Model size
+     - Design size
+   * - Posted tracking entries, with age matrix
+     - 3
+     - POSTED_TRACK_DEPTH (32)
+   * - Sequence number
+     - 3 bits, guard at 3 behind
+     - 16 bits, guard at 32,767 behind
+   * - Completion queue
+     - 2, on CPort 0 only
+     - per CPort
+   * - Read queue with posted count
+     - 1, on CPort 1 only
+     - per CPort
+   * - Credit per class and CPort
+     - 1
+     - CREDIT_GRANT
+   * - Round-robin positions
+     - 6 (2 CPorts times 3 classes)
+     - per CPort
+
+Posted writes arrive on both CPorts. Every T-PDU is one pick, as for a one-beat write, read or completion, which is the case where a stale request flop can pick twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work in the model
+   * - 2
+     - Sequence number, tracking entry and age row allocated. A read takes the posted count of its CPort
+   * - 3
+     - Tracking entry valid, entry into its queue. Request flops registered from the CPort heads, with the stage 3 entry taken as head of an empty queue. A completion compares its sequence number with the registered oldest unsent
+   * - 4
+     - Round-robin pick, queue head removed, request flops of the picked CPort cleared
+   * - 5
+     - Header built, credit taken
+
+Checks: the picked completion has no earlier posted write unsent on any CPort, the picked read none on its own CPort, credit is never taken below zero, every pick finds an entry, the posted counts agree with the tracking entries, and every allocated sequence number stays inside the exact half of the wraparound compare. Deadlock detection is as in the message model.
+
+Decisions
+---------
+
+The plan left these points open. The models pass with every one of them.
+
+Link reset
+~~~~~~~~~~
+
+Every engine that enters a link reset sends a link-reset T-PDU, also when a received link-reset T-PDU started it. A link-reset T-PDU received during a link reset starts nothing, but it tells the engine that the far end has stopped sending writes and reads. The credit init is sent only when that T-PDU has been received and the receive request queue is empty.
+
+Without this, the far end's writes that were already on the link when the link reset started arrive after the credit init and are counted against the new credit. The counterexample (54,701 states) is this:
+
+1. A starts a link reset by register, sends the link-reset T-PDU and, with its queue empty, its credit init.
+2. B writes W1 and W2 on CPort 1, which has one posted credit, and sends W1 before the link-reset T-PDU arrives.
+3. W1 arrives at A and waits in its queue.
+4. B receives the link-reset T-PDU and A's credit init, sends its own credit init, leaves the link reset with its sent count at 0, and sends W2.
+5. W2 arrives at A while W1 still holds the only posted credit of CPort 1. In the design this overflows the queue when the other CPorts are busy, and W2 is dropped.
+
+Oldest unsent register
+~~~~~~~~~~~~~~~~~~~~~~
+
+At every edge the oldest unsent register is loaded over the tracking entries that are still allocated after that edge's pick, from cycle 2 on, not only over valid ones. When none is allocated it takes the next number as it stands before that edge's assignment. A posted write is therefore covered from the edge that allocates it, one edge before any later completion is first compared.
+
+If the register is loaded over valid entries and takes the next number after the edge, a write still in cycle 2 is invisible to it. The counterexample (388 states) is this, with one posted credit on CPort 0:
+
+1. Write W0 on CPort 0 at cycle 2, then write W1 on CPort 0 in the next cycle, then completion C on CPort 0 in the cycle after.
+2. W0 is picked and takes the credit in the edge that allocates C. In that edge W1 is not yet valid, so the register loads the next number, which is newer than C.
+3. C compares as older than every unsent write, is picked two edges later and leaves ahead of W1, which is waiting for credit.
+
+Request flops and credit in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CPort's request flops are cleared in the edge that picks it, and the credit check subtracts the pick that is in cycle 5, whose credit is taken at the next edge. A CPort can therefore be picked at most every second cycle. This costs nothing for a 64-byte write, which takes five lane cycles.
+
+Without it, the counterexample (222 states) is three one-beat writes: W0 on CPort 0, then W1 and W2 on CPort 1 back to back, with one posted credit on CPort 1. W1 is picked on its flop, the flop is still set from the check made before W1 left, and W2 is picked without credit. Reads and completions on one CPort fail the same way.
+
+Posted count of a read
+~~~~~~~~~~~~~~~~~~~~~~
+
+A read takes the posted count of its CPort at cycle 2, after that edge's pick. The count goes down by one at every posted pick of its CPort while it is above zero. A write that arrives after the read on the same CPort then never holds it back, because writes on one CPort leave in order.
+
+Tag reuse
+~~~~~~~~~
+
+A tag is reallocated only when no request or completion with the generation it would take is still in flight. With one generation bit this is the model's form of the rule that the far end answers every read within 2T. A late completion of the previous generation is dropped by the generation check.
+
+Findings for the specification
+------------------------------
+
+Writes lost in a loss window are counted in LOST_PDU but not replayed. A completion that was sent after them can still reach the far host, so producer-consumer order holds only for writes that arrive. The interface specification must say this.
+
+The sentence that a link-reset T-PDU received during a link reset is ignored must be replaced by the link reset decision above.
+
+Run figures
+-----------
+
+Both runs are ``make -C model`` on four threads, with rumur v2025.02.02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - tte_messages
+     - no error
+     - 3,838,620
+     - 16,255,296
+     - 64 s
+   * - tte_order_pipeline
+     - no error
+     - 4,538,087
+     - 21,250,754
+     - 75 s
+
+The message model first ran with credit totals wrapping at 4, four T-PDUs in flight, writes on both CPorts from both engines and a drain liveness property. That run explored more than 25 million states without an error and was stopped at five minutes. The pipeline model with reads and completions on both CPorts was stopped at five minutes after 18.6 million states, again without an error. Both were cut down to the sizes above. A liveness run of the cut message model finished its search in 65 s but proved only about 800 states a second in rumur's liveness pass, so liveness is left out.
+
+What the models leave out
+-------------------------
+
+* Liveness. Deadlock detection finds only states from which nothing can move. A CPort that is stuck while link resets and timeouts can still fire is not caught.
+* A second lane reset during a link reset. Lane resets happen only while no link reset is running or on the link.
+* The round of unchanged credit counters on header beats, and the CREDIT_IDLE interval. A lost update heals at the credit init of the link reset that comes with every loss.
+* Multi-beat TLPs, the segmenter, alignment beats apart from their end of a loss window, and the 64-byte split of reads. A completion is one T-PDU for one tag.
+* Completions on one CPort in the message model (one completion beat), reads on CPort 0 and completions on CPort 1 in the pipeline model.
+* A completion whose request flop stays set for half the sequence space while it waits for the round-robin. With 16 bits that would need 32,768 numbers assigned during one wait.
