@@ -6,7 +6,7 @@ package tte_pkg;
     localparam int TAGS                = 256;
     localparam int STAGE_BEATS         = 128;
     localparam int STAGE_CPL_BEATS     = 32;
-    localparam int POSTED_TRACK_DEPTH  = 32;
+    localparam int POSTED_TRACK_DEPTH  = 16;
     localparam int SEQ_WIDTH           = 16;
     localparam int SEQ_WINDOW          = 32767;
     localparam int ALIGN_INTERVAL      = 1024;

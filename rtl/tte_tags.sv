@@ -1,0 +1,421 @@
+// Tag table, free list, completion timeout and release order for the 256 engine tags.
+// Each tag's state lives in flops (tte_tag_entry), so the completion check does not wait on the
+// table macros. The table entry of a piece is written when the next piece of its read is taken,
+// because it carries that piece's tag as its link, and its only reader is the release, which picks
+// a complete head piece, reads its entry and passes the completion to the egress in address order.
+module tte_tags
+    import tte_pkg::*;
+(
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic [15:0]  cfg_timeout,
+    // allocation
+    output logic [8:0]   tag_free_count,
+    output logic         tag_quarantine,
+    output logic [7:0]   tag_alloc_tag,
+    output logic         tag_alloc_gen,
+    input  logic         tag_alloc_take,
+    input  logic         tag_alloc_first,
+    input  logic         tag_alloc_last,
+    input  logic [55:0]  tag_alloc_fields,
+    input  logic         tag_sent_valid,
+    input  logic [7:0]   tag_sent_tag,
+    // completion check
+    input  logic [7:0]   lookup_tag,
+    output logic         lookup_waiting,
+    output logic         lookup_generation,
+    output logic [3:0]   lookup_missing,
+    input  logic         end_valid,
+    input  logic         end_ok,
+    input  logic [7:0]   end_tag,
+    input  logic         end_done,
+    input  logic [3:0]   end_missing,
+    // release to the egress
+    input  logic         release_room,
+    output logic         release_valid,
+    output logic [7:0]   release_tag,
+    output logic [55:0]  release_fields,
+    output logic [2:0]   release_status,
+    output logic         release_data,
+    input  logic         slot_done_valid,
+    input  logic [7:0]   slot_done_tag,
+    // events
+    output logic         ev_dropped_cpl,
+    output logic         ev_timeout
+);
+
+    function automatic logic [255:0] decode(input logic enable, input logic [7:0] tag);
+        logic [15:0] high;
+        logic [15:0] low;
+        high = enable ? (16'd1 << tag[7:4]) : 16'd0;
+        low  = 16'd1 << tag[3:0];
+        for (int index = 0; index < 256; index++)
+            decode[index] = high[index / 16] && low[index % 16];
+    endfunction
+
+    function automatic logic [4:0] first_set(input logic [15:0] bits);
+        first_set = 5'd0;
+        for (int index = 15; index >= 0; index--) begin
+            if (bits[index])
+                first_set = {1'b1, 4'(index)};
+        end
+    endfunction
+
+    // per-tag state
+    logic [255:0] free;
+    logic [255:0] waiting;
+    logic [255:0] expiring;
+    logic [255:0] timed_out;
+    logic [255:0] quarantined;
+    logic [255:0] ready_unmasked;
+    logic [255:0] ready;
+    logic [255:0] age;
+    logic [255:0] generation;
+    logic [3:0]   missing [256];
+    logic [255:0] failed;
+
+    // events by tag
+    logic [255:0] take_hit;
+    logic [255:0] sent_hit;
+    logic [255:0] end_select;
+    logic [255:0] end_hit;
+    logic [127:0] visit_pair;
+    logic [255:0] visit;
+    logic [255:0] release_hit;
+    logic [255:0] link_hit;
+    logic [255:0] slot_hit;
+    logic [255:0] pending_hit;
+    logic [255:0] expired;
+
+    // table entry waiting for its link
+    logic         pending_valid;
+    logic [7:0]   pending_tag;
+    logic         pending_last;
+    logic [55:0]  pending_fields;
+    logic         table_write;
+    logic [63:0]  table_write_data;
+    logic [63:0]  table_read_data [2];
+
+    // timeout
+    logic [6:0]   prescale;
+    logic [15:0]  units;
+    logic [15:0]  timeout_value;
+    logic         tick;
+    logic [2:0]   ticks_after_reset;
+    logic         sweep_active;
+    logic [6:0]   sweep_index;
+    logic [1:0]   expired_now;
+    logic [1:0]   quarantine_over;
+    logic [8:0]   timeouts_pending;
+
+    // release
+    logic [1:0]   release_phase;
+    logic [15:0]  ready_group_any;
+    logic [4:0]   ready_group_pick;
+    logic [3:0]   release_group;
+    logic [15:0]  release_bits;
+    logic [4:0]   release_pick;
+    logic [7:0]   release_candidate;
+    logic         release_failed;
+    logic         release_timed_out;
+    logic [1:0]   release_code;
+    logic         release_age;
+    logic [63:0]  release_entry;
+    logic [7:0]   release_link;
+    logic         release_fails_read;
+    logic         release_frees;
+
+    // free list
+    logic [255:0] free_masked;
+    logic [4:0]   group_first [16];
+    logic         group_first_generation [16];
+    logic [15:0]  group_valid;
+    logic [4:0]   free_group_pick;
+    logic [3:0]   free_pick;
+    logic         candidate_valid;
+    logic [8:0]   free_exact;
+    logic [8:0]   free_seen;
+    logic [2:0]   freed_count;
+
+    // event decode
+    assign take_hit    = decode(tag_alloc_take, tag_alloc_tag);
+    assign sent_hit    = decode(tag_sent_valid, tag_sent_tag);
+    assign end_select  = decode(end_valid && end_ok, end_tag);
+    assign release_hit = decode(release_phase == 2'd2, release_tag);
+    assign link_hit    = decode((release_phase == 2'd2) && (release_link != release_tag), release_link);
+    assign slot_hit    = decode(slot_done_valid, slot_done_tag);
+    assign pending_hit = decode(pending_valid, pending_tag);
+
+    always_comb begin
+        visit_pair = sweep_active ? (128'd1 << sweep_index) : 128'd0;
+        for (int tag = 0; tag < 256; tag++)
+            visit[tag] = visit_pair[tag / 2];
+    end
+
+    assign end_hit = end_select & waiting;
+    assign ready   = ready_unmasked & ~pending_hit;
+    assign expired = expiring & visit & ~(end_hit & {256{end_done}});
+
+    for (genvar tag = 0; tag < 256; tag++) begin : g_tag
+        tte_tag_entry u_entry (
+            .clk                (clk),
+            .rst_n              (rst_n),
+            .take               (take_hit[tag]),
+            .take_first         (tag_alloc_first),
+            .take_missing       (tag_alloc_fields[54:51] - 4'd1),
+            .sent               (sent_hit[tag]),
+            .end_hit            (end_hit[tag]),
+            .end_done           (end_done),
+            .end_missing        (end_missing),
+            .visit              (visit[tag]),
+            .release_hit        (release_hit[tag]),
+            .release_keep       (release_data),
+            .release_quarantine (release_timed_out && release_age),
+            .link_hit           (link_hit[tag]),
+            .link_failed        (release_fails_read),
+            .slot_done          (slot_hit[tag]),
+            .free               (free[tag]),
+            .waiting            (waiting[tag]),
+            .expiring           (expiring[tag]),
+            .timed_out          (timed_out[tag]),
+            .quarantined        (quarantined[tag]),
+            .ready              (ready_unmasked[tag]),
+            .age                (age[tag]),
+            .generation         (generation[tag]),
+            .missing            (missing[tag]),
+            .failed             (failed[tag])
+        );
+    end
+
+    // completion check
+    assign lookup_waiting    = waiting[lookup_tag];
+    assign lookup_generation = generation[lookup_tag];
+    assign lookup_missing    = missing[lookup_tag];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            ev_dropped_cpl <= 1'b0;
+        else
+            ev_dropped_cpl <= end_valid && !(|end_hit);
+    end
+
+    // table write
+    // A read's pieces are taken one after another, so the entry of a piece that is not the last
+    // is written at the next take, with the new tag as its link. The last piece links to itself.
+    assign table_write      = pending_valid && (pending_last || tag_alloc_take);
+    assign table_write_data = {pending_last ? pending_tag : tag_alloc_tag, pending_fields};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            pending_valid <= 1'b0;
+        else if (tag_alloc_take)
+            pending_valid <= 1'b1;
+        else if (table_write)
+            pending_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (tag_alloc_take) begin
+            pending_tag    <= tag_alloc_tag;
+            pending_last   <= tag_alloc_last;
+            pending_fields <= tag_alloc_fields;
+        end
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : g_table
+        tte_rf_128x64 u_table (
+            .clk          (clk),
+            .write_enable (table_write && (pending_tag[7] == half[0])),
+            .write_addr   (pending_tag[6:0]),
+            .write_data   (table_write_data),
+            .read_enable  (release_phase == 2'd1),
+            .read_addr    (release_candidate[6:0]),
+            .read_data    (table_read_data[half])
+        );
+    end
+
+    // timeout tick every T/2
+    assign timeout_value = (cfg_timeout == 16'd0) ? 16'd1 : cfg_timeout;
+    assign tick          = (prescale == 7'd127) && (units >= timeout_value - 16'd1);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            prescale <= 7'd0;
+            units    <= 16'd0;
+        end else begin
+            prescale <= prescale + 7'd1;
+            if (tick)
+                units <= 16'd0;
+            else if (prescale == 7'd127)
+                units <= units + 16'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            ticks_after_reset <= 3'd0;
+        else if (tick && !ticks_after_reset[2])
+            ticks_after_reset <= ticks_after_reset + 3'd1;
+    end
+
+    assign tag_quarantine = !ticks_after_reset[2];
+
+    // sweep, two tags a cycle, so that it ends within the shortest tick period of 128 cycles
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_active <= 1'b0;
+            sweep_index  <= 7'd0;
+        end else if (tick) begin
+            sweep_active <= 1'b1;
+            sweep_index  <= 7'd0;
+        end else if (sweep_active) begin
+            sweep_active <= (sweep_index != 7'd127);
+            sweep_index  <= sweep_index + 7'd1;
+        end
+    end
+
+    always_comb begin
+        expired_now     = 2'd0;
+        quarantine_over = 2'd0;
+        for (int tag = 0; tag < 256; tag++) begin
+            expired_now[tag % 2]     = expired_now[tag % 2] | expired[tag];
+            quarantine_over[tag % 2] = quarantine_over[tag % 2] | (quarantined[tag] & visit[tag]);
+        end
+    end
+
+    // Two timeouts can fall in one cycle, so the pulses drain from a count.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            timeouts_pending <= 9'd0;
+            ev_timeout       <= 1'b0;
+        end else begin
+            timeouts_pending <= timeouts_pending + 9'(expired_now[0]) + 9'(expired_now[1])
+                                - 9'(timeouts_pending != 9'd0);
+            ev_timeout       <= (timeouts_pending != 9'd0);
+        end
+    end
+
+    // release: group search, pick and table read, hand-off
+    // The group flags lag one cycle and leave out the tag being released, so a flagged group
+    // still holds a ready tag when it is picked.
+    always_ff @(posedge clk) begin
+        for (int group = 0; group < 16; group++)
+            ready_group_any[group] <= |(ready[16*group +: 16] & ~release_hit[16*group +: 16]);
+    end
+
+    assign ready_group_pick  = first_set(ready_group_any);
+    assign release_pick      = first_set(release_bits);
+    assign release_candidate = {release_group, release_pick[3:0]};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            release_phase <= 2'd0;
+        else if (release_phase == 2'd0)
+            release_phase <= (ready_group_pick[4] && release_room) ? 2'd1 : 2'd0;
+        else if (release_phase == 2'd1)
+            release_phase <= 2'd2;
+        else
+            release_phase <= 2'd0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (release_phase == 2'd0) begin
+            release_group <= ready_group_pick[3:0];
+            release_bits  <= ready[16*ready_group_pick[3:0] +: 16];
+        end
+    end
+
+    // The age is taken as it will be after a sweep visit in this cycle, because the release in
+    // the next cycle overrides any later visit.
+    always_ff @(posedge clk) begin
+        if (release_phase == 2'd1) begin
+            release_tag       <= release_candidate;
+            release_failed    <= failed[release_candidate];
+            release_timed_out <= timed_out[release_candidate];
+            release_code      <= missing[release_candidate][1:0];
+            release_age       <= age[release_candidate] && !visit[release_candidate];
+        end
+    end
+
+    assign release_entry  = table_read_data[release_tag[7]];
+    assign release_link   = release_entry[63:56];
+    assign release_fields = release_entry[55:0];
+
+    assign release_valid      = (release_phase == 2'd2) && !release_failed;
+    assign release_data       = !release_failed && !release_timed_out && (release_code == 2'd0);
+    assign release_fails_read = release_failed || release_timed_out || (release_code != 2'd0);
+    assign release_frees      = (release_phase == 2'd2) && !release_data && !(release_timed_out && release_age);
+
+    always_comb begin
+        if (release_timed_out) begin
+            release_status = STATUS_CA;
+        end else begin
+            case (release_code)
+                2'd0:    release_status = STATUS_SC;
+                2'd1:    release_status = STATUS_UR;
+                2'd2:    release_status = 3'b010;
+                default: release_status = STATUS_CA;
+            endcase
+        end
+    end
+
+    // free list, two stages
+    // The first stage keeps the lowest free tag of every group of 16, leaving out a tag taken in
+    // this cycle. The second picks the lowest group whose tag is not the candidate taken in this
+    // cycle. When that skips the only group with free tags, the count shown is 0 for a cycle, so
+    // a nonzero count always comes with a valid candidate.
+    assign free_masked = free & ~take_hit;
+
+    always_ff @(posedge clk) begin
+        for (int group = 0; group < 16; group++) begin
+            logic [15:0] bits;
+            logic [15:0] lowest;
+            logic        below;
+            bits  = free_masked[16*group +: 16];
+            below = 1'b0;
+            for (int index = 0; index < 16; index++) begin
+                lowest[index] = bits[index] && !below;
+                below         = below || bits[index];
+            end
+            group_first[group]            <= first_set(bits);
+            group_first_generation[group] <= |(lowest & generation[16*group +: 16]);
+        end
+    end
+
+    always_comb begin
+        for (int group = 0; group < 16; group++)
+            group_valid[group] = group_first[group][4]
+                                 && !(tag_alloc_take && (tag_alloc_tag == {4'(group), group_first[group][3:0]}));
+    end
+
+    assign free_group_pick = first_set(group_valid);
+    assign free_pick       = group_first[free_group_pick[3:0]][3:0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tag_alloc_tag   <= 8'd0;
+            tag_alloc_gen   <= 1'b1;
+            candidate_valid <= 1'b1;
+        end else begin
+            tag_alloc_tag   <= {free_group_pick[3:0], free_pick};
+            tag_alloc_gen   <= !group_first_generation[free_group_pick[3:0]];
+            candidate_valid <= free_group_pick[4];
+        end
+    end
+
+    // Release, slot reader and sweep name tags in different states, so their frees do not overlap.
+    assign freed_count = 3'(release_frees) + 3'(slot_done_valid) + 3'(quarantine_over[0]) + 3'(quarantine_over[1]);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            free_exact     <= 9'd256;
+            free_seen      <= 9'd256;
+        end else begin
+            free_exact     <= free_exact - 9'(tag_alloc_take) + 9'(freed_count);
+            free_seen      <= free_exact - 9'(tag_alloc_take);
+        end
+    end
+
+    assign tag_free_count = candidate_valid ? free_seen : 9'd0;
+
+endmodule
