@@ -153,7 +153,7 @@ Any other TLP on ``tlp_in``, and a supported one beyond its limit, is taken from
 Ingress cutting
 ~~~~~~~~~~~~~~~
 
-The ingress cuts every memory write and every memory read into pieces, each inside one aligned 64-byte block. A piece keeps the original's requester ID, tag, traffic class and attributes. Its address is that of its first byte, and its byte enables follow from the original's: the first piece takes the original First BE, the last takes its Last BE, and every other doubleword is fully enabled. A piece of one doubleword puts its enables in First BE and has Last BE 0. For example, a 128-byte write at 0x1020 becomes three pieces: 32 bytes at 0x1020, 64 bytes at 0x1040 and 32 bytes at 0x1080.
+The ingress cuts every memory write and every memory read into pieces, each inside one aligned 64-byte block. A piece keeps the original's requester ID, 10-bit tag, traffic class and attributes. Its address is that of its first byte, and its byte enables follow from the original's: the first piece takes the original First BE, the last takes its Last BE, and every other doubleword is fully enabled. A piece of one doubleword puts its enables in First BE and has Last BE 0. For example, a 128-byte write at 0x1020 becomes three pieces: 32 bytes at 0x1020, 64 bytes at 0x1040 and 32 bytes at 0x1080.
 
 Each piece is a transaction of its own. It has its own sequence number, its own tracking entry and credit when posted, and its own tag when non-posted. The far end sees only pieces.
 
@@ -167,7 +167,7 @@ Flow control on tlp_in
 
 ``tlp_in_ready`` is low while the core is in reset and while the ingress is full. Memory writes are never held back by reads or completions waiting for credit.
 
-The transaction layer may start a memory read (transfer its ``sop`` beat) only on an edge at which ``tlp_in_np_ok`` is 1, and a completion only on an edge at which ``tlp_in_cpl_ok`` is 1. The engine lowers each signal while it still has room for every TLP of that kind already started. A TLP whose ``sop`` beat transfers while the matching signal is 0 is dropped and counted in UNSUPPORTED. ``tlp_in_np_ok`` is low while tags are quarantined after a core reset.
+The transaction layer may start a memory read (transfer its ``sop`` beat) only on an edge at which ``tlp_in_np_ok`` is 1, and a completion only on an edge at which ``tlp_in_cpl_ok`` is 1. It may look at ``tlp_in_ready`` and these signals before it offers such a ``sop`` beat, and must not offer one while the matching signal is 0. The engine lowers each signal while it still has room for every TLP of that kind already started. A TLP whose ``sop`` beat transfers while the matching signal is 0 is dropped and counted in UNSUPPORTED. ``tlp_in_np_ok`` is low while tags are quarantined after a core reset.
 
 Completions may hold at most 32 of the 128 staging beats, so posted writes always find room.
 
@@ -343,7 +343,7 @@ An alignment beat is one lane cycle with the alignment word on all four lanes. I
 Link reset
 ~~~~~~~~~~
 
-A link reset recovers from T-PDUs lost on the way. The engine starts one when its core reset ends, when any receive lane's reset is seen, when it receives a link-reset T-PDU, and when CONTROL.link_reset is written with 1. It then:
+A link reset recovers from T-PDUs lost on the way. The engine starts one when its core reset ends, when a receive lane's reset has ended and the lane FIFOs have been flushed, when it receives a link-reset T-PDU, and when CONTROL.link_reset is written with 1. It then:
 
 1. finishes the T-PDU that it is sending (not after a core reset, which ended it), then sends an alignment beat and a link-reset T-PDU,
 2. stops sending posted and non-posted T-PDUs,
@@ -366,14 +366,14 @@ A read that finds no free tag waits, and ``tlp_in_np_ok`` falls before that can 
 Completions north
 ~~~~~~~~~~~~~~~~~
 
-A piece is complete when completions have brought all of its bytes. The pieces of one read go north in address order, each as one completion whose header carries the original Requester ID, tag, traffic class and attributes, the piece's lower address (address bits 6:0 of its first byte), and the byte count that remains of the original read from that piece on. Completer ID is the COMPLETER_ID register, and status is Successful Completion.
+A piece is complete when completions have brought all of its bytes. The pieces of one read go north in address order, each as one completion whose header carries the original Requester ID, tag, traffic class and attributes, the piece's lower address (address bits 6:0 of its first enabled byte, as the PCIe specification defines it), and the byte count that remains of the original read from that piece on. Completer ID is the COMPLETER_ID register, and status is Successful Completion.
 
 A piece fails when a completion for it has a status other than Successful Completion, or when it times out. A failed piece goes north in its turn as a completion without data, with the received status, or Completer Abort after a timeout, and the byte count that remains. Nothing more goes north for that read, and its remaining pieces are discarded as they complete or time out. Their tags are freed by the normal rules.
 
 Completion timeout
 ~~~~~~~~~~~~~~~~~~
 
-T is TIMEOUT times 256 core cycles. A timeout tick comes every T/2, from a counter that restarts at each tick and compares with the TIMEOUT value in force. A tag times out no earlier than T/2 and no later than T + 256 core cycles after the header beat of its read was sent. Tags whose pieces are complete do not time out. A timed-out tag stays out of use for at least T/2 after its timeout, and a completion that arrives for it is dropped. TIMEOUTS counts timeouts.
+T is TIMEOUT times 256 core cycles. A timeout tick comes every T/2, from a counter that restarts at each tick and ticks when it reaches or has passed the TIMEOUT value in force, so lowering TIMEOUT gives a tick at once. A tag times out no earlier than T/2 and no later than T + 256 core cycles after the header beat of its read was sent. Tags whose pieces are complete do not time out. A timed-out tag stays out of use for at least T/2 after its timeout, and a completion that arrives for it is dropped. TIMEOUTS counts timeouts.
 
 After a core reset every tag is out of use, and ``tlp_in_np_ok`` is low, for four ticks (2T), so that a completion sent before the reset is dropped as not outstanding. The far end must answer every read within 2T.
 
@@ -519,7 +519,7 @@ Each reset is asserted asynchronously and released in its own domain through a t
      - What a reset of this domain alone does
    * - ``core_rst_n``
      - 20 ns, with ``core_clk``, ``ring_clk`` and every ``rx_lclkN`` running
-     - Clears the core and every register. ``tlp_in_ready``, ``tlp_in_np_ok``, ``tlp_in_cpl_ok``, ``tlp_out_valid`` and every ``tx_laneN_valid`` are 0 from the first ``core_clk`` edge after assertion, and lane data is idle. The receive lanes discard what arrives. Ring accesses are answered with error. Two to eight core cycles after release ``tlp_in_ready`` rises, an alignment beat is sent and a link reset starts. Tags stay quarantined for 2T
+     - Clears the core and every register. ``tlp_in_ready``, ``tlp_in_np_ok``, ``tlp_in_cpl_ok``, ``tlp_out_valid`` and every ``tx_laneN_valid`` are 0 from the second ``core_clk`` edge after assertion, and lane data is idle. The receive lanes discard what arrives. Ring accesses are answered with error. Two to eight core cycles after release ``tlp_in_ready`` rises, an alignment beat is sent and a link reset starts. Tags stay quarantined for 2T
    * - ``ring_rst_n``
      - 20 ns, with ``ring_clk`` and ``core_clk`` running
      - Clears the ring slice. ``ring_out_valid`` is 0 until release. Registers in the core keep their values. An access in flight is lost without a response, and a write in it may or may not take effect
@@ -580,3 +580,12 @@ Where requests meet
    * - Ring slice
      - An access in flight when the core reset is asserted
      - Answered with error. Registers then hold their reset values whatever the write did
+   * - Counter
+     - A write that clears it and an event in the same cycle
+     - The clear comes first and the event is counted
+   * - Link reset
+     - A lane reset, or a write of CONTROL bit 0, while a link reset runs
+     - Ignored, and not counted in LINK_RESETS
+   * - Forwarded clocks
+     - CONTROL bit 1 set while lane words or an alignment beat are being sent
+     - The clocks stop only in idle lane cycles

@@ -131,6 +131,44 @@ module tte
 
     assign core_reset_level = ~core_rst_n_sync;
 
+    // core reset distribution
+    // Each unit takes its synchronous reset from a register of its own, kept apart in synthesis, so
+    // that the reset of 20,000 flops has a whole cycle to fan out inside each unit.
+    logic core_rst_n_ingress;
+    logic core_rst_n_classify;
+    logic core_rst_n_order;
+    logic core_rst_n_stage;
+    logic core_rst_n_segment;
+    logic core_rst_n_tx_lane0;
+    logic core_rst_n_tx_lane1;
+    logic core_rst_n_tx_lane2;
+    logic core_rst_n_tx_lane3;
+    logic core_rst_n_regs;
+    logic core_rst_n_rx_deskew;
+    logic core_rst_n_rx_parse;
+    logic core_rst_n_reasm;
+    logic core_rst_n_tags;
+    logic core_rst_n_rx_reqq;
+    logic core_rst_n_egress;
+
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_ingress <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_classify <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_order <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_stage <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_segment <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_tx_lane0 <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_tx_lane1 <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_tx_lane2 <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_tx_lane3 <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_regs <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_rx_deskew <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_rx_parse <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_reasm <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_tags <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_rx_reqq <= core_rst_n_sync;
+    (* keep *) always_ff @(posedge core_clk_root) core_rst_n_egress <= core_rst_n_sync;
+
+
     // scan chains are stitched by the flow
     assign scan_out = '0;
 
@@ -224,7 +262,7 @@ module tte
 
     tte_ingress u_ingress (
         .clk                    (core_clk_root),
-        .rst_n                  (core_rst_n_sync),
+        .rst_n                  (core_rst_n_ingress),
         .tlp_in_valid           (tlp_in_valid),
         .tlp_in_ready           (tlp_in_ready),
         .tlp_in_sop             (tlp_in_sop),
@@ -261,7 +299,7 @@ module tte
 
     tte_classify u_classify (
         .clk               (core_clk_root),
-        .rst_n             (core_rst_n_sync),
+        .rst_n             (core_rst_n_classify),
         .lookup            (window_lookup),
         .lookup_completion (window_lookup_completion),
         .lookup_address    (window_lookup_address),
@@ -276,7 +314,7 @@ module tte
 
     tte_order u_order (
         .clk                      (core_clk_root),
-        .rst_n                    (core_rst_n_sync),
+        .rst_n                    (core_rst_n_order),
         .piece_valid              (e1_piece_valid),
         .piece_class              (e1_piece_class),
         .piece_cport              (e1_piece_cport),
@@ -321,7 +359,7 @@ module tte
 
     tte_stage u_stage (
         .clk               (core_clk_root),
-        .rst_n             (core_rst_n_sync),
+        .rst_n             (core_rst_n_stage),
         .alloc_count       (staging_alloc_count),
         .alloc_completion  (staging_alloc_completion),
         .alloc_index       (staging_alloc_index),
@@ -351,7 +389,7 @@ module tte
 
     tte_segment u_segment (
         .clk                  (core_clk_root),
-        .rst_n                (core_rst_n_sync),
+        .rst_n                (core_rst_n_segment),
         .pick_valid           (pick_valid),
         .pick_class           (pick_class),
         .pick_cport           (pick_cport),
@@ -388,7 +426,7 @@ module tte
     // transmit lanes
     tte_tx_lane u_tx_lane0 (
         .clk        (core_clk_root),
-        .rst_n      (core_rst_n_sync),
+        .rst_n      (core_rst_n_tx_lane0),
         .scan_en    (scan_en),
         .clock_stop (cfg_clock_stop),
         .beat_word  (lane_beat_data[31:0]),
@@ -401,7 +439,7 @@ module tte
 
     tte_tx_lane u_tx_lane1 (
         .clk        (core_clk_root),
-        .rst_n      (core_rst_n_sync),
+        .rst_n      (core_rst_n_tx_lane1),
         .scan_en    (scan_en),
         .clock_stop (cfg_clock_stop),
         .beat_word  (lane_beat_data[63:32]),
@@ -414,7 +452,7 @@ module tte
 
     tte_tx_lane u_tx_lane2 (
         .clk        (core_clk_root),
-        .rst_n      (core_rst_n_sync),
+        .rst_n      (core_rst_n_tx_lane2),
         .scan_en    (scan_en),
         .clock_stop (cfg_clock_stop),
         .beat_word  (lane_beat_data[95:64]),
@@ -427,7 +465,7 @@ module tte
 
     tte_tx_lane u_tx_lane3 (
         .clk        (core_clk_root),
-        .rst_n      (core_rst_n_sync),
+        .rst_n      (core_rst_n_tx_lane3),
         .scan_en    (scan_en),
         .clock_stop (cfg_clock_stop),
         .beat_word  (lane_beat_data[127:96]),
@@ -464,7 +502,7 @@ module tte
 
     tte_regs u_regs (
         .clk              (core_clk_root),
-        .rst_n            (core_rst_n_sync),
+        .rst_n            (core_rst_n_regs),
         .cross_req        (cross_req),
         .cross_write      (cross_write),
         .cross_addr       (cross_addr),
@@ -536,7 +574,7 @@ module tte
 
     tte_rx_deskew u_rx_deskew (
         .clk                (core_clk_root),
-        .rst_n              (core_rst_n_sync),
+        .rst_n              (core_rst_n_rx_deskew),
         .lane_rst_n_async   (rx_rst_n_sync),
         .lane_ready         (lane_ready),
         .lane_data          (lane_data),
@@ -551,7 +589,7 @@ module tte
 
     tte_rx_parse u_rx_parse (
         .clk                      (core_clk_root),
-        .rst_n                    (core_rst_n_sync),
+        .rst_n                    (core_rst_n_rx_parse),
         .beat_valid               (beat_valid),
         .beat_mark                (beat_mark),
         .beat_data                (beat_data),
@@ -599,7 +637,7 @@ module tte
 
     tte_reasm u_reasm (
         .clk               (core_clk_root),
-        .rst_n             (core_rst_n_sync),
+        .rst_n             (core_rst_n_reasm),
         .pdu_data          (pdu_data),
         .pdu_first         (pdu_first),
         .pdu_last          (pdu_last),
@@ -623,7 +661,7 @@ module tte
 
     tte_tags u_tags (
         .clk               (core_clk_root),
-        .rst_n             (core_rst_n_sync),
+        .rst_n             (core_rst_n_tags),
         .cfg_timeout       (cfg_timeout),
         .tag_free_count    (tag_free_count),
         .tag_quarantine    (tag_quarantine),
@@ -667,7 +705,7 @@ module tte
 
     tte_rx_reqq u_rx_reqq (
         .clk                 (core_clk_root),
-        .rst_n               (core_rst_n_sync),
+        .rst_n               (core_rst_n_rx_reqq),
         .pdu_data            (pdu_data),
         .pdu_first           (pdu_first),
         .pdu_last            (pdu_last),
@@ -686,7 +724,7 @@ module tte
 
     tte_egress u_egress (
         .clk                 (core_clk_root),
-        .rst_n               (core_rst_n_sync),
+        .rst_n               (core_rst_n_egress),
         .cfg_completer_id    (cfg_completer_id),
         .release_valid       (release_valid),
         .release_tag         (release_tag),

@@ -1,0 +1,93 @@
+# tte: flow, checks and hand-off
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TTE_DESIGN ?= $(CURDIR)/design.json
+export TTE_BUILD ?= $(CURDIR)/build/tte
+# Yosys' ABC can hang with a long TMPDIR.
+export TMPDIR := /tmp
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+export THREADS ?= 8
+B := $(TTE_BUILD)
+LOGS := $(B)/logs
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TTE_DESIGN) 2>/dev/null)
+FLOW := flow/settings.tcl flow/setup.tcl
+SDC := constraints/tte.sdc
+
+# A stage's log stays in build/; on failure its last lines are shown.
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "== $(1)"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
+endef
+
+.PHONY: all synth floorplan pdn place cts route finish eco ci-place check-floorplan test-check-floorplan clean-flow
+
+all: finish
+
+# ---------------------------------------------------------------- flow stages
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/2_pdn.odb
+place: $(B)/3_place.odb
+cts: $(B)/4_cts.odb
+route: $(B)/5_route.odb
+finish: $(B)/6_final.gds
+eco: $(B)/7_eco.odb
+
+$(B)/1_synth.v: flow/synth.tcl flow/settings.tcl $(TTE_DESIGN) $(RTL)
+	@test -n "$(RTL)" || { echo "no file list in $(TTE_DESIGN)"; exit 1; }
+	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+	@cat $(B)/reports/synth_cells.txt
+
+$(B)/2_floorplan.odb: flow/floorplan.tcl $(FLOW) $(SDC) $(B)/1_synth.v
+	$(call run_stage,2_floorplan,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
+
+$(B)/2_pdn.odb: flow/pdn.tcl $(FLOW) $(B)/2_floorplan.odb
+	$(call run_stage,2_pdn,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/pdn.tcl)
+
+$(B)/3_place.odb: flow/place.tcl flow/scan.tcl $(FLOW) $(SDC) $(B)/2_pdn.odb
+	$(call run_stage,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl)
+	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/3_place.log
+
+$(B)/4_cts.odb: flow/cts.tcl $(FLOW) $(SDC) $(B)/3_place.odb
+	$(call run_stage,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl)
+
+$(B)/5_route.odb: flow/route.tcl $(FLOW) $(SDC) $(B)/4_cts.odb
+	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
+
+$(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_route.odb
+	$(call run_stage,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)
+
+$(B)/7_eco.odb: flow/eco.tcl $(FLOW) $(SDC) $(B)/6_final.odb
+	$(call run_stage,7_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+
+# ---------------------------------------------------------------- floorplan and scan check
+
+check-floorplan: $(B)/3_place.odb
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# The check must fail on a placed design with a turned bank, a pin on the wrong edge and a broken chain.
+CASE := $(B)/check-case
+test-check-floorplan: $(B)/3_place.odb
+	@mkdir -p $(CASE)
+	CHECK_DB=$(CASE)/3_place.odb $(OPENROAD) -exit -no_init tests/cases/floorplan_faults.tcl > $(CASE)/make.log 2>&1 \
+		|| { tail -n 20 $(CASE)/make.log; exit 1; }
+	@if CHECK_DB=$(CASE)/3_place.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(CASE)/check.log 2>&1; then \
+		echo "check_floorplan passed a faulty floorplan"; exit 1; fi
+	@for item in macros/banks pins/tlp_in_hdr scan/chain3; do \
+		grep -q "^FAIL $$item" $(CASE)/check.log \
+		|| { echo "check_floorplan missed $$item"; tail -n 5 $(CASE)/check.log; exit 1; }; done
+	@grep "^FAIL" $(CASE)/check.log
+	@echo "check_floorplan failed the faulty floorplan as it should"
+
+# ---------------------------------------------------------------- CI
+
+ci-place: check-floorplan test-check-floorplan
+
+clean-flow:
+	rm -rf $(B)
+
+# ---------------------------------------------------------------- bench, models and sign-off

@@ -1,0 +1,28 @@
+# Fill, final views and GDS of tte
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 5_route
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_supplies
+check_placement -verbose
+
+# views
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+write_abstract_lef $build_dir/6_final.lef
+
+# GDS, merged with the kit's cells in KLayout
+# The technology file names its LEFs relative to the DEF's folder, so a run-time copy is made
+# there. The macros have no layout of their own.
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
+    --output $build_dir/klayout.lyt --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs \
+    --reference-dir $build_dir >@ stdout 2>@ stderr
+set cell_gds [lmap flavor $vt_flavors {string cat $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_suffix $flavor]_220121a.gds}]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz -rd design_name=$top -rd in_def=$build_dir/6_final.def -rd in_files=[join $cell_gds " "] \
+    -rd seal_file= -rd out_file=$build_dir/6_final.gds -rd tech_file=$build_dir/klayout.lyt \
+    -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

@@ -1,0 +1,44 @@
+# Setup repair of the placed tte against ideal clocks
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 3_2_legalized
+read_constraints $project_dir/constraints/tte.sdc
+set_parasitics
+set reports $build_dir/reports
+
+# The lane window compares each lane's data with its own forwarded clock on one edge. With ideal
+# clocks that clock reaches its pin with no delay at all, so the window cannot be met or judged
+# before the tree exists. It stays out of this repair and is reported on its own.
+set lane_outputs [get_ports {tx_lane*_data* tx_lane*_valid}]
+set_false_path -setup -to $lane_outputs
+
+report_path_units $reports/3_place_units_before.txt 400
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# repair
+timed repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns \
+    -max_utilization $place_max_utilization
+
+# legalization
+timed detailed_placement
+timed optimize_mirroring
+timed check_placement -verbose
+
+# checks
+global_connect
+timed check_supplies
+estimate_parasitics -placement
+unset_path_exceptions -setup -to $lane_outputs
+timed check_constraints $reports/3_place_check_setup.txt
+
+# reports
+set_false_path -setup -to $lane_outputs
+report_path_units $reports/3_place_units.txt 400
+report_place_timing $reports/3_place_timing.txt
+unset_path_exceptions -setup -to $lane_outputs
+report_checks -path_delay max -to $lane_outputs -format end > $reports/3_place_lanes.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+save_stage 3_place

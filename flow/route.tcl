@@ -1,0 +1,34 @@
+# Global and detailed routing of tte
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 4_cts
+set ::clock_tree_built 1
+read_constraints $project_dir/constraints/tte.sdc
+set_parasitics
+set_propagated_clock [all_clocks]
+
+# global route
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+timed global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+global_route -start_incremental
+timed repair_timing -setup -setup_margin $setup_margin
+timed repair_timing -hold -hold_margin $hold_margin
+timed detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+save_stage 5_1_global_route
+
+# detailed route
+timed detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $build_dir/reports/5_route_drc.rpt]} {
+    set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/5_route_drc.rpt]]]
+}
+puts "router violations $violations"
+save_stage 5_route
