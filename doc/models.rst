@@ -91,7 +91,7 @@ The pipeline model is tte_order of one engine, one rule firing per core_clk edge
      - 3 bits, guard at 3 behind
      - 16 bits, guard at 32,767 behind
    * - Completion queue
-     - 2, on CPort 0 only
+     - 1, on CPort 0 only
      - per CPort
    * - Read queue with posted count
      - 1, on CPort 1 only
@@ -102,8 +102,11 @@ The pipeline model is tte_order of one engine, one rule firing per core_clk edge
    * - Round-robin positions
      - 6 (2 CPorts times 3 classes)
      - per CPort
+   * - Grant register and pick register
+     - 1 each
+     - 1 each
 
-Posted writes arrive on both CPorts. Every T-PDU is one pick, as for a one-beat write, read or completion, which is the case where a stale request flop can pick twice.
+Posted writes arrive on both CPorts. Every T-PDU is one pick, as for a one-beat write, read or completion, which is the case where a stale request flop can pick twice. In every cycle the segmenter may or may not be ready (seg_pick_ready), so a grant can wait in its register for any number of cycles.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +118,10 @@ Posted writes arrive on both CPorts. Every T-PDU is one pick, as for a one-beat 
    * - 3
      - Tracking entry valid, entry into its queue. Request flops registered from the CPort heads, with the stage 3 entry taken as head of an empty queue. A completion compares its sequence number with the registered oldest unsent
    * - 4
-     - Round-robin pick, queue head removed, request flops of the picked CPort cleared
+     - Round-robin grant into the grant register, when it is empty or its grant moves on at the same edge
    * - 5
+     - The granted head leaves its queue and enters the pick register, at the first edge at which the segmenter is ready
+   * - 6
      - Header built, credit taken
 
 Checks: the picked completion has no earlier posted write unsent on any CPort, the picked read none on its own CPort, credit is never taken below zero, every pick finds an entry, the posted counts agree with the tracking entries, and every allocated sequence number stays inside the exact half of the wraparound compare. Deadlock detection is as in the message model.
@@ -144,23 +149,25 @@ Oldest unsent register
 
 At every edge the oldest unsent register is loaded over the tracking entries that are still allocated after that edge's pick, from cycle 2 on, not only over valid ones. When none is allocated it takes the next number as it stands before that edge's assignment. A posted write is therefore covered from the edge that allocates it, one edge before any later completion is first compared.
 
-If the register is loaded over valid entries and takes the next number after the edge, a write still in cycle 2 is invisible to it. The counterexample (388 states) is this, with one posted credit on CPort 0:
-
-1. Write W0 on CPort 0 at cycle 2, then write W1 on CPort 0 in the next cycle, then completion C on CPort 0 in the cycle after.
-2. W0 is picked and takes the credit in the edge that allocates C. In that edge W1 is not yet valid, so the register loads the next number, which is newer than C.
-3. C compares as older than every unsent write, is picked two edges later and leaves ahead of W1, which is waiting for credit.
+If the register is loaded over valid entries and takes the next number after the edge, a write still in cycle 2 is invisible to it. The counterexample (4,609 states) is a read on CPort 1, a write W on CPort 1 and a completion C on CPort 0 in three consecutive cycles, with the segmenter not ready in the cycle after. In the edge that allocates C, W is not yet valid, so the register loads a number newer than C. C then compares as older than every unsent write and is picked ahead of W.
 
 Request flops and credit in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A CPort's request flops are cleared in the edge that picks it, and the credit check subtracts the pick that is in cycle 5, whose credit is taken at the next edge. A CPort can therefore be picked at most every second cycle. This costs nothing for a 64-byte write, which takes five lane cycles.
+The pick takes two edges. The grant register is loaded by the round robin at cycle 4, and the pick register takes the fields of the granted head at cycle 5, when the segmenter is ready. The head stays in its queue until then, so the request flops of the granted CPort are masked for as long as the grant waits. At the edge where the head moves on, the request flops are taken over the entries that remain, so the next entry of that CPort can be requested at once. A CPort can therefore be granted at most every second cycle, which costs nothing for a 64-byte write (five lane cycles).
 
-Without it, the counterexample (222 states) is three one-beat writes: W0 on CPort 0, then W1 and W2 on CPort 1 back to back, with one posted credit on CPort 1. W1 is picked on its flop, the flop is still set from the check made before W1 left, and W2 is picked without credit. Reads and completions on one CPort fail the same way.
+The credit check of cycle 3 reads the sent count, the grant register and the pick register as they stand before the edge, and it subtracts a pick of the same class and CPort in either register. A pick takes its credit at the edge after the pick register, so at some edge each of the two registers holds the only record of a pick in flight.
+
+With the grant register left out of the check, the counterexample (3,959 states) is three one-beat writes back to back with one posted credit on CPort 0: W0 on CPort 0, W1 on CPort 1, W2 on CPort 0. The edge that moves W0 from the grant register to the pick register also sets the request flop of CPort 0 for W2, because W0 is then in neither the sent count nor the pick register. W2 is granted one edge later and sent without credit.
+
+With the pick register left out, the counterexample (741 states) is two one-beat writes on CPort 1 one cycle apart, with one posted credit. W2 is requested in the cycle where W1 sits in the pick register and has not yet taken its credit.
+
+Without the mask and the check (``CLEAR_ON_PICK`` false), a request flop that still sees the granted head grants it a second time, and the pick finds no entry (80 states).
 
 Posted count of a read
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A read takes the posted count of its CPort at cycle 2, after that edge's pick. The count goes down by one at every posted pick of its CPort while it is above zero. A write that arrives after the read on the same CPort then never holds it back, because writes on one CPort leave in order.
+A read takes the posted count of its CPort at cycle 2, after that edge's credit is taken. The count goes down by one when a posted pick of its CPort takes its credit, while it is above zero. A write that arrives after the read on the same CPort then never holds it back, because writes on one CPort leave in order.
 
 Tag reuse
 ~~~~~~~~~
@@ -177,7 +184,7 @@ The sentence that a link-reset T-PDU received during a link reset is ignored mus
 Run figures
 -----------
 
-Both runs are ``make -C model`` on four threads, with rumur v2025.02.02.
+The figures are from ``make -C model THREADS=3``, with rumur v2025.02.02. The whole run takes 2 min 36 s, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +198,16 @@ Both runs are ``make -C model`` on four threads, with rumur v2025.02.02.
      - no error
      - 3,838,620
      - 16,255,296
-     - 64 s
+     - 83 s
    * - tte_order_pipeline
      - no error
-     - 4,538,087
-     - 21,250,754
-     - 75 s
+     - 1,857,934
+     - 9,130,217
+     - 52 s
 
-The message model first ran with credit totals wrapping at 4, four T-PDUs in flight, writes on both CPorts from both engines and a drain liveness property. That run explored more than 25 million states without an error and was stopped at five minutes. The pipeline model with reads and completions on both CPorts was stopped at five minutes after 18.6 million states, again without an error. Both were cut down to the sizes above. A liveness run of the cut message model finished its search in 65 s but proved only about 800 states a second in rumur's liveness pass, so liveness is left out.
+The message model first ran with credit totals wrapping at 4, four T-PDUs in flight, writes on both CPorts from both engines and a drain liveness property. That run explored more than 25 million states without an error and was stopped at five minutes. A liveness run of the cut message model finished its search in 65 s but proved only about 800 states a second in rumur's liveness pass, so liveness is left out.
+
+The pipeline model with reads and completions on both CPorts was stopped at five minutes after 18.6 million states without an error. With the grant register added, the model with two completion entries on CPort 0 finished without an error at 14,808,079 states and 74,814,962 rules in 689 s on two threads, which is over the limit, so the completion queue was cut to one entry. Each variant of the decisions above fails within a second.
 
 What the models leave out
 -------------------------
@@ -207,5 +216,6 @@ What the models leave out
 * A second lane reset during a link reset. Lane resets happen only while no link reset is running or on the link.
 * The round of unchanged credit counters on header beats, and the CREDIT_IDLE interval. A lost update heals at the credit init of the link reset that comes with every loss.
 * Multi-beat TLPs, the segmenter, alignment beats apart from their end of a loss window, and the 64-byte split of reads. A completion is one T-PDU for one tag.
-* Completions on one CPort in the message model (one completion beat), reads on CPort 0 and completions on CPort 1 in the pipeline model.
+* Completions on one CPort in the message model (one completion beat), reads on CPort 0 and completions on CPort 1 in the pipeline model, and a second queued completion in the pipeline model.
+* link_hold in the pipeline model. The RTL cancels a posted or non-posted grant while link_hold is high and leaves its head in the queue.
 * A completion whose request flop stays set for half the sequence space while it waits for the round-robin. With 16 bits that would need 32,768 numbers assigned during one wait.

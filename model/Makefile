@@ -27,7 +27,9 @@ $(BUILD)/%.run: $(BUILD)/%
 VARIANTS := \
 	tte_messages:MARKED_LINK_RESET \
 	tte_order_pipeline:COVER_AT_ALLOCATION \
-	tte_order_pipeline:CLEAR_ON_PICK
+	tte_order_pipeline:CLEAR_ON_PICK \
+	tte_order_pipeline:GRANT_IN_FLIGHT \
+	tte_order_pipeline:PICK_IN_FLIGHT
 
 counterexamples: | $(BUILD)
 	@for v in $(VARIANTS); do \

@@ -3,7 +3,7 @@
 const
   CPORTS: 2;
   TRACK: 3;
-  CPL_DEPTH: 2;
+  CPL_DEPTH: 1;
   NP_DEPTH: 1;
   GRANT: 1;
   SEQ_BITS: 3;
@@ -19,8 +19,13 @@ const
   -- with the next number after the edge
   COVER_AT_ALLOCATION: true;
 
-  -- request flops of the picked CPort cleared, in-flight pick subtracted
+  -- request flops of the granted CPort cleared while it is granted, and
+  -- picks in flight subtracted in the credit check
   CLEAR_ON_PICK: true;
+
+  -- which in-flight picks the credit check subtracts
+  GRANT_IN_FLIGHT: true;
+  PICK_IN_FLIGHT: true;
 
 type
   cport_t: 0..CPORTS-1;
@@ -76,7 +81,8 @@ var
   npq: array[cport_t] of array[0..NP_DEPTH-1] of np_t;
   stage3: stage_t;
   request: array[class_t] of array[cport_t] of boolean;
-  stage5: pick_t;
+  grant: pick_t;
+  pick: pick_t;
   used: array[class_t] of array[cport_t] of 0..GRANT;
   rr: 0..3 * CPORTS - 1;
 
@@ -162,7 +168,7 @@ begin
 end;
 
 
-ruleset input: input_t; c: cport_t; credit_back: 0..6 do
+ruleset input: input_t; c: cport_t; credit_back: 0..6; ready: boolean do
   rule "clock"
     (input = IN_NONE -> c = 0) &
     (input = IN_NP -> c = NP_CPORT) &
@@ -171,27 +177,47 @@ ruleset input: input_t; c: cport_t; credit_back: 0..6 do
     (input = IN_P -> exists i: entry_t do !track[i].alloc end) &
     (input = IN_CPL -> cpl_count[c] + (stage3.valid & stage3.class = COMPLETION & stage3.cport = c ? 1 : 0) < CPL_DEPTH) &
     (input = IN_NP -> np_count[c] + (stage3.valid & stage3.class = NONPOSTED & stage3.cport = c ? 1 : 0) < NP_DEPTH) &
-    (credit_back < 6 -> ClassOf(credit_back) != COMPLETION & used[ClassOf(credit_back)][CportOf(credit_back)] > 0)
+    (credit_back < 6 -> ClassOf(credit_back) != COMPLETION & used[ClassOf(credit_back)][CportOf(credit_back)] > 0) &
+    (!ready -> grant.valid)
   ==>
   var
     picked: 0..3 * CPORTS;
     pk: class_t;
     pc: cport_t;
     head: 0..TRACK;
-    sent_entry: 0..TRACK;
+    take: boolean;
+    old_grant: pick_t;
+    old_pick: pick_t;
+    old_used: array[class_t] of array[cport_t] of 0..GRANT;
+    in_flight: 0..2;
     next_request: array[class_t] of array[cport_t] of boolean;
     next_oldest: seq_t;
     allocated_oldest: 0..TRACK;
     have_head: boolean;
-    head_seq: seq_t;
     room: boolean;
     free_entry: entry_t;
-    np_start: 0..TRACK;
   begin
-    -- stage 5: header built, credit taken
-    if stage5.valid & stage5.class != COMPLETION then
-      assert used[stage5.class][stage5.cport] < GRANT "sent without credit";
-      used[stage5.class][stage5.cport] := used[stage5.class][stage5.cport] + 1;
+    -- the credit check reads the registers as they stand before the edge
+    old_grant := grant;
+    old_pick := pick;
+    old_used := used;
+
+    -- cycle 6: credit taken, and a sent write counted down on its CPort
+    if pick.valid & pick.class != COMPLETION then
+      assert used[pick.class][pick.cport] < GRANT "sent without credit";
+      used[pick.class][pick.cport] := used[pick.class][pick.cport] + 1;
+    end;
+    if pick.valid & pick.class = POSTED then
+      pc := pick.cport;
+      posted_count[pc] := posted_count[pc] - 1;
+      for q := 0 to NP_DEPTH - 1 do
+        if q < np_count[pc] & npq[pc][q].count > 0 then
+          npq[pc][q].count := npq[pc][q].count - 1;
+        end;
+      end;
+      if stage3.valid & stage3.class = NONPOSTED & stage3.cport = pc & stage3.count > 0 then
+        stage3.count := stage3.count - 1;
+      end;
     end;
 
     -- credit returned by the far end
@@ -199,55 +225,38 @@ ruleset input: input_t; c: cport_t; credit_back: 0..6 do
       used[ClassOf(credit_back)][CportOf(credit_back)] := used[ClassOf(credit_back)][CportOf(credit_back)] - 1;
     end;
 
-    -- stage 4: round-robin pick from the request flops
-    picked := 3 * CPORTS;
-    for n := 0 to 3 * CPORTS - 1 do
-      if picked = 3 * CPORTS then
-        if request[ClassOf((rr + n) % (3 * CPORTS))][CportOf((rr + n) % (3 * CPORTS))] then
-          picked := (rr + n) % (3 * CPORTS);
-        end;
-      end;
-    end;
-
-    sent_entry := TRACK;
-    undefine stage5;
-    stage5.valid := false;
-    if picked < 3 * CPORTS then
-      pk := ClassOf(picked);
-      pc := CportOf(picked);
-      rr := (picked + 1) % (3 * CPORTS);
-      stage5.valid := true;
-      stage5.class := pk;
-      stage5.cport := pc;
+    -- cycle 5: the granted head moves into the pick register when the
+    -- segmenter can take it, and leaves its queue at the same edge
+    take := grant.valid & ready;
+    undefine pick;
+    pick.valid := false;
+    if take then
+      pk := grant.class;
+      pc := grant.cport;
+      pick.valid := true;
+      pick.class := pk;
+      pick.cport := pc;
 
       switch pk
       case POSTED:
         head := PostedHead(pc);
         assert head < TRACK "posted pick with no posted write";
-        sent_entry := head;
         undefine track[head];
         track[head].alloc := false;
         track[head].valid := false;
         for i: entry_t do
           if track[i].alloc then track[i].older[head] := false; end;
         end;
-        posted_count[pc] := posted_count[pc] - 1;
         for d: cport_t do
           for q := 0 to CPL_DEPTH - 1 do
             if q < cpl_count[d] then cplq[d][q].after[head] := false; end;
           end;
           for q := 0 to NP_DEPTH - 1 do
-            if q < np_count[d] then
-              npq[d][q].after[head] := false;
-              if d = pc & npq[d][q].count > 0 then npq[d][q].count := npq[d][q].count - 1; end;
-            end;
+            if q < np_count[d] then npq[d][q].after[head] := false; end;
           end;
         end;
         if stage3.valid & stage3.class != POSTED then
           stage3.after[head] := false;
-          if stage3.class = NONPOSTED & stage3.cport = pc & stage3.count > 0 then
-            stage3.count := stage3.count - 1;
-          end;
         end;
 
       case NONPOSTED:
@@ -270,8 +279,29 @@ ruleset input: input_t; c: cport_t; credit_back: 0..6 do
       end;
     end;
 
-    -- stage 3: request flops from the CPort heads, with stage 3 bypassed
-    -- into an empty queue
+    -- cycle 4: round-robin grant from the request flops, into a free or
+    -- emptying grant register
+    if !grant.valid | take then
+      picked := 3 * CPORTS;
+      for n := 0 to 3 * CPORTS - 1 do
+        if picked = 3 * CPORTS then
+          if request[ClassOf((rr + n) % (3 * CPORTS))][CportOf((rr + n) % (3 * CPORTS))] then
+            picked := (rr + n) % (3 * CPORTS);
+          end;
+        end;
+      end;
+      undefine grant;
+      grant.valid := false;
+      if picked < 3 * CPORTS then
+        rr := (picked + 1) % (3 * CPORTS);
+        grant.valid := true;
+        grant.class := ClassOf(picked);
+        grant.cport := CportOf(picked);
+      end;
+    end;
+
+    -- cycle 3: request flops from the CPort heads left after this edge's
+    -- pick, with stage 3 bypassed into an empty queue
     for k: class_t do
       for d: cport_t do
         have_head := false;
@@ -295,23 +325,19 @@ ruleset input: input_t; c: cport_t; credit_back: 0..6 do
         end;
 
         if CLEAR_ON_PICK then
-          room := k = COMPLETION |
-            used[k][d] + (stage5.valid & stage5.class = k & stage5.cport = d ? 1 : 0) < GRANT;
-          next_request[k][d] := have_head & room & !(picked < 3 * CPORTS & d = pc);
+          in_flight := 0;
+          if PICK_IN_FLIGHT & old_pick.valid & old_pick.class = k & old_pick.cport = d then
+            in_flight := in_flight + 1;
+          end;
+          if GRANT_IN_FLIGHT & old_grant.valid & old_grant.class = k & old_grant.cport = d then
+            in_flight := in_flight + 1;
+          end;
+          room := k = COMPLETION | old_used[k][d] + in_flight < GRANT;
+          next_request[k][d] := have_head & room & !(grant.valid & grant.cport = d);
         else
-          room := k = COMPLETION | used[k][d] < GRANT;
+          room := k = COMPLETION | old_used[k][d] < GRANT;
           next_request[k][d] := have_head & room;
         end;
-      end;
-    end;
-
-    -- the stale-flop variant keeps the flop of a head that was just popped
-    if !CLEAR_ON_PICK & picked < 3 * CPORTS then
-      if pk = NONPOSTED & np_count[pc] = 0 & !(stage3.valid & stage3.class = NONPOSTED & stage3.cport = pc) then
-        next_request[pk][pc] := false;
-      end;
-      if pk = COMPLETION & cpl_count[pc] = 0 & !(stage3.valid & stage3.class = COMPLETION & stage3.cport = pc) then
-        next_request[pk][pc] := false;
       end;
     end;
     request := next_request;
@@ -409,8 +435,10 @@ begin
   end;
   undefine stage3;
   stage3.valid := false;
-  undefine stage5;
-  stage5.valid := false;
+  undefine grant;
+  grant.valid := false;
+  undefine pick;
+  pick.valid := false;
   rr := 0;
 end;
 
@@ -418,7 +446,9 @@ end;
 -- tracking entries: allocated before valid, counts agree
 invariant "tracking ownership"
   forall i: entry_t do track[i].valid -> track[i].alloc end &
-  forall c: cport_t do posted_count[c] = PostedOn(c) end;
+  forall c: cport_t do
+    posted_count[c] = PostedOn(c) + (pick.valid & pick.class = POSTED & pick.cport = c ? 1 : 0)
+  end;
 
 -- every waiting number stays inside the exact half of the compare
 invariant "sequence window"

@@ -73,7 +73,12 @@ module tte_ingress
     logic         skid_np_ok;
     logic         skid_cpl_ok;
 
+    logic         skid_split;
+    logic [61:0]  skid_address;
+
     logic         e0_valid;
+    logic         e0_split;
+    logic [61:0]  e0_address;
     logic         e0_sop;
     logic         e0_eop;
     logic [127:0] e0_hdr;
@@ -104,29 +109,58 @@ module tte_ingress
         end
     end
 
+    // A read that needs more than one piece holds E0. This is decided as the beat arrives, so
+    // the E0 load enable does not wait for the address arithmetic.
+    function automatic logic read_splits(input logic [127:0] hdr);
+        logic [9:0] length;
+        logic [3:0] start;
+        logic [4:0] room;
+        length = hdr[9:0];
+        start  = hdr[29] ? hdr[101:98] : hdr[69:66];
+        room   = 5'd16 - {1'b0, start};
+        read_splits = (hdr[28:24] == TYPE_MEMORY)
+                   && (hdr[31:29] == FMT_3DW_NO_DATA || hdr[31:29] == FMT_4DW_NO_DATA)
+                   && (length != 10'd0) && (length <= 10'd128)
+                   && !((length[9:5] == 5'd0) && (length[4:0] <= room));
+    endfunction
+
+    // The 3DW or 4DW address is chosen as the beat arrives, so the format bit does not fan out
+    // into the E0 paths.
+    function automatic logic [61:0] address_of(input logic [127:0] hdr);
+        address_of = hdr[29] ? {hdr[95:64], hdr[127:98]} : {32'h0, hdr[95:66]};
+    endfunction
+
+    // The skid register takes every beat offered while tlp_in_ready is high, and skid_valid
+    // says whether it holds one.
     always_ff @(posedge clk) begin
-        if (accept && !e0_free) begin
-            skid_sop    <= tlp_in_sop;
-            skid_eop    <= tlp_in_eop;
-            skid_hdr    <= tlp_in_hdr;
-            skid_data   <= tlp_in_data;
-            skid_np_ok  <= tlp_in_np_ok;
-            skid_cpl_ok <= tlp_in_cpl_ok;
+        if (tlp_in_ready) begin
+            skid_split   <= read_splits(tlp_in_hdr);
+            skid_address <= address_of(tlp_in_hdr);
+            skid_sop     <= tlp_in_sop;
+            skid_eop     <= tlp_in_eop;
+            skid_hdr     <= tlp_in_hdr;
+            skid_data    <= tlp_in_data;
+            skid_np_ok   <= tlp_in_np_ok;
+            skid_cpl_ok  <= tlp_in_cpl_ok;
         end
         if (e0_free && skid_valid) begin
-            e0_sop    <= skid_sop;
-            e0_eop    <= skid_eop;
-            e0_hdr    <= skid_hdr;
-            e0_data   <= skid_data;
-            e0_np_ok  <= skid_np_ok;
-            e0_cpl_ok <= skid_cpl_ok;
-        end else if (e0_free && accept) begin
-            e0_sop    <= tlp_in_sop;
-            e0_eop    <= tlp_in_eop;
-            e0_hdr    <= tlp_in_hdr;
-            e0_data   <= tlp_in_data;
-            e0_np_ok  <= tlp_in_np_ok;
-            e0_cpl_ok <= tlp_in_cpl_ok;
+            e0_split   <= skid_split;
+            e0_address <= skid_address;
+            e0_sop     <= skid_sop;
+            e0_eop     <= skid_eop;
+            e0_hdr     <= skid_hdr;
+            e0_data    <= skid_data;
+            e0_np_ok   <= skid_np_ok;
+            e0_cpl_ok  <= skid_cpl_ok;
+        end else if (e0_free) begin
+            e0_split   <= read_splits(tlp_in_hdr);
+            e0_address <= address_of(tlp_in_hdr);
+            e0_sop     <= tlp_in_sop;
+            e0_eop     <= tlp_in_eop;
+            e0_hdr     <= tlp_in_hdr;
+            e0_data    <= tlp_in_data;
+            e0_np_ok   <= tlp_in_np_ok;
+            e0_cpl_ok  <= tlp_in_cpl_ok;
         end
     end
 
@@ -146,7 +180,7 @@ module tte_ingress
     assign fmt                      = e0_hdr[31:29];
     assign tlp_type                 = e0_hdr[28:24];
     assign length_field             = e0_hdr[9:0];
-    assign header_address           = fmt[0] ? {e0_hdr[95:64], e0_hdr[127:98]} : {32'h0, e0_hdr[95:66]};
+    assign header_address           = e0_address;
     assign first_be                 = e0_hdr[35:32];
     assign last_be                  = e0_hdr[39:36];
     assign requester                = e0_hdr[63:48];
@@ -353,7 +387,7 @@ module tte_ingress
         end
     end
 
-    assign e0_done = step && !(emit_read && !cut_last);
+    assign e0_done = step && !((mode == READ) ? (remaining > 8'd16) : (e0_sop && e0_np_ok && e0_split));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -373,9 +407,13 @@ module tte_ingress
         return block ^ carry;
     endfunction
 
+    logic [57:0] header_block_after;
+
+    assign header_block_after = block_after(e0_address[61:4]);
+
     always_ff @(posedge clk) begin
         if (step && emit_piece) begin
-            next_block      <= from_header ? block_after(header_address[61:4]) : block_after(next_block);
+            next_block      <= from_header ? header_block_after : block_after(next_block);
             remaining       <= cut_remaining;
             byte_count_left <= cut_byte_count_next;
         end

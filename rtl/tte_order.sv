@@ -5,7 +5,9 @@
 // one request flop per class: posted when it has a write waiting and credit, non-posted when its
 // head read has no earlier write left on its CPort and credit, completion when its head is older
 // than the oldest unsent posted write. At cycle 4 a round-robin pick over the 48 flops loads the
-// pick register for the segmenter.
+// grant register, and at cycle 5 the granted head moves into the pick register for the segmenter.
+// A grant waits in its register until the segmenter can take the pick, and its queue entry stays
+// in place until then.
 module tte_order
     import tte_pkg::*;
 (
@@ -70,7 +72,7 @@ module tte_order
     logic        window_full;
     logic        posted_slot_free;
     logic        stage_short;
-    logic        take;
+    logic        accept;
     logic        take_posted;
     logic        take_nonposted;
     logic        take_completion;
@@ -86,12 +88,12 @@ module tte_order
                       || (piece_class == CLASS_POSTED && !posted_slot_free)
                       || stage_short);
 
-    assign take            = piece_valid && !piece_hold;
-    assign take_posted     = take && piece_class == CLASS_POSTED;
-    assign take_nonposted  = take && piece_class == CLASS_NONPOSTED;
-    assign take_completion = take && piece_class == CLASS_COMPLETION;
+    assign accept          = piece_valid && !piece_hold;
+    assign take_posted     = accept && piece_class == CLASS_POSTED;
+    assign take_nonposted  = accept && piece_class == CLASS_NONPOSTED;
+    assign take_completion = accept && piece_class == CLASS_COMPLETION;
 
-    assign stage_alloc_count      = (take && piece_class != CLASS_NONPOSTED) ? piece_beats : 3'd0;
+    assign stage_alloc_count      = (accept && piece_class != CLASS_NONPOSTED) ? piece_beats : 3'd0;
     assign stage_alloc_completion = piece_class == CLASS_COMPLETION;
     assign stage_write_valid      = beat_valid && !piece_hold;
 
@@ -102,7 +104,7 @@ module tte_order
             next_seq    <= 16'd0;
             window_full <= 1'b0;
         end else begin
-            next_seq    <= next_seq + 16'(take);
+            next_seq    <= next_seq + 16'(accept);
             window_full <= (next_seq - oldest_unsent) >= 16'(SEQ_WINDOW - 1);
         end
     end
@@ -154,7 +156,9 @@ module tte_order
 
     // queues
     logic [REQUESTS-1:0] grant;
-    logic                pick_go;
+    logic [REQUESTS-1:0] grant_q;
+    logic                grant_valid;
+    logic                take;
     logic [CPORTS-1:0]   grant_posted;
     logic [CPORTS-1:0]   grant_nonposted;
     logic [CPORTS-1:0]   grant_completion;
@@ -171,9 +175,9 @@ module tte_order
 
     always_comb begin
         for (int c = 0; c < CPORTS; c++) begin
-            grant_posted[c]     = grant[3 * c];
-            grant_nonposted[c]  = grant[3 * c + 1];
-            grant_completion[c] = grant[3 * c + 2];
+            grant_posted[c]     = grant_q[3 * c];
+            grant_nonposted[c]  = grant_q[3 * c + 1];
+            grant_completion[c] = grant_q[3 * c + 2];
         end
     end
 
@@ -190,7 +194,7 @@ module tte_order
         .next_seq      (next_seq),
         .oldest_unsent (oldest_unsent),
         .waiting       (posted_waiting),
-        .pick          (pick_go),
+        .pick          (take),
         .pick_grant    (grant_posted),
         .pick_fields   (posted_fields),
         .pick_beats    (posted_beats),
@@ -210,7 +214,7 @@ module tte_order
         .posted_sent       (posted_sent),
         .posted_sent_cport (pick_cport),
         .ready             (nonposted_ready),
-        .pick              (pick_go),
+        .pick              (take),
         .pick_grant        (grant_nonposted),
         .pick_fields       (nonposted_fields)
     );
@@ -227,7 +231,7 @@ module tte_order
         .free_count    (cpl_free),
         .oldest_unsent (oldest_unsent),
         .released      (completion_released),
-        .pick          (pick_go),
+        .pick          (take),
         .pick_grant    (grant_completion),
         .pick_fields   (completion_fields),
         .pick_beats    (completion_beats),
@@ -268,28 +272,31 @@ module tte_order
         end
     end
 
-    // The pick of the previous edge takes its credit only at the next one, so it is counted here.
+    // The grant and the pick still in flight take their credit only at a later edge, so both are
+    // counted here.
+    logic [5:0] credit_left [2][CPORTS];
+
     always_comb begin
         for (int c = 0; c < CPORTS; c++) begin
             for (int k = 0; k < 2; k++) begin
-                room[c][k] = credit_limit[k][c]
-                          != credit_sent[k][c] + 6'(pick_valid && pick_class == 2'(k) && pick_cport == 4'(c));
+                credit_left[k][c] = credit_limit[k][c] - credit_sent[k][c];
+                room[c][k] = credit_left[k][c]
+                          > 6'(pick_valid && pick_class == 2'(k) && pick_cport == 4'(c))
+                          + 6'(grant_valid && grant_q[3 * c + k]);
             end
         end
     end
 
-    // request flops at cycle 3, cleared for the CPort picked at the same edge
+    // request flops at cycle 3
     logic [REQUESTS-1:0] request;
     logic [REQUESTS-1:0] request_next;
-    logic [CPORTS-1:0]   grant_cport;
 
     always_comb begin
         for (int c = 0; c < CPORTS; c++) begin
-            grant_cport[c]          = pick_go && (grant[3 * c] || grant[3 * c + 1] || grant[3 * c + 2]);
             request_next[3 * c]     = posted_waiting[c] && room[c][0];
             request_next[3 * c + 1] = nonposted_ready[c] && room[c][1];
             request_next[3 * c + 2] = completion_released[c];
-            if (grant_cport[c] || rx_credit_init_valid) begin
+            if (rx_credit_init_valid) begin
                 request_next[3 * c +: 3] = 3'b000;
             end
         end
@@ -303,21 +310,41 @@ module tte_order
         end
     end
 
-    // round-robin pick at cycle 4, starting after the last one
-    logic [REQUESTS-1:0] eligible;
-    logic [REQUESTS-1:0] after_last;
-    logic [REQUESTS-1:0] above;
+    // grant register state
+    logic              grant_credited;
+    logic              take_blocked;
+    logic              cancel;
+    logic              grant_free;
+    logic [CPORTS-1:0] granted_cport;
+
+    assign take_blocked = link_hold && grant_credited;
+    assign take         = grant_valid && seg_pick_ready && !take_blocked;
+    assign cancel       = grant_valid && take_blocked;
+    assign grant_free   = !grant_valid || take || cancel;
 
     always_comb begin
         for (int c = 0; c < CPORTS; c++) begin
-            eligible[3 * c]     = request[3 * c] && !link_hold;
-            eligible[3 * c + 1] = request[3 * c + 1] && !link_hold;
-            eligible[3 * c + 2] = request[3 * c + 2];
+            granted_cport[c] = grant_valid && grant_q[3 * c +: 3] != 3'b000;
         end
     end
 
-    assign above   = eligible & after_last;
-    assign pick_go = seg_pick_ready && (eligible != '0);
+    // The request flops of the granted CPort still see its granted head, so they are masked
+    // until the head has left its queue.
+    logic [REQUESTS-1:0] eligible;
+    logic [REQUESTS-1:0] after_last;
+    logic [REQUESTS-1:0] above;
+    logic                grant_go;
+
+    always_comb begin
+        for (int c = 0; c < CPORTS; c++) begin
+            eligible[3 * c]     = request[3 * c] && !link_hold && !granted_cport[c];
+            eligible[3 * c + 1] = request[3 * c + 1] && !link_hold && !granted_cport[c];
+            eligible[3 * c + 2] = request[3 * c + 2] && !granted_cport[c];
+        end
+    end
+
+    assign above    = eligible & after_last;
+    assign grant_go = grant_free && (eligible != '0);
 
     // bits below each position, as a log-depth prefix OR
     function automatic logic [REQUESTS-1:0] any_below(input logic [REQUESTS-1:0] bits);
@@ -329,23 +356,46 @@ module tte_order
         return below;
     endfunction
 
-    // both searches run in parallel, and the one above the last pick wins
-    logic [REQUESTS-1:0] grant_above;
-    logic [REQUESTS-1:0] grant_wrapped;
+    // round robin at cycle 4, both searches in parallel and the one above the last grant wins
+    logic [REQUESTS-1:0] below_above;
+    logic [REQUESTS-1:0] below_eligible;
 
-    assign grant_above   = above & ~any_below(above);
-    assign grant_wrapped = eligible & ~any_below(eligible);
-    assign grant         = (above != '0) ? grant_above : grant_wrapped;
+    assign below_above    = any_below(above);
+    assign below_eligible = any_below(eligible);
+    assign grant          = (above != '0) ? (above & ~below_above) : (eligible & ~below_eligible);
 
+    // Positions above the grant are those above the lowest request of the winning search.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            after_last <= '1;
-        end else if (pick_go) begin
-            after_last <= any_below(grant);
+            after_last  <= '1;
+            grant_valid <= 1'b0;
+        end else begin
+            if (grant_go) begin
+                after_last <= (above != '0) ? below_above : below_eligible;
+            end
+            if (grant_free) begin
+                grant_valid <= grant_go;
+            end
         end
     end
 
-    // pick register
+    // posted and non-posted grants, which link_hold cancels
+    logic [REQUESTS-1:0] credited_positions;
+
+    always_comb begin
+        for (int c = 0; c < CPORTS; c++) begin
+            credited_positions[3 * c +: 3] = 3'b011;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (grant_go) begin
+            grant_q        <= grant;
+            grant_credited <= (grant & credited_positions) != '0;
+        end
+    end
+
+    // field select at cycle 5
     logic [1:0]   grant_class;
     logic [3:0]   grant_cport_number;
     logic [105:0] grant_fields;
@@ -355,7 +405,7 @@ module tte_order
     always_comb begin
         grant_cport_number = 4'd0;
         for (int c = 0; c < CPORTS; c++) begin
-            if (grant[3 * c +: 3] != 3'b000) begin
+            if (grant_q[3 * c +: 3] != 3'b000) begin
                 grant_cport_number = grant_cport_number | 4'(c);
             end
         end
@@ -377,16 +427,17 @@ module tte_order
         end
     end
 
+    // pick register
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pick_valid <= 1'b0;
         end else begin
-            pick_valid <= pick_go;
+            pick_valid <= take;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (pick_go) begin
+        if (take) begin
             pick_class      <= grant_class;
             pick_cport      <= grant_cport_number;
             pick_fields     <= grant_fields;

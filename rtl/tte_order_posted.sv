@@ -91,17 +91,31 @@ module tte_order_posted
     logic [DEPTH-1:0] head;
     logic [DEPTH-1:0] head_q;
     logic [DEPTH-1:0] select;
+    logic [DEPTH-1:0] remaining;
+
+    // Heads and requests are taken over the entries left after this edge's pick, so the next
+    // entry of a picked CPort can be requested at once. A live predecessor has the same CPort,
+    // so its pick is found from its registered head bit and this entry's own grant bit.
+    logic [DEPTH-1:0] pred_left;
+
+    assign remaining = valid & ~(pick ? select : '0);
 
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
-            head[i] = valid[i] && !(has_pred[i] && valid[pred[i]]);
+            pred_left[i] = has_pred[i] && valid[pred[i]] && !(pick && head_q[pred[i]] && pick_grant[cport[i]]);
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < DEPTH; i++) begin
+            head[i] = remaining[i] && !pred_left[i];
         end
     end
 
     always_comb begin
         waiting = '0;
         for (int i = 0; i < DEPTH; i++) begin
-            if (valid[i]) begin
+            if (remaining[i]) begin
                 waiting[cport[i]] = 1'b1;
             end
         end
