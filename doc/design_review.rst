@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements, working concrete cases through it step by step and recomputing its budgets. Each fault below was shown by a failing case, and the plan and the Interface document now carry the fix. Bench runs are plusargs runs of ``tb/tte_tb.sv``, and the Murphi models run with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - CPort 5 has one non-posted credit and reads R1 and R2 queued behind posted write P. The check registered a cycle earlier lets the pick take R1, and the same stale check then takes R2 without credit and ahead of P. Back-to-back one-beat completions fail the same way
+     - Serious
+     - A CPort's request flops clear in the cycle it is granted, and the credit check subtracts grants and picks in flight
+     - ``model/tte_order_pipeline.m``, ``test=starve``
+   * - R2
+     - With a 10-bit sequence window, a read waiting for credit on one CPort stops the ingress after 512 numbers, and posted writes on other CPorts then wait on the read
+     - Serious
+     - 16-bit sequence numbers. Reads take no part in the window or the compare, and rule 3 uses a per-CPort posted count. The guard stops at 2^15 - 1
+     - ``model/tte_messages.m``, ``test=starve``
+   * - R3
+     - The transaction layer pauses before beat 2 of a 64-byte write, and beats 2 and 3 are read in the cycle of their own writes and leave with old contents
+     - Serious
+     - The segmenter counts beats written and reads a beat only after its write. A gap becomes an idle cycle inside the T-PDU
+     - ``test=mixed,seed=1``, ``test=mixed,seed=2``
+   * - R4
+     - The far end sends posted write P, then completion C. With ``tlp_out_ready`` low both wait, and a round-robin merge sends C first
+     - Serious
+     - Rule 6, received posted writes go ahead on ``tlp_out``
+     - ``model/tte_messages.m``, ``test=mixed,seed=1``, ``test=mixed,seed=2``
+   * - R5
+     - A sustained read stream returns one credit per read in a one-beat credit PDU, so a completion costs six lane cycles
+     - Serious
+     - Credits travel as running totals in every header beat. A credit PDU is sent only after an idle interval
+     - ``test=workload``
+   * - R6
+     - A read at 0x1038, split by the completer at 0x1040, writes word 0 of its slot twice, and the macro has no write mask
+     - Serious
+     - The ingress cuts reads at 64-byte boundaries, one tag per piece. The bank is address bits 5:4
+     - ``test=reads``
+   * - R7
+     - Tag 17 times out and is reused, and the late completion of the first read fills the new read's slot
+     - Serious
+     - Timeout runs from the send. Released tags do not time out, a timed-out tag is held out of use, and a generation bit travels with the tag
+     - ``test=timeout``
+   * - R8
+     - A lane reset in mid-burst loses T-PDUs, their credits never return and the CPort stops
+     - Serious
+     - A lane reset starts a link reset with credit init, losses are counted and lost reads time out
+     - ``test=reset_lane``
+   * - R9
+     - A core reset alone loses queued far-end writes with their credits, the lanes keep taking T-PDUs, and an old completion fills the first new read
+     - Serious
+     - The lanes are idle and receive data is discarded during core reset. Release starts a link reset
+     - ``test=reset_core``
+   * - R10
+     - A lane reset clears the Gray write pointer from 0111 to 0000 in one edge, and the core's synchronizer can capture any of eight codes
+     - Serious
+     - The lane reset freezes the write pointer and blocks writes. The core flushes by loading its read pointer from the synchronized write pointer
+     - ``test=reset_lane``, ``test=reset_min``, crossings check
+   * - R11
+     - With 30 ps setup uncertainty on ``tx_lclk`` the pin window shrinks to -17 to -5 ps, and the derates on real paths take more than that at SS
+     - Serious
+     - Both sides of the window are same-edge checks and carry 8 ps. Launch flops and clock gate share one leaf net with matched paths
+     - Sign-off timing at SS and FF, lane report
+   * - R12
+     - A compare-select tree over 32 tracking entries takes about 1.6 ns at SS
+     - Moderate
+     - An age matrix gives the oldest entry one-hot in a few gate levels
+     - Placed timing at SS
+   * - R13
+     - Growth after synthesis is larger than the depth's whole range moves, and entries past 32 could never get a 64-byte slot
+     - Moderate
+     - Staging is allocated by beat from a free list of 128. The depth is set from the trial placement's count
+     - Trial placement count in ``runs/``
+   * - R14
+     - The parser's tag lookup and the egress header rebuild share one read port, and the lane FIFOs fill
+     - Moderate
+     - The release logic is the only reader of the tag table. The parser checks a tag's state, generation and remaining length in per-tag flops and never waits on the macros
+     - ``test=workload``
+   * - R15
+     - RVT clock buffers from the west pin reach about 345 ps at the far corners at SS
+     - Moderate
+     - LVT or SLVT buffers on an M6 and M7 trunk
+     - Clock script at SS
+   * - R16
+     - With one credit count per CPort, reads can take all of it while a posted write waits
+     - Moderate
+     - Credits are counted apart for each class and CPort
+     - ``model/tte_messages.m``, ``test=starve``
+   * - R17
+     - The plan did not say which beat the 9-cycle latency counts, and the raw throughput is 5.005 with alignment beats
+     - Moderate
+     - The header beat counts. Alignment beats are left out of the figures and counted apart
+     - Latency assertion in every bench run, ``test=workload``
+   * - S1
+     - A reset in the middle of a T-PDU makes the far end take the following link-reset PDU as write data
+     - Serious
+     - Alignment beats go only between T-PDUs, with one first after a core reset. At each one the receiver discards any unfinished T-PDU, which has sent nothing north, and expects a header
+     - ``test=reset_core``, ``test=align``
+   * - S2
+     - A payload word equal to the alignment word makes one receive lane slip by a word
+     - Serious
+     - The alignment beat has valid low and a fixed non-zero data code, and data is driven to zero in idle cycles
+     - ``test=align``
+   * - S3
+     - A posted write longer than 64 bytes has no place in its tracking entry
+     - Serious
+     - The ingress cuts posted writes into pieces of up to 64 bytes inside one aligned block, each with its own byte enables, sequence number, tracking entry and credit. ``tlp_in`` accepts writes of up to 256 bytes
+     - ``test=large_posted``
+   * - S4
+     - After one piece of a cut read times out, its later pieces can answer a different read
+     - Serious
+     - Each piece links to the next piece of its read. After the first unsuccessful completion goes north, the remaining pieces are discarded and their tags freed by the normal rules
+     - ``test=timeout``
+   * - S5
+     - A core reset clears the generation state, so an old completion matches a new read
+     - Serious
+     - After a core reset every tag stays out of use for two timeout periods with ``tlp_in_np_ok`` low, so old completions are dropped as not outstanding
+     - ``test=reset_core``
