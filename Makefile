@@ -22,7 +22,7 @@ define run_stage
 	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish eco ci-place check-floorplan test-check-floorplan clean-flow
+.PHONY: all synth floorplan pdn legalize place cts route finish eco ci-place check-floorplan test-check-floorplan early picture clean-flow
 
 all: finish
 
@@ -31,6 +31,7 @@ all: finish
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/2_pdn.odb
+legalize: $(B)/3_2_legalized.odb
 place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_route.odb
@@ -48,8 +49,13 @@ $(B)/2_floorplan.odb: flow/floorplan.tcl $(FLOW) $(SDC) $(B)/1_synth.v
 $(B)/2_pdn.odb: flow/pdn.tcl $(FLOW) $(B)/2_floorplan.odb
 	$(call run_stage,2_pdn,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/pdn.tcl)
 
-$(B)/3_place.odb: flow/place.tcl flow/scan.tcl $(FLOW) $(SDC) $(B)/2_pdn.odb
-	$(call run_stage,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl)
+$(B)/3_2_legalized.odb: flow/place.tcl flow/scan.tcl $(FLOW) $(SDC) $(B)/2_pdn.odb
+	$(call run_stage,3_2_legalize,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl)
+	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/3_2_legalize.log
+
+$(B)/3_place.odb: flow/place_repair.tcl $(FLOW) $(SDC) $(B)/3_2_legalized.odb
+	$(call run_stage,3_place,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/place_repair.tcl)
+	@head -n 13 $(B)/reports/3_place_timing.txt
 	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/3_place.log
 
 $(B)/4_cts.odb: flow/cts.tcl $(FLOW) $(SDC) $(B)/3_place.odb
@@ -66,14 +72,16 @@ $(B)/7_eco.odb: flow/eco.tcl $(FLOW) $(SDC) $(B)/6_final.odb
 
 # ---------------------------------------------------------------- floorplan and scan check
 
-check-floorplan: $(B)/3_place.odb
-	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+# CI checks the legalized placement, before timing repair. Set PLACED to check another one.
+PLACED ?= $(B)/3_2_legalized.odb
+check-floorplan: $(PLACED)
+	CHECK_DB=$(PLACED) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 # The check must fail on a placed design with a turned bank, a pin on the wrong edge and a broken chain.
 CASE := $(B)/check-case
-test-check-floorplan: $(B)/3_place.odb
+test-check-floorplan: $(PLACED)
 	@mkdir -p $(CASE)
-	CHECK_DB=$(CASE)/3_place.odb $(OPENROAD) -exit -no_init tests/cases/floorplan_faults.tcl > $(CASE)/make.log 2>&1 \
+	PLACED_DB=$(PLACED) CHECK_DB=$(CASE)/3_place.odb $(OPENROAD) -exit -no_init tests/cases/floorplan_faults.tcl > $(CASE)/make.log 2>&1 \
 		|| { tail -n 20 $(CASE)/make.log; exit 1; }
 	@if CHECK_DB=$(CASE)/3_place.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(CASE)/check.log 2>&1; then \
 		echo "check_floorplan passed a faulty floorplan"; exit 1; fi
@@ -83,11 +91,44 @@ test-check-floorplan: $(B)/3_place.odb
 	@grep "^FAIL" $(CASE)/check.log
 	@echo "check_floorplan failed the faulty floorplan as it should"
 
+# ---------------------------------------------------------------- early sign-off and picture
+
+EARLY_DB ?= $(B)/3_place.odb
+EARLY_OUT ?= $(CURDIR)/build/signoff-early
+early: $(EARLY_DB)
+	signoff run signoff/tte.toml -j $(THREADS) --early $(EARLY_DB) --out $(EARLY_OUT)
+
+# save_image draws without a display through Qt's offscreen platform.
+picture: $(B)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl
+	@echo "picture in runs/place.png"
+
 # ---------------------------------------------------------------- CI
 
+# CI places without timing repair, which takes longer than CI allows. make place adds it.
 ci-place: check-floorplan test-check-floorplan
+	$(MAKE) early EARLY_DB=$(PLACED)
 
 clean-flow:
 	rm -rf $(B)
 
 # ---------------------------------------------------------------- bench, models and sign-off
+
+SIGNOFF ?= signoff
+CONFIG := signoff/tte.toml
+
+.PHONY: bench model ci ci-signoff
+
+# specification checks and the testbench on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# Murphi models of the ordering rules (outside CI)
+model:
+	$(MAKE) -C model
+
+ci-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-ci
+
+ci: ci-signoff ci-place
+	$(SIGNOFF) run $(CONFIG) --early $(B)/3_place.odb --out build/signoff-ci-early

@@ -519,13 +519,15 @@ Each reset is asserted asynchronously and released in its own domain through a t
      - What a reset of this domain alone does
    * - ``core_rst_n``
      - 20 ns, with ``core_clk``, ``ring_clk`` and every ``rx_lclkN`` running
-     - Clears the core and every register. ``tlp_in_ready``, ``tlp_in_np_ok``, ``tlp_in_cpl_ok``, ``tlp_out_valid`` and every ``tx_laneN_valid`` are 0 from the second ``core_clk`` edge after assertion, and lane data is idle. The receive lanes discard what arrives. Ring accesses are answered with error. Two to eight core cycles after release ``tlp_in_ready`` rises, an alignment beat is sent and a link reset starts. Tags stay quarantined for 2T
+     - Clears the core and every register. ``tlp_in_ready``, ``tlp_in_np_ok``, ``tlp_in_cpl_ok`` and ``tlp_out_valid`` fall as soon as it is asserted, so no PCIe transfer takes place on any edge after assertion. Every ``tx_laneN_valid`` is 0, and lane data idle, from the second ``core_clk`` edge after assertion, so a T-PDU being sent is cut. The receive lanes discard what arrives. Ring accesses are answered with error. Two to eight core cycles after release ``tlp_in_ready`` rises, an alignment beat is sent and a link reset starts. Tags stay quarantined for 2T
    * - ``ring_rst_n``
      - 20 ns, with ``ring_clk`` and ``core_clk`` running
-     - Clears the ring slice. ``ring_out_valid`` is 0 until release. Registers in the core keep their values. An access in flight is lost without a response, and a write in it may or may not take effect
+     - Clears the ring slice. ``ring_out_valid`` is 0 from the first ``ring_clk`` edge after assertion until release, so a frame being sent is cut and the ring master discards a frame of one word. Registers in the core keep their values. An access in flight is lost without a response, and a write in it may or may not take effect
    * - ``rx_laneN_rst_n``
      - 8 cycles of ``rx_lclkN``, with ``core_clk`` running
      - Clears lane N's capture logic and blocks its writes. The core flushes all four lane FIFOs, realigns on the next alignment beat and starts a link reset. The lane's FIFO write pointer keeps its value, so no pointer jump reaches the core
+
+A reset ends for the block when its synchronizer releases it, on the second edge of its own clock after the pin rises. The first transfer after a reset can come in the next cycle. On ``tlp_in`` it simply waits for ``tlp_in_ready``. The ring has no back-pressure, so the ring master must start no frame before the third ``ring_clk`` edge after ``ring_rst_n`` rises, and a frame that starts earlier may be lost.
 
 Resets may overlap in any combination. A lane reset that overlaps a core reset also clears that lane's write pointer, which is how the pointers get a known value at power-up. Every reset must be asserted at power-up.
 

@@ -131,6 +131,19 @@ module tte
 
     assign core_reset_level = ~core_rst_n_sync;
 
+    // PCIe handshake outputs
+    // The units see the reset one register later, so these outputs are gated by the synchronizer
+    // itself. That way no transfer is offered or taken on the first edge after core_rst_n falls.
+    logic ingress_ready;
+    logic ingress_np_ok;
+    logic ingress_cpl_ok;
+    logic egress_valid;
+
+    assign tlp_in_ready  = ingress_ready & core_rst_n_sync;
+    assign tlp_in_np_ok  = ingress_np_ok & core_rst_n_sync;
+    assign tlp_in_cpl_ok = ingress_cpl_ok & core_rst_n_sync;
+    assign tlp_out_valid = egress_valid & core_rst_n_sync;
+
     // core reset distribution
     // Each unit takes its synchronous reset from a register of its own, kept apart in synthesis, so
     // that the reset of 20,000 flops has a whole cycle to fan out inside each unit.
@@ -264,13 +277,13 @@ module tte
         .clk                    (core_clk_root),
         .rst_n                  (core_rst_n_ingress),
         .tlp_in_valid           (tlp_in_valid),
-        .tlp_in_ready           (tlp_in_ready),
+        .tlp_in_ready           (ingress_ready),
         .tlp_in_sop             (tlp_in_sop),
         .tlp_in_eop             (tlp_in_eop),
         .tlp_in_hdr             (tlp_in_hdr),
         .tlp_in_data            (tlp_in_data),
-        .tlp_in_np_ok           (tlp_in_np_ok),
-        .tlp_in_cpl_ok          (tlp_in_cpl_ok),
+        .tlp_in_np_ok           (ingress_np_ok),
+        .tlp_in_cpl_ok          (ingress_cpl_ok),
         .tag_free_count         (tag_free_count),
         .tag_quarantine         (tag_quarantine),
         .tag_take_pending       (tag_alloc_take),
@@ -749,7 +762,7 @@ module tte
         .credit_free_valid   (credit_free_valid),
         .credit_free_class   (credit_free_class),
         .credit_free_cport   (credit_free_cport),
-        .tlp_out_valid       (tlp_out_valid),
+        .tlp_out_valid       (egress_valid),
         .tlp_out_ready       (tlp_out_ready),
         .tlp_out_sop         (tlp_out_sop),
         .tlp_out_eop         (tlp_out_eop),

@@ -1,0 +1,376 @@
+// Far-end engine at T-PDU level, the peer of tte on its four lanes
+module tte_far_end
+    import tte_model::*;
+(
+    input  logic        tx_lclk0,
+    input  logic        tx_lclk1,
+    input  logic        tx_lclk2,
+    input  logic        tx_lclk3,
+    input  logic [31:0] tx_lane0_data,
+    input  logic [31:0] tx_lane1_data,
+    input  logic [31:0] tx_lane2_data,
+    input  logic [31:0] tx_lane3_data,
+    input  logic        tx_lane0_valid,
+    input  logic        tx_lane1_valid,
+    input  logic        tx_lane2_valid,
+    input  logic        tx_lane3_valid,
+    input  logic        rx_lclk0,
+    input  logic        rx_lclk1,
+    input  logic        rx_lclk2,
+    input  logic        rx_lclk3,
+    output logic [31:0] rx_lane0_data,
+    output logic [31:0] rx_lane1_data,
+    output logic [31:0] rx_lane2_data,
+    output logic [31:0] rx_lane3_data,
+    output logic        rx_lane0_valid,
+    output logic        rx_lane1_valid,
+    output logic        rx_lane2_valid,
+    output logic        rx_lane3_valid
+);
+
+    // knobs set by the tests
+    int     gap_percent = 0;
+    int     credit_idle = 4;
+    int     request_first = 0;
+    bit     core_reset_mark = 0;
+    longint core_reset_cycle = 0;
+    bit     expect_align_first = 1;
+    bit     armed = 0;
+
+    // transmit lane counters
+    longint tx_lane_cycles = 0;
+    longint tx_align_beats = 0;
+    longint tx_beats = 0;
+    longint tx_headers = 0;
+    longint header_cycles [$];
+    longint align_cycles [$];
+
+    // receive lane counters
+    longint rx_align_beats = 0;
+    longint rx_lane_cycles = 0;
+    realtime rx_align_times [$];
+    realtime rx_idle_times [$];
+    longint  rx_align_cycles [$];
+    longint  rx_completion_cycles [$];
+    realtime rx_completion_times [$];
+
+    // ------------------------------------------------------------------
+    // transmit lanes
+    pdu_c   current;
+    int     beats_left = 0;
+    bit     previous_align = 0;
+    longint align_age = 0;
+    bit     reset_during_pdu = 0;
+    bit     finished = 0;
+
+    always @(posedge tx_lclk0)
+        tx_lane_cycles++;
+
+    // sampled mid-cycle once the power-up reset has acted
+    always @(negedge tx_lclk0)
+        if (armed)
+            sample_transmit();
+
+    task automatic sample_transmit();
+        logic [3:0]   valid = '0;
+        logic [127:0] beat = '0;
+        logic [31:0]  words [4] = '{default: 0};
+
+        valid = {tx_lane3_valid, tx_lane2_valid, tx_lane1_valid, tx_lane0_valid};
+        words[0] = tx_lane0_data;
+        words[1] = tx_lane1_data;
+        words[2] = tx_lane2_data;
+        words[3] = tx_lane3_data;
+        beat = {tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data};
+
+        if (tx_lclk1 || tx_lclk2 || tx_lclk3)
+            fail("transmit lane clocks are not in phase with tx_lclk0");
+        // the first sample after an edge in reset
+        if (core_reset_mark && cycle > core_reset_cycle) begin
+            reset_during_pdu = current != null;
+            expect_align_first = 1;
+            core_reset_mark = 0;
+        end
+
+        align_age++;
+        sb.tx_align_age = align_age;
+        sb.tx_busy = current != null;
+
+        if (valid != 4'b0000 && valid != 4'b1111) begin
+            fail($sformatf("transmit lanes disagree on valid: %b", valid));
+        end else if (valid == 4'b0000) begin
+            int align_words = 0;
+            int idle_words = 0;
+            align_words = 0;
+            idle_words = 0;
+            for (int n = 0; n < 4; n++) begin
+                if (words[n] == ALIGN_WORD)
+                    align_words++;
+                else if (words[n] == 0)
+                    idle_words++;
+            end
+            if (idle_words != 4 && align_words != 4)
+                fail($sformatf("transmit lanes send neither idle nor an alignment beat: %h", beat));
+            if (align_words == 4) begin
+                tx_align_beats++;
+                align_cycles.push_back(tx_lane_cycles);
+                if (current != null) begin
+                    if (!reset_during_pdu)
+                        fail($sformatf("alignment beat inside an unfinished %s", current.describe()));
+                    current = null;
+                end
+                reset_during_pdu = 0;
+                align_age = 0;
+                expect_align_first = 0;
+                previous_align = 1;
+                sb.latency_beat(0, null, cycle);
+            end
+        end else begin
+            tx_beats++;
+            if (expect_align_first)
+                fail("first beat after a core reset is not an alignment beat");
+            expect_align_first = 0;
+            if (current == null) begin
+                pdu_c pdu;
+                pdu = new;
+                pdu.from_header(beat);
+                pdu.header_cycle = cycle;
+                tx_headers++;
+                if (pdu.typ == PDU_POSTED)
+                    header_cycles.push_back(tx_lane_cycles);
+                if (align_age > 1024 + 24)
+                    fail($sformatf("no alignment beat for %0d lane cycles", align_age));
+                if (pdu.typ == PDU_LINK_RESET && !previous_align)
+                    fail("link-reset T-PDU without an alignment beat just before it");
+                if (pdu.typ == 0 || pdu.typ == 7)
+                    fail($sformatf("engine sent T-PDU type %0d", pdu.typ));
+                if (pdu.typ >= PDU_POSTED && pdu.typ <= PDU_CREDIT_INIT && pdu.header() != beat)
+                    fail($sformatf("header beat %h has bits set that its type does not define", beat));
+                if (pdu.beats != pdu.body_beats())
+                    fail($sformatf("%s announces %0d data beats, its length needs %0d", pdu.describe(), pdu.beats, pdu.body_beats()));
+                current = pdu;
+                beats_left = pdu.beats;
+                if (sb.latency_piece != null) begin
+                    piece_c head;
+                    head = null;
+                    if (pdu.typ == PDU_POSTED && sb.posted_q[pdu.cport].size() != 0)
+                        head = sb.posted_q[pdu.cport][0];
+                    sb.latency_beat(1, head, cycle);
+                end
+            end else begin
+                current.data_beats.push_back(beat);
+                beats_left--;
+            end
+            previous_align = 0;
+            finished = current != null;
+            if (finished && beats_left <= 0) begin
+                current.take_data();
+                sb.far_take(current);
+                current = null;
+            end
+        end
+        finished = current == null;
+        if (align_age > 1024 + 24 && finished && align_age % 64 == 0)
+            fail($sformatf("idle lanes without an alignment beat for %0d lane cycles", align_age));
+    endtask
+
+    // ------------------------------------------------------------------
+    // receive lanes, one schedule replayed on each lane's own clock
+    typedef struct packed {
+        logic        valid;
+        logic [31:0] data;
+    } word_t;
+
+    word_t  lane_q [4][$];
+    logic [128:0] sending [$];
+    longint rx_align_age = 0;
+    longint idle_since_header = 0;
+    longint order = 0;
+    int     pick_turn = 0;
+
+    function automatic void queue_pdu(pdu_c pdu);
+        sb.far_credit_field(pdu);
+        pdu.order = order;
+        note($sformatf("far end sends %s, credit %0d/%0d=%0d", pdu.describe(), pdu.credit_class, pdu.credit_cport, pdu.credit_total));
+        sending.push_back({1'b1, pdu.header()});
+        foreach (pdu.data_beats[k])
+            sending.push_back({1'b1, pdu.data_beats[k]});
+        idle_since_header = 0;
+    endfunction
+
+    function automatic void push_beat(logic valid, logic [127:0] beat);
+        for (int n = 0; n < 4; n++)
+            lane_q[n].push_back({valid, beat[32 * n +: 32]});
+    endfunction
+
+    // start a link reset from this end
+    function automatic void start_link_reset();
+        sb.far_in_link_reset = 1;
+        sb.far_need_align = 1;
+        sb.far_need_link_reset = 1;
+        sb.far_need_init = 1;
+        sb.far_init_sent = 0;
+        sb.engine_init_seen = 0;
+        sb.engine_up = 0;
+        sb.engine_link_reset_seen = 0;
+        sb.far_link_reset_sent = 0;
+        for (int k = 0; k < 2; k++)
+            for (int c = 0; c < 16; c++)
+                sb.freed_since[k][c] = 0;
+    endfunction
+
+    function automatic int pick_request();
+        bit busy [2][16] = '{default: '{default: 0}};
+        for (int i = 0; i < sb.far_send_q.size(); i++) begin
+            far_request_c request = sb.far_send_q[i];
+            int k = request.posted ? 0 : 1;
+            if (!busy[0][request.cport] && !busy[1][request.cport] && sb.far_may_send(request))
+                return i;
+            busy[k][request.cport] = 1;
+        end
+        return -1;
+    endfunction
+
+    function automatic int pick_answer();
+        for (int i = 0; i < sb.answers.size(); i++)
+            if (sb.answers[i].ready_cycle <= rx_cycle)
+                return i;
+        return -1;
+    endfunction
+
+    function automatic void schedule();
+        int request_index = 0;
+        int answer_index = 0;
+
+        rx_align_age++;
+        idle_since_header++;
+
+        if (sending.size() != 0) begin
+            int draw = $urandom_range(99);
+            if (draw < gap_percent) begin
+                push_beat(0, '0);
+                return;
+            end
+            push_beat(1, sending.pop_front());
+            return;
+        end
+
+        if (sb.far_need_align || rx_align_age >= 1024) begin
+            push_beat(0, {4{ALIGN_WORD}});
+            rx_align_age = 0;
+            rx_align_beats++;
+            rx_align_times.push_back($realtime);
+            rx_align_cycles.push_back(rx_cycle);
+            sb.far_need_align = 0;
+            return;
+        end
+
+        if (sb.far_need_link_reset) begin
+            pdu_c pdu = new;
+            pdu.typ = PDU_LINK_RESET;
+            pdu.body = new;
+            sb.far_need_link_reset = 0;
+            sb.far_link_reset_sent = 1;
+            queue_pdu(pdu);
+            push_beat(1, sending.pop_front()[127:0]);
+            return;
+        end
+
+        // credit init once the engine's link-reset T-PDU is in
+        if (sb.far_need_init && sb.far_link_reset_sent && sb.engine_link_reset_seen) begin
+            pdu_c pdu = sb.far_init_pdu();
+            sb.far_need_init = 0;
+            queue_pdu(pdu);
+            push_beat(1, sending.pop_front()[127:0]);
+            return;
+        end
+
+        request_index = pick_request();
+        answer_index = pick_answer();
+        if (request_index >= 0 && (answer_index < 0 || request_first != 0 || pick_turn[0])) begin
+            far_request_c request = sb.far_send_q[request_index];
+            pdu_c pdu;
+            sb.far_send_q.delete(request_index);
+            order++;
+            pdu = sb.far_request_pdu(request, order);
+            queue_pdu(pdu);
+            pick_turn++;
+            push_beat(1, sending.pop_front()[127:0]);
+            return;
+        end
+        if (answer_index >= 0) begin
+            answer_c answer = sb.answers[answer_index];
+            sb.answers.delete(answer_index);
+            order++;
+            sb.answer_sent(answer, order);
+            if (!answer.stale) begin
+                rx_completion_cycles.push_back(rx_cycle);
+                rx_completion_times.push_back($realtime);
+            end
+            queue_pdu(answer.pdu);
+            pick_turn++;
+            push_beat(1, sending.pop_front()[127:0]);
+            return;
+        end
+
+        if (sb.far_credit_changed() && idle_since_header >= credit_idle && !sb.far_in_link_reset) begin
+            pdu_c pdu = new;
+            pdu.typ = PDU_CREDIT;
+            pdu.body = new;
+            queue_pdu(pdu);
+            push_beat(1, sending.pop_front()[127:0]);
+            return;
+        end
+
+        rx_idle_times.push_back($realtime);
+        push_beat(0, '0);
+    endfunction
+
+    initial begin
+        rx_lane0_valid = 0;
+        rx_lane1_valid = 0;
+        rx_lane2_valid = 0;
+        rx_lane3_valid = 0;
+        rx_lane0_data = '0;
+        rx_lane1_data = '0;
+        rx_lane2_data = '0;
+        rx_lane3_data = '0;
+    end
+
+    // data changes 0.2 ns after the rising lane clock, inside the 100 to 450 ps window
+    always @(posedge rx_lclk0) begin
+        word_t word;
+        rx_cycle++;
+        rx_lane_cycles++;
+        schedule();
+        word = lane_q[0].size() != 0 ? lane_q[0].pop_front() : '0;
+        #0.2;
+        rx_lane0_valid = word.valid;
+        rx_lane0_data = word.data;
+    end
+
+    always @(posedge rx_lclk1) begin
+        word_t word;
+        word = lane_q[1].size() != 0 ? lane_q[1].pop_front() : '0;
+        #0.2;
+        rx_lane1_valid = word.valid;
+        rx_lane1_data = word.data;
+    end
+
+    always @(posedge rx_lclk2) begin
+        word_t word;
+        word = lane_q[2].size() != 0 ? lane_q[2].pop_front() : '0;
+        #0.2;
+        rx_lane2_valid = word.valid;
+        rx_lane2_data = word.data;
+    end
+
+    always @(posedge rx_lclk3) begin
+        word_t word;
+        word = lane_q[3].size() != 0 ? lane_q[3].pop_front() : '0;
+        #0.2;
+        rx_lane3_valid = word.valid;
+        rx_lane3_data = word.data;
+    end
+
+endmodule

@@ -1,0 +1,187 @@
+// Register ring master and the downstream end of the ring
+module tte_ring_master
+    import tte_model::*;
+(
+    input  logic        ring_clk,
+    input  logic        ring_rst_n,
+    output logic        ring_in_valid,
+    output logic [15:0] ring_in_data,
+    input  logic        ring_out_valid,
+    input  logic [15:0] ring_out_data
+);
+
+    localparam int OP_READ  = 1;
+    localparam int OP_WRITE = 2;
+    localparam int RING_NONE  = 0;
+    localparam int RING_OK    = 1;
+    localparam int RING_ERROR = 2;
+
+    typedef struct packed {
+        logic [15:0] command;
+        logic [15:0] data;
+    } frame_t;
+
+    frame_t frames [$];
+    logic [15:0] first_word = '0;
+    bit     have_first = 0;
+    bit     busy = 0;
+    int     ring_cycles = 0;
+    int     responses = 0;
+
+    initial begin
+        ring_in_valid = 0;
+        ring_in_data = '0;
+    end
+
+    int     reset_edges = 0;
+
+    always @(posedge ring_clk) begin
+        ring_cycles++;
+        reset_edges = ring_rst_n ? 0 : reset_edges + 1;
+    end
+
+    // a reset may cut a frame short
+    always @(negedge ring_clk) begin
+        if (!ring_rst_n && reset_edges >= 1 && ring_out_valid)
+            fail("ring_out_valid during ring reset");
+        if (!ring_rst_n) begin
+            have_first = 0;
+        end else if (ring_out_valid) begin
+            if (have_first) begin
+                frames.push_back({first_word, ring_out_data});
+                have_first = 0;
+            end else begin
+                first_word = ring_out_data;
+                have_first = 1;
+            end
+        end else if (have_first) begin
+            fail($sformatf("ring frame of one word: %h", first_word));
+            have_first = 0;
+        end
+    end
+
+    task automatic drive_frame(logic [15:0] command, logic [15:0] data);
+        @(negedge ring_clk);
+        ring_in_valid = 1;
+        ring_in_data = command;
+        @(negedge ring_clk);
+        ring_in_data = data;
+        @(negedge ring_clk);
+        ring_in_valid = 0;
+        ring_in_data = '0;
+    endtask
+
+    // one access to this slice; status RING_NONE when nothing came back
+    task automatic access(input int op, input int address, input logic [15:0] value,
+                          output int status, output logic [15:0] data, input int wait_cycles = 120);
+        frame_t frame;
+        int     start = 0;
+        wait (!busy);
+        busy = 1;
+        frames.delete();
+        drive_frame({2'(op), 2'b00, 4'h0, 8'(address)}, value);
+        start = ring_cycles;
+        status = RING_NONE;
+        data = '0;
+        while (ring_cycles - start < wait_cycles && frames.size() == 0)
+            @(negedge ring_clk);
+        if (frames.size() != 0) begin
+            frame = frames.pop_front();
+            status = int'(frame.command[13:12]);
+            data = frame.data;
+            responses++;
+            if (frame.command[15:14] != 2'(op) || frame.command[7:0] != 8'(address) || frame.command[11:8] != 0)
+                fail($sformatf("ring response %h does not match request op %0d address %h", frame.command, op, address));
+            if (status == RING_OK && op == OP_WRITE && data != value)
+                fail($sformatf("ring write response carries %h, written %h", data, value));
+            if (status != RING_OK && status != RING_ERROR)
+                fail($sformatf("ring response with status %0d", status));
+        end
+        note($sformatf("ring access op %0d address %h data %h: status %0d data %h", op, address, value, status, data));
+        busy = 0;
+    endtask
+
+    // write, retried while the core answers with error
+    task automatic write(int address, logic [15:0] value, int tries = 40);
+        int status = 0;
+        logic [15:0] data = '0;
+        for (int i = 0; i < tries; i++) begin
+            access(OP_WRITE, address, value, status, data);
+            if (status == RING_OK) begin
+                sb.regs.write(address, value);
+                return;
+            end
+        end
+        fail($sformatf("ring write of %h to %h not answered with OK", value, address));
+    endtask
+
+    task automatic read(int address, output logic [15:0] data);
+        int status = 0;
+        access(OP_READ, address, 16'h0, status, data);
+        if (status != RING_OK)
+            fail($sformatf("ring read of %h answered with status %0d", address, status));
+        else if (sb.regs.read(address) >= 0 && int'(data) != sb.regs.read(address))
+            fail($sformatf("register %h reads %h, expected %h", address, data, sb.regs.read(address)));
+    endtask
+
+    // a frame for another slice passes with its hop lowered, a response passes unchanged
+    task automatic forward_check();
+        frame_t frame;
+        int     start = 0;
+        wait (!busy);
+        busy = 1;
+        frames.delete();
+        drive_frame({2'(OP_READ), 2'b00, 4'h3, 8'h00}, 16'hA5A5);
+        start = ring_cycles;
+        while (ring_cycles - start < 8 && frames.size() == 0)
+            @(negedge ring_clk);
+        if (frames.size() == 0)
+            fail("request for another slice was not forwarded");
+        else if (frames[0] != {2'(OP_READ), 2'b00, 4'h2, 8'h00, 16'hA5A5})
+            fail($sformatf("request for another slice forwarded as %h", frames[0]));
+        frames.delete();
+        drive_frame({2'(OP_WRITE), 2'b10, 4'h0, 8'h44}, 16'h1234);
+        start = ring_cycles;
+        while (ring_cycles - start < 8 && frames.size() == 0)
+            @(negedge ring_clk);
+        if (frames.size() == 0)
+            fail("response from another slice was not forwarded");
+        else if (frames[0] != {2'(OP_WRITE), 2'b10, 4'h0, 8'h44, 16'h1234})
+            fail($sformatf("response from another slice forwarded as %h", frames[0]));
+        frames.delete();
+        busy = 0;
+    endtask
+
+    // a second request while one is in flight is answered with error at once and not performed
+    task automatic second_request_check();
+        frame_t first;
+        frame_t second;
+        int     start = 0;
+        wait (!busy);
+        busy = 1;
+        frames.delete();
+        drive_frame({2'(OP_READ), 2'b00, 4'h0, 8'h00}, 16'h0);
+        drive_frame({2'(OP_WRITE), 2'b00, 4'h0, 8'h05}, 16'hBEEF);
+        start = ring_cycles;
+        while (ring_cycles - start < 120 && frames.size() < 2)
+            @(negedge ring_clk);
+        if (frames.size() < 2) begin
+            fail($sformatf("two requests in flight gave %0d responses", frames.size()));
+        end else begin
+            if (frames[0].command[7:0] == 8'h05) begin
+                second = frames[0];
+                first = frames[1];
+            end else begin
+                first = frames[0];
+                second = frames[1];
+            end
+            if (first.command[13:12] != 2'(RING_OK) || first.data != 16'h7E01)
+                fail($sformatf("first of two requests answered %h %h", first.command, first.data));
+            if (second.command[13:12] != 2'(RING_ERROR))
+                fail($sformatf("second request in flight answered %h, expected error", second.command));
+        end
+        frames.delete();
+        busy = 0;
+    endtask
+
+endmodule

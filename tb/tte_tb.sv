@@ -1,0 +1,1252 @@
+// Self-checking top-level testbench of tte
+module tte_tb;
+    import tte_model::*;
+
+    // clocks and resets
+    logic        core_clk = 0;
+    logic        ring_clk = 0;
+    logic        scan_clk = 0;
+    logic        rx_lclk0 = 0;
+    logic        rx_lclk1 = 0;
+    logic        rx_lclk2 = 0;
+    logic        rx_lclk3 = 0;
+    logic        core_rst_n = 0;
+    logic        ring_rst_n = 0;
+    logic [3:0]  rx_rst_n = 4'b0000;
+
+    logic        test_mode = 0;
+    logic        scan_en = 0;
+    logic [15:0] scan_in = '0;
+    logic [15:0] scan_out = '0;
+
+    logic        ring_in_valid = '0;
+    logic [15:0] ring_in_data = '0;
+    logic        ring_out_valid = '0;
+    logic [15:0] ring_out_data = '0;
+
+    logic         tlp_in_valid = '0;
+    logic         tlp_in_ready = '0;
+    logic         tlp_in_sop = '0;
+    logic         tlp_in_eop = '0;
+    logic [127:0] tlp_in_hdr = '0;
+    logic [127:0] tlp_in_data = '0;
+    logic         tlp_in_np_ok = '0;
+    logic         tlp_in_cpl_ok = '0;
+    logic         tlp_out_valid = '0;
+    logic         tlp_out_ready = '0;
+    logic         tlp_out_sop = '0;
+    logic         tlp_out_eop = '0;
+    logic [127:0] tlp_out_hdr = '0;
+    logic [127:0] tlp_out_data = '0;
+    logic         tlp_out_np_ok = '0;
+
+    logic [31:0] tx_lane0_data = '0;
+    logic [31:0] tx_lane1_data = '0;
+    logic [31:0] tx_lane2_data = '0;
+    logic [31:0] tx_lane3_data = '0;
+    logic        tx_lane0_valid = '0;
+    logic        tx_lane1_valid = '0;
+    logic        tx_lane2_valid = '0;
+    logic        tx_lane3_valid = '0;
+    logic        tx_lclk0 = '0;
+    logic        tx_lclk1 = '0;
+    logic        tx_lclk2 = '0;
+    logic        tx_lclk3 = '0;
+    logic [31:0] rx_lane0_data = '0;
+    logic [31:0] rx_lane1_data = '0;
+    logic [31:0] rx_lane2_data = '0;
+    logic [31:0] rx_lane3_data = '0;
+    logic        rx_lane0_valid = '0;
+    logic        rx_lane1_valid = '0;
+    logic        rx_lane2_valid = '0;
+    logic        rx_lane3_valid = '0;
+
+    tte dut (
+        .core_clk       (core_clk),
+        .core_rst_n     (core_rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .scan_clk       (scan_clk),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .tlp_in_valid   (tlp_in_valid),
+        .tlp_in_ready   (tlp_in_ready),
+        .tlp_in_sop     (tlp_in_sop),
+        .tlp_in_eop     (tlp_in_eop),
+        .tlp_in_hdr     (tlp_in_hdr),
+        .tlp_in_data    (tlp_in_data),
+        .tlp_in_np_ok   (tlp_in_np_ok),
+        .tlp_in_cpl_ok  (tlp_in_cpl_ok),
+        .tlp_out_valid  (tlp_out_valid),
+        .tlp_out_ready  (tlp_out_ready),
+        .tlp_out_sop    (tlp_out_sop),
+        .tlp_out_eop    (tlp_out_eop),
+        .tlp_out_hdr    (tlp_out_hdr),
+        .tlp_out_data   (tlp_out_data),
+        .tlp_out_np_ok  (tlp_out_np_ok),
+        .tx_lane0_data  (tx_lane0_data),
+        .tx_lane0_valid (tx_lane0_valid),
+        .tx_lclk0       (tx_lclk0),
+        .tx_lane1_data  (tx_lane1_data),
+        .tx_lane1_valid (tx_lane1_valid),
+        .tx_lclk1       (tx_lclk1),
+        .tx_lane2_data  (tx_lane2_data),
+        .tx_lane2_valid (tx_lane2_valid),
+        .tx_lclk2       (tx_lclk2),
+        .tx_lane3_data  (tx_lane3_data),
+        .tx_lane3_valid (tx_lane3_valid),
+        .tx_lclk3       (tx_lclk3),
+        .rx_lane0_data  (rx_lane0_data),
+        .rx_lane0_valid (rx_lane0_valid),
+        .rx_lclk0       (rx_lclk0),
+        .rx_lane0_rst_n (rx_rst_n[0]),
+        .rx_lane1_data  (rx_lane1_data),
+        .rx_lane1_valid (rx_lane1_valid),
+        .rx_lclk1       (rx_lclk1),
+        .rx_lane1_rst_n (rx_rst_n[1]),
+        .rx_lane2_data  (rx_lane2_data),
+        .rx_lane2_valid (rx_lane2_valid),
+        .rx_lclk2       (rx_lclk2),
+        .rx_lane2_rst_n (rx_rst_n[2]),
+        .rx_lane3_data  (rx_lane3_data),
+        .rx_lane3_valid (rx_lane3_valid),
+        .rx_lclk3       (rx_lclk3),
+        .rx_lane3_rst_n (rx_rst_n[3])
+    );
+
+    tte_host u_host (
+        .core_clk      (core_clk),
+        .tlp_in_valid  (tlp_in_valid),
+        .tlp_in_ready  (tlp_in_ready),
+        .tlp_in_sop    (tlp_in_sop),
+        .tlp_in_eop    (tlp_in_eop),
+        .tlp_in_hdr    (tlp_in_hdr),
+        .tlp_in_data   (tlp_in_data),
+        .tlp_in_np_ok  (tlp_in_np_ok),
+        .tlp_in_cpl_ok (tlp_in_cpl_ok),
+        .tlp_out_valid (tlp_out_valid),
+        .tlp_out_ready (tlp_out_ready),
+        .tlp_out_sop   (tlp_out_sop),
+        .tlp_out_eop   (tlp_out_eop),
+        .tlp_out_hdr   (tlp_out_hdr),
+        .tlp_out_data  (tlp_out_data),
+        .tlp_out_np_ok (tlp_out_np_ok)
+    );
+
+    tte_far_end u_far (
+        .tx_lclk0       (tx_lclk0),
+        .tx_lclk1       (tx_lclk1),
+        .tx_lclk2       (tx_lclk2),
+        .tx_lclk3       (tx_lclk3),
+        .tx_lane0_data  (tx_lane0_data),
+        .tx_lane1_data  (tx_lane1_data),
+        .tx_lane2_data  (tx_lane2_data),
+        .tx_lane3_data  (tx_lane3_data),
+        .tx_lane0_valid (tx_lane0_valid),
+        .tx_lane1_valid (tx_lane1_valid),
+        .tx_lane2_valid (tx_lane2_valid),
+        .tx_lane3_valid (tx_lane3_valid),
+        .rx_lclk0       (rx_lclk0),
+        .rx_lclk1       (rx_lclk1),
+        .rx_lclk2       (rx_lclk2),
+        .rx_lclk3       (rx_lclk3),
+        .rx_lane0_data  (rx_lane0_data),
+        .rx_lane1_data  (rx_lane1_data),
+        .rx_lane2_data  (rx_lane2_data),
+        .rx_lane3_data  (rx_lane3_data),
+        .rx_lane0_valid (rx_lane0_valid),
+        .rx_lane1_valid (rx_lane1_valid),
+        .rx_lane2_valid (rx_lane2_valid),
+        .rx_lane3_valid (rx_lane3_valid)
+    );
+
+    tte_ring_master u_ring (
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data)
+    );
+
+    // ------------------------------------------------------------------
+    // clocks
+    realtime core_period = 0.909;
+    realtime rx_period [4] = '{0.9088, 0.9088, 0.9088, 0.9088};
+    realtime rx_phase [4] = '{0.11, 0.37, 0.52, 0.73};
+    string   test_name = "workload";
+    int      seed = 1;
+
+    initial begin
+        real value = 0;
+        if ($value$plusargs("period_ns=%f", value))
+            core_period = value;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        if ($test$plusargs("verbose"))
+            verbose = 1;
+        void'($urandom(seed));
+        // lane clocks 300 ppm faster than core_clk
+        if (test_name == "align")
+            for (int n = 0; n < 4; n++)
+                rx_period[n] = core_period / 1.0003;
+    end
+
+    always #(core_period / 2) core_clk = ~core_clk;
+    always #2.5 ring_clk = ~ring_clk;
+
+    initial begin
+        #(rx_phase[0]);
+        forever #(rx_period[0] / 2) rx_lclk0 = ~rx_lclk0;
+    end
+
+    initial begin
+        #(rx_phase[1]);
+        forever #(rx_period[1] / 2) rx_lclk1 = ~rx_lclk1;
+    end
+
+    initial begin
+        #(rx_phase[2]);
+        forever #(rx_period[2] / 2) rx_lclk2 = ~rx_lclk2;
+    end
+
+    initial begin
+        #(rx_phase[3]);
+        forever #(rx_period[3] / 2) rx_lclk3 = ~rx_lclk3;
+    end
+
+    // ------------------------------------------------------------------
+    // monitors
+    int      core_reset_edges = 0;
+    realtime core_reset_time = 0;
+    longint  release_cycle = -1;
+    bit      ready_rise_checked = 1;
+    bit      quarantine_checked = 1;
+    int      link_resets_started = 0;
+
+    always @(posedge core_clk) begin
+        cycle++;
+        if (!core_rst_n)
+            core_reset_edges++;
+        else
+            core_reset_edges = 0;
+        sb.latency_tick(cycle);
+    end
+
+    always @(negedge core_clk) begin
+        logic [131:0] lanes = '0;
+        lanes = {tx_lane3_valid, tx_lane2_valid, tx_lane1_valid, tx_lane0_valid,
+                 tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data};
+        if (!core_rst_n && core_reset_edges >= 1) begin
+            if (tlp_in_ready || tlp_in_np_ok || tlp_in_cpl_ok || tlp_out_valid)
+                fail($sformatf("PCIe stream outputs not idle %0d edges into core reset (asserted at %0.3f ns): ready %0d np_ok %0d cpl_ok %0d tlp_out_valid %0d",
+                               core_reset_edges, core_reset_time, tlp_in_ready, tlp_in_np_ok, tlp_in_cpl_ok, tlp_out_valid));
+            if (lanes != 0)
+                fail($sformatf("transmit lanes not idle %0d edges into core reset (asserted at %0.3f ns): %h",
+                               core_reset_edges, core_reset_time, lanes));
+        end
+        if (core_rst_n && release_cycle >= 0) begin
+            if (!ready_rise_checked && tlp_in_ready) begin
+                ready_rise_checked = 1;
+                if (cycle - release_cycle < 2 || cycle - release_cycle > 9)
+                    fail($sformatf("tlp_in_ready rose %0d core cycles after core reset release", cycle - release_cycle));
+            end
+            if (!ready_rise_checked && cycle - release_cycle > 9) begin
+                ready_rise_checked = 1;
+                fail("tlp_in_ready still low 9 core cycles after core reset release");
+            end
+            if (!quarantine_checked && tlp_in_np_ok) begin
+                quarantine_checked = 1;
+                if (cycle - release_cycle < 384)
+                    fail($sformatf("tlp_in_np_ok rose %0d core cycles after core reset, before four timeout ticks", cycle - release_cycle));
+            end
+            if ($isunknown({tlp_in_ready, tlp_in_np_ok, tlp_in_cpl_ok, tlp_out_valid, lanes, ring_out_valid}))
+                fail("control output unknown after reset");
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // reset tasks
+    task automatic core_reset_pulse(realtime length);
+        core_rst_n = 0;
+        core_reset_time = $realtime;
+        sb.core_reset();
+        u_host.core_reset();
+        u_host.in_reset = 1;
+        u_far.core_reset_mark = 1;
+        u_far.core_reset_cycle = cycle;
+        sb.link_resets_seen = 0;
+        link_resets_started = 0;
+        #(length);
+        core_rst_n = 1;
+        u_host.in_reset = 0;
+        release_cycle = cycle;
+        ready_rise_checked = 0;
+        quarantine_checked = 0;
+        link_resets_started = 1;
+    endtask
+
+    task automatic lane_reset_pulse(int lane, int lane_cycles);
+        int seen_before = sb.link_resets_seen;
+        sb.loss_window = 1;
+        sb.mark_far_losses();
+        sb.mark_read_losses();
+        for (int c = 0; c < 6; c++)
+            if (c != CNT_UNSUPPORTED && c != CNT_UNMATCHED)
+                sb.count_exact[c] = 0;
+        rx_rst_n[lane] = 0;
+        note($sformatf("lane %0d reset for %0d lane cycles", lane, lane_cycles));
+        #(lane_cycles * rx_period[lane]);
+        rx_rst_n[lane] = 1;
+        link_resets_started++;
+        wait_link_reset_start(300, seen_before);
+    endtask
+
+    task automatic wait_link_reset_start(int limit, int seen_before);
+        longint start = cycle;
+        while (sb.link_resets_seen == seen_before && cycle - start < limit)
+            @(negedge core_clk);
+        if (sb.link_resets_seen == seen_before)
+            fail($sformatf("no link-reset T-PDU from the engine %0d cycles after a lane reset or CONTROL.link_reset", limit));
+    endtask
+
+    // after a core reset: shorten the tag quarantine, then set the run's timeout
+    task automatic after_core_reset(int timeout_units);
+        logic [15:0] value = '0;
+        u_ring.write(8'h03, 16'd1, 200);
+        u_ring.read(8'h02, value);
+        if (!value[1])
+            fail("STATUS does not show the tag quarantine after core reset");
+        wait_cycles_until_np_ok(1500);
+        wait_link_up(3000);
+        u_ring.write(8'h03, 16'(timeout_units));
+    endtask
+
+    task automatic wait_cycles_until_np_ok(int limit);
+        longint start = cycle;
+        while (!tlp_in_np_ok && cycle - start < limit)
+            @(negedge core_clk);
+        if (!tlp_in_np_ok)
+            fail($sformatf("tlp_in_np_ok still low %0d cycles after the timeout was shortened", limit));
+    endtask
+
+    task automatic wait_link_up(int limit);
+        longint start = cycle;
+        while (!(sb.engine_up && !sb.far_in_link_reset) && cycle - start < limit)
+            @(negedge core_clk);
+        if (!sb.engine_up)
+            fail($sformatf("link not up %0d cycles after a link reset (far end saw %0d link resets, %0d credit inits)",
+                           limit, sb.link_resets_seen, sb.inits_seen));
+        sb.loss_window = 0;
+    endtask
+
+    task automatic power_up(int timeout_units);
+        #30;
+        u_far.armed = 1;
+        u_host.armed = 1;
+        rx_rst_n = 4'b1111;
+        ring_rst_n = 1;
+        #10;
+        core_rst_n = 1;
+        release_cycle = cycle;
+        ready_rise_checked = 0;
+        quarantine_checked = 0;
+        link_resets_started = 1;
+        after_core_reset(timeout_units);
+        check_id();
+    endtask
+
+    task automatic check_id();
+        logic [15:0] value = '0;
+        u_ring.read(8'h00, value);
+    endtask
+
+    // ------------------------------------------------------------------
+    // traffic tasks
+    function automatic logic [63:0] address_of(int cport, longint offset);
+        return {32'h0, 4'(cport), 28'(offset)};
+    endfunction
+
+    task automatic host_write(logic [63:0] address, int bytes);
+        u_host.send(u_host.make_write(address, bytes));
+    endtask
+
+    task automatic host_read(logic [63:0] address, int bytes);
+        tlp_c tlp = u_host.make_read(address, bytes);
+        while (tlp == null) begin
+            @(negedge core_clk);
+            tlp = u_host.make_read(address, bytes);
+        end
+        u_host.send(tlp);
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge core_clk);
+    endtask
+
+    task automatic wait_host_queue(int depth);
+        longint start = cycle;
+        while (u_host.posted_q.size() + u_host.request_q.size() > depth) begin
+            @(negedge core_clk);
+            if (cycle - start > 4000) begin
+                fail($sformatf("tlp_in takes nothing for 4000 cycles: %s", sb.pending()));
+                start = cycle;
+            end
+        end
+    endtask
+
+    task automatic wait_reads_below(int count);
+        longint start = cycle;
+        while (sb.reads.num() > count) begin
+            @(negedge core_clk);
+            if (cycle - start > 6000) begin
+                fail($sformatf("reads not completed for 6000 cycles: %s", sb.pending()));
+                start = cycle;
+            end
+        end
+    endtask
+
+    function automatic bit all_idle();
+        if (u_host.north_tlp != null)
+            return 0;
+        if (u_far.current != null)
+            return 0;
+        return sb.idle() && u_host.queues_empty() && u_far.sending.size() == 0;
+    endfunction
+
+    task automatic wait_idle(int limit);
+        longint start = cycle;
+        while (!all_idle() && cycle - start < limit)
+            @(negedge core_clk);
+        if (!all_idle())
+            fail($sformatf("traffic not drained after %0d cycles: %s, host queues %0d/%0d/%0d",
+                           limit, sb.pending(), u_host.posted_q.size(), u_host.request_q.size(), u_host.completion_q.size()));
+    endtask
+
+    // random host and far-end traffic
+    int  max_write = 256;
+    int  max_read = 512;
+    int  read_percent = 40;
+    int  region = 16'hFFFF;
+    bit  traffic_on = 0;
+    int  traffic_gap = 20;
+    int  far_gap = 150;
+    int  host_reads_limit = 24;
+
+    task automatic random_host_op();
+        int  cport = $urandom_range(15);
+        logic [63:0] address = address_of(cport, $urandom_range(region));
+        if ($urandom_range(15) == 0)
+            address[63:32] = 32'($urandom_range(255) + 1);
+        if ($urandom_range(99) < read_percent) begin
+            int bytes = $urandom_range(max_read, 4);
+            if (bytes + int'(address[1:0]) > 512)
+                bytes = 512 - int'(address[1:0]);
+            wait_reads_below(host_reads_limit);
+            host_read(address, bytes);
+        end else begin
+            int bytes = $urandom_range(max_write, 4);
+            if (bytes + int'(address[1:0]) > 256)
+                bytes = 256 - int'(address[1:0]);
+            host_write(address, bytes);
+        end
+    endtask
+
+    task automatic random_far_op();
+        int  cport = $urandom_range(15);
+        logic [63:0] address = '0;
+        int  bytes = 0;
+        int  posted = $urandom_range(1);
+        while (posted != 0 ? sb.regs.credit_grant[cport][4:0] == 0 : sb.regs.credit_grant[cport][12:8] == 0)
+            cport = $urandom_range(15);
+        address = {32'h0, 4'h8, 4'(cport), 24'($urandom_range(16'hFFFF))};
+        bytes = $urandom_range(64 - int'(address[5:0]), 1);
+        if ($urandom_range(7) == 0)
+            address[63:32] = 32'h1;
+        if (sb.far_send_q.size() > 4)
+            return;
+        if (posted != 0)
+            void'(sb.far_write(cport, address, bytes));
+        else
+            void'(sb.far_read(cport, address, bytes));
+    endtask
+
+    task automatic background();
+        longint next_far = cycle;
+        while (traffic_on) begin
+            if (core_rst_n) begin
+                wait_host_queue(4);
+                random_host_op();
+            end
+            if (cycle >= next_far) begin
+                random_far_op();
+                next_far = cycle + far_gap / 2 + $urandom_range(far_gap);
+            end
+            wait_cycles($urandom_range(traffic_gap));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // end of run
+    task automatic check_counters();
+        string names [6] = '{"DROPPED_CPL", "LOST_PDU", "TIMEOUTS", "UNSUPPORTED", "UNMATCHED", "LINK_RESETS"};
+        logic [15:0] value = '0;
+        sb.expect_count[CNT_LINK_RESETS] = link_resets_started;
+        for (int c = 0; c < 6; c++) begin
+            u_ring.read(8'h08 + c, value);
+            $display("counter %s %0d, model %0d%s", names[c], value, sb.expect_count[c], sb.count_exact[c] ? "" : " or more");
+            if (sb.count_exact[c] && int'(value) != sb.expect_count[c])
+                fail($sformatf("%s reads %0d, expected %0d", names[c], value, sb.expect_count[c]));
+            if (!sb.count_exact[c] && c != CNT_LOST_PDU && c != CNT_DROPPED_CPL && int'(value) < sb.expect_count[c])
+                fail($sformatf("%s reads %0d, expected at least %0d", names[c], value, sb.expect_count[c]));
+        end
+    endtask
+
+    task automatic finish_run(int limit = 20000);
+        traffic_on = 0;
+        wait_idle(limit);
+        check_counters();
+        $display("pieces accepted %0d, posted %0d, non-posted %0d and completions %0d seen by the far end",
+                 sb.accepted_pieces, sb.delivered_posted, sb.delivered_nonposted, sb.delivered_completions);
+        $display("north: %0d completions, %0d far-end requests; far-end requests sent %0d, lost %0d",
+                 sb.north_completions, sb.north_requests, sb.far_requests_sent, sb.far_requests_lost);
+        $display("posted latency checks %0d, worst %0d core cycles; credit updates checked %0d; link resets %0d",
+                 sb.latency_checks, sb.latency_max, sb.credit_checks, sb.link_resets_seen);
+        $display("run time %0.1f ns, %0d core cycles", $realtime, cycle);
+        if (sb.latency_checks == 0)
+            fail("no posted write was sent without contention, latency unchecked");
+        if (errors == 0)
+            $display("BENCH PASS");
+        $finish;
+    endtask
+
+    // a lone write, so that every run checks the posted latency
+    task automatic latency_probe(int cport);
+        wait_idle(4000);
+        wait_cycles(60);
+        host_write(address_of(cport, 16'h0100), 64);
+        wait_idle(2000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // far-end grants
+    task automatic grant_all(int posted, int nonposted);
+        for (int c = 0; c < 16; c++) begin
+            sb.far_grant[0][c] = posted;
+            sb.far_grant[1][c] = nonposted;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // tests
+    task automatic test_workload();
+        int      writes = 400;
+        int      reads = 400;
+        longint  first_cycle = 0;
+        longint  last_cycle = 0;
+        int      aligns = 0;
+        int      backlog = 0;
+        real     figure = 0;
+
+        grant_all(32, 32);
+        power_up(16);
+        latency_probe(2);
+
+        // posted writes, back to back
+        for (int i = 0; i < writes; i++) begin
+            wait_host_queue(8);
+            host_write(address_of(i % 16, 64 * i), 64);
+        end
+        wait_idle(6000);
+        first_cycle = u_far.header_cycles[u_far.header_cycles.size() - writes + 100];
+        last_cycle = u_far.header_cycles[u_far.header_cycles.size() - 50];
+        aligns = 0;
+        foreach (u_far.align_cycles[i])
+            if (u_far.align_cycles[i] > first_cycle && u_far.align_cycles[i] < last_cycle)
+                aligns++;
+        figure = real'(last_cycle - first_cycle - aligns) / real'(writes - 150);
+        $display("FIGURE posted_write_cycles %0.3f", figure);
+        if (figure > 5.0)
+            fail($sformatf("posted writes take %0.3f lane cycles each", figure));
+
+        // reads of 64 bytes, answered at once; the far end's sending rate counts while tlp_out keeps up with it
+        sb.answer_delay_min = 1;
+        sb.answer_delay_max = 3;
+        u_host.north_cpl_times.delete();
+        u_far.rx_completion_cycles.delete();
+        u_far.rx_completion_times.delete();
+        for (int i = 0; i < reads; i++) begin
+            wait_host_queue(8);
+            host_read(address_of(i % 16, 64 * i + 16'h8000), 64);
+        end
+        wait_idle(8000);
+        first_cycle = u_far.rx_completion_cycles[100];
+        last_cycle = u_far.rx_completion_cycles[reads - 50];
+        aligns = 0;
+        foreach (u_far.rx_align_cycles[i])
+            if (u_far.rx_align_cycles[i] > first_cycle && u_far.rx_align_cycles[i] < last_cycle)
+                aligns++;
+        backlog = 0;
+        for (int k = 100; k <= reads - 50; k++) begin
+            int sent = 0;
+            while (sent < reads && u_far.rx_completion_times[sent] < u_host.north_cpl_times[k])
+                sent++;
+            if (sent - k > backlog)
+                backlog = sent - k;
+        end
+        $display("completions in flight between the far end and tlp_out: at most %0d", backlog);
+        if (backlog > 24)
+            fail($sformatf("tlp_out falls behind the receive lanes by %0d completions", backlog));
+        figure = real'(last_cycle - first_cycle - aligns) / real'(reads - 150);
+        $display("FIGURE completion_cycles %0.3f", figure);
+        if (figure > 5.0)
+            fail($sformatf("completions take %0.3f lane cycles each", figure));
+
+        // both directions with far-end requests, for activity
+        sb.answer_delay_max = 8;
+        fork
+            begin
+                for (int i = 0; i < 200; i++) begin
+                    wait_host_queue(6);
+                    host_write(address_of(i % 16, 64 * i + 16'h4000), 64);
+                    if (i % 2 == 0)
+                        host_read(address_of((i + 5) % 16, 64 * i + 16'hC000), 64);
+                end
+            end
+            begin
+                for (int i = 0; i < 12; i++) begin
+                    wait_cycles(100);
+                    random_far_op();
+                end
+            end
+        join
+        finish_run();
+    endtask
+
+    // the far end sends write W, then completion C, while tlp_out_ready is low
+    task automatic write_then_completion();
+        far_request_c write;
+        logic [63:0]  address = address_of(9, 16'h7700);
+        wait_idle(6000);
+        sb.answer_hold_all = 1;
+        host_read(address, 64);
+        while (sb.answers.size() == 0)
+            @(negedge core_clk);
+        u_host.hold_ready_low = 1;
+        write = sb.far_write(1, 64'h8100_0040, 32);
+        while (!write.sent)
+            @(negedge core_clk);
+        sb.answer_hold_all = 0;
+        foreach (sb.answers[i])
+            sb.answers[i].ready_cycle = rx_cycle;
+        wait_cycles(120);
+        u_host.hold_ready_low = 0;
+        wait_idle(3000);
+    endtask
+
+    task automatic test_mixed();
+        grant_all(8, 8);
+        power_up(16);
+        latency_probe(5);
+        u_host.in_gap_percent = 25;
+        u_host.between_gap_percent = 30;
+        u_host.ready_low_percent = 25;
+        u_host.np_ok_low_percent = 15;
+        u_far.gap_percent = 10;
+        sb.answer_delay_min = 2;
+        sb.answer_delay_max = 60;
+
+        if (seed % 2 == 0) begin
+            tlp_c odd = new;
+            // window 15 moved onto window 0, so addresses 0xFxxxxxxx match no window
+            u_ring.write(8'h2F, 16'h0000);
+            host_write(address_of(15, 16'h0040), 16);
+            host_read(address_of(15, 16'h0080), 8);
+            // a message and an over-long read are dropped
+            odd.kind = OTHER;
+            odd.fmt_type = 8'b001_10000;
+            odd.length = 0;
+            odd.requester = 16'h0100;
+            odd.data = new[0];
+            u_host.send_anyway(odd);
+            odd = u_host.make_read(address_of(3, 0), 600);
+            u_host.send_anyway(odd);
+            u_host.tag_busy[int'(odd.tag)] = 0;
+        end
+
+        traffic_on = 1;
+        far_gap = 60;
+        traffic_gap = 6;
+        fork
+            background();
+        join_none
+        wait_cycles(2500);
+        traffic_on = 0;
+        wait_idle(8000);
+        write_then_completion();
+        traffic_on = 1;
+        fork
+            background();
+        join_none
+        wait_cycles(2500);
+        finish_run();
+    endtask
+
+    task automatic test_starve();
+        logic [63:0] address = '0;
+        far_request_c far;
+        grant_all(4, 2);
+        sb.far_grant[1][5] = 1;
+        sb.far_grant[0][6] = 1;
+        sb.far_grant[1][6] = 1;
+        power_up(16);
+        latency_probe(3);
+
+        // reads on cport 5 hold its only non-posted credit, writes keep flowing everywhere
+        sb.far_hold[1][5] = 1;
+        host_read(address_of(5, 16'h1000), 64);
+        host_read(address_of(5, 16'h1040), 64);
+        host_read(address_of(5, 16'h1080), 4);
+        for (int i = 0; i < 60; i++) begin
+            wait_host_queue(4);
+            host_write(address_of(i % 6, 16'h2000 + 64 * i), 64 + 4 * (i % 3));
+        end
+        wait_cycles(400);
+        for (int c = 0; c < 16; c++)
+            if (sb.posted_q[c].size() != 0)
+                fail($sformatf("%0d writes wait on cport %0d while reads wait for credit on cport 5", sb.posted_q[c].size(), c));
+        if (sb.nonposted_q[5].size() != 2)
+            fail($sformatf("%0d reads wait on cport 5, expected 2 without credit", sb.nonposted_q[5].size()));
+        sb.far_release(1, 5);
+        wait_idle(3000);
+
+        // cport 6 at one credit of each class, credit returned late: a write, then one-beat reads behind it
+        sb.far_hold[0][6] = 1;
+        sb.far_hold[1][6] = 1;
+        host_write(address_of(6, 16'h3000), 64);
+        host_write(address_of(6, 16'h3040), 8);
+        host_read(address_of(6, 16'h3000), 8);
+        host_read(address_of(6, 16'h3100), 4);
+        host_read(address_of(6, 16'h3200), 4);
+        for (int round = 0; round < 6; round++) begin
+            wait_cycles(150);
+            sb.far_release(0, 6);
+            sb.far_release(1, 6);
+            sb.far_hold[0][6] = 1;
+            sb.far_hold[1][6] = 1;
+        end
+        sb.far_release(0, 6);
+        sb.far_release(1, 6);
+        wait_idle(3000);
+
+        // back-to-back one-beat completions behind a write that has no credit
+        u_host.answer_unsupported = 1;
+        u_host.answer_delay_min = 1;
+        u_host.answer_delay_max = 2;
+        sb.far_hold[0][7] = 1;
+        for (int i = 0; i < 4; i++)
+            host_write(address_of(7, 16'h4000 + 64 * i), 16);
+        wait_idle(2000);
+        host_write(address_of(7, 16'h4100), 32);
+        for (int i = 0; i < 4; i++) begin
+            far = sb.far_read(2, 64'h8200_0000 + 64'(16 * i), 4);
+            far.body.requester = 16'hFE07;
+        end
+        wait_cycles(300);
+        if (sb.completion_q[7].size() == 0)
+            fail("no completion waits behind the write without credit on cport 7");
+        sb.far_release(0, 7);
+        wait_idle(3000);
+        u_host.answer_unsupported = 0;
+
+        // reads go on non-posted credit while cport 8 has no posted credit, and the reverse
+        sb.far_hold[0][8] = 1;
+        for (int i = 0; i < 4; i++)
+            host_write(address_of(8, 16'h5000 + 64 * i), 64);
+        wait_idle(2000);
+        for (int i = 0; i < 6; i++)
+            host_read(address_of(8, 16'h6000 + 64 * i), 16);
+        wait_idle(2000);
+        sb.far_hold[1][8] = 1;
+        host_read(address_of(8, 16'h6200), 16);
+        host_read(address_of(8, 16'h6240), 16);
+        host_read(address_of(8, 16'h6280), 16);
+        sb.far_release(0, 8);
+        for (int i = 0; i < 8; i++)
+            host_write(address_of(8, 16'h7000 + 64 * i), 64);
+        wait_cycles(300);
+        if (sb.posted_q[8].size() != 0)
+            fail("writes on cport 8 wait while only its non-posted credit is withheld");
+        sb.far_release(1, 8);
+        wait_idle(3000);
+        finish_run();
+    endtask
+
+    task automatic test_reads();
+        grant_all(8, 16);
+        power_up(16);
+        latency_probe(1);
+        sb.answer_delay_min = 2;
+        sb.answer_delay_max = 80;
+        // every byte offset in a block, random sizes
+        for (int offset = 0; offset < 64; offset++) begin
+            int bytes = $urandom_range(512 - offset % 4, 4);
+            wait_reads_below(12);
+            host_read(address_of(offset % 16, 16'h0400 * offset + offset), bytes);
+        end
+        // sizes at the block edges
+        for (int i = 0; i < 13; i++) begin
+            int sizes [13] = '{4, 8, 60, 64, 65, 127, 128, 129, 192, 256, 448, 508, 512};
+            wait_reads_below(12);
+            host_read(address_of(i, 16'h8000 + 16'h0800 * i), sizes[i]);
+            host_read(address_of(i, 16'h8000 + 16'h0800 * i + 16'h3C), sizes[i] > 508 ? 508 : sizes[i]);
+        end
+        for (int bytes = 1; bytes <= 8; bytes++)
+            for (int offset = 0; offset < 4; offset++)
+                host_read(address_of(10, 16'hF000 + 64 * bytes + 16 * offset + offset), bytes);
+        finish_run();
+    endtask
+
+    task automatic test_timeout();
+        piece_c      lost [$];
+        tlp_c        original;
+        logic [63:0] address = '0;
+        logic [15:0] value = '0;
+        int          reissued = 0;
+        bit          reused = 0;
+
+        grant_all(8, 16);
+        power_up(2);
+        latency_probe(4);
+        sb.timeout_bounds = 1;
+
+        // a read that is never answered
+        address = address_of(4, 16'h1000);
+        sb.answer_rule[address] = ANSWER_NEVER;
+        host_read(address, 64);
+
+        // a cut read whose middle piece is never answered
+        address = address_of(5, 16'h2000);
+        sb.answer_rule[address + 64] = ANSWER_NEVER;
+        host_read(address + 16, 176);
+
+        // status other than SC on the first piece, and on the last
+        address = address_of(6, 16'h3000);
+        sb.answer_rule[address] = ANSWER_STATUS;
+        sb.answer_rule_status[address] = STATUS_UR;
+        host_read(address, 128);
+        address = address_of(7, 16'h4000);
+        sb.answer_rule[address + 128] = ANSWER_STATUS;
+        sb.answer_rule_status[address + 128] = STATUS_CA;
+        host_read(address + 8, 160);
+
+        // a completion sent twice
+        address = address_of(8, 16'h5000);
+        sb.answer_rule[address] = ANSWER_TWICE;
+        host_read(address, 32);
+        wait_idle(3000);
+
+        // three more that time out, then completions for them after the timeout
+        for (int i = 0; i < 3; i++) begin
+            address = address_of(9, 16'h6000 + 64 * i);
+            sb.answer_rule[address] = ANSWER_NEVER;
+            host_read(address, 16);
+        end
+        while (sb.nonposted_q[9].size() != 0)
+            @(negedge core_clk);
+        foreach (sb.by_engine_tag[tag])
+            if (sb.by_engine_tag[tag].never_answer && sb.by_engine_tag[tag].cport == 9)
+                lost.push_back(sb.by_engine_tag[tag]);
+        wait_idle(3000);
+        foreach (lost[i]) begin
+            answer_c stale = new;
+            stale.piece = lost[i];
+            stale.pdu = sb.make_answer(lost[i], STATUS_SC);
+            stale.stale = 1;
+            stale.ready_cycle = rx_cycle;
+            sb.answers.push_back(stale);
+            sb.expect_count[CNT_DROPPED_CPL]++;
+        end
+        wait_idle(1000);
+
+        // reuse one of those tags with a held answer, then send the stale completion
+        wait_cycles(1000);
+        u_ring.write(8'h03, 16'd64);
+        sb.timeout_bounds = 0;
+        sb.answer_hold_all = 1;
+        reissued = 0;
+        while (!reused && reissued < 255) begin
+            longint start = cycle;
+            address = address_of(10, 16'h8000 + 16 * reissued);
+            host_read(address, 4);
+            reissued++;
+            while (sb.nonposted_q[10].size() != 0 && cycle - start < 200)
+                @(negedge core_clk);
+            if (sb.nonposted_q[10].size() != 0)
+                break;
+            foreach (lost[i])
+                if (sb.by_engine_tag.exists(lost[i].engine_tag) && sb.by_engine_tag[lost[i].engine_tag] != lost[i]) begin
+                    answer_c stale = new;
+                    stale.piece = lost[i];
+                    stale.pdu = sb.make_answer(lost[i], STATUS_SC);
+                    stale.stale = 1;
+                    stale.ready_cycle = rx_cycle;
+                    sb.answers.push_front(stale);
+                    sb.expect_count[CNT_DROPPED_CPL]++;
+                    reused = 1;
+                    $display("tag %0d reused after %0d reads", lost[i].engine_tag, reissued);
+                    break;
+                end
+        end
+        if (!reused)
+            $display("no timed-out tag was reused within %0d reads", reissued);
+        wait_cycles(100);
+        sb.answer_hold_all = 0;
+        foreach (sb.answers[i])
+            if (!sb.answers[i].stale)
+                sb.answers[i].ready_cycle = rx_cycle + 40;
+        wait_idle(6000);
+        finish_run();
+    endtask
+
+    task automatic test_large_posted();
+        grant_all(2, 2);
+        power_up(16);
+        latency_probe(0);
+        for (int round = 0; round < 5; round++) begin
+            for (int c = 0; c < 16; c += 2)
+                sb.far_hold[0][c] = 1;
+            for (int i = 0; i < 16; i++) begin
+                int bytes = $urandom_range(256, 65);
+                logic [63:0] address = address_of(i, 16'h1000 * round + 16'h100 * i + $urandom_range(63));
+                if (bytes + int'(address[1:0]) > 256)
+                    bytes = 256 - int'(address[1:0]);
+                wait_host_queue(6);
+                host_write(address, bytes);
+            end
+            wait_cycles(200);
+            for (int c = 0; c < 16; c += 2)
+                sb.far_release(0, c);
+            wait_idle(4000);
+        end
+        // read one back through the far end
+        host_read(address_of(3, 16'h0300), 256);
+        finish_run();
+    endtask
+
+    task automatic test_align();
+        align_payload = 1;
+        grant_all(16, 16);
+        power_up(16);
+        latency_probe(6);
+        sb.answer_delay_min = 1;
+        sb.answer_delay_max = 4;
+        fork
+            for (int i = 0; i < 500; i++) begin
+                wait_host_queue(6);
+                host_write(address_of(i % 16, 64 * i + (i % 4) * 4), 64 - (i % 4) * 4);
+                if (i % 3 == 0)
+                    host_read(address_of((i + 7) % 16, 16'h8000 + 64 * i), 64);
+            end
+            for (int i = 0; i < 30; i++) begin
+                wait_cycles(150);
+                void'(sb.far_write(i % 4, {32'h0, 4'h8, 28'(64 * i)}, 64));
+            end
+        join
+        finish_run();
+    endtask
+
+    // wait for the engine to be inside a multi-beat T-PDU on its lanes
+    task automatic wait_mid_pdu(int limit);
+        longint start = cycle;
+        while (cycle - start < limit) begin
+            pdu_c pdu = u_far.current;
+            if (pdu != null) begin
+                if (pdu.beats >= 2 && pdu.data_beats.size() == 0)
+                    break;
+            end
+            @(negedge tx_lclk0);
+        end
+    endtask
+
+    task automatic test_reset_core();
+        logic [15:0] value = '0;
+        int          status = 0;
+        answer_c     old_answer;
+
+        grant_all(8, 8);
+        power_up(4);
+        latency_probe(2);
+        max_write = 128;
+        max_read = 128;
+        traffic_gap = 8;
+        far_gap = 80;
+        traffic_on = 1;
+        fork
+            background();
+        join_none
+
+        for (int round = 0; round < 2; round++) begin
+            wait_cycles(500 + $urandom_range(300));
+            if (round == 0)
+                wait_mid_pdu(2000);
+            else
+                #($urandom_range(900) / 1000.0);
+            while (sb.answers.size() == 0)
+                @(negedge core_clk);
+            old_answer = sb.answers[0];
+            old_answer.stale = 1;
+            fork
+                core_reset_pulse(60);
+                begin
+                    wait_cycles(3);
+                    u_ring.access(2, 8'h05, 16'h1234, status, value);
+                    if (status != 2)
+                        fail($sformatf("ring write during core reset answered with status %0d", status));
+                end
+            join
+            // a write offered in the first cycle after the reset ends
+            host_write(address_of(1, 16'hA000 + 64 * round), 64);
+            u_ring.write(8'h03, 16'd1, 200);
+            wait_link_up(3000);
+            // a completion for a read from before the reset, inside the quarantine
+            if (tlp_in_np_ok)
+                fail("tag quarantine over before the link came up");
+            old_answer.ready_cycle = rx_cycle;
+            sb.answers.push_back(old_answer);
+            sb.expect_count[CNT_DROPPED_CPL]++;
+            wait_cycles_until_np_ok(1500);
+            u_ring.write(8'h03, 16'd4);
+            u_ring.read(8'h05, value);
+            wait_cycles(200);
+        end
+        wait_cycles(800);
+        finish_run();
+    endtask
+
+    task automatic test_reset_lane();
+        int seen_before = 0;
+        grant_all(8, 8);
+        power_up(4);
+        latency_probe(2);
+        max_write = 128;
+        max_read = 128;
+        traffic_gap = 8;
+        far_gap = 60;
+        traffic_on = 1;
+        fork
+            background();
+        join_none
+
+        // each lane alone in mid-traffic
+        for (int lane = 0; lane < 4; lane++) begin
+            wait_cycles(300 + $urandom_range(200));
+            lane_reset_pulse(lane, 12);
+            wait_link_up(3000);
+        end
+
+        // one lane reset at each lane cycle after a beat leaves the far end
+        for (int offset = 0; offset < 8; offset++) begin
+            wait_cycles(200);
+            while (!(u_far.sending.size() != 0))
+                @(posedge rx_lclk2);
+            #(offset * rx_period[2] + 0.3);
+            lane_reset_pulse(2, 8);
+            wait_link_up(3000);
+        end
+
+        // a link reset started by the far end, then one by CONTROL with new grants
+        wait_cycles(300);
+        sb.loss_window = 1;
+        sb.mark_far_losses();
+        u_far.start_link_reset();
+        link_resets_started++;
+        wait_link_up(3000);
+        traffic_on = 0;
+        wait_idle(8000);
+        u_ring.write(8'h63, 16'h0000);
+        u_ring.write(8'h64, 16'h0201);
+        u_ring.write(8'h6C, 16'h0100);
+        u_ring.write(8'h62, 16'h0101);
+        sb.loss_window = 1;
+        sb.mark_far_losses();
+        seen_before = sb.link_resets_seen;
+        u_ring.write(8'h01, 16'h0001);
+        link_resets_started++;
+        wait_link_reset_start(300, seen_before);
+        wait_link_up(3000);
+        traffic_on = 1;
+        fork
+            background();
+        join_none
+        wait_cycles(800);
+        finish_run(30000);
+    endtask
+
+    task automatic test_reset_ring();
+        logic [15:0] value = '0;
+        int          status = 0;
+
+        grant_all(8, 8);
+        power_up(16);
+        latency_probe(2);
+        traffic_gap = 30;
+        traffic_on = 1;
+        fork
+            background();
+        join_none
+        u_ring.forward_check();
+        u_ring.second_request_check();
+
+        // between accesses, then an access in the first cycle after the reset ends
+        @(negedge ring_clk);
+        ring_rst_n = 0;
+        #25;
+        ring_rst_n = 1;
+        u_ring.read(8'h00, value);
+
+        // in mid-access, at each ring cycle of it
+        for (int offset = 0; offset < 10; offset++) begin
+            sb.completer_maybe = 16'h5A00 + offset;
+            fork
+                u_ring.access(2, 8'h05, 16'(16'h5A00 + offset), status, value, 40);
+                begin
+                    repeat (offset + 1) @(posedge ring_clk);
+                    #1;
+                    ring_rst_n = 0;
+                    #20;
+                    ring_rst_n = 1;
+                end
+            join
+            u_ring.access(1, 8'h05, 16'h0, status, value);
+            if (status != 1)
+                fail($sformatf("ring read after a ring reset answered with status %0d", status));
+            if (value != sb.regs.completer_id && value != 16'(16'h5A00 + offset))
+                fail($sformatf("COMPLETER_ID %h after a write cut by a ring reset", value));
+            sb.regs.completer_id = value;
+            sb.completer_maybe = 0;
+            u_ring.write(8'h05, 16'h0000);
+            sb.completer_maybe = -1;
+        end
+
+        // an access in flight when the core reset is asserted, and accesses during it
+        traffic_on = 0;
+        fork
+            u_ring.access(2, 8'h04, 16'd99, status, value);
+            begin
+                @(negedge ring_clk);
+                @(posedge ring_clk);
+                #0.5;
+                core_reset_pulse(60);
+            end
+        join
+        if (status != 2)
+            fail($sformatf("ring write in flight at core reset answered with status %0d", status));
+        after_core_reset(16);
+        u_ring.read(8'h04, value);
+        traffic_on = 1;
+        fork
+            background();
+        join_none
+        wait_cycles(1500);
+        finish_run();
+    endtask
+
+    task automatic test_reset_min();
+        logic [15:0] value = '0;
+        realtime     offset = 0;
+        grant_all(8, 8);
+        power_up(4);
+        latency_probe(2);
+        max_write = 128;
+        max_read = 128;
+        traffic_gap = 10;
+        far_gap = 80;
+        traffic_on = 1;
+        fork
+            background();
+        join_none
+
+        for (int round = 0; round < 8; round++) begin
+            int kind = round % 4;
+            wait_cycles(150 + $urandom_range(300));
+            offset = round * core_period / 8;
+            #(offset);
+            case (kind)
+                0: begin
+                    core_reset_pulse(20);
+                    after_core_reset(4);
+                end
+                1: begin
+                    ring_rst_n = 0;
+                    #20;
+                    ring_rst_n = 1;
+                    u_ring.read(8'h00, value);
+                end
+                2: begin
+                    lane_reset_pulse((round / 2) % 4, 8);
+                    wait_link_up(3000);
+                end
+                default: begin
+                    fork
+                        core_reset_pulse(20);
+                        begin
+                            ring_rst_n = 0;
+                            #20;
+                            ring_rst_n = 1;
+                        end
+                        begin
+                            rx_rst_n = 4'b0000;
+                            #(8 * rx_period[3] + 0.1);
+                            rx_rst_n = 4'b1111;
+                        end
+                    join
+                    sb.count_exact[CNT_LINK_RESETS] = 0;
+                    after_core_reset(4);
+                end
+            endcase
+            // traffic checked after each reset
+            host_write(address_of(round, 16'h9000), 64);
+            host_read(address_of(round, 16'h9000), 64);
+        end
+        wait_cycles(500);
+        finish_run(30000);
+    endtask
+
+    // ------------------------------------------------------------------
+    initial begin
+        sb = new;
+        #0.01;
+        case (test_name)
+            "workload":     test_workload();
+            "mixed":        test_mixed();
+            "starve":       test_starve();
+            "reads":        test_reads();
+            "timeout":      test_timeout();
+            "large_posted": test_large_posted();
+            "align":        test_align();
+            "reset_core":   test_reset_core();
+            "reset_lane":   test_reset_lane();
+            "reset_ring":   test_reset_ring();
+            "reset_min":    test_reset_min();
+            default: begin
+                fail($sformatf("unknown test %s", test_name));
+                $finish;
+            end
+        endcase
+    end
+
+    // watchdog
+    initial begin
+        #200000;
+        fail($sformatf("watchdog: run %s did not finish in 200 us (%s)", test_name, sb.pending()));
+        $finish;
+    end
+
+endmodule
