@@ -85,8 +85,9 @@ module tte_far_end
 
         if (tx_lclk1 || tx_lclk2 || tx_lclk3)
             fail("transmit lane clocks are not in phase with tx_lclk0");
-        // the first sample after an edge in reset
-        if (core_reset_mark && cycle > core_reset_cycle) begin
+        // The beat of the first edge in core reset is still taken. A T-PDU left
+        // unfinished after it is discarded at the alignment beat that follows.
+        if (core_reset_mark && cycle >= core_reset_cycle + 2) begin
             reset_during_pdu = current != null;
             expect_align_first = 1;
             core_reset_mark = 0;

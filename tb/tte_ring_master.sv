@@ -22,7 +22,9 @@ module tte_ring_master
     } frame_t;
 
     frame_t frames [$];
+    int     frame_resets [$];
     logic [15:0] first_word = '0;
+    int     first_word_resets = 0;
     bit     have_first = 0;
     bit     busy = 0;
     int     ring_cycles = 0;
@@ -34,34 +36,61 @@ module tte_ring_master
     end
 
     int     reset_edges = 0;
+    int     release_edges = 0;
+    int     first_frame_edge = 0;
+    bit     frame_since_release = 0;
+    bit     cut_allowed = 0;
+    int     ring_resets = 0;
+    int     access_resets = 0;
 
     always @(posedge ring_clk) begin
         ring_cycles++;
         reset_edges = ring_rst_n ? 0 : reset_edges + 1;
+        release_edges = ring_rst_n ? release_edges + 1 : 0;
     end
 
-    // a reset may cut a frame short
+    always @(negedge ring_rst_n) begin
+        ring_resets++;
+        cut_allowed = 1;
+        frame_since_release = 0;
+    end
+
+    // A ring reset may cut a response after its first word, and such a frame
+    // is dropped. Outside a ring reset a lone word is an error.
     always @(negedge ring_clk) begin
         if (!ring_rst_n && reset_edges >= 1 && ring_out_valid)
             fail("ring_out_valid during ring reset");
-        if (!ring_rst_n) begin
-            have_first = 0;
-        end else if (ring_out_valid) begin
+        if (ring_out_valid) begin
             if (have_first) begin
                 frames.push_back({first_word, ring_out_data});
+                frame_resets.push_back(first_word_resets);
                 have_first = 0;
             end else begin
                 first_word = ring_out_data;
+                first_word_resets = ring_resets;
                 have_first = 1;
+                cut_allowed = !ring_rst_n;
             end
         end else if (have_first) begin
-            fail($sformatf("ring frame of one word: %h", first_word));
+            if (!cut_allowed)
+                fail($sformatf("ring frame of one word: %h", first_word));
+            else
+                note($sformatf("ring frame %h cut by a ring reset", first_word));
             have_first = 0;
         end
     end
 
+    // The slice leaves reset on the second ring_clk edge after ring_rst_n rises,
+    // so no frame may start before the third.
     task automatic drive_frame(logic [15:0] command, logic [15:0] data);
         @(negedge ring_clk);
+        while (!ring_rst_n || release_edges < 2)
+            @(negedge ring_clk);
+        if (!frame_since_release) begin
+            frame_since_release = 1;
+            first_frame_edge = release_edges + 1;
+        end
+        access_resets = ring_resets;
         ring_in_valid = 1;
         ring_in_data = command;
         @(negedge ring_clk);
@@ -79,14 +108,20 @@ module tte_ring_master
         wait (!busy);
         busy = 1;
         frames.delete();
+        frame_resets.delete();
         drive_frame({2'(op), 2'b00, 4'h0, 8'(address)}, value);
         start = ring_cycles;
         status = RING_NONE;
         data = '0;
-        while (ring_cycles - start < wait_cycles && frames.size() == 0)
+        // An access cut by a ring reset gets no response, so the wait ends when the
+        // slice is out of reset and the next access can start on the third edge.
+        while (ring_cycles - start < wait_cycles && frames.size() == 0
+               && !(ring_resets != access_resets && ring_rst_n && release_edges >= 1))
             @(negedge ring_clk);
         if (frames.size() != 0) begin
             frame = frames.pop_front();
+            if (frame_resets.pop_front() != access_resets)
+                fail($sformatf("ring response %h %h to an access that was in flight at a ring reset", frame.command, frame.data));
             status = int'(frame.command[13:12]);
             data = frame.data;
             responses++;
@@ -131,6 +166,7 @@ module tte_ring_master
         wait (!busy);
         busy = 1;
         frames.delete();
+        frame_resets.delete();
         drive_frame({2'(OP_READ), 2'b00, 4'h3, 8'h00}, 16'hA5A5);
         start = ring_cycles;
         while (ring_cycles - start < 8 && frames.size() == 0)
@@ -140,6 +176,7 @@ module tte_ring_master
         else if (frames[0] != {2'(OP_READ), 2'b00, 4'h2, 8'h00, 16'hA5A5})
             fail($sformatf("request for another slice forwarded as %h", frames[0]));
         frames.delete();
+        frame_resets.delete();
         drive_frame({2'(OP_WRITE), 2'b10, 4'h0, 8'h44}, 16'h1234);
         start = ring_cycles;
         while (ring_cycles - start < 8 && frames.size() == 0)
@@ -149,6 +186,7 @@ module tte_ring_master
         else if (frames[0] != {2'(OP_WRITE), 2'b10, 4'h0, 8'h44, 16'h1234})
             fail($sformatf("response from another slice forwarded as %h", frames[0]));
         frames.delete();
+        frame_resets.delete();
         busy = 0;
     endtask
 
@@ -160,6 +198,7 @@ module tte_ring_master
         wait (!busy);
         busy = 1;
         frames.delete();
+        frame_resets.delete();
         drive_frame({2'(OP_READ), 2'b00, 4'h0, 8'h00}, 16'h0);
         drive_frame({2'(OP_WRITE), 2'b00, 4'h0, 8'h05}, 16'hBEEF);
         start = ring_cycles;
@@ -181,6 +220,7 @@ module tte_ring_master
                 fail($sformatf("second request in flight answered %h, expected error", second.command));
         end
         frames.delete();
+        frame_resets.delete();
         busy = 0;
     endtask
 

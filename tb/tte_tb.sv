@@ -239,27 +239,44 @@ module tte_tb;
         sb.latency_tick(cycle);
     end
 
+    // PCIe outputs fall at assertion, lanes go idle from the second edge
+    bit      core_reset_pulsed = 0;
+
+    function automatic void check_pcie_idle(string when);
+        if (tlp_in_ready || tlp_in_np_ok || tlp_in_cpl_ok || tlp_out_valid)
+            fail($sformatf("PCIe stream outputs not idle %s (core reset asserted at %0.3f ns): ready %0d np_ok %0d cpl_ok %0d tlp_out_valid %0d",
+                           when, core_reset_time, tlp_in_ready, tlp_in_np_ok, tlp_in_cpl_ok, tlp_out_valid));
+    endfunction
+
+    always @(negedge core_rst_n) begin
+        #0.01;
+        if (!core_rst_n && core_reset_pulsed)
+            check_pcie_idle("just after core reset assertion");
+    end
+
+    // an edge at the instant of assertion is not after it
+    always @(posedge core_clk)
+        if (!core_rst_n && $realtime > core_reset_time && (core_reset_pulsed || core_reset_edges >= 1))
+            check_pcie_idle($sformatf("at core_clk edge %0d of core reset", core_reset_edges + 1));
+
     always @(negedge core_clk) begin
         logic [131:0] lanes = '0;
         lanes = {tx_lane3_valid, tx_lane2_valid, tx_lane1_valid, tx_lane0_valid,
                  tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data};
-        if (!core_rst_n && core_reset_edges >= 1) begin
-            if (tlp_in_ready || tlp_in_np_ok || tlp_in_cpl_ok || tlp_out_valid)
-                fail($sformatf("PCIe stream outputs not idle %0d edges into core reset (asserted at %0.3f ns): ready %0d np_ok %0d cpl_ok %0d tlp_out_valid %0d",
-                               core_reset_edges, core_reset_time, tlp_in_ready, tlp_in_np_ok, tlp_in_cpl_ok, tlp_out_valid));
-            if (lanes != 0)
-                fail($sformatf("transmit lanes not idle %0d edges into core reset (asserted at %0.3f ns): %h",
-                               core_reset_edges, core_reset_time, lanes));
-        end
+        if (!core_rst_n && core_reset_edges >= 1)
+            check_pcie_idle($sformatf("%0d edges into core reset", core_reset_edges));
+        if (!core_rst_n && core_reset_edges >= 2 && lanes != 0)
+            fail($sformatf("transmit lanes not idle %0d edges into core reset (asserted at %0.3f ns): %h",
+                           core_reset_edges, core_reset_time, lanes));
         if (core_rst_n && release_cycle >= 0) begin
             if (!ready_rise_checked && tlp_in_ready) begin
                 ready_rise_checked = 1;
-                if (cycle - release_cycle < 2 || cycle - release_cycle > 9)
+                if (cycle - release_cycle < 2 || cycle - release_cycle > 8)
                     fail($sformatf("tlp_in_ready rose %0d core cycles after core reset release", cycle - release_cycle));
             end
-            if (!ready_rise_checked && cycle - release_cycle > 9) begin
+            if (!ready_rise_checked && cycle - release_cycle > 8) begin
                 ready_rise_checked = 1;
-                fail("tlp_in_ready still low 9 core cycles after core reset release");
+                fail("tlp_in_ready still low 8 core cycles after core reset release");
             end
             if (!quarantine_checked && tlp_in_np_ok) begin
                 quarantine_checked = 1;
@@ -273,23 +290,53 @@ module tte_tb;
 
     // ------------------------------------------------------------------
     // reset tasks
+    // The synchronizer releases the core on the second core_clk edge after the pin rises.
+    function automatic longint synchronizer_release();
+        return cycle + 2;
+    endfunction
+
     task automatic core_reset_pulse(realtime length);
+        realtime start = $realtime;
         core_rst_n = 0;
-        core_reset_time = $realtime;
-        sb.core_reset();
+        core_reset_time = start;
+        core_reset_pulsed = 1;
         u_host.core_reset();
         u_host.in_reset = 1;
+        sb.latency_piece = null;
         u_far.core_reset_mark = 1;
         u_far.core_reset_cycle = cycle;
+
+        // The beat launched on the first edge still reaches the far end, so the
+        // scoreboard is cleared only once that beat has been taken.
+        @(posedge core_clk);
+        @(negedge core_clk);
+        #0.1;
+        sb.core_reset();
         sb.link_resets_seen = 0;
         link_resets_started = 0;
-        #(length);
+        #(start + length - $realtime);
+
         core_rst_n = 1;
         u_host.in_reset = 0;
-        release_cycle = cycle;
+        release_cycle = synchronizer_release();
         ready_rise_checked = 0;
         quarantine_checked = 0;
         link_resets_started = 1;
+    endtask
+
+    // a write offered in the first cycle after core_rst_n rises, held until ready
+    task automatic write_after_core_reset(logic [63:0] address);
+        host_write(address, 64);
+        @(negedge core_clk);
+        #0.02;
+        if (!(tlp_in_valid && tlp_in_sop))
+            fail("bench offered no tlp_in beat in the first cycle after core reset");
+    endtask
+
+    // the first ring frame after a ring reset must start on the third edge
+    task automatic check_first_ring_frame();
+        if (u_ring.first_frame_edge != 3)
+            fail($sformatf("bench started its first ring frame on edge %0d after ring reset", u_ring.first_frame_edge));
     endtask
 
     task automatic lane_reset_pulse(int lane, int lane_cycles);
@@ -354,7 +401,7 @@ module tte_tb;
         ring_rst_n = 1;
         #10;
         core_rst_n = 1;
-        release_cycle = cycle;
+        release_cycle = synchronizer_release();
         ready_rise_checked = 0;
         quarantine_checked = 0;
         link_resets_started = 1;
@@ -1003,7 +1050,10 @@ module tte_tb;
             old_answer = sb.answers[0];
             old_answer.stale = 1;
             fork
-                core_reset_pulse(60);
+                begin
+                    core_reset_pulse(60);
+                    write_after_core_reset(address_of(1, 16'hA000 + 64 * round));
+                end
                 begin
                     wait_cycles(3);
                     u_ring.access(2, 8'h05, 16'h1234, status, value);
@@ -1011,8 +1061,6 @@ module tte_tb;
                         fail($sformatf("ring write during core reset answered with status %0d", status));
                 end
             join
-            // a write offered in the first cycle after the reset ends
-            host_write(address_of(1, 16'hA000 + 64 * round), 64);
             u_ring.write(8'h03, 16'd1, 200);
             wait_link_up(3000);
             // a completion for a read from before the reset, inside the quarantine
@@ -1110,6 +1158,7 @@ module tte_tb;
         #25;
         ring_rst_n = 1;
         u_ring.read(8'h00, value);
+        check_first_ring_frame();
 
         // in mid-access, at each ring cycle of it
         for (int offset = 0; offset < 10; offset++) begin
@@ -1125,6 +1174,7 @@ module tte_tb;
                 end
             join
             u_ring.access(1, 8'h05, 16'h0, status, value);
+            check_first_ring_frame();
             if (status != 1)
                 fail($sformatf("ring read after a ring reset answered with status %0d", status));
             if (value != sb.regs.completer_id && value != 16'(16'h5A00 + offset))
@@ -1176,11 +1226,14 @@ module tte_tb;
         for (int round = 0; round < 8; round++) begin
             int kind = round % 4;
             wait_cycles(150 + $urandom_range(300));
-            offset = round * core_period / 8;
+            // Eight phases of the core cycle, none on an edge, where the
+            // order of assertion and edge would be undefined.
+            offset = (2 * round + 1) * core_period / 16;
             #(offset);
             case (kind)
                 0: begin
                     core_reset_pulse(20);
+                    write_after_core_reset(address_of(round, 16'hB000));
                     after_core_reset(4);
                 end
                 1: begin
@@ -1188,6 +1241,7 @@ module tte_tb;
                     #20;
                     ring_rst_n = 1;
                     u_ring.read(8'h00, value);
+                    check_first_ring_frame();
                 end
                 2: begin
                     lane_reset_pulse((round / 2) % 4, 8);
@@ -1207,8 +1261,10 @@ module tte_tb;
                             rx_rst_n = 4'b1111;
                         end
                     join
+                    write_after_core_reset(address_of(round, 16'hB000));
                     sb.count_exact[CNT_LINK_RESETS] = 0;
                     after_core_reset(4);
+                    check_first_ring_frame();
                 end
             endcase
             // traffic checked after each reset
