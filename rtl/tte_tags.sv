@@ -129,9 +129,13 @@ module tte_tags
     logic [255:0] free_masked;
     logic [4:0]   group_first [16];
     logic         group_first_generation [16];
+    logic [4:0]   group_second [16];
+    logic         group_second_generation [16];
+    logic [15:0]  first_taken;
     logic [15:0]  group_valid;
+    logic [3:0]   group_pick [16];
+    logic [15:0]  group_pick_generation;
     logic [4:0]   free_group_pick;
-    logic [3:0]   free_pick;
     logic         candidate_valid;
     logic [8:0]   free_exact;
     logic [8:0]   free_seen;
@@ -360,36 +364,53 @@ module tte_tags
     end
 
     // free list, two stages
-    // The first stage keeps the lowest free tag of every group of 16, leaving out a tag taken in
-    // this cycle. The second picks the lowest group whose tag is not the candidate taken in this
-    // cycle. When that skips the only group with free tags, the count shown is 0 for a cycle, so
-    // a nonzero count always comes with a valid candidate.
+    // The first stage keeps the two lowest free tags of every group of 16, leaving out a tag taken
+    // in this cycle. The second picks the lowest group with a tag that is not being taken. A group
+    // whose first tag is taken offers its second instead of dropping out, because takes come in
+    // back-to-back cycles and that group may be the only one with free tags.
     assign free_masked = free & ~take_hit;
 
     always_ff @(posedge clk) begin
         for (int group = 0; group < 16; group++) begin
             logic [15:0] bits;
             logic [15:0] lowest;
+            logic [15:0] second;
             logic        below;
-            bits  = free_masked[16*group +: 16];
-            below = 1'b0;
+            logic        below_two;
+            bits      = free_masked[16*group +: 16];
+            below     = 1'b0;
+            below_two = 1'b0;
             for (int index = 0; index < 16; index++) begin
                 lowest[index] = bits[index] && !below;
+                second[index] = bits[index] && below && !below_two;
+                below_two     = below_two || (bits[index] && below);
                 below         = below || bits[index];
             end
-            group_first[group]            <= first_set(bits);
-            group_first_generation[group] <= |(lowest & generation[16*group +: 16]);
+            group_first[group]             <= first_set(bits);
+            group_first_generation[group]  <= |(lowest & generation[16*group +: 16]);
+            group_second[group]            <= first_set(bits & ~lowest);
+            group_second_generation[group] <= |(second & generation[16*group +: 16]);
         end
     end
 
     always_comb begin
-        for (int group = 0; group < 16; group++)
-            group_valid[group] = group_first[group][4]
-                                 && !(tag_alloc_take && (tag_alloc_tag == {4'(group), group_first[group][3:0]}));
+        for (int group = 0; group < 16; group++) begin
+            first_taken[group] = tag_alloc_take
+                                 && group_first[group][4]
+                                 && (tag_alloc_tag == {4'(group), group_first[group][3:0]});
+            if (first_taken[group]) begin
+                group_valid[group]           = group_second[group][4];
+                group_pick[group]            = group_second[group][3:0];
+                group_pick_generation[group] = group_second_generation[group];
+            end else begin
+                group_valid[group]           = group_first[group][4];
+                group_pick[group]            = group_first[group][3:0];
+                group_pick_generation[group] = group_first_generation[group];
+            end
+        end
     end
 
     assign free_group_pick = first_set(group_valid);
-    assign free_pick       = group_first[free_group_pick[3:0]][3:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -397,8 +418,8 @@ module tte_tags
             tag_alloc_gen   <= 1'b1;
             candidate_valid <= 1'b1;
         end else begin
-            tag_alloc_tag   <= {free_group_pick[3:0], free_pick};
-            tag_alloc_gen   <= !group_first_generation[free_group_pick[3:0]];
+            tag_alloc_tag   <= {free_group_pick[3:0], group_pick[free_group_pick[3:0]]};
+            tag_alloc_gen   <= !group_pick_generation[free_group_pick[3:0]];
             candidate_valid <= free_group_pick[4];
         end
     end
