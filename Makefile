@@ -95,11 +95,14 @@ test-check-floorplan: $(PLACED)
 
 EARLY_DB ?= $(B)/3_place.odb
 EARLY_OUT ?= $(CURDIR)/build/signoff-early
-early: $(EARLY_DB)
+# Neither target rebuilds the database, so a changed RTL file does not start the flow over.
+early:
+	@test -f $(EARLY_DB) || { echo "no $(EARLY_DB), run make place first"; exit 1; }
 	signoff run signoff/tte.toml -j $(THREADS) --early $(EARLY_DB) --out $(EARLY_OUT)
 
 # save_image draws without a display through Qt's offscreen platform.
-picture: $(B)/3_place.odb
+picture:
+	@test -f $(B)/3_place.odb || { echo "no $(B)/3_place.odb, run make place first"; exit 1; }
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl
 	@echo "picture in runs/place.png"
 
@@ -128,7 +131,7 @@ model:
 	$(MAKE) -C model
 
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
 
+# The early run on the legalized database is part of ci-place.
 ci: ci-signoff ci-place
-	$(SIGNOFF) run $(CONFIG) --early $(B)/3_place.odb --out build/signoff-ci-early

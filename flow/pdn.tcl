@@ -26,7 +26,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # macro grid
 # The macros' rails run on M4 under their obstruction, so M5 straps cross them and join the mesh.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
+# At an offset of 0.3 the east bank's last strap fell on the final 0.04 um of its rails, where the
+# core edge clips it and no via fits. At 1.0 every strap crosses whole rails.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

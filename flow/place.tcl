@@ -1,4 +1,4 @@
-# Placement of tte: scan flops, global placement, scan chains, repair and legalization
+# Placement of tte: scan flops, global placement, scan chains, port buffers and legalization
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 load_stage 2_pdn
@@ -17,9 +17,27 @@ save_stage 3_1_global_place
 # scan chains
 timed stitch_scan_chains $build_dir/reports/scan_chains.txt
 
-# repair
+# port buffers
 estimate_parasitics -placement
 timed buffer_ports -inputs -outputs
+
+# buffer_ports leaves clock nets alone, so every clock input gets its buffer here, just inside
+# its pin.
+set block [ord::get_db_block]
+lassign [lmap value [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]] {ord::dbu_to_microns $value}] core_left core_bottom
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source direction] ne "input"} continue
+        set name [get_full_name $source]
+        set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        insert_buffer -net $name -buffer_cell $clock_input_buffer -buffer_name ${name}_input \
+            -net_name ${name}_buffered -location [list [expr {max($x, $core_left + 1.0)}] [expr {max($y, $core_bottom + 1.0)}]]
+    }
+}
+
+# repair
 timed repair_design
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
@@ -33,9 +51,9 @@ timed check_placement -verbose
 global_connect
 timed check_supplies
 estimate_parasitics -placement
-timed check_constraints $build_dir/reports/3_place_check_setup.txt
+timed check_constraints $build_dir/reports/3_2_check_setup.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
-save_stage 3_place
+save_stage 3_2_legalized

@@ -7,9 +7,10 @@ set reports $build_dir/reports
 
 # The lane window compares each lane's data with its own forwarded clock on one edge. With ideal
 # clocks that clock reaches its pin with no delay at all, so the window cannot be met or judged
-# before the tree exists. It stays out of this repair and is reported on its own.
-set lane_outputs [get_ports {tx_lane*_data* tx_lane*_valid}]
-set_false_path -setup -to $lane_outputs
+# before the tree exists. A full period of latency on the lane clocks keeps it out of this repair.
+# Path exceptions are left alone, because unset_path_exceptions also drops the window's multicycle.
+set lane_clocks [get_clocks tx_lclk*]
+set_clock_latency $core_period_ps $lane_clocks
 
 report_path_units $reports/3_place_units_before.txt 400
 report_worst_slack -max -digits 1
@@ -28,15 +29,12 @@ timed check_placement -verbose
 global_connect
 timed check_supplies
 estimate_parasitics -placement
-unset_path_exceptions -setup -to $lane_outputs
+unset_clock_latency $lane_clocks
 timed check_constraints $reports/3_place_check_setup.txt
 
 # reports
-set_false_path -setup -to $lane_outputs
 report_path_units $reports/3_place_units.txt 400
 report_place_timing $reports/3_place_timing.txt
-unset_path_exceptions -setup -to $lane_outputs
-report_checks -path_delay max -to $lane_outputs -format end > $reports/3_place_lanes.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -66,6 +66,12 @@ set supply_pin_layer M7
 
 # placement
 set place_density 0.62
+set clock_input_buffer BUFx4_ASAP7_75t_L
+# Setup repair at placement aims 10 ps above zero, because legalization and the tree take some
+# of it back.
+set place_setup_margin 10
+set place_repair_tns 100
+set place_max_utilization 70
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -5,7 +5,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_db $build_dir/3_place.odb
+read_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build_dir/3_2_legalized.odb"}]
 set block [ord::get_db_block]
 
 # bank turned
