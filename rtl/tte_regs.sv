@@ -152,15 +152,21 @@ module tte_regs
                 cfg_rid_mask[16*n +: 16]     <= 16'h000F;
                 cfg_credit_grant[16*n +: 16] <= (n < 4) ? 16'h0201 : 16'h0000;
             end
-        end else if (write) begin
-            case (group)
-                REG_ADDR_BASE[7:4]:    cfg_addr_base[16*index +: 16]    <= access_wdata;
-                REG_ADDR_MASK[7:4]:    cfg_addr_mask[16*index +: 16]    <= access_wdata;
-                REG_RID_BASE[7:4]:     cfg_rid_base[16*index +: 16]     <= access_wdata;
-                REG_RID_MASK[7:4]:     cfg_rid_mask[16*index +: 16]     <= access_wdata;
-                REG_CREDIT_GRANT[7:4]: cfg_credit_grant[16*index +: 16] <= access_wdata;
-                default: ;
-            endcase
+        end else begin
+            // We write constant slices under a decode of the index. Yosys writes a variable part-select
+            // on the left out as a select that starts below bit 0, which Verilator simulates as zero.
+            for (int n = 0; n < 16; n++) begin
+                if (write && index == 4'(n)) begin
+                    case (group)
+                        REG_ADDR_BASE[7:4]:    cfg_addr_base[16*n +: 16]    <= access_wdata;
+                        REG_ADDR_MASK[7:4]:    cfg_addr_mask[16*n +: 16]    <= access_wdata;
+                        REG_RID_BASE[7:4]:     cfg_rid_base[16*n +: 16]     <= access_wdata;
+                        REG_RID_MASK[7:4]:     cfg_rid_mask[16*n +: 16]     <= access_wdata;
+                        REG_CREDIT_GRANT[7:4]: cfg_credit_grant[16*n +: 16] <= access_wdata;
+                        default: ;
+                    endcase
+                end
+            end
         end
     end
 
