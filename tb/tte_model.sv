@@ -494,6 +494,7 @@ package tte_model;
 
         function automatic void write(int address, logic [15:0] value);
             case (address)
+                8'h01: control      = value & 16'h0002;
                 8'h03: timeout      = value;
                 8'h04: credit_idle  = value;
                 8'h05: completer_id = value;
@@ -511,7 +512,7 @@ package tte_model;
         function automatic int read(int address);
             case (address)
                 8'h00: return 16'h7E01;
-                8'h01: return 0;
+                8'h01: return int'(control);
                 8'h03: return int'(timeout);
                 8'h04: return int'(credit_idle);
                 8'h05: return int'(completer_id);

@@ -127,8 +127,8 @@ module tte_ring_master
             responses++;
             if (frame.command[15:14] != 2'(op) || frame.command[7:0] != 8'(address) || frame.command[11:8] != 0)
                 fail($sformatf("ring response %h does not match request op %0d address %h", frame.command, op, address));
-            if (status == RING_OK && op == OP_WRITE && data != value)
-                fail($sformatf("ring write response carries %h, written %h", data, value));
+            if (op == OP_WRITE && data != value)
+                fail($sformatf("ring write response with status %0d carries %h, written %h", status, data, value));
             if (status != RING_OK && status != RING_ERROR)
                 fail($sformatf("ring response with status %0d", status));
         end

@@ -582,6 +582,64 @@ module tte_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // register checks
+    // Every read-write register takes the complement of its value and then the value again,
+    // each read back, so every bit is seen at 1 and at 0. Traffic must be drained, because the
+    // address windows and credit grants change meanwhile.
+    task automatic register_walk();
+        int          addresses [$] = '{8'h03, 8'h04, 8'h05};
+        logic [15:0] value = '0;
+        logic [15:0] seen = '0;
+        for (int a = 8'h20; a < 8'h70; a++)
+            addresses.push_back(a);
+        foreach (addresses[i]) begin
+            value = 16'(sb.regs.read(addresses[i]));
+            u_ring.write(addresses[i], ~value);
+            u_ring.read(addresses[i], seen);
+            u_ring.write(addresses[i], value);
+            u_ring.read(addresses[i], seen);
+        end
+    endtask
+
+    // tx_lclk edges of each lane in a window of core cycles
+    int lane_clock_edges [4] = '{default: 0};
+
+    always @(posedge tx_lclk0) lane_clock_edges[0]++;
+    always @(posedge tx_lclk1) lane_clock_edges[1]++;
+    always @(posedge tx_lclk2) lane_clock_edges[2]++;
+    always @(posedge tx_lclk3) lane_clock_edges[3]++;
+
+    task automatic count_lane_clocks(int window, output int edges [4]);
+        int start_edges [4];
+        start_edges = lane_clock_edges;
+        wait_cycles(window);
+        for (int n = 0; n < 4; n++)
+            edges[n] = lane_clock_edges[n] - start_edges[n];
+    endtask
+
+    // CONTROL bit 1 on idle lanes. An alignment beat may fall in the window and runs the
+    // clocks for a cycle or two, so a few edges are allowed.
+    task automatic clock_stop_check();
+        int          edges [4];
+        logic [15:0] value = '0;
+        wait_idle(4000);
+        u_ring.write(8'h01, 16'h0002);
+        u_ring.read(8'h01, value);
+        wait_cycles(20);
+        count_lane_clocks(300, edges);
+        for (int n = 0; n < 4; n++)
+            if (edges[n] > 6)
+                fail($sformatf("tx_lclk%0d had %0d edges in 300 idle core cycles with CONTROL bit 1 set", n, edges[n]));
+        u_ring.write(8'h01, 16'h0000);
+        u_ring.read(8'h01, value);
+        wait_cycles(20);
+        count_lane_clocks(300, edges);
+        for (int n = 0; n < 4; n++)
+            if (edges[n] < 298)
+                fail($sformatf("tx_lclk%0d had %0d edges in 300 core cycles after CONTROL bit 1 was cleared", n, edges[n]));
+    endtask
+
+    // ------------------------------------------------------------------
     // far-end grants
     task automatic grant_all(int posted, int nonposted);
         for (int c = 0; c < 16; c++) begin
@@ -756,22 +814,81 @@ module tte_tb;
         latency_probe(3);
 
         // reads on cport 5 hold its only non-posted credit, writes keep flowing everywhere
+        // Cport 9 keeps two writes beyond its posted credit while the totals of cports 0 to 5 move on.
         sb.far_hold[1][5] = 1;
+        sb.far_hold[0][9] = 1;
         host_read(address_of(5, 16'h1000), 64);
         host_read(address_of(5, 16'h1040), 64);
         host_read(address_of(5, 16'h1080), 4);
+        for (int i = 0; i < 6; i++)
+            host_write(address_of(9, 16'h1000 + 64 * i), 32);
         for (int i = 0; i < 60; i++) begin
             wait_host_queue(4);
             host_write(address_of(i % 6, 16'h2000 + 64 * i), 64 + 4 * (i % 3));
         end
         wait_cycles(400);
         for (int c = 0; c < 16; c++)
-            if (sb.posted_q[c].size() != 0)
+            if (c != 9 && sb.posted_q[c].size() != 0)
                 fail($sformatf("%0d writes wait on cport %0d while reads wait for credit on cport 5", sb.posted_q[c].size(), c));
         if (sb.nonposted_q[5].size() != 2)
             fail($sformatf("%0d reads wait on cport 5, expected 2 without credit", sb.nonposted_q[5].size()));
+        if (sb.posted_q[9].size() != 2)
+            fail($sformatf("%0d writes wait on cport 9, expected 2 beyond its credit", sb.posted_q[9].size()));
         sb.far_release(1, 5);
+        sb.far_release(0, 9);
         wait_idle(3000);
+
+        // cport 5 keeps two writes beyond its posted credit while cports 0 to 3 take updates
+        sb.far_hold[0][5] = 1;
+        for (int i = 0; i < 6; i++)
+            host_write(address_of(5, 16'h1400 + 64 * i), 16);
+        for (int i = 0; i < 24; i++) begin
+            wait_host_queue(4);
+            host_write(address_of(i % 4, 16'h2400 + 64 * i), 64);
+        end
+        wait_cycles(300);
+        if (sb.posted_q[5].size() != 2)
+            fail($sformatf("%0d writes wait on cport 5, expected 2 beyond its credit", sb.posted_q[5].size()));
+        sb.far_release(0, 5);
+        wait_idle(3000);
+
+        // Writes held on cports 10 to 13, each followed by a completion. The completions take
+        // every slot of their queue, with cport 9 in the odd slots and then in the even ones.
+        for (int pass = 0; pass < 2; pass++) begin
+            int order [4] = '{12, 10, 13, 11};
+            for (int c = 10; c < 14; c++) begin
+                sb.far_hold[0][c] = 1;
+                for (int i = sb.far_received[0][c]; i < sb.far_sent_total[0][c]; i++)
+                    host_write(address_of(c, 16'h8000 + 64 * i), 16);
+            end
+            wait_idle(2000);
+            for (int i = 0; i < 8; i++) begin
+                int waiting = 0;
+                longint start = cycle;
+                host_write(address_of(10 + (3 * i) % 4, 16'h8400 + 16'h0200 * pass + 64 * i), 8 + 8 * (i % 3));
+                far = sb.far_read(i % 4, 64'h8300_0000 + 64'(64 * i + 1024 * pass), 8);
+                far.body.requester = (i % 2 != pass) ? 16'hFE09 : 16'hFE08 + 16'(2 * (i / 2) + 2 * pass) % 8;
+                while (waiting < i + 1 && cycle - start < 400) begin
+                    @(negedge core_clk);
+                    waiting = 0;
+                    for (int c = 8; c < 16; c++)
+                        waiting += sb.completion_q[c].size();
+                end
+            end
+
+            // and reads behind them, which must wait for the writes of their own cport
+            for (int c = 10; c < 14; c++)
+                host_read(address_of(c, 16'h8800 + 16'h0100 * pass), 8);
+            wait_cycles(200);
+            for (int c = 10; c < 14; c++)
+                if (sb.nonposted_q[c].size() != 1)
+                    fail($sformatf("read on cport %0d left ahead of the writes held before it", c));
+            for (int round = 0; round < 4; round++) begin
+                sb.far_release(0, order[(round + pass) % 4]);
+                wait_cycles(120);
+            end
+            wait_idle(3000);
+        end
 
         // cport 6 at one credit of each class, credit returned late: a write, then one-beat reads behind it
         sb.far_hold[0][6] = 1;
@@ -857,6 +974,19 @@ module tte_tb;
         for (int bytes = 1; bytes <= 8; bytes++)
             for (int offset = 0; offset < 4; offset++)
                 host_read(address_of(10, 16'hF000 + 64 * bytes + 16 * offset + offset), bytes);
+
+        // most of the tags held at once, then answered in random order, so later pieces
+        // of a read often complete before the head
+        wait_idle(6000);
+        sb.answer_hold_all = 1;
+        for (int i = 0; i < 26; i++)
+            host_read(address_of(i % 16, 16'hA000 + 16'h0200 * (i / 16)), 512);
+        wait_cycles(600);
+        sb.answer_hold_all = 0;
+        foreach (sb.answers[i])
+            sb.answers[i].ready_cycle = rx_cycle + $urandom_range(600);
+        wait_idle(6000);
+        clock_stop_check();
         finish_run();
     endtask
 
@@ -984,6 +1114,8 @@ module tte_tb;
         end
         // read one back through the far end
         host_read(address_of(3, 16'h0300), 256);
+        wait_idle(4000);
+        register_walk();
         finish_run();
     endtask
 
@@ -1129,6 +1261,15 @@ module tte_tb;
         link_resets_started++;
         wait_link_reset_start(300, seen_before);
         wait_link_up(3000);
+
+        // more requests than credit on each cport of the new grants
+        for (int i = 0; i < 4; i++) begin
+            void'(sb.far_write(4, {32'h0, 4'h8, 4'h4, 24'(64 * i)}, 64));
+            void'(sb.far_write(2, {32'h0, 4'h8, 4'h2, 24'(64 * i)}, 16));
+            void'(sb.far_read(12, {32'h0, 4'h8, 4'hC, 24'(64 * i)}, 16));
+            void'(sb.far_read(2, {32'h0, 4'h8, 4'h2, 24'(64 * i + 32)}, 8));
+        end
+        wait_idle(4000);
         traffic_on = 1;
         fork
             background();
