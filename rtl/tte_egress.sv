@@ -125,6 +125,7 @@ module tte_egress
     logic [3:0]   output_cport;
     logic         cpl_turn;
     logic         posted_candidate;
+    logic         posted_waiting;
     logic         cpl_candidate;
     logic         np_candidate;
     logic         start_posted;
@@ -249,12 +250,16 @@ module tte_egress
                               && (desc_data[desc_out_index] ? (beat_count != 3'd0) : (issue_count < desc_count));
     assign np_candidate     = np_ready && np_ok;
 
+    // A committed write spends a cycle in the header holder before it can start, so reads and
+    // completions also yield to one still in the queue. Otherwise a read that arrived after it passes it.
+    assign posted_waiting   = hold_valid || posted_ready;
+
     assign continue_posted = output_load && output_busy && output_posted;
     assign continue_cpl    = output_load && output_busy && !output_posted && (beat_count != 3'd0);
     assign start_posted    = output_load && !output_busy && posted_candidate;
-    assign start_cpl       = output_load && !output_busy && !posted_candidate && cpl_candidate
+    assign start_cpl       = output_load && !output_busy && !posted_waiting && cpl_candidate
                              && (cpl_turn || !np_candidate);
-    assign start_np        = output_load && !output_busy && !posted_candidate && np_candidate
+    assign start_np        = output_load && !output_busy && !posted_waiting && np_candidate
                              && !(cpl_turn && cpl_candidate);
 
     assign posted_pop   = hold_load || continue_posted || (start_posted && (hold_beats != 3'd0));
