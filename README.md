@@ -41,6 +41,7 @@ Open, each with its reason in signoff/pending:
 - The design is far larger than the estimate. The first synthesis gave 130,506 cells at the lowest accepted tracking depth, against about 50,000 planned. Most of it is state that the plan asks for: 256 tags with per-tag state in flops, the 24-beat receive request queue, and the tracking, read and completion queues.
 - Placement timing misses the -45 ps goal: core_clk ends at -74.5 ps at SS. The remaining paths are logic depth in the RTL (the egress advance behind `tlp_out_ready`, the 256-way tag decodes, the grant-to-credit path), and runs/place-3.rst names the pipelining that would remove each.
 - The clock tree, routing, the lane window, IR drop, DRC and LVS have not been run on the full design. Coverage is not yet part of CI.
+- Eight `tlp_in_hdr` bits drive nothing (10, 11, 14 to 17, 96 and 97). Sign-off's structure check will need them listed with their reason.
 - The locked limits set `cells = 100000`, twice the specification's 50,000, so sign-off's size check allows 150,000 synthesized cells. The locked uncertainty of `tx_lclk0-3` is 8 ps on both sides, where the specification states 30 ps setup on every 1.1 GHz clock. The plan derives why the window is a same-edge check, but both items are listed as pending until the specification and the limits agree.
 
 ## Building and testing
