@@ -2,3 +2,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 place-1,b368076+wip,3_place without setup repair,-473.9,-651977.3,-9.9,,,25696
 place-2,b368076+wip,3_place,-51.8,-8521.1,-9.9,,,25724
 place-3,26e9be6+wip,3_place,-74.5,-12728.6,-9.6,,,25810
+ci-1,69459e7,3_2_legalized,,,,,,
