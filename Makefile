@@ -70,6 +70,10 @@ $(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_route
 $(B)/7_eco.odb: flow/eco.tcl $(FLOW) $(SDC) $(B)/6_final.odb
 	$(call run_stage,7_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
 
+# ---------------------------------------------------------------- own checks, by topic
+
+include $(wildcard mk/*.mk)
+
 # ---------------------------------------------------------------- floorplan and scan check
 
 # CI checks the legalized placement, before timing repair. Set PLACED to check another one.
