@@ -84,13 +84,19 @@ if {$func_timing} {
 }
 
 # scan pins in functional mode
-# The chains' end flops also drive core logic, so the scan pins get the core's port budget and
-# leave no path untimed while they idle.
+# The chains' end flops also drive functional logic, so the scan pins get the core's port budget
+# against the clock of their own chain and leave no path untimed while they idle.
 if {$::tte_mode eq "func"} {
-    set_input_delay {*}$core_mean -max 410 [get_ports scan_in*]
-    set_input_delay {*}$core_mean -min 0 [get_ports scan_in*]
-    set_output_delay {*}$core_mean -max 410 [get_ports scan_out*]
-    set_output_delay {*}$core_mean -min 0 [get_ports scan_out*]
+    set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk
+        7 core_clk 8 core_clk 9 core_clk 10 core_clk 11 rx_lclk0 12 rx_lclk1 13 rx_lclk2 14 rx_lclk3
+        15 ring_clk}
+    dict for {chain clock} $chain_clocks {
+        set chain_mean [at_mean_arrival $clock]
+        set_input_delay {*}$chain_mean -max 410 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$chain_mean -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$chain_mean -max 410 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$chain_mean -min 0 [get_ports "scan_out\[$chain\]"]
+    }
 }
 
 # scan_clk and the tester

@@ -180,19 +180,39 @@ proc link_chain {chain members} {
         }
     }
 
-    # The output port leaves whatever the netlist gave it, often a tie cell, for the last flop.
+    # The output port leaves whatever the netlist gave it for the last flop, a tie cell and often a
+    # buffer behind it. That cone would still drive a net of the port's name, so it goes too.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-            set driver [lindex [$old getITerms] 0]
-            set inst [$driver getInst]
-            if {[string match TIE* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $old
-            }
-        }
+        remove_unloaded $old
     }
     $bterm connect $net
+}
+
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_unloaded $input
+    }
 }
