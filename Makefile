@@ -22,7 +22,7 @@ define run_stage
 	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn legalize place cts route finish eco ci-place check-floorplan test-check-floorplan early picture clean-flow
+.PHONY: all synth floorplan pdn legalize place cts route finish eco handoff ci-place check-floorplan test-check-floorplan early picture clean-flow
 
 all: finish
 
@@ -69,6 +69,23 @@ $(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_route
 
 $(B)/7_eco.odb: flow/eco.tcl $(FLOW) $(SDC) $(B)/6_final.odb
 	$(call run_stage,7_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+
+# ---------------------------------------------------------------- hand-off views
+
+# One corner a session, so the fast model gets only fast delays.
+$(B)/views/tte_%.lib: flow/views.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/6_final.odb
+	$(call run_stage,views_$*,env TTE_CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl)
+
+HANDOFF := $(B)/handoff
+handoff: $(B)/6_final.gds $(B)/views/tte_slow.lib $(B)/views/tte_fast.lib
+	@mkdir -p $(HANDOFF)
+	cp $(B)/6_final.gds $(HANDOFF)/tte.gds
+	cp $(B)/6_final.lef $(HANDOFF)/tte.lef
+	cp $(B)/6_final.v $(HANDOFF)/tte.v
+	cp $(B)/6_final.spef $(HANDOFF)/tte.spef
+	cp $(B)/views/tte_slow.lib $(B)/views/tte_fast.lib $(HANDOFF)/
+	cp constraints/tte.sdc constraints/tte_func.sdc constraints/tte_shift.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
 # ---------------------------------------------------------------- own checks, by topic
 
@@ -133,6 +150,20 @@ bench:
 # Murphi models of the ordering rules (outside CI)
 model:
 	$(MAKE) -C model
+
+# The whole sign-off: the flow to GDS, the hand-off views, every check of signoff and the
+# project's own checks. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+OWN_CHECKS ?= check-floorplan scan-shift xcheck clock-figures cell-mix lane-report
+SIGNOFF_FLAGS ?=
+.PHONY: signoff own-checks
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check PLACED=$(B)/6_final.odb || failed="$$failed $$check"; done; \
+		if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+signoff: handoff
+	@status=0; $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tte || status=$$?; \
+		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci

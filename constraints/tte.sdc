@@ -20,7 +20,10 @@ proc port_matches {port patterns} {
 }
 
 # every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing model would count the driver into every arc, so the hand-off views go without it.
+if {![info exists ::tte_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # core_clk

@@ -26,3 +26,10 @@ set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$top -rd in_def=$build_dir/6_final.def -rd in_files=[join $cell_gds " "] \
     -rd seal_file= -rd out_file=$build_dir/6_final.gds -rd tech_file=$build_dir/klayout.lyt \
     -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# parasitics
+# Extraction drops the router's patches from the database, so it comes after the database and
+# the DEF are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef

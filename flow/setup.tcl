@@ -24,12 +24,19 @@ foreach lib $macro_libs {
     lappend fast_macro_libs $copy
 }
 
-define_corners slow fast
-foreach lib [concat [corner_libs slow] $macro_libs] {
-    read_liberty -corner slow $lib
+# The hand-off views load one corner a session, because with both loaded a generated clock's
+# latency mixes them.
+set corners [expr {[info exists ::env(TTE_CORNER)] ? $::env(TTE_CORNER) : {slow fast}}]
+define_corners {*}$corners
+if {"slow" in $corners} {
+    foreach lib [concat [corner_libs slow] $macro_libs] {
+        read_liberty -corner slow $lib
+    }
 }
-foreach lib [concat [corner_libs fast] $fast_macro_libs] {
-    read_liberty -corner fast $lib
+if {"fast" in $corners} {
+    foreach lib [concat [corner_libs fast] $fast_macro_libs] {
+        read_liberty -corner fast $lib
+    }
 }
 
 # A stage stops at the first error, so a check below fails its make target.
