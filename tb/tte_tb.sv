@@ -803,6 +803,74 @@ module tte_tb;
         finish_run();
     endtask
 
+    // ------------------------------------------------------------------
+    // tracking queue age order
+    task automatic wait_posted_count(int cport, int count, int limit);
+        longint start = cycle;
+        while (sb.posted_q[cport].size() != count && cycle - start < limit)
+            @(negedge core_clk);
+        if (sb.posted_q[cport].size() != count)
+            fail($sformatf("%0d writes wait on cport %0d after %0d cycles, expected %0d",
+                           sb.posted_q[cport].size(), cport, limit, count));
+    endtask
+
+    // the far end keeps every posted credit return, and the engine spends what it still has
+    task automatic hold_posted_credit();
+        for (int c = 0; c < 16; c++)
+            sb.far_hold[0][c] = 1;
+        for (int c = 0; c < 16; c++)
+            for (int i = sb.far_received[0][c]; i < sb.far_total[0][c]; i++)
+                host_write(address_of(c, 16'hC000 + 16 * i), 4);
+        wait_idle(3000);
+    endtask
+
+    task automatic release_write(int cport);
+        sb.far_release(0, cport);
+        wait_posted_count(cport, 0, 600);
+    endtask
+
+    // Sixteen held writes, one per cport, fill the tracking queue in order, and a completion is
+    // accepted right behind the keeper. The writes ahead of the keeper leave and their entries are
+    // taken by writes queued behind cport 15, so those entries become the youngest. The writes
+    // after the keeper then leave one at a time, and at every step the completion must still wait.
+    task automatic age_round(int keeper);
+        far_request_c far;
+        int           cport = (keeper + 3) % 16;
+        logic [27:0]  base = 28'(16'hD000 + 16'h0100 * keeper);
+
+        hold_posted_credit();
+        for (int s = 0; s < 16; s++) begin
+            host_write(address_of(s, base + 16 * s), 8);
+            wait_posted_count(s, 1, 400);
+            if (s == keeper) begin
+                longint start = cycle;
+                far = sb.far_read(s % 4, 64'h8400_0000 + 64'(64 * keeper), 8);
+                far.body.requester = 16'hFE00 | 16'(cport);
+                while (sb.completion_q[cport].size() == 0 && cycle - start < 600)
+                    @(negedge core_clk);
+                if (sb.completion_q[cport].size() == 0)
+                    fail($sformatf("no completion accepted on cport %0d behind the keeper", cport));
+            end
+        end
+
+        for (int s = 0; s < keeper; s++)
+            release_write(s);
+        for (int s = 0; s < keeper; s++)
+            host_write(address_of(15, base + 16'h80 + 16 * s), 4);
+        wait_posted_count(15, keeper + 1, 400);
+
+        for (int s = keeper + 1; s < 15; s++) begin
+            release_write(s);
+            wait_cycles(20);
+            if (sb.completion_q[cport].size() != 1)
+                fail($sformatf("completion left while the write in tracking entry %0d waits", keeper));
+        end
+
+        for (int c = 0; c < 16; c++)
+            sb.far_release(0, c);
+        wait_idle(3000);
+    endtask
+
     task automatic test_starve();
         logic [63:0] address = '0;
         far_request_c far;
@@ -949,6 +1017,9 @@ module tte_tb;
             fail("writes on cport 8 wait while only its non-posted credit is withheld");
         sb.far_release(1, 8);
         wait_idle(3000);
+
+        for (int keeper = 0; keeper < 15; keeper++)
+            age_round(keeper);
         finish_run();
     endtask
 
