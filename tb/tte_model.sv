@@ -14,6 +14,7 @@ package tte_model;
 
     localparam int STATUS_SC = 0;
     localparam int STATUS_UR = 1;
+    localparam int STATUS_CRS = 2;
     localparam int STATUS_CA = 4;
 
     // counters, in register order from DROPPED_CPL

@@ -190,8 +190,9 @@ module tte_ring_master
         busy = 0;
     endtask
 
-    // a second request while one is in flight is answered with error at once and not performed
-    task automatic second_request_check();
+    // A second request while one is in flight is answered with error at once and not performed.
+    // It follows the first after gap idle cycles, and only while no response has come back.
+    task automatic second_request_check(int gap = 0);
         frame_t first;
         frame_t second;
         int     start = 0;
@@ -200,6 +201,21 @@ module tte_ring_master
         frames.delete();
         frame_resets.delete();
         drive_frame({2'(OP_READ), 2'b00, 4'h0, 8'h00}, 16'h0);
+        repeat (gap)
+            @(negedge ring_clk);
+        // The second command goes out at the next falling edge. A response word already on the
+        // ring then means the slice is done with the first.
+        @(posedge ring_clk);
+        #0.1;
+        if (frames.size() != 0 || have_first || ring_out_valid) begin
+            note($sformatf("first request answered within %0d cycles, no second request sent", gap));
+            repeat (4)
+                @(negedge ring_clk);
+            frames.delete();
+            frame_resets.delete();
+            busy = 0;
+            return;
+        end
         drive_frame({2'(OP_WRITE), 2'b00, 4'h0, 8'h05}, 16'hBEEF);
         start = ring_cycles;
         while (ring_cycles - start < 120 && frames.size() < 2)
@@ -219,6 +235,31 @@ module tte_ring_master
             if (second.command[13:12] != 2'(RING_ERROR))
                 fail($sformatf("second request in flight answered %h, expected error", second.command));
         end
+        frames.delete();
+        frame_resets.delete();
+        busy = 0;
+    endtask
+
+    // A request cut after its command word, as a ring reset upstream leaves it. Whether the slice
+    // answers it is not specified, but no frame of one word may follow and the next access works.
+    task automatic lone_word_check();
+        wait (!busy);
+        busy = 1;
+        frames.delete();
+        frame_resets.delete();
+        @(negedge ring_clk);
+        while (!ring_rst_n || release_edges < 2)
+            @(negedge ring_clk);
+        ring_in_valid = 1;
+        ring_in_data = {2'(OP_READ), 2'b00, 4'h0, 8'h00};
+        @(negedge ring_clk);
+        ring_in_valid = 0;
+        ring_in_data = '0;
+        repeat (40)
+            @(negedge ring_clk);
+        if (frames.size() > 1)
+            fail($sformatf("a request of one word gave %0d responses", frames.size()));
+        note($sformatf("a request of one word gave %0d responses", frames.size()));
         frames.delete();
         frame_resets.delete();
         busy = 0;

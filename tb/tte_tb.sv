@@ -544,14 +544,16 @@ module tte_tb;
     task automatic check_counters();
         string names [6] = '{"DROPPED_CPL", "LOST_PDU", "TIMEOUTS", "UNSUPPORTED", "UNMATCHED", "LINK_RESETS"};
         logic [15:0] value = '0;
+        int          expected = 0;
         sb.expect_count[CNT_LINK_RESETS] = link_resets_started;
         for (int c = 0; c < 6; c++) begin
             u_ring.read(8'h08 + c, value);
-            $display("counter %s %0d, model %0d%s", names[c], value, sb.expect_count[c], sb.count_exact[c] ? "" : " or more");
-            if (sb.count_exact[c] && int'(value) != sb.expect_count[c])
-                fail($sformatf("%s reads %0d, expected %0d", names[c], value, sb.expect_count[c]));
-            if (!sb.count_exact[c] && c != CNT_LOST_PDU && c != CNT_DROPPED_CPL && int'(value) < sb.expect_count[c])
-                fail($sformatf("%s reads %0d, expected at least %0d", names[c], value, sb.expect_count[c]));
+            expected = sb.expect_count[c] > 16'hFFFF ? 16'hFFFF : sb.expect_count[c];
+            $display("counter %s %0d, model %0d%s", names[c], value, expected, sb.count_exact[c] ? "" : " or more");
+            if (sb.count_exact[c] && int'(value) != expected)
+                fail($sformatf("%s reads %0d, expected %0d", names[c], value, expected));
+            if (!sb.count_exact[c] && c != CNT_LOST_PDU && c != CNT_DROPPED_CPL && int'(value) < expected)
+                fail($sformatf("%s reads %0d, expected at least %0d", names[c], value, expected));
         end
     endtask
 
@@ -599,6 +601,49 @@ module tte_tb;
             u_ring.write(addresses[i], value);
             u_ring.read(addresses[i], seen);
         end
+    endtask
+
+    // TIMEOUT and CREDIT_IDLE keep a written 0 for reads, and unlisted addresses read 0 and
+    // ignore writes
+    task automatic register_corners(int timeout_units);
+        int          unlisted [] = '{8'h06, 8'h07, 8'h0E, 8'h0F, 8'h10, 8'h1F, 8'h70, 8'hA5, 8'hFF};
+        logic [15:0] value = '0;
+        u_ring.write(8'h03, 16'd0);
+        u_ring.read(8'h03, value);
+        u_ring.write(8'h04, 16'd0);
+        u_ring.read(8'h04, value);
+        u_ring.write(8'h03, 16'(timeout_units));
+        u_ring.write(8'h04, 16'd64);
+        foreach (unlisted[i]) begin
+            u_ring.write(unlisted[i], 16'hFFFF);
+            u_ring.read(unlisted[i], value);
+        end
+    endtask
+
+    // UNSUPPORTED stops at 0xFFFF, and a write clears it. The lanes stay without a header for
+    // longer than the idle counter of the segmenter can count.
+    task automatic counter_limit();
+        tlp_c        message = new;
+        logic [15:0] value = '0;
+        longint      start = cycle;
+        message.kind = OTHER;
+        message.fmt_type = 8'b001_10000;
+        message.length = 0;
+        message.requester = 16'h0100;
+        message.data = new[0];
+        for (int i = 0; i < 65600; i++)
+            u_host.send_anyway(message);
+        while (u_host.posted_q.size() != 0 && cycle - start < 80000)
+            @(negedge core_clk);
+        wait_idle(1000);
+        u_ring.read(8'h0B, value);
+        if (value != 16'hFFFF)
+            fail($sformatf("UNSUPPORTED reads %h after %0d drops", value, sb.expect_count[CNT_UNSUPPORTED]));
+        u_ring.write(8'h0B, 16'h0000);
+        sb.expect_count[CNT_UNSUPPORTED] = 0;
+        u_ring.read(8'h0B, value);
+        if (value != 0)
+            fail($sformatf("UNSUPPORTED reads %h after it was cleared", value));
     endtask
 
     // tx_lclk edges of each lane in a window of core cycles
@@ -783,6 +828,8 @@ module tte_tb;
             odd = u_host.make_read(address_of(3, 0), 600);
             u_host.send_anyway(odd);
             u_host.tag_busy[int'(odd.tag)] = 0;
+            odd = u_host.make_write(address_of(4, 16'h0200), 320);
+            u_host.send_anyway(odd);
         end
 
         traffic_on = 1;
@@ -1046,6 +1093,17 @@ module tte_tb;
             for (int offset = 0; offset < 4; offset++)
                 host_read(address_of(10, 16'hF000 + 64 * bytes + 16 * offset + offset), bytes);
 
+        // zero-length reads, Length 1 with First BE 0
+        for (int i = 0; i < 3; i++) begin
+            tlp_c tlp = u_host.make_read(address_of(11, 16'hE000 + 64 * i + 20 * i), 4);
+            while (tlp == null) begin
+                @(negedge core_clk);
+                tlp = u_host.make_read(address_of(11, 16'hE000 + 64 * i + 20 * i), 4);
+            end
+            tlp.first_be = 4'h0;
+            u_host.send(tlp);
+        end
+
         // most of the tags held at once, then answered in random order, so later pieces
         // of a read often complete before the head
         wait_idle(6000);
@@ -1093,6 +1151,10 @@ module tte_tb;
         sb.answer_rule[address + 128] = ANSWER_STATUS;
         sb.answer_rule_status[address + 128] = STATUS_CA;
         host_read(address + 8, 160);
+        address = address_of(11, 16'h4800);
+        sb.answer_rule[address + 64] = ANSWER_STATUS;
+        sb.answer_rule_status[address + 64] = STATUS_CRS;
+        host_read(address, 192);
 
         // a completion sent twice
         address = address_of(8, 16'h5000);
@@ -1160,6 +1222,15 @@ module tte_tb;
             if (!sb.answers[i].stale)
                 sb.answers[i].ready_cycle = rx_cycle + 40;
         wait_idle(6000);
+
+        // TIMEOUT written with 0 acts as 1
+        u_ring.write(8'h03, 16'd0);
+        u_ring.read(8'h03, value);
+        sb.timeout_bounds = 1;
+        address = address_of(12, 16'h9000);
+        sb.answer_rule[address] = ANSWER_NEVER;
+        host_read(address, 16);
+        wait_idle(3000);
         finish_run();
     endtask
 
@@ -1187,6 +1258,8 @@ module tte_tb;
         host_read(address_of(3, 16'h0300), 256);
         wait_idle(4000);
         register_walk();
+        register_corners(16);
+        counter_limit();
         finish_run();
     endtask
 
@@ -1363,6 +1436,10 @@ module tte_tb;
         join_none
         u_ring.forward_check();
         u_ring.second_request_check();
+        for (int gap = 1; gap < 6; gap++)
+            u_ring.second_request_check(gap);
+        u_ring.lone_word_check();
+        u_ring.read(8'h00, value);
 
         // between accesses, then an access in the first cycle after the reset ends
         @(negedge ring_clk);
