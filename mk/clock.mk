@@ -1,20 +1,72 @@
 # Clock tree figures, utilization and cell mix, and the lane report for the PHY team
 
+CLOCK_DB ?= $(B)/6_final.odb
+CLOCK_SPEF ?= $(B)/6_final.spef
+# Set CLOCK_PARASITICS=estimate to time a database that is not routed yet from placement estimates.
+CLOCK_PARASITICS ?= spef
+CLOCK_THREADS ?= 4
 CLOCK_REPORTS ?= $(B)/reports
 CELL_MIX_FLOORPLAN_DB ?= $(B)/2_floorplan.odb
 CELL_MIX_DB ?= $(B)/6_final.odb
 CLOCK_CASE ?= $(B)/clock-case
-CLOCK_THREADS ?= 4
+
+TIMING_SESSION = THREADS=$(CLOCK_THREADS) TIMING_DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) PARASITICS=$(CLOCK_PARASITICS)
 CLOCK_OPENROAD = $(OPENROAD) -exit -no_init -threads $(CLOCK_THREADS)
 
-.PHONY: cell-mix test-cell-mix
+.PHONY: clock-figures cell-mix lane-report test-clock-figures test-cell-mix test-lane-report
+
+clock-figures:
+	@mkdir -p $(CLOCK_REPORTS)
+	$(TIMING_SESSION) CORNER=slow REPORT=$(CLOCK_REPORTS)/clock_figures.txt \
+		$(CLOCK_OPENROAD) scripts/clock_figures.tcl > $(CLOCK_REPORTS)/clock_figures.log 2>&1 \
+		|| { grep -E "^(FAIL|Error)" $(CLOCK_REPORTS)/clock_figures.log; exit 1; }
+	@cat $(CLOCK_REPORTS)/clock_figures.txt
 
 cell-mix:
 	@mkdir -p $(CLOCK_REPORTS)
 	FLOORPLAN_DB=$(CELL_MIX_FLOORPLAN_DB) FINAL_DB=$(CELL_MIX_DB) REPORT=$(CLOCK_REPORTS)/cell_mix.txt \
 		$(CLOCK_OPENROAD) scripts/cell_mix.tcl
 
-# The check must fail on a database with known faults, and name every fault.
+# Each corner has a session of its own. Both always run, so the report is whole even when one
+# corner misses.
+lane-report:
+	@mkdir -p $(CLOCK_REPORTS)
+	@rm -f $(CLOCK_REPORTS)/lane_report*.txt
+	@status=0; for corner in slow fast; do \
+		echo "$(TIMING_SESSION) CORNER=$$corner $(CLOCK_OPENROAD) scripts/lane_report.tcl"; \
+		$(TIMING_SESSION) CORNER=$$corner REPORT=$(CLOCK_REPORTS)/lane_report_$$corner.txt \
+			$(CLOCK_OPENROAD) scripts/lane_report.tcl > $(CLOCK_REPORTS)/lane_report_$$corner.log 2>&1 \
+			|| { status=1; grep -E "^(FAIL|Error)" $(CLOCK_REPORTS)/lane_report_$$corner.log; }; \
+		test -f $(CLOCK_REPORTS)/lane_report_$$corner.txt || status=1; \
+	done; \
+	cat $(CLOCK_REPORTS)/lane_report_slow.txt $(CLOCK_REPORTS)/lane_report_fast.txt > $(CLOCK_REPORTS)/lane_report.txt 2>/dev/null || status=1; \
+	head -n 20 $(CLOCK_REPORTS)/lane_report_slow.txt $(CLOCK_REPORTS)/lane_report_fast.txt 2>/dev/null; \
+	echo "lane report in $(CLOCK_REPORTS)/lane_report.txt"; \
+	exit $$status
+
+# Each check must fail on constraints or a database with known faults, and name every fault.
+test-clock-figures:
+	@mkdir -p $(CLOCK_CASE)
+	@if $(TIMING_SESSION) SDC=tests/cases/clock_figures_faults.sdc CORNER=slow REPORT=$(CLOCK_CASE)/clock_figures.txt \
+		$(CLOCK_OPENROAD) scripts/clock_figures.tcl > $(CLOCK_CASE)/clock_figures.log 2>&1; then \
+		echo "clock_figures passed faulty constraints"; exit 1; fi
+	@for item in "rx_lclk2" "core_clk port to tx_lclk3" "tx_lclk0-3 spread"; do \
+		grep -q "^FAIL $$item" $(CLOCK_CASE)/clock_figures.log \
+		|| { echo "clock_figures missed $$item"; tail -n 20 $(CLOCK_CASE)/clock_figures.log; exit 1; }; done
+	@grep "^FAIL" $(CLOCK_CASE)/clock_figures.log
+	@echo "clock_figures failed the faulty constraints as it should"
+
+test-lane-report:
+	@mkdir -p $(CLOCK_CASE)
+	@if $(TIMING_SESSION) SDC=tests/cases/lane_report_faults.sdc CORNER=slow REPORT=$(CLOCK_CASE)/lane_report.txt \
+		$(CLOCK_OPENROAD) scripts/lane_report.tcl > $(CLOCK_CASE)/lane_report.log 2>&1; then \
+		echo "lane_report passed faulty constraints"; exit 1; fi
+	@for item in "tx_lane0_data\[5\] no setup or hold check" "tx lane 1 outside the window" "rx lane 3 capture fails"; do \
+		grep -q "^FAIL $$item" $(CLOCK_CASE)/lane_report.log \
+		|| { echo "lane_report missed $$item"; tail -n 20 $(CLOCK_CASE)/lane_report.log; exit 1; }; done
+	@grep "^FAIL" $(CLOCK_CASE)/lane_report.log
+	@echo "lane_report failed the faulty constraints as it should"
+
 test-cell-mix:
 	@mkdir -p $(CLOCK_CASE)
 	FINAL_DB=$(CELL_MIX_DB) CASE_DB=$(CLOCK_CASE)/cell_mix.odb $(CLOCK_OPENROAD) tests/cases/cell_mix_faults.tcl \

@@ -1,0 +1,131 @@
+# One-corner timing session of tte for the clock figures and the lane report
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set_thread_count [expr {min($thread_count, 4)}]
+suppress_message STA 1212
+
+set failures {}
+
+# Anything that can't be read or found ends the run, so no figure is ever a default.
+proc give_up {message} {
+    puts "FAIL $message"
+    exit 2
+}
+
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+set corner [setting CORNER slow]
+if {$corner ni {slow fast}} {
+    give_up "corner '$corner' is neither slow nor fast"
+}
+set database [setting TIMING_DB $build_dir/6_final.odb]
+set sdc [file normalize [setting SDC $project_dir/constraints/tte_func.sdc]]
+set parasitics [setting PARASITICS spef]
+set spef [setting SPEF $build_dir/6_final.spef]
+set report [setting REPORT ""]
+if {$report eq ""} {
+    give_up "REPORT names no file"
+}
+if {$parasitics ni {spef estimate}} {
+    give_up "PARASITICS is '$parasitics', not spef or estimate"
+}
+foreach file [concat $database $sdc [expr {$parasitics eq "spef" ? $spef : {}}]] {
+    if {![file readable $file]} {
+        give_up "$file is missing"
+    }
+}
+
+# kit views of the one corner
+# The macros have a typical view only, which serves both corners.
+foreach lib [concat [corner_libs $corner] $macro_libs] {
+    if {![file readable $lib]} {
+        give_up "$lib is missing"
+    }
+    read_liberty $lib
+}
+read_db $database
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    give_up "$database holds no block"
+}
+set tree_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
+
+# parasitics
+# A partly annotated design would time its open nets as ideal wires, so the SPEF must cover every
+# driven net.
+proc read_parasitics {} {
+    global parasitics spef platform_dir
+    if {$parasitics eq "estimate"} {
+        source $platform_dir/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+        return
+    }
+    read_spef $spef
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> open]} {
+        give_up "parasitic annotation report not understood: [string range $text 0 200]"
+    }
+    if {$open > 0} {
+        give_up "$spef leaves $open drivers unannotated"
+    }
+}
+read_parasitics
+
+# constraints
+# Port budgets take the registers' mean clock arrival once a tree is built, and a load that the
+# SDC sets after that arrival is timed wrongly until the parasitics are read again.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set here [pwd]
+cd $project_dir
+if {[catch {source $sdc} message]} {
+    give_up "$sdc: $message"
+}
+cd $here
+foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+        set_propagated_clock $clock
+    }
+}
+sta::set_analysis_type_cmd on_chip_variation
+read_parasitics
+set parasitics_note [expr {$parasitics eq "spef" ? "extracted, $spef" : "estimated at placement (no SPEF read)"}]
+set source_note "[file tail $database], corner $corner ([dict get {slow {SS 0.63 V 100 C} fast {FF 0.77 V 25 C}} $corner]), parasitics $parasitics_note"
+if {!$tree_buffers} {
+    append source_note ", no clock tree buffers yet"
+}
+
+# results
+proc figure {name value limit {compare le} {unit ps}} {
+    global failures
+    if {$value eq ""} {
+        lappend failures "$name has no value"
+        return [format "%-44s %10s %10s %s  FAIL" $name - $limit $unit]
+    }
+    set met [expr {$compare eq "le" ? $value <= $limit : $value >= $limit}]
+    if {!$met} {
+        lappend failures "$name [format %.1f $value] $unit against [expr {$compare eq "le" ? "at most" : "at least"}] $limit"
+    }
+    return [format "%-44s %10.1f %10s %s  %s" $name $value "[expr {$compare eq "le" ? "<=" : ">="}] $limit" $unit [expr {$met ? "pass" : "FAIL"}]]
+}
+
+proc finish {title lines} {
+    global report failures source_note
+    set text [list $title $source_note "" {*}$lines ""]
+    foreach failure $failures {
+        lappend text "FAIL $failure"
+    }
+    lappend text [expr {[llength $failures] ? "[llength $failures] failed" : "every figure met"}]
+    set text [join $text \n]
+    file mkdir [file dirname $report]
+    set channel [open $report w]
+    puts $channel $text
+    close $channel
+    puts $text
+    puts "report in $report"
+    exit [expr {[llength $failures] ? 1 : 0}]
+}
