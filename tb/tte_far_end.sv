@@ -204,6 +204,12 @@ module tte_far_end
             lane_q[n].push_back({valid, beat[32 * n +: 32]});
     endfunction
 
+    // one lane's words from now on arrive later than the others'
+    function automatic void delay_lane(int lane, int words);
+        repeat (words)
+            lane_q[lane].push_back('0);
+    endfunction
+
     // start a link reset from this end
     function automatic void start_link_reset();
         sb.far_in_link_reset = 1;
@@ -277,8 +283,9 @@ module tte_far_end
             return;
         end
 
-        // credit init once the engine's link-reset T-PDU is in
-        if (sb.far_need_init && sb.far_link_reset_sent && sb.engine_link_reset_seen) begin
+        // Credit init once the engine's link-reset T-PDU is in. The engine's own credit init may
+        // already have followed it while this end was still busy sending.
+        if (sb.far_need_init && sb.far_link_reset_sent && (sb.engine_link_reset_seen || sb.engine_init_seen)) begin
             pdu_c pdu = sb.far_init_pdu();
             sb.far_need_init = 0;
             queue_pdu(pdu);

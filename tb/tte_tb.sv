@@ -1375,6 +1375,13 @@ module tte_tb;
             wait_link_up(3000);
         end
 
+        // Lane 3 arrives two words behind the others from here on, so after the flush the lanes
+        // hold different words until the deskew realigns them on the alignment beat.
+        wait_cycles(200);
+        u_far.delay_lane(3, 2);
+        lane_reset_pulse(0, 8);
+        wait_link_up(3000);
+
         // one lane reset at each lane cycle after a beat leaves the far end
         for (int offset = 0; offset < 8; offset++) begin
             wait_cycles(200);
