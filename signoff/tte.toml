@@ -83,3 +83,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched by location after it"
+
+# coverage exclusions, for branches that no input allowed by the specification reaches
+[[coverage.exclude]]
+module = "tte_ring"
+text = ["end else if (!ack_sync) begin"]
+reason = "cross_ack falls and clears its synchronizer about three ring cycles after cross_req drops, while the next request, also after a ring reset of any length, reaches LAUNCH four or more ring cycles later"
+
+[[coverage.exclude]]
+module = "tte_segment"
+text = ["beat_index <= stage_read_enable ?"]
+reason = "beat 0 of a piece is written to staging in its allocation cycle and marked written two cycles later, and the piece starts on the lanes no earlier than four cycles after allocation, so the first read of a T-PDU always finds its beat written"
+
+[[coverage.exclude]]
+module = "tte_rx_reqq"
+text = ["rollback_np ?"]
+reason = "a read carries no payload, so a non-posted T-PDU ends with its header beat and is never open when a marked beat cuts a T-PDU; only a far end that breaks the T-PDU format could reach the roll-back"
