@@ -9,7 +9,7 @@ NETLIST_DB ?= $(basename $(NETLIST)).odb
 # A netlist that is not there yet is written from the database beside it.
 ifeq ($(wildcard $(NETLIST)),)
 SCAN_NETLIST := $(SCAN_WORK)/$(notdir $(NETLIST))
-$(SCAN_NETLIST):
+$(SCAN_NETLIST): $(wildcard $(NETLIST_DB))
 	@test -f $(NETLIST_DB) || { echo "FAIL scan shift: neither $(NETLIST) nor $(NETLIST_DB) exists"; exit 1; }
 	@mkdir -p $(SCAN_WORK)
 	SCAN_DB=$(NETLIST_DB) SCAN_NETLIST=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/scan_shift_netlist.tcl > $(SCAN_WORK)/write_verilog.log 2>&1 \
