@@ -17,10 +17,13 @@ CLOCK_OPENROAD = $(OPENROAD) -exit -no_init -threads $(CLOCK_THREADS)
 
 clock-figures:
 	@mkdir -p $(CLOCK_REPORTS)
-	$(TIMING_SESSION) CORNER=slow REPORT=$(CLOCK_REPORTS)/clock_figures.txt \
-		$(CLOCK_OPENROAD) scripts/clock_figures.tcl > $(CLOCK_REPORTS)/clock_figures.log 2>&1 \
-		|| { grep -E "^(FAIL|Error)" $(CLOCK_REPORTS)/clock_figures.log; exit 1; }
-	@cat $(CLOCK_REPORTS)/clock_figures.txt
+	@rm -f $(CLOCK_REPORTS)/clock_figures.txt
+	@echo "$(TIMING_SESSION) CORNER=slow $(CLOCK_OPENROAD) scripts/clock_figures.tcl"
+	@$(TIMING_SESSION) CORNER=slow REPORT=$(CLOCK_REPORTS)/clock_figures.txt \
+		$(CLOCK_OPENROAD) scripts/clock_figures.tcl > $(CLOCK_REPORTS)/clock_figures.log 2>&1; status=$$?; \
+	if [ -f $(CLOCK_REPORTS)/clock_figures.txt ]; then cat $(CLOCK_REPORTS)/clock_figures.txt; \
+	else grep -E "^(FAIL|Error)" $(CLOCK_REPORTS)/clock_figures.log || tail -n 20 $(CLOCK_REPORTS)/clock_figures.log; status=1; fi; \
+	exit $$status
 
 cell-mix:
 	@mkdir -p $(CLOCK_REPORTS)

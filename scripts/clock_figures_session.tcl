@@ -52,8 +52,8 @@ if {$block eq "NULL"} {
 set tree_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
 
 # parasitics
-# A partly annotated design would time its open nets as ideal wires, so the SPEF must cover every
-# driven net.
+# A partly annotated design would time its open nets as bare pins, so the SPEF must cover every
+# driven net. Tree dummy loads and unused gate outputs drive no net and need no entry.
 proc read_parasitics {} {
     global parasitics spef platform_dir
     if {$parasitics eq "estimate"} {
@@ -64,13 +64,37 @@ proc read_parasitics {} {
     }
     read_spef $spef
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> open]} {
+    set names {}
+    set listed {}
+    foreach line [split $text \n] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+            lappend listed $count
+        } elseif {[string trim $line] ne ""} {
+            lappend names [string trim $line]
+        }
+    }
+    if {[llength $listed] != 2 || [llength $names] != [tcl::mathop::+ {*}$listed]} {
         give_up "parasitic annotation report not understood: [string range $text 0 200]"
     }
-    if {$open > 0} {
-        give_up "$spef leaves $open drivers unannotated"
+    set open {}
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            lappend open $name
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+            lappend open $name
+        }
+    }
+    if {[llength $open]} {
+        give_up "$spef leaves [llength $open] driven nets unannotated, at [lrange $open 0 4]"
     }
 }
 read_parasitics

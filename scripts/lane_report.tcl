@@ -157,8 +157,8 @@ Transmit: early and late are the offsets of data and valid from tx_lclk at the p
 minus clock, earliest and latest over the lane's pins). The window is +-25 ps less the SDC's
 same-edge uncertainty, and a lane passes when every pin's hold and setup slack is positive.
 Receive: hold and setup are the capture slacks of the lane's inputs. From and to bound when data
-may change after rising rx_lclk at the pins and still be captured; the specification's 100 to
-450 ps must lie inside.
+may change after rising rx_lclk at the pins and still be captured on the next edge; the
+specification's 100 to 450 ps must lie inside. Span is late less early, or to less from.
 }
-set heading [format "  %-5s %9s %9s %9s %9s %9s" lane "early|from" "late|to" spread hold setup]
+set heading [format "  %-5s %9s %9s %9s %9s %9s" lane "early|from" "late|to" span hold setup]
 finish "tte lane report at $corner_name" [list [string trim $explanation] "" $heading {*}$summary "" {*}$details]
