@@ -8,4 +8,4 @@ set_false_path -to [get_ports {tx_lane0_data[5]}]
 set valid_driver [get_cells -of_objects [get_pins -of_objects [get_nets tx_lane1_valid] -filter "direction == output"]]
 set_timing_derate -late 4.0 -cell_delay $valid_driver
 
-set_input_delay -clock rx_lclk3 -max 950 [get_ports "rx_lane3_data* rx_lane3_valid"]
+set_input_delay -clock rx_lclk3 -max 1500 [get_ports "rx_lane3_data* rx_lane3_valid"]
