@@ -58,8 +58,16 @@ $(B)/3_place.odb: flow/place_repair.tcl $(FLOW) $(SDC) $(B)/3_2_legalized.odb
 	@head -n 13 $(B)/reports/3_place_timing.txt
 	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/3_place.log
 
-$(B)/4_cts.odb: flow/cts.tcl $(FLOW) $(SDC) $(B)/3_place.odb
-	$(call run_stage,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl)
+$(B)/4_1_tree.odb: flow/cts.tcl flow/scan.tcl $(FLOW) $(SDC) $(B)/3_place.odb
+	$(call run_stage,4_1_tree,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl)
+
+# The lane window is set with the slow corner alone.
+$(B)/4_2_lanes.odb: flow/lanes.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/4_1_tree.odb
+	$(call run_stage,4_2_lanes,env TTE_CORNER=slow $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lanes.tcl)
+	@grep "^lane" $(LOGS)/4_2_lanes.log
+
+$(B)/4_cts.odb: flow/cts_repair.tcl $(FLOW) $(SDC) $(B)/4_2_lanes.odb
+	$(call run_stage,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_repair.tcl)
 
 $(B)/5_route.odb: flow/route.tcl $(FLOW) $(SDC) $(B)/4_cts.odb
 	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)

@@ -8,8 +8,36 @@ set_parasitics
 # The kit estimates clock wires at 51 ohm/um where the M5 trunks have 19.
 set_wire_rc -clock -layer M5
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# lane outputs
+# The RTL puts a matched buffer on every lane data, valid and clock output, so the second buffer
+# that buffer_ports added goes again, and data and clock keep the same cells to their pins.
+set lane_ports [concat [get_ports tx_lclk*] [get_ports tx_lane*_data*] [get_ports tx_lane*_valid]]
+foreach port $lane_ports {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set port_net [$bterm getNet]
+    set driver [[$port_net getFirstOutput] getInst]
+    if {![string match output* [$driver getName]]} continue
+    set inner [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    $bterm disconnect
+    odb::dbNet_destroy $port_net
+    $bterm connect $inner
+}
+
+# test muxes
+# The clock muxes drive the roots of every tree, so they take the fastest flavour.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *clock_mux* [$inst getName]] && [regexp {^(AO22x2|INVx1)_ASAP7_75t_[RL]$} $master -> kind]} {
+        $inst swapMaster [$db findMaster ${kind}_ASAP7_75t_SL]
+    }
+}
+
 # The tree builder would give the macros a tree of their own, clocked well before the flops. They
-# leave the tree here and join the leaf net of their nearest flop afterwards.
+# leave the tree here and get leaf buffers of their own afterwards.
 set macro_clocks {}
 foreach inst [macro_instances] {
     foreach iterm [$inst getITerms] {
@@ -25,13 +53,17 @@ foreach inst [macro_instances] {
 timed clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
-proc nearest_leaf {iterm root} {
-    lassign [[$iterm getInst] getLocation] x y
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_leaf {x y root} {
     set best ""
     set best_distance 1e18
     foreach flop [scan_flops] {
         set clock [$flop findITerm CLK]
-        lassign [$flop getLocation] u v
+        lassign [pin_center $clock] u v
         set distance [expr {abs($u - $x) + abs($v - $y)}]
         if {$distance < $best_distance && [clock_root $clock] eq $root} {
             set best [$clock getNet]
@@ -40,35 +72,71 @@ proc nearest_leaf {iterm root} {
     }
     return $best
 }
-set clock_root_of_net {}
-foreach {iterm root} $macro_clocks {
-    set leaf [nearest_leaf $iterm $root]
-    if {$leaf eq ""} {
-        flow_error "no leaf net of $root for [[$iterm getInst] getName]"
+
+# A new leaf buffer beside its sinks, fed from the net that feeds a given leaf, so it sits at that
+# leaf's depth in the tree.
+proc add_leaf {name sibling sinks} {
+    global block db clock_leaf_buffer
+    set parent [[[[$sibling getFirstOutput] getInst] findITerm A] getNet]
+    set xs [lmap pin $sinks {lindex [pin_center $pin] 0}]
+    set ys [lmap pin $sinks {lindex [pin_center $pin] 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] clkbuf_$name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $sinks {
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+        }
+        $pin connect $net
     }
-    $iterm connect $leaf
+    return $net
 }
 
-# Port budgets count from the mean clock arrival, which exists only once the tree is built.
-set ::clock_tree_built 1
-read_constraints $project_dir/constraints/tte.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# macro leaves
+set count 0
+foreach {iterm root} $macro_clocks {
+    lassign [pin_center $iterm] x y
+    set sibling [nearest_leaf $x $y $root]
+    if {$sibling eq ""} {
+        flow_error "no leaf net of $root for [[$iterm getInst] getName]"
+    }
+    add_leaf macro_$count $sibling [list $iterm]
+    incr count
+}
 
-# repair
-timed repair_timing -setup -setup_margin $setup_margin
-timed repair_timing -hold -hold_margin $hold_margin
-timed detailed_placement
-check_placement -verbose
+# lane leaves
+# Each lane's launch flops and its forwarded clock's gate get one leaf buffer of their own, at
+# the depth of the leaf that held most of those flops, so data and clock part only after it.
+foreach lane {0 1 2 3} {
+    set gate ""
+    set launch {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match "u_tx_lane$lane.*" $name]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate $inst
+        } elseif {[string match "u_tx_lane$lane.launch_*" $name] && [string match SDFH* $master]} {
+            lappend launch $inst
+        }
+    }
+    if {$gate eq "" || [llength $launch] != 33} {
+        flow_error "lane $lane: clock gate '$gate' and [llength $launch] launch flops, expected 33"
+    }
+    set flops_on {}
+    foreach flop $launch {
+        dict incr flops_on [[$flop findITerm CLK] getNet]
+    }
+    set sibling [lindex [lsort -stride 2 -index 1 -integer -decreasing $flops_on] 0]
+    set sinks [concat [lmap flop $launch {$flop findITerm CLK}] [list [$gate findITerm CLK]]]
+    set net [add_leaf tx_lane$lane $sibling $sinks]
+    puts "lane $lane: [llength $sinks] sinks on [$net getName], beside [$sibling getName]"
+}
 
-# checks
-global_connect
-check_supplies
-estimate_parasitics -placement
-check_constraints $build_dir/reports/4_cts_check_setup.txt
-report_clock_skew
-report_clock_latency
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-save_stage 4_cts
+save_stage 4_1_tree

@@ -12,7 +12,9 @@ set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 timed global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
-timed repair_timing -setup -setup_margin $setup_margin
+# The setup misses left at this stage are the RTL's logic depth, which repair cannot remove, so
+# it works on the worst paths only and leaves the time to hold repair and routing.
+timed repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 400
 timed repair_timing -hold -hold_margin $hold_margin
 timed detailed_placement
 check_placement -verbose

@@ -74,8 +74,10 @@ set place_repair_tns 100
 set place_max_utilization 70
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+# SLVT, because the tree must reach 22,000 sinks over 258 um within 350 ps at SS.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
 set setup_margin 10
 set hold_margin 15
 

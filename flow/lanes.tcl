@@ -1,0 +1,162 @@
+# Transmit lane window of tte: launch cells beside their pins, and the forwarded clocks delayed to
+# the middle of the window at SS
+source [file join [file dirname [info script]] setup.tcl]
+if {$corners ne "slow"} {
+    flow_error "the lane window is judged with the slow corner alone, set TTE_CORNER=slow"
+}
+load_stage 4_1_tree
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Each lane's data must reach its pins within 25 ps of the forwarded clock, early and late. With
+# both corners loaded a generated clock's latency mixes them, so this stage runs with SS alone.
+proc lane_cells {lane} {
+    global block
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_tx_lane$lane.*" [$inst getName]] || [string match "lane_delay${lane}_*" [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# The port buffer of each output, the launch flop behind it and the inverter between them.
+proc launch_chain {buffer} {
+    set cells [list $buffer]
+    set net [[$buffer findITerm A] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [[$net getFirstOutput] getInst]
+        lappend cells $driver
+        if {[string match SDFH* [[$driver getMaster] getName]]} {
+            return $cells
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    flow_error "no launch flop behind [$buffer getName]"
+}
+
+proc lane_slack {lane delay} {
+    set paths [find_timing_paths -to [get_ports "tx_lane${lane}_data* tx_lane${lane}_valid"] \
+        -path_delay $delay -group_path_count 100 -endpoint_path_count 1]
+    set worst ""
+    foreach path $paths {
+        if {[get_name [get_property $path endpoint_clock]] ne "tx_lclk$lane"} continue
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        flow_error "no window path of lane $lane"
+    }
+    return $worst
+}
+
+# launch cells
+# The launch flop and its inverter go straight above the port buffer, and any wire buffer that
+# placement put between them goes, so every bit has the same short path. The flops take the
+# strongest drive and the fastest flavour, which shortens the data side.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach lane {0 1 2 3} {
+    foreach inst [lane_cells $lane] {
+        if {![string match "*_buffer" [$inst getName]] || [string match "*u_clock_buffer" [$inst getName]]} continue
+        set chain [launch_chain $inst]
+        set flop [lindex $chain end]
+        foreach wire [lrange $chain 1 end-1] {
+            if {[string match BUF* [[$wire getMaster] getName]]} {
+                set inner [[$wire findITerm A] getNet]
+                set outer [[$wire findITerm Y] getNet]
+                set sink [$inst findITerm A]
+                foreach iterm [$outer getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $inner
+                    }
+                }
+                odb::dbInst_destroy $wire
+                odb::dbNet_destroy $outer
+            }
+        }
+        set chain [launch_chain $inst]
+        lassign [$inst getLocation] x y
+        set level 1
+        foreach cell [lrange $chain 1 end] {
+            set master [[$cell getMaster] getName]
+            if {[string match SDFH* $master]} {
+                $cell swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
+            } elseif {[string match INV* $master]} {
+                $cell swapMaster [$db findMaster INVx2_ASAP7_75t_SL]
+            }
+            $cell setLocation $x [expr {$y + $level * $row_height}]
+            incr level
+        }
+        $inst swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
+    }
+    set clock_buffer [$block findInst u_tx_lane$lane.u_clock_buffer]
+    set gate [lindex [lmap inst [lane_cells $lane] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}] 0]
+    lassign [$clock_buffer getLocation] x y
+    $gate setLocation $x [expr {$y + $row_height}]
+    $clock_buffer swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
+}
+detailed_placement
+check_placement -verbose
+
+# timing with the tree
+set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+read_constraints $project_dir/constraints/tte_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock delay
+# Each delay buffer moves the window by its own delay, about 15 ps, so the count comes from the
+# gap between the late and early slack, and a second round corrects it. Every timing update takes
+# most of a minute on the whole block.
+set lane_delay_buffer BUFx2_ASAP7_75t_SL
+set lane_buffer_delay 15.0
+set lane_added {0 0 1 0 2 0 3 0}
+foreach lane {0 1 2 3} {
+    puts [format "lane %d before: window slack late %.1f ps, early %.1f ps at SS" $lane \
+        [lane_slack $lane max] [lane_slack $lane min]]
+}
+foreach round {1 2} {
+    set gaps {}
+    foreach lane {0 1 2 3} {
+        dict set gaps $lane [expr {([lane_slack $lane min] - [lane_slack $lane max]) / 2.0}]
+    }
+    foreach lane {0 1 2 3} {
+        set count [expr {int(round([dict get $gaps $lane] / $lane_buffer_delay))}]
+        set gate [lindex [lmap inst [lane_cells $lane] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}] 0]
+        lassign [$gate getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set name [dict get $lane_added $lane]
+            set net [[$gate findITerm GCLK] getNet]
+            insert_buffer -net [$net getName] -buffer_cell $lane_delay_buffer -buffer_name lane_delay${lane}_$name \
+                -net_name lane_clock${lane}_$name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            dict incr lane_added $lane
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# The window's cells and nets are now set, so repair must leave them alone.
+foreach lane {0 1 2 3} {
+    puts [format "lane %d: %d delay buffers, window slack late %.1f ps, early %.1f ps at SS" $lane \
+        [dict get $lane_added $lane] [lane_slack $lane max] [lane_slack $lane min]]
+    foreach inst [lane_cells $lane] {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [string match u_tx_lane* [$inst getName]]} {
+                $net setDoNotTouch 1
+            }
+        }
+    }
+}
+report_checks -to [get_ports "tx_lane*_data* tx_lane*_valid"] -path_delay min_max -group_path_count 4 \
+    -format full_clock_expanded -digits 1
+global_connect
+save_stage 4_2_lanes
