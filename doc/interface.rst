@@ -47,7 +47,7 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
-     - Scan chain inputs and outputs. ``scan_out`` is 0 before scan insertion
+     - Scan chain inputs and outputs. ``scan_out`` is 0 before scan insertion. After it, each bit shows the last flop of its chain, which may hold no reset value, so ``scan_out`` is not defined in functional mode
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 16
