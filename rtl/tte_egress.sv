@@ -1,7 +1,9 @@
 // Egress onto tlp_out: received writes, completions released in address order and received reads.
 // A write waits for nothing but the stream, and at every TLP boundary a waiting write goes first,
 // then completions and reads take turns. Completion beats are read from the reassembly banks ahead
-// of the output into a four-beat buffer, so a 64-byte completion leaves in four cycles.
+// of the output into a four-beat buffer, so a 64-byte completion leaves in four cycles. A skid
+// entry behind the output register lets the choice of the next beat run from flops alone, so
+// tlp_out_ready only steers the output and skid registers.
 module tte_egress
     import tte_pkg::*;
 (
@@ -114,15 +116,23 @@ module tte_egress
     logic [2:0]   posted_left;
     logic         hold_load;
 
-    // output
+    // beat choice
     logic         np_ok;
-    logic         output_load;
+    logic         advance;
     logic         output_busy;
-    logic         output_eop;
     logic         output_posted;
-    logic         output_credit;
     logic         output_class;
     logic [3:0]   output_cport;
+    logic         next_valid;
+    logic         next_sop;
+    logic         next_eop;
+    logic         next_credit;
+    logic         next_class;
+    logic [3:0]   next_cport;
+    logic         header_cpl;
+    logic         data_posted;
+    logic [127:0] next_hdr;
+    logic [127:0] next_data;
     logic         cpl_turn;
     logic         posted_candidate;
     logic         posted_waiting;
@@ -133,6 +143,20 @@ module tte_egress
     logic         start_np;
     logic         continue_posted;
     logic         continue_cpl;
+
+    // output register and skid entry
+    logic         out_load;
+    logic         out_credit;
+    logic         out_class;
+    logic [3:0]   out_cport;
+    logic         skid_valid;
+    logic         skid_sop;
+    logic         skid_eop;
+    logic         skid_credit;
+    logic         skid_class;
+    logic [3:0]   skid_cport;
+    logic [127:0] skid_hdr;
+    logic [127:0] skid_data;
 
     // descriptor queue
     // An entry is reused only when both the slot reader and the output have passed it.
@@ -243,7 +267,8 @@ module tte_egress
             np_ok <= tlp_out_np_ok;
     end
 
-    assign output_load = !tlp_out_valid || tlp_out_ready;
+    // The skid entry is the only state that the choice reads from the output side.
+    assign advance = !skid_valid;
 
     assign posted_candidate = hold_valid && ((hold_beats == 3'd0) || posted_ready);
     assign cpl_candidate    = (desc_count != 2'd0)
@@ -254,12 +279,14 @@ module tte_egress
     // completions also yield to one still in the queue. Otherwise a read that arrived after it passes it.
     assign posted_waiting   = hold_valid || posted_ready;
 
-    assign continue_posted = output_load && output_busy && output_posted;
-    assign continue_cpl    = output_load && output_busy && !output_posted && (beat_count != 3'd0);
-    assign start_posted    = output_load && !output_busy && posted_candidate;
-    assign start_cpl       = output_load && !output_busy && !posted_waiting && cpl_candidate
+    // A read starts only into an empty output register, so that it is offered in the cycle after
+    // the tlp_out_np_ok sample that allowed it and never waits in the skid entry.
+    assign continue_posted = advance && output_busy && output_posted;
+    assign continue_cpl    = advance && output_busy && !output_posted && (beat_count != 3'd0);
+    assign start_posted    = advance && !output_busy && posted_candidate;
+    assign start_cpl       = advance && !output_busy && !posted_waiting && cpl_candidate
                              && (cpl_turn || !np_candidate);
-    assign start_np        = output_load && !output_busy && !posted_waiting && np_candidate
+    assign start_np        = !tlp_out_valid && !output_busy && !posted_waiting && np_candidate
                              && !(cpl_turn && cpl_candidate);
 
     assign posted_pop   = hold_load || continue_posted || (start_posted && (hold_beats != 3'd0));
@@ -292,90 +319,140 @@ module tte_egress
             cpl_turn <= 1'b1;
     end
 
-    // output register
+    // next beat
+    assign next_valid = continue_posted || continue_cpl || start_posted || start_cpl || start_np;
+    assign next_sop   = start_posted || start_cpl || start_np;
+
     always_comb begin
         if (continue_posted)
-            output_eop = (posted_left == 3'd1);
+            next_eop = (posted_left == 3'd1);
         else if (continue_cpl)
-            output_eop = beat_last[beat_read];
+            next_eop = beat_last[beat_read];
         else if (start_posted)
-            output_eop = (hold_beats <= 3'd1);
+            next_eop = (hold_beats <= 3'd1);
         else if (start_cpl)
-            output_eop = !desc_data[desc_out_index] || beat_last[beat_read];
+            next_eop = !desc_data[desc_out_index] || beat_last[beat_read];
         else
-            output_eop = start_np;
+            next_eop = start_np;
     end
+
+    // Writes return their credit with the last beat and reads with the header beat.
+    always_comb begin
+        if (continue_posted)
+            next_credit = (posted_left == 3'd1);
+        else if (start_posted)
+            next_credit = (hold_beats <= 3'd1);
+        else
+            next_credit = start_np;
+    end
+
+    always_comb begin
+        if (start_posted) begin
+            next_class = 1'b0;
+            next_cport = hold_header[HDR_CPORT_LSB +: 4];
+        end else if (start_np) begin
+            next_class = 1'b1;
+            next_cport = np_header[HDR_CPORT_LSB +: 4];
+        end else begin
+            next_class = output_class;
+            next_cport = output_cport;
+        end
+    end
+
+    // Header and data are selected without the skid and output state, which only decide whether
+    // a beat goes out. Header beyond sop and data of a read are don't care, so they load with
+    // every beat.
+    assign header_cpl  = cpl_candidate && (cpl_turn || !np_candidate);
+    assign data_posted = output_busy ? output_posted : posted_candidate;
+
+    always_comb begin
+        if (posted_candidate)
+            next_hdr = request_header(hold_header, 1'b1);
+        else if (header_cpl)
+            next_hdr = completion_header(desc_fields[desc_out_index], desc_status[desc_out_index],
+                                         desc_data[desc_out_index], cfg_completer_id);
+        else
+            next_hdr = request_header(np_header, 1'b0);
+    end
+
+    assign next_data = data_posted ? posted_beat : beat_data[beat_read];
+
+    // TLP state behind the output
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            output_busy <= 1'b0;
+        end else if (advance) begin
+            if (continue_posted)
+                output_busy <= (posted_left != 3'd1);
+            else if (continue_cpl)
+                output_busy <= !beat_last[beat_read];
+            else if (start_posted)
+                output_busy <= (hold_beats > 3'd1);
+            else if (start_cpl)
+                output_busy <= desc_data[desc_out_index] && !beat_last[beat_read];
+            else if (start_np)
+                output_busy <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (next_sop) begin
+            output_posted <= start_posted;
+            output_class  <= next_class;
+            output_cport  <= next_cport;
+        end
+    end
+
+    // output register, loaded from the skid entry first
+    assign out_load = !tlp_out_valid || tlp_out_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tlp_out_valid <= 1'b0;
-            output_busy   <= 1'b0;
-            output_credit <= 1'b0;
-        end else if (output_load) begin
-            tlp_out_valid <= continue_posted || continue_cpl || start_posted || start_cpl || start_np;
-            if (continue_posted) begin
-                output_busy   <= (posted_left != 3'd1);
-                output_credit <= (posted_left == 3'd1);
-            end else if (continue_cpl) begin
-                output_busy   <= !beat_last[beat_read];
-                output_credit <= 1'b0;
-            end else if (start_posted) begin
-                output_busy   <= (hold_beats > 3'd1);
-                output_credit <= (hold_beats <= 3'd1);
-            end else if (start_cpl) begin
-                output_busy   <= desc_data[desc_out_index] && !beat_last[beat_read];
-                output_credit <= 1'b0;
-            end else if (start_np) begin
-                output_busy   <= 1'b0;
-                output_credit <= 1'b1;
-            end else begin
-                output_credit <= 1'b0;
+            tlp_out_sop   <= 1'b0;
+            tlp_out_eop   <= 1'b0;
+            out_credit    <= 1'b0;
+            skid_valid    <= 1'b0;
+        end else begin
+            if (out_load && skid_valid) begin
+                tlp_out_valid <= 1'b1;
+                tlp_out_sop   <= skid_sop;
+                tlp_out_eop   <= skid_eop;
+                out_credit    <= skid_credit;
+            end else if (out_load) begin
+                tlp_out_valid <= next_valid;
+                tlp_out_sop   <= next_sop;
+                tlp_out_eop   <= next_eop;
+                out_credit    <= next_credit;
             end
+            skid_valid <= !out_load && (skid_valid || next_valid);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (output_load) begin
-            if (start_posted) begin
-                output_posted <= 1'b1;
-                output_class  <= 1'b0;
-                output_cport  <= hold_header[HDR_CPORT_LSB +: 4];
-            end else if (start_cpl) begin
-                output_posted <= 1'b0;
-            end else if (start_np) begin
-                output_posted <= 1'b0;
-                output_class  <= 1'b1;
-                output_cport  <= np_header[HDR_CPORT_LSB +: 4];
-            end
+        if (out_load && skid_valid) begin
+            tlp_out_hdr  <= skid_hdr;
+            tlp_out_data <= skid_data;
+            out_class    <= skid_class;
+            out_cport    <= skid_cport;
+        end else if (out_load) begin
+            tlp_out_hdr  <= next_hdr;
+            tlp_out_data <= next_data;
+            out_class    <= next_class;
+            out_cport    <= next_cport;
         end
     end
 
+    // a beat chosen while the output stalls
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            tlp_out_sop <= 1'b0;
-            tlp_out_eop <= 1'b0;
-        end else if (output_load) begin
-            tlp_out_sop <= start_posted || start_cpl || start_np;
-            tlp_out_eop <= output_eop;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (output_load) begin
-            if (continue_posted) begin
-                tlp_out_data <= posted_beat;
-            end else if (continue_cpl) begin
-                tlp_out_data <= beat_data[beat_read];
-            end else if (start_posted) begin
-                tlp_out_hdr  <= request_header(hold_header, 1'b1);
-                tlp_out_data <= posted_beat;
-            end else if (start_cpl) begin
-                tlp_out_hdr  <= completion_header(desc_fields[desc_out_index], desc_status[desc_out_index],
-                                                  desc_data[desc_out_index], cfg_completer_id);
-                tlp_out_data <= beat_data[beat_read];
-            end else if (start_np) begin
-                tlp_out_hdr  <= request_header(np_header, 1'b0);
-            end
+        if (!out_load && !skid_valid) begin
+            skid_sop    <= next_sop;
+            skid_eop    <= next_eop;
+            skid_credit <= next_credit;
+            skid_class  <= next_class;
+            skid_cport  <= next_cport;
+            skid_hdr    <= next_hdr;
+            skid_data   <= next_data;
         end
     end
 
@@ -384,7 +461,7 @@ module tte_egress
         if (!rst_n)
             credit_free_valid <= 1'b0;
         else
-            credit_free_valid <= tlp_out_valid && tlp_out_ready && output_credit;
+            credit_free_valid <= tlp_out_valid && tlp_out_ready && out_credit;
     end
 
     always_ff @(posedge clk) begin
@@ -392,11 +469,12 @@ module tte_egress
             credit_free_class <= 1'b0;
             credit_free_cport <= 4'd0;
         end else begin
-            credit_free_class <= output_class;
-            credit_free_cport <= output_cport;
+            credit_free_class <= out_class;
+            credit_free_cport <= out_cport;
         end
     end
 
-    assign egress_request_busy = hold_valid || (posted_left != 3'd0) || (tlp_out_valid && output_credit);
+    assign egress_request_busy = hold_valid || (posted_left != 3'd0) || (tlp_out_valid && out_credit)
+                                 || (skid_valid && skid_credit);
 
 endmodule
