@@ -222,7 +222,7 @@ module tte
     logic [127:0] rx_credit_init_nonposted;
     logic         rx_link_reset;
     logic         rx_lane_reset_seen;
-    logic         link_hold;
+    logic         link_hold_next;
 
     // picks and staging
     logic         seg_pick_ready;
@@ -360,7 +360,7 @@ module tte
         .rx_credit_init_valid     (rx_credit_init_valid),
         .rx_credit_init_posted    (rx_credit_init_posted),
         .rx_credit_init_nonposted (rx_credit_init_nonposted),
-        .link_hold                (link_hold),
+        .link_hold_next           (link_hold_next),
         .seg_pick_ready           (seg_pick_ready),
         .pick_valid               (pick_valid),
         .pick_class               (pick_class),
@@ -425,7 +425,7 @@ module tte
         .rx_credit_init_valid (rx_credit_init_valid),
         .rx_link_reset        (rx_link_reset),
         .rx_lane_reset_seen   (rx_lane_reset_seen),
-        .link_hold            (link_hold),
+        .link_hold_next       (link_hold_next),
         .link_up              (link_up),
         .ev_link_reset        (ev_link_reset),
         .cfg_credit_grant     (cfg_credit_grant),

@@ -27,7 +27,7 @@ module tte_link_control (
     output logic credit_init_request,
     output logic requests_next,
 
-    output logic link_hold,
+    output logic link_hold_next,
     output logic link_up,
     output logic ev_link_reset
 );
@@ -112,7 +112,7 @@ module tte_link_control (
     assign link_reset_request  = eligible && !align_needed && link_reset_needed;
     assign credit_init_request = eligible && !align_needed && !link_reset_needed && !init_sent && far_stopped && rx_reqq_empty;
 
-    assign link_hold = in_reset;
-    assign link_up   = !in_reset;
+    assign link_hold_next = in_reset_next;
+    assign link_up        = !in_reset;
 
 endmodule

@@ -53,7 +53,7 @@ module tte_order
     input  logic         rx_credit_init_valid,
     input  logic [127:0] rx_credit_init_posted,
     input  logic [127:0] rx_credit_init_nonposted,
-    input  logic         link_hold,
+    input  logic         link_hold_next,
 
     // pick to the segmenter
     input  logic         seg_pick_ready,
@@ -132,12 +132,23 @@ module tte_order
     end
 
     // tag taken in the cycle after allocation
+    logic       tag_write;
+    logic [8:0] tag_write_value;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tag_alloc_take <= 1'b0;
+            tag_write      <= 1'b0;
         end else begin
             tag_alloc_take <= take_nonposted;
+            tag_write      <= tag_alloc_take;
         end
+    end
+
+    // The taken tag is registered here before it goes into the queue, so that the tag table's
+    // candidate register drives only its own free list.
+    always_ff @(posedge clk) begin
+        tag_write_value <= {tag_alloc_gen, tag_alloc_tag};
     end
 
     always_ff @(posedge clk) begin
@@ -209,8 +220,8 @@ module tte_order
         .alloc_fields      (piece_fields),
         .alloc_ahead       (read_ahead),
         .free_count        (np_free),
-        .tag_write         (tag_alloc_take),
-        .tag_value         ({tag_alloc_gen, tag_alloc_tag}),
+        .tag_write         (tag_write),
+        .tag_value         (tag_write_value),
         .posted_sent       (posted_sent),
         .posted_sent_cport (pick_cport),
         .ready             (nonposted_ready),
@@ -273,16 +284,16 @@ module tte_order
     end
 
     // The grant and the pick still in flight take their credit only at a later edge, so both are
-    // counted here.
-    logic [5:0] credit_left [2][CPORTS];
+    // counted here, from registered copies that name the class and CPort of each.
+    logic [5:0]  credit_left   [2][CPORTS];
+    logic [1:0]  grant_credit  [CPORTS];
+    logic [1:0]  pick_credit   [CPORTS];
 
     always_comb begin
         for (int c = 0; c < CPORTS; c++) begin
             for (int k = 0; k < 2; k++) begin
                 credit_left[k][c] = credit_limit[k][c] - credit_sent[k][c];
-                room[c][k] = credit_left[k][c]
-                          > 6'(pick_valid && pick_class == 2'(k) && pick_cport == 4'(c))
-                          + 6'(grant_valid && grant_q[3 * c + k]);
+                room[c][k] = credit_left[k][c] > 6'(pick_credit[c][k]) + 6'(grant_credit[c][k]);
             end
         end
     end
@@ -310,23 +321,31 @@ module tte_order
         end
     end
 
+    // The link hold is registered here, beside the pick, from the next state of the segmenter's
+    // flop. Both copies leave reset together, so they never differ.
+    logic link_hold;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            link_hold <= 1'b1;
+        end else begin
+            link_hold <= link_hold_next;
+        end
+    end
+
     // grant register state
     logic              grant_credited;
     logic              take_blocked;
     logic              cancel;
     logic              grant_free;
     logic [CPORTS-1:0] granted_cport;
+    logic [1:0]        grant_class;
+    logic [3:0]        grant_cport_number;
 
     assign take_blocked = link_hold && grant_credited;
     assign take         = grant_valid && seg_pick_ready && !take_blocked;
     assign cancel       = grant_valid && take_blocked;
     assign grant_free   = !grant_valid || take || cancel;
-
-    always_comb begin
-        for (int c = 0; c < CPORTS; c++) begin
-            granted_cport[c] = grant_valid && grant_q[3 * c +: 3] != 3'b000;
-        end
-    end
 
     // The request flops of the granted CPort still see its granted head, so they are masked
     // until the head has left its queue.
@@ -381,46 +400,86 @@ module tte_order
 
     // posted and non-posted grants, which link_hold cancels
     logic [REQUESTS-1:0] credited_positions;
+    logic [REQUESTS-1:0] posted_positions;
+    logic [REQUESTS-1:0] nonposted_positions;
+    logic [3:0]          grant_number;
 
     always_comb begin
         for (int c = 0; c < CPORTS; c++) begin
-            credited_positions[3 * c +: 3] = 3'b011;
+            credited_positions[3 * c +: 3]  = 3'b011;
+            posted_positions[3 * c +: 3]    = 3'b001;
+            nonposted_positions[3 * c +: 3] = 3'b010;
+        end
+    end
+
+    always_comb begin
+        grant_number = 4'd0;
+        for (int c = 0; c < CPORTS; c++) begin
+            if (grant[3 * c +: 3] != 3'b000) begin
+                grant_number = grant_number | 4'(c);
+            end
+        end
+    end
+
+    // Class and CPort are registered with the grant, so that the field select at cycle 5 starts
+    // from flops.
+    always_ff @(posedge clk) begin
+        if (grant_go) begin
+            grant_q            <= grant;
+            grant_credited     <= (grant & credited_positions) != '0;
+            grant_cport_number <= grant_number;
+            if ((grant & posted_positions) != '0) begin
+                grant_class <= CLASS_POSTED;
+            end else if ((grant & nonposted_positions) != '0) begin
+                grant_class <= CLASS_NONPOSTED;
+            end else begin
+                grant_class <= CLASS_COMPLETION;
+            end
+        end
+    end
+
+    // copies of the held grant for the masks and the credit check
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            granted_cport <= '0;
+            for (int c = 0; c < CPORTS; c++) begin
+                grant_credit[c] <= 2'b00;
+            end
+        end else if (grant_free) begin
+            for (int c = 0; c < CPORTS; c++) begin
+                granted_cport[c] <= grant_go && grant[3 * c +: 3] != 3'b000;
+                grant_credit[c]  <= grant_go ? grant[3 * c +: 2] : 2'b00;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (grant_go) begin
-            grant_q        <= grant;
-            grant_credited <= (grant & credited_positions) != '0;
+        if (!rst_n) begin
+            for (int c = 0; c < CPORTS; c++) begin
+                pick_credit[c] <= 2'b00;
+            end
+        end else begin
+            for (int c = 0; c < CPORTS; c++) begin
+                pick_credit[c] <= take ? grant_q[3 * c +: 2] : 2'b00;
+            end
         end
     end
 
     // field select at cycle 5
-    logic [1:0]   grant_class;
-    logic [3:0]   grant_cport_number;
     logic [105:0] grant_fields;
     logic [2:0]   grant_beats;
     logic [27:0]  grant_index;
 
     always_comb begin
-        grant_cport_number = 4'd0;
-        for (int c = 0; c < CPORTS; c++) begin
-            if (grant_q[3 * c +: 3] != 3'b000) begin
-                grant_cport_number = grant_cport_number | 4'(c);
-            end
-        end
-        if (grant_posted != '0) begin
-            grant_class  = CLASS_POSTED;
+        if (grant_class == CLASS_POSTED) begin
             grant_fields = {1'b0, posted_fields};
             grant_beats  = posted_beats;
             grant_index  = posted_index;
-        end else if (grant_nonposted != '0) begin
-            grant_class  = CLASS_NONPOSTED;
+        end else if (grant_class == CLASS_NONPOSTED) begin
             grant_fields = nonposted_fields;
             grant_beats  = 3'd0;
             grant_index  = 28'd0;
         end else begin
-            grant_class  = CLASS_COMPLETION;
             grant_fields = {30'd0, completion_fields};
             grant_beats  = completion_beats;
             grant_index  = completion_index;

@@ -3,7 +3,8 @@
 // Each entry holds one read piece until it is picked, with the number of posted writes that were
 // waiting on its CPort when it was queued. That number counts down as those writes are sent, and a
 // CPort head may be picked only at zero. Entries of one CPort are chained as in the tracking
-// queue. The engine tag arrives from the tag table one cycle after the entry is written.
+// queue. The engine tag arrives from the tag table two cycles after the entry is written, still
+// a cycle before the entry's fields can be picked.
 module tte_order_nonposted
     import tte_pkg::*;
 (
@@ -17,7 +18,7 @@ module tte_order_nonposted
     input  logic [5:0]   alloc_ahead,
     output logic [4:0]   free_count,
 
-    // engine tag at cycle 3
+    // engine tag at cycle 4
     input  logic         tag_write,
     input  logic [8:0]   tag_value,
 
@@ -53,6 +54,7 @@ module tte_order_nonposted
     logic [DEPTH-1:0]     free_candidates;
     logic [DEPTH-1:0]     free_next;
     logic [SLOT_BITS-1:0] free_next_number;
+    logic [SLOT_BITS-1:0] alloc_slot;
     logic [SLOT_BITS-1:0] tag_slot;
 
     assign free_candidates = ~valid & ~(alloc ? free_slot : '0);
@@ -77,8 +79,9 @@ module tte_order_nonposted
         free_slot        <= free_next;
         free_slot_number <= free_next_number;
         if (alloc) begin
-            tag_slot <= free_slot_number;
+            alloc_slot <= free_slot_number;
         end
+        tag_slot <= alloc_slot;
     end
 
     // heads, registered for the pick

@@ -38,7 +38,7 @@ module tte_segment
     input  logic         rx_credit_init_valid,
     input  logic         rx_link_reset,
     input  logic         rx_lane_reset_seen,
-    output logic         link_hold,
+    output logic         link_hold_next,
     output logic         link_up,
     output logic         ev_link_reset,
 
@@ -121,12 +121,23 @@ module tte_segment
     logic staging_attempt;
     logic generator_read;
     logic read_done;
+    logic written_continue;
+    logic written_pending;
+    logic written_pick;
+    logic written;
 
     assign continue_read     = reads_left != 3'd0;
     assign start_read        = start_transfer && (transfer_beats != 3'd0);
     assign stage_read_index  = continue_read ? beat_index[6:0] : transfer_beat_index[6:0];
     assign staging_attempt   = start_read || (continue_read && !from_generator);
-    assign stage_read_enable = staging_attempt && stage_written[stage_read_index];
+
+    // The written flag is looked up for all three index sources at once and chosen after, which
+    // keeps the 128-way select off the path from pending_valid.
+    assign written_continue  = stage_written[beat_index[6:0]];
+    assign written_pending   = stage_written[pending_beat_index[6:0]];
+    assign written_pick      = stage_written[pick_beat_index[6:0]];
+    assign written           = continue_read ? written_continue : (pending_valid ? written_pending : written_pick);
+    assign stage_read_enable = staging_attempt && written;
     assign generator_read    = start_credit_init || (continue_read && from_generator);
     assign read_done         = stage_read_enable || generator_read;
 
@@ -285,7 +296,7 @@ module tte_segment
         .link_reset_request   (link_reset_request),
         .credit_init_request  (credit_init_request),
         .requests_next        (link_requests_next),
-        .link_hold            (link_hold),
+        .link_hold_next       (link_hold_next),
         .link_up              (link_up),
         .ev_link_reset        (ev_link_reset)
     );
