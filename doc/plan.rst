@@ -105,7 +105,7 @@ A posted write must reach the lane pins within 9 core cycles of the ingress regi
      - Data beats at the pins
      - ``tte_tx_lane``
 
-The header beat is at the pins in cycle 8, so one cycle of the 9 is left in reserve. The pick was first a single stage at cycle 4, and a placed trial of ``tte_order`` missed it by 470 ps at SS: the 48-way round-robin, the fan-out of its select to about 140 bits and the class multiplexer sat in one cycle. The grant is now registered first and the fields selected a cycle later, and the credit check subtracts a pick held in either register. Data beats follow the header back to back when the transaction layer sends its TLP without gaps. The segmenter reads a beat only after its write, so a gap on ``tlp_in`` becomes an idle cycle inside the T-PDU and never sends stale data.
+The header beat is at the pins in cycle 8, so one cycle of the 9 is left in reserve. The pick was first a single stage at cycle 4, and a placed trial of ``tte_order`` missed it by 470 ps at SS: the 48-way round-robin, the fan-out of its select to about 140 bits and the class multiplexer sat in one cycle. The grant is now registered first and the fields selected a cycle later, and the credit check subtracts a pick held in either register. The grant register also keeps the class and CPort of the grant, and per-CPort copies of the held grant and of the pick register, so that the field select, the request masks and the credit check all start from flops. Data beats follow the header back to back when the transaction layer sends its TLP without gaps. The segmenter reads a beat only after its write, so a gap on ``tlp_in`` becomes an idle cycle inside the T-PDU and never sends stale data.
 
 Ordering
 --------
@@ -132,11 +132,13 @@ Receive path
 
 Each receive lane captures data and valid on ``rx_lclkN`` at its pins and writes valid words into an 8-word asynchronous FIFO with Gray pointers and two-flop synchronizers. The deskew unit reads all four FIFOs in the same ``core_clk`` cycle once each holds a word, which gives one 128-bit beat. An alignment beat is not stored. It marks the next stored word, and the deskew unit realigns the four lanes on these marks after a flush. The parser routes credit updates to the segmenter, completions to reassembly and far-end requests to the request queue.
 
-A completion looks up its tag in the tag table (one cycle on the read port), writes its data into the tag's 64-byte slot and subtracts its length from the tag's remaining byte count. The parser is the only reader of the tag table, and the fields that the egress needs travel with the release queue entry. When the count reaches zero the tag joins the release queue, the egress reads the beats and rebuilds the completion header, and the tag is freed. Because a completer splits only at 64-byte boundaries and each read piece lies inside one aligned 64-byte block, every 16-byte word of a slot is written by exactly one completion. This matters because the reassembly macros have no write mask.
+A completion looks up its tag's state, writes its data into the tag's 64-byte slot and subtracts its length from the tag's remaining byte count. The lookup is registered, addressed by the parser's tag register, and the reassembly holds each beat for a cycle to meet it. The registered lookup can therefore miss the ends of the two completions before, the one in the end register and the one that the tag state took at the last edge, so the reassembly takes a matching tag's state from those two registers instead, the newer first. The end register also carries the tag decoded to one bit per tag, so the tag state needs no decode behind it. The parser is the only reader of the tag table, and the fields that the egress needs travel with the release queue entry. When the count reaches zero the tag joins the release queue, the egress reads the beats and rebuilds the completion header, and the tag is freed. Because a completer splits only at 64-byte boundaries and each read piece lies inside one aligned 64-byte block, every 16-byte word of a slot is written by exactly one completion. This matters because the reassembly macros have no write mask.
 
 A completion for a tag that is not outstanding, or of the wrong generation, is dropped and counted. A tag's timeout starts when its request is sent, and tags in the release queue do not time out. A timed-out tag returns a Completer Abort completion north and stays out of use for a further period before it is freed. The Interface document gives the bounds in its section "Completion timeout". Every piece carries a link to the next piece of its read. After the first unsuccessful completion of a read goes north, its remaining pieces are discarded as they complete or time out, and their tags are freed by the normal rules.
 
 Far-end requests wait in the receive request queue, whose separate non-posted header queue keeps a read held by ``tlp_out_np_ok`` from blocking posted writes. Far-end requests are not on the throughput targets.
+
+The egress chooses each ``tlp_out`` beat from its own flops and hands it to the output register, which has one skid entry behind it. A beat chosen while the output stalls waits in the skid entry, and no beat is chosen while the skid entry is full, so ``tlp_out_ready`` steers only these two registers and the credit return. A read starts only into an empty output register, because it must be offered in the cycle after the ``tlp_out_np_ok`` sample that allowed it.
 
 Memories
 --------
@@ -407,7 +409,7 @@ Each stage at SS gets the 909 ps period less the setup uncertainty, an allowance
    * - Macro output to flop
      - 532 (estimate)
      - (909 - 30 - 40 - 40 - 240) / 1.05
-   * - ``tlp_in`` pin to flop
+   * - ``tlp_in`` pin or ``tlp_out_ready`` to flop
      - 380, including the outside driver
      - (909 - 410 - 30 - 30 - 40) / 1.05
    * - Flop to ``tlp_out`` pin

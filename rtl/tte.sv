@@ -625,13 +625,12 @@ module tte
     );
 
     // reassembly and tags
-    logic [7:0]   lookup_tag;
     logic         lookup_waiting;
     logic         lookup_generation;
     logic [3:0]   lookup_missing;
     logic         end_valid;
     logic         end_ok;
-    logic [7:0]   end_tag;
+    logic [255:0] end_select;
     logic         end_done;
     logic [3:0]   end_missing;
     logic         slot_read_enable;
@@ -656,13 +655,12 @@ module tte
         .pdu_last          (pdu_last),
         .cpl_valid         (cpl_valid),
         .cpl_tag           (cpl_tag),
-        .lookup_tag        (lookup_tag),
         .lookup_waiting    (lookup_waiting),
         .lookup_generation (lookup_generation),
         .lookup_missing    (lookup_missing),
         .end_valid         (end_valid),
         .end_ok            (end_ok),
-        .end_tag           (end_tag),
+        .end_select        (end_select),
         .end_done          (end_done),
         .end_missing       (end_missing),
         .read_enable       (slot_read_enable),
@@ -686,13 +684,13 @@ module tte
         .tag_alloc_fields  (tag_alloc_fields),
         .tag_sent_valid    (tag_sent_valid),
         .tag_sent_tag      (tag_sent_tag),
-        .lookup_tag        (lookup_tag),
+        .lookup_tag        (cpl_tag),
         .lookup_waiting    (lookup_waiting),
         .lookup_generation (lookup_generation),
         .lookup_missing    (lookup_missing),
         .end_valid         (end_valid),
         .end_ok            (end_ok),
-        .end_tag           (end_tag),
+        .end_select        (end_select),
         .end_done          (end_done),
         .end_missing       (end_missing),
         .release_room      (release_room),

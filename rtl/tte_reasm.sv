@@ -13,15 +13,14 @@ module tte_reasm
     input  logic         pdu_last,
     input  logic         cpl_valid,
     input  logic [7:0]   cpl_tag,
-    // tag lookup
-    output logic [7:0]   lookup_tag,
+    // tag lookup, registered
     input  logic         lookup_waiting,
     input  logic         lookup_generation,
     input  logic [3:0]   lookup_missing,
     // end of a completion
     output logic         end_valid,
     output logic         end_ok,
-    output logic [7:0]   end_tag,
+    output logic [255:0] end_select,
     output logic         end_done,
     output logic [3:0]   end_missing,
     // slot reads by the egress
@@ -32,12 +31,24 @@ module tte_reasm
     output logic [127:0] read_data
 );
 
+    logic [127:0] beat_data;
+    logic         beat_first;
+    logic         beat_last;
+    logic         beat_valid;
+    logic [7:0]   beat_tag;
+
     logic         current_generation;
     logic         current_ok;
     logic [1:0]   current_status;
     logic         current_done;
     logic [3:0]   current_missing;
     logic [1:0]   current_bank;
+    logic [7:0]   end_tag;
+    logic         older_valid;
+    logic         older_ok;
+    logic [7:0]   older_tag;
+    logic         older_done;
+    logic [3:0]   older_missing;
 
     logic         header_t8;
     logic         header_t9;
@@ -49,6 +60,7 @@ module tte_reasm
     logic         waiting;
     logic [3:0]   missing;
     logic         bypass;
+    logic         bypass_older;
     logic         header_ok;
     logic         beat_ok;
     logic         final_ok;
@@ -63,14 +75,29 @@ module tte_reasm
     logic [1:0]   read_bank_last;
     logic [127:0] bank_data [4];
 
+    // The beat waits a cycle here, while the tag state is looked up with cpl_tag.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            beat_valid <= 1'b0;
+        else
+            beat_valid <= cpl_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        beat_data  <= pdu_data;
+        beat_first <= pdu_first;
+        beat_last  <= pdu_last;
+        beat_tag   <= cpl_tag;
+    end
+
     // header fields
-    assign header        = cpl_valid && pdu_first;
-    assign header_t8     = pdu_data[CPL_TAG_LSB + 8];
-    assign header_t9     = pdu_data[CPL_TAG_LSB + 9];
-    assign header_status = pdu_data[CPL_STATUS_LSB +: 3];
-    assign header_length = pdu_data[CPL_LENGTH_LSB +: 5];
+    assign header        = beat_valid && beat_first;
+    assign header_t8     = beat_data[CPL_TAG_LSB + 8];
+    assign header_t9     = beat_data[CPL_TAG_LSB + 9];
+    assign header_status = beat_data[CPL_STATUS_LSB +: 3];
+    assign header_length = beat_data[CPL_LENGTH_LSB +: 5];
     assign length_less_one = header_length - 5'd1;
-    assign header_bank   = pdu_data[CPL_LOWER_ADDR_LSB + 4 +: 2];
+    assign header_bank   = beat_data[CPL_LOWER_ADDR_LSB + 4 +: 2];
 
     // Reserved status values are taken as Unsupported Request.
     always_comb begin
@@ -83,12 +110,24 @@ module tte_reasm
     end
 
     // tag check
-    // The end of the previous completion is still in flight to the tag state in the cycle of the
-    // next header, so a header for the same tag takes its result from the end register.
-    assign lookup_tag = cpl_tag;
-    assign bypass     = end_valid && end_ok && (end_tag == cpl_tag);
-    assign waiting    = bypass ? !end_done : lookup_waiting;
-    assign missing    = bypass ? end_missing : lookup_missing;
+    // The lookup was registered a cycle ago, so it misses the ends of the last two completions:
+    // the one in the end register and the one that the tag state took at the last edge. A
+    // completion for the same tag takes its state from them, the newer first.
+    assign bypass       = end_valid && end_ok && (end_tag == beat_tag);
+    assign bypass_older = older_valid && older_ok && (older_tag == beat_tag);
+
+    always_comb begin
+        if (bypass) begin
+            waiting = !end_done;
+            missing = end_missing;
+        end else if (bypass_older) begin
+            waiting = !older_done;
+            missing = older_missing;
+        end else begin
+            waiting = lookup_waiting;
+            missing = lookup_missing;
+        end
+    end
 
     // The tag state counts missing doublewords minus one.
     assign done          = (status_code != 2'd0) || (length_less_one == {1'b0, missing});
@@ -97,7 +136,7 @@ module tte_reasm
     assign header_ok = waiting && (lookup_generation == header_t8) && !header_t9
                        && ((status_code != 2'd0) || ((header_length != 5'd0) && (length_less_one <= {1'b0, missing})));
 
-    assign beat_ok  = current_ok && lookup_waiting && (lookup_generation == current_generation);
+    assign beat_ok  = current_ok && waiting && (lookup_generation == current_generation);
     assign final_ok = header ? header_ok : beat_ok;
 
     always_ff @(posedge clk) begin
@@ -108,7 +147,7 @@ module tte_reasm
             current_done       <= done;
             current_missing    <= missing_after;
             current_bank       <= header_bank;
-        end else if (cpl_valid) begin
+        end else if (beat_valid) begin
             current_bank       <= current_bank + 2'd1;
         end
     end
@@ -118,13 +157,15 @@ module tte_reasm
         if (!rst_n)
             end_valid <= 1'b0;
         else
-            end_valid <= cpl_valid && pdu_last;
+            end_valid <= beat_valid && beat_last;
     end
 
     always_ff @(posedge clk) begin
-        if (cpl_valid && pdu_last) begin
+        if (beat_valid && beat_last) begin
             end_ok  <= final_ok;
-            end_tag <= lookup_tag;
+            end_tag <= beat_tag;
+            for (int tag = 0; tag < 256; tag++)
+                end_select[tag] <= (beat_tag == 8'(tag));
             if (header) begin
                 end_done    <= done;
                 end_missing <= missing_after;
@@ -135,19 +176,34 @@ module tte_reasm
         end
     end
 
+    // end taken by the tag state at the last edge
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            older_valid <= 1'b0;
+        else
+            older_valid <= end_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        older_ok      <= end_ok;
+        older_tag     <= end_tag;
+        older_done    <= end_done;
+        older_missing <= end_missing;
+    end
+
     // data write register
     always_ff @(posedge clk) begin
         if (!rst_n)
             write_valid <= 1'b0;
         else
-            write_valid <= cpl_valid && !pdu_first && beat_ok && (current_status == 2'd0);
+            write_valid <= beat_valid && !beat_first && beat_ok && (current_status == 2'd0);
     end
 
     always_ff @(posedge clk) begin
-        if (cpl_valid && !pdu_first) begin
+        if (beat_valid && !beat_first) begin
             write_bank <= current_bank;
-            write_tag  <= cpl_tag;
-            write_data <= pdu_data;
+            write_tag  <= beat_tag;
+            write_data <= beat_data;
         end
     end
 

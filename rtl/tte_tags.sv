@@ -27,7 +27,7 @@ module tte_tags
     output logic [3:0]   lookup_missing,
     input  logic         end_valid,
     input  logic         end_ok,
-    input  logic [7:0]   end_tag,
+    input  logic [255:0] end_select,
     input  logic         end_done,
     input  logic [3:0]   end_missing,
     // release to the egress
@@ -51,6 +51,15 @@ module tte_tags
         low  = 16'd1 << tag[3:0];
         for (int index = 0; index < 256; index++)
             decode[index] = high[index / 16] && low[index % 16];
+    endfunction
+
+    // lowest set bit as a one-hot, by a log-depth prefix OR
+    function automatic logic [15:0] lowest(input logic [15:0] bits);
+        logic [15:0] below;
+        below = bits << 1;
+        for (int span = 1; span < 16; span = span * 2)
+            below = below | (below << span);
+        lowest = bits & ~below;
     endfunction
 
     function automatic logic [4:0] first_set(input logic [15:0] bits);
@@ -77,7 +86,6 @@ module tte_tags
     // events by tag
     logic [255:0] take_hit;
     logic [255:0] sent_hit;
-    logic [255:0] end_select;
     logic [255:0] end_hit;
     logic [127:0] visit_pair;
     logic [255:0] visit;
@@ -102,9 +110,10 @@ module tte_tags
     logic [15:0]  timeout_value;
     logic         tick;
     logic [2:0]   ticks_after_reset;
-    logic         sweep_active;
-    logic [6:0]   sweep_index;
+    logic [15:0]  timeout_last;
+    logic [127:0] sweep_visit;
     logic [1:0]   expired_now;
+    logic [1:0]   expired_seen;
     logic [1:0]   quarantine_over;
     logic [8:0]   timeouts_pending;
 
@@ -112,6 +121,15 @@ module tte_tags
     logic [1:0]   release_phase;
     logic [15:0]  ready_group_any;
     logic [4:0]   ready_group_pick;
+    logic [15:0]  ready_group_select;
+    logic [15:0]  release_group_bits;
+    logic [15:0]  release_lowest;
+    logic [255:0] release_select;
+    logic [15:0]  group_failed;
+    logic [15:0]  group_timed_out;
+    logic [15:0]  group_age;
+    logic [1:0]   group_code [16];
+    logic [1:0]   lowest_code;
     logic [3:0]   release_group;
     logic [15:0]  release_bits;
     logic [4:0]   release_pick;
@@ -124,6 +142,9 @@ module tte_tags
     logic [7:0]   release_link;
     logic         release_fails_read;
     logic         release_frees;
+    logic         link_valid;
+    logic [7:0]   link_tag;
+    logic         link_failed;
 
     // free list
     logic [255:0] free_masked;
@@ -136,6 +157,9 @@ module tte_tags
     logic [3:0]   group_pick [16];
     logic [15:0]  group_pick_generation;
     logic [4:0]   free_group_pick;
+    logic [15:0]  free_group_select;
+    logic [3:0]   picked_index;
+    logic         picked_generation;
     logic         candidate_valid;
     logic [8:0]   free_exact;
     logic [8:0]   free_seen;
@@ -144,19 +168,19 @@ module tte_tags
     // event decode
     assign take_hit    = decode(tag_alloc_take, tag_alloc_tag);
     assign sent_hit    = decode(tag_sent_valid, tag_sent_tag);
-    assign end_select  = decode(end_valid && end_ok, end_tag);
-    assign release_hit = decode(release_phase == 2'd2, release_tag);
-    assign link_hit    = decode((release_phase == 2'd2) && (release_link != release_tag), release_link);
+    assign release_hit = release_select;
+    assign link_hit    = decode(link_valid, link_tag);
     assign slot_hit    = decode(slot_done_valid, slot_done_tag);
     assign pending_hit = decode(pending_valid, pending_tag);
 
     always_comb begin
-        visit_pair = sweep_active ? (128'd1 << sweep_index) : 128'd0;
+        visit_pair = sweep_visit;
         for (int tag = 0; tag < 256; tag++)
             visit[tag] = visit_pair[tag / 2];
     end
 
-    assign end_hit = end_select & waiting;
+    // The reassembly sends the end tag already decoded.
+    assign end_hit = end_select & waiting & {256{end_valid && end_ok}};
     assign ready   = ready_unmasked & ~pending_hit;
     assign expired = expiring & visit & ~(end_hit & {256{end_done}});
 
@@ -176,7 +200,7 @@ module tte_tags
             .release_keep       (release_data),
             .release_quarantine (release_timed_out && release_age),
             .link_hit           (link_hit[tag]),
-            .link_failed        (release_fails_read),
+            .link_failed        (link_failed),
             .slot_done          (slot_hit[tag]),
             .free               (free[tag]),
             .waiting            (waiting[tag]),
@@ -192,9 +216,13 @@ module tte_tags
     end
 
     // completion check
-    assign lookup_waiting    = waiting[lookup_tag];
-    assign lookup_generation = generation[lookup_tag];
-    assign lookup_missing    = missing[lookup_tag];
+    // The lookup is registered, and the reassembly holds each beat a cycle to meet it. It misses
+    // the last two ends, which the reassembly bypasses.
+    always_ff @(posedge clk) begin
+        lookup_waiting    <= waiting[lookup_tag];
+        lookup_generation <= generation[lookup_tag];
+        lookup_missing    <= missing[lookup_tag];
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -240,7 +268,10 @@ module tte_tags
 
     // timeout tick every T/2
     assign timeout_value = (cfg_timeout == 16'd0) ? 16'd1 : cfg_timeout;
-    assign tick          = (prescale == 7'd127) && (units >= timeout_value - 16'd1);
+    assign tick          = (prescale == 7'd127) && (units >= timeout_last);
+
+    always_ff @(posedge clk)
+        timeout_last <= timeout_value - 16'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -265,17 +296,14 @@ module tte_tags
     assign tag_quarantine = !ticks_after_reset[2];
 
     // sweep, two tags a cycle, so that it ends within the shortest tick period of 128 cycles
+    // The visited pair is a one-hot that shifts out after the last pair.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            sweep_active <= 1'b0;
-            sweep_index  <= 7'd0;
-        end else if (tick) begin
-            sweep_active <= 1'b1;
-            sweep_index  <= 7'd0;
-        end else if (sweep_active) begin
-            sweep_active <= (sweep_index != 7'd127);
-            sweep_index  <= sweep_index + 7'd1;
-        end
+        if (!rst_n)
+            sweep_visit <= 128'd0;
+        else if (tick)
+            sweep_visit <= 128'd1;
+        else
+            sweep_visit <= sweep_visit << 1;
     end
 
     always_comb begin
@@ -290,10 +318,12 @@ module tte_tags
     // Two timeouts can fall in one cycle, so the pulses drain from a count.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            expired_seen     <= 2'd0;
             timeouts_pending <= 9'd0;
             ev_timeout       <= 1'b0;
         end else begin
-            timeouts_pending <= timeouts_pending + 9'(expired_now[0]) + 9'(expired_now[1])
+            expired_seen     <= expired_now;
+            timeouts_pending <= timeouts_pending + 9'(expired_seen[0]) + 9'(expired_seen[1])
                                 - 9'(timeouts_pending != 9'd0);
             ev_timeout       <= (timeouts_pending != 9'd0);
         end
@@ -307,8 +337,17 @@ module tte_tags
             ready_group_any[group] <= |(ready[16*group +: 16] & ~release_hit[16*group +: 16]);
     end
 
-    assign ready_group_pick  = first_set(ready_group_any);
+    assign ready_group_pick   = first_set(ready_group_any);
+    assign ready_group_select = lowest(ready_group_any);
+
+    always_comb begin
+        release_group_bits = 16'd0;
+        for (int group = 0; group < 16; group++)
+            release_group_bits = release_group_bits | ({16{ready_group_select[group]}} & ready[16*group +: 16]);
+    end
+
     assign release_pick      = first_set(release_bits);
+    assign release_lowest    = lowest(release_bits);
     assign release_candidate = {release_group, release_pick[3:0]};
 
     always_ff @(posedge clk) begin
@@ -325,19 +364,38 @@ module tte_tags
     always_ff @(posedge clk) begin
         if (release_phase == 2'd0) begin
             release_group <= ready_group_pick[3:0];
-            release_bits  <= ready[16*ready_group_pick[3:0] +: 16];
+            release_bits  <= release_group_bits;
         end
     end
 
-    // The age is taken as it will be after a sweep visit in this cycle, because the release in
-    // the next cycle overrides any later visit.
+    // decoded release tag, set only in phase 2
+    always_ff @(posedge clk) begin
+        for (int tag = 0; tag < 256; tag++)
+            release_select[tag] <= (release_phase == 2'd1) && (release_group == 4'(tag / 16))
+                                   && release_lowest[tag % 16];
+    end
+
+    // The group's state is selected by the registered group first, and the tag's by the
+    // one-hot lowest bit. The age is taken as it will be after a sweep visit in this cycle,
+    // because the release in the next cycle overrides any later visit.
+    always_comb begin
+        lowest_code = 2'd0;
+        for (int index = 0; index < 16; index++) begin
+            group_failed[index]    = failed[16*release_group + index];
+            group_timed_out[index] = timed_out[16*release_group + index];
+            group_age[index]       = age[16*release_group + index] && !visit[16*release_group + index];
+            group_code[index]      = missing[16*release_group + index][1:0];
+            lowest_code            = lowest_code | ({2{release_lowest[index]}} & group_code[index]);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (release_phase == 2'd1) begin
             release_tag       <= release_candidate;
-            release_failed    <= failed[release_candidate];
-            release_timed_out <= timed_out[release_candidate];
-            release_code      <= missing[release_candidate][1:0];
-            release_age       <= age[release_candidate] && !visit[release_candidate];
+            release_failed    <= |(group_failed & release_lowest);
+            release_timed_out <= |(group_timed_out & release_lowest);
+            release_age       <= |(group_age & release_lowest);
+            release_code      <= lowest_code;
         end
     end
 
@@ -349,6 +407,20 @@ module tte_tags
     assign release_data       = !release_failed && !release_timed_out && (release_code == 2'd0);
     assign release_fails_read = release_failed || release_timed_out || (release_code != 2'd0);
     assign release_frees      = (release_phase == 2'd2) && !release_data && !(release_timed_out && release_age);
+
+    // The link to the next piece comes from the table macro, so it is registered and sets the
+    // next head a cycle after the release. That piece cannot be picked before the next search.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            link_valid <= 1'b0;
+        else
+            link_valid <= (release_phase == 2'd2) && (release_link != release_tag);
+    end
+
+    always_ff @(posedge clk) begin
+        link_tag    <= release_link;
+        link_failed <= release_fails_read;
+    end
 
     always_comb begin
         if (release_timed_out) begin
@@ -410,7 +482,15 @@ module tte_tags
         end
     end
 
-    assign free_group_pick = first_set(group_valid);
+    assign free_group_pick   = first_set(group_valid);
+    assign free_group_select = lowest(group_valid);
+
+    always_comb begin
+        picked_index      = 4'd0;
+        picked_generation = |(free_group_select & group_pick_generation);
+        for (int group = 0; group < 16; group++)
+            picked_index = picked_index | ({4{free_group_select[group]}} & group_pick[group]);
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -418,8 +498,8 @@ module tte_tags
             tag_alloc_gen   <= 1'b1;
             candidate_valid <= 1'b1;
         end else begin
-            tag_alloc_tag   <= {free_group_pick[3:0], group_pick[free_group_pick[3:0]]};
-            tag_alloc_gen   <= !group_pick_generation[free_group_pick[3:0]];
+            tag_alloc_tag   <= {free_group_pick[3:0], picked_index};
+            tag_alloc_gen   <= !picked_generation;
             candidate_valid <= free_group_pick[4];
         end
     end
