@@ -351,37 +351,37 @@ module tte_ingress
         if (mode == READ) begin
             emit_piece = 1'b1;
             emit_read  = 1'b1;
-            mode_next  = cut_last ? IDLE : READ;
+            mode_next  = mode_t'(cut_last ? IDLE : READ);
         end else if (e0_sop) begin
             if (!supported) begin
                 drop_start = 1'b1;
-                mode_next  = e0_eop ? IDLE : DROP;
+                mode_next  = mode_t'(e0_eop ? IDLE : DROP);
             end else if (is_read) begin
                 emit_piece = 1'b1;
                 emit_read  = 1'b1;
-                mode_next  = cut_last ? IDLE : READ;
+                mode_next  = mode_t'(cut_last ? IDLE : READ);
             end else if (is_write) begin
                 emit_piece = 1'b1;
                 emit_beat  = 1'b1;
-                mode_next  = e0_eop ? IDLE : WRITE;
+                mode_next  = mode_t'(e0_eop ? IDLE : WRITE);
             end else begin
                 emit_piece = 1'b1;
                 emit_beat  = is_completion_data;
-                mode_next  = e0_eop ? IDLE : COMPLETION;
+                mode_next  = mode_t'(e0_eop ? IDLE : COMPLETION);
             end
         end else begin
             case (mode)
                 WRITE: begin
                     emit_piece = (piece_beats_left == 2'd0) && (remaining != 8'd0);
                     emit_beat  = (piece_beats_left != 2'd0) || (remaining != 8'd0);
-                    mode_next  = e0_eop ? IDLE : WRITE;
+                    mode_next  = mode_t'(e0_eop ? IDLE : WRITE);
                 end
                 COMPLETION: begin
                     emit_beat = 1'b1;
-                    mode_next = e0_eop ? IDLE : COMPLETION;
+                    mode_next = mode_t'(e0_eop ? IDLE : COMPLETION);
                 end
                 default: begin
-                    mode_next = e0_eop ? IDLE : mode;
+                    mode_next = mode_t'(e0_eop ? IDLE : mode);
                 end
             endcase
         end

@@ -159,7 +159,7 @@ module tte_ring
                     end
                 end
                 CAPTURE: begin
-                    state      <= (in_valid && in_is_data) ? LAUNCH : IDLE;
+                    state      <= state_t'((in_valid && in_is_data) ? LAUNCH : IDLE);
                     reset_wait <= 2'd0;
                 end
                 // A request not yet raised waits up to three cycles for the synchronized core reset to
