@@ -67,9 +67,27 @@ module tte_far_end
         tx_lane_cycles++;
 
     // sampled mid-cycle once the power-up reset has acted
-    always @(negedge tx_lclk0)
+    always @(negedge tx_lclk0) begin
+        if (armed && (tx_lclk1 || tx_lclk2 || tx_lclk3))
+            fail("transmit lane clocks are not in phase with tx_lclk0");
         if (armed)
             sample_transmit();
+    end
+
+    // A word launched while CONTROL bit 1 held the forwarded clocks is captured by the first
+    // rising edge after the stop and meets no falling edge before it, so it is taken on that edge.
+    realtime last_rise = 0;
+    realtime rise_period = 0;
+
+    always @(posedge tx_lclk0) begin
+        if (last_rise > 0 && (rise_period == 0 || $realtime - last_rise < rise_period))
+            rise_period = $realtime - last_rise;
+        if (armed && rise_period > 0 && $realtime - last_rise > 1.5 * rise_period)
+            if ({tx_lane3_valid, tx_lane2_valid, tx_lane1_valid, tx_lane0_valid} != 0
+                || {tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data} != 0)
+                sample_transmit();
+        last_rise = $realtime;
+    end
 
     task automatic sample_transmit();
         logic [3:0]   valid = '0;
@@ -83,8 +101,6 @@ module tte_far_end
         words[3] = tx_lane3_data;
         beat = {tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data};
 
-        if (tx_lclk1 || tx_lclk2 || tx_lclk3)
-            fail("transmit lane clocks are not in phase with tx_lclk0");
         // The beat of the first edge in core reset is still taken. A T-PDU left
         // unfinished after it is discarded at the alignment beat that follows.
         if (core_reset_mark && cycle >= core_reset_cycle + 2) begin

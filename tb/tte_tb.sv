@@ -1070,6 +1070,63 @@ module tte_tb;
         finish_run();
     endtask
 
+    function automatic int reads_unsent();
+        int count = 0;
+        for (int c = 0; c < 16; c++)
+            count += sb.nonposted_q[c].size();
+        return count;
+    endfunction
+
+    // Reads sent and held unanswered take the lower half of the tag table, and then a read on a
+    // cport without credit takes tags 128 to 135. The held reads are answered, and timeout sweeps
+    // at the shortest period pass the unsent tags, which must keep their read until it is sent.
+    task automatic unsent_tags_through_sweeps(int timeout_units);
+        int     cport = 15;
+        int     held = 0;
+        longint start = 0;
+
+        sb.answer_hold_all = 1;
+        sb.far_hold[1][cport] = 1;
+        for (int i = sb.far_received[1][cport]; i < sb.far_total[1][cport]; i++) begin
+            host_read(address_of(cport, 16'h4000 + 64 * i), 64);
+            held++;
+        end
+        for (int c = 0; held + 8 <= 128; c = (c + 1) % cport) begin
+            host_read(address_of(c, 16'h6000 + 16'h0200 * held), 512);
+            held += 8;
+        end
+        for (; held < 128; held++)
+            host_read(address_of(0, 16'h5000 + 64 * held), 64);
+
+        start = cycle;
+        while ((reads_unsent() != 0 || !u_host.queues_empty()) && cycle - start < 3000)
+            @(negedge core_clk);
+        if (reads_unsent() != 0 || !u_host.queues_empty())
+            fail($sformatf("%0d read pieces not sent after 3000 cycles", reads_unsent()));
+
+        host_read(address_of(cport, 16'h7000), 512);
+        start = cycle;
+        while (sb.nonposted_q[cport].size() != 8 && cycle - start < 400)
+            @(negedge core_clk);
+        if (sb.nonposted_q[cport].size() != 8)
+            fail($sformatf("%0d pieces of the read wait on cport %0d, expected 8", sb.nonposted_q[cport].size(), cport));
+
+        sb.answer_hold_all = 0;
+        foreach (sb.answers[i])
+            sb.answers[i].ready_cycle = rx_cycle;
+        start = cycle;
+        while (sb.reads.num() > 1 && cycle - start < 3000)
+            @(negedge core_clk);
+        if (sb.reads.num() > 1)
+            fail($sformatf("%0d reads outstanding after their answers", sb.reads.num()));
+
+        u_ring.write(8'h03, 16'd1);
+        wait_cycles(400);
+        u_ring.write(8'h03, 16'(timeout_units));
+        sb.far_release(1, cport);
+        wait_idle(4000);
+    endtask
+
     task automatic test_reads();
         grant_all(8, 16);
         power_up(16);
@@ -1115,6 +1172,7 @@ module tte_tb;
         foreach (sb.answers[i])
             sb.answers[i].ready_cycle = rx_cycle + $urandom_range(600);
         wait_idle(6000);
+        unsent_tags_through_sweeps(16);
         clock_stop_check();
         finish_run();
     endtask
