@@ -86,14 +86,15 @@ module tte_tags
     // events by tag
     logic [255:0] take_hit;
     logic [255:0] sent_hit;
+    logic [255:0] end_waiting;
     logic [255:0] end_hit;
+    logic [255:0] sweep_due;
     logic [127:0] visit_pair;
     logic [255:0] visit;
     logic [255:0] release_hit;
     logic [255:0] link_hit;
     logic [255:0] slot_hit;
     logic [255:0] pending_hit;
-    logic [255:0] expired;
 
     // table entry waiting for its link
     logic         pending_valid;
@@ -112,6 +113,8 @@ module tte_tags
     logic [2:0]   ticks_after_reset;
     logic [15:0]  timeout_last;
     logic [127:0] sweep_visit;
+    logic [1:0]   due_other;
+    logic [1:0]   due_end;
     logic [1:0]   expired_now;
     logic [1:0]   expired_seen;
     logic [1:0]   quarantine_over;
@@ -152,14 +155,22 @@ module tte_tags
     logic         group_first_generation [16];
     logic [4:0]   group_second [16];
     logic         group_second_generation [16];
-    logic [15:0]  first_taken;
-    logic [15:0]  group_valid;
-    logic [3:0]   group_pick [16];
-    logic [15:0]  group_pick_generation;
-    logic [4:0]   free_group_pick;
-    logic [15:0]  free_group_select;
-    logic [3:0]   picked_index;
-    logic         picked_generation;
+    logic [15:0]  candidate_group;
+    logic [15:0]  first_is_candidate;
+    logic         take_first_candidate;
+    logic [15:0]  keep_valid;
+    logic [15:0]  keep_generation;
+    logic [15:0]  after_valid;
+    logic [3:0]   after_pick [16];
+    logic [15:0]  after_generation;
+    logic [4:0]   keep_group_pick;
+    logic [15:0]  keep_group_select;
+    logic [3:0]   keep_index;
+    logic         keep_picked_generation;
+    logic [4:0]   after_group_pick;
+    logic [15:0]  after_group_select;
+    logic [3:0]   after_index;
+    logic         after_picked_generation;
     logic         candidate_valid;
     logic [8:0]   free_exact;
     logic [8:0]   free_seen;
@@ -180,9 +191,10 @@ module tte_tags
     end
 
     // The reassembly sends the end tag already decoded.
-    assign end_hit = end_select & waiting & {256{end_valid && end_ok}};
-    assign ready   = ready_unmasked & ~pending_hit;
-    assign expired = expiring & visit & ~(end_hit & {256{end_done}});
+    assign end_waiting = end_select & waiting;
+    assign end_hit     = end_waiting & {256{end_valid && end_ok}};
+    assign ready       = ready_unmasked & ~pending_hit;
+    assign sweep_due   = expiring & visit;
 
     for (genvar tag = 0; tag < 256; tag++) begin : g_tag
         tte_tag_entry u_entry (
@@ -228,7 +240,7 @@ module tte_tags
         if (!rst_n)
             ev_dropped_cpl <= 1'b0;
         else
-            ev_dropped_cpl <= end_valid && !(|end_hit);
+            ev_dropped_cpl <= end_valid && !(end_ok && |end_waiting);
     end
 
     // table write
@@ -306,14 +318,20 @@ module tte_tags
             sweep_visit <= sweep_visit << 1;
     end
 
+    // The end of a completion saves its own tag from the sweep. The tag's due bit is reduced
+    // apart from the others, so that end_ok comes in only at the last gate.
     always_comb begin
-        expired_now     = 2'd0;
+        due_other       = 2'd0;
+        due_end         = 2'd0;
         quarantine_over = 2'd0;
         for (int tag = 0; tag < 256; tag++) begin
-            expired_now[tag % 2]     = expired_now[tag % 2] | expired[tag];
+            due_other[tag % 2]       = due_other[tag % 2] | (sweep_due[tag] & ~end_waiting[tag]);
+            due_end[tag % 2]         = due_end[tag % 2] | (sweep_due[tag] & end_waiting[tag]);
             quarantine_over[tag % 2] = quarantine_over[tag % 2] | (quarantined[tag] & visit[tag]);
         end
     end
+
+    assign expired_now = due_other | (due_end & {2{!(end_valid && end_ok && end_done)}});
 
     // Two timeouts can fall in one cycle, so the pulses drain from a count.
     always_ff @(posedge clk) begin
@@ -465,42 +483,62 @@ module tte_tags
         end
     end
 
+    // Both next candidates are picked from flops, one for a take that empties the candidate's
+    // first place and one for any other cycle, so the take only chooses between them.
     always_comb begin
         for (int group = 0; group < 16; group++) begin
-            first_taken[group] = tag_alloc_take
-                                 && group_first[group][4]
-                                 && (tag_alloc_tag == {4'(group), group_first[group][3:0]});
-            if (first_taken[group]) begin
-                group_valid[group]           = group_second[group][4];
-                group_pick[group]            = group_second[group][3:0];
-                group_pick_generation[group] = group_second_generation[group];
+            first_is_candidate[group] = candidate_group[group]
+                                        && group_first[group][4]
+                                        && (group_first[group][3:0] == tag_alloc_tag[3:0]);
+            keep_valid[group]      = group_first[group][4];
+            keep_generation[group] = group_first_generation[group];
+            if (candidate_group[group]) begin
+                after_valid[group]      = group_second[group][4];
+                after_pick[group]       = group_second[group][3:0];
+                after_generation[group] = group_second_generation[group];
             end else begin
-                group_valid[group]           = group_first[group][4];
-                group_pick[group]            = group_first[group][3:0];
-                group_pick_generation[group] = group_first_generation[group];
+                after_valid[group]      = group_first[group][4];
+                after_pick[group]       = group_first[group][3:0];
+                after_generation[group] = group_first_generation[group];
             end
         end
     end
 
-    assign free_group_pick   = first_set(group_valid);
-    assign free_group_select = lowest(group_valid);
+    assign take_first_candidate = tag_alloc_take && (|first_is_candidate);
+
+    assign keep_group_pick    = first_set(keep_valid);
+    assign keep_group_select  = lowest(keep_valid);
+    assign after_group_pick   = first_set(after_valid);
+    assign after_group_select = lowest(after_valid);
 
     always_comb begin
-        picked_index      = 4'd0;
-        picked_generation = |(free_group_select & group_pick_generation);
-        for (int group = 0; group < 16; group++)
-            picked_index = picked_index | ({4{free_group_select[group]}} & group_pick[group]);
+        keep_index              = 4'd0;
+        after_index             = 4'd0;
+        keep_picked_generation  = |(keep_group_select & keep_generation);
+        after_picked_generation = |(after_group_select & after_generation);
+        for (int group = 0; group < 16; group++) begin
+            keep_index  = keep_index | ({4{keep_group_select[group]}} & group_first[group][3:0]);
+            after_index = after_index | ({4{after_group_select[group]}} & after_pick[group]);
+        end
     end
 
+    // candidate_group is the decoded group of tag_alloc_tag, group 0 when no tag is free
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tag_alloc_tag   <= 8'd0;
             tag_alloc_gen   <= 1'b1;
             candidate_valid <= 1'b1;
+            candidate_group <= 16'd1;
+        end else if (take_first_candidate) begin
+            tag_alloc_tag   <= {after_group_pick[3:0], after_index};
+            tag_alloc_gen   <= !after_picked_generation;
+            candidate_valid <= after_group_pick[4];
+            candidate_group <= after_group_select | {15'd0, !after_group_pick[4]};
         end else begin
-            tag_alloc_tag   <= {free_group_pick[3:0], picked_index};
-            tag_alloc_gen   <= !picked_generation;
-            candidate_valid <= free_group_pick[4];
+            tag_alloc_tag   <= {keep_group_pick[3:0], keep_index};
+            tag_alloc_gen   <= !keep_picked_generation;
+            candidate_valid <= keep_group_pick[4];
+            candidate_group <= keep_group_select | {15'd0, !keep_group_pick[4]};
         end
     end
 
