@@ -23,9 +23,9 @@ Causes and fixes
 
 Free-list loop. A take compared tag_alloc_tag with the first free tag of each of the 16 groups,
 and only then could the group pick start. Both the take and the candidate needed buffered wire to
-reach the 16 compares, and the pick then crossed the tag flops again in the same cycle. The pick for the next candidate is now done twice from flops, once with
-every group offering its first free tag and once with the candidate's own group offering its
-second. The candidate's group is registered beside it as a one-hot, so the compare shrinks to the
+reach the 16 compares, and the pick then crossed the tag flops again in the same cycle. The pick
+for the next candidate is now done twice from flops, once with every group offering its first free
+tag and once with the candidate's own group offering its second. The candidate's group is registered beside it as a one-hot, so the compare shrinks to the
 4-bit index of one group, and the take and the compare only steer a 2-to-1 select in front of the
 candidate register. The function is unchanged, because the compare could only ever match in the
 candidate's own group.
