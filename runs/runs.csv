@@ -3,3 +3,5 @@ place-1,b368076+wip,3_place without setup repair,-473.9,-651977.3,-9.9,,,25696
 place-2,b368076+wip,3_place,-51.8,-8521.1,-9.9,,,25724
 place-3,26e9be6+wip,3_place,-74.5,-12728.6,-9.6,,,25810
 ci-1,69459e7,3_2_legalized,,,,,,
+place-4,0587016,3_place,-94.0,-3506.7,-9.6,,,26715
+place-5,6dc18bb,3_place,-20.7,-454.0,-9.5,,,26748
