@@ -134,10 +134,13 @@ early:
 	signoff run signoff/tte.toml -j $(THREADS) --early $(EARLY_DB) --out $(EARLY_OUT)
 
 # save_image draws without a display through Qt's offscreen platform.
+PICTURE_STAGE ?= 3_place
+PICTURE_FILE ?= $(CURDIR)/runs/place.png
 picture:
-	@test -f $(B)/3_place.odb || { echo "no $(B)/3_place.odb, run make place first"; exit 1; }
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl
-	@echo "picture in runs/place.png"
+	@test -f $(B)/$(PICTURE_STAGE).odb || { echo "no $(B)/$(PICTURE_STAGE).odb, run that stage first"; exit 1; }
+	PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=$(PICTURE_FILE) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl
+	@echo "picture in $(PICTURE_FILE)"
 
 # ---------------------------------------------------------------- CI
 
