@@ -10,6 +10,9 @@ read_constraints $project_dir/constraints/tte.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# With both corners loaded the forwarded clocks' latency mixes them, so this session cannot judge
+# the lane window. lanes.tcl set it with SS alone, and repair here leaves those ports out.
+set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
 # repair
 timed repair_timing -setup -setup_margin $setup_margin
 timed repair_timing -hold -hold_margin $hold_margin

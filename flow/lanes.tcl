@@ -142,18 +142,12 @@ foreach round {1 2} {
     estimate_parasitics -placement
 }
 
-# The window's cells and nets are now set, so repair must leave them alone.
+# The window's cells are now set, so repair must leave them alone.
 foreach lane {0 1 2 3} {
     puts [format "lane %d: %d delay buffers, window slack late %.1f ps, early %.1f ps at SS" $lane \
         [dict get $lane_added $lane] [lane_slack $lane max] [lane_slack $lane min]]
     foreach inst [lane_cells $lane] {
         $inst setDoNotTouch 1
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [string match u_tx_lane* [$inst getName]]} {
-                $net setDoNotTouch 1
-            }
-        }
     }
 }
 report_checks -to [get_ports "tx_lane*_data* tx_lane*_valid"] -path_delay min_max -group_path_count 4 \

@@ -11,6 +11,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 timed global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# With both corners loaded the forwarded clocks' latency mixes them, so this session cannot judge
+# the lane window. lanes.tcl set it with SS alone, and repair here leaves those ports out.
+set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
 global_route -start_incremental
 # The setup misses left at this stage are the RTL's logic depth, which repair cannot remove, so
 # it works on the worst paths only and leaves the time to hold repair and routing.
