@@ -174,7 +174,7 @@ signoff: handoff
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # The early run on the legalized database is part of ci-place.
 ci: ci-signoff ci-place

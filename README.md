@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/tte.toml --only lock,design,bench`, the flow through placement and legalization with the floorplan and scan check (and the check's own failing case), and `signoff run --early` on the placed database.
+It runs `signoff run signoff/tte.toml --only lock,design,bench,mutants,coverage`, the flow through placement and legalization with the floorplan and scan check (and the check's own failing case), and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `make place` (with setup repair), `make model` (Murphi models, needs the Debian package rumur), `make bench`, `make picture`.
 
