@@ -66,8 +66,12 @@ $(B)/4_2_lanes.odb: flow/lanes.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/
 	$(call run_stage,4_2_lanes,env TTE_CORNER=slow $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lanes.tcl)
 	@grep "^lane" $(LOGS)/4_2_lanes.log
 
-$(B)/4_cts.odb: flow/cts_repair.tcl $(FLOW) $(SDC) $(B)/4_2_lanes.odb
-	$(call run_stage,4_cts,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_repair.tcl)
+# Hold repair, one mode a session
+$(B)/4_3_hold_func.odb: flow/cts_repair.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/4_2_lanes.odb
+	$(call run_stage,4_3_hold_func,env TTE_MODE=func $(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_repair.tcl)
+
+$(B)/4_cts.odb: flow/cts_repair.tcl $(FLOW) $(SDC) constraints/tte_shift.sdc $(B)/4_3_hold_func.odb
+	$(call run_stage,4_cts,env TTE_MODE=shift $(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_repair.tcl)
 
 $(B)/5_route.odb: flow/route.tcl $(FLOW) $(SDC) $(B)/4_cts.odb
 	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)

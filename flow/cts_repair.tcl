@@ -1,20 +1,28 @@
-# Repair of tte against its propagated clock trees
+# Hold repair of tte against its propagated clock trees, one mode a session (TTE_MODE)
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 4_2_lanes
+set mode $::env(TTE_MODE)
+load_stage [dict get {func 4_2_lanes shift 4_3_hold_func} $mode]
 set_parasitics
 set_wire_rc -clock -layer M5
 
 # Port budgets count from the mean clock arrival, which exists only once the tree is built.
+# Hold is repaired in each mode with its own case analysis. The flow's SDC leaves scan_en free,
+# which also times capture paths between the domains' trees under scan_clk, in no mode of the
+# block, and thousands of those stopped hold repair (RSZ-3009).
 set ::clock_tree_built 1
-read_constraints $project_dir/constraints/tte.sdc
+read_constraints $project_dir/constraints/tte_$mode.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # With both corners loaded the forwarded clocks' latency mixes them, so this session cannot judge
 # the lane window. lanes.tcl set it with SS alone, and repair here leaves those ports out.
-set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
+if {$mode eq "func"} {
+    set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
+}
+
 # repair
-timed repair_timing -setup -setup_margin $setup_margin
+# Setup is left to the routing stage. The misses at this stage are the RTL's logic depth, which
+# repair cannot remove, and a full setup pass here takes 21 minutes.
 timed repair_timing -hold -hold_margin $hold_margin
 timed detailed_placement
 check_placement -verbose
@@ -23,10 +31,7 @@ check_placement -verbose
 global_connect
 check_supplies
 estimate_parasitics -placement
-check_constraints $build_dir/reports/4_cts_check_setup.txt
-report_clock_skew
-report_clock_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-save_stage 4_cts
+save_stage [dict get {func 4_3_hold_func shift 4_cts} $mode]

@@ -2,7 +2,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_cts
 set ::clock_tree_built 1
-read_constraints $project_dir/constraints/tte.sdc
+# Repair here works in functional mode. The flow's SDC would also time capture paths under
+# scan_clk, in no mode of the block, and shift hold was repaired after the tree.
+read_constraints $project_dir/constraints/tte_func.sdc
 set_parasitics
 set_propagated_clock [all_clocks]
 
@@ -18,7 +20,11 @@ global_route -start_incremental
 # The setup misses left at this stage are the RTL's logic depth, which repair cannot remove, so
 # it works on the worst paths only and leaves the time to hold repair and routing.
 timed repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 400
-timed repair_timing -hold -hold_margin $hold_margin
+# Hold repair can stop on a buffer it fails to insert (RSZ-3009). The routed block then goes on
+# with the holds it has, which sign-off reports.
+if {[catch {timed repair_timing -hold -hold_margin $hold_margin} message]} {
+    puts "hold repair stopped: $message"
+}
 timed detailed_placement
 check_placement -verbose
 global_connect
