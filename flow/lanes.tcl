@@ -142,12 +142,16 @@ foreach round {1 2} {
     estimate_parasitics -placement
 }
 
-# The window's cells are now set, so repair must leave them alone.
+# The window's gates, buffers and clock cells are now set, so repair must leave them alone. The
+# launch flops stay free, because hold repair must be able to buffer their scan inputs, and
+# RSZ-3009 stops it when the load it picks is frozen.
 foreach lane {0 1 2 3} {
     puts [format "lane %d: %d delay buffers, window slack late %.1f ps, early %.1f ps at SS" $lane \
         [dict get $lane_added $lane] [lane_slack $lane max] [lane_slack $lane min]]
     foreach inst [lane_cells $lane] {
-        $inst setDoNotTouch 1
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
     }
 }
 report_checks -to [get_ports "tx_lane*_data* tx_lane*_valid"] -path_delay min_max -group_path_count 4 \
