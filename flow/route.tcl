@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 # global route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-timed global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+# Overflow is reported and the run goes on, so that a congested layout still shows its other misses.
+timed global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 # With both corners loaded the forwarded clocks' latency mixes them, so this session cannot judge
 # the lane window. lanes.tcl set it with SS alone, and repair here leaves those ports out.
