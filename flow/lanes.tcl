@@ -142,6 +142,9 @@ foreach round {1 2} {
     estimate_parasitics -placement
 }
 
+# Frozen cells are skipped by global_connect, so the new delay buffers get their supplies first.
+global_connect
+
 # The window's gates, buffers and clock cells are now set, so repair must leave them alone. The
 # launch flops stay free, because hold repair must be able to buffer their scan inputs, and
 # RSZ-3009 stops it when the load it picks is frozen.
