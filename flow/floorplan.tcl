@@ -84,11 +84,14 @@ foreach inst $staging {
 }
 set staging_bottom [expr {$core_top - $north_band - 2 * $file_height}]
 
-# tag table, centre south above the lanes, facing its own channel
-set x [expr {$core_left + 0.42 * $core_width - $file_width - $channel / 2}]
+# tag table, centre south above the lanes, back to back
+# Facing each other across a channel, the two macros made the tag logic on both sides reach
+# their pins around them, and global routing overflowed there. Back to back, each faces the
+# logic on its own side.
+set x [expr {$core_left + 0.42 * $core_width - $file_width - $macro_halo}]
 set y [expr {$core_bottom + $lane_band}]
-put_macro [lindex $tags 0] $x $y MY
-put_macro [lindex $tags 1] [expr {$x + $file_width + $channel}] $y R0
+put_macro [lindex $tags 0] $x $y R0
+put_macro [lindex $tags 1] [expr {$x + $file_width + 2 * $macro_halo}] $y MY
 
 # reassembly banks, east, two pairs back to back ending on the east edge
 set x [expr {$core_right - 4 * $bank_width - 2 * $channel}]
@@ -119,7 +122,6 @@ proc channel_blockage {left right} {
         [ord::microns_to_dbu $u1] [ord::microns_to_dbu [expr {min($y2, $v2)}]]]
     $blockage setSoft
 }
-channel_blockage [lindex $tags 0] [lindex $tags 1]
 channel_blockage [lindex $banks 0] [lindex $banks 1]
 channel_blockage [lindex $banks 2] [lindex $banks 3]
 

@@ -162,8 +162,8 @@ set staging_box [box_um [[lindex $staging 0] getBBox]]
 check macros/staging [expr {[orientations $staging] eq {MY MY} && [lindex $staging_box 0] - $core_left < 1.0}] \
     "(west edge, pins east, [orientations $staging])"
 set tag_middle [expr {([lindex [box_um [[lindex $tags 0] getBBox]] 2] + [lindex [box_um [[lindex $tags 1] getBBox]] 0]) / 2}]
-check macros/tags [expr {[orientations $tags] eq {MY R0} && $tag_middle > $core_left + 0.3 * $core_width && $tag_middle < $core_left + 0.6 * $core_width}] \
-    "(centre, facing each other, [orientations $tags])"
+check macros/tags [expr {[orientations $tags] eq {R0 MY} && $tag_middle > $core_left + 0.3 * $core_width && $tag_middle < $core_left + 0.6 * $core_width}] \
+    "(centre, back to back, [orientations $tags])"
 check macros/banks [expr {[orientations $banks] eq {MY R0 MY R0} && $core_right - [lindex [box_um [[lindex $banks end] getBBox]] 2] < 1.0}] \
     "(east edge, two pairs facing their channels, [orientations $banks])"
 
@@ -172,14 +172,14 @@ set channels 0
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} continue
     set box [box_um [$blockage getBBox]]
-    foreach {left right} [list {*}[lrange $tags 0 1] {*}[lrange $banks 0 1] {*}[lrange $banks 2 3]] {
+    foreach {left right} [list {*}[lrange $banks 0 1] {*}[lrange $banks 2 3]] {
         set gap [list [lindex [box_um [$left getBBox]] 2] [lindex [box_um [$left getBBox]] 1] [lindex [box_um [$right getBBox]] 0] [lindex [box_um [$right getBBox]] 3]]
         if {[overlaps $box $gap]} {
             incr channels
         }
     }
 }
-check macros/channels [expr {$channels == 3}] "($channels channels under a soft blockage)"
+check macros/channels [expr {$channels == 2}] "($channels channels under a soft blockage)"
 
 # pins
 proc pin_center {name} {

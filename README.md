@@ -8,7 +8,7 @@ The block is **not signed off**. The RTL is frozen at commit 6dc18bb, and its pl
 
 ## Targets and results
 
-Bench figures come from commit 6dc18bb. Placement figures come from run place-5 (runs/place-5.rst, RTL of 6dc18bb). Clock and lane figures come from the first full pass (runs/tree-1.rst and runs/full-1.rst), timed at SS with placement parasitics, since nothing was extracted. "Not run" means that no run has measured the figure yet.
+Bench figures come from commit 6dc18bb. Placement figures come from runs place-5 and place-6 (runs/place-5.rst and runs/place-6.rst, RTL of 6dc18bb). Clock and lane figures come from the first full pass (runs/tree-1.rst and runs/full-1.rst), timed at SS with placement parasitics, since nothing was extracted. "Not run" means that no run has measured the figure yet.
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
 |---|---|---|---|
@@ -17,7 +17,7 @@ Bench figures come from commit 6dc18bb. Placement figures come from run place-5 
 | Posted latency, ingress register to header at the lane pins | 9 cycles or less | 8 cycles (bench assertion) | every bench run |
 | Line and branch coverage | 90% / 90% | 100% / 100%, three exclusions with reasons | `make coverage` |
 | Mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 | `signoff --only mutants` |
-| Setup slack at placement, `core_clk`, func, 5% OCV, 30 ps uncertainty | goal -45 ps at placement | -20.7 ps (TNS -454 ps), hold -9.5 ps with ideal clocks | place-5 |
+| Setup slack at placement, `core_clk`, func, 5% OCV, 30 ps uncertainty | goal -45 ps at placement | -18.8 ps (TNS -40.8 ps), hold -9.7 ps with ideal clocks | place-6 |
 | `core_clk` insertion delay / skew | 350 / 80 ps | 450.3 / 134.5 ps (the lane leaves come 100 ps after the bulk) | full-1, `make clock-figures` |
 | TX data and valid against `tx_lclkN` at the pins, SS | within 25 ps | misses on both sides by 8 to 46 ps (window slack, lanes 0 to 3) | tree-1 |
 | `tx_lclk0-3` spread / root to lane pin | 60 / 480 ps | 87.1 / 480.9 to 568.0 ps | full-1, `make clock-figures` |
@@ -27,7 +27,7 @@ Bench figures come from commit 6dc18bb. Placement figures come from run place-5 
 | SLVT share of cells | 28% or less | 10.7% after synthesis (place-5), 13.8% with the SLVT clock tree (tree-1) | `make cell-mix` |
 | Starting utilization, aspect | 53%, 3:2 | 52.9% at start, core 258.0 x 172.0 um | `make cell-mix` |
 | Routing layers | M1 to M7 | M1 to M7 in the flow settings | |
-| Global routing overflow | none before detailed routing | 3,918 edges, in the tag logic around the tag table | full-1 |
+| Global routing overflow | none before detailed routing | 5,430 edges after placement, in the tag logic around the tag table (3,918 in the first pass after the tree, on the older RTL) | place-6, full-1 |
 | Static IR drop per rail | 3% | not run (no routed layout) | |
 | Placed instances | about 50,000 (estimate) | 142,241 placed, 138,388 synthesized | place-5 |
 
@@ -41,7 +41,7 @@ Known weaknesses of the bench, from the mutants that survive: two cannot show at
 
 Open, each with its reason in signoff/pending:
 
-- The first full pass (runs/full-1.rst) stopped at global routing with 3,918 overflowed edges, nearly all horizontal and in the tag logic around the tag table macros. Detailed routing, the GDS, extraction, every timing check with parasitics, power, IR drop, DRC, LVS and the netlist checks of sign-off have not run on a final layout. The next pass takes the frozen RTL through a routability-driven placement.
+- The first full pass (runs/full-1.rst) stopped at global routing with 3,918 overflowed edges, nearly all horizontal and in the tag logic around the tag table macros. Detailed routing, the GDS, extraction, every timing check with parasitics, power, IR drop, DRC, LVS and the netlist checks of sign-off have not run on a final layout. With the tag table back to back (runs/place-6.rst) the overflow at placement fell from 7,844 to 5,430 edges, still in the same area, so that logic must be spread further before the next pass.
 - The clock tree misses its insertion delay and skew, because the lane leaves come 100 ps after the bulk of the flops, and the receive trees miss 150 ps by up to 32 ps (runs/full-1.rst). The lane window misses on both sides, since the spread between the 33 bits of a lane is wider than the window.
 - The multicycle paths of the transmit lane window (constraints/tte.sdc) carry a written reason, but the proof or bench assertion that sign-off asks for has not been written.
 - The design is far larger than the estimate: 142,241 placed instances at the lowest accepted tracking depth, against about 50,000 planned. Most of it is state that the plan asks for: 256 tags with per-tag state in flops, the 24-beat receive request queue, and the tracking, read and completion queues.
