@@ -68,6 +68,34 @@ The earliest core_clk pin is at 315.8 ps and the latest are the lane 3 launch fl
 leaves stay where the lane stage found their sinks before it moved the flops to the pins
 (runs/tree-1.rst), so the lanes come about 100 ps after the bulk.
 
+Lane report and other own checks
+--------------------------------
+
+`make lane-report` on the same database, with placement parasitics, one corner a session.
+Transmit offsets are data minus clock at the pins (earliest and latest over the lane's pins),
+and the window slacks are against 25 ps less the 8 ps uncertainty. Receive slacks are those of
+capture on the next rising edge of the lane clock.
+
+======  ==============================  ==============================
+Lane    SS: offsets, hold, setup (ps)   FF: offsets, hold, setup (ps)
+======  ==============================  ==============================
+tx 0    -39.9 to 4.9, -22.9, 12.1       -23.5 to 5.1, -6.6, 11.9
+tx 1    -40.8 to 25.3, -23.8, -8.3      -25.5 to 20.9, -8.5, -3.9
+tx 2    -41.6 to 54.8, -24.6, -37.8     -25.8 to 42.7, -8.8, -25.7
+tx 3    -54.8 to 62.7, -37.8, -45.6     -40.5 to 50.4, -23.5, -33.4
+rx 0    hold 15.3, setup 418.7          hold 29.4, setup 441.3
+rx 1    hold 15.7, setup 398.0          hold 31.5, setup 431.2
+rx 2    hold 18.4, setup 416.6          hold 34.0, setup 438.7
+rx 3    hold 21.3, setup 421.8          hold 33.7, setup 441.8
+======  ==============================  ==============================
+
+Every transmit lane misses, with spans of 45 to 118 ps at SS between its earliest and latest
+pin, and every receive lane passes at both corners. `make cell-mix` gives 52.92% at the
+floorplan (53.28% with taps), 61.28% after hold repair and 13.27% SLVT (20,247 of 152,540
+cells, taps and end caps left out). `make scan-shift` on the netlist written from this database
+shifted 3,764 cycles through all 16 chains (1,881 or 1,882 flops on chains 0 to 10, 307 on 11
+to 14 and 88 on 15) with no mismatch and no unknown bit.
+
 Sign-off checks that ran
 ------------------------
 
@@ -84,4 +112,4 @@ core of 45,070 um2 and a cell area of 20,716 um2.
 
 Not run in this pass: detailed routing, antennas, fill and the GDS, the extraction and with it
 every timing check at SS, TT and FF, power and IR drop, DRC and LVS, gatesim, equiv and rtl on a
-final netlist, and the lane report from extracted timing.
+final netlist, and the clock figures and lane report from extracted timing.

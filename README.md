@@ -19,13 +19,14 @@ Bench figures come from commit 6dc18bb. Placement figures come from runs place-5
 | Mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 | `signoff --only mutants` |
 | Setup slack at placement, `core_clk`, func, 5% OCV, 30 ps uncertainty | goal -45 ps at placement | -18.8 ps (TNS -40.8 ps), hold -9.7 ps with ideal clocks | place-6 |
 | `core_clk` insertion delay / skew | 350 / 80 ps | 450.3 / 134.5 ps (the lane leaves come 100 ps after the bulk) | full-1, `make clock-figures` |
-| TX data and valid against `tx_lclkN` at the pins, SS | within 25 ps | misses on both sides by 8 to 46 ps (window slack, lanes 0 to 3) | tree-1 |
+| TX data and valid against `tx_lclkN` at the pins, SS and FF | within 25 ps | every lane misses: window slack -8 to -46 ps at SS, -4 to -34 ps at FF | full-1, `make lane-report` |
+| RX capture slack, hold / setup, SS and FF | not negative | 15.3 to 34.0 / 398.0 to 441.8 ps, every lane passes | full-1, `make lane-report` |
 | `tx_lclk0-3` spread / root to lane pin | 60 / 480 ps | 87.1 / 480.9 to 568.0 ps | full-1, `make clock-figures` |
 | RX: insertion delay / skew of each `rx_lclkN` | 150 / 25 ps | 153.6 to 181.7 / 4.5 to 11.4 ps | full-1, `make clock-figures` |
 | PCIe port budgets / ring port budgets | 410 ps / 2.0 ns | in the SDC, held by `signoff --early` | CI |
 | Setup uncertainty 1.1 GHz / ring / scan, hold | 30 / 100 / 300, 8 ps | in the SDC, held by `signoff --early` | CI |
-| SLVT share of cells | 28% or less | 10.7% after synthesis (place-5), 13.8% with the SLVT clock tree (tree-1) | `make cell-mix` |
-| Starting utilization, aspect | 53%, 3:2 | 52.9% at start, core 258.0 x 172.0 um | `make cell-mix` |
+| SLVT share of cells | 28% or less | 10.7% after synthesis (place-5), 13.27% after the SLVT tree and hold repair | full-1, `make cell-mix` |
+| Starting utilization, aspect | 53%, 3:2 | 52.92% at start, core of 45,070 um2 in 3:2 | full-1, `make cell-mix` |
 | Routing layers | M1 to M7 | M1 to M7 in the flow settings | |
 | Global routing overflow | none before detailed routing | 5,430 edges after placement, in the tag logic around the tag table (3,918 in the first pass after the tree, on the older RTL) | place-6, full-1 |
 | Static IR drop per rail | 3% | not run (no routed layout) | |
