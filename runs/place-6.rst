@@ -52,3 +52,7 @@ non-posted queue entries, with the 256-way decodes behind them. The
 next step is to spread that logic: a lower density target inside the area, or padding on its
 cells, judged again by the same probe. Neither was tried in this run, and the clock tree,
 hold repair and detailed routing were not run on this placement.
+
+The picture of this placement is runs/place.png, its worst path is in runs/place_paths.txt, and
+runs/place_utilization.txt has its cell mix (52.93% at the floorplan, 58.33% placed, 11.13%
+SLVT) and the floorplan check's outline and macro lines.

@@ -4,6 +4,8 @@
 
 ![tte after the clock trees and hold repair of the first full pass](runs/cts.png)
 
+The picture shows the first full pass after its clock trees (runs/full-1.rst). The latest placement, on the frozen RTL with the tag table back to back, is runs/place.png (runs/place-6.rst).
+
 The block is **not signed off**. The RTL is frozen at commit 6dc18bb, and its placement meets the timing goal set for placement. The first full pass, on the RTL of commit 63f9080 before the last timing changes, went through scan, the clock trees and hold repair and stopped at global routing with overflow (runs/full-1.rst), so there is no GDS yet and `make signoff` has not been run.
 
 ## Targets and results
