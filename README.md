@@ -10,7 +10,7 @@ The block is **not signed off**. The RTL is frozen at commit 6dc18bb, and its pl
 
 ## Targets and results
 
-Bench figures come from commit 6dc18bb. Placement figures come from runs place-5 and place-6 (runs/place-5.rst and runs/place-6.rst, RTL of 6dc18bb). Clock and lane figures come from the first full pass (runs/tree-1.rst and runs/full-1.rst), timed at SS with placement parasitics, since nothing was extracted. "Not run" means that no run has measured the figure yet.
+Bench figures come from commit 6dc18bb. Placement figures come from runs place-5 and place-6 (runs/place-5.rst and runs/place-6.rst, RTL of 6dc18bb, place-6 with the floorplan of 1ad46cd). Clock and lane figures come from the first full pass (runs/tree-1.rst and runs/full-1.rst, flow of 5682562 on the RTL of 63f9080), timed at SS with placement parasitics, since nothing was extracted. "Not run" means that no run has measured the figure yet.
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
 |---|---|---|---|
