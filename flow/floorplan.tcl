@@ -84,22 +84,28 @@ foreach inst $staging {
 }
 set staging_bottom [expr {$core_top - $north_band - 2 * $file_height}]
 
-# tag table, centre south above the lanes, back to back
-# Facing each other across a channel, the two macros made the tag logic on both sides reach
-# their pins around them, and global routing overflowed there. Back to back, each faces the
-# logic on its own side.
-set x [expr {$core_left + 0.42 * $core_width - $file_width - $macro_halo}]
-set y [expr {$core_bottom + $lane_band}]
-put_macro [lindex $tags 0] $x $y R0
-put_macro [lindex $tags 1] [expr {$x + $file_width + 2 * $macro_halo}] $y MY
-
 # reassembly banks, east, two pairs back to back ending on the east edge
 set x [expr {$core_right - 4 * $bank_width - 2 * $channel}]
 set y [expr {$core_bottom + $lane_band}]
+set bank_left $x
 foreach inst $banks orientation {MY R0 MY R0} step [list [expr {$bank_width + $channel}] $bank_width [expr {$bank_width + $channel}] $bank_width] {
     put_macro $inst $x $y $orientation
     set x [expr {$x + $step}]
 }
+
+# tag table, stacked against the pinless west side of bank 0, pins west, as the plan's floorplan
+# drawing shows. Set apart in the middle of the core (facing each other, and later back to back),
+# the two macros were islands with tag logic on both sides, and the horizontal traffic between
+# the sides had only M6 over them: global routing overflowed there by 5,000 to 7,800 edges. Here
+# all the tag logic lies on one side and nothing has to cross them.
+set x [expr {$bank_left - 2 * $macro_halo - $file_width}]
+set y [expr {$core_bottom + $lane_band}]
+foreach inst $tags {
+    put_macro $inst $x $y R0
+    # half a row over the top edge, so that the next one snaps to the row above it
+    set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $row_height / 2}]
+}
+
 
 # halos and channels
 proc macro_box {inst} {

@@ -161,9 +161,13 @@ proc orientations {insts} {
 set staging_box [box_um [[lindex $staging 0] getBBox]]
 check macros/staging [expr {[orientations $staging] eq {MY MY} && [lindex $staging_box 0] - $core_left < 1.0}] \
     "(west edge, pins east, [orientations $staging])"
-set tag_middle [expr {([lindex [box_um [[lindex $tags 0] getBBox]] 2] + [lindex [box_um [[lindex $tags 1] getBBox]] 0]) / 2}]
-check macros/tags [expr {[orientations $tags] eq {R0 MY} && $tag_middle > $core_left + 0.3 * $core_width && $tag_middle < $core_left + 0.6 * $core_width}] \
-    "(centre, back to back, [orientations $tags])"
+set tag_boxes [lmap inst $tags {box_um [$inst getBBox]}]
+set bank_west [lindex [box_um [[lindex $banks 0] getBBox]] 0]
+set tag_stacked [expr {abs([lindex $tag_boxes 0 0] - [lindex $tag_boxes 1 0]) < 1e-3 && abs(abs([lindex $tag_boxes 0 1] - [lindex $tag_boxes 1 1]) - ([lindex $tag_boxes 0 3] - [lindex $tag_boxes 0 1])) < 0.3}]
+# two halos between them, less up to one site (0.054 um) where placement snapped to the site grid
+set tag_gap [expr {$bank_west - [lindex $tag_boxes 0 2]}]
+check macros/tags [expr {[orientations $tags] eq {R0 R0} && $tag_stacked && $tag_gap > 2 * $macro_halo - 0.054 - 1e-3 && $tag_gap < 2 * $macro_halo + 1.0}] \
+    "(stacked, pins west, [format %.2f $tag_gap] um west of bank 0, [orientations $tags])"
 check macros/banks [expr {[orientations $banks] eq {MY R0 MY R0} && $core_right - [lindex [box_um [[lindex $banks end] getBBox]] 2] < 1.0}] \
     "(east edge, two pairs facing their channels, [orientations $banks])"
 

@@ -89,6 +89,53 @@ module tte_far_end
         last_rise = $realtime;
     end
 
+    // Same-edge check, the bench's side of the lane window's multicycle paths in the timing
+    // constraints (setup on the launching edge, hold on the edge before it): a lane's data and
+    // valid change only in a time step in which that lane's forwarded clock rises, or while it
+    // is stopped. A change at any other time fails at the lane clock's next rising edge.
+    longint  same_edge_changes [4] = '{default: 0};
+    longint  stopped_changes [4] = '{default: 0};
+    realtime lane_rise [4] = '{default: -1.0};
+    realtime lane_period [4] = '{default: 0.0};
+    bit      lane_pending [4] = '{default: 0};
+    realtime lane_pending_time [4] = '{default: 0.0};
+
+    function automatic void lane_word_changed(int lane);
+        if (!armed)
+            return;
+        if ($realtime == lane_rise[lane]) begin
+            same_edge_changes[lane]++;
+        end else if (!lane_pending[lane]) begin
+            lane_pending[lane] = 1;
+            lane_pending_time[lane] = $realtime;
+        end
+    endfunction
+
+    function automatic void lane_clock_rose(int lane);
+        if (lane_rise[lane] >= 0 && (lane_period[lane] == 0 || $realtime - lane_rise[lane] < lane_period[lane]))
+            lane_period[lane] = $realtime - lane_rise[lane];
+        if (lane_pending[lane]) begin
+            if (lane_pending_time[lane] == $realtime)
+                same_edge_changes[lane]++;
+            else if (lane_period[lane] > 0 && $realtime - lane_rise[lane] > 1.5 * lane_period[lane])
+                stopped_changes[lane]++;
+            else
+                fail($sformatf("lane %0d data changed at %0.3f ns, between rising edges of tx_lclk%0d at %0.3f and %0.3f ns",
+                               lane, lane_pending_time[lane], lane, lane_rise[lane], $realtime));
+            lane_pending[lane] = 0;
+        end
+        lane_rise[lane] = $realtime;
+    endfunction
+
+    always @(posedge tx_lclk0) lane_clock_rose(0);
+    always @(posedge tx_lclk1) lane_clock_rose(1);
+    always @(posedge tx_lclk2) lane_clock_rose(2);
+    always @(posedge tx_lclk3) lane_clock_rose(3);
+    always @(tx_lane0_data or tx_lane0_valid) lane_word_changed(0);
+    always @(tx_lane1_data or tx_lane1_valid) lane_word_changed(1);
+    always @(tx_lane2_data or tx_lane2_valid) lane_word_changed(2);
+    always @(tx_lane3_data or tx_lane3_valid) lane_word_changed(3);
+
     task automatic sample_transmit();
         logic [3:0]   valid = '0;
         logic [127:0] beat = '0;

@@ -221,6 +221,19 @@ module tte_tb;
         forever #(rx_period[3] / 2) rx_lclk3 = ~rx_lclk3;
     end
 
+    // Self-test of the far end's same-edge check: +lane_edge_fault turns one bit of lane 0 a
+    // quarter of a cycle after a core_clk edge, and the check must report it.
+    initial begin
+        if ($test$plusargs("lane_edge_fault")) begin
+            wait (u_far.armed);
+            repeat (200) @(posedge core_clk);
+            #(core_period / 4);
+            force tx_lane0_data[5] = ~tx_lane0_data[5];
+            @(posedge core_clk);
+            release tx_lane0_data[5];
+        end
+    end
+
     // ------------------------------------------------------------------
     // monitors
     int      core_reset_edges = 0;
@@ -568,6 +581,13 @@ module tte_tb;
         $display("posted latency checks %0d, worst %0d core cycles; credit updates checked %0d; link resets %0d",
                  sb.latency_checks, sb.latency_max, sb.credit_checks, sb.link_resets_seen);
         $display("run time %0.1f ns, %0d core cycles", $realtime, cycle);
+        $display("lane words changed on their forwarded clock's edge %0d, %0d, %0d and %0d times, and %0d while it was stopped",
+                 u_far.same_edge_changes[0], u_far.same_edge_changes[1], u_far.same_edge_changes[2],
+                 u_far.same_edge_changes[3],
+                 u_far.stopped_changes[0] + u_far.stopped_changes[1] + u_far.stopped_changes[2] + u_far.stopped_changes[3]);
+        if (u_far.same_edge_changes[0] == 0 || u_far.same_edge_changes[1] == 0 || u_far.same_edge_changes[2] == 0
+            || u_far.same_edge_changes[3] == 0)
+            fail("a transmit lane never changed on its forwarded clock's edge, same-edge check unexercised");
         if (sb.latency_checks == 0)
             fail("no posted write was sent without contention, latency unchecked");
         if (errors == 0)
