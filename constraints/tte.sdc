@@ -53,9 +53,11 @@ if {$func_timing} {
         set lane_outputs [get_ports "tx_lane${lane}_data* tx_lane${lane}_valid"]
         set_output_delay -clock tx_lclk$lane -max -25 $lane_outputs
         set_output_delay -clock tx_lclk$lane -min 25 $lane_outputs
-        # Data and its forwarded clock leave on the same core_clk edge, so setup is checked on that edge
+        # Data and its forwarded clock leave on the same core_clk edge, so setup is checked on that
+        # edge. The bench's far end checks that a lane's data and valid change only in a time step
+        # in which its forwarded clock rises, or while that clock is stopped (same-edge check).
         set_multicycle_path 0 -setup -from [get_clocks core_clk] -to $lane_outputs
-        # and hold on that edge too
+        # and hold on that edge too, under the same bench check
         set_multicycle_path -1 -hold -from [get_clocks core_clk] -to $lane_outputs
     }
 }

@@ -36,6 +36,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock input buffers
+# Each clock port's buffer at its pin (flow/place.tcl) drives the wire to its test mux. In LVT it
+# took 25 to 28 ps at SS of rx_lclk's 150 ps, so it takes the strongest SLVT buffer here.
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source direction] ne "input"} continue
+        set port [get_full_name $source]
+        set net [[$block findBTerm $port] getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match "${port}_input*" [$inst getName]]} {
+                $inst swapMaster [$db findMaster $clock_input_buffer_tree]
+            }
+        }
+    }
+}
+
 # The tree builder would give the macros a tree of their own, clocked well before the flops. They
 # leave the tree here and get leaf buffers of their own afterwards.
 set macro_clocks {}

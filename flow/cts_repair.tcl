@@ -21,8 +21,13 @@ if {$mode eq "func"} {
 }
 
 # repair
-# Setup is left to the routing stage. The misses at this stage are the RTL's logic depth, which
-# repair cannot remove, and a full setup pass here takes 21 minutes.
+# Setup first, in functional mode, against the built trees: their skew (50 to 130 ps) is what
+# the ideal clocks of placement did not see. Routing repairs only the worst paths again.
+if {$mode eq "func"} {
+    timed repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns \
+        -max_utilization $place_max_utilization
+    report_worst_slack -max -digits 1
+}
 timed repair_timing -hold -hold_margin $hold_margin
 timed detailed_placement
 check_placement -verbose

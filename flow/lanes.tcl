@@ -58,6 +58,8 @@ proc lane_slack {lane delay} {
 # placement put between them goes, so every bit has the same short path. The flops take the
 # strongest drive and the fastest flavour, which shortens the data side.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set lane_gate_cell ICGx4_ASAP7_75t_SL
+set lane_local_buffer BUFx8_ASAP7_75t_SL
 foreach lane {0 1 2 3} {
     foreach inst [lane_cells $lane] {
         if {![string match "*_buffer" [$inst getName]] || [string match "*u_clock_buffer" [$inst getName]]} continue
@@ -93,11 +95,59 @@ foreach lane {0 1 2 3} {
         }
         $inst swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
     }
+    # The gate takes the launch flops' drive and flavour: the RTL's ICGx1 in RVT took 143 ps at SS
+    # where the flop's clock-to-output takes 65, and the difference went into the window's
+    # uncommon path twice over.
     set clock_buffer [$block findInst u_tx_lane$lane.u_clock_buffer]
     set gate [lindex [lmap inst [lane_cells $lane] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}] 0]
     lassign [$clock_buffer getLocation] x y
     $gate setLocation $x [expr {$y + $row_height}]
+    $gate swapMaster [$db findMaster $lane_gate_cell]
     $clock_buffer swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
+
+    # The lane's leaf buffer follows its sinks to the pins, two rows above the launch flops and in
+    # the middle of them, and drives four local buffers, one row above the flops, each in the
+    # middle of a quarter of the lane's sinks. Left where the flops had been, the leaf drove 30 to
+    # 60 um of wire and the lanes were clocked about 100 ps after the bulk of the core; moved
+    # alone, it clocked the lane's end flops 17 ps after its middle ones, which the window can't
+    # carry.
+    set leaf [$block findInst clkbuf_tx_lane$lane]
+    if {$leaf eq "NULL"} {
+        flow_error "lane $lane has no leaf buffer clkbuf_tx_lane$lane"
+    }
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set sinks {}
+    set top 0
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm getInst] eq $leaf} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set top [expr {max($top, [$box yMax])}]
+    }
+    if {[llength $sinks] != 34} {
+        flow_error "lane $lane: [llength $sinks] sinks on its leaf, expected 33 launch flops and the gate"
+    }
+    set sinks [lsort -integer -index 1 $sinks]
+    set count [llength $sinks]
+    set width [[$leaf getMaster] getWidth]
+    $leaf setLocation [expr {int(([lindex $sinks 0 1] + [lindex $sinks end 1] - $width) / 2)}] \
+        [expr {$top + $row_height}]
+    foreach group {0 1 2 3} {
+        set members [lrange $sinks [expr {$group * $count / 4}] [expr {($group + 1) * $count / 4 - 1}]]
+        set local [odb::dbInst_create $block [$db findMaster $lane_local_buffer] clkbuf_tx_lane${lane}_$group]
+        set local_width [[$local getMaster] getWidth]
+        $local setLocation [expr {int(([lindex $members 0 1] + [lindex $members end 1] - $local_width) / 2)}] $top
+        $local setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_tx_lane${lane}_$group]
+        $net setSigType CLOCK
+        [$local findITerm A] connect $leaf_net
+        [$local findITerm Y] connect $net
+        foreach member $members {
+            set pin [lindex $member 0]
+            $pin disconnect
+            $pin connect $net
+        }
+    }
 }
 detailed_placement
 check_placement -verbose

@@ -78,6 +78,8 @@ set place_max_utilization 70
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+# the clock ports' input buffers from the tree on
+set clock_input_buffer_tree BUFx12f_ASAP7_75t_SL
 set setup_margin 10
 set hold_margin 15
 
