@@ -184,4 +184,4 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # The early run on the legalized database is part of ci-place.
-ci: ci-signoff ci-place
+ci: ci-signoff test-lane-edge ci-place
