@@ -20,6 +20,20 @@ if {$mode eq "func"} {
     set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
 }
 
+# The lane gates are frozen with the window (flow/lanes.tcl), but their enable is a data pin
+# with a gating check, and hold repair stops (RSZ-3009) when the only load it can buffer is
+# frozen. The freeze is lifted for the repair and set again after it.
+set lane_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "u_tx_lane*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend lane_gates $inst
+    }
+}
+if {[llength $lane_gates] != 4} {
+    flow_error "found [llength $lane_gates] lane clock gates, expected 4"
+}
+
 # repair
 # Setup first, in functional mode, against the built trees: their skew (50 to 130 ps) is what
 # the ideal clocks of placement did not see. Routing repairs only the worst paths again.
@@ -31,6 +45,9 @@ if {$mode eq "func"} {
 timed repair_timing -hold -hold_margin $hold_margin
 timed detailed_placement
 check_placement -verbose
+foreach inst $lane_gates {
+    $inst setDoNotTouch 1
+}
 
 # checks
 global_connect

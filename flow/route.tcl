@@ -17,6 +17,20 @@ estimate_parasitics -global_routing
 # With both corners loaded the forwarded clocks' latency mixes them, so this session cannot judge
 # the lane window. lanes.tcl set it with SS alone, and repair here leaves those ports out.
 set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
+# The lane gates are frozen with the window (flow/lanes.tcl), but their enable is a data pin
+# with a gating check, and hold repair stops (RSZ-3009) when the only load it can buffer is
+# frozen. The freeze is lifted for the repair and set again after it.
+set lane_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "u_tx_lane*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend lane_gates $inst
+    }
+}
+if {[llength $lane_gates] != 4} {
+    flow_error "found [llength $lane_gates] lane clock gates, expected 4"
+}
+
 global_route -start_incremental
 # The setup misses left at this stage are the RTL's logic depth, which repair cannot remove, so
 # it works on the worst paths only and leaves the time to hold repair and routing.
@@ -28,6 +42,9 @@ if {[catch {timed repair_timing -hold -hold_margin $hold_margin} message]} {
 }
 timed detailed_placement
 check_placement -verbose
+foreach inst $lane_gates {
+    $inst setDoNotTouch 1
+}
 global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
