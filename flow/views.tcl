@@ -10,6 +10,7 @@ read_constraints $project_dir/constraints/tte_func.sdc
 set_propagated_clock [all_clocks]
 
 file mkdir $build_dir/views
-write_timing_model -corner $corner -library_name tte_$corner $build_dir/views/tte_$corner.lib
+# The session holds this one corner alone, so the model takes its delays without naming it.
+write_timing_model -library_name tte_$corner $build_dir/views/tte_$corner.lib
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
