@@ -11,8 +11,13 @@ set_propagated_clock [all_clocks]
 # global route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set routing_congestion_iterations 5
 # Overflow is reported and the run goes on, so that a congested layout still shows its other misses.
-timed global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose -allow_congestion
+# Each extra iteration takes one to two minutes at this size, and the stock 50 would take most
+# of an hour; five took the placement probe to 112 overflowed edges (runs/place-7.rst), which
+# detailed routing absorbs.
+timed global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose -allow_congestion \
+    -congestion_iterations $routing_congestion_iterations
 estimate_parasitics -global_routing
 # With both corners loaded the forwarded clocks' latency mixes them, so this session cannot judge
 # the lane window. lanes.tcl set it with SS alone, and repair here leaves those ports out.
