@@ -272,7 +272,7 @@ Regions and macros
 
 Each lane's cells are kept in a region at its pins, a band about 12 um tall and one quarter of the width, with transmit in the west half and receive in the east half. The launch flops of a transmit lane, its clock gate and its clock output buffer sit in one row along the pins.
 
-The staging macros sit at the west edge, stacked either side of mid-height and mirrored (MY) so that their pins face the ordering engine. The ``core_clk`` pin and trunk pass over them on M6, since the macros block only M1 to M4. The two tag table macros stand back to back in the south centre, above the lanes, the west one in R0 and the east one in MY, so each faces the tag logic on its own side. An earlier arrangement faced them across a pin channel, and global routing overflowed around them, because the logic on both sides had to reach the channel around the macros. The reassembly banks run east from there in the order B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0), so each pair faces a 12 um pin channel and the pairs stand back to back. Every macro has a 2 um halo. The east row then needs about 111 um, which sets a floor on the width of any outline that the first synthesis may suggest.
+The staging macros sit at the west edge, stacked either side of mid-height and mirrored (MY) so that their pins face the ordering engine. The ``core_clk`` pin and trunk pass over them on M6, since the macros block only M1 to M4. The two tag table macros stand stacked in R0 at the west end of the macro row, against the pinless west side of B0 with two halos between them, so their pins face the tag logic and the ordering engine to the west. Two earlier arrangements set them apart in the middle of the core, first facing each other across a pin channel and then back to back; in both, tag logic lay on both sides, the traffic between the sides had only M6 over the macros, and global routing overflowed there by 7,844 and 5,430 edges at placement. Stacked at the row's west end they left 112 (runs/place-6.rst and runs/place-7.rst). The reassembly banks run east from there in the order B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0), so each pair faces a 12 um pin channel and the pairs stand back to back. Every macro has a 2 um halo. The east row then needs about 111 um, which sets a floor on the width of any outline that the first synthesis may suggest.
 
 Channels and long wires
 ~~~~~~~~~~~~~~~~~~~~~~~

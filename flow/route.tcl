@@ -37,9 +37,10 @@ if {[llength $lane_gates] != 4} {
 }
 
 global_route -start_incremental
-# The setup misses left at this stage are the RTL's logic depth, which repair cannot remove, so
-# it works on the worst paths only and leaves the time to hold repair and routing.
-timed repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations 400
+# Setup was repaired after the tree (flow/cts_repair.tcl). Here, with global-route parasitics,
+# the same database read -200.9 ps over 1,997 endpoints, and a repair of the worst path alone
+# had not finished one round of 400 iterations after 25 minutes, so setup is left to the
+# extracted layout and the ECO stage.
 # Hold repair can stop on a buffer it fails to insert (RSZ-3009). The routed block then goes on
 # with the holds it has, which sign-off reports.
 if {[catch {timed repair_timing -hold -hold_margin $hold_margin} message]} {
