@@ -8,3 +8,4 @@ place-5,6dc18bb,3_place,-20.7,-454.0,-9.5,,,26748
 full-1,5682562,4_cts after hold repair (global route stopped),-215.4,-149123.6,14.8,3918,,
 place-6,6dc18bb+floorplan,3_place (global route probe),-18.8,-40.8,-9.7,5430,,26706
 place-7,6f7001c+floorplan,3_place (global route probe),-8.2,-90.8,-7.9,112,,26593
+full-2,4a1aa56,4_cts then global route (stage failed GRT-0116),10.0,,14.7,210,,

@@ -2,15 +2,15 @@
 
 `tte` is the PCIe-over-UniPro transport engine of the storage bridge chiplet, one of its two engines. It takes TLPs from the PCIe transaction layer on its north edge, orders them, cuts them into T-PDUs for 16 UniPro CPorts and stripes them over four forwarded-clock transmit lanes on its south edge. In the other direction it takes T-PDUs from four receive lanes, each on its own clock, reassembles the completions of its reads and hands TLPs back north. It is built flat in ASAP7 with `core_clk` at 1.1 GHz and eight SRAM macros.
 
-![tte after the clock trees and hold repair of the first full pass](runs/cts.png)
+![tte after the clock trees and hold repair of full pass 2](runs/cts.png)
 
-The picture shows the first full pass after its clock trees (runs/full-1.rst). The latest placement, on the frozen RTL with the tag table back to back, is runs/place.png (runs/place-6.rst).
+The picture shows full pass 2 after its clock trees and hold repair (runs/full-2.rst), on the frozen RTL with the tag table stacked beside reassembly bank 0 (runs/place-7.rst). runs/place.png is placement 6, with the tag table back to back.
 
-The block is **not signed off**. The RTL is frozen at commit 6dc18bb, and its placement meets the timing goal set for placement. The first full pass, on the RTL of commit 63f9080 before the last timing changes, went through scan, the clock trees and hold repair and stopped at global routing with overflow (runs/full-1.rst), so there is no GDS yet and `make signoff` has not been run.
+The block is **not signed off**. The RTL is frozen at commit 6dc18bb, and its placement meets the timing goal set for placement. Full pass 2, on the frozen RTL with the flow of commit 4a1aa56, went through scan, the clock trees, the lane window stage and hold repair in both modes, and reached global routing with 210 overflowed edges; the routing stage then failed in its incremental global route after hold repair (GRT-0116), so there is no GDS yet and `make signoff` has not been run (runs/full-2.rst).
 
 ## Targets and results
 
-Bench figures come from commit 6dc18bb. Placement figures come from runs place-5 and place-6 (runs/place-5.rst and runs/place-6.rst, RTL of 6dc18bb, place-6 with the floorplan of 1ad46cd). Clock and lane figures come from the first full pass (runs/tree-1.rst and runs/full-1.rst, flow of 5682562 on the RTL of 63f9080), timed at SS with placement parasitics, since nothing was extracted. "Not run" means that no run has measured the figure yet.
+Bench figures come from commit 6dc18bb (the same-edge check of the lanes from 2bd9752). Placement figures come from runs place-5 and place-7 (runs/place-5.rst and runs/place-7.rst, RTL of 6dc18bb, place-7 with the floorplan of 2bd9752). Clock and lane figures come from full pass 2 (runs/full-2.rst, flow of 4a1aa56 on the RTL of 6dc18bb), timed on 4_cts.odb at SS with placement parasitics, since nothing was extracted. "Not run" means that no run has measured the figure yet.
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
 |---|---|---|---|
@@ -19,18 +19,18 @@ Bench figures come from commit 6dc18bb. Placement figures come from runs place-5
 | Posted latency, ingress register to header at the lane pins | 9 cycles or less | 8 cycles (bench assertion) | every bench run |
 | Line and branch coverage | 90% / 90% | 100% / 100%, three exclusions with reasons | `make coverage` |
 | Mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 | `signoff --only mutants` |
-| Setup slack at placement, `core_clk`, func, 5% OCV, 30 ps uncertainty | goal -45 ps at placement | -18.8 ps (TNS -40.8 ps), hold -9.7 ps with ideal clocks | place-6 |
-| `core_clk` insertion delay / skew | 350 / 80 ps | 450.3 / 134.5 ps (the lane leaves come 100 ps after the bulk) | full-1, `make clock-figures` |
-| TX data and valid against `tx_lclkN` at the pins, SS and FF | within 25 ps | every lane misses: window slack -8 to -46 ps at SS, -4 to -34 ps at FF | full-1, `make lane-report` |
-| RX capture slack, hold / setup, SS and FF | not negative | 15.3 to 34.0 / 398.0 to 441.8 ps, every lane passes | full-1, `make lane-report` |
-| `tx_lclk0-3` spread / root to lane pin | 60 / 480 ps | 87.1 / 480.9 to 568.0 ps | full-1, `make clock-figures` |
-| RX: insertion delay / skew of each `rx_lclkN` | 150 / 25 ps | 153.6 to 181.7 / 4.5 to 11.4 ps | full-1, `make clock-figures` |
+| Setup slack at placement, `core_clk`, func, 5% OCV, 30 ps uncertainty | goal -45 ps at placement | -8.2 ps (TNS -90.8 ps), hold -7.9 ps with ideal clocks; +9.3 ps after the tree and setup repair, -200.9 ps read with global-route parasitics | place-7, full-2 |
+| `core_clk` insertion delay / skew | 350 / 80 ps | 406.4 / 97.1 ps (the lane launch flops are the latest sinks) | full-2, `make clock-figures` |
+| TX data and valid against `tx_lclkN` at the pins, SS and FF | within 25 ps | every lane misses: window slack -1.9 to -18.7 ps at SS, -0.5 to -6.6 ps at FF | full-2, `make lane-report` |
+| RX capture slack, hold / setup, SS and FF | not negative | 16.9 to 72.1 / 352.8 to 438.5 ps, every lane passes | full-2, `make lane-report` |
+| `tx_lclk0-3` spread / root to lane pin | 60 / 480 ps | 58.7 / 452.2 to 510.9 ps (lanes 2 and 3 miss) | full-2, `make clock-figures` |
+| RX: insertion delay / skew of each `rx_lclkN` | 150 / 25 ps | 138.1 to 171.2 (rx_lclk1 misses) / 2.4 to 4.6 ps | full-2, `make clock-figures` |
 | PCIe port budgets / ring port budgets | 410 ps / 2.0 ns | in the SDC, held by `signoff --early` | CI |
 | Setup uncertainty 1.1 GHz / ring / scan, hold | 30 / 100 / 300, 8 ps | in the SDC, held by `signoff --early` | CI |
 | SLVT share of cells | 28% or less | 10.7% after synthesis (place-5), 13.27% after the SLVT tree and hold repair | full-1, `make cell-mix` |
 | Starting utilization, aspect | 53%, 3:2 | 52.92% at start, core of 45,070 um2 in 3:2 | full-1, `make cell-mix` |
 | Routing layers | M1 to M7 | M1 to M7 in the flow settings | |
-| Global routing overflow | none before detailed routing | 5,430 edges after placement, in the tag logic around the tag table (3,918 in the first pass after the tree, on the older RTL) | place-6, full-1 |
+| Global routing overflow | none before detailed routing | 112 edges after placement, 210 after the tree and hold repair, with five extra iterations (5,430 at placement with the tag table back to back) | place-7, full-2 |
 | Static IR drop per rail | 3% | not run (no routed layout) | |
 | Placed instances | about 50,000 (estimate) | 142,241 placed, 138,388 synthesized | place-5 |
 
@@ -44,9 +44,8 @@ Known weaknesses of the bench, from the mutants that survive: two cannot show at
 
 Open, each with its reason in signoff/pending:
 
-- The first full pass (runs/full-1.rst) stopped at global routing with 3,918 overflowed edges, nearly all horizontal and in the tag logic around the tag table macros. Detailed routing, the GDS, extraction, every timing check with parasitics, power, IR drop, DRC, LVS and the netlist checks of sign-off have not run on a final layout. With the tag table back to back (runs/place-6.rst) the overflow at placement fell from 7,844 to 5,430 edges, still in the same area, so that logic must be spread further before the next pass.
-- The clock tree misses its insertion delay and skew, because the lane leaves come 100 ps after the bulk of the flops, and the receive trees miss 150 ps by up to 32 ps (runs/full-1.rst). The lane window misses on both sides, since the spread between the 33 bits of a lane is wider than the window.
-- The multicycle paths of the transmit lane window (constraints/tte.sdc) carry a written reason, but the proof or bench assertion that sign-off asks for has not been written.
+- Full pass 2 (runs/full-2.rst) reached global routing with 210 overflowed edges, but the routing stage failed in the incremental global route after hold repair (GRT-0116), since that call has no -allow_congestion. Detailed routing, the GDS, extraction, every timing check with parasitics, power, IR drop, DRC, LVS and the netlist checks of sign-off have not run on a final layout. With global-route parasitics setup read -200.9 ps over 1,997 endpoints, against +9.3 ps with placement parasitics after the tree.
+- The clock tree misses its insertion delay (406.4 ps) and skew (97.1 ps) because the lane leaf buffers are fed from tree nets far from the pins; lanes 2 and 3 miss the 480 ps from root to pin, and rx_lclk1 misses 150 ps by 21 ps. The lane window misses by up to 18.7 ps at SS and 6.6 ps at FF, from the spread between a lane's pins.
 - The design is far larger than the estimate: 142,241 placed instances at the lowest accepted tracking depth, against about 50,000 planned. Most of it is state that the plan asks for: 256 tags with per-tag state in flops, the 24-beat receive request queue, and the tracking, read and completion queues.
 - The locked limits set `cells = 100000`, twice the specification's 50,000, so sign-off's size check allows 150,000 synthesized cells. The locked uncertainty of `tx_lclk0-3` is 8 ps on both sides, where the specification states 30 ps setup on every 1.1 GHz clock. The plan derives why the window is a same-edge check, but both items are listed as pending until the specification and the limits agree.
 
@@ -76,6 +75,8 @@ Other targets: `make model` (Murphi models, needs the Debian package rumur), `ma
 Tools the project needs: `signoff` (the project's sign-off, installed in /opt/signoff), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only a `signoff run` that ends in SIGNOFF PASS signs the block off.
 
 The block is flat, so no separate flat-timing script is needed.
+
+`make test-lane-edge` runs the bench with one lane bit turned between two forwarded-clock edges and expects the far end's same-edge check to fail; that check is the bench assertion under the lane window's multicycle paths. CI runs it after the bench.
 
 ## Layout of the repository
 
