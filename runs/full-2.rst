@@ -42,7 +42,7 @@ tx 3    -14.2 / -18.3         -4.0 / 1.1
 rx 0-3  hold 16.9 to 72.1     hold 36.7 to 60.2
 ======  ====================  ====================
 
-Full pass 1 missed by up to 46 ps at SS. The clock within a lane now spreads by under 1 ps; what
+A first try of the lane stage moved the leaf buffer to the pins alone (no local buffers) and the gate to ICGx4: late / early window slack -6.6 / -18.9, -1.7 / -7.1, -10.6 / -13.7 and -14.7 / -14.2 ps for lanes 0 to 3, with the lane's end flops clocked up to 20.6 ps after the leaf against 0.6 ps for its middle ones; the local buffers were added for that. Full pass 1 missed by up to 46 ps at SS. The clock within a lane now spreads by under 1 ps; what
 is left is the spread between a lane's pins, from the flops' distance to their local buffer (0.5
 to 7 ps), the wire from port buffer to pin (1.5 to 11 ps) and rise against fall, and the 5%
 derates on the 100 to 135 ps of each side after the lane leaf.
@@ -64,6 +64,8 @@ u_tags.ev_dropped_cpl). A setup repair of the worst path had not finished one ro
 minutes and was stopped; the stage now leaves setup out. Hold repair at global route then found
 472 endpoints (-19.2 ps, at lane 3's launch flop scan inputs) and stopped with GRT-0232, and the
 incremental global route that follows it failed the stage with GRT-0116 (congestion), since it
-has no -allow_congestion. There is no 5_route.odb, so no detailed routing, GDS or sign-off run.
+has no -allow_congestion. A first routing try with the stock 50 extra iterations was stopped after 15 of them (about one and a half minutes each), and the stage was restarted with five. There is no 5_route.odb, so no detailed routing, GDS or sign-off run.
+
+Excerpts: runs/full-2_clock_figures.txt, runs/full-2_lane_report.txt and runs/full-2_route.txt (global-route congestion table, hold repair and setup repair after the tree).
 
 The picture runs/cts.png shows 4_cts.odb of this pass.

@@ -36,7 +36,9 @@ Bench figures come from commit 6dc18bb (the same-edge check of the lanes from 2b
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models of the ordering rules (`make model`), the full RTL with the posted tracking depth set to 16, the testbench with its reference model, coverage, the constraints of both modes, and the flow through placement with the floorplan and scan check. Placement meets its timing goal since the pipelining of runs/place-4.rst and runs/place-5.rst. All twelve bench runs pass on the frozen RTL, the mutant check passes, and coverage reaches every line and branch that an input can reach. CI runs all of these.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models of the ordering rules (`make model`), the full RTL with the posted tracking depth set to 16, the testbench with its reference model, coverage, the constraints of both modes, and the flow through placement with the floorplan and scan check. Placement meets its timing goal since the pipelining of runs/place-4.rst and runs/place-5.rst. All twelve bench runs pass on the frozen RTL, the mutant check passes, and coverage reaches every line and branch that an input can reach. CI runs all of these. Since commit 2bd9752 the lane window's multicycle paths stand on the bench's same-edge check, which CI also sees fail on a turned lane bit (`make test-lane-edge`). The flow now also runs from placement through the clock trees, the lane window stage and hold repair in both modes to global routing (full pass 2, commits 2bd9752 to 4a1aa56); detailed routing onward is open.
+
+Records of what was seen: runs/runs.csv lists every run; runs/place-7.rst and runs/full-2.rst are the latest, with the picture runs/cts.png (full pass 2 after hold repair) and the excerpts runs/full-2_clock_figures.txt, runs/full-2_lane_report.txt and runs/full-2_route.txt (congestion table and repair). runs/place.png, runs/place_paths.txt and runs/place_utilization.txt are from placement 6. The README's figures come from commit d2b351e's records, that is the flow of 4a1aa56 on the RTL of 6dc18bb.
 
 RTL freeze: the RTL is frozen at commit 6dc18bb. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
