@@ -36,7 +36,7 @@ place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_route.odb
 finish: $(B)/6_final.gds
-eco: $(B)/7_eco.odb
+eco: $(B)/5_3_eco.odb
 
 $(B)/1_synth.v: flow/synth.tcl flow/settings.tcl $(TTE_DESIGN) $(RTL)
 	@test -n "$(RTL)" || { echo "no file list in $(TTE_DESIGN)"; exit 1; }
@@ -76,11 +76,16 @@ $(B)/4_cts.odb: flow/cts_repair.tcl $(FLOW) $(SDC) constraints/tte_shift.sdc $(B
 $(B)/5_route.odb: flow/route.tcl $(FLOW) $(SDC) $(B)/4_cts.odb
 	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
 
-$(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_route.odb
-	$(call run_stage,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)
+# Parasitics of the routed layout, and the threshold-voltage ECO against them
+$(B)/5_route.spef: flow/extract.tcl $(FLOW) $(B)/5_route.odb
+	$(call run_stage,5_2_extract,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/extract.tcl)
 
-$(B)/7_eco.odb: flow/eco.tcl $(FLOW) $(SDC) $(B)/6_final.odb
-	$(call run_stage,7_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+$(B)/5_3_eco.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/5_route.odb $(B)/5_route.spef
+	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+	@grep -E "^(worst slack|tns|SLVT share)" $(LOGS)/5_3_eco.log
+
+$(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_3_eco.odb
+	$(call run_stage,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)
 
 # ---------------------------------------------------------------- hand-off views
 

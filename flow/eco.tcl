@@ -1,64 +1,81 @@
-# ECO round on the final tte database: timing repair against sign-off parasitics
+# ECO on the routed tte: threshold-voltage swaps against extracted parasitics
+#
+# ASAP7's LVT, RVT and SLVT cells share their footprint and pins, and differ only in the
+# threshold layers, so a swap needs neither placement nor routing. Setup misses that the routed
+# layout shows are repaired this way, within the SLVT share that the specification allows.
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 6_final
+load_stage 5_route
 set ::clock_tree_built 1
-read_constraints $project_dir/constraints/tte.sdc
-set_parasitics
+read_constraints $project_dir/constraints/tte_func.sdc
 set_propagated_clock [all_clocks]
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+# As in routing, the lane window was set with SS alone (flow/lanes.tcl) and is left as it is.
+set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
 
-# Sign-off's own extraction, where it exists, replaces the estimate.
-foreach corner {slow fast} {
-    set spef $project_dir/build/signoff/tte/parasitics/$corner.spef
-    if {[file exists $spef]} {
-        read_spef -corner $corner $spef
+proc standard_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        lappend cells $inst
     }
+    return $cells
 }
 
-# Only new and resized cells may move.
-remove_fillers
-set before {}
-set fixed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
-    }
-}
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-global_route -start_incremental
-timed repair_timing -setup -setup_margin $setup_margin
-timed repair_timing -hold -hold_margin $hold_margin
-timed detailed_placement
-foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-}
-
-# Nets on new, moved or resized cells lose their wires and are routed again.
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+proc slvt_share {} {
+    set cells [standard_cells]
+    set slvt 0
+    foreach inst $cells {
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+            incr slvt
         }
     }
+    return [expr {100.0 * $slvt / [llength $cells]}]
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+proc footprint {} {
+    set shape {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        dict set shape [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight]]
     }
+    return $shape
 }
-puts "rerouting [dict size $touched] nets"
-global_route -end_incremental
-timed detailed_route -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
-filler_placement $fill_cells
-global_connect
-check_supplies
+
+set before [footprint]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-save_stage 7_eco
+report_tns -digits 1
+puts [format "SLVT share before %.2f%%" [slvt_share]]
+
+# Pin swaps, up-sizing and the last-gasp moves would change connections or footprints, which the
+# check below refuses.
+timed repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap \
+    -skip_last_gasp -match_cell_footprint -verbose
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set share [slvt_share]
+puts [format "SLVT share after %.2f%%" $share]
+
+# The swap must leave every cell where it was, with its size and pins.
+set after [footprint]
+if {[dict size $after] != [dict size $before]} {
+    flow_error "the ECO changed the instance count from [dict size $before] to [dict size $after]"
+}
+dict for {name shape} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $shape} {
+        flow_error "the ECO moved or resized $name"
+    }
+}
+if {$share > $eco_slvt_share_limit} {
+    flow_error [format "the SLVT share reached %.2f%%, over the %s%% that the ECO may use" $share $eco_slvt_share_limit]
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/reports/5_3_eco_setup.txt
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $build_dir/reports/5_3_eco_worst.txt
+save_stage 5_3_eco

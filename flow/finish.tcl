@@ -1,6 +1,6 @@
 # Fill, final views and GDS of tte
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 5_route
+load_stage 5_3_eco
 
 # fill
 filler_placement $fill_cells
@@ -32,4 +32,10 @@ exec klayout -zz -rd design_name=$top -rd in_def=$build_dir/6_final.def -rd in_f
 # the DEF are written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file delete -force $build_dir/6_final.spef
 write_spef $build_dir/6_final.spef
+# write_spef only informs (RCX-0134) when nothing was extracted, so an unrouted database would
+# leave no parasitics without an error.
+if {![file exists $build_dir/6_final.spef] || [file size $build_dir/6_final.spef] < 1000000} {
+    flow_error "no parasitics were extracted"
+}

@@ -11,11 +11,10 @@ set_propagated_clock [all_clocks]
 # global route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-set routing_congestion_iterations 5
+set routing_congestion_iterations 50
 # Overflow is reported and the run goes on, so that a congested layout still shows its other misses.
-# Each extra iteration takes one to two minutes at this size, and the stock 50 would take most
-# of an hour; five took the placement probe to 112 overflowed edges (runs/place-7.rst), which
-# detailed routing absorbs.
+# The stock limit of 50 extra iterations is kept: full pass 2, with five, ended at 210 overflowed
+# edges of one track each after 2 min 25 s; full pass 3 needed 15 and reached none after 9 min.
 timed global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose -allow_congestion \
     -congestion_iterations $routing_congestion_iterations
 estimate_parasitics -global_routing
@@ -36,11 +35,33 @@ if {[llength $lane_gates] != 4} {
     flow_error "found [llength $lane_gates] lane clock gates, expected 4"
 }
 
-global_route -start_incremental
-# Setup was repaired after the tree (flow/cts_repair.tcl). Here, with global-route parasitics,
-# the same database read -200.9 ps over 1,997 endpoints, and a repair of the worst path alone
-# had not finished one round of 400 iterations after 25 minutes, so setup is left to the
-# extracted layout and the ECO stage.
+# The incremental router takes -allow_congestion at both ends; without it, hold repair stopped
+# with GRT-0232 and the end of the incremental route with GRT-0116 (full pass 2).
+global_route -start_incremental -allow_congestion
+# Slew and load are repaired again with global-route wires. In full pass 3 the first routing run
+# left them to the router and read -409.9 ps of setup at global route: a scan flop's output buffer
+# and inverter drove 68 and 61 fF of tag-compare wiring, at 289 and 813 ps of slew
+# (runs/full-3.rst).
+# The fanout count is left out: sta::max_fanout_violation_count crashed this session (CheckFanouts).
+proc electrical_counts {} {
+    return "slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
+}
+report_worst_slack -max -digits 1
+puts "electrical violations before repair: [electrical_counts]"
+# The lane gates stay frozen here; only hold repair needs them free.
+foreach inst $lane_gates {
+    $inst setDoNotTouch 1
+}
+timed repair_design
+foreach inst $lane_gates {
+    $inst setDoNotTouch 0
+}
+puts "electrical violations after repair: [electrical_counts]"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+# Setup was repaired after the tree (flow/cts_repair.tcl). In full pass 2, with global-route
+# parasitics, a repair of the worst path alone had not finished one round of 400 iterations after
+# 25 minutes, so setup is left to the extracted layout and the ECO stage.
 # Hold repair can stop on a buffer it fails to insert (RSZ-3009). The routed block then goes on
 # with the holds it has, which sign-off reports.
 if {[catch {timed repair_timing -hold -hold_margin $hold_margin} message]} {
@@ -52,11 +73,13 @@ foreach inst $lane_gates {
     $inst setDoNotTouch 1
 }
 global_connect
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/reports/5_1_global_route_setup.txt
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $build_dir/reports/5_1_global_route_worst.txt
 save_stage 5_1_global_route
 
 # detailed route

@@ -89,6 +89,11 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set max_layer M7
 
+# ECO on the routed layout (flow/eco.tcl): threshold-voltage swaps only. The specification allows
+# 28% SLVT cells; the ECO stops one point short of it.
+set eco_setup_margin 5
+set eco_slvt_share_limit 27
+
 # fill
 set fill_cells {}
 foreach suffix {L R SL} {
