@@ -55,7 +55,7 @@ puts [format "SLVT share before %.2f%%" [slvt_share]]
 # Pin swaps, up-sizing and the last-gasp moves would change connections or footprints, which the
 # check below refuses.
 timed repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap \
-    -skip_last_gasp -match_cell_footprint -verbose
+    -skip_last_gasp -match_cell_footprint -max_iterations $eco_max_iterations -verbose
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
