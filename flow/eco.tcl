@@ -11,6 +11,9 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_route.spef
 }
+# The repair needs the layers' resistance to judge wire lengths (RSZ-0089 without it), though the
+# swaps leave the extracted wires as they are.
+source $platform_dir/setRC.tcl
 # As in routing, the lane window was set with SS alone (flow/lanes.tcl) and is left as it is.
 set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
 

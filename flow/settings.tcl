@@ -94,8 +94,8 @@ set max_layer M7
 set eco_setup_margin 5
 set eco_slvt_share_limit 27
 # A probe on the placed database ran 590 repair iterations in 41 s on four threads; the bound
-# keeps the stage within about half an hour.
-set eco_max_iterations 20000
+# keeps the stage within about a quarter of an hour.
+set eco_max_iterations 10000
 
 # fill
 set fill_cells {}
