@@ -159,9 +159,9 @@ proc spread_pins {names edge from to} {
     foreach name $names {
         set along [expr {$from + ($index + 0.5) * $pitch}]
         switch $edge {
-            north {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $along $die_height] -pin_size {0.048 0.4} -force_to_die_boundary}
-            south {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $along 0] -pin_size {0.048 0.4} -force_to_die_boundary}
-            west {place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $along] -pin_size {0.4 0.048} -force_to_die_boundary}
+            north {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $along $die_height] -pin_size {0.024 0.4} -force_to_die_boundary}
+            south {place_pin -pin_name $name -layer $pin_layer_vertical -location [list $along 0] -pin_size {0.024 0.4} -force_to_die_boundary}
+            west {place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $along] -pin_size {0.4 0.024} -force_to_die_boundary}
         }
         incr index
     }
