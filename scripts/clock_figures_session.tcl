@@ -81,14 +81,15 @@ proc read_parasitics {} {
     set open {}
     foreach name $names {
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        if {$pin eq ""} {
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            # get_nets takes no port in -of_objects (STA-0100); a port's net has its name.
+            set net [get_nets -quiet $name]
+        } else {
             lappend open $name
             continue
         }
-        set net [get_nets -quiet -of_objects $pin]
         if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
             lappend open $name
         }
