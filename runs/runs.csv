@@ -9,3 +9,4 @@ full-1,5682562,4_cts after hold repair (global route stopped),-215.4,-149123.6,1
 place-6,6dc18bb+floorplan,3_place (global route probe),-18.8,-40.8,-9.7,5430,,26706
 place-7,6f7001c+floorplan,3_place (global route probe),-8.2,-90.8,-7.9,112,,26593
 full-2,4a1aa56,4_cts then global route (stage failed GRT-0116),10.0,,14.7,210,,
+full-3,4f8381c,6_final make signoff (SS setup; worst hold of both modes and all corners),-613.9,-216500,-73.9,0,284,
