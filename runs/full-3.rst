@@ -103,4 +103,7 @@ ps).
 Layout
 ------
 
-runs/route.png is 6_final after fill, with the supply nets hidden.
+runs/route.png is 6_final after fill, with the supply nets hidden. runs/full-3_paths.txt holds the
+worst setup paths at SS from sign-off's timing report, and runs/full-3_utilization.txt the
+cell-mix report. The rows full-3a, full-3b, full-3c, probe-eco and probe-ra of runs/runs.csv are
+the routing runs and probes described above.

@@ -9,4 +9,9 @@ full-1,5682562,4_cts after hold repair (global route stopped),-215.4,-149123.6,1
 place-6,6dc18bb+floorplan,3_place (global route probe),-18.8,-40.8,-9.7,5430,,26706
 place-7,6f7001c+floorplan,3_place (global route probe),-8.2,-90.8,-7.9,112,,26593
 full-2,4a1aa56,4_cts then global route (stage failed GRT-0116),10.0,,14.7,210,,
+full-3a,dd270ac+route,5_1 global route after hold repair (stopped in detailed routing),-409.9,-152814.8,-38.2,0,,
+full-3b,dd270ac+route,global route (crashed in the fanout count before slew repair),-414.2,,,0,,
+full-3c,d8fcba1,5_1 global route after slew and hold repair (routed on),-419.7,-119412.6,-6.8,0,,
+probe-eco,d8fcba1,4_cts threshold-voltage ECO with placement parasitics (-49.9 before),-21.6,-201.6,-32.0,,,
+probe-ra,4f8381c,4_cts global route -resistance_aware before repair,-104.8,-7280.4,,0,,
 full-3,4f8381c,6_final make signoff (SS setup; worst hold of both modes and all corners),-613.9,-216500,-73.9,0,284,

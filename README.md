@@ -10,7 +10,7 @@ The block is **not signed off**. The RTL is frozen at commit 6dc18bb. Full pass 
 
 ## Targets and results
 
-Bench figures come from commit 6dc18bb (the same-edge check of the lanes from 2bd9752). Layout figures come from full pass 3 (runs/full-3.rst: flow of 4f8381c on the RTL of 6dc18bb, `make signoff` at 14 threads), measured by `signoff run` on the extracted layout unless noted. The clock and lane figures come from `make clock-figures` and `make lane-report` on the same 6_final, run again after the fix of their annotation check (commit after 4f8381c). The README's figures come from the records of the commit that adds runs/full-3.rst.
+Bench figures come from commit 6dc18bb (the same-edge check of the lanes from 2bd9752). Layout figures come from full pass 3 (runs/full-3.rst: flow of 4f8381c on the RTL of 6dc18bb, `make signoff` at 14 threads), measured by `signoff run` on the extracted layout unless noted. The clock and lane figures come from `make clock-figures` and `make lane-report` on the same 6_final, run again after the fix of their annotation check (commit after 4f8381c). The README's figures come from the records of commit 5e42bb3, whose flow is that of 4f8381c; the pin width fix of bb02ba8 and the annotation fix of 5ac2707 came after the sign-off run.
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Die 266.38 x 179.01 um (47,685 um2), core 262.06 x 174.69 um (45,780 um2).
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models of the ordering rules (`make model`), the full RTL with the posted tracking depth set to 16, the testbench with its reference model, coverage, the constraints of both modes, and the flow from synthesis to the GDS. All twelve bench runs pass on the frozen RTL, and on the routed block sign-off's bench, coverage, mutants, equiv, gatesim, lvs, crossings, power, ir, routing and sdc checks pass. CI runs the bench, coverage and mutant checks through `signoff --only`. Since commit 2bd9752 the lane window's multicycle paths stand on the bench's same-edge check, which CI also sees fail on a turned lane bit (`make test-lane-edge`).
 
-Records of what was seen: runs/runs.csv lists every run; runs/full-3.rst is the latest, with runs/route.png, runs/full-3_route.txt (congestion, repair at global route, worst endpoints, detailed routing) and runs/full-3_signoff.txt (every check's line and every failing item). runs/signoff.csv holds the figures that `signoff run --record` wrote.
+Records of what was seen: runs/runs.csv lists every run; runs/full-3.rst is the latest, with runs/route.png, runs/full-3_route.txt (congestion, repair at global route, worst endpoints, detailed routing), runs/full-3_signoff.txt (every check's line and every failing item), runs/full-3_paths.txt (worst setup paths at SS), runs/full-3_utilization.txt, runs/full-3_clock_figures.txt and runs/full-3_lane_report.txt. The routing tries and probes that decided the flow are rows full-3a to probe-ra of runs/runs.csv, described in runs/full-3.rst. runs/signoff.csv holds the figures that `signoff run --record` wrote.
 
 RTL freeze: the RTL is frozen at commit 6dc18bb. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
