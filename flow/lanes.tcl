@@ -53,6 +53,77 @@ proc lane_slack {lane delay} {
     return $worst
 }
 
+# feed of the lane leaves
+# The tree builder gave each lane leaf the net of a last-level tree buffer (flow/cts.tcl), and the
+# leaf then follows its sinks to the pins, with four local buffers under it. In full pass 3 that
+# net ran 50 ps of wire to the south edge (171 ps of slew at the leaf), and with the local buffers'
+# extra stage lane 3's launch flops were clocked about 45 ps after the bulk of the core at SS,
+# which broke the core_clk port register skew (114.7 ps against 45.45). The leaf is fed instead
+# from the output net of a tree buffer one level higher, at the tree point nearest the leaf, so
+# that its path has as many buffers as any other register's and little wire of its own.
+
+# Buffers between a tree buffer and the first cell above it that is not a buffer (the test mux).
+proc tree_depth {inst} {
+    set depth 0
+    set current $inst
+    while {$depth < 64} {
+        set net [[$current findITerm A] getNet]
+        if {$net eq "NULL"} {
+            flow_error "tree buffer [$current getName] has no input net"
+        }
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
+            return [list $depth NULL]
+        }
+        set driver [$output getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return [list $depth $driver]
+        }
+        set current $driver
+        incr depth
+    }
+    flow_error "no tree root above [$inst getName]"
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc refeed_lane_leaf {lane leaf} {
+    global block
+    set old_net [[$leaf findITerm A] getNet]
+    set last [[$old_net getFirstOutput] getInst]
+    set upper [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$upper getMaster] getName]]} {
+        flow_error "lane $lane: the leaf's feed [$last getName] has no tree buffer above it"
+    }
+    lassign [tree_depth $upper] depth root
+    lassign [inst_center $leaf] x y
+    set best ""
+    set best_distance 1e18
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[tree_depth $inst] ne [list $depth $root]} continue
+        set net [[$inst findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            lassign [inst_center [$iterm getInst]] u v
+            set distance [expr {abs($u - $x) + abs($v - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        flow_error "lane $lane: no tree net at depth $depth under [$root getName]"
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $best
+    puts [format "lane %d: leaf fed from %s (depth %d) in place of %s, nearest tree pin %.1f um away" \
+        $lane [$best getName] $depth [$old_net getName] [ord::dbu_to_microns $best_distance]]
+}
+
 # launch cells
 # The launch flop and its inverter go straight above the port buffer, and any wire buffer that
 # placement put between them goes, so every bit has the same short path. The flops take the
@@ -132,6 +203,7 @@ foreach lane {0 1 2 3} {
     set width [[$leaf getMaster] getWidth]
     $leaf setLocation [expr {int(([lindex $sinks 0 1] + [lindex $sinks end 1] - $width) / 2)}] \
         [expr {$top + $row_height}]
+    refeed_lane_leaf $lane $leaf
     foreach group {0 1 2 3} {
         set members [lrange $sinks [expr {$group * $count / 4}] [expr {($group + 1) * $count / 4 - 1}]]
         set local [odb::dbInst_create $block [$db findMaster $lane_local_buffer] clkbuf_tx_lane${lane}_$group]
