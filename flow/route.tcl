@@ -15,8 +15,12 @@ set routing_congestion_iterations 50
 # Overflow is reported and the run goes on, so that a congested layout still shows its other misses.
 # The stock limit of 50 extra iterations is kept: full pass 2, with five, ended at 210 overflowed
 # edges of one track each after 2 min 25 s; full pass 3 needed 15 and reached none after 9 min.
+# Layers are assigned by wire resistance. With the stock assignment, full pass 3 laid long nets of the
+# worst paths on M2 and M3, where one buffer stage took 220 to 250 ps at SS, and setup read -414.2 ps
+# at global route and -613.9 ps on the extracted layout. On the same tree, the resistance-aware
+# assignment read -104.8 ps at global route before any repair (runs/full-3.rst, probe-ra).
 timed global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose -allow_congestion \
-    -congestion_iterations $routing_congestion_iterations
+    -congestion_iterations $routing_congestion_iterations -resistance_aware
 estimate_parasitics -global_routing
 # With both corners loaded the forwarded clocks' latency mixes them, so this session cannot judge
 # the lane window. lanes.tcl set it with SS alone, and repair here leaves those ports out.
@@ -38,27 +42,18 @@ if {[llength $lane_gates] != 4} {
 # The incremental router takes -allow_congestion at both ends; without it, hold repair stopped
 # with GRT-0232 and the end of the incremental route with GRT-0116 (full pass 2).
 global_route -start_incremental -allow_congestion
-# Slew and load are repaired again with global-route wires. In full pass 3 the first routing run
-# left them to the router and read -409.9 ps of setup at global route: a scan flop's output buffer
-# and inverter drove 68 and 61 fF of tag-compare wiring, at 289 and 813 ps of slew
-# (runs/full-3.rst).
-# The fanout count is left out: sta::max_fanout_violation_count crashed this session (CheckFanouts).
+# Slew and load are not repaired again here. In full pass 3, with the stock layer assignment,
+# repair_design at global route took slew misses from 3,311 to 66 in 10 minutes. With the
+# resistance-aware assignment the same repair took 59 minutes on that tree and took setup from
+# -104.8 to -290.0 ps (probe-ra), so slew and load are repaired after the tree instead, with a
+# bound on wire length (flow/cts_repair.tcl), and only counted here.
+# The fanout count is left out: sta::max_fanout_violation_count crashed in full pass 3 (CheckFanouts).
 proc electrical_counts {} {
     return "slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
 }
 report_worst_slack -max -digits 1
-puts "electrical violations before repair: [electrical_counts]"
-# The lane gates stay frozen here; only hold repair needs them free.
-foreach inst $lane_gates {
-    $inst setDoNotTouch 1
-}
-timed repair_design
-foreach inst $lane_gates {
-    $inst setDoNotTouch 0
-}
-puts "electrical violations after repair: [electrical_counts]"
-report_worst_slack -max -digits 1
 report_tns -digits 1
+puts "electrical violations at global route: [electrical_counts]"
 # Setup was repaired after the tree (flow/cts_repair.tcl). In full pass 2, with global-route
 # parasitics, a repair of the worst path alone had not finished one round of 400 iterations after
 # 25 minutes, so setup is left to the extracted layout and the ECO stage.
