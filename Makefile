@@ -76,17 +76,17 @@ $(B)/4_cts.odb: flow/cts_repair.tcl $(FLOW) $(SDC) constraints/tte_shift.sdc $(B
 $(B)/5_route.odb: flow/route.tcl $(FLOW) $(SDC) $(B)/4_cts.odb
 	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
 
-# Parasitics of the routed layout, and the threshold-voltage ECO against them. The ECO is not in
-# the chain to the GDS: in full pass 3 its repair crashed (segmentation fault in the resizer's setup
-# repair) on the routed database with extracted parasitics, so the GDS is written from 5_route.
+# Parasitics of the routed layout, and the threshold-voltage ECO against them, which the GDS is
+# written from. The ECO swaps cells by odb (flow/eco.tcl), since the resizer's own swap crashed on
+# the routed database in full pass 3.
 $(B)/5_route.spef: flow/extract.tcl $(FLOW) $(B)/5_route.odb
 	$(call run_stage,5_2_extract,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/extract.tcl)
 
 $(B)/5_3_eco.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/5_route.odb $(B)/5_route.spef
 	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
-	@grep -E "^(worst slack|tns|SLVT share)" $(LOGS)/5_3_eco.log
+	@grep -E "^(worst slack|tns|SLVT share|ECO)" $(LOGS)/5_3_eco.log
 
-$(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_route.odb
+$(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_3_eco.odb
 	$(call run_stage,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)
 
 # ---------------------------------------------------------------- hand-off views

@@ -11,9 +11,6 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_route.spef
 }
-# The repair needs the layers' resistance to judge wire lengths (RSZ-0089 without it), though the
-# swaps leave the extracted wires as they are.
-source $platform_dir/setRC.tcl
 # As in routing, the lane window was set with SS alone (flow/lanes.tcl) and is left as it is.
 set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
 
@@ -50,15 +47,108 @@ proc footprint {} {
 }
 
 set before [footprint]
+set hold_before {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20000 -endpoint_path_count 1] {
+    dict set hold_before [get_full_name [get_property $path endpoint]] 1
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 puts [format "SLVT share before %.2f%%" [slvt_share]]
 
-# Pin swaps, up-sizing and the last-gasp moves would change connections or footprints, which the
-# check below refuses.
-timed repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap \
-    -skip_last_gasp -match_cell_footprint -max_iterations $eco_max_iterations -verbose
+# The swaps are made here cell by cell with odb's swapMaster, which the timing engine follows.
+# The resizer's own setup repair (repair_timing -sequence vt_swap) crashed on the routed database
+# of full pass 3 (segmentation fault in grt::GlobalRouter::addDirtyNet, from its swapMaster
+# callback), while swapMaster called from Tcl in a session like this one did not.
+#
+# Each round takes the worst eco_path_count paths that miss eco_setup_margin, and puts every cell
+# of their data path that has an SLVT twin on it, worst path first, until the SLVT share would
+# pass the limit. Clock cells, frozen cells (the lane window) and macros are left alone. The rounds
+# end when no path misses, nothing was swapped, or eco_rounds have run.
+set eco_path_count 4000
+set eco_rounds 6
+set db [ord::get_db]
+set block [ord::get_db_block]
+set standard_count [llength [standard_cells]]
+set slvt_count [expr {int(round([slvt_share] * $standard_count / 100.0))}]
+set slvt_allowed [expr {int(floor($eco_slvt_share_limit * $standard_count / 100.0))}]
+
+proc slvt_twin {master} {
+    global db
+    if {![regsub {_(L|R)$} [$master getName] {_SL} name]} {
+        return NULL
+    }
+    return [$db findMaster $name]
+}
+
+proc swappable {inst} {
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set swapped {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count $eco_path_count \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        puts "ECO round $round: no path misses $eco_setup_margin ps"
+        break
+    }
+    set count 0
+    set full 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || ![swappable $inst]} continue
+            set twin [slvt_twin [$inst getMaster]]
+            if {$twin eq "NULL"} continue
+            if {$slvt_count >= $slvt_allowed} {
+                set full 1
+                break
+            }
+            dict set swapped [$inst getName] [[$inst getMaster] getName]
+            $inst swapMaster $twin
+            incr slvt_count
+            incr count
+        }
+        if {$full} break
+    }
+    puts [format "ECO round %d: %d paths miss, worst %.1f ps, %d cells swapped, SLVT %d of %d allowed" \
+        $round [llength $paths] [get_property [lindex $paths 0] slack] $count $slvt_count $slvt_allowed]
+    if {$count == 0} break
+}
+
+# Swaps that break hold are undone: every cell of a hold path that misses now, and did not miss
+# before the ECO, goes back to its master.
+set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+set undone 0
+foreach path $hold_paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[dict exists $hold_before $endpoint]} continue
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set name [get_full_name $cell]
+        if {[dict exists $swapped $name]} {
+            set inst [$block findInst $name]
+            $inst swapMaster [$db findMaster [dict get $swapped $name]]
+            dict unset swapped $name
+            incr undone
+        }
+    }
+}
+puts "ECO: [dict size $swapped] cells swapped to SLVT, $undone swaps undone for hold"
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
