@@ -15,3 +15,10 @@ full-3c,d8fcba1,5_1 global route after slew and hold repair (routed on),-419.7,-
 probe-eco,d8fcba1,4_cts threshold-voltage ECO with placement parasitics (-49.9 before),-21.6,-201.6,-32.0,,,
 probe-ra,4f8381c,4_cts global route -resistance_aware before repair,-104.8,-7280.4,,0,,
 full-3,4f8381c,6_final make signoff (SS setup; worst hold of both modes and all corners),-613.9,-216500,-73.9,0,284,
+full-4a,f558219+wip,4_cts first try: two rounds of receive delay buffers (stopped on 86 unconnected supply pins),,,,,,
+full-4b,f558219+wip,4_cts second try: three rounds (stopped with EST-0104 in hold repair),,,,,,
+full-4-func,d07c071,4_3_hold_func after slew and wire-length repair and hold repair,5.5,0.0,14.3,,,
+full-4-cts,d07c071,4_cts shift mode after receive delay buffers and hold repair,819.1,0.0,13.8,,,
+probe-eco4,d07c071+eco,4_cts ECO code with placement parasitics and a 150 ps margin (113.5 before; 846 swaps),127.4,,-20.4,,,
+full-4-grt,d133512,5_1 global route (resistance-aware) after hold repair (-124.7 before),-194.8,-6467.8,10.3,0,,
+full-4-eco,3f352f2,5_3_eco with extracted parasitics (-323.4 and TNS -79932.8 before; 4667 swaps),-137.8,-10698.7,0.6,,,
