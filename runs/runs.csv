@@ -22,3 +22,4 @@ full-4-cts,d07c071,4_cts shift mode after receive delay buffers and hold repair,
 probe-eco4,d07c071+eco,4_cts ECO code with placement parasitics and a 150 ps margin (113.5 before; 846 swaps),127.4,,-20.4,,,
 full-4-grt,d133512,5_1 global route (resistance-aware) after hold repair (-124.7 before),-194.8,-6467.8,10.3,0,,
 full-4-eco,3f352f2,5_3_eco with extracted parasitics (-323.4 and TNS -79932.8 before; 4667 swaps),-137.8,-10698.7,0.6,,,
+full-4,3f352f2,6_final make signoff (SS setup; worst hold of both modes and all corners is an output hold),-137.8,-10700,-19.0,0,0,

@@ -1,17 +1,17 @@
 name,figure,value
 tte,bench_completion_cycles,5
 tte,bench_posted_write_cycles,5
-tte,cell_area_um2,21421.5
+tte,cell_area_um2,21283.5
 tte,core_area_um2,45779.6
 tte,die_area_um2,47685
 tte,excepted_endpoints,1720
 tte,exceptions,16
-tte,hold_slack_ns,-0.073881
+tte,hold_slack_ns,-0.019044
 tte,max_delays_ns,0.9
 tte,multicycles,-1
 tte,period_ns,0.909
-tte,power_mw,140.466
-tte,setup_slack_ns,-0.613925
+tte,power_mw,140.04
+tte,setup_slack_ns,-0.137804
 tte,synth_cells,138380
 tte,timed_endpoints,95383
-tte,wire_length_um,1.42996e+06
+tte,wire_length_um,1.40513e+06
