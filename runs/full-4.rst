@@ -62,7 +62,9 @@ Routing (flow/route.tcl, commit d133512)
 
 Global routing with `-resistance_aware` reached 0 overflow in 17 min 54 s. Setup read -124.7 ps
 (TNS -6,224 ps) with global-route parasitics before any repair, and 1,941 slew and 3 load misses;
-slew and load are counted there and not repaired. Functional hold repair put 314 buffers on 309
+slew and load are counted there and not repaired: in a probe on full pass 3's tree (row probe-ra2
+of runs/runs.csv) repair_design after the resistance-aware route took 59 minutes and took setup from
+-104.8 to -290.0 ps, so slew, load and wire length are repaired after the tree instead. Functional hold repair put 314 buffers on 309
 endpoints; after the incremental route setup read -194.8 ps (TNS -6,468 ps) and hold 10.3 ps. At
 the same point full pass 3 read -419.7 ps and TNS -119,413 ps. The worst endpoints are in the tag
 table (release_age, expired_seen, release_timed_out).
@@ -153,6 +155,11 @@ Lane report, window slack hold / setup in ps: at SS tx0 -9.1 / 0.6, tx1 -3.5 / -
 `make test-clock-figures` failed them too, but did not name its tx_lclk3 item: the 8x late derate
 on the cell that drives tx_lclk3 no longer takes that pin over 480 ps on this layout. It is listed
 in signoff/pending; why the derate moves the figure so little has not been read yet.
+
+CI: `.ci/run` ran with an empty HOME on a clone of commit fa60208 in this pass's session and passed
+(lock, design, bench, coverage, mutants, the same-edge check's failing case, check-floorplan and its
+failing case, and the early run on the placed database). The commits of full pass 4 change no CI
+target, and CI was not run on them.
 
 Layout
 ------

@@ -15,6 +15,7 @@ full-3c,d8fcba1,5_1 global route after slew and hold repair (routed on),-419.7,-
 probe-eco,d8fcba1,4_cts threshold-voltage ECO with placement parasitics (-49.9 before),-21.6,-201.6,-32.0,,,
 probe-ra,4f8381c,4_cts global route -resistance_aware before repair,-104.8,-7280.4,,0,,
 full-3,4f8381c,6_final make signoff (SS setup; worst hold of both modes and all corners),-613.9,-216500,-73.9,0,284,
+probe-ra2,4f8381c+route,4_cts of full pass 3: resistance-aware global route then repair_design (59 min; -104.8 before the repair),-290.0,,,0,,
 full-4a,f558219+wip,4_cts first try: two rounds of receive delay buffers (stopped on 86 unconnected supply pins),,,,,,
 full-4b,f558219+wip,4_cts second try: three rounds (stopped with EST-0104 in hold repair),,,,,,
 full-4-func,d07c071,4_3_hold_func after slew and wire-length repair and hold repair,5.5,0.0,14.3,,,

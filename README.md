@@ -6,11 +6,11 @@
 
 The picture shows the routed block after fill, from full pass 4 (runs/full-4.rst), with the supply nets hidden; the long nets over the tag table now run on M6 and M7. runs/cts.png is full pass 2 after its clock trees, and runs/place.png is placement 6.
 
-The block is **not signed off**. The RTL is frozen at commit 6dc18bb. Full pass 4, on the frozen RTL with the flow of commit 3f352f2, was rebuilt from synthesis in an empty build folder at 8 threads, went through every stage to the GDS, and `make signoff` ran on it: ****SIGNOFF FAIL**, with 24 checks passed and drc, slack, clocks and electrical failed; drc and clocks failed only on pending rows of full pass 3 that nothing fails under any more (the M5.W.3 markers and core_clk port skew), which are now removed** (runs/full-4.rst, runs/full-4_signoff.txt, runs/signoff.csv). Full pass 3 (runs/full-3.rst) is the pass before.
+The block is **not signed off**. The RTL is frozen at commit 6dc18bb. Full pass 4, on the frozen RTL with the flow of commit 3f352f2, was rebuilt from synthesis in an empty build folder at 8 threads, went through every stage to the GDS, and `make signoff` ran on it: **SIGNOFF FAIL**, with 24 checks passed and drc, slack, clocks and electrical failed. drc and clocks failed only on pending rows of full pass 3 that nothing fails under any more (the M5.W.3 markers and core_clk port skew); those rows are now removed, and sign-off has not been run again with the new pending list (runs/full-4.rst, runs/full-4_signoff.txt, runs/signoff.csv). Full pass 3 (runs/full-3.rst) is the pass before.
 
 ## Targets and results
 
-Bench figures come from commit 6dc18bb (the same-edge check of the lanes from 2bd9752). Layout figures come from full pass 4 (runs/full-4.rst: flow of 3f352f2 on the RTL of 6dc18bb, `make signoff` at 8 threads), measured by `signoff run` on the extracted layout unless noted; the clock, lane and utilization figures come from the project's own checks on the same 6_final. The commits after 3f352f2 (c9e484c and the records commit after it) change records and docs only, not the flow.
+Bench figures come from commit 6dc18bb (the same-edge check of the lanes from 2bd9752). Layout figures come from full pass 4 (runs/full-4.rst: flow of 3f352f2 on the RTL of 6dc18bb, `make signoff` at 8 threads), measured by `signoff run` on the extracted layout unless noted; the clock, lane and utilization figures come from the project's own checks on the same 6_final. The figures are those of the records committed in c9e484c and 625c9a7; the commits after 3f352f2 change records and docs only, not the flow.
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Die 266.38 x 179.01 um (47,685 um2), core 262.06 x 174.69 um (45,780 um2).
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models of the ordering rules (`make model`), the full RTL with the posted tracking depth set to 16, the testbench with its reference model, coverage, the constraints of both modes, and the flow from synthesis to the GDS. All twelve bench runs pass on the frozen RTL, and on the routed block sign-off's bench, coverage, mutants, equiv, gatesim, lvs, crossings, power, ir, routing and sdc checks pass. CI runs the bench, coverage and mutant checks through `signoff --only`. Since commit 2bd9752 the lane window's multicycle paths stand on the bench's same-edge check, which CI also sees fail on a turned lane bit (`make test-lane-edge`).
 
-Records of what was seen: runs/runs.csv lists every run; runs/full-4.rst is the latest, with runs/route.png, runs/full-4_route.txt (congestion, hold repair at global route, worst endpoints, detailed routing, the ECO's rounds), runs/full-4_signoff.txt (every check's line and every failing item), runs/full-4_paths.txt (worst setup paths at SS), runs/full-4_utilization.txt, runs/full-4_clock_figures.txt and runs/full-4_lane_report.txt. runs/full-3.rst and its excerpts hold the pass before. runs/signoff.csv holds the figures that `signoff run --record` wrote.
+Records of what was seen: runs/runs.csv lists every run; runs/full-4.rst is the latest, with runs/route.png, runs/full-4_route.txt (congestion, hold repair at global route, worst endpoints, detailed routing, the ECO's rounds), runs/full-4_signoff.txt (every check's line and every failing item), runs/full-4_paths.txt (worst setup paths at SS), runs/full-4_utilization.txt, runs/full-4_clock_figures.txt and runs/full-4_lane_report.txt. The rows full-4a to full-4 of runs/runs.csv are the tree tries, the ECO probe, global route, the ECO and the sign-off run of full pass 4, and probe-ra2 the probe that took slew repair out of global routing; runs/full-3.rst and its excerpts hold the pass before. runs/signoff.csv holds the figures that `signoff run --record` wrote.
 
 RTL freeze: the RTL is frozen at commit 6dc18bb. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
