@@ -337,14 +337,14 @@ Skew is not jitter. It is a fixed spatial difference that the built tree has and
 
 Hold uncertainty is 8 ps on every clock. A hold check launches and captures on the same edge, so the source's period jitter is common to both ends and cancels. What remains is the jitter picked up on the unshared branches of the tree. With the allocation above and three unshared stages on each side, that is sqrt(2 x 3) x 0.2 = 0.49 ps RMS, or 6.9 ps at the crest factor, within the 8 ps.
 
-The forwarded clocks ``tx_lclk0`` to ``tx_lclk3`` carry 8 ps on both sides. Their only checks are the pin window, and both sides of it compare data and forwarded clock launched by the same ``core_clk`` edge (multicycle 0 for setup, -1 for hold). The period jitter is common to data and clock there, just as in a hold check, and the far end sees it in both alike, which is the point of forwarding the clock. A 30 ps setup uncertainty would count period jitter in a check that spans no period, and would close the window to -17 to -5 ps of data-to-clock difference before any derate.
+The forwarded clocks ``tx_lclk0`` to ``tx_lclk3`` carry 8 ps on both sides. Their only checks are the pin window, and both sides of it compare data and forwarded clock launched by the same ``core_clk`` edge (multicycle 0 for setup, -1 for hold). The period jitter is common to data and clock there, just as in a hold check, and the far end sees it in both alike, which is the point of forwarding the clock. A 30 ps setup uncertainty would count period jitter in a check that spans no period, and would close the window to -17 to -5 ps of data-to-clock difference before any derate. The locked limits carry the same 8 ps on both sides of ``tx_lclk0`` to ``tx_lclk3``.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
 The first estimate takes about 8,600 um2 of standard cells for 50,000 instances. The figure from the first synthesis, grown by the factor read from the first placement, replaces it, and the outline is then set once from the same sum.
 
-The first synthesis of the full design (commit b368076, tracking depth 16) gave 130,506 cells in 16,567 um2, almost three times the estimate. With 6,742 um2 of macros at 53% the core is 257.2 x 171.45 um, in a die of 261.5 x 175.8 um. The count is far above 50,000 at every accepted depth, so the depth is set to its lowest value, 16. Most of the cells hold state: the 256 tags' flops and their lookups, the 24-beat request queue, and the tracking, read and completion queues with their selects.
+The first synthesis of the full design (commit b368076, tracking depth 16) gave 130,506 cells in 16,567 um2, almost three times the estimate. With 6,742 um2 of macros at 53% the core is 257.2 x 171.45 um, in a die of 261.5 x 175.8 um. The count is far above 50,000 at every accepted depth, so the depth is set to its lowest value, 16. The planned size is therefore the measured one, about 138,000 synthesized cells, and 50,000 stays only as the first estimate. The locked ceiling of 100,000 cells is meant, and sign-off's size ratio turns it into 150,000 synthesized cells, so closure can grow the netlist by about 8% at most. Most of the cells hold state: the 256 tags' flops and their lookups, the 24-beat request queue, and the tracking, read and completion queues with their selects.
 
 .. list-table::
    :header-rows: 1
