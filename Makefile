@@ -12,7 +12,7 @@ export THREADS ?= 8
 B := $(TTE_BUILD)
 LOGS := $(B)/logs
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TTE_DESIGN) 2>/dev/null)
-FLOW := flow/settings.tcl flow/setup.tcl
+FLOW := flow/settings.tcl flow/setup.tcl flow/rc.tcl
 SDC := constraints/tte.sdc
 
 # A stage's log stays in build/; on failure its last lines are shown.

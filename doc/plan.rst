@@ -260,9 +260,9 @@ Pins
      - ``tlp_out`` control, then ``tlp_out_hdr`` and ``tlp_out_data`` in the same order, 261 pins
    * - South, quarter N
      - M5
-     - Transmit lane N in the west part (``tx_laneN_valid``, data bits 0 to 15, ``tx_lclkN``, bits 16 to 31), then receive lane N in the east part (``rx_laneN_valid``, bits 0 to 15, ``rx_lclkN``, bits 16 to 31, ``rx_laneN_rst_n``)
+     - Transmit lane N in the west part (data bits 0 to 15, ``tx_lclkN``, bits 16 to 31, ``tx_laneN_valid``), then receive lane N in the east part (bits 0 to 15, ``rx_lclkN``, bits 16 to 31, ``rx_laneN_valid``, ``rx_laneN_rst_n``)
    * - West
-     - M4, ``core_clk`` on M6
+     - M4
      - Ring ports and ``ring_clk`` above the staging macros, ``core_clk`` at mid-height, resets, ``scan_clk``, ``test_mode``, ``scan_en`` and the 16 scan ports above and below the staging macros, 73 pins
 
 The north edge carries 523 pins on 257 um, about one pin per 0.49 um, or ten M5 tracks each. Each lane clock sits among its bits, so that the wire from its launch or capture flops to any bit differs little from the clock's own.
@@ -272,7 +272,9 @@ Regions and macros
 
 Each lane's cells are kept in a region at its pins, a band about 12 um tall and one quarter of the width, with transmit in the west half and receive in the east half. The launch flops of a transmit lane, its clock gate and its clock output buffer sit in one row along the pins.
 
-The staging macros sit at the west edge, stacked either side of mid-height and mirrored (MY) so that their pins face the ordering engine. The ``core_clk`` pin and trunk pass over them on M6, since the macros block only M1 to M4. The two tag table macros stand stacked in R0 at the west end of the macro row, against the pinless west side of B0 with two halos between them, so their pins face the tag logic and the ordering engine to the west. Two earlier arrangements set them apart in the middle of the core, first facing each other across a pin channel and then back to back; in both, tag logic lay on both sides, the traffic between the sides had only M6 over the macros, and global routing overflowed there by 7,844 and 5,430 edges at placement. Stacked at the row's west end they left 112 (runs/place-6.rst and runs/place-7.rst). The reassembly banks run east from there in the order B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0), so each pair faces a 12 um pin channel and the pairs stand back to back. Every macro has a 2 um halo. The east row then needs about 111 um, which sets a floor on the width of any outline that the first synthesis may suggest.
+The tag logic is about a quarter of the design: 31,500 cells, found by tracing every cell on a path from one tag register to another, in 3,587 um2. Left free in full pass 4 it spread 140 um along the lane band, and the decode nets of its worst paths crossed the densest routing. Global placement now keeps it in a square region of 6,520 um2 at 55% cell density, against the tag table's pin face. The region serves global placement only and is lifted before legalization, so that repair and clock buffers can go anywhere. On full pass 4's netlist with the fitted wire estimate, this took setup after placement repair from -70.0 to -40.6 ps and the total negative slack from 56.0 to 39.5 ns, for 18% more wire length (probe-rc-region and probe-rc-free in the run table). Receive-lane regions of the same kind made global placement diverge (GPL-0305), so the receive lanes have no region; their test muxes are placed at their clock pins instead.
+
+The staging macros sit at the west edge, stacked either side of mid-height and mirrored (MY) so that their pins face the ordering engine. The ``core_clk`` trunk passes over them on M6, since the macros block only M1 to M4. The two tag table macros stand stacked in R0 at the west end of the macro row, against the pinless west side of B0 with two halos between them, so their pins face the tag logic and the ordering engine to the west. Two earlier arrangements set them apart in the middle of the core, first facing each other across a pin channel and then back to back; in both, tag logic lay on both sides, the traffic between the sides had only M6 over the macros, and global routing overflowed there by 7,844 and 5,430 edges at placement. Stacked at the row's west end they left 112 (runs/place-6.rst and runs/place-7.rst). The reassembly banks run east from there in the order B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0), so each pair faces a 12 um pin channel and the pairs stand back to back. Every macro has a 2 um halo. The east row then needs about 111 um, which sets a floor on the width of any outline that the first synthesis may suggest.
 
 Channels and long wires
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,6 +367,45 @@ The first synthesis of the full design (commit b368076, tracking depth 16) gave 
      - 43,978
 
 A 3:2 rectangle of 43,978 um2 is 256.8 x 171.2 um. On the ASAP7 grid (0.054 um sites, 0.27 um rows) the floorplan script rounds this to 257.2 x 171.45 um, 44,097 um2 at 52.9% utilization. The first estimate of 8,600 um2 would have given 208.4 x 138.9 um. The east macro row needs about 111 um of width, which both outlines leave.
+
+Wire parasitics of the estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement and the repairs after the tree time the block from estimated wires, and they can only mend what the estimate shows. The kit's default estimate is 32.3 ohm and 0.173 fF per um of Steiner length for signals. In full pass 4 the worst setup path read +5.5 ps after the tree, -194.8 ps at global route and -323.4 ps on the extracted layout, so the repairs worked on wires far kinder than the routed ones. We therefore fitted the signal estimate to that extraction. For one net in twelve (12,541 nets), we took the estimated length from the kit's estimate and the total resistance and capacitance from the extracted SPEF of the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimated length, um
+     - Nets
+     - Extracted R, ohm per um
+     - Extracted C, fF per um
+   * - under 5
+     - 5,525
+     - 101.5
+     - 0.182
+   * - 5 to 10
+     - 557
+     - 74.2
+     - 0.202
+   * - 10 to 20
+     - 462
+     - 65.2
+     - 0.204
+   * - 20 to 40
+     - 420
+     - 52.3
+     - 0.208
+   * - 40 to 80
+     - 341
+     - 45.7
+     - 0.223
+   * - 80 and over
+     - 99
+     - 35.7
+     - 0.240
+
+Short nets carry mostly via resistance, and their wires add little delay either way. The nets that set the delay of a stage are the ones of 10 um and more, so we weight by length over those and take 47.9 ohm and 0.220 fF per um for every signal wire, 48% more resistance and 27% more capacitance than the kit's default. The clock estimate keeps the M5 values (19.3 ohm and 0.172 fF per um), which read ``core_clk`` insertion delay 366.9 ps on full pass 4's tree against 354.2 ps extracted, 3.6% on the safe side. Global-route estimates keep the kit's per-layer values. The fit is judged by the global-route timing, whose worst paths should come within about 20 ps of the estimate after the tree.
 
 Timing budgets of the transmit pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,9 +5,6 @@ load_stage 3_place
 read_constraints $project_dir/constraints/tte.sdc
 set_parasitics
 
-# The kit estimates clock wires at 51 ohm/um where the M5 trunks have 19.
-set_wire_rc -clock -layer M5
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -64,6 +61,15 @@ foreach inst [macro_instances] {
                 $iterm disconnect
             }
         }
+    }
+}
+
+# The lane clock gates go on the lane leaves below. Left on the tree, the builder counted them as
+# macros and split core_clk's root into two trees, which cost one buffer stage of insertion delay
+# on every register in full pass 4.
+foreach inst [$block getInsts] {
+    if {[string match "u_tx_lane*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        [$inst findITerm CLK] disconnect
     }
 }
 

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(TTE_MODE)
 load_stage [dict get {func 4_2_lanes shift 4_3_hold_func} $mode]
 set_parasitics
-set_wire_rc -clock -layer M5
 
 # Port budgets count from the mean clock arrival, which exists only once the tree is built.
 # Hold is repaired in each mode with its own case analysis. The flow's SDC leaves scan_en free,
@@ -35,6 +34,9 @@ if {[llength $lane_gates] != 4} {
 }
 
 set max_wire_length 100
+# Slew and load keep a margin, since the estimate is fitted to the extraction on average only.
+set slew_margin 15
+set cap_margin 15
 
 # receive clocks in shift mode
 # In shift mode scan_clk reaches each receive lane's registers through its test mux and the lane's
@@ -161,7 +163,7 @@ if {$mode eq "func"} {
     # every net is bounded here to max_wire_length, where a wire on M2 or M3 costs about 50 ps
     # at SS.
     puts "electrical violations before repair: slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
-    timed repair_design -max_wire_length $max_wire_length
+    timed repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
     puts "electrical violations after repair: slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
     timed repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns \
         -max_utilization $place_max_utilization

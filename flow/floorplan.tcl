@@ -131,6 +131,78 @@ proc channel_blockage {left right} {
 channel_blockage [lindex $banks 0] [lindex $banks 1]
 channel_blockage [lindex $banks 2] [lindex $banks 3]
 
+# tag region
+# The tag logic spread 140 um along the lane band in full pass 4, and its decode nets crossed the
+# densest routing. Global placement keeps it in one square beside the tag table's pin face. The
+# square holds every cell on a path from one tag register to another, found by tracing the
+# netlist, at a density that leaves room for repair buffers. flow/place.tcl lifts the region
+# after global placement, so that repair and clock buffers can go anywhere.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL)} [$master getName]]}]
+}
+
+proc trace_cells {seeds direction max_fanout max_depth} {
+    set reached [dict create]
+    set front $seeds
+    for {set depth 0} {$depth < $max_depth && [llength $front]} {incr depth} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ne "SIGNAL"} continue
+                if {$direction eq "forward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $max_fanout} continue
+                foreach other [$net getITerms] {
+                    if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+                    set cell [$other getInst]
+                    if {[sequential $cell] || [dict exists $reached $cell]} continue
+                    dict set reached $cell 1
+                    lappend next $cell
+                }
+            }
+        }
+        set front $next
+    }
+    return $reached
+}
+
+# Sequential cells whose names match, with every cell on a path from one of them to another
+proc unit_cells {pattern} {
+    global row_height
+    set cells [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match $pattern [$inst getName]] && [sequential $inst] && ![[$inst getMaster] isBlock] ? $inst : [continue]}
+    }]
+    set fanin [trace_cells $cells backward 64 60]
+    dict for {inst _} [trace_cells $cells forward 64 60] {
+        if {[dict exists $fanin $inst]} {
+            lappend cells $inst
+        }
+    }
+    set area 0.0
+    foreach inst $cells {
+        set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * $row_height}]
+    }
+    return [list $cells $area]
+}
+
+proc unit_region {name cells x1 y1 x2 y2} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "region %s: %d cells in %.1f x %.1f um" $name [llength $cells] [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+lassign [unit_cells u_tags.*] tag_cells tag_area
+set tag_side [expr {sqrt($tag_area / $region_density)}]
+lassign [macro_box [lindex $tags 0]] tag_left
+set region_right [expr {$tag_left - $macro_halo}]
+set region_bottom [expr {$core_bottom + $lane_band / 2}]
+unit_region tag_logic $tag_cells [expr {$region_right - $tag_side}] $region_bottom $region_right [expr {$region_bottom + $tag_side}]
+
 # pins
 proc pin_names {pattern} {
     set names {}

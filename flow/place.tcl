@@ -12,6 +12,14 @@ global_connect
 
 # global placement
 timed global_placement -density $place_density
+
+# The tag region (flow/floorplan.tcl) only shapes global placement.
+foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
 save_stage 3_1_global_place
 
 # scan chains
@@ -32,8 +40,18 @@ foreach clock [all_clocks] {
         set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set location [list [expr {max($x, $core_left + 1.0)}] [expr {max($y, $core_bottom + 1.0)}]]
         insert_buffer -net $name -buffer_cell $clock_input_buffer -buffer_name ${name}_input \
-            -net_name ${name}_buffered -location [list [expr {max($x, $core_left + 1.0)}] [expr {max($y, $core_bottom + 1.0)}]]
+            -net_name ${name}_buffered -location $location
+        # The test mux goes beside its buffer as well. In full pass 4 placement left rx_lclk1's
+        # mux 57 um from its pin.
+        set buffer [lindex [lmap inst [$block getInsts] {expr {[string match ${name}_input* [$inst getName]] ? $inst : [continue]}}] 0]
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match *clock_mux.u_mux [$inst getName]]} {
+                $inst setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
+            }
+        }
     }
 }
 

@@ -60,6 +60,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# cell share of the placement regions, which leaves room for repair buffers
+set region_density 0.55
 
 # power grid
 set supply_pin_layer M7
@@ -89,12 +91,13 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set max_layer M7
 
-# ECO on the routed layout (flow/eco.tcl): threshold-voltage swaps only. The specification allows
-# 28% SLVT cells; the ECO stops one point short of it.
+# ECO on the routed layout (flow/eco.tcl). The specification allows 28% SLVT cells, and the ECO
+# stops one point short of it.
 set eco_setup_margin 5
+set eco_hold_margin 10
+set eco_slew_margin 10
+set eco_cap_margin 10
 set eco_slvt_share_limit 27
-# A probe on the placed database ran 590 repair iterations in 41 s on four threads; the bound
-# keeps the stage within about a quarter of an hour.
 set eco_max_iterations 10000
 
 # fill

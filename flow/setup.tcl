@@ -64,8 +64,8 @@ proc save_stage {name} {
 }
 
 proc set_parasitics {} {
-    global platform_dir
-    source $platform_dir/setRC.tcl
+    global platform_dir flow_dir
+    source $flow_dir/rc.tcl
     estimate_parasitics -placement
 }
 

@@ -24,3 +24,5 @@ probe-eco4,d07c071+eco,4_cts ECO code with placement parasitics and a 150 ps mar
 full-4-grt,d133512,5_1 global route (resistance-aware) after hold repair (-124.7 before),-194.8,-6467.8,10.3,0,,
 full-4-eco,3f352f2,5_3_eco with extracted parasitics (-323.4 and TNS -79932.8 before; 4667 swaps),-137.8,-10698.7,0.6,,,
 full-4,3f352f2,6_final make signoff (SS setup; worst hold of both modes and all corners is an output hold),-137.8,-10700,-19.0,0,0,
+probe-rc-free,3ecd0e9+wip,3_place of full pass 4's legalized placement with the fitted wire estimate (core_clk group; -545.8 and TNS -1960656.6 before repair with lane latency),-70.0,-56013.0,-6.3,,,26629
+probe-rc-region,3ecd0e9+wip,3_place with the tag region in global placement and the fitted wire estimate (core_clk group),-40.6,-39503.7,-8.1,,,

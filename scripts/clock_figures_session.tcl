@@ -55,10 +55,9 @@ set tree_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$ins
 # A partly annotated design would time its open nets as bare pins, so the SPEF must cover every
 # driven net. Tree dummy loads and unused gate outputs drive no net and need no entry.
 proc read_parasitics {} {
-    global parasitics spef platform_dir
+    global parasitics spef platform_dir flow_dir
     if {$parasitics eq "estimate"} {
-        source $platform_dir/setRC.tcl
-        set_wire_rc -clock -layer M5
+        source [file join $flow_dir rc.tcl]
         estimate_parasitics -placement
         return
     }
