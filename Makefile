@@ -91,20 +91,7 @@ $(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_3_eco
 
 # ---------------------------------------------------------------- hand-off views
 
-# One corner a session, so the fast model gets only fast delays.
-$(B)/views/tte_%.lib: flow/views.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/6_final.odb
-	$(call run_stage,views_$*,env TTE_CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl)
-
-HANDOFF := $(B)/handoff
-handoff: $(B)/6_final.gds $(B)/views/tte_slow.lib $(B)/views/tte_fast.lib
-	@mkdir -p $(HANDOFF)
-	cp $(B)/6_final.gds $(HANDOFF)/tte.gds
-	cp $(B)/6_final.lef $(HANDOFF)/tte.lef
-	cp $(B)/6_final.v $(HANDOFF)/tte.v
-	cp $(B)/6_final.spef $(HANDOFF)/tte.spef
-	cp $(B)/views/tte_slow.lib $(B)/views/tte_fast.lib $(HANDOFF)/
-	cp constraints/tte.sdc constraints/tte_func.sdc constraints/tte_shift.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)
+# The views, the hand-off folder and the timing model's check are in mk/handoff.mk.
 
 # ---------------------------------------------------------------- own checks, by topic
 

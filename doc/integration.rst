@@ -1,139 +1,287 @@
 Integration
 ===========
 
-The ``tte`` block is one of the chiplet's two PCIe-over-UniPro transport engines, and both are instances of this one hardened block. It sits between the PCIe transaction layer on its north edge and the UniPro PHY's four transmit and four receive lanes on its south edge. These notes are for the owners of the chiplet top and of the PHY. The ports and registers are specified in the Interface document, and the plan gives the derivations of the figures below.
+``tte`` is one of the chiplet's two PCIe-over-UniPro transport engines, and both are instances of this one hardened block. The PCIe transaction layer sits against its north edge and the UniPro PHY's four transmit and four receive lanes against its south edge. These notes are for the owners of the chiplet top and of the PHY. The ports and registers are specified in the Interface document, and the plan derives the budgets quoted here.
+
+Every measured figure below comes from full pass 4 (runs/full-4.rst), which ran the flow of commit 3f352f2 on the frozen RTL of commit 6dc18bb. The release run will replace them. The block is not signed off yet, and what is still open is listed at the end.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make handoff`` copies the views of the final database into ``build/tte/handoff``. The table lists them as full pass 4 delivered them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The routed block, macros included
-   * - LEF
-     - Outline, pins and obstructions, with the supply pins on M7. Nothing of the block's own is routed above M7
-   * - Liberty
-     - Timing model at SS, TT and FF, one corner per file. It is written without the drivers and loads of our own SDC, so the top's own drivers and loads apply
-   * - Netlist
-     - The final Verilog netlist, with the scan ports
-   * - SPEF
-     - Parasitics at each corner, for flat timing of the top with our netlist
-   * - SDC
-     - One file for ``func`` and one for ``shift``
-   * - Lane report
-     - Each transmit lane's data-to-clock spread and each receive lane's capture slack, from extracted timing at SS and FF
+   * - ``tte.gds``
+     - The routed block after fill, macros included
+   * - ``tte.lef``
+     - Outline, signal pins, the M7 supply straps and obstructions on M1 to M7
+   * - ``tte.v``
+     - Final netlist with the scan ports
+   * - ``tte.spef``
+     - Parasitics of the routed block from one OpenRCX extraction, read at every corner
+   * - ``tte_slow.lib``, ``tte_fast.lib``
+     - Timing model at SS and at FF, functional mode only
+   * - ``tte.sdc``, ``tte_func.sdc``, ``tte_shift.sdc``
+     - Constraints by clock and interface, and the two mode files that read them
+   * - doc/lane_report.rst
+     - Each transmit lane's data-to-clock offsets and each receive lane's capture slack at SS and FF
 
-The top is timed against our Liberty, which leaves out the paths inside the block. Flat timing of the top should read our netlist and SPEF once per corner.
+The lane report stays in doc/. The mode files read ``constraints/tte.sdc`` relative to the working directory, and ``tte.sdc`` reads ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they are read from the repository's root in a session that has the sign-off tools installed.
+
+Pins
+----
+
+The die is 266.38 x 179.01 um and the core 262.06 x 174.69 um, with the long edges north and south. Every signal pin is a 0.024 x 0.4 um shape on the die edge, placed by ``flow/floorplan.tcl`` in list order, evenly spread over its span. The east edge has no pins. Positions in the table are pin centres along the edge, from the west end for north and south and from the south end for west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 54 14 14
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Span, um
+     - Count
+   * - North
+     - M5
+     - ``tlp_in_valid``, ``tlp_in_ready``, ``tlp_in_sop``, ``tlp_in_eop``, ``tlp_in_hdr[0]`` to ``[127]``, ``tlp_in_data[0]`` to ``[127]``, ``tlp_in_np_ok``, ``tlp_in_cpl_ok``
+     - 2.41 to 132.92
+     - 262
+   * - North
+     - M5
+     - ``tlp_out_valid``, ``tlp_out_ready``, ``tlp_out_sop``, ``tlp_out_eop``, ``tlp_out_hdr[0]`` to ``[127]``, ``tlp_out_data[0]`` to ``[127]``, ``tlp_out_np_ok``
+     - 133.45 to 263.96
+     - 261
+   * - South, lane N
+     - M5
+     - ``tx_laneN_data[0]`` to ``[15]``, ``tx_lclkN``, ``tx_laneN_data[16]`` to ``[31]``, ``tx_laneN_valid``, then ``rx_laneN_data[0]`` to ``[15]``, ``rx_lclkN``, ``rx_laneN_data[16]`` to ``[31]``, ``rx_laneN_valid``, ``rx_laneN_rst_n``
+     - 65.5 each, lane 0 from 2.65
+     - 69 a lane
+   * - West, low
+     - M4
+     - ``scan_out[15]`` to ``[0]``, ``scan_in[15]`` to ``[0]``, ``scan_en``, ``test_mode``, ``core_clk``, ``core_rst_n``, ``ring_rst_n``, ``ring_clk``, ``scan_clk``
+     - 29.20 to 92.80
+     - 39
+   * - West, high
+     - M4
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``[15]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[15]``
+     - 163.98 to 175.69
+     - 34
+
+The north and south buses start with bit 0 at their west end, so the north pins follow the transaction layer's bit order, at a pitch of about 0.5 um. On the west edge the ring buses start with bit 0 at their south end and the scan buses with bit 15. The lanes lie west to east in the order 0 to 3. The lane clocks sit between bits 15 and 16 of their lanes, at 17.82, 83.34, 148.86 and 214.38 um for ``tx_lclk0`` to ``tx_lclk3`` and at 50.12, 115.64, 181.16 and 246.64 um for ``rx_lclk0`` to ``rx_lclk3``. ``core_clk`` enters at 86.08 um, near mid-height.
+
+The supply pins are 24 ``VDD`` and 25 ``VSS`` straps on M7, 0.544 um wide and running the full height of the die, one pair every 10.8 um. No signal or supply of the block lies above M7.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 18 20 16 46
 
    * - Clock
-     - Pin
+     - Frequency
+     - Uncertainty, setup / hold
      - What the top or the PHY provides
    * - ``core_clk``
-     - West, mid-height, M6
-     - 1.1 GHz from the chiplet PLL, with at most 30 ps peak-to-peak period jitter at our pin
+     - 1.1 GHz (909 ps)
+     - 30 / 8 ps
+     - The chiplet PLL's clock, with no more than 30 ps of peak-to-peak period jitter at our pin
+   * - ``tx_lclk0`` to ``tx_lclk3``
+     - As ``core_clk``
+     - 8 / 8 ps
+     - Outputs. The top routes each with its lane's bits to the PHY
    * - ``rx_lclk0`` to ``rx_lclk3``
-     - South, centred in each receive lane
-     - 1.1 GHz within 300 ppm from the PHY, one per receive lane, asynchronous to each other and to ``core_clk``
+     - 1.1 GHz within 300 ppm (908.8 ps)
+     - 30 / 8 ps
+     - One from the PHY with each receive lane, asynchronous to each other and to ``core_clk``
    * - ``ring_clk``
-     - West
-     - 200 MHz, asynchronous to ``core_clk``
+     - 200 MHz
+     - 100 / 8 ps
+     - The register ring's clock, asynchronous to ``core_clk``
    * - ``scan_clk``
-     - West
-     - 100 MHz, in scan shift only
+     - 100 MHz
+     - 300 / 8 ps
+     - The tester's shift clock, in scan shift only
 
-The 30 ps on ``core_clk`` is a peak-to-peak figure at a bit-error rate of 1e-12, which allows 2.14 ps RMS for all random terms in quadrature. Our own tree is allocated 0.63 ps RMS, which leaves 2.05 ps RMS for the PLL, its reference and the chip-level distribution together.
+The plan's section "Setup and hold uncertainty" shares the 30 ps of ``core_clk`` out between the PLL, the chip-level distribution and our tree.
 
 Balancing core_clk
 ~~~~~~~~~~~~~~~~~~
 
-Our registers see ``core_clk`` up to 350 ps after our pin at SS, with up to 80 ps of skew among them. The port budgets on ``tlp_*`` (410 ps outside the block, in and out) count from the mean clock arrival at our registers. The top must therefore balance the transaction layer's registers and the PHY's ``core_clk`` domain to our pin plus this insertion delay. Every picosecond of imbalance comes out of the setup margin on one side of the interface and the hold margin on the other.
+The specification caps our ``core_clk`` insertion delay at 350 ps at SS, and the top balances the transaction layer's registers and the PHY's ``core_clk`` domain to our pin plus that figure. In full pass 4 our registers see the rising edge 303.8 to 354.2 ps after our pin at SS, from the extracted layout with the SDC's derates (runs/full-4_clock_figures.txt). The latest arrival misses the cap by 4.2 ps, and the skew is 50.5 ps. The top should plan with 354.2 ps until the release run replaces it.
 
-The clock tree has not yet been built on the full design, so the insertion delay and skew are still to be measured.
+The PCIe budgets count from the mean clock arrival at our 1,218 ``core_clk`` port registers rather than from our pin, so that mean is the point to which the transaction layer's registers are balanced. In full pass 4 it was 302.4 ps at SS, 235.6 ps at TT and 200.7 ps at FF, and no port register was more than 21.6 ps from it, against the bound of 45.45 ps in sign-off's clocks check. Every picosecond of imbalance comes off the setup margin on one side of the interface and the hold margin on the other.
+
+The Liberty model gives the clock tree path of ``core_clk`` as 268.0 to 327.7 ps for a rising edge at SS and 175.5 to 224.1 ps at FF. These are lower than the measured figures, and we have not yet traced why, so the top should not balance to them.
 
 Forwarded transmit clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tx_lclkN`` leaves with transmit lane N and has the frequency of ``core_clk``. Data and valid of lane N change within 25 ps of rising ``tx_lclkN`` at our pins, early and late, at SS and at FF, and are meant to be captured by the PHY on the next rising edge. The four lane clocks leave within 60 ps of each other, and no lane pin is more than 480 ps from our ``core_clk`` pin. The route from our pins to the PHY must keep each lane's bits matched to its clock, and the PHY sets its deskew range from the spreads in the lane report. Writing 1 to ``CONTROL`` bit 1 stops all four clocks while the lanes are idle.
+Each ``tx_lclkN`` is launched by the same ``core_clk`` edge as its lane's data and valid, through a clock gate and output buffer that match the lane's launch flops. At our pins, data and valid must change within 25 ps of rising ``tx_lclkN``, early and late, at SS and FF, and the PHY captures them on the next rising edge. The four lane clocks must leave within 60 ps of each other, and no lane clock pin may be more than 480 ps from our ``core_clk`` pin. In full pass 4 the lane clocks left 427.5 to 445.4 ps after ``core_clk``, 17.9 ps apart, but the lanes' data spread over 42.5 to 71.4 ps at SS, so every lane misses the window at SS and lanes 0, 2 and 3 miss it at FF. The lane report gives each pin's offset, and the PHY sets its deskew range from it. The top keeps each lane's bits matched to its clock from our pins to the PHY. Setting ``CONTROL`` bit 1 stops all four clocks in idle lane cycles.
 
-Receive lanes
-~~~~~~~~~~~~~
+Receive clocks
+~~~~~~~~~~~~~~
 
-At our pins, receive data and valid of lane N must change between 100 and 450 ps after rising ``rx_lclkN``, and are captured on the next rising edge. This window includes the PHY's launch and its route to our pins. Inside the block each lane clock has 150 ps or less of insertion delay and 25 ps or less of skew, and the lane report gives each lane's capture slack.
+At our pins, each receive lane's data and valid must change 100 to 450 ps after rising ``rx_lclkN``. We capture them on the next rising edge. The window includes the PHY's launch and the top's route. Inside the block each lane clock drives only its lane's capture flops and FIFO write side, with an insertion delay of at most 150 ps and at most 25 ps of skew. Full pass 4 measured 132.2 to 160.4 ps and 2.7 to 5.1 ps, with ``rx_lclk1`` 10.4 ps over. Every receive lane captures at both corners, with 98.5 ps or more of setup slack and 110.5 ps or more of hold slack. Each ``rx_lclkN`` must run during a core reset, and during its own lane reset.
 
-IR drop
--------
+Port budgets
+------------
 
-The block holds its static drop within 3% of the supply on each rail, measured from its own M7 supply pins inward. It draws 24 mW in its eight macros at full rate, plus its standard cells.
+The budgets are the SDC's, and the locked limits hold the same figures. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. A budget is the time that the outside takes, at SS and FF alike.
 
-The block's total power and its drop have not been measured yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 28 34
 
-The top's grid adds its own drop between its supply sources and our pins, and the two add up at every cell. Because the block's share is the whole 3%, the top must hold its own drop to our pins within the chip's allowance less 3%, state that share in its own limits, and check the sum itself, since sign-off does not compare the levels' budgets. Our supply pins are M7 straps, which the top's grid reaches from the layers above.
+   * - Mode
+     - Ports
+     - Reference
+     - Outside the block, min / max
+   * - func
+     - ``tlp_*`` inputs
+     - ``core_clk``, mean arrival at our registers
+     - 0 / 410 ps input delay
+   * - func
+     - ``tlp_*`` outputs
+     - ``core_clk``, mean arrival
+     - 0 / 410 ps output delay
+   * - func
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``, mean arrival
+     - 0 / 2.0 ns input and output delay
+   * - func
+     - ``tx_laneN_data``, ``tx_laneN_valid``
+     - Rising ``tx_lclkN`` at its pin, the same edge
+     - Output delay 25 ps for hold and -25 ps for setup, multicycle 0 for setup and -1 for hold
+   * - func
+     - ``rx_laneN_data``, ``rx_laneN_valid``
+     - Rising ``rx_lclkN`` at its pin
+     - 100 / 450 ps input delay
+   * - func
+     - ``scan_in[i]``, ``scan_out[i]``
+     - Mean arrival of chain i's clock
+     - 0 / 410 ps, because the chains' end flops also serve functional logic
+   * - func
+     - ``core_rst_n``, ``ring_rst_n``, ``rx_laneN_rst_n``
+     - None
+     - At most 900 ps to the synchronizers, no hold check
+   * - shift
+     - Every port but the clocks, the resets, ``test_mode`` and ``scan_en``, so ``tx_lclkN`` too
+     - ``scan_clk``, mean arrival
+     - 0 / 3.0 ns input and output delay
+
+``test_mode`` and ``scan_en`` are held at 0 in ``func`` and at 1 in ``shift`` by case analysis, and the resets are untimed in ``shift``, where they are held inactive.
 
 Resets
 ------
 
-Every reset must be asserted at power-up. Each receive lane reset must overlap the core reset there, because that is how the lane's FIFO write pointer gets a known value. ``core_rst_n`` must stay low for at least 20 ns with ``core_clk``, ``ring_clk`` and every ``rx_lclkN`` running, ``ring_rst_n`` for 20 ns with ``ring_clk`` and ``core_clk`` running, and ``rx_laneN_rst_n`` for 8 cycles of its lane clock with ``core_clk`` running. Resets may be released in any order.
+Each reset asserts asynchronously and is released through a two-flop synchronizer on its own clock, so it ends for the block on the second edge of that clock after the pin rises. Every reset must be asserted at power-up, and each lane reset must overlap the core reset there, which is how the lane's FIFO write pointer gets a known value. Resets may be released in any order. The Interface document, section "Resets", is the specification.
 
-After a core reset the block refuses reads (``tlp_in_np_ok`` low) for two completion timeout periods, about 93 us with the reset value of ``TIMEOUT``, and the far end must answer every read within that time. A core reset or a lane reset also starts a link reset with the far end. The Interface document gives each reset's behaviour in its section "Resets".
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Reset
+     - Minimum low time
+     - A reset of this domain alone
+   * - ``core_rst_n``
+     - 20 ns, with ``core_clk``, ``ring_clk`` and every ``rx_lclkN`` running
+     - ``tlp_in_ready``, ``tlp_in_np_ok``, ``tlp_in_cpl_ok`` and ``tlp_out_valid`` fall at once. The lanes go idle from the second ``core_clk`` edge and the receive lanes drop what arrives. Ring accesses are answered with error. After release ``tlp_in_ready`` rises within two to eight cycles, an alignment beat goes out and a link reset starts, and reads stay refused for two timeout periods (about 93 us at the reset value of ``TIMEOUT``)
+   * - ``ring_rst_n``
+     - 20 ns, with ``ring_clk`` and ``core_clk`` running
+     - Clears the ring slice only. ``ring_out_valid`` stays low, and an access in flight is lost without a response. The core's registers keep their values. The ring master starts no frame before the third ``ring_clk`` edge after release
+   * - ``rx_laneN_rst_n``
+     - 8 cycles of ``rx_lclkN``, with ``core_clk`` running
+     - Stops lane N's writes and freezes its FIFO write pointer. The core flushes all four lane FIFOs, realigns on the next alignment beat and starts a link reset
+
+In scan shift every reset is held inactive by ``test_mode``.
 
 Scan
 ----
 
-In scan shift the top drives ``test_mode`` and ``scan_en`` to 1 and runs ``scan_clk``, which the clock mux at each root passes to every domain. In functional mode both must be 0. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain.
+In scan shift the top drives ``test_mode`` and ``scan_en`` to 1 and runs ``scan_clk``, which the test clock mux at each clock root passes to every domain. In functional mode both must be 0. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, no chain crosses a clock domain, and the reset synchronizers are on no chain. The lengths below were stitched by location after placement (``flow/scan.tcl``) and read from ``build/tte/reports/scan_chains.txt`` of full pass 4. ``make scan-shift`` shifted a pattern through all 16 chains of the final netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Domain
+     - Flops in each chain
    * - 0 to 10
      - ``core_clk``
+     - 1,989 or 1,990
    * - 11 to 14
-     - ``rx_lclk0`` to ``rx_lclk3``, one chain each
+     - ``rx_lclk0`` to ``rx_lclk3``, one each
+     - 307
    * - 15
      - ``ring_clk``
+     - 88
 
-The scan ports are timed 0 to 3.0 ns against ``scan_clk`` in ``shift``. Reset synchronizers are not on any chain.
+A full load takes 1,990 ``scan_clk`` cycles, 19.9 us at 100 MHz.
 
-After stitching on the first placement, chains 0 to 10 hold 1,860 or 1,861 flops each, chains 11 to 14 hold 307 each and chain 15 holds 88.
-
-Pins
-----
+Power and IR drop
+-----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 66
+   :widths: 30 20 50
 
-   * - Edge
-     - Layer
-     - Pins
-   * - North, west half
-     - M5
-     - ``tlp_in_*``, in the transaction layer's bit order
-   * - North, east half
-     - M5
-     - ``tlp_out_*``, in the same order
-   * - South
-     - M5
-     - Lanes 0 to 3 from west to east, one quarter each. In each quarter the transmit lane is in the west part and the receive lane in the east part, with each lane clock centred in its bits
-   * - West
-     - M4, ``core_clk`` on M6
-     - Clocks, resets, ring ports and test ports
-   * - Supply
-     - M7
-     - ``VDD`` and ``VSS`` straps across the block
+   * - Figure
+     - Full pass 4
+     - Source and limit
+   * - Power on the testbench's workload, TT
+     - 140.04 mW (estimate)
+     - Sign-off's power check with the final netlist and parasitics. No limit is set
+   * - Static IR drop, ``VSS``
+     - 0.99% (6.92 mV)
+     - Sign-off's ir check, at most 3% by the locked limits
+   * - Static IR drop, ``VDD``
+     - 0.985% (6.89 mV)
+     - As for ``VSS``
 
-The die is 261.5 x 175.8 um and the core 257.2 x 171.45 um, long edges north and south, as set from the first synthesis.
+Both drops are taken at the workload's power against the TT supply of 0.7 V, with ideal supplies on our M7 straps, and both peak at the upper staging macro near the west edge. Sign-off marks power and IR drop as estimates, because the macros' power is only what their Liberty and the specification's figures (4 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` at full rate) state.
+
+The 3% is the block's own share, from its M7 pins inward. The top's grid adds its own drop between the supply sources and our pins, and the two add at every cell. So the top must keep its own drop to our pins within the chip's allowance less 3%, state that share in its own limits and check the sum, because sign-off checks each level against its own share only.
+
+Timing model and lane report
+----------------------------
+
+The Liberty models are written by ``flow/views.tcl`` from the final database and its SPEF in functional mode, one corner a session, so ``tte_slow.lib`` holds only SS delays and ``tte_fast.lib`` only FF delays. There is no TT model, and scan shift has no model. ``write_timing_model`` keeps only each output's latest delay, which would hide hold at the top, so each corner also has an early model (``tte_slow_early.lib``, ``tte_fast_early.lib``) with the earliest arrivals, to be read with ``read_liberty -min``. The models are written without our SDC's driving cells and output loads and without OCV derates, so the top's own drivers, loads and derates apply. ``tx_lclk0`` to ``tx_lclk3`` are plain outputs timed from ``core_clk``. No port arc passes through a macro, so the models do not rest on the macros' typical-only view.
+
+``make model-check`` reads the models back in OpenSTA with our port constraints and compares each port group's worst setup and hold slack with the extracted block's, within 6 ps, at SS and FF. The transmit lanes differ from flat timing by the part of the ``core_clk`` tree that a lane's data and its forwarded clock share, which only flat timing credits (up to 13.6 ps at SS in full pass 4). The model is therefore pessimistic for the lane window, and the PHY team should take the window from the lane report.
+
+The lane report (doc/lane_report.rst) is generated by ``make lane-report-doc`` from the extracted timing at SS and FF. For each transmit lane it gives the data-to-clock offsets of every data and valid pin against ``tx_lclkN`` at our pins, for rising and falling data, the earliest and latest pin, and the spread. For each receive lane it gives the capture slacks against the 100 to 450 ps window, and the range in which the lane's data may change. Its section "Reading a deskew range" shows how the PHY team reads its deskew range from the offsets. The current report is from full pass 4, and the release run will regenerate it.
+
+Open items
+----------
+
+The block is not signed off. ``make signoff`` on full pass 4 ended in SIGNOFF FAIL, and sign-off has not run again with the current pending list (signoff/pending). These classes are open, each with its full pass 4 figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Class
+     - Full pass 4
+   * - Setup at SS, functional mode
+     - -137.8 ps on 254 of 47,280 endpoints, in the tag table. TT and FF pass
+   * - Transmit lane window
+     - Every lane misses at SS (worst hold -19.0 ps and setup -18.4 ps, lane 2), and lanes 0, 2 and 3 at FF (worst hold -6.4 ps)
+   * - Shift-mode output hold at FF
+     - ``scan_out[15]`` -7.9 ps
+   * - Clock insertion delay at SS
+     - ``core_clk`` 354.2 ps against 350, ``rx_lclk1`` 160.4 ps against 150
+   * - Slew and load
+     - 3,675 pins over the slew limit at SS (worst 0.878 ns, on the scan enables of lane 3's launch flops) and 9 pins over their load limit
+   * - Clock-figure check
+     - ``make test-clock-figures`` no longer names its ``tx_lclk3`` fault on this layout
+   * - Antennas
+     - Not checked, because the kit's technology LEF has no antenna rules and the platform has no diode cell
+
+Besides these, the power and IR-drop figures and every timing figure that rests on a macro path are estimates, since the macros have typical-only views.

@@ -82,12 +82,31 @@ foreach lane {0 1 2 3} {
         }
         set late_offset [expr {[dict get $late data_arrival_time] - $clock_early - [dict get $late crpr]}]
         set early_offset [expr {[dict get $early data_arrival_time] - $clock_late - [dict get $early crpr]}]
+
+        # the same offsets for rising and for falling data alone
+        set edge_offsets {}
+        foreach edge {rise fall} {
+            set edge_late [check_fields [list -${edge}_to [get_ports $name] -path_delay max] $transmit_fields]
+            set edge_early [check_fields [list -${edge}_to [get_ports $name] -path_delay min] $transmit_fields]
+            if {![dict size $edge_late] || ![dict size $edge_early]} {
+                set problem "no $edge setup or hold check"
+                break
+            }
+            lappend edge_offsets [expr {[dict get $edge_early data_arrival_time] - $clock_late - [dict get $edge_early crpr]}]
+            lappend edge_offsets [expr {[dict get $edge_late data_arrival_time] - $clock_early - [dict get $edge_late crpr]}]
+        }
+        if {$problem ne ""} {
+            lappend failures "$name $problem"
+            lappend rows [format "  %-22s %s" $name $problem]
+            continue
+        }
+
         lappend late_offsets $late_offset
         lappend early_offsets $early_offset
         lappend setup_slacks [dict get $late slack]
         lappend hold_slacks [dict get $early slack]
-        lappend rows [format "  %-22s %9.1f %9.1f %9.1f %9.1f" $name $early_offset $late_offset \
-            [dict get $early slack] [dict get $late slack]]
+        lappend rows [format "  %-22s %9.1f %9.1f %9.1f %9.1f %11.1f %11.1f %11.1f %11.1f" $name $early_offset $late_offset \
+            [dict get $early slack] [dict get $late slack] {*}$edge_offsets]
     }
     set worst_hold [expr {[llength $hold_slacks] ? [tcl::mathfunc::min {*}$hold_slacks] : ""}]
     set worst_setup [expr {[llength $setup_slacks] ? [tcl::mathfunc::min {*}$setup_slacks] : ""}]
@@ -100,7 +119,8 @@ foreach lane {0 1 2 3} {
     lappend summary [format "  tx %d  %9s %9s %9s %9s %9s  %s" $lane [clean $earliest] [clean $latest] \
         [clean [expr {$earliest eq "" ? "" : $latest - $earliest}]] [clean $worst_hold] [clean $worst_setup] [expr {$met ? "pass" : "FAIL"}]]
     lappend details "transmit lane $lane at $corner_name, against $clock (pin arrival [clean $clock_early] to [clean $clock_late] ps)"
-    lappend details [format "  %-22s %9s %9s %9s %9s" pin early late hold setup]
+    lappend details [format "  %-22s %9s %9s %9s %9s %11s %11s %11s %11s" pin early late hold setup \
+        early_rise late_rise early_fall late_fall]
     lappend details {*}$rows ""
 }
 
@@ -156,6 +176,7 @@ set explanation {
 Transmit: early and late are the offsets of data and valid from tx_lclk at the pins (ps, data
 minus clock, earliest and latest over the lane's pins). The window is +-25 ps less the SDC's
 same-edge uncertainty, and a lane passes when every pin's hold and setup slack is positive.
+A pin's early_rise to late_fall columns give its offsets for rising and for falling data alone.
 Receive: hold and setup are the capture slacks of the lane's inputs. From and to bound when data
 may change after rising rx_lclk at the pins and still be captured on the next edge; the
 specification's 100 to 450 ps must lie inside. Span is late less early, or to less from.
