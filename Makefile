@@ -82,8 +82,12 @@ $(B)/5_route.odb: flow/route.tcl $(FLOW) $(SDC) $(B)/4_cts.odb
 $(B)/5_route.spef: flow/extract.tcl $(FLOW) $(B)/5_route.odb
 	$(call run_stage,5_2_extract,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/extract.tcl)
 
-$(B)/5_3_eco.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/5_route.odb $(B)/5_route.spef
-	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+$(B)/5_3_eco_shift.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_shift.sdc $(B)/5_route.odb $(B)/5_route.spef
+	$(call run_stage,5_3_eco_shift,env TTE_MODE=shift $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
+	@grep -E "^(worst slack|tns|ECO)" $(LOGS)/5_3_eco_shift.log
+
+$(B)/5_3_eco.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/5_3_eco_shift.odb $(B)/5_route.spef
+	$(call run_stage,5_3_eco,env TTE_MODE=func $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
 	@grep -E "^(worst slack|tns|SLVT share|ECO)" $(LOGS)/5_3_eco.log
 
 $(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_3_eco.odb
@@ -162,7 +166,7 @@ model:
 
 # The whole sign-off: the flow to GDS, the hand-off views, every check of signoff and the
 # project's own checks. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-OWN_CHECKS ?= check-floorplan scan-shift xcheck clock-figures cell-mix lane-report
+OWN_CHECKS ?= check-floorplan scan-shift xcheck clock-figures cell-mix lane-report model-check
 SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks
 own-checks:

@@ -48,11 +48,17 @@ lane-report:
 	exit $$status
 
 # Each check must fail on constraints or a database with known faults, and name every fault.
+# A fault whose query finds nothing only warns, and the figure that it should break then passes
+# as it was, so such a warning fails the test.
 test-clock-figures:
 	@mkdir -p $(CLOCK_CASE)
-	@if $(TIMING_SESSION) SDC=tests/cases/clock_figures_faults.sdc CORNER=slow REPORT=$(CLOCK_CASE)/clock_figures.txt \
-		$(CLOCK_OPENROAD) scripts/clock_figures.tcl > $(CLOCK_CASE)/clock_figures.log 2>&1; then \
-		echo "clock_figures passed faulty constraints"; exit 1; fi
+	@$(TIMING_SESSION) SDC=tests/cases/clock_figures_faults.sdc CORNER=slow REPORT=$(CLOCK_CASE)/clock_figures.txt \
+		$(CLOCK_OPENROAD) scripts/clock_figures.tcl > $(CLOCK_CASE)/clock_figures.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+		echo "clock_figures ended with status $$status on faulty constraints, not with failed figures"; \
+		grep -E "^(FAIL|Error)" $(CLOCK_CASE)/clock_figures.log || tail -n 20 $(CLOCK_CASE)/clock_figures.log; exit 1; fi
+	@if grep -E "^\[WARNING STA-[0-9]+\] .* not found" $(CLOCK_CASE)/clock_figures.log; then \
+		echo "a fault of tests/cases/clock_figures_faults.sdc finds nothing"; exit 1; fi
 	@for item in "rx_lclk2" "core_clk port to tx_lclk3" "tx_lclk0-3 spread"; do \
 		grep -q "^FAIL $$item" $(CLOCK_CASE)/clock_figures.log \
 		|| { echo "clock_figures missed $$item"; tail -n 20 $(CLOCK_CASE)/clock_figures.log; exit 1; }; done

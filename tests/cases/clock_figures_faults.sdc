@@ -1,8 +1,17 @@
-# Functional constraints of tte with two faults that the clock figures must report: rx_lclk2
-# held still, so it reaches no register, and the buffer that drives tx_lclk3 eight times slower
+# Functional constraints of tte with two faults that the clock figures must report
 source constraints/tte_func.sdc
 
+# rx_lclk2 held still
 set_case_analysis 0 [get_ports rx_lclk2]
 
-set lane_clock_driver [get_cells -of_objects [get_pins -of_objects [get_nets tx_lclk3] -filter "direction == output"]]
-set_timing_derate -late 8.0 -cell_delay $lane_clock_driver
+# slow forwarded clock of lane 3
+# Every cell from the lane's clock gate to the tx_lclk3 pin is made eight times slower on the late
+# edge, so the pin lands hundreds of ps past 480 whatever the tree above the gate takes. The branch
+# is found from the port, because the flow gives the port's net a name of its own and a search by
+# the port's name finds no net.
+set lane_gate [get_cells -filter "ref_name =~ ICG*" [get_fanin -to [get_ports tx_lclk3] -flat -only_cells]]
+if {[llength $lane_gate] != 1} {
+    error "tx_lclk3 is not behind exactly one clock gate"
+}
+set lane_branch [get_fanout -from [get_pins -of_objects $lane_gate -filter "direction == output"] -flat -only_cells]
+set_timing_derate -late 8.0 -cell_delay [get_cells -filter "is_hierarchical == 0" $lane_branch]
