@@ -1,171 +1,205 @@
-# ECO on the routed tte: threshold-voltage swaps against extracted parasitics
-#
-# ASAP7's LVT, RVT and SLVT cells share their footprint and pins, and differ only in the
-# threshold layers, so a swap needs neither placement nor routing. Setup misses that the routed
-# layout shows are repaired this way, within the SLVT share that the specification allows.
+# Timing ECO on the routed tte against its extracted parasitics
+# Shift mode runs first and only repairs hold. Its touched nets are listed, and the functional
+# session repairs the rest and routes them all.
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 5_route
+set mode $::env(TTE_MODE)
+load_stage [dict get {shift 5_route func 5_3_eco_shift} $mode]
 set ::clock_tree_built 1
-read_constraints $project_dir/constraints/tte_func.sdc
+read_constraints $project_dir/constraints/tte_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Nets that the repair changes are estimated from placement with the fitted wire RC, and every
+# other net keeps its extracted parasitics. The global routes that the router rebuilds from a
+# routed database miss some pins, and the resizer stopped on them (RSZ-0074 as the source of
+# parasitics, GRT-0703 in setup repair), so the repair runs before incremental routing starts.
+set_parasitics
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_route.spef
 }
 # As in routing, the lane window was set with SS alone (flow/lanes.tcl) and is left as it is.
-set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
+if {$mode eq "func"} {
+    set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
+}
+
+set block [ord::get_db_block]
 
 proc standard_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} {
-            continue
+        if {![$master isBlock] && [$master getType] eq "CORE"} {
+            lappend cells $inst
         }
-        lappend cells $inst
     }
     return $cells
 }
 
 proc slvt_share {} {
     set cells [standard_cells]
-    set slvt 0
-    foreach inst $cells {
-        if {[string match *_SL [[$inst getMaster] getName]]} {
-            incr slvt
-        }
-    }
+    set slvt [llength [lsearch -all -glob [lmap inst $cells {[$inst getMaster] getName}] *_SL]]
     return [expr {100.0 * $slvt / [llength $cells]}]
 }
 
-proc footprint {} {
-    set shape {}
+proc cell_shape {inst} {
+    return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc cell_shapes {} {
+    set shapes {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        dict set shape [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight]]
+        dict set shapes [$inst getName] [cell_shape $inst]
     }
-    return $shape
+    return $shapes
 }
 
-set before [footprint]
-set hold_before {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20000 -endpoint_path_count 1] {
-    dict set hold_before [get_full_name [get_property $path endpoint]] 1
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-puts [format "SLVT share before %.2f%%" [slvt_share]]
-
-# The swaps are made here cell by cell with odb's swapMaster, which the timing engine follows.
-# The resizer's own setup repair (repair_timing -sequence vt_swap) crashed on the routed database
-# of full pass 3 (segmentation fault in grt::GlobalRouter::addDirtyNet, from its swapMaster
-# callback), while swapMaster called from Tcl in a session like this one did not.
-#
-# Each round takes the worst eco_path_count paths that miss eco_setup_margin, and puts every cell
-# of their data path that has an SLVT twin on it, worst path first, until the SLVT share would
-# pass the limit. Clock cells, frozen cells (the lane window) and macros are left alone. The rounds
-# end when no path misses, nothing was swapped, or eco_rounds have run.
-set eco_path_count 4000
-set eco_rounds 6
-set db [ord::get_db]
-set block [ord::get_db_block]
-set standard_count [llength [standard_cells]]
-set slvt_count [expr {int(round([slvt_share] * $standard_count / 100.0))}]
-set slvt_allowed [expr {int(floor($eco_slvt_share_limit * $standard_count / 100.0))}]
-
-proc slvt_twin {master} {
-    global db
-    if {![regsub {_(L|R)$} [$master getName] {_SL} name]} {
-        return NULL
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
     }
-    return [$db findMaster $name]
+    return $pins
 }
 
-proc swappable {inst} {
-    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-        return 0
+proc electrical_counts {} {
+    return "slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
+}
+
+proc report_stage {label} {
+    puts "== $label"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    puts "electrical violations $label: [electrical_counts]"
+    puts [format "SLVT share %s %.2f%%" $label [slvt_share]]
+}
+
+set before [cell_shapes]
+set pins_before [net_pins]
+report_stage "before the ECO"
+
+# repair
+# The lane gates are frozen with the window but have a gated enable that hold repair may buffer
+# (flow/route.tcl).
+set lane_gates {}
+foreach inst [$block getInsts] {
+    if {[string match "u_tx_lane*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend lane_gates $inst
     }
+}
+if {$mode eq "func"} {
+    timed repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    report_stage "after slew and load repair"
+    timed repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+        -max_utilization $place_max_utilization -max_iterations $eco_max_iterations
+    report_stage "after setup repair"
+}
+timed repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization
+report_stage "after hold repair"
+foreach inst $lane_gates {
+    $inst setDoNotTouch 1
+}
+
+# legalization
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set locked {}
+dict for {name shape} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [cell_shape $inst] eq $shape} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+timed detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, or that reach a new, moved or resized cell, lose their wires and are
+# routed again. The router learns of them by reconnecting one of their pins once incremental
+# routing has started.
+set touched {}
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_shape $inst]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 0
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
         }
     }
-    return 1
 }
-
-set swapped {}
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count $eco_path_count \
-        -endpoint_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
-        puts "ECO round $round: no path misses $eco_setup_margin ps"
+global_connect
+set listed $build_dir/5_3_eco_shift_nets.txt
+if {$mode eq "shift"} {
+    set channel [open $listed w]
+    puts $channel [join [dict keys $touched] \n]
+    close $channel
+    dict for {name _} $touched {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: [dict size $touched] nets to route again"
+    save_stage 5_3_eco_shift
+    exit
+}
+set channel [open $listed]
+foreach name [split [string trim [read $channel]] \n] {
+    if {$name ne "" && [$block findNet $name] ne "NULL"} {
+        dict set touched $name 1
+    }
+}
+close $channel
+timed global_route -start_incremental -allow_congestion
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+puts "ECO: [dict size $touched] nets to route again"
+timed global_route -end_incremental -allow_congestion
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
+# touch, beside one that it did. That net loses its wires too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {timed detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
         break
     }
-    set count 0
-    set full 0
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || ![swappable $inst]} continue
-            set twin [slvt_twin [$inst getMaster]]
-            if {$twin eq "NULL"} continue
-            if {$slvt_count >= $slvt_allowed} {
-                set full 1
-                break
-            }
-            dict set swapped [$inst getName] [[$inst getMaster] getName]
-            $inst swapMaster $twin
-            incr slvt_count
-            incr count
-        }
-        if {$full} break
+    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+        flow_error "detailed routing stopped: $message"
     }
-    puts [format "ECO round %d: %d paths miss, worst %.1f ps, %d cells swapped, SLVT %d of %d allowed" \
-        $round [llength $paths] [get_property [lindex $paths 0] slack] $count $slvt_count $slvt_allowed]
-    if {$count == 0} break
-}
-
-# Swaps that break hold are undone: every cell of a hold path that misses now, and did not miss
-# before the ECO, goes back to its master.
-set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
-set undone 0
-foreach path $hold_paths {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    if {[dict exists $hold_before $endpoint]} continue
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} continue
-        set name [get_full_name $cell]
-        if {[dict exists $swapped $name]} {
-            set inst [$block findInst $name]
-            $inst swapMaster [$db findMaster [dict get $swapped $name]]
-            dict unset swapped $name
-            incr undone
-        }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        flow_error "detailed routing stopped on $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "ECO: $pin has no access point, [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: [dict size $swapped] cells swapped to SLVT, $undone swaps undone for hold"
+set violations 0
+if {[file exists $build_dir/reports/5_3_eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/5_3_eco_drc.rpt]]]
+}
+puts "router violations $violations"
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 set share [slvt_share]
-puts [format "SLVT share after %.2f%%" $share]
-
-# The swap must leave every cell where it was, with its size and pins.
-set after [footprint]
-if {[dict size $after] != [dict size $before]} {
-    flow_error "the ECO changed the instance count from [dict size $before] to [dict size $after]"
-}
-dict for {name shape} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $shape} {
-        flow_error "the ECO moved or resized $name"
-    }
-}
 if {$share > $eco_slvt_share_limit} {
     flow_error [format "the SLVT share reached %.2f%%, over the %s%% that the ECO may use" $share $eco_slvt_share_limit]
 }

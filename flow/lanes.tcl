@@ -1,5 +1,4 @@
-# Transmit lane window of tte: launch cells beside their pins, and the forwarded clocks delayed to
-# the middle of the window at SS
+# Transmit lane window of tte: one launch column per pin and a balanced lane clock
 source [file join [file dirname [info script]] setup.tcl]
 if {$corners ne "slow"} {
     flow_error "the lane window is judged with the slow corner alone, set TTE_CORNER=slow"
@@ -14,7 +13,7 @@ proc lane_cells {lane} {
     global block
     set cells {}
     foreach inst [$block getInsts] {
-        if {[string match "u_tx_lane$lane.*" [$inst getName]] || [string match "lane_delay${lane}_*" [$inst getName]]} {
+        if {[string match "u_tx_lane$lane.*" [$inst getName]] || [$inst getName] eq "clock_match_tx_lane$lane"} {
             lappend cells $inst
         }
     }
@@ -124,101 +123,231 @@ proc refeed_lane_leaf {lane leaf} {
         $lane [$best getName] $depth [$old_net getName] [ord::dbu_to_microns $best_distance]]
 }
 
-# launch cells
-# The launch flop and its inverter go straight above the port buffer, and any wire buffer that
-# placement put between them goes, so every bit has the same short path. The flops take the
-# strongest drive and the fastest flavour, which shortens the data side.
+# launch columns
+# Every data, valid and clock output gets the same column of cells above its pin: the port buffer
+# in the first row, the inverter in the second (a buffer on the clock) and the launch flop in the
+# third (the clock gate on the clock). A flop is wider than the pin pitch, so every other column
+# takes its flop one row higher. The clock path has a buffer where the data has its inverter,
+# sized so that gate and buffer take as long as flop and inverter at SS and at FF alike.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
+set launch_flop SDFHx4_ASAP7_75t_SL
+set launch_inverter INVx2_ASAP7_75t_SL
+set port_buffer BUFx6f_ASAP7_75t_SL
 set lane_gate_cell ICGx4_ASAP7_75t_SL
-set lane_local_buffer BUFx8_ASAP7_75t_SL
-foreach lane {0 1 2 3} {
-    foreach inst [lane_cells $lane] {
-        if {![string match "*_buffer" [$inst getName]] || [string match "*u_clock_buffer" [$inst getName]]} continue
-        set chain [launch_chain $inst]
-        set flop [lindex $chain end]
-        foreach wire [lrange $chain 1 end-1] {
-            if {[string match BUF* [[$wire getMaster] getName]]} {
-                set inner [[$wire findITerm A] getNet]
-                set outer [[$wire findITerm Y] getNet]
-                set sink [$inst findITerm A]
-                foreach iterm [$outer getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        $iterm disconnect
-                        $iterm connect $inner
-                    }
-                }
-                odb::dbInst_destroy $wire
-                odb::dbNet_destroy $outer
-            }
-        }
-        set chain [launch_chain $inst]
-        lassign [$inst getLocation] x y
-        set level 1
-        foreach cell [lrange $chain 1 end] {
-            set master [[$cell getMaster] getName]
-            if {[string match SDFH* $master]} {
-                $cell swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
-            } elseif {[string match INV* $master]} {
-                $cell swapMaster [$db findMaster INVx2_ASAP7_75t_SL]
-            }
-            $cell setLocation $x [expr {$y + $level * $row_height}]
-            incr level
-        }
-        $inst swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
-    }
-    # The gate takes the launch flops' drive and flavour: the RTL's ICGx1 in RVT took 143 ps at SS
-    # where the flop's clock-to-output takes 65, and the difference went into the window's
-    # uncommon path twice over.
-    set clock_buffer [$block findInst u_tx_lane$lane.u_clock_buffer]
-    set gate [lindex [lmap inst [lane_cells $lane] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}] 0]
-    lassign [$clock_buffer getLocation] x y
-    $gate setLocation $x [expr {$y + $row_height}]
-    $gate swapMaster [$db findMaster $lane_gate_cell]
-    $clock_buffer swapMaster [$db findMaster BUFx4_ASAP7_75t_SL]
+# The clock's buffer is RVT on purpose. Flop and inverter outlast gate and an SLVT buffer by
+# 15 ps at SS and 7.5 ps at FF, and only the RVT buffer's extra delay (15.0 and 7.3 ps) scales
+# between the corners as that difference does.
+set clock_match_cell BUFx4_ASAP7_75t_R
+set lane_input_buffer BUFx4_ASAP7_75t_SL
+set lane_leaf_buffer BUFx12f_ASAP7_75t_SL
+set lane_branch_buffer BUFx8_ASAP7_75t_SL
+set scan_out_buffer BUFx2_ASAP7_75t_SL
 
-    # The lane's leaf buffer follows its sinks to the pins, two rows above the launch flops and in
-    # the middle of them, and drives four local buffers, one row above the flops, each in the
-    # middle of a quarter of the lane's sinks. Left where the flops had been, the leaf drove 30 to
-    # 60 um of wire and the lanes were clocked about 100 ps after the bulk of the core; moved
-    # alone, it clocked the lane's end flops 17 ps after its middle ones, which the window can't
-    # carry.
+set row_orients {}
+foreach row [$block getRows] {
+    dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set occupied {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$core yMin] + 8 * $row_height} {
+        dict lappend occupied [expr {([$box yMin] - [$core yMin]) / $row_height}] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Centre a cell on x in the given row, or on the nearest free sites beside it.
+proc place_in_row {inst x row} {
+    global core row_height site_width occupied row_orients
+    set width [[$inst getMaster] getWidth]
+    set y [expr {[$core yMin] + $row * $row_height}]
+    set start [expr {[$core xMin] + int(round(($x - $width / 2.0 - [$core xMin]) / $site_width)) * $site_width}]
+    set taken [expr {[dict exists $occupied $row] ? [dict get $occupied $row] : {}}]
+    for {set step 0} {$step < 400} {incr step} {
+        set left [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+        set right [expr {$left + $width}]
+        if {$left < [$core xMin] || $right > [$core xMax]} continue
+        set free 1
+        foreach span $taken {
+            if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            $inst setOrient [dict get $row_orients $y]
+            $inst setLocation $left $y
+            $inst setPlacementStatus FIRM
+            dict lappend occupied $row [list $left $right]
+            return
+        }
+    }
+    flow_error "no free sites for [$inst getName] in row $row"
+}
+
+# Wire buffers that placement put in front of a lane cell go, so every column has the same cells.
+proc remove_buffers_before {sink} {
+    set net [$sink getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return
+        }
+        set inner [[$driver findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $inner
+    }
+}
+
+foreach lane {0 1 2 3} {
+    set columns {}
+    foreach port [concat [get_ports "tx_lane${lane}_data* tx_lane${lane}_valid"] [get_ports tx_lclk$lane]] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set pin_box [$bterm getBBox]
+        set buffer [[[$bterm getNet] getFirstOutput] getInst]
+        if {[get_full_name $port] eq "tx_lclk$lane"} {
+            remove_buffers_before [$buffer findITerm A]
+            set gate [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+            if {![string match ICG* [[$gate getMaster] getName]]} {
+                flow_error "lane $lane: [$buffer getName] is not fed by its clock gate"
+            }
+            set match [odb::dbInst_create $block [$db findMaster $clock_match_cell] clock_match_tx_lane$lane]
+            set net [odb::dbNet_create $block clock_match_tx_lane$lane]
+            set gated [[$gate findITerm GCLK] getNet]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+            [$match findITerm A] connect $gated
+            [$match findITerm Y] connect $net
+            $gate swapMaster [$db findMaster $lane_gate_cell]
+            set chain [list $buffer $match $gate]
+        } else {
+            remove_buffers_before [$buffer findITerm A]
+            remove_buffers_before [[[[[$buffer findITerm A] getNet] getFirstOutput] getInst] findITerm A]
+            set chain [launch_chain $buffer]
+            if {[llength $chain] != 3 || ![string match INV* [[[lindex $chain 1] getMaster] getName]]} {
+                flow_error "lane $lane: [$buffer getName] is not fed by a launch flop through one inverter"
+            }
+            [lindex $chain 1] swapMaster [$db findMaster $launch_inverter]
+            [lindex $chain 2] swapMaster [$db findMaster $launch_flop]
+        }
+        $buffer swapMaster [$db findMaster $port_buffer]
+        lappend columns [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $chain]
+    }
+    set columns [lsort -integer -index 0 $columns]
+    set index 0
+    foreach column $columns {
+        lassign $column x chain
+        place_in_row [lindex $chain 0] $x 0
+        place_in_row [lindex $chain 1] $x 1
+        place_in_row [lindex $chain 2] $x [expr {2 + $index % 2}]
+        incr index
+    }
+
+    # scan outputs
+    # A launch flop's QN also feeds the next flop of its scan chain, which can be anywhere in
+    # the lane, and that wire slowed QN by up to 15 ps at SS. The scan load goes behind a small
+    # buffer beside the inverter, so every QN sees the same load.
+    foreach column $columns {
+        lassign $column x chain
+        lassign $chain buffer inverter flop
+        if {[string match ICG* [[$flop getMaster] getName]]} continue
+        set output [[$flop findITerm QN] getNet]
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $inverter ? $iterm : [continue]}}]
+        if {![llength $loads]} continue
+        set name scan_out_tx_lane${lane}_[lsearch $columns $column]
+        set scan_buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] $name]
+        set scan_net [odb::dbNet_create $block $name]
+        [$scan_buffer findITerm A] connect $output
+        [$scan_buffer findITerm Y] connect $scan_net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $scan_net
+        }
+        place_in_row $scan_buffer [expr {$x + [[$inverter getMaster] getWidth] + [[$scan_buffer getMaster] getWidth] / 2}] 1
+    }
+
+    # lane clock
+    # The leaf buffer sits in the middle of the lane, two rows above the flops, and drives two
+    # equal branch buffers, each in the middle of half of the lane's 34 clock pins. On one net the
+    # end flops were clocked 6 ps after the middle ones at SS, from the wire alone. The clock gate
+    # is the innermost pin of the west half.
     set leaf [$block findInst clkbuf_tx_lane$lane]
     if {$leaf eq "NULL"} {
         flow_error "lane $lane has no leaf buffer clkbuf_tx_lane$lane"
     }
     set leaf_net [[$leaf findITerm Y] getNet]
-    set sinks {}
-    set top 0
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm getInst] eq $leaf} continue
-        set box [[$iterm getInst] getBBox]
-        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set top [expr {max($top, [$box yMax])}]
-    }
+    set sinks [lmap iterm [$leaf_net getITerms] {expr {[$iterm getInst] eq $leaf ? [continue] : [list $iterm [lindex [inst_center [$iterm getInst]] 0]]}}]
     if {[llength $sinks] != 34} {
         flow_error "lane $lane: [llength $sinks] sinks on its leaf, expected 33 launch flops and the gate"
     }
-    set sinks [lsort -integer -index 1 $sinks]
-    set count [llength $sinks]
-    set width [[$leaf getMaster] getWidth]
-    $leaf setLocation [expr {int(([lindex $sinks 0 1] + [lindex $sinks end 1] - $width) / 2)}] \
-        [expr {$top + $row_height}]
+    $leaf swapMaster [$db findMaster $lane_leaf_buffer]
+    place_in_row $leaf [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2}] 5
     refeed_lane_leaf $lane $leaf
-    foreach group {0 1 2 3} {
-        set members [lrange $sinks [expr {$group * $count / 4}] [expr {($group + 1) * $count / 4 - 1}]]
-        set local [odb::dbInst_create $block [$db findMaster $lane_local_buffer] clkbuf_tx_lane${lane}_$group]
-        set local_width [[$local getMaster] getWidth]
-        $local setLocation [expr {int(([lindex $members 0 1] + [lindex $members end 1] - $local_width) / 2)}] $top
-        $local setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clknet_tx_lane${lane}_$group]
+    set sinks [lsort -integer -index 1 $sinks]
+    foreach half {0 1} {
+        set members [lrange $sinks [expr {$half * 17}] [expr {$half * 17 + 16}]]
+        set branch [odb::dbInst_create $block [$db findMaster $lane_branch_buffer] clkbuf_tx_lane${lane}_$half]
+        set net [odb::dbNet_create $block clknet_tx_lane${lane}_$half]
         $net setSigType CLOCK
-        [$local findITerm A] connect $leaf_net
-        [$local findITerm Y] connect $net
+        [$branch findITerm A] connect $leaf_net
+        [$branch findITerm Y] connect $net
         foreach member $members {
             set pin [lindex $member 0]
             $pin disconnect
             $pin connect $net
         }
+        place_in_row $branch [expr {([lindex $members 0 1] + [lindex $members end 1]) / 2}] 4
+    }
+
+    # inputs of the frozen cells
+    # Repair leaves a net alone when a frozen cell hangs on it, so every net that reaches a frozen
+    # cell of the lane from outside gets a buffer of its own at the lane. The scan enable pins of
+    # the lane are gathered on one buffer, whichever branch of the scan enable tree fed them.
+    set frozen [lmap inst [lane_cells $lane] {expr {[string match SDFH* [[$inst getMaster] getName]] ? [continue] : $inst}}]
+    foreach column $columns {
+        lappend frozen {*}[lrange [lindex $column 1] 0 1]
+    }
+    set frozen [lsort -unique $frozen]
+    dict set lane_frozen $lane $frozen
+    set lane_insts [concat $frozen [lmap column $columns {lindex $column 1 2}]]
+    set groups {}
+    foreach inst $lane_insts {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+            if {[[$net getFirstOutput] getInst] in $lane_insts} continue
+            if {[[$iterm getMTerm] getName] eq "SE"} {
+                dict lappend groups scan_enable $iterm
+            } elseif {$inst in $frozen} {
+                dict lappend groups [$net getName] $iterm
+            }
+        }
+    }
+    set count 0
+    dict for {name loads} $groups {
+        set source [[lindex $loads 0] getNet]
+        set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
+        set buffer [odb::dbInst_create $block [$db findMaster $lane_input_buffer] lane_input_tx_lane${lane}_$count]
+        set output [odb::dbNet_create $block lane_input_tx_lane${lane}_$count]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $output
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        place_in_row $buffer [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] 5
+        puts "lane $lane: [llength $loads] loads of $name behind [$buffer getName]"
+        incr count
     }
 }
 detailed_placement
@@ -226,60 +355,23 @@ check_placement -verbose
 
 # timing with the tree
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
 read_constraints $project_dir/constraints/tte_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set_parasitics
 
-# clock delay
-# Each delay buffer moves the window by its own delay, about 15 ps, so the count comes from the
-# gap between the late and early slack, and a second round corrects it. Every timing update takes
-# most of a minute on the whole block.
-set lane_delay_buffer BUFx2_ASAP7_75t_SL
-set lane_buffer_delay 15.0
-set lane_added {0 0 1 0 2 0 3 0}
-foreach lane {0 1 2 3} {
-    puts [format "lane %d before: window slack late %.1f ps, early %.1f ps at SS" $lane \
-        [lane_slack $lane max] [lane_slack $lane min]]
-}
-foreach round {1 2} {
-    set gaps {}
-    foreach lane {0 1 2 3} {
-        dict set gaps $lane [expr {([lane_slack $lane min] - [lane_slack $lane max]) / 2.0}]
-    }
-    foreach lane {0 1 2 3} {
-        set count [expr {int(round([dict get $gaps $lane] / $lane_buffer_delay))}]
-        set gate [lindex [lmap inst [lane_cells $lane] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}] 0]
-        lassign [$gate getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            set name [dict get $lane_added $lane]
-            set net [[$gate findITerm GCLK] getNet]
-            insert_buffer -net [$net getName] -buffer_cell $lane_delay_buffer -buffer_name lane_delay${lane}_$name \
-                -net_name lane_clock${lane}_$name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-            dict incr lane_added $lane
-        }
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
-
-# Frozen cells are skipped by global_connect, so the new delay buffers get their supplies first.
+# Frozen cells are skipped by global_connect, so the new cells get their supplies first.
 global_connect
 
 # The window's gates, buffers and clock cells are now set, so repair must leave them alone. The
 # launch flops stay free, because hold repair must be able to buffer their scan inputs, and
 # RSZ-3009 stops it when the load it picks is frozen.
 foreach lane {0 1 2 3} {
-    puts [format "lane %d: %d delay buffers, window slack late %.1f ps, early %.1f ps at SS" $lane \
-        [dict get $lane_added $lane] [lane_slack $lane max] [lane_slack $lane min]]
-    foreach inst [lane_cells $lane] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-        }
+    puts [format "lane %d: window slack late %.1f ps, early %.1f ps at SS" $lane \
+        [lane_slack $lane max] [lane_slack $lane min]]
+    foreach inst [dict get $lane_frozen $lane] {
+        $inst setDoNotTouch 1
     }
 }
 report_checks -to [get_ports "tx_lane*_data* tx_lane*_valid"] -path_delay min_max -group_path_count 4 \
     -format full_clock_expanded -digits 1
-global_connect
 save_stage 4_2_lanes

@@ -43,14 +43,14 @@ foreach clock [all_clocks] {
         set location [list [expr {max($x, $core_left + 1.0)}] [expr {max($y, $core_bottom + 1.0)}]]
         insert_buffer -net $name -buffer_cell $clock_input_buffer -buffer_name ${name}_input \
             -net_name ${name}_buffered -location $location
-        # The test mux goes beside its buffer as well. In full pass 4 placement left rx_lclk1's
-        # mux 57 um from its pin.
+        # A clock's own test mux goes beside its buffer as well. In full pass 4 placement left
+        # rx_lclk1's mux 57 um from its pin. scan_clk feeds every mux and moves none.
         set buffer [lindex [lmap inst [$block getInsts] {expr {[string match ${name}_input* [$inst getName]] ? $inst : [continue]}}] 0]
-        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-            set inst [$iterm getInst]
-            if {[string match *clock_mux.u_mux [$inst getName]]} {
-                $inst setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
-            }
+        set muxes [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            expr {[string match *clock_mux.u_mux [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+        }]
+        if {[llength $muxes] == 1} {
+            [lindex $muxes 0] setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
         }
     }
 }
