@@ -270,7 +270,7 @@ The north edge carries 523 pins on 257 um, about one pin per 0.49 um, or ten M5 
 Regions and macros
 ~~~~~~~~~~~~~~~~~~
 
-Each lane's cells are kept in a region at its pins, a band about 12 um tall and one quarter of the width, with transmit in the west half and receive in the east half. The launch flops of a transmit lane, its clock gate and its clock output buffer sit in one row along the pins.
+Each lane's cells are kept in a region at its pins, a band about 12 um tall and one quarter of the width, with transmit in the west half and receive in the east half. Every output of a transmit lane, ``tx_lclkN`` included, has the same column of cells centred on its pin: the port buffer, then the inverter (the matching buffer for the clock), then the launch flop (the clock gate for the clock). The flops alternate between two rows, because a flop is wider than the pin pitch.
 
 The tag logic is about a quarter of the design: 31,500 cells, found by tracing every cell on a path from one tag register to another, in 3,587 um2. Left free in full pass 4 it spread 140 um along the lane band, and the decode nets of its worst paths crossed the densest routing. Global placement now keeps it in a square region of 6,520 um2 at 55% cell density, against the tag table's pin face. The region serves global placement only and is lifted before legalization, so that repair and clock buffers can go anywhere. On full pass 4's netlist with the fitted wire estimate, this took setup after placement repair from -70.0 to -40.6 ps and the total negative slack from 56.0 to 39.5 ns, for 18% more wire length (probe-rc-region and probe-rc-free in the run table). Receive-lane regions of the same kind made global placement diverge (GPL-0305), so the receive lanes have no region; their test muxes are placed at their clock pins instead.
 
@@ -286,7 +286,7 @@ Clock tree
 
 ``core_clk`` enters on the west edge near mid-height, passes its test mux and runs on a trunk in M6 and M7 to the centre of the core, where the tree builder takes over. The tree uses LVT or SLVT clock buffers and routes on M5 and above. With RVT buffers the 277 um from the pin to the far corners would already take about 345 ps at SS, with no room under the 350 ps target.
 
-The four lane clusters hang on one balanced branch, so that ``tx_lclk0`` to ``tx_lclk3`` are within 60 ps of each other. Each lane's launch flops and the clock gate of its forwarded clock share one leaf net. The clock leaves through that clock gate and an output buffer chosen to match the launch flops' clock-to-output and their output buffers, so that data and clock track each other at SS and at FF. The clock gate also serves ``CONTROL`` bit 1, which stops the forwarded clocks while the lanes are idle.
+The four lane clusters hang on one balanced branch, so that ``tx_lclk0`` to ``tx_lclk3`` are within 60 ps of each other. Each lane's leaf buffer sits mid-lane and drives two branch buffers of 17 sinks each, and the clock gate is on the west branch. The clock leaves through the gate, an RVT BUFx4 in the inverter's place and a port buffer like the data's. The launch flop and inverter on the data side take 15.4 ps at SS and 7.5 ps at FF more than the gate, and the RVT buffer takes 15.0 and 7.3 ps more than an SLVT one, so the two sides track each other at both corners without a delay chain. The review table's row L1 lists what this arrangement still leaves open: the mixed threshold voltage, the east branch that the gate does not share, and the margin at SS. The clock gate also serves ``CONTROL`` bit 1, which stops the forwarded clocks while the lanes are idle.
 
 Each ``rx_lclkN`` has a small local tree in its lane region. The capture flops and the FIFO write side are its only sinks. ``ring_clk`` drives the ring slice near the west edge. The macros' clock pins hang on the register tree of ``core_clk``.
 

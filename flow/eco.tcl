@@ -137,72 +137,18 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
-set listed $build_dir/5_3_eco_shift_nets.txt
-if {$mode eq "shift"} {
-    set channel [open $listed w]
-    puts $channel [join [dict keys $touched] \n]
-    close $channel
-    dict for {name _} $touched {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "ECO: [dict size $touched] nets to route again"
-    save_stage 5_3_eco_shift
-    exit
-}
-set channel [open $listed]
-foreach name [split [string trim [read $channel]] \n] {
-    if {$name ne "" && [$block findNet $name] ne "NULL"} {
-        dict set touched $name 1
-    }
-}
-close $channel
-timed global_route -start_incremental -allow_congestion
-dict for {name _} $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-puts "ECO: [dict size $touched] nets to route again"
-timed global_route -end_incremental -allow_congestion
-# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
-# touch, beside one that it did. That net loses its wires too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {timed detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-        break
-    }
-    if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-        flow_error "detailed routing stopped: $message"
-    }
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-        flow_error "detailed routing stopped on $pin, which is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "ECO: $pin has no access point, [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set violations 0
-if {[file exists $build_dir/reports/5_3_eco_drc.rpt]} {
-    set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/5_3_eco_drc.rpt]]]
-}
-puts "router violations $violations"
-
 set share [slvt_share]
 if {$share > $eco_slvt_share_limit} {
     flow_error [format "the SLVT share reached %.2f%%, over the %s%% that the ECO may use" $share $eco_slvt_share_limit]
 }
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/reports/5_3_eco_setup.txt
-report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $build_dir/reports/5_3_eco_worst.txt
-save_stage 5_3_eco
+if {$mode eq "func"} {
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/reports/5_3_eco_setup.txt
+    report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $build_dir/reports/5_3_eco_worst.txt
+}
+
+# Both sessions list their touched nets for flow/eco_route.tcl.
+set channel [open $build_dir/5_3_eco_${mode}_nets.txt w]
+puts $channel [join [dict keys $touched] \n]
+close $channel
+puts "ECO: [dict size $touched] nets to route again"
+save_stage 5_3_eco_$mode
