@@ -133,10 +133,12 @@ channel_blockage [lindex $banks 2] [lindex $banks 3]
 
 # tag region
 # The tag logic spread 140 um along the lane band in full pass 4, and its decode nets crossed the
-# densest routing. Global placement keeps it in one square beside the tag table's pin face. The
-# square holds every cell on a path from one tag register to another, found by tracing the
-# netlist, at a density that leaves room for repair buffers. flow/place.tcl lifts the region
-# after global placement, so that repair and clock buffers can go anywhere.
+# densest routing. Global placement keeps it in one square beside the tag table's pin face, above
+# the lane band. The square holds every cell on a path from one tag register to another, found by
+# tracing the netlist, at 45% of its area. At 55% and reaching into the lane band, global routing
+# of the placed design overflowed on 4,576 edges, against 141 without a region and 558 as set here.
+# flow/place.tcl lifts the region after global placement, so that repair and clock buffers can go
+# anywhere.
 proc sequential {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL)} [$master getName]]}]
@@ -200,7 +202,7 @@ lassign [unit_cells u_tags.*] tag_cells tag_area
 set tag_side [expr {sqrt($tag_area / $region_density)}]
 lassign [macro_box [lindex $tags 0]] tag_left
 set region_right [expr {$tag_left - $macro_halo}]
-set region_bottom [expr {$core_bottom + $lane_band / 2}]
+set region_bottom [expr {$core_bottom + $lane_band}]
 unit_region tag_logic $tag_cells [expr {$region_right - $tag_side}] $region_bottom $region_right [expr {$region_bottom + $tag_side}]
 
 # pins

@@ -61,7 +61,7 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 # cell share of the placement regions, which leaves room for repair buffers
-set region_density 0.55
+set region_density 0.45
 
 # power grid
 set supply_pin_layer M7

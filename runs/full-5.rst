@@ -41,9 +41,20 @@ placement repair        core_clk -42.5 ps, receive crossing +72.8 ps (full pass 
 lane window             +1.0 to +2.0 ps late and early on every lane, estimated
 after the tree          slew misses 111 to 8, load 8 to 0 (15% margins); setup repair to -5.9 ps;
                         core_clk -6.5 ps after hold repair (8,004 buffers)
-global route            needed more than 19 extra iterations against overflow, where full pass 4
-                        needed 14; stopped before it ended
+global route            stopped at its 20th extra iteration against overflow, ten minutes an
+                        iteration by then (full pass 4 cleared it after 14, in 18 minutes)
 ======================  ==========================================================================
+
+Congestion
+----------
+
+A five-iteration global route of the tree database left 9,169 overflowed edges, 60% of them
+inside the tag region and 27% in the lane band below it, between x = 60 and 120 um
+(runs/full-5_congestion.txt). The same router on legalized placements left 141 overflowed edges
+without a region and 4,576 with this one. The region packed a quarter of the design at 55%
+density and reached halfway into the lane band, where lane 1 and its pins sit. With the region
+at 45% and above the lane band it left 558, so the flow now uses that (commit after e8a41e6). How
+much of the region's setup gain remains at that size has not been measured.
 
 What failed
 -----------

@@ -26,3 +26,10 @@ full-4-eco,3f352f2,5_3_eco with extracted parasitics (-323.4 and TNS -79932.8 be
 full-4,3f352f2,6_final make signoff (SS setup; worst hold of both modes and all corners is an output hold),-137.8,-10700,-19.0,0,0,
 probe-rc-free,3ecd0e9+wip,3_place of full pass 4's legalized placement with the fitted wire estimate (core_clk group; -545.8 and TNS -1960656.6 before repair with lane latency),-70.0,-56013.0,-6.3,,,26629
 probe-rc-region,3ecd0e9+wip,3_place with the tag region in global placement and the fitted wire estimate (core_clk group),-40.6,-39503.7,-8.1,,,
+full-5-place,c1e6b0d,3_place with the fitted estimate and the tag region (core_clk group),-42.5,-40132.0,-8.1,,,27080
+full-5-cts,c1e6b0d,4_3_hold_func after the tree (core_clk group; -147.6 on receive inputs from the muxes placed at scan_clk's pin),-6.5,-1746.8,14.4,,,
+full-5-grt,c1e6b0d,5_1 global route stopped at its 20th extra iteration against overflow (full-4 needed 14),,,,,,
+probe-eco-func,c1e6b0d,ECO repair on full pass 4's routed layout with extracted parasitics (-323.4 before; slew misses 4073 to 122),-55.9,-1055.1,10.0,,,
+probe-grt-free,e8a41e6,global route of full pass 4's legalized placement (no region) with five extra iterations: 141 overflow on 119 edges,,,,141,,
+probe-grt-region1,e8a41e6,global route of full pass 5's legalized placement (tag region at 55% from mid lane band) with five extra iterations: 4576 overflow on 3016 edges,,,,4576,,
+probe-grt-region2,e8a41e6,global route of a legalized placement with the tag region at 45% above the lane band: 558 overflow on 446 edges (TNS at legalization -1116511.5),,,,558,,
