@@ -50,7 +50,7 @@ Congestion
 
 A five-iteration global route of the tree database left 9,169 overflowed edges, 60% of them
 inside the tag region and 27% in the lane band below it, between x = 60 and 120 um
-(runs/full-5_congestion.txt). The same router on legalized placements left 141 overflowed edges
+(runs/full-5_congestion.txt). runs/cts.png shows the tree database, with the region's square west of the tag table. The same router on legalized placements left 141 overflowed edges
 without a region and 4,576 with this one. The region packed a quarter of the design at 55%
 density and reached halfway into the lane band, where lane 1 and its pins sit. With the region
 at 45% and above the lane band it left 558, so the flow now uses that (commit after e8a41e6). How
@@ -70,11 +70,21 @@ Receive-lane regions like the tag region made global placement diverge (GPL-0305
 out.
 
 The first ECO probes on full pass 4's routed layout stopped in the resizer on global routes rebuilt
-from the routed database (RSZ-0074, GRT-0703), and then in the detailed router on a pin without an
-access point (DRT-1231). The ECO now repairs before incremental routing starts, estimates the nets
-that it changes from placement, and reruns the route with the blocked pin's net added.
+from the routed database (RSZ-0074, GRT-0703). The ECO now repairs before incremental routing
+starts and estimates the nets that it changes from placement. On that layout, shift-mode hold
+repair touched 238 nets, and the functional repair took setup at SS from -323.4 to -183.9 ps
+(slew and load) and to -55.9 ps (setup, 599 s at 4 threads), with TNS -1,055 ps, slew misses from
+4,073 to 122 and load misses from 9 to 0. The route of the 6,162 touched nets then stopped in the
+detailed router on a pin without an access point (DRT-1231), on the scan-enable pin of a flop
+that the ECO had not touched (u_ingress.skid_address[38]). The stage reruns the route with that
+pin's net added. The second attempt stopped the same way on another untouched flop's scan-enable
+pin (u_rx_reqq.posted_beats[13][0]), at 60% of the first router iteration, about 12 minutes into
+each attempt at 4 threads. A retry per pin will not finish in reasonable time. The next step is
+to route again, from the start, the nets of every untouched cell that abuts a new or resized
+one, or at least their scan-enable nets.
 
 Not run
 -------
 
 Detailed routing, extraction, finish, the views, `make signoff` and the own checks on this pass.
+CI (`.ci/run` with an empty HOME) passed on commit 24c4c30 in 25 min 40 s.

@@ -33,3 +33,5 @@ probe-eco-func,c1e6b0d,ECO repair on full pass 4's routed layout with extracted 
 probe-grt-free,e8a41e6,global route of full pass 4's legalized placement (no region) with five extra iterations: 141 overflow on 119 edges,,,,141,,
 probe-grt-region1,e8a41e6,global route of full pass 5's legalized placement (tag region at 55% from mid lane band) with five extra iterations: 4576 overflow on 3016 edges,,,,4576,,
 probe-grt-region2,e8a41e6,global route of a legalized placement with the tag region at 45% above the lane band: 558 overflow on 446 edges (TNS at legalization -1116511.5),,,,558,,
+probe-eco-route,34359a1,ECO route of the 6162 touched nets on full pass 4's layout: stopped twice in detailed routing on untouched flops' scan-enable pins without access (DRT-1231),,,,,,
+ci-2,24c4c30,.ci/run with an empty HOME: passed in 25 min 40 s,,,,,,

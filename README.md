@@ -4,7 +4,7 @@
 
 <img src="runs/route.png" alt="tte routed, full pass 4" width="420">
 
-**The block is not signed off.** The last `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst). The closure flow that answers it (commits 80fc9a0 to 34359a1) has been run to global routing only (runs/full-5.rst), so every layout figure below is still full pass 4's.
+**The block is not signed off.** The last `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst). The closure flow that answers it (commits 80fc9a0 onward) has been run to global routing only (runs/full-5.rst), so every layout figure below is still full pass 4's. CI passed on commit 24c4c30.
 
 ## Targets and results
 
@@ -84,7 +84,7 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (d
 
 Open, each with its figure and reason in signoff/pending:
 
-- Setup at SS: -137.8 ps on the extracted layout of full pass 4, in the tag table. The closure flow fits the placement estimate to the extraction, keeps the tag logic beside the tag table and repairs the routed layout by sizing and buffering. On full pass 4's routed layout that repair took setup from -323.4 to -55.9 ps before rerouting; the pass itself reached -6.5 ps on core_clk after the tree with the fitted estimate.
+- Setup at SS: -137.8 ps on the extracted layout of full pass 4, in the tag table. The closure flow fits the placement estimate to the extraction, keeps the tag logic beside the tag table and repairs the routed layout by sizing and buffering. On full pass 4's routed layout that repair took setup from -323.4 to -55.9 ps, but rerouting its 6,162 nets stopped in the detailed router on untouched flops' scan-enable pins without access (DRT-1231), so the ECO does not yet reach the GDS. Full pass 5 reached -6.5 ps on core_clk after the tree with the fitted estimate, and its first tag region overflowed global routing; the region is now at 45% density above the lane band (runs/full-5.rst).
 - The transmit lane window: up to -19.0 ps at SS and -6.4 ps at FF in full pass 4. The new lane stack meets it by 1.0 to 2.0 ps on estimates, but review row L1 rejected it as proposed, and it has not been measured on an extracted layout.
 - Slew and load: 3,675 slew and 9 load misses in full pass 4. After the tree the new flow leaves 8 slew misses on the fitted estimate, and the routed-layout repair took full pass 4's from 4,073 to 122.
 - Clocks: core_clk insertion delay 354.2 ps against 350, and rx_lclk1 160.4 ps against 150, in full pass 4. The closure flow builds one register tree for core_clk and puts each receive mux at its pin.
