@@ -53,8 +53,10 @@ inside the tag region and 27% in the lane band below it, between x = 60 and 120 
 (runs/full-5_congestion.txt). runs/cts.png shows the tree database, with the region's square west of the tag table. The same router on legalized placements left 141 overflowed edges
 without a region and 4,576 with this one. The region packed a quarter of the design at 55%
 density and reached halfway into the lane band, where lane 1 and its pins sit. With the region
-at 45% and above the lane band it left 558, so the flow now uses that (commit after e8a41e6). How
-much of the region's setup gain remains at that size has not been measured.
+at 45% and above the lane band it left 558, so the flow now uses that (commit after e8a41e6). A
+placement from synthesis with that region and the corrected mux placement (pass7 folder) read
+-31.5 ps on core_clk and 36.4 ns of negative slack after placement repair, against -42.5 ps with
+the first region, and the receive crossing +111.7 ps.
 
 What failed
 -----------
@@ -79,7 +81,7 @@ detailed router on a pin without an access point (DRT-1231), on the scan-enable 
 that the ECO had not touched (u_ingress.skid_address[38]). The stage reruns the route with that
 pin's net added. The second attempt stopped the same way on another untouched flop's scan-enable
 pin (u_rx_reqq.posted_beats[13][0]), at 60% of the first router iteration, about 12 minutes into
-each attempt at 4 threads. A retry per pin will not finish in reasonable time. The next step is
+each attempt at 4 threads. A third attempt, with both nets added, stopped the same way at 90%. A retry per pin will not finish in reasonable time. The next step is
 to route again, from the start, the nets of every untouched cell that abuts a new or resized
 one, or at least their scan-enable nets.
 

@@ -35,3 +35,5 @@ probe-grt-region1,e8a41e6,global route of full pass 5's legalized placement (tag
 probe-grt-region2,e8a41e6,global route of a legalized placement with the tag region at 45% above the lane band: 558 overflow on 446 edges (TNS at legalization -1116511.5),,,,558,,
 probe-eco-route,34359a1,ECO route of the 6162 touched nets on full pass 4's layout: stopped twice in detailed routing on untouched flops' scan-enable pins without access (DRT-1231),,,,,,
 ci-2,24c4c30,.ci/run with an empty HOME: passed in 25 min 40 s,,,,,,
+full-6-place,24c4c30,3_place with the tag region at 45% above the lane band and muxes at their own pins (core_clk group; receive crossing +111.7),-31.5,-36426.0,-8.5,,,26946
+probe-eco-route-3,34359a1,third ECO route attempt with two blocked pins' nets added: stopped again on DRT-1231 at 90% of the first router iteration,,,,,,
