@@ -56,7 +56,10 @@ density and reached halfway into the lane band, where lane 1 and its pins sit. W
 at 45% and above the lane band it left 558, so the flow now uses that (commit after e8a41e6). A
 placement from synthesis with that region and the corrected mux placement (pass7 folder) read
 -31.5 ps on core_clk and 36.4 ns of negative slack after placement repair, against -42.5 ps with
-the first region, and the receive crossing +111.7 ps.
+the first region, and the receive crossing +111.7 ps. Its lane stage read window slack of +1.1
+to +2.0 ps at SS on every lane, as before. After the tree its slew and load repair took
+141 slew and 17 load misses to none on the fitted estimate, and the run was stopped in setup
+repair at the end of the session.
 
 What failed
 -----------
@@ -89,4 +92,5 @@ Not run
 -------
 
 Detailed routing, extraction, finish, the views, `make signoff` and the own checks on this pass.
-CI (`.ci/run` with an empty HOME) passed on commit 24c4c30 in 25 min 40 s.
+CI (`.ci/run` with an empty HOME) passed on commit 24c4c30 in 25 min 40 s and on 697b083 in
+22 min 25 s.

@@ -37,3 +37,6 @@ probe-eco-route,34359a1,ECO route of the 6162 touched nets on full pass 4's layo
 ci-2,24c4c30,.ci/run with an empty HOME: passed in 25 min 40 s,,,,,,
 full-6-place,24c4c30,3_place with the tag region at 45% above the lane band and muxes at their own pins (core_clk group; receive crossing +111.7),-31.5,-36426.0,-8.5,,,26946
 probe-eco-route-3,34359a1,third ECO route attempt with two blocked pins' nets added: stopped again on DRT-1231 at 90% of the first router iteration,,,,,,
+full-6-lanes,24c4c30,4_2_lanes window slack at SS with placement estimates (late +1.6 to +2.0 and early +1.1 to +1.7 ps on the four lanes),1.1,,,,,
+full-6-cts,24c4c30,4_3_hold_func slew and load repair after the tree with the fitted estimate (slew 141 to 0 and load 17 to 0); run stopped in setup repair at the end of the session,,,,,,,
+ci-3,697b083,.ci/run with an empty HOME: passed in 22 min 25 s,,,,,,

@@ -4,7 +4,7 @@
 
 <img src="runs/route.png" alt="tte routed, full pass 4" width="420">
 
-**The block is not signed off.** The last `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst). The closure flow that answers it (commits 80fc9a0 onward) has been run to global routing only (runs/full-5.rst), so every layout figure below is still full pass 4's. CI passed on commit 24c4c30.
+**The block is not signed off.** The last `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst). The closure flow that answers it (commits 80fc9a0 onward) has been run to global routing only (runs/full-5.rst), so every layout figure below is still full pass 4's. CI passed on commit 697b083, whose successors change records only.
 
 ## Targets and results
 
