@@ -54,7 +54,8 @@ inside the tag region and 27% in the lane band below it, between x = 60 and 120 
 without a region and 4,576 with this one. The region packed a quarter of the design at 55%
 density and reached halfway into the lane band, where lane 1 and its pins sit. With the region
 at 45% and above the lane band it left 558, so the flow now uses that (commit after e8a41e6). A
-placement from synthesis with that region and the corrected mux placement (pass7 folder) read
+placement from synthesis with that region and the corrected mux placement (pass7 folder, run rows
+full-6-place, full-6-lanes and full-6-cts) read
 -31.5 ps on core_clk and 36.4 ns of negative slack after placement repair, against -42.5 ps with
 the first region, and the receive crossing +111.7 ps. Its lane stage read window slack of +1.1
 to +2.0 ps at SS on every lane, as before. After the tree its slew and load repair took
@@ -94,3 +95,11 @@ Not run
 Detailed routing, extraction, finish, the views, `make signoff` and the own checks on this pass.
 CI (`.ci/run` with an empty HOME) passed on commit 24c4c30 in 25 min 40 s and on 697b083 in
 22 min 25 s.
+
+Excerpts
+--------
+
+runs/full-5_paths.txt (slack by group after placement repair in both folders, worst endpoints
+after the tree, the receive path that the misplaced mux broke, utilization),
+runs/full-5_congestion.txt (overflow map and the routing probes) and runs/cts.png (tree database
+of the pass6 folder). runs/runs.csv rows probe-rc-free to ci-3 are this session's runs and probes.
