@@ -90,19 +90,9 @@ $(B)/5_3_eco_func.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)
 	$(call run_stage,5_3_eco_func,env TTE_MODE=func $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
 	@grep -E "^(==|worst slack|tns|electrical|SLVT share|ECO)" $(LOGS)/5_3_eco_func.log
 
-# A pin that the router finds no access to (DRT-1231) goes on a list, and the route runs again
-# with that pin's net rerouted as well, five times at most.
 $(B)/5_3_eco.odb: flow/eco_route.tcl $(FLOW) $(B)/5_3_eco_func.odb
-	@mkdir -p $(LOGS)
-	@rm -f $(B)/5_3_eco_pins.txt
-	@echo "== 5_3_eco"
-	@for attempt in 1 2 3 4 5 6; do \
-		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_route.tcl > $(LOGS)/5_3_eco.log 2>&1 && exit 0; \
-		pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/5_3_eco.log | head -n 1); \
-		if [ -z "$$pin" ]; then tail -n 40 $(LOGS)/5_3_eco.log; echo "5_3_eco failed, log in $(LOGS)/5_3_eco.log"; exit 1; fi; \
-		echo "attempt $$attempt: no access point at $$pin, its net is routed again"; \
-		printf "%s\n" "$$pin" >> $(B)/5_3_eco_pins.txt; \
-	done; echo "5_3_eco: the router found no access point six times"; exit 1
+	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_route.tcl)
+	@grep -E "^(ECO|router violations)" $(LOGS)/5_3_eco.log
 
 $(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_3_eco.odb
 	$(call run_stage,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)

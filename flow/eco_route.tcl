@@ -1,11 +1,9 @@
-# Routing of the nets that the ECO touched (flow/eco.tcl), in place on the routed tte
+# Routing after the ECO (flow/eco.tcl): touched nets globally, then the whole block in detail
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_3_eco_func
 set block [ord::get_db_block]
 
 # touched nets
-# The router can stop on a pin without an access point (DRT-1231) on a net beside a touched one.
-# make then runs this stage again with that pin in 5_3_eco_pins.txt, and its net is routed again too.
 set touched {}
 foreach list [list $build_dir/5_3_eco_shift_nets.txt $build_dir/5_3_eco_func_nets.txt] {
     set channel [open $list]
@@ -13,19 +11,6 @@ foreach list [list $build_dir/5_3_eco_shift_nets.txt $build_dir/5_3_eco_func_net
         if {$name ne "" && [$block findNet $name] ne "NULL"} {
             dict set touched $name 1
         }
-    }
-    close $channel
-}
-set pins $build_dir/5_3_eco_pins.txt
-if {[file exists $pins]} {
-    set channel [open $pins]
-    foreach pin [split [string trim [read $channel]] \n] {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            flow_error "no instance for $pin"
-        }
-        dict set touched [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName] 1
     }
     close $channel
 }
@@ -45,6 +30,19 @@ dict for {name _} $touched {
 }
 puts "ECO: [dict size $touched] nets to route again"
 timed global_route -end_incremental -allow_congestion
+
+# Every signal wire is destroyed, and the detailed router routes the whole block again from the
+# guides: the touched nets' new ones and the others' from global routing. Rerouting only the touched
+# nets stopped three times on full pass 4's ECO (DRT-1231), each time on an untouched net whose
+# pin had kept its access points, when the router ripped that net up near a new route.
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "ECO: wires of $destroyed nets destroyed"
 
 timed detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations 0
