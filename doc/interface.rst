@@ -1,7 +1,7 @@
 Interface
 =========
 
-The ``tte`` block moves PCIe transactions between the PCIe transaction layer on its north edge and a UniPro link of four lanes on its south edge. This document gives what is seen at the block's ports and in its registers, fully enough to build a testbench and a reference model from it. The internals are in the plan.
+The ``tte`` block moves PCIe transactions between the PCIe transaction layer on its north edge and a UniPro link of four lanes on its south edge. This document specifies what is seen at the block's ports and in its registers, fully enough to build a testbench and a reference model from it. The internals are in the Plan.
 
 All north-side ports and all registers of the core run on ``core_clk``. Each receive lane runs on its own ``rx_lclkN``, and the register ring on ``ring_clk``.
 
@@ -115,7 +115,7 @@ PCIe streams
 Handshake
 ~~~~~~~~~
 
-Both streams use valid and ready. A beat transfers on a rising edge of ``core_clk`` at which valid and ready are both 1. Once the sender asserts valid it holds the beat unchanged until it transfers. The first beat of a TLP has ``sop`` set and carries the header on ``hdr``; the last has ``eop`` set. A TLP without payload is one beat with both set. The transaction layer may leave gaps between the beats of a TLP.
+Both streams use valid and ready. A beat transfers on a rising edge of ``core_clk`` at which valid and ready are both 1. Once the sender asserts valid it holds the beat unchanged until it transfers. The first beat of a TLP has ``sop`` set and carries the header on ``hdr``, and the last beat has ``eop`` set. A TLP without payload is one beat with both set. The transaction layer may leave gaps between the beats of a TLP.
 
 ``hdr`` holds the TLP header as four doublewords: DW0 in bits 31:0, DW1 in 63:32, DW2 in 95:64 and DW3 in 127:96. Inside each doubleword the bits are numbered as in the PCIe specification, so the Fmt field of DW0 is ``hdr[31:29]`` and the Length field is ``hdr[9:0]``. A 3DW header leaves bits 127:96 unused.
 
@@ -153,7 +153,7 @@ Any other TLP on ``tlp_in``, and a supported one beyond its limit, is taken from
 Ingress cutting
 ~~~~~~~~~~~~~~~
 
-The ingress cuts every memory write and every memory read into pieces, each inside one aligned 64-byte block. A piece keeps the original's requester ID, 10-bit tag, traffic class and attributes. Its address is that of its first byte, and its byte enables follow from the original's: the first piece takes the original First BE, the last takes its Last BE, and every other doubleword is fully enabled. A piece of one doubleword puts its enables in First BE and has Last BE 0. For example, a 128-byte write at 0x1020 becomes three pieces: 32 bytes at 0x1020, 64 bytes at 0x1040 and 32 bytes at 0x1080.
+The ingress cuts every memory write and every memory read into pieces, each inside one aligned 64-byte block. A piece keeps the original's requester ID, 10-bit tag, traffic class and attributes. Its address is that of its first byte. The first piece takes the original's First BE, the last piece takes its Last BE, and every other doubleword is fully enabled. A piece of one doubleword puts its enables in First BE and has Last BE 0. For example, a 128-byte write at 0x1020 becomes three pieces: 32 bytes at 0x1020, 64 bytes at 0x1040 and 32 bytes at 0x1080.
 
 Each piece is a transaction of its own. It has its own sequence number, its own tracking entry and credit when posted, and its own tag when non-posted. The far end sees only pieces.
 
@@ -224,9 +224,9 @@ The four transmit lanes together carry one 128-bit beat per lane cycle. Lane N c
      - any other
      - Not sent. A receiver treats it as idle
 
-The data of transmit lanes is launched on the rising edge of ``tx_lclkN`` and is meant to be captured by the far end on the next rising edge. A receive lane samples ``rx_laneN_data`` and ``rx_laneN_valid`` on the rising edge of ``rx_lclkN``.
-
 Because the alignment word has valid low, no payload can be mistaken for it.
+
+Transmit lane data is launched on the rising edge of ``tx_lclkN`` and is meant to be captured by the far end on the next rising edge. A receive lane samples ``rx_laneN_data`` and ``rx_laneN_valid`` on the rising edge of ``rx_lclkN``.
 
 T-PDUs
 ~~~~~~
@@ -317,7 +317,7 @@ Completion (type 3) fields:
 
 All unused header bits are 0. Data beats are address aligned, as on the PCIe streams, and a T-PDU carries only the beats that hold payload. A piece of 64 bytes at an aligned address has four data beats, and one of 8 bytes has one.
 
-Credit (type 4) and link reset (type 5) T-PDUs have no data beat. A credit init (type 6) has two: byte n of the first data beat is the posted credit granted to CPort n, and byte n of the second the non-posted credit.
+Credit (type 4) and link reset (type 5) T-PDUs have no data beat. A credit init (type 6) has two. Byte n of the first data beat is the posted credit granted to CPort n, and byte n of the second is the non-posted credit.
 
 Far-end requests on tlp_out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,16 +329,16 @@ Credits
 
 Posted and non-posted T-PDUs need end-to-end credit, counted apart for each class and CPort. One credit is one T-PDU, whatever its size. Completions need no credit, because the requester reserved their space.
 
-The receiving end keeps, for each class and CPort, a running total of the credit that it has granted, modulo 64. The total grows by one each time a received T-PDU of that class and CPort has left its request queue for ``tlp_out`` (for a write, when its last beat transferred; for a read, when its header beat transferred). The sending end keeps the last total it received and a count of T-PDUs it has sent since the last credit init, and may send while the two differ modulo 64.
+The receiving end keeps, for each class and CPort, a running total of the credit that it has granted, modulo 64. The total grows by one each time a received T-PDU of that class and CPort has left its request queue for ``tlp_out``. A write has left when its last beat transferred, and a read when its header beat transferred. The sending end keeps the last total it received and a count of T-PDUs it has sent since the last credit init, and may send while the two differ modulo 64.
 
-Every header beat carries one update. The engine sends the lowest-numbered counter that changed since it was last sent (posted counters 0 to 15 first, then non-posted), or else the next counter in a round of all 32. So a lost update heals at the next header. When a counter has changed and no header beat has been sent for CREDIT_IDLE lane cycles, the engine sends a credit T-PDU to carry it.
+Every header beat carries one update. The engine sends the lowest-numbered counter that changed since it was last sent (posted counters 0 to 15 first, then non-posted), or else the next counter in a round of all 32. A lost update therefore heals at the next header. When a counter has changed and no header beat has been sent for CREDIT_IDLE lane cycles, the engine sends a credit T-PDU to carry it.
 
-This engine grants the credits in CREDIT_GRANT. Its receive request queue holds 24 beats of writes and 8 read headers, so the posted grants times 5 should not exceed 24 and the non-posted grants 8. A received T-PDU that does not fit is dropped and counted in LOST_PDU.
+This engine grants the credits in CREDIT_GRANT. Its receive request queue holds 24 beats of writes and 8 read headers. The posted grants times 5 should therefore not exceed 24, and the non-posted grants should not exceed 8. A received T-PDU that does not fit is dropped and counted in LOST_PDU.
 
 Alignment beats
 ~~~~~~~~~~~~~~~
 
-An alignment beat is one lane cycle with the alignment word on all four lanes. It is sent only between T-PDUs: at the first T-PDU boundary after every 1,024 lane cycles, as the first beat after a core reset ends, and as the first beat of every link reset. The receiving lane does not store it, which absorbs the difference between the two ends' clocks, and marks its next stored word. The deskew unit realigns the four lanes on these marks after a flush. When the parser meets a marked beat while a T-PDU is unfinished, it discards that T-PDU, counts it in LOST_PDU and takes the marked beat as a header. An unfinished T-PDU has never sent anything north.
+An alignment beat is one lane cycle with the alignment word on all four lanes. It is sent only between T-PDUs: at the first T-PDU boundary after every 1,024 lane cycles, as the first beat after a core reset ends, and as the first beat of every link reset. The receiving lane does not store it but marks its next stored word. Not storing it absorbs the difference between the two ends' clocks. The deskew unit realigns the four lanes on these marks after a flush. When the parser meets a marked beat while a T-PDU is unfinished, it discards that T-PDU, counts it in LOST_PDU and takes the marked beat as a header. An unfinished T-PDU has never sent anything north.
 
 Link reset
 ~~~~~~~~~~
@@ -349,7 +349,9 @@ A link reset recovers from T-PDUs lost on the way. The engine starts one when it
 2. stops sending posted and non-posted T-PDUs,
 3. once it has received the far end's link-reset T-PDU and its receive request queue is empty, sends a credit init that grants the CREDIT_GRANT values,
 4. on receiving the far end's credit init, takes its values as the credit it may now use and sets its sent counts to 0,
-5. leaves the link reset when it has both sent and received a credit init. Completion T-PDUs may be sent throughout.
+5. leaves the link reset when it has both sent and received a credit init.
+
+Completion T-PDUs may be sent throughout.
 
 Both ends therefore always send a link-reset T-PDU, also when a received one started the link reset. A link-reset T-PDU received during a link reset starts nothing new. It tells the engine that the far end has stopped sending writes and reads, so that every T-PDU sent under the old credit is already in the receive request queue, or lost, before the credit init grants the new credit. LINK_RESETS counts link resets. Reads whose completions were lost time out, and the tag generation rejects completions from before the reset.
 
@@ -527,16 +529,14 @@ Each reset is asserted asynchronously and released in its own domain through a t
      - 8 cycles of ``rx_lclkN``, with ``core_clk`` running
      - Clears lane N's capture logic and blocks its writes. The core flushes all four lane FIFOs, realigns on the next alignment beat and starts a link reset. The lane's FIFO write pointer keeps its value, so no pointer jump reaches the core
 
-A reset ends for the block when its synchronizer releases it, on the second edge of its own clock after the pin rises. The first transfer after a reset can come in the next cycle. On ``tlp_in`` it simply waits for ``tlp_in_ready``. The ring has no back-pressure, so the ring master must start no frame before the third ``ring_clk`` edge after ``ring_rst_n`` rises, and a frame that starts earlier may be lost.
+A reset ends for the block when its synchronizer releases it, on the second edge of its own clock after the pin rises. A transfer offered in the first cycle after a reset ends is handled like any other. On ``tlp_in`` it waits for ``tlp_in_ready``, and on the ring it is answered. The ring has no back-pressure, so the ring master must start no frame before the third ``ring_clk`` edge after ``ring_rst_n`` rises, and a frame that starts earlier may be lost.
 
 Resets may overlap in any combination. A lane reset that overlaps a core reset also clears that lane's write pointer, which is how the pointers get a known value at power-up. Every reset must be asserted at power-up.
-
-A transfer offered in the first cycle after a reset ends is handled like any other: on ``tlp_in`` it waits for ``tlp_in_ready``, and on the ring it is answered.
 
 Scan
 ----
 
-In scan shift, ``test_mode`` and ``scan_en`` are 1, ``scan_clk`` drives every clock domain, and clock gates are open. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 10 hold ``core_clk`` flops, 11 to 14 the flops of ``rx_lclk0`` to ``rx_lclk3``, and 15 the ``ring_clk`` flops. Reset synchronizers are not on any chain. In functional mode ``test_mode`` and ``scan_en`` must be 0.
+In scan shift, ``test_mode`` and ``scan_en`` are 1, ``scan_clk`` drives every clock domain, and clock gates are open. There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 10 hold ``core_clk`` flops, 11 to 14 the flops of ``rx_lclk0`` to ``rx_lclk3``, and 15 the ``ring_clk`` flops. Reset synchronizers are not on any chain. In functional mode ``test_mode`` and ``scan_en`` must be 0.
 
 Throughput
 ----------

@@ -1,7 +1,7 @@
 Ordering models
 ===============
 
-The ordering rules, the link reset and the ownership of tags and staging beats are checked in two Murphi models before tte_order is written. ``tte_messages.m`` follows T-PDUs between two engines. ``tte_order_pipeline.m`` follows the transmit pick of one engine cycle by cycle. ``make model`` (``make -C model``) translates both with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and runs them on four threads. It is not part of CI. ``make -C model counterexamples`` rebuilds each model with one of the decisions below turned off and expects every one of them to fail.
+The ordering rules, the link reset and the ownership of tags and staging beats are checked in two Murphi models before ``tte_order`` is written. ``tte_messages.m`` follows T-PDUs between two engines. ``tte_order_pipeline.m`` follows the transmit pick of one engine cycle by cycle. ``make model`` (``make -C model``) translates both with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and runs them on four threads. It is not part of CI. ``make -C model counterexamples`` rebuilds each model with one of the decisions below turned off and expects every one of them to fail.
 
 Both models use plain Murphi. Every field of a free entry, an empty queue slot or an idle stage is undefined, so free entries do not multiply the states.
 
@@ -38,13 +38,13 @@ Two engines, A (engine 0) and B (engine 1), are joined by a link that carries T-
      - 3
      - not bounded by the design
 
-A reads and B answers. Engine e writes on CPort e. So B's host can write on CPort 1 and then complete A's read on CPort 0, which is the producer-consumer case, and A can write on CPort 0 and then read on CPort 0 (rule 3) or on CPort 1 (free order).
+A reads and B answers, and engine e writes on CPort e. B's host can therefore write on CPort 1 and then complete A's read on CPort 0, which is the producer-consumer case, and A can write on CPort 0 and then read on CPort 0 (rule 3) or on CPort 1 (free order).
 
 A host write takes a staging beat and a tracking entry. A read takes the lowest free tag, inverts its generation and waits in the read queue with the tracking entries of its CPort that it must follow. A completion takes a beat and waits for every tracking entry that was occupied when it arrived. Writes and reads leave only with credit and never during a link reset. Completions need no credit and may leave at any time. Every header carries the lowest credit counter that changed since it was last reported, and a standalone credit T-PDU is sent only on an idle link.
 
-On receive, writes and read headers go to the receive queue, and a completion is accepted only if its tag is sent and its generation matches. tlp_out serves received writes first, then completions and reads in any order. A read that is sent may time out at any time. Its read then gets a Completer Abort, and the tag stays in quarantine for one step before it is freed.
+On receive, writes and read headers go to the receive queue, and a completion is accepted only if its tag is sent and its generation matches. ``tlp_out`` serves received writes first, then completions and reads in any order. A read that is sent may time out at any time. The read then gets a Completer Abort, and the tag stays in quarantine for one step before it is freed.
 
-A lane reset opens a loss window at the receiving engine, which drops every arriving T-PDU until an alignment beat arrives, and starts a link reset there. Every link-reset T-PDU follows an alignment beat, so a loss window ends at the latest when one arrives. Either engine can also start a link reset by register at any time.
+A lane reset opens a loss window at the receiving engine and starts a link reset there. In the window the engine drops every arriving T-PDU until an alignment beat arrives. Every link-reset T-PDU follows an alignment beat, so a loss window ends at the latest when one arrives. Either engine can also start a link reset by register at any time.
 
 Checks
 ~~~~~~
@@ -71,12 +71,12 @@ Checks
    * - No state is stuck
      - rumur deadlock detection (stuttering)
 
-The order checks use a ghost mask in every request: the writes of the sending host that were issued before it and not yet delivered. A write that is lost in a loss window leaves every mask, because a lost write is counted but never replayed (see below).
+For the order checks every request carries a ghost mask of the writes of the sending host that were issued before it and not yet delivered. A write that is lost in a loss window leaves every mask, because a lost write is counted but never replayed (see below).
 
 Pipeline model
 --------------
 
-The pipeline model is tte_order of one engine, one rule firing per core_clk edge. In each edge the rule takes one new TLP at cycle 2 (or none) and at most one credit return from the far end, and updates every register at once.
+The pipeline model is ``tte_order`` of one engine, with one rule firing per ``core_clk`` edge. In each edge the rule takes one new TLP at cycle 2 (or none) and at most one credit return from the far end, and updates every register at once.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ The pipeline model is tte_order of one engine, one rule firing per core_clk edge
      - 1 each
      - 1 each
 
-Posted writes arrive on both CPorts. Every T-PDU is one pick, as for a one-beat write, read or completion, which is the case where a stale request flop can pick twice. In every cycle the segmenter may or may not be ready (seg_pick_ready), so a grant can wait in its register for any number of cycles.
+Posted writes arrive on both CPorts. Every T-PDU is one pick, as for a one-beat write, read or completion, which is the case where a stale request flop can pick twice. In every cycle the segmenter may or may not be ready (``seg_pick_ready``), so a grant can wait in its register for any number of cycles.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,16 @@ Posted writes arrive on both CPorts. Every T-PDU is one pick, as for a one-beat 
    * - 6
      - Header built, credit taken
 
-Checks: the picked completion has no earlier posted write unsent on any CPort, the picked read none on its own CPort, credit is never taken below zero, every pick finds an entry, the posted counts agree with the tracking entries, and every allocated sequence number stays inside the exact half of the wraparound compare. Deadlock detection is as in the message model.
+The model checks these properties:
+
+* the picked completion has no earlier posted write unsent on any CPort,
+* the picked read has no earlier posted write unsent on its own CPort,
+* credit is never taken below zero,
+* every pick finds an entry,
+* the posted counts agree with the tracking entries,
+* every allocated sequence number stays inside the exact half of the wraparound compare.
+
+Deadlock detection is as in the message model.
 
 Decisions
 ---------
@@ -154,7 +163,7 @@ If the register is loaded over valid entries and takes the next number after the
 Request flops and credit in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pick takes two edges. The grant register is loaded by the round robin at cycle 4, and the pick register takes the fields of the granted head at cycle 5, when the segmenter is ready. The head stays in its queue until then, so the request flops of the granted CPort are masked for as long as the grant waits. At the edge where the head moves on, the request flops are taken over the entries that remain, so the next entry of that CPort can be requested at once. A CPort can therefore be granted at most every second cycle, which costs nothing for a 64-byte write (five lane cycles).
+The pick takes two edges. The grant register is loaded by the round-robin at cycle 4, and the pick register takes the fields of the granted head at cycle 5, when the segmenter is ready. The head stays in its queue until then, so the request flops of the granted CPort are masked for as long as the grant waits. At the edge where the head moves on, the request flops are taken over the entries that remain, so the next entry of that CPort can be requested at once. A CPort can therefore be granted at most every second cycle, which costs nothing for a 64-byte write (five lane cycles).
 
 The credit check of cycle 3 reads the sent count, the grant register and the pick register as they stand before the edge, and it subtracts a pick of the same class and CPort in either register. A pick takes its credit at the edge after the pick register, so at some edge each of the two registers holds the only record of a pick in flight.
 
@@ -177,7 +186,7 @@ A tag is reallocated only when no request or completion with the generation it w
 Findings for the specification
 ------------------------------
 
-Writes lost in a loss window are counted in LOST_PDU but not replayed. A completion that was sent after them can still reach the far host, so producer-consumer order holds only for writes that arrive. The interface specification must say this.
+Writes lost in a loss window are counted in LOST_PDU but not replayed. A completion that was sent after them can still reach the far host, so producer-consumer order holds only for writes that arrive. The Interface document must say this.
 
 The sentence that a link-reset T-PDU received during a link reset is ignored must be replaced by the link reset decision above.
 
@@ -207,7 +216,7 @@ The figures are from ``make -C model THREADS=3``, with rumur v2025.02.02. The wh
 
 The message model first ran with credit totals wrapping at 4, four T-PDUs in flight, writes on both CPorts from both engines and a drain liveness property. That run explored more than 25 million states without an error and was stopped at five minutes. A liveness run of the cut message model finished its search in 65 s but proved only about 800 states a second in rumur's liveness pass, so liveness is left out.
 
-The pipeline model with reads and completions on both CPorts was stopped at five minutes after 18.6 million states without an error. With the grant register added, the model with two completion entries on CPort 0 finished without an error at 14,808,079 states and 74,814,962 rules in 689 s on two threads, which is over the limit, so the completion queue was cut to one entry. Each variant of the decisions above fails within a second.
+The pipeline model with reads and completions on both CPorts was stopped at five minutes after 18.6 million states without an error. With the grant register added, the model with two completion entries on CPort 0 finished without an error at 14,808,079 states and 74,814,962 rules in 689 s on two threads. That is over the limit, so the completion queue was cut to one entry. Each variant of the decisions above fails within a second.
 
 What the models leave out
 -------------------------
@@ -217,5 +226,5 @@ What the models leave out
 * The round of unchanged credit counters on header beats, and the CREDIT_IDLE interval. A lost update heals at the credit init of the link reset that comes with every loss.
 * Multi-beat TLPs, the segmenter, alignment beats apart from their end of a loss window, and the 64-byte split of reads. A completion is one T-PDU for one tag.
 * Completions on one CPort in the message model (one completion beat), reads on CPort 0 and completions on CPort 1 in the pipeline model, and a second queued completion in the pipeline model.
-* link_hold in the pipeline model. The RTL cancels a posted or non-posted grant while link_hold is high and leaves its head in the queue.
+* ``link_hold`` in the pipeline model. The RTL cancels a posted or non-posted grant while ``link_hold`` is high and leaves its head in the queue.
 * A completion whose request flop stays set for half the sequence space while it waits for the round-robin. With 16 bits that would need 32,768 numbers assigned during one wait.

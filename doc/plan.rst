@@ -105,7 +105,7 @@ A posted write must reach the lane pins within 9 core cycles of the ingress regi
      - Data beats at the pins
      - ``tte_tx_lane``
 
-The header beat is at the pins in cycle 8, so one cycle of the 9 is left in reserve. The pick was first a single stage at cycle 4, and a placed trial of ``tte_order`` missed it by 470 ps at SS: the 48-way round-robin, the fan-out of its select to about 140 bits and the class multiplexer sat in one cycle. The grant is now registered first and the fields selected a cycle later, and the credit check subtracts a pick held in either register. The grant register also keeps the class and CPort of the grant, and per-CPort copies of the held grant and of the pick register, so that the field select, the request masks and the credit check all start from flops. Data beats follow the header back to back when the transaction layer sends its TLP without gaps. The segmenter reads a beat only after its write, so a gap on ``tlp_in`` becomes an idle cycle inside the T-PDU and never sends stale data.
+The header beat is at the pins in cycle 8, so one cycle of the 9 is left in reserve. The pick was first a single stage at cycle 4, with the 48-way round-robin, the fan-out of its select to about 140 bits and the class multiplexer in one cycle. A placed trial of ``tte_order`` missed it by 470 ps at SS. The grant is now registered first and the fields selected a cycle later, and the credit check subtracts a pick held in either register. The grant register also keeps the class and CPort of the grant, and per-CPort copies of the held grant and of the pick register. The field select, the request masks and the credit check therefore all start from flops. Data beats follow the header back to back when the transaction layer sends its TLP without gaps. The segmenter reads a beat only after its write, so a gap on ``tlp_in`` becomes an idle cycle inside the T-PDU and never sends stale data.
 
 Ordering
 --------
@@ -123,16 +123,14 @@ The completion release takes one cycle, because a second cycle would halve compl
 
 A CPort's request flops are cleared in the cycle it is granted, and the credit check subtracts grants and picks still in flight, so a second one-beat T-PDU on the same CPort is never sent on stale state. Credits are counted apart for each class and CPort, and travel as running totals in a field of every header beat, so a lost update heals at the next header. A standalone credit T-PDU is sent only when no header has carried an update for ``CREDIT_IDLE`` lane cycles. Completions need no credit, because the requester reserved their space.
 
-The rules, tag and staging-beat ownership, and freedom from deadlock are checked before ``tte_order`` is written by two Murphi models run with ``make model``. ``model/tte_messages.m`` models the messages between two engines, and ``model/tte_order_pipeline.m`` models the ordering pipeline cycle by cycle with its tables and only the stalls and bypasses given above.
-
-Their sizes, run times, what they leave out, what writing them forced us to decide and the counterexamples that became bench runs are in the Models document.
+Before ``tte_order`` is written, two Murphi models check the rules, the ownership of tags and staging beats, and freedom from deadlock. They run with ``make model``. ``model/tte_messages.m`` models the messages between two engines. ``model/tte_order_pipeline.m`` models the ordering pipeline cycle by cycle, with its tables and only the stalls and bypasses given above. The Ordering models document gives their sizes and run times, what they leave out, what writing them forced us to decide and the counterexamples that became bench runs.
 
 Receive path
 ------------
 
 Each receive lane captures data and valid on ``rx_lclkN`` at its pins and writes valid words into an 8-word asynchronous FIFO with Gray pointers and two-flop synchronizers. The deskew unit reads all four FIFOs in the same ``core_clk`` cycle once each holds a word, which gives one 128-bit beat. An alignment beat is not stored. It marks the next stored word, and the deskew unit realigns the four lanes on these marks after a flush. The parser routes credit updates to the segmenter, completions to reassembly and far-end requests to the request queue.
 
-A completion looks up its tag's state, writes its data into the tag's 64-byte slot and subtracts its length from the tag's remaining byte count. The lookup is registered, addressed by the parser's tag register, and the reassembly holds each beat for a cycle to meet it. The registered lookup can therefore miss the ends of the two completions before, the one in the end register and the one that the tag state took at the last edge, so the reassembly takes a matching tag's state from those two registers instead, the newer first. The end register also carries the tag decoded to one bit per tag, so the tag state needs no decode behind it. The parser is the only reader of the tag table, and the fields that the egress needs travel with the release queue entry. When the count reaches zero the tag joins the release queue, the egress reads the beats and rebuilds the completion header, and the tag is freed. Because a completer splits only at 64-byte boundaries and each read piece lies inside one aligned 64-byte block, every 16-byte word of a slot is written by exactly one completion. This matters because the reassembly macros have no write mask.
+A completion looks up its tag's state, writes its data into the tag's 64-byte slot and subtracts its length from the tag's remaining byte count. The lookup is registered, addressed by the parser's tag register, and the reassembly holds each beat for a cycle to meet it. The registered lookup can therefore miss the ends of the two completions before, the one in the end register and the one that the tag state took at the last edge. For a matching tag the reassembly takes the state from those two registers instead, the newer first. The end register also carries the tag decoded to one bit per tag, so the tag state needs no decode behind it. The parser is the only reader of the tag table, and the fields that the egress needs travel with the release queue entry. When the count reaches zero the tag joins the release queue, the egress reads the beats and rebuilds the completion header, and the tag is freed. Because a completer splits only at 64-byte boundaries and each read piece lies inside one aligned 64-byte block, every 16-byte word of a slot is written by exactly one completion. This matters because the reassembly macros have no write mask.
 
 A completion for a tag that is not outstanding, or of the wrong generation, is dropped and counted. A tag's timeout starts when its request is sent, and tags in the release queue do not time out. A timed-out tag returns a Completer Abort completion north and stays out of use for a further period before it is freed. The Interface document gives the bounds in its section "Completion timeout". Every piece carries a link to the next piece of its read. After the first unsuccessful completion of a read goes north, its remaining pieces are discarded as they complete or time out, and their tags are freed by the normal rules.
 
@@ -217,7 +215,7 @@ There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shif
 
 Flops are swapped for scan flops and stitched by location into 16 chains, and no chain crosses a clock domain. Chains 0 to 10 are on ``core_clk``, 11 to 14 on ``rx_lclk0`` to ``rx_lclk3`` and 15 on ``ring_clk``. Reset synchronizers stay off the chains, and no chain ends on a synchronizer's first stage.
 
-Every reset asserts asynchronously and is released through a two-flop synchronizer (``tte_reset_sync``) in its own domain. All other flops have a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. A core reset clears the core and holds every port closed, a ring reset clears only the ring slice, and a lane reset clears one lane's capture logic and freezes its FIFO write pointer so that no multi-bit jump reaches the synchronizer. The core then flushes all four FIFOs by loading each read pointer from its synchronized write pointer. A core reset or a lane reset starts a link reset, by which both ends replace their credit counts and count the T-PDUs lost. After a core reset every tag stays out of use for two timeout periods with ``tlp_in_np_ok`` low, so that completions sent before the reset are dropped as not outstanding. The behaviour of each reset alone, the minimum lengths and the link reset sequence are given in the Interface document, sections "Resets" and "Link reset".
+Every reset asserts asynchronously and is released through a two-flop synchronizer (``tte_reset_sync``) in its own domain. All other flops have a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. A core reset clears the core and holds every port closed. A ring reset clears only the ring slice. A lane reset clears one lane's capture logic and freezes its FIFO write pointer, so that no multi-bit jump reaches the synchronizer. The core then flushes all four FIFOs by loading each read pointer from its synchronized write pointer. A core reset or a lane reset starts a link reset, by which both ends replace their credit counts and count the T-PDUs lost. After a core reset every tag stays out of use for two timeout periods with ``tlp_in_np_ok`` low, so that completions sent before the reset are dropped as not outstanding. The behaviour of each reset alone, the minimum lengths and the link reset sequence are given in the Interface document, sections "Resets" and "Link reset".
 
 Floorplan
 ---------
@@ -272,9 +270,9 @@ Regions and macros
 
 Each lane's cells are kept in a region at its pins, a band about 12 um tall and one quarter of the width, with transmit in the west half and receive in the east half. Every output of a transmit lane, ``tx_lclkN`` included, has the same column of cells centred on its pin: the port buffer, then the inverter (the matching buffer for the clock), then the launch flop (the clock gate for the clock). The flops alternate between two rows, because a flop is wider than the pin pitch.
 
-The tag logic is about a quarter of the design: 31,500 cells, found by tracing every cell on a path from one tag register to another, in 3,587 um2. Left free in full pass 4 it spread 140 um along the lane band, and the decode nets of its worst paths crossed the densest routing. Global placement now keeps it in a square region of 7,970 um2 (89.3 um on a side) at 45% cell density, against the tag table's pin face and above the lane band. The region serves global placement only and is lifted before legalization, so that repair and clock buffers can go anywhere. On full pass 4's netlist with the fitted wire estimate, a first region of 6,520 um2 at 55% density, reaching halfway into the lane band, took setup after placement repair from -70.0 to -40.6 ps and the total negative slack from 56.0 to 39.5 ns, for 18% more wire length (probe-rc-region and probe-rc-free in the run table). Global routing could not clear its overflow, though. On the legalized placements with five extra iterations, the router left 4,576 overflowed edges with that region, 141 without one, and 558 with the region as it is now (probe-grt rows). With it, placement repair reads -31.5 ps on core_clk and 36.4 ns of negative slack (full-6-place in the run table). Receive-lane regions of the same kind made global placement diverge (GPL-0305), so the receive lanes have no region; their test muxes are placed at their clock pins instead.
+The tag logic is about a quarter of the design. Tracing every cell on a path from one tag register to another finds 31,500 cells in 3,587 um2. Left free in full pass 4, it spread 140 um along the lane band, and the decode nets of its worst paths crossed the densest routing. Global placement now keeps it in a square region of 7,970 um2 (89.3 um on a side) at 45% cell density, against the tag table's pin face and above the lane band. The region serves global placement only and is lifted before legalization, so that repair and clock buffers can go anywhere. On full pass 4's netlist with the fitted wire estimate, a first region of 6,520 um2 at 55% density, reaching halfway into the lane band, took setup after placement repair from -70.0 to -40.6 ps and the total negative slack from 56.0 to 39.5 ns, for 18% more wire length (probe-rc-region and probe-rc-free in the run table). Global routing could not clear its overflow, though. On the legalized placements with five extra iterations, the router left a total overflow of 4,576 on 3,016 edges with that region, 141 on 119 edges without one, and 558 on 446 edges with the region as it is now (probe-grt rows). With it, placement repair reads -31.5 ps on core_clk and 36.4 ns of negative slack (full-6-place in the run table). Receive-lane regions of the same kind made global placement diverge (GPL-0305), so the receive lanes have no region. Their test muxes are placed at their clock pins instead.
 
-The staging macros sit at the west edge, stacked either side of mid-height and mirrored (MY) so that their pins face the ordering engine. The ``core_clk`` trunk passes over them on M6, since the macros block only M1 to M4. The two tag table macros stand stacked in R0 at the west end of the macro row, against the pinless west side of B0 with two halos between them, so their pins face the tag logic and the ordering engine to the west. Two earlier arrangements set them apart in the middle of the core, first facing each other across a pin channel and then back to back; in both, tag logic lay on both sides, the traffic between the sides had only M6 over the macros, and global routing overflowed there by 7,844 and 5,430 edges at placement. Stacked at the row's west end they left 112 (runs/place-6.rst and runs/place-7.rst). The reassembly banks run east from there in the order B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0), so each pair faces a 12 um pin channel and the pairs stand back to back. Every macro has a 2 um halo. The east row then needs about 111 um, which sets a floor on the width of any outline that the first synthesis may suggest.
+The staging macros sit at the west edge, stacked either side of mid-height and mirrored (MY) so that their pins face the ordering engine. The ``core_clk`` trunk passes over them on M6, since the macros block only M1 to M4. The two tag table macros stand stacked in R0 at the west end of the macro row, against the pinless west side of B0 with two halos between them, so their pins face the tag logic and the ordering engine to the west. Two earlier arrangements set them apart in the middle of the core, first facing each other across a pin channel and then back to back. In both, tag logic lay on both sides and the traffic between the sides had only M6 over the macros. Global routing overflowed there by 7,844 and 5,430 edges at placement, and by 112 with the macros stacked at the row's west end (run records "Placement 6" and "Placement 7"). The reassembly banks run east from there in the order B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0), so each pair faces a 12 um pin channel and the pairs stand back to back. Every macro has a 2 um halo. The east row then needs about 111 um, which sets a floor on the width of any outline that the first synthesis may suggest.
 
 Channels and long wires
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +284,7 @@ Clock tree
 
 ``core_clk`` enters on the west edge near mid-height, passes its test mux and runs on a trunk in M6 and M7 to the centre of the core, where the tree builder takes over. The tree uses LVT or SLVT clock buffers and routes on M5 and above. With RVT buffers the 277 um from the pin to the far corners would already take about 345 ps at SS, with no room under the 350 ps target.
 
-The four lane clusters hang on one balanced branch, so that ``tx_lclk0`` to ``tx_lclk3`` are within 60 ps of each other. Each lane's leaf buffer sits mid-lane and drives two branch buffers of 17 sinks each, and the clock gate is on the west branch. The clock leaves through the gate, an RVT BUFx4 in the inverter's place and a port buffer like the data's. The launch flop and inverter on the data side take 15.4 ps at SS and 7.5 ps at FF more than the gate, and the RVT buffer takes 15.0 and 7.3 ps more than an SLVT one, so the two sides track each other at both corners without a delay chain. The review table's row L1 lists what this arrangement still leaves open: the mixed threshold voltage, the east branch that the gate does not share, and the margin at SS. The clock gate also serves ``CONTROL`` bit 1, which stops the forwarded clocks while the lanes are idle.
+The four lane clusters hang on one balanced branch, so that ``tx_lclk0`` to ``tx_lclk3`` are within 60 ps of each other. Each lane's leaf buffer sits mid-lane and drives two branch buffers of 17 sinks each, and the clock gate is on the west branch. The clock leaves through the gate, an RVT BUFx4 in the inverter's place and a port buffer like the data's. The launch flop and inverter on the data side take 15.4 ps at SS and 7.5 ps at FF more than the gate, and the RVT buffer takes 15.0 and 7.3 ps more than an SLVT one, so the two sides track each other at both corners without a delay chain. Row L1 of the Design review lists what this arrangement still leaves open: the mixed threshold voltage, the east branch that the gate does not share, and the margin at SS. The clock gate also serves ``CONTROL`` bit 1, which stops the forwarded clocks while the lanes are idle.
 
 Each ``rx_lclkN`` has a small local tree in its lane region. The capture flops and the FIFO write side are its only sinks. ``ring_clk`` drives the ring slice near the west edge. The macros' clock pins hang on the register tree of ``core_clk``.
 
@@ -346,7 +344,7 @@ Area and outline
 
 The first estimate takes about 8,600 um2 of standard cells for 50,000 instances. The figure from the first synthesis, grown by the factor read from the first placement, replaces it, and the outline is then set once from the same sum.
 
-The first synthesis of the full design (commit b368076, tracking depth 16) gave 130,506 cells in 16,567 um2, almost three times the estimate. With 6,742 um2 of macros at 53% the core is 257.2 x 171.45 um, in a die of 261.5 x 175.8 um. The count is far above 50,000 at every accepted depth, so the depth is set to its lowest value, 16. The planned size is therefore the measured one, about 138,000 synthesized cells, and 50,000 stays only as the first estimate. The locked ceiling of 100,000 cells is meant, and sign-off's size ratio turns it into 150,000 synthesized cells, so closure can grow the netlist by about 8% at most. Most of the cells hold state: the 256 tags' flops and their lookups, the 24-beat request queue, and the tracking, read and completion queues with their selects.
+The first synthesis of the full design (commit b368076, tracking depth 16) gave 130,506 cells in 16,567 um2, almost three times the estimate. The count is far above 50,000 at every accepted depth, so the depth is set to its lowest value, 16. The planned size is therefore the measured one, about 138,000 synthesized cells, and 50,000 stays only as the first estimate. The locked ceiling of 100,000 cells is intended. Sign-off's size ratio turns it into 150,000 synthesized cells, so closure can grow the netlist by about 8% at most. Most of the cells hold state: the 256 tags' flops and their lookups, the 24-beat request queue, and the tracking, read and completion queues with their selects.
 
 .. list-table::
    :header-rows: 1
@@ -366,12 +364,12 @@ The first synthesis of the full design (commit b368076, tracking depth 16) gave 
    * - Core at 53% utilization
      - 43,978
 
-A 3:2 rectangle of 43,978 um2 is 256.8 x 171.2 um. On the ASAP7 grid (0.054 um sites, 0.27 um rows) the floorplan script rounds this to 257.2 x 171.45 um, 44,097 um2 at 52.9% utilization. The first estimate of 8,600 um2 would have given 208.4 x 138.9 um. The east macro row needs about 111 um of width, which both outlines leave.
+A 3:2 rectangle of 43,978 um2 is 256.8 x 171.2 um. On the ASAP7 grid (0.054 um sites, 0.27 um rows) the floorplan script rounds this to a core of 257.2 x 171.45 um (44,097 um2 at 52.9% utilization) in a die of 261.5 x 175.8 um. The first estimate of 8,600 um2 would have given 208.4 x 138.9 um. The east macro row needs about 111 um of width, which both outlines leave.
 
 Wire parasitics of the estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Placement and the repairs after the tree time the block from estimated wires, and they can only mend what the estimate shows. The kit's default estimate is 32.3 ohm and 0.173 fF per um of Steiner length for signals. In full pass 4 the worst setup path read +5.5 ps after the tree, -194.8 ps at global route and -323.4 ps on the extracted layout, so the repairs worked on wires far kinder than the routed ones. We therefore fitted the signal estimate to that extraction. For one net in twelve (12,541 nets), we took the estimated length from the kit's estimate and the total resistance and capacitance from the extracted SPEF of the routed layout.
+Placement and the repairs after the tree time the block from estimated wires, and they can only mend what the estimate shows. The kit's default estimate is 32.3 ohm and 0.173 fF per um of Steiner length for signals. In full pass 4 the worst setup path read +5.5 ps after the tree, -194.8 ps at global route and -323.4 ps on the extracted layout. The repairs had worked on wires far kinder than the routed ones. We therefore fitted the signal estimate to that extraction. For one net in twelve (12,541 nets), we took the estimated length from the kit's estimate and the total resistance and capacitance from the extracted SPEF of the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +408,7 @@ Short nets carry mostly via resistance, and their wires add little delay either 
 Timing budgets of the transmit pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each stage at SS gets the 909 ps period less the setup uncertainty, an allowance for the skew between neighbouring launch and capture registers and the derate on their unshared clock branches, and the capture setup. The launch and capture registers of one stage sit close together on neighbouring branches, so 40 ps covers their skew, well inside the 80 ps bound of the whole tree, and the 5% derate on their unshared branches. The 5% derate also applies to the data path. The figures we use are in the first table, and what they leave for logic and wire in each kind of stage is in the second.
+Each stage at SS gets the 909 ps period less the setup uncertainty, an allowance for the skew between neighbouring launch and capture registers and the derate on their unshared clock branches, and the capture setup. Because the launch and capture registers of one stage sit close together on neighbouring branches, 40 ps covers both their skew, well inside the 80 ps bound of the whole tree, and the 5% derate on their unshared branches. The data path takes the same 5% derate. The first table lists the figures we use, and the second what they leave for logic and wire in each kind of stage.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +504,7 @@ Port paths take 30 ps, not 40, for the register's offset from the mean clock arr
 
 The completion release is a flop-to-flop stage of 665 ps, which holds a 16-bit wraparound compare of each CPort's head against the oldest-unsent register and the set of its request flop. The macro figures rest on a typical-only view, and the real SS macro delay will be longer, so the two macro stages are kept short of their budgets in the RTL.
 
-The PCIe port budget gives the transaction layer 410 ps of the 909 ps on each side, and leaves this block 499 ps less uncertainty and offset, as in the table. The ring ports take 2.0 ns of the 5 ns ``ring_clk`` period, which leaves (5000 - 2000 - 100 - 30 - 40) / 1.05 = 2,695 ps from pin to flop and (5000 - 2000 - 100 - 30) / 1.05 - 95 = 2,638 ps from flop to pin. The ring slice sits beside its pins, so its crossing into the core (0.9 ns) is the tighter bound.
+The PCIe port budget gives the transaction layer 410 ps of the 909 ps on each side, and leaves this block 499 ps less uncertainty and offset, as in the table. The ring ports take 2.0 ns of the 5 ns ``ring_clk`` period. This leaves (5000 - 2000 - 100 - 30 - 40) / 1.05 = 2,695 ps from pin to flop and (5000 - 2000 - 100 - 30) / 1.05 - 95 = 2,638 ps from flop to pin. The ring slice sits beside its pins, so its crossing into the core (0.9 ns) is the tighter bound.
 
 Forwarded clock window
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -519,7 +517,7 @@ Each transmit lane's data and valid must be within 25 ps of its ``tx_lclkN`` at 
 
 Since 1.05 D - 0.95 C = (D - C) + 0.05 (D + C), the two conditions together read ``abs(D - C) <= 17 - 0.05 (D + C)``. For example, D = C = 100 ps gives 10 ps on each side, leaving 7 ps of slack on each. At D + C = 200 ps the mismatch allowed is 7 ps either way, at D + C = 160 ps it is 9 ps, and at 340 ps it is nothing. So the unshared paths must stay short as well as matched. We aim for D and C of about 100 ps each at SS, built from the same kinds of cell so that they scale alike at FF, where both shrink and the derate term shrinks with them.
 
-The lane clocks must be within 60 ps of each other at the pins. We aim for 30 ps between the four lane leaf nets on their balanced branch and 20 ps between the lanes' C. From the ``core_clk`` root to any lane pin must be 480 ps or less. With the lane leaves at about 330 ps and C at up to 130 ps at SS, this comes to 460 ps. The whole ``core_clk`` tree is held to 350 ps of insertion delay and 80 ps of skew at SS.
+The lane clocks must be within 60 ps of each other at the pins. We aim for 30 ps between the four lane leaf nets on their balanced branch and 20 ps between the lanes' C. The path from the ``core_clk`` root to any lane pin must be 480 ps or less. With the lane leaves at about 330 ps and C at up to 130 ps at SS, this comes to 460 ps.
 
 Receive window
 ~~~~~~~~~~~~~~
