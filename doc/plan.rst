@@ -482,22 +482,26 @@ Port paths take 30 ps, not 40, for the register's offset from the mean clock arr
      - 665
      - Age matrix row update, credit compare
    * - 3 to 4
-     - Check register to staging read address
-     - 656 (estimate)
-     - Round-robin pick over 16 CPorts and the beat index mux
-   * - 4 to 5
-     - Staging read data to the data register, header build
-     - 532 (estimate), 665
-     - Wire from the macro pins, header field muxes
-   * - 5 to 6
-     - Header and data to the lane distribution register
+     - Check register to grant register
      - 665
-     - Beat mux and up to about 200 um of buffered wire to lane 3
+     - 48-way round-robin over the request masks
+   * - 4 to 5
+     - Grant register to pick register
+     - 665
+     - Field select fanned out to about 140 bits, class multiplexer
+   * - 5 to 6
+     - Pick register to header register and staging read address
+     - 656 (estimate), 665
+     - Header field muxes, staging read address to the west macros
    * - 6 to 7
+     - Header and staging read data to the lane distribution register
+     - 532 (estimate), 665
+     - Wire from the macro pins, beat mux and up to about 200 um of buffered wire to lane 3
+   * - 7 to 8
      - Distribution register to the launch flops
      - 665
      - Short wire inside the lane region
-   * - 7
+   * - 8
      - Launch flops to the pins
      - Pin window
      - See "Forwarded clock window" below
