@@ -1,7 +1,7 @@
 Ordering models
 ===============
 
-The ordering rules, the link reset and the ownership of tags and staging beats are checked in two Murphi models before ``tte_order`` is written. ``tte_messages.m`` follows T-PDUs between two engines. ``tte_order_pipeline.m`` follows the transmit pick of one engine cycle by cycle. ``make model`` (``make -C model``) translates both with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and runs them on four threads. It is not part of CI. ``make -C model counterexamples`` rebuilds each model with one of the decisions below turned off and expects every one of them to fail.
+The ordering rules, the link reset and the ownership of tags and staging beats are checked in two Murphi models before ``tte_order`` is written. ``tte_messages.m`` follows T-PDUs between two engines. ``tte_order_pipeline.m`` follows the transmit pick of one engine cycle by cycle. ``make model`` (``make -C model``) translates both with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and runs them on four threads unless ``THREADS`` is set. It is not part of CI. ``make -C model counterexamples`` rebuilds each model with one of the decisions below turned off and expects every one of them to fail.
 
 Both models use plain Murphi. Every field of a free entry, an empty queue slot or an idle stage is undefined, so free entries do not multiply the states.
 
@@ -186,9 +186,9 @@ A tag is reallocated only when no request or completion with the generation it w
 Findings for the specification
 ------------------------------
 
-Writes lost in a loss window are counted in LOST_PDU but not replayed. A completion that was sent after them can still reach the far host, so producer-consumer order holds only for writes that arrive. The Interface document must say this.
+Writes lost in a loss window are counted in LOST_PDU but not replayed. A completion that was sent after them can still reach the far host, so producer-consumer order holds only for writes that arrive. The Interface document says so in its ordering rules.
 
-The sentence that a link-reset T-PDU received during a link reset is ignored must be replaced by the link reset decision above.
+The Interface document's link reset now follows the decision above: a link-reset T-PDU received during a link reset starts nothing new, and tells the engine that the far end has stopped sending writes and reads.
 
 Run figures
 -----------

@@ -344,7 +344,7 @@ Area and outline
 
 The first estimate takes about 8,600 um2 of standard cells for 50,000 instances. The figure from the first synthesis, grown by the factor read from the first placement, replaces it, and the outline is then set once from the same sum.
 
-The first synthesis of the full design (commit b368076, tracking depth 16) gave 130,506 cells in 16,567 um2, almost three times the estimate. The count is far above 50,000 at every accepted depth, so the depth is set to its lowest value, 16. The planned size is therefore the measured one, about 138,000 synthesized cells, and 50,000 stays only as the first estimate. The locked ceiling of 100,000 cells is intended. Sign-off's size ratio turns it into 150,000 synthesized cells, so closure can grow the netlist by about 8% at most. Most of the cells hold state: the 256 tags' flops and their lookups, the 24-beat request queue, and the tracking, read and completion queues with their selects.
+The first synthesis of the full design (commit b368076, tracking depth 16) gave 130,506 cells in 16,567 um2, almost three times the estimate. The count is far above 50,000 at every accepted depth, so the depth is set to its lowest value, 16. The frozen RTL (6dc18bb) synthesizes to 138,388 cells (full passes 4 and 5). The planned size is therefore the measured one, about 138,000 synthesized cells, and 50,000 stays only as the first estimate. The locked ceiling of 100,000 cells is intended. Sign-off's size ratio turns it into 150,000 synthesized cells, so closure can grow the netlist by about 8% at most. Most of the cells hold state: the 256 tags' flops and their lookups, the 24-beat request queue, and the tracking, read and completion queues with their selects.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +369,7 @@ A 3:2 rectangle of 43,978 um2 is 256.8 x 171.2 um. On the ASAP7 grid (0.054 um s
 Wire parasitics of the estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Placement and the repairs after the tree time the block from estimated wires, and they can only mend what the estimate shows. The kit's default estimate is 32.3 ohm and 0.173 fF per um of Steiner length for signals. In full pass 4 the worst setup path read +5.5 ps after the tree, -194.8 ps at global route and -323.4 ps on the extracted layout. The repairs had worked on wires far kinder than the routed ones. We therefore fitted the signal estimate to that extraction. For one net in twelve (12,541 nets), we took the estimated length from the kit's estimate and the total resistance and capacitance from the extracted SPEF of the routed layout.
+Placement and the repairs after the tree time the block from estimated wires, and they can only mend what the estimate shows. The kit's default estimate is 32.3 ohm and 0.173 fF per um of Steiner length for signals. In full pass 4 the worst setup path read +5.5 ps after the tree, -194.8 ps at global route and -323.4 ps on the extracted layout. The repairs had worked on wires far kinder than the routed ones. We therefore fitted the signal estimate to that extraction. For one net in twelve (12,541 nets), we took the estimated length from the kit's estimate and the total resistance and capacitance from the extracted SPEF of the routed layout. The table holds the 7,404 of them that the fit used; the script that drew the sample was not committed and full pass 4's SPEF is gone, so which nets it left out, and why, can no longer be read back.
 
 .. list-table::
    :header-rows: 1
