@@ -22,7 +22,7 @@ define run_stage
 	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn legalize place cts route finish eco handoff ci-place check-floorplan test-check-floorplan early picture clean-flow
+.PHONY: all synth floorplan pdn legalize place cts route finish eco handoff ci-place check-floorplan test-check-floorplan early picture clean-flow probe-grt
 
 all: finish
 
@@ -143,6 +143,18 @@ picture:
 	PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=$(PICTURE_FILE) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl
 	@echo "picture in $(PICTURE_FILE)"
+
+# Global-route probe of a saved database: overflow after a few extra iterations, and its map by
+# tile. PROBE_TIMING=1 also reports core_clk setup with the placement estimate.
+PROBE_DB ?= $(B)/3_2_legalized.odb
+PROBE_ITERATIONS ?= 5
+probe-grt:
+	@test -f $(PROBE_DB) || { echo "no $(PROBE_DB)"; exit 1; }
+	@mkdir -p $(B)/probe
+	PROBE_DB=$(PROBE_DB) PROBE_ITERATIONS=$(PROBE_ITERATIONS) TTE_BUILD=$(B)/probe \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/grt_probe.tcl > $(B)/probe/grt_probe.log 2>&1
+	@grep -E "^region|Total wirelength|^Total " $(B)/probe/grt_probe.log
+	python3 scripts/congestion_map.py $(B)/probe/reports/grt_probe_congestion.rpt 10
 
 # ---------------------------------------------------------------- CI
 

@@ -137,8 +137,8 @@ channel_blockage [lindex $banks 2] [lindex $banks 3]
 # the lane band. The square holds every cell on a path from one tag register to another, found by
 # tracing the netlist, at 45% of its area. At 55% and reaching into the lane band, global routing
 # of the placed design overflowed on 4,576 edges, against 141 without a region and 558 as set here.
-# flow/place.tcl lifts the region after global placement, so that repair and clock buffers can go
-# anywhere.
+# flow/place.tcl lifts the region after a first global placement and places again from there, so
+# that neither a wall at the region's edge nor repair and clock buffers are bound by it.
 proc sequential {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL)} [$master getName]]}]

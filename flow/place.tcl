@@ -13,13 +13,18 @@ global_connect
 # global placement
 timed global_placement -density $place_density
 
-# The tag region (flow/floorplan.tcl) only shapes global placement.
+# The tag region (flow/floorplan.tcl) only seeds global placement. Alone it leaves a wall at its
+# west edge, where tag cells and their neighbours pile up: a five-iteration global route of that
+# legalized placement overflowed 633 edges, all along the wall and in the region's west half.
+# A second placement without the region, from the first one's result, keeps the tag logic
+# together, overflowed 12 edges and cut the routed wire length by 11% (probe-gpl-second).
 foreach group [[ord::get_db_block] getGroups] {
     odb::dbGroup_destroy $group
 }
 foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
+timed global_placement -density $place_density -skip_initial_place
 save_stage 3_1_global_place
 
 # scan chains

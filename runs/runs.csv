@@ -40,3 +40,9 @@ probe-eco-route-3,34359a1,third ECO route attempt with two blocked pins' nets ad
 full-6-lanes,24c4c30,4_2_lanes window slack at SS with placement estimates (late +1.6 to +2.0 and early +1.1 to +1.7 ps on the four lanes),1.1,,,,,
 full-6-cts,24c4c30,4_3_hold_func slew and load repair after the tree with the fitted estimate (slew 141 to 0 and load 17 to 0); run stopped in setup repair at the end of the session,,,,,,,
 ci-3,697b083,.ci/run with an empty HOME: passed in 22 min 25 s,,,,,,
+full-6-cts-2,24c4c30,4_3_hold_func of full pass 6 run again from synthesis at 8 threads: setup repair after the tree -122.6 to -29.2 (7 endpoints; worst u_reasm.end_done); slew 141 to 0 and load 17 to 0; 1458 repair and 5451 hold buffers; figures read off the stage log before the machine and its build folder were lost in global routing,-29.2,-29.5,14.7,,,
+full-7-place,d435926,3_place of full pass 7 from synthesis at 8 threads (same flow as full pass 6; core_clk group; figures equal full-6-place),-31.5,-36425.2,-8.5,,,26946
+probe-grt-leg7,d435926,five-iteration global route of full pass 7's legalized placement (scripts/grt_probe.tcl): 633 overflow on 494 edges; 61% inside the tag region's west half and the rest beside its west edge; wire 1826563 um,,,,633,,
+probe-region-suggested,d435926,legalization with the tag region typed SUGGESTED: placement identical to full pass 7's (633 overflow); the placer reads no region type,,,,633,,
+probe-group-grown,d435926,legalization with the tag group grown by the cells on its nets of up to 16 pins (1902 cells; 92.0 um square): 1496 overflow on 924 edges along the region's west edge,,,,1496,,
+probe-gpl-second,d435926,legalization with a second global placement without the region from the first one's result (3 threads): 12 overflow; wire 1627815 um; tag logic kept within x 20-160 and y 60-130 um at about 50%,,,,12,,
