@@ -270,7 +270,7 @@ Regions and macros
 
 Each lane's cells are kept in a region at its pins, a band about 12 um tall and one quarter of the width, with transmit in the west half and receive in the east half. Every output of a transmit lane, ``tx_lclkN`` included, has the same column of cells centred on its pin: the port buffer, then the inverter (the matching buffer for the clock), then the launch flop (the clock gate for the clock). The flops alternate between two rows, because a flop is wider than the pin pitch.
 
-The tag logic is about a quarter of the design. Tracing every cell on a path from one tag register to another finds 31,500 cells in 3,587 um2. Left free in full pass 4, it spread 140 um along the lane band, and the decode nets of its worst paths crossed the densest routing. Global placement now keeps it in a square region of 7,970 um2 (89.3 um on a side) at 45% cell density, against the tag table's pin face and above the lane band. The region serves global placement only and is lifted before legalization, so that repair and clock buffers can go anywhere. On full pass 4's netlist with the fitted wire estimate, a first region of 6,520 um2 at 55% density, reaching halfway into the lane band, took setup after placement repair from -70.0 to -40.6 ps and the total negative slack from 56.0 to 39.5 ns, for 18% more wire length (probe-rc-region and probe-rc-free in the run table). Global routing could not clear its overflow, though. On the legalized placements with five extra iterations, the router left a total overflow of 4,576 on 3,016 edges with that region, 141 on 119 edges without one, and 558 on 446 edges with the region as it is now (probe-grt rows). With it, placement repair reads -31.5 ps on core_clk and 36.4 ns of negative slack (full-6-place in the run table). Receive-lane regions of the same kind made global placement diverge (GPL-0305), so the receive lanes have no region. Their test muxes are placed at their clock pins instead.
+The tag logic is about a quarter of the design. Tracing every cell on a path from one tag register to another finds 31,500 cells in 3,587 um2. Left free in full pass 4, it spread 140 um along the lane band, and the decode nets of its worst paths crossed the densest routing. Global placement now keeps it in a square region of 7,970 um2 (89.3 um on a side) at 45% cell density, against the tag table's pin face and above the lane band. The region serves global placement only and is lifted before legalization, so that repair and clock buffers can go anywhere. On full pass 4's netlist with the fitted wire estimate, a first region of 6,520 um2 at 55% density, reaching halfway into the lane band, took setup after placement repair from -70.0 to -40.6 ps and the total negative slack from 56.0 to 39.5 ns, for 18% more wire length (probe-rc-region and probe-rc-free in the run table). Global routing could not clear its overflow, though. On the legalized placements with five extra iterations, the router left a total overflow of 4,576 on 3,016 edges with that region, 141 on 119 edges without one, and 558 on 446 edges with the region as it is now (probe-grt rows). With it, placement repair reads -31.5 ps on core_clk and 36.4 ns of negative slack (full-6-place in the run table), but the global route of the placed design still ran over two hours against overflow. The overflow lay along the region's west edge: the tag cells crowd the side that their nets pull towards, the placer keeps other cells out of the region, and those that connect to the tag logic pile up against it at 70 to 79% density (run record "Full pass 7"). The region therefore only seeds a first global placement. A second placement without it starts from that result and relaxes the wall. The tag logic stays together, at about 50% density between x 20 and 160 um and y 60 and 130 um, and the legalized placement's overflow falls from 633 to 12 edges with 11% less wire (probe-grt-leg7 and probe-gpl-second in the run table). Receive-lane regions of the same kind made global placement diverge (GPL-0305), so the receive lanes have no region. Their test muxes are placed at their clock pins instead.
 
 The staging macros sit at the west edge, stacked either side of mid-height and mirrored (MY) so that their pins face the ordering engine. The ``core_clk`` trunk passes over them on M6, since the macros block only M1 to M4. The two tag table macros stand stacked in R0 at the west end of the macro row, against the pinless west side of B0 with two halos between them, so their pins face the tag logic and the ordering engine to the west. Two earlier arrangements set them apart in the middle of the core, first facing each other across a pin channel and then back to back. In both, tag logic lay on both sides and the traffic between the sides had only M6 over the macros. Global routing overflowed there by 7,844 and 5,430 edges at placement, and by 112 with the macros stacked at the row's west end (run records "Placement 6" and "Placement 7"). The reassembly banks run east from there in the order B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0), so each pair faces a 12 um pin channel and the pairs stand back to back. Every macro has a 2 um halo. The east row then needs about 111 um, which sets a floor on the width of any outline that the first synthesis may suggest.
 

@@ -46,3 +46,6 @@ probe-grt-leg7,d435926,five-iteration global route of full pass 7's legalized pl
 probe-region-suggested,d435926,legalization with the tag region typed SUGGESTED: placement identical to full pass 7's (633 overflow); the placer reads no region type,,,,633,,
 probe-group-grown,d435926,legalization with the tag group grown by the cells on its nets of up to 16 pins (1902 cells; 92.0 um square): 1496 overflow on 924 edges along the region's west edge,,,,1496,,
 probe-gpl-second,d435926,legalization with a second global placement without the region from the first one's result (3 threads): 12 overflow; wire 1627815 um; tag logic kept within x 20-160 and y 60-130 um at about 50%,,,,12,,
+probe-eco-route-4,34359a1+nets,fourth ECO route attempt with all 449 scan-enable nets added: stopped on DRT-1231 in the second router iteration (u_reasm.end_select[92]/SI),,,,,,
+probe-eco-route-full,73e2ef8,ECO route with every signal wire destroyed and the guides kept on full pass 4's layout (6162 nets globally rerouted; 150898 wires destroyed): 66058 violations after the first router iteration; lost with its machine in the second,,,,,,
+ci-4,1e52b37,.ci/run with an empty HOME: passed in 38 min 6 s with two flow runs at 8 threads beside it on 15 cores,,,,,,

@@ -4,7 +4,7 @@
 
 <img src="runs/route.png" alt="tte routed, full pass 4" width="420">
 
-**The block is not signed off.** The last `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst). The closure flow that answers it (commits 80fc9a0 onward) has been run to global routing only (runs/full-5.rst), so every layout figure below is still full pass 4's. CI passed on commit 697b083, whose successors change records only.
+**The block is not signed off.** The last `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst). The closure flow that answers it (commits 80fc9a0 onward) has been run to global routing only (runs/full-5.rst, runs/full-7.rst), so every layout figure below is still full pass 4's. With global routing slowed by overflow and the ECO's second detailed route, a pass of this flow to sign-off takes about ten hours at 8 threads, and none has finished yet; release 1.0 waits for one. CI passed on commit 1e52b37 (38 min 6 s, beside two flow runs at 8 threads on 15 cores), whose successors change records only.
 
 ## Targets and results
 
@@ -55,10 +55,10 @@ It runs `signoff run signoff/tte.toml --only lock,design,bench,mutants,coverage`
 |---|---|
 | `synth` | Yosys synthesis at SS |
 | `floorplan`, `pdn` | outline, macros, pins, taps, the tag region for global placement, power grid |
-| `legalize`, `place` | scan flops, global placement, scan chains, port and clock-input buffers, setup repair |
+| `legalize`, `place` | scan flops, global placement seeded by the tag region and placed again without it, scan chains, port and clock-input buffers, setup repair |
 | `cts` | clock trees, the transmit lane stacks, slew, load, setup and hold repair in functional mode, receive shift-clock delay and hold repair in shift mode |
 | `route` | resistance-aware global route, functional hold repair, detailed route |
-| `eco` | extraction, shift-mode hold repair, functional slew, load, setup and hold repair against the extracted parasitics, and routing of the touched nets (flow/eco.tcl, flow/eco_route.tcl) |
+| `eco` | extraction, shift-mode hold repair, functional slew, load, setup and hold repair against the extracted parasitics, and global routing of the touched nets and a new detailed route of the whole block from the guides (flow/eco.tcl, flow/eco_route.tcl) |
 | `finish` | fill, GDS, extraction |
 | `handoff` | GDS, LEF (checked by `make lef-check`), netlist, SPEF, the SDC of both modes, and late and early Liberty models at SS and FF, in build/tte/handoff |
 
@@ -74,6 +74,8 @@ The project's own checks cover what `signoff` does not measure. Each fails on a 
 | `lane-report` | each TX lane's data-to-clock offsets and each RX lane's capture slack at SS and FF; `make lane-report-doc` writes them as doc/lane_report.rst |
 | `model-check` | the Liberty models against the extracted block at the PCIe, lane, ring and scan ports, within 6 ps, at SS and FF |
 
+`make probe-grt` global-routes a saved database (PROBE_DB, by default the legalized placement) for a few extra iterations and prints its overflow by 10 um tile.
+
 Other targets: `make model` (Murphi models, needs the Debian package rumur), `make bench`, `make coverage`, `make picture`.
 
 Tools the project needs: `signoff` (the project's sign-off, installed in /opt/signoff), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only a `signoff run` that ends in SIGNOFF PASS signs the block off.
@@ -84,14 +86,14 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (d
 
 Open, each with its figure and reason in signoff/pending:
 
-- Setup at SS: -137.8 ps on the extracted layout of full pass 4, in the tag table. The closure flow fits the placement estimate to the extraction, keeps the tag logic beside the tag table and repairs the routed layout by sizing and buffering. On full pass 4's routed layout that repair took setup from -323.4 to -55.9 ps, but rerouting its 6,162 nets stopped in the detailed router on untouched flops' scan-enable pins without access (DRT-1231), so the ECO does not yet reach the GDS. Full pass 5 reached -6.5 ps on core_clk after the tree with the fitted estimate, and its first tag region overflowed global routing; the region is now at 45% density above the lane band (runs/full-5.rst).
+- Setup at SS: -137.8 ps on the extracted layout of full pass 4, in the tag table. The closure flow fits the placement estimate to the extraction, keeps the tag logic beside the tag table and repairs the routed layout by sizing and buffering. On full pass 4's routed layout that repair took setup from -323.4 to -55.9 ps, but rerouting its 6,162 nets stopped in the detailed router on untouched flops' scan-enable pins without access (DRT-1231), so the ECO stage now destroys every signal wire and routes the block again from the guides; that stage has not yet run to its end. Full passes 6 and 7 reached -29.2 ps on core_clk after the tree with the fitted estimate, but their global route ran 2 h 20 min and more against overflow: the tag region made a wall at its west edge where cells piled up (runs/full-7.rst). From commit 1e52b37 the region only seeds a first global placement and a second one relaxes the wall, which took the legalized placement's overflow from 633 to 12 edges and its wire length down by 11%.
 - The transmit lane window: up to -19.0 ps at SS and -6.4 ps at FF in full pass 4. The new lane stack meets it by 1.0 to 2.0 ps on estimates, but review row L1 rejected it as proposed, and it has not been measured on an extracted layout.
 - Slew and load: 3,675 slew and 9 load misses in full pass 4. After the tree the new flow leaves 8 slew misses on the fitted estimate, and the routed-layout repair took full pass 4's from 4,073 to 122.
 - Clocks: core_clk insertion delay 354.2 ps against 350, and rx_lclk1 160.4 ps against 150, in full pass 4. The closure flow builds one register tree for core_clk and puts each receive mux at its pin.
 - Shift-mode output hold: scan_out[15] -7.9 ps at FF in full pass 4; the ECO now repairs shift-mode hold on the routed layout.
 - Antennas: the kit's technology LEF carries no antenna rules and the platform has no diode cell, so `signoff` reads antenna as not applicable and no own check stands in.
 
-Records: runs/runs.csv lists every run and probe. runs/full-5.rst is the latest record, with its excerpts (runs/full-5_paths.txt, runs/full-5_congestion.txt) and the picture of its tree database (runs/cts.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of every layout figure in the table (flow commit 3f352f2, records 625c9a7).
+Records: runs/runs.csv lists every run and probe. runs/full-7.rst is the latest record, with its congestion and cell maps (runs/full-7_congestion.txt). runs/full-5.rst has its excerpts (runs/full-5_paths.txt, runs/full-5_congestion.txt) and the picture of its tree database (runs/cts.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of every layout figure in the table (flow commit 3f352f2, records 625c9a7).
 
 Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
 
