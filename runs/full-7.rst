@@ -67,7 +67,17 @@ Full pass 8
 -----------
 
 Started from synthesis in an empty build folder at 8 threads on the flow of 1e52b37, beside
-full pass 7's global route. Its figures are in runs/runs.csv (full-8 rows).
+full pass 7's global route. Its legalized placement equals the probe's (overflow 12 edges).
+Placement repair then read -43.4 ps on core_clk and 36.8 ns of negative slack, against -31.5 ps
+and 36.4 ns with the region alone, in 37.8 min against 31.7 (run rows full-7-place and
+full-8-place). The worst path now runs from u_tags.release_group[0] to
+u_tags.release_timed_out, through three buffers that each drive 30 to 36 fF. The second
+placement thus costs 12 ps at the worst endpoint and nothing in total, for a global route that no
+longer fights a wall; the repair after the tree and the global-route timing of the next pass
+decide whether it stays.
+
+Both passes were stopped by hand at the end of the session's time: full pass 7 at its 43rd extra
+global-route iteration after 3 h 30 min, full pass 8 in its lane stage.
 
 Not run
 -------

@@ -49,3 +49,5 @@ probe-gpl-second,d435926,legalization with a second global placement without the
 probe-eco-route-4,34359a1+nets,fourth ECO route attempt with all 449 scan-enable nets added: stopped on DRT-1231 in the second router iteration (u_reasm.end_select[92]/SI),,,,,,
 probe-eco-route-full,73e2ef8,ECO route with every signal wire destroyed and the guides kept on full pass 4's layout (6162 nets globally rerouted; 150898 wires destroyed): 66058 violations after the first router iteration; lost with its machine in the second,,,,,,
 ci-4,1e52b37,.ci/run with an empty HOME: passed in 38 min 6 s with two flow runs at 8 threads beside it on 15 cores,,,,,,
+full-8-place,1e52b37,3_place of full pass 8 from synthesis at 8 threads with the second global placement (core_clk group; worst u_tags.release_group[0] to u_tags.release_timed_out; repair 37.8 min),-43.4,-36805.2,-9.2,,,26992
+full-7-grt,d435926,5_1 global route of full pass 7 stopped by hand at its 43rd extra iteration after 3 h 30 min against overflow (the router prints no overflow per iteration),,,,,,

@@ -86,7 +86,7 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (d
 
 Open, each with its figure and reason in signoff/pending:
 
-- Setup at SS: -137.8 ps on the extracted layout of full pass 4, in the tag table. The closure flow fits the placement estimate to the extraction, keeps the tag logic beside the tag table and repairs the routed layout by sizing and buffering. On full pass 4's routed layout that repair took setup from -323.4 to -55.9 ps, but rerouting its 6,162 nets stopped in the detailed router on untouched flops' scan-enable pins without access (DRT-1231), so the ECO stage now destroys every signal wire and routes the block again from the guides; that stage has not yet run to its end. Full passes 6 and 7 reached -29.2 ps on core_clk after the tree with the fitted estimate, but their global route ran 2 h 20 min and more against overflow: the tag region made a wall at its west edge where cells piled up (runs/full-7.rst). From commit 1e52b37 the region only seeds a first global placement and a second one relaxes the wall, which took the legalized placement's overflow from 633 to 12 edges and its wire length down by 11%.
+- Setup at SS: -137.8 ps on the extracted layout of full pass 4, in the tag table. The closure flow fits the placement estimate to the extraction, keeps the tag logic beside the tag table and repairs the routed layout by sizing and buffering. On full pass 4's routed layout that repair took setup from -323.4 to -55.9 ps, but rerouting its 6,162 nets stopped in the detailed router on untouched flops' scan-enable pins without access (DRT-1231), so the ECO stage now destroys every signal wire and routes the block again from the guides; that stage has not yet run to its end. Full passes 6 and 7 reached -29.2 ps on core_clk after the tree with the fitted estimate, but their global route ran 2 h 20 min and more against overflow: the tag region made a wall at its west edge where cells piled up (runs/full-7.rst). From commit 1e52b37 the region only seeds a first global placement and a second one relaxes the wall, which took the legalized placement's overflow from 633 to 12 edges and its wire length down by 11%; placement repair then read -43.4 ps on core_clk against -31.5 ps with the region alone, at the same total negative slack (full pass 8, stopped after placement).
 - The transmit lane window: up to -19.0 ps at SS and -6.4 ps at FF in full pass 4. The new lane stack meets it by 1.0 to 2.0 ps on estimates, but review row L1 rejected it as proposed, and it has not been measured on an extracted layout.
 - Slew and load: 3,675 slew and 9 load misses in full pass 4. After the tree the new flow leaves 8 slew misses on the fitted estimate, and the routed-layout repair took full pass 4's from 4,073 to 122.
 - Clocks: core_clk insertion delay 354.2 ps against 350, and rx_lclk1 160.4 ps against 150, in full pass 4. The closure flow builds one register tree for core_clk and puts each receive mux at its pin.
