@@ -85,3 +85,13 @@ Not run
 Detailed routing, extraction, the routed-layout ECO, finish, the hand-off views, ``make
 signoff`` and the own checks on either pass. No layout figure of the README changes with this
 record.
+
+Pictures and excerpts
+---------------------
+
+runs/full-7_cts.png is full pass 7's tree database: the region's square, with its empty east
+side against the tag table and the dense strip along its west edge. runs/full-8_place.png is
+full pass 8's placement after repair, with no wall. runs/full-8_paths.txt has both passes' slack
+by group after placement repair, full pass 8's worst path and failing endpoints by unit, the
+utilization of both, and full pass 7's repair lines after the tree. runs/full-7_congestion.txt
+has the overflow and cell maps.

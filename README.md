@@ -93,7 +93,7 @@ Open, each with its figure and reason in signoff/pending:
 - Shift-mode output hold: scan_out[15] -7.9 ps at FF in full pass 4; the ECO now repairs shift-mode hold on the routed layout.
 - Antennas: the kit's technology LEF carries no antenna rules and the platform has no diode cell, so `signoff` reads antenna as not applicable and no own check stands in.
 
-Records: runs/runs.csv lists every run and probe. runs/full-7.rst is the latest record, with its congestion and cell maps (runs/full-7_congestion.txt). runs/full-5.rst has its excerpts (runs/full-5_paths.txt, runs/full-5_congestion.txt) and the picture of its tree database (runs/cts.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of every layout figure in the table (flow commit 3f352f2, records 625c9a7).
+Records: runs/runs.csv lists every run and probe. runs/full-7.rst is the latest record (full passes 7 and 8, flow commits d435926 and 1e52b37), with its congestion and cell maps (runs/full-7_congestion.txt), slack excerpts (runs/full-8_paths.txt) and pictures of full pass 7's tree database and full pass 8's placement (runs/full-7_cts.png, runs/full-8_place.png). runs/full-5.rst has its excerpts (runs/full-5_paths.txt, runs/full-5_congestion.txt) and the picture of its tree database (runs/cts.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of every layout figure in the table (flow commit 3f352f2, records 625c9a7).
 
 Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
 
