@@ -73,8 +73,11 @@ $(B)/4_3_hold_func.odb: flow/cts_repair.tcl $(FLOW) $(SDC) constraints/tte_func.
 $(B)/4_cts.odb: flow/cts_repair.tcl $(FLOW) $(SDC) constraints/tte_shift.sdc $(B)/4_3_hold_func.odb
 	$(call run_stage,4_cts,env TTE_MODE=shift $(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_repair.tcl)
 
-$(B)/5_route.odb: flow/route.tcl $(FLOW) $(SDC) $(B)/4_cts.odb
-	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
+$(B)/5_1_global_route.odb: flow/route.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/4_cts.odb
+	$(call run_stage,5_1_global_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
+
+$(B)/5_route.odb: flow/detail_route.tcl $(FLOW) $(B)/5_1_global_route.odb
+	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/detail_route.tcl)
 
 # Parasitics of the routed layout, and the timing ECO against them, which the GDS is written from.
 # The block is routed again only if the ECO did more than swap threshold flavors.

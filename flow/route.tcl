@@ -1,4 +1,4 @@
-# Global and detailed routing of tte
+# Global routing of tte, with hold repair on its parasitics
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_cts
 set ::clock_tree_built 1
@@ -76,12 +76,3 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/reports/5_1_global_route_setup.txt
 report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $build_dir/reports/5_1_global_route_worst.txt
 save_stage 5_1_global_route
-
-# detailed route
-timed detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $build_dir/reports/5_route_drc.rpt]} {
-    set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/5_route_drc.rpt]]]
-}
-puts "router violations $violations"
-save_stage 5_route
