@@ -80,7 +80,7 @@ $(B)/5_route.odb: flow/detail_route.tcl $(FLOW) $(B)/5_1_global_route.odb
 	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/detail_route.tcl)
 
 # Parasitics of the routed layout, and the timing ECO against them, which the GDS is written from.
-# The block is routed again only if the ECO did more than swap threshold flavors.
+# The touched nets are routed again only if the ECO did more than swap threshold flavors.
 $(B)/5_route.spef: flow/extract.tcl $(FLOW) $(B)/5_route.odb
 	$(call run_stage,5_2_extract,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/extract.tcl)
 
@@ -92,9 +92,18 @@ $(B)/5_3_eco_func.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)
 	$(call run_stage,5_3_eco_func,env TTE_MODE=func $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
 	@grep -E "^(==|worst slack|tns|electrical|SLVT share|ECO)" $(LOGS)/5_3_eco_func.log
 
+# An attempt that ends with exit code 3 stopped on a pin without access points, and the next one
+# routes the whole block.
 $(B)/5_3_eco.odb: flow/eco_route.tcl $(FLOW) $(B)/5_3_eco_func.odb
-	$(call run_stage,5_3_eco,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_route.tcl)
-	@grep -E "^(ECO|router violations)" $(LOGS)/5_3_eco.log
+	@mkdir -p $(LOGS)
+	@echo "== 5_3_eco"
+	@for attempt in 1 2; do \
+		status=0; ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_route.tcl \
+			> $(LOGS)/5_3_eco_$$attempt.log 2>&1 || status=$$?; \
+		grep -E "^(ECO|router violations)" $(LOGS)/5_3_eco_$$attempt.log; \
+		if [ $$status -eq 0 ]; then exit 0; fi; \
+		if [ $$status -ne 3 ]; then tail -n 40 $(LOGS)/5_3_eco_$$attempt.log; exit 1; fi; \
+	done; echo "5_3_eco: no attempt routed the block"; exit 1
 
 $(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_3_eco.odb
 	$(call run_stage,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)

@@ -1,4 +1,4 @@
-# Routing after the ECO (flow/eco.tcl): touched nets globally, then the whole block in detail
+# Routing after the ECO (flow/eco.tcl)
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_3_eco_func
 set block [ord::get_db_block]
@@ -22,6 +22,58 @@ if {[dict size $touched] == 0} {
     exit
 }
 
+# neighbours
+# Rerouting only the touched nets stopped on full pass 4's layout four times (DRT-1231), each time
+# on an untouched flop's pin beside a new route, whose net the router had ripped up and could not
+# reach again, even with the blocked pins' nets added one attempt at a time. The first attempt
+# therefore also routes again every net of a cell within a micron of a cell on a touched net. If
+# that also stops, the second attempt routes the whole block again from the guides.
+set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+set halo [ord::microns_to_dbu 1.0]
+set bin [ord::microns_to_dbu 5.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            dict lappend bins $x,$y $inst
+        }
+    }
+}
+set changed [dict create]
+dict for {name _} $touched {
+    foreach iterm [[$block findNet $name] getITerms] {
+        dict set changed [$iterm getInst] 1
+    }
+}
+set neighbours 0
+dict for {inst _} $changed {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $halo}]
+    set y1 [expr {[$box yMin] - $halo}]
+    set x2 [expr {[$box xMax] + $halo}]
+    set y2 [expr {[$box yMax] + $halo}]
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+        for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+            if {![dict exists $bins $x,$y]} continue
+            foreach other [dict get $bins $x,$y] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                        dict set touched [$net getName] 1
+                        incr neighbours
+                    }
+                }
+            }
+        }
+    }
+}
+puts "ECO: $neighbours neighbouring nets added"
+
 # The router learns of each net by a pin reconnected once incremental routing has started.
 timed global_route -start_incremental -allow_congestion
 dict for {name _} $touched {
@@ -35,23 +87,28 @@ dict for {name _} $touched {
         $iterm connect $net
     }
 }
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
 timed global_route -end_incremental -allow_congestion
 
-# Every signal wire is destroyed, and the detailed router routes the whole block again from the
-# guides: the touched nets' new ones and the others' from global routing. Rerouting only the touched
-# nets stopped three times on full pass 4's ECO (DRT-1231), each time on an untouched net whose
-# pin had kept its access points, when the router ripped that net up near a new route.
-set destroyed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+# whole block
+if {$attempt > 1} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
     }
+    puts "ECO: wires of $destroyed nets destroyed"
 }
-puts "ECO: wires of $destroyed nets destroyed"
 
-timed detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    if {$message eq "DRT-1231" && $attempt == 1} {
+        puts "ECO: a pin lost its access points, the next attempt routes the whole block"
+        exit 3
+    }
+    flow_error "detailed routing stopped: $message"
+}
 set violations 0
 if {[file exists $build_dir/reports/5_3_eco_drc.rpt]} {
     set violations [llength [regexp -all -inline {violation type} [exec cat $build_dir/reports/5_3_eco_drc.rpt]]]

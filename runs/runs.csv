@@ -63,3 +63,5 @@ probe-rx-move-grt,3f547e1+rx,five-iteration global route of probe-rx-move's lega
 ci-6,3d54afe,.ci/run with an empty HOME: passed in 41 min 13 s beside full pass 9's detailed route at 8 threads on 15 cores,,,,,,
 full-9-route,8605a8c,5_route detailed routing of full pass 9 at 8 threads still running when the session's records were landed: violations after iterations 0 to 14 were 62513 23197 23089 3771 1579 779 561 429 348 289 170 111 73 55 54 (3 h 28 min from its start),,,,,54,
 probe-vt-sequence,dc3c762,repair_timing -setup -sequence vt_swap on full pass 9's legalized placement at 2 threads (stopped by hand after its first report line): the option is accepted and runs the move VTSwapSpeed alone (RSZ-0100),,,,,,
+probe-rx-mux-move,e908755+rx,legalization from full pass 9's second global placement with each receive lane's write side (1024 cells) and its FIFO read mux (519 cells) moved into a 41.2 x 12.0 um box at its clock pin (45% of the box's area) at 4 threads,-518.4,-1258817.0,-9.2,,,26963
+probe-rx-mux-move-grt,e908755+rx,five-iteration global route of that placement: 4967 overflow on 2520 edges (12 without the move and 317 with the write side alone); wire 1936512 um; the overflow lies in and above the four boxes,,,,4967,,
