@@ -34,8 +34,9 @@ foreach inst [$block getInsts] {
 }
 
 # clock input buffers
-# Each clock port's buffer at its pin (flow/place.tcl) drives the wire to its test mux. In LVT it
-# took 25 to 28 ps at SS of rx_lclk's 150 ps, so it takes the strongest SLVT buffer here.
+# Each clock port's buffer at its pin (flow/place.tcl) ends up driving the wire to its tree's root
+# (below). In LVT it took 25 to 28 ps at SS of rx_lclk's 150 ps, so it takes the strongest SLVT
+# buffer here.
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         if {[get_property $source direction] ne "input"} continue
@@ -160,6 +161,42 @@ foreach lane {0 1 2 3} {
     set sinks [concat [lmap flop $launch {$flop findITerm CLK}] [list [$gate findITerm CLK]]]
     set net [add_leaf tx_lane$lane $sibling $sinks]
     puts "lane $lane: [llength $sinks] sinks on [$net getName], beside [$sibling getName]"
+}
+
+# input buffers behind the test muxes
+# Each clock's input buffer moves from ahead of its test mux to behind it, so that the mux drives
+# only the short wire to the buffer and the strong buffer drives the long one to the tree. This
+# took core_clk's insertion delay from 361.7 to 333.0 ps and rx_lclk0's from 206.0 to 171.4 ps on
+# full pass 9's tree with placement estimates (probe-tree-mux-first). It is done once the trees
+# are built, because the tree builder skips a root net that a buffer drives (CTS-0105).
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source direction] ne "input"} continue
+        set port [get_full_name $source]
+        set port_net [[$block findBTerm $port] getNet]
+        set buffer ""
+        foreach iterm [$port_net getITerms] {
+            if {[string match "${port}_input*" [[$iterm getInst] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} continue
+        set middle [[$buffer findITerm Y] getNet]
+        set loads [lmap iterm [$middle getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![string match *clock_mux* [[[lindex $loads 0] getInst] getName]]} continue
+        set mux_pin [lindex $loads 0]
+        set mux [$mux_pin getInst]
+        set root [[$mux findITerm Y] getNet]
+        $mux_pin disconnect
+        $mux_pin connect $port_net
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        [$mux findITerm Y] disconnect
+        [$mux findITerm Y] connect $middle
+        [$buffer findITerm A] connect $middle
+        [$buffer findITerm Y] connect $root
+        puts "$port: [$mux getName] drives [$buffer getName], which drives [$root getName]"
+    }
 }
 
 save_stage 4_1_tree

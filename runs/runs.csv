@@ -65,3 +65,8 @@ full-9-route,8605a8c,5_route detailed routing of full pass 9 at 8 threads still 
 probe-vt-sequence,dc3c762,repair_timing -setup -sequence vt_swap on full pass 9's legalized placement at 2 threads (stopped by hand after its first report line): the option is accepted and runs the move VTSwapSpeed alone (RSZ-0100),,,,,,
 probe-rx-mux-move,e908755+rx,legalization from full pass 9's second global placement with each receive lane's write side (1024 cells) and its FIFO read mux (519 cells) moved into a 41.2 x 12.0 um box at its clock pin (45% of the box's area) at 4 threads,-518.4,-1258817.0,-9.2,,,26963
 probe-rx-mux-move-grt,e908755+rx,five-iteration global route of that placement: 4967 overflow on 2520 edges (12 without the move and 317 with the write side alone); wire 1936512 um; the overflow lies in and above the four boxes,,,,4967,,
+probe-grt-layers,4cde3c7+adj,global route of full pass 9's tree database with layer adjustments of 0.5 on M2, 0.4 on M3, 0.25 on M4 and 0.15 on M5 to M7 (0.25 on all in the flow) at 4 threads and 15 extra iterations: 48 overflow left (the flow's route reached none after 12); wire 1819667 um against 1693525; 2133 slew misses before hold repair; so the flow keeps 0.25,,,,48,,
+probe-tree-base,4cde3c7,make clock-figures with placement estimates on full pass 9's 4_1_tree (the baseline of the tree probes): core_clk insertion 361.7 ps and skew 57.3 ps; rx_lclk0 to 3 at 206.0 172.5 149.0 126.6 ps,,,,,,
+probe-tree-clusters,4cde3c7+cts,the tree stage from full pass 9's 3_place with -sink_clustering_size 30 (the builder chose 10; 730 clusters against 2415 and two H-tree levels fewer): core_clk insertion 368.0 ps and skew 66.0 ps; rx_lclk0 212.7 ps; worse than the baseline so not taken,,,,,,
+ci-7,4cde3c7,.ci/run with an empty HOME: passed in 43 min 48 s beside full pass 9's second detailed route at 8 threads and the tree and global-route probes on 15 cores,,,,,,
+probe-tree-mux-first,4cde3c7+cts,the tree stage from full pass 9's 3_place with each clock's input buffer moved behind its test mux once the trees are built; make clock-figures with placement estimates: core_clk insertion 333.0 ps (361.7 in the baseline) and skew 57.3 ps; rx_lclk0 to 3 at 171.4 140.3 127.5 118.2 ps (206.0 172.5 149.0 126.6); rx_lclk0 skew 26.3 ps as in the baseline. Moved ahead of the tree the builder found no clock net (CTS-0105: a buffer drives the root),,,,,,
