@@ -95,6 +95,22 @@ all and reached none after its twelfth iteration. The first three iterations too
 here, and from the eleventh on the count falls only slowly. The run was still going when these
 records were landed.
 
+Detailed route, second run
+--------------------------
+
+The first detailed route ended with its machine session. The machine and its build folders
+remained, so the route stage was split in two (commit 03795df) and detailed routing was run again
+at 8 threads from the saved global route, whose guides the database keeps. It repeated the first
+run's counts exactly: 78,540 violations after iteration 0, then 24,504, 24,132, 3,884, 1,616, 803,
+572, 429, 348, 289, 170, 111, 73, 55 and 54 after iteration 14 (the counts quoted above were the
+router's running counts before each iteration's last step). The count then fell to 4 after
+iteration 20 and to 2 after iteration 35, and stayed at 2 through iteration 44, at about 4.5 min
+an iteration. Iterations 0 to 2 took 2 h 5 min beside the probes of this session, against 1 h 50
+min in the first run. The limit of 64 iterations leaves the router running until about 06:05, so
+the remaining stages of this pass ran after these records were landed.
+
+The two remaining violations are not yet located; the router writes its report at the end.
+
 Not run
 -------
 

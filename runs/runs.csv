@@ -38,7 +38,7 @@ ci-2,24c4c30,.ci/run with an empty HOME: passed in 25 min 40 s,,,,,,
 full-6-place,24c4c30,3_place with the tag region at 45% above the lane band and muxes at their own pins (core_clk group; receive crossing +111.7),-31.5,-36426.0,-8.5,,,26946
 probe-eco-route-3,34359a1,third ECO route attempt with two blocked pins' nets added: stopped again on DRT-1231 at 90% of the first router iteration,,,,,,
 full-6-lanes,24c4c30,4_2_lanes window slack at SS with placement estimates (late +1.6 to +2.0 and early +1.1 to +1.7 ps on the four lanes),1.1,,,,,
-full-6-cts,24c4c30,4_3_hold_func slew and load repair after the tree with the fitted estimate (slew 141 to 0 and load 17 to 0); run stopped in setup repair at the end of the session,,,,,,,
+full-6-cts,24c4c30,4_3_hold_func slew and load repair after the tree with the fitted estimate (slew 141 to 0 and load 17 to 0); run stopped in setup repair at the end of the session,,,,,,
 ci-3,697b083,.ci/run with an empty HOME: passed in 22 min 25 s,,,,,,
 full-6-cts-2,24c4c30,4_3_hold_func of full pass 6 run again from synthesis at 8 threads: setup repair after the tree -122.6 to -29.2 (7 endpoints; worst u_reasm.end_done); slew 141 to 0 and load 17 to 0; 1458 repair and 5451 hold buffers; figures read off the stage log before the machine and its build folder were lost in global routing,-29.2,-29.5,14.7,,,
 full-7-place,d435926,3_place of full pass 7 from synthesis at 8 threads (same flow as full pass 6; core_clk group; figures equal full-6-place),-31.5,-36425.2,-8.5,,,26946
@@ -59,14 +59,18 @@ full-9-tree-estimate,8605a8c,make clock-figures and lane-report on 4_cts with pl
 full-9-grt,8605a8c,5_1 global route of full pass 9: no overflow after 12 extra iterations in 21 min 54 s; wire 1693525 um; setup -57.0 ps (worst u_tags.g_tag[146].u_entry.state[2] to u_tags.expired_seen[0]); 435 slew misses; 852 hold endpoints repaired with 834 buffers,-57.0,-331.5,10.8,0,,
 probe-rx-regions,dc3c762+rx,legalization with a region for each receive lane's write side (capture and FIFO words; 1024 cells) at its clock pin kept through the second placement: stopped twice on GPL-0305 (target density -0.06 in each lane region) at 45% and at 30%,,,,,,
 probe-rx-move,3f547e1+rx,legalization with each receive lane's write side (1024 cells) moved after the second global placement into a 29.9 x 12.0 um box at its clock pin: FIFO words legalized with their median within 1.2 um of the pin in x (110 um away on lane 0 before); legalized setup -536.2 ps and TNS -1232.1 ns against -515.4 and -1207.9 ns,-536.2,-1232100.4,-9.2,,,27081
-probe-rx-move-grt,3f547e1+rx,five-iteration global route of probe-rx-move's legalized placement: 317 overflow on 256 edges (12 in full pass 9's); 175 of them in x 100-130 and y 0-30 um about lane 1's box and 51 in x 40-60 and y 0-40 um about lane 0's, where the FIFO words' 264 outputs a lane now run east to their read mux; wire 1803576 um against 1627815,,,,317,,
+probe-rx-move-grt,3f547e1+rx,five-iteration global route of probe-rx-move's legalized placement: 317 overflow on 256 edges (12 in full pass 9's); 175 of them in x 100-130 and y 0-30 um about lane 1's box and 51 in x 40-60 and y 0-40 um about lane 0's where the FIFO words' 264 outputs a lane now run east to their read mux; wire 1803576 um against 1627815,,,,317,,
 ci-6,3d54afe,.ci/run with an empty HOME: passed in 41 min 13 s beside full pass 9's detailed route at 8 threads on 15 cores,,,,,,
 full-9-route,8605a8c,5_route detailed routing of full pass 9 at 8 threads still running when the session's records were landed: violations after iterations 0 to 14 were 62513 23197 23089 3771 1579 779 561 429 348 289 170 111 73 55 54 (3 h 28 min from its start),,,,,54,
 probe-vt-sequence,dc3c762,repair_timing -setup -sequence vt_swap on full pass 9's legalized placement at 2 threads (stopped by hand after its first report line): the option is accepted and runs the move VTSwapSpeed alone (RSZ-0100),,,,,,
 probe-rx-mux-move,e908755+rx,legalization from full pass 9's second global placement with each receive lane's write side (1024 cells) and its FIFO read mux (519 cells) moved into a 41.2 x 12.0 um box at its clock pin (45% of the box's area) at 4 threads,-518.4,-1258817.0,-9.2,,,26963
 probe-rx-mux-move-grt,e908755+rx,five-iteration global route of that placement: 4967 overflow on 2520 edges (12 without the move and 317 with the write side alone); wire 1936512 um; the overflow lies in and above the four boxes,,,,4967,,
-probe-grt-layers,4cde3c7+adj,global route of full pass 9's tree database with layer adjustments of 0.5 on M2, 0.4 on M3, 0.25 on M4 and 0.15 on M5 to M7 (0.25 on all in the flow) at 4 threads and 15 extra iterations: 48 overflow left (the flow's route reached none after 12); wire 1819667 um against 1693525; 2133 slew misses before hold repair; so the flow keeps 0.25,,,,48,,
+probe-grt-layers,4cde3c7+adj,global route of full pass 9's tree database with layer adjustments of 0.5 on M2 and 0.4 on M3 and 0.25 on M4 and 0.15 on M5 to M7 (0.25 on all in the flow) at 4 threads and 15 extra iterations: 48 overflow left (the flow's route reached none after 12); wire 1819667 um against 1693525; 2133 slew misses before hold repair; so the flow keeps 0.25,,,,48,,
 probe-tree-base,4cde3c7,make clock-figures with placement estimates on full pass 9's 4_1_tree (the baseline of the tree probes): core_clk insertion 361.7 ps and skew 57.3 ps; rx_lclk0 to 3 at 206.0 172.5 149.0 126.6 ps,,,,,,
 probe-tree-clusters,4cde3c7+cts,the tree stage from full pass 9's 3_place with -sink_clustering_size 30 (the builder chose 10; 730 clusters against 2415 and two H-tree levels fewer): core_clk insertion 368.0 ps and skew 66.0 ps; rx_lclk0 212.7 ps; worse than the baseline so not taken,,,,,,
 ci-7,4cde3c7,.ci/run with an empty HOME: passed in 43 min 48 s beside full pass 9's second detailed route at 8 threads and the tree and global-route probes on 15 cores,,,,,,
 probe-tree-mux-first,4cde3c7+cts,the tree stage from full pass 9's 3_place with each clock's input buffer moved behind its test mux once the trees are built; make clock-figures with placement estimates: core_clk insertion 333.0 ps (361.7 in the baseline) and skew 57.3 ps; rx_lclk0 to 3 at 171.4 140.3 127.5 118.2 ps (206.0 172.5 149.0 126.6); rx_lclk0 skew 26.3 ps as in the baseline. Moved ahead of the tree the builder found no clock net (CTS-0105: a buffer drives the root),,,,,,
+ci-8,16e53fc,.ci/run with an empty HOME: passed in 41 min 34 s beside full pass 9's detailed route and full pass 10's tree stages on 15 cores,,,,,,
+full-10-cts,e6ddda3,4_3_hold_func of full pass 10 (from full pass 9's 3_place at 8 threads): slew 66 to none (977 buffers); setup repair to -16.9 ps in 14.7 min; 5980 hold buffers; core_clk -17.8 ps and TNS -216.7 ps after hold repair; shift mode hold +14.9 ps with 1485 buffers,-17.8,-216.7,14.8,,,
+full-10-tree-estimate,e6ddda3,make clock-figures and lane-report on full pass 10's 4_cts with placement estimates: core_clk insertion 328.4 ps and skew 53.5 ps; rx_lclk0 to 3 at 169.8 141.4 127.9 118.3 ps; tx_lclk spread 10.6 ps; TX lanes at SS worst hold +1.1 and setup +1.2 ps,,,,,,
+full-9-route-2,03795df,detailed route of full pass 9 again from its saved global route at 8 threads: the same counts as the first run through iteration 14 (78540 24504 24132 3884 1616 803 572 429 348 289 170 111 73 55 54 at the end of each iteration); 4 after iteration 20 and 2 from iteration 35 on; still running at landing,,,,,2,

@@ -1,0 +1,58 @@
+Full pass 10: the clock trees' input buffers behind their test muxes
+======================================================================
+
+Full pass 10 runs the flow of commit e6ddda3 at 8 threads. Its stages up to placement have the
+same inputs as full pass 9's, so it starts from that pass's placed database (3_place, copied into
+its own build folder). The tree stage is the first that differs.
+
+Cause and fix
+-------------
+
+On full pass 9's tree, with placement estimates at SS, the path from the ``core_clk`` port to its
+latest register ran through the input buffer (14.3 ps), the AO22 test mux (40.7 ps, driving
+12.9 fF at 74 ps of slew), a repeater that the tree's net repair had put on the long wire
+(36.4 ps), and then the tree's root and eight levels of BUFx12f. The mux drove the wire to the
+centre of the core, and it is the weakest cell there.
+
+The tree stage now moves each clock's input buffer from ahead of its test mux to behind it once
+the trees are built. The mux then drives only the short wire to the buffer beside it, and the
+BUFx12f drives the long one. Moved before the tree, the tree builder found no clock net at all,
+because it skips a root net that a buffer drives (CTS-0105). Two other ideas were probed on the
+same placement and dropped: larger leaf clusters (size 30 against the builder's 10) took two
+H-tree levels off but read 368.0 ps against 361.7, and global-route layer adjustments weighted
+toward M2 and M3 left 48 overflowed edges after 15 iterations and 7.5% more wire (run rows
+probe-tree-clusters and probe-grt-layers).
+
+Stage figures
+-------------
+
+Clock figures and lane report are ``make clock-figures`` and ``make lane-report`` on the tree
+database with placement estimates (CLOCK_PARASITICS=estimate), not on an extracted layout.
+
+======================================  ======================  ======================
+Figure at SS                            Full pass 9             Full pass 10
+======================================  ======================  ======================
+core_clk insertion delay / skew         357.0 / 53.5 ps         328.4 / 53.5 ps
+rx_lclk0 insertion delay / skew         204.5 / 24.5 ps         169.8 / 24.5 ps
+rx_lclk1 to rx_lclk3 insertion delay    173.6, 149.0, 126.8 ps  141.4, 127.9, 118.3 ps
+core_clk port to tx_lclk pins           404.5 to 415.0 ps       375.8 to 386.4 ps
+tx_lclk0-3 spread                       10.6 ps                 10.6 ps
+TX lane window, worst hold / setup      +1.1 / +1.3 ps          +1.1 / +1.2 ps
+after the tree, setup / TNS / hold      -20.2 ps / 0.27 ns /    -17.8 ps / 0.22 ns /
+                                        +14.8 ps                +14.8 ps
+hold buffers, functional / shift        6,152 / 1,309           5,980 / 1,485
+shift-mode hold                         +15.0 ps                +14.9 ps
+======================================  ======================  ======================
+
+``core_clk`` now meets the 350 ps target on the estimate, with 21.6 ps to spare, and the plan's
+aim of 330 ps. rx_lclk1 comes under 150 ps. rx_lclk0 still misses by 19.8 ps, because its FIFO
+write side lies 110 um east of its pin (full pass 9's record). Three placements that were meant
+to keep it there all failed (regions, moving the write side, moving it with the read mux), so that
+miss stays pending with this figure.
+
+Not run in this session
+-----------------------
+
+The pass stops after global routing, before detailed routing, which takes over three hours on
+this layout. Extraction, the ECO, the final database, the hand-off views and ``make signoff`` have
+not run on it.

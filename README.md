@@ -4,7 +4,7 @@
 
 <img src="runs/route.png" alt="tte routed, full pass 4" width="420">
 
-**The block is not signed off.** The last `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst). The closure flow that answers it has since been run into detailed routing once, in full pass 9 (flow of 8605a8c, ECO files of dc3c762), which had 54 router violations left after 3 h 28 min and has not reached extraction, the ECO or sign-off (runs/full-9.rst). The layout figures in the table are therefore still full pass 4's unless a row names full pass 9. Release 1.0 waits for a signed-off pass. The figures of this README come from the runs it names; the README itself is at the commit that carries it, and CI passed last on 3d54afe (41 min 13 s beside a flow run at 8 threads), whose successors change records only.
+**The block is not signed off.** The last `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst). The closure flow has since been taken through detailed routing in full pass 9 (flow of 8605a8c, ECO files of dc3c762), whose router was still clearing its last two violations when these records were landed (runs/full-9.rst). Full pass 10 (flow of e6ddda3) adds the clock-tree change and stops after global routing (runs/full-10.rst). Neither has reached extraction, the ECO or sign-off, so the layout figures in the table are still full pass 4's unless a row names a later pass. Release 1.0 waits for a signed-off pass. CI passed last on 16e53fc (41 min 34 s beside two flow runs), whose successors change records only.
 
 ## Targets and results
 
@@ -56,9 +56,9 @@ It runs `signoff run signoff/tte.toml --only lock,design,bench,mutants,coverage`
 | `synth` | Yosys synthesis at SS |
 | `floorplan`, `pdn` | outline, macros, pins, taps, the tag region for global placement, power grid |
 | `legalize`, `place` | scan flops, global placement seeded by the tag region and placed again without it, scan chains, port and clock-input buffers, setup repair |
-| `cts` | clock trees, the transmit lane stacks, slew, load, setup and hold repair in functional mode, receive shift-clock delay and hold repair in shift mode |
-| `route` | resistance-aware global route, functional hold repair, detailed route |
-| `eco` | extraction, shift-mode hold repair, functional slew and load repair, threshold swaps, then setup and hold repair against the extracted parasitics; if any cell was sized, added or moved, global routing of the touched nets and a new detailed route of the whole block from the guides (flow/eco.tcl, flow/eco_route.tcl) |
+| `cts` | clock trees with each input buffer moved behind its test mux, the transmit lane stacks, slew, load, setup and hold repair in functional mode, receive shift-clock delay and hold repair in shift mode |
+| `route` | resistance-aware global route with functional hold repair (5_1_global_route), then detailed route from its guides |
+| `eco` | extraction, shift-mode hold repair, functional slew and load repair, threshold swaps, then setup and hold repair against the extracted parasitics; if any cell was sized, added or moved, global routing of the touched nets and a detailed route of those nets and their neighbours' nets, or of the whole block if that stops on a pin without access (flow/eco.tcl, flow/eco_route.tcl) |
 | `finish` | fill, GDS, extraction |
 | `handoff` | GDS, LEF (checked by `make lef-check`), netlist, SPEF, the SDC of both modes, and late and early Liberty models at SS and FF, in build/tte/handoff |
 
@@ -86,19 +86,19 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (d
 
 Open, each with its figure and reason in signoff/pending:
 
-| Class | Full pass 4, extracted | Closure flow, latest (full pass 9, flow 8605a8c) | Fix in the flow |
+| Class | Full pass 4, extracted | Closure flow, latest (estimates unless said) | Fix in the flow |
 |---|---|---|---|
-| Setup, core_clk, SS | -137.8 ps, 254 endpoints | -20.2 ps after the tree (estimate); -57.0 ps at global route, 12 endpoints, all in the tag logic | fitted placement estimate, tag region with a second placement, sizing and buffering ECO after threshold swaps |
-| Slew / load | 3,675 / 9 pins | 0 / 0 after the tree (estimate); 435 slew misses at global route | lane scan-enable buffers, repair after the tree, again in the ECO |
-| TX lane window | -19.0 ps hold, -18.4 ps setup at SS | +1.1 to +2.0 ps at SS, +6.6 to +8.4 at FF (estimates after the tree) | one launch structure per bit (review row L1 open) |
-| core_clk insertion | 354.2 ps | 357.0 ps (estimate after the tree) | one register tree |
-| rx_lclk insertion | 160.4 ps on rx_lclk1 | 204.5 and 173.6 ps on rx_lclk0 and 1 (estimate after the tree), from FIFOs placed 110 and 77 um from their pins | muxes at the pins; lane regions stop global placement (GPL-0305) |
+| Setup, core_clk, SS | -137.8 ps, 254 endpoints | -17.8 ps after the tree (full pass 10); -57.0 ps at global route in full pass 9, 12 endpoints, all in the tag logic | fitted placement estimate, tag region with a second placement, sizing and buffering ECO after threshold swaps |
+| Slew / load | 3,675 / 9 pins | 0 / 0 after the tree; 435 slew misses at global route (full pass 9) | lane scan-enable buffers, repair after the tree, again in the ECO |
+| TX lane window | -19.0 ps hold, -18.4 ps setup at SS | +1.1 to +2.0 ps at SS after the tree (full passes 9 and 10) | one launch structure per bit (review row L1 open) |
+| core_clk insertion | 354.2 ps | 328.4 ps after the tree (full pass 10; 357.0 in full pass 9) | input buffer behind the test mux (e6ddda3) |
+| rx_lclk insertion | 160.4 ps on rx_lclk1 | 169.8 ps on rx_lclk0 after the tree (full pass 10); the other lanes 118.3 to 141.4 ps | the same; the FIFO write side of lane 0 lies 110 um from its pin, and three placements that kept it there failed (pending) |
 | Shift output hold, FF | -7.9 ps on scan_out[15] | not measured | shift-mode repair in the ECO |
 | Antennas | not applicable (no rules in the kit's LEF) | the same | none possible |
 
-The ECO stage tries threshold swaps first and routes the block again only when it also sized or buffered (commit dc3c762); otherwise a pass to sign-off takes two detailed routes of about 90 minutes each. runs/full-9.rst gives the stage figures and what limits each open class.
+The ECO stage tries threshold swaps first and routes again only when it also sized or buffered (commit dc3c762). Its route first takes the touched nets and their neighbours' nets, and the whole block only if that stops on a pin without access (commit 4cde3c7). Detailed routing of this layout takes three to four hours at 8 threads, most of it in the first three iterations and in a tail of two violations, so a pass from synthesis to sign-off does not yet fit in one working session. runs/full-9.rst and runs/full-10.rst give the stage figures and what limits each open class.
 
-Records: runs/runs.csv lists every run and probe. runs/full-9.rst is the latest record, with its global-route picture (runs/full-9_grt.png) and excerpts of slack, routing, utilization and clock estimates (runs/full-9_*.txt). runs/full-7.rst covers full passes 7 and 8 and the tag region's wall (runs/full-7_congestion.txt, runs/full-8_paths.txt, runs/full-7_cts.png, runs/full-8_place.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of the layout figures in the table (flow commit 3f352f2).
+Records: runs/runs.csv lists every run and probe. runs/full-10.rst is the latest record, for the clock-tree change. runs/full-9.rst covers the closure flow through detailed routing, with its global-route picture (runs/full-9_grt.png) and excerpts of slack, routing, utilization and clock estimates (runs/full-9_*.txt). runs/full-7.rst covers full passes 7 and 8 and the tag region's wall (runs/full-7_congestion.txt, runs/full-8_paths.txt, runs/full-7_cts.png, runs/full-8_place.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of the layout figures in the table (flow commit 3f352f2).
 
 Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
 
