@@ -38,10 +38,14 @@ rx_lclk1 to rx_lclk3 insertion delay    173.6, 149.0, 126.8 ps  141.4, 127.9, 11
 core_clk port to tx_lclk pins           404.5 to 415.0 ps       375.8 to 386.4 ps
 tx_lclk0-3 spread                       10.6 ps                 10.6 ps
 TX lane window, worst hold / setup      +1.1 / +1.3 ps          +1.1 / +1.2 ps
+TX lane window at FF                    +7.9 / +6.6 ps          +7.9 / +6.5 ps
 after the tree, setup / TNS / hold      -20.2 ps / 0.27 ns /    -17.8 ps / 0.22 ns /
                                         +14.8 ps                +14.8 ps
 hold buffers, functional / shift        6,152 / 1,309           5,980 / 1,485
 shift-mode hold                         +15.0 ps                +14.9 ps
+global route, no overflow in both       21.9 min, 1,693,525 um  21.6 min, 1,686,912 um
+global route timing after hold repair   -57.0 ps, TNS 0.33 ns,  -45.7 ps, TNS 0.23 ns,
+                                        435 slew misses         443 slew misses
 ======================================  ======================  ======================
 
 ``core_clk`` now meets the 350 ps target on the estimate, with 21.6 ps to spare, and the plan's
@@ -50,9 +54,19 @@ write side lies 110 um east of its pin (full pass 9's record). Three placements 
 to keep it there all failed (regions, moving the write side, moving it with the read mux), so that
 miss stays pending with this figure.
 
+At global route the worst paths are again all in the tag logic, 11 endpoints below zero
+(runs/full-10_paths.txt). The worst runs from a tag entry's state register to
+u_tags.expired_seen[0]. An OR3x1 drives 13.9 fF at 218 ps of slew and an AOI22x1 drives 14.3 fF at
+255 ps, and the launch clock arrives 47 ps after the capture clock, since the tag entries sit on
+later leaves of the tree than the summary registers. The ECO's sizing and buffering against the
+extracted layout is meant for the first part. The second would need the capture registers' leaves
+made later by a few tens of ps (useful skew), which the flow does not do yet.
+
+runs/full-10_clock_estimates.txt holds the clock figures and the lane summaries at SS and FF.
+
 Not run in this session
 -----------------------
 
-The pass stops after global routing, before detailed routing, which takes over three hours on
-this layout. Extraction, the ECO, the final database, the hand-off views and ``make signoff`` have
+The pass was stopped after global routing, at the start of detailed routing, which takes three to
+four hours on this layout and could not end within the session. Extraction, the ECO, the final database, the hand-off views and ``make signoff`` have
 not run on it.
