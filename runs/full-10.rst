@@ -67,6 +67,7 @@ runs/full-10_clock_estimates.txt holds the clock figures and the lane summaries 
 Not run in this session
 -----------------------
 
-The pass was stopped after global routing, at the start of detailed routing, which takes three to
-four hours on this layout and could not end within the session. Extraction, the ECO, the final database, the hand-off views and ``make signoff`` have
+The pass was stopped after global routing, in detailed routing, which takes three to four hours
+on this layout and could not end within the session. The first stop ended only the make recipe's
+wrapper, so the router ran on for 28 minutes beside full pass 9's route before it was ended too. Extraction, the ECO, the final database, the hand-off views and ``make signoff`` have
 not run on it.
