@@ -60,7 +60,11 @@ u_tags.expired_seen[0]. An OR3x1 drives 13.9 fF at 218 ps of slew and an AOI22x1
 255 ps, and the launch clock arrives 47 ps after the capture clock, since the tag entries sit on
 later leaves of the tree than the summary registers. The ECO's sizing and buffering against the
 extracted layout is meant for the first part. The second would need the capture registers' leaves
-made later by a few tens of ps (useful skew), which the flow does not do yet.
+made later by a few tens of ps (useful skew), which the flow does not do yet. A probe on the tree
+database with placement estimates found room for it there (probe-useful-skew). Every endpoint
+below zero at that stage is a completion-index register, u_order.u_completion.index[0][*], at -17.8
+ps at worst. Paths launched from those registers have 582 to 643 ps of setup slack, and their own
+inputs 88 to 97 ps of hold slack.
 
 runs/full-10_clock_estimates.txt holds the clock figures and the lane summaries at SS and FF.
 
