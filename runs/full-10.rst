@@ -66,6 +66,11 @@ below zero at that stage is a completion-index register, u_order.u_completion.in
 ps at worst. Paths launched from those registers have 582 to 643 ps of setup slack, and their own
 inputs 88 to 97 ps of hold slack.
 
+runs/full-10_grt.png is the global-route database: the reassembly banks in the east, the staging
+register files on the west edge, and logic spread over the rest of the core without visible holes
+other than the macros' channels. On that database (runs/full-10_utilization.txt) the block holds
+157,952 cells at 62.58% utilization, 14.76% of them SLVT, before the ECO and fill.
+runs/full-10_paths.txt has the worst paths and the congestion by layer, and
 runs/full-10_clock_estimates.txt holds the clock figures and the lane summaries at SS and FF.
 
 Not run in this session

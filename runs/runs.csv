@@ -76,3 +76,5 @@ full-10-tree-estimate,e6ddda3,make clock-figures and lane-report on full pass 10
 full-9-route-2,03795df,detailed route of full pass 9 again from its saved global route at 8 threads: the same counts as the first run through iteration 14 (78540 24504 24132 3884 1616 803 572 429 348 289 170 111 73 55 54 at the end of each iteration); 4 after iteration 20 and 2 from iteration 35 on; still running at landing,,,,,2,
 full-10-grt,e6ddda3,5_1_global_route of full pass 10: no overflow after 11 extra iterations in 21 min 33 s; wire 1686912 um; 866 hold buffers; core_clk -45.7 ps and TNS -230.4 ps with 11 endpoints below zero (worst u_tags.g_tag[146].u_entry.state[2] to u_tags.expired_seen[0]); 443 slew misses; its detailed route was ended by hand 28 min in (a first stop at its start ended only the wrapper and left the router running beside full pass 9's route),-45.7,-230.4,14.9,0,,
 probe-useful-skew,e6ddda3,setup slack out of and hold slack into the 27 endpoints within 5 ps of a setup miss on full pass 10's 4_cts with placement estimates (2 threads): every miss is u_order.u_completion.index[0][*] (worst -17.8 ps); paths launched from those registers have 582 to 643 ps of setup slack and their own inputs 88 to 97 ps of hold slack; so a later clock on them (useful skew) has room; not yet in the flow,,,,,,
+probe-clock-path,4cde3c7,report_checks with the clock path expanded to u_reasm.read_bank_last[1] (the latest core_clk register) on full pass 9's 4_cts with placement estimates at 2 threads: port 5.4 ps then input buffer 14.3 then the AO22 test mux 40.7 (12.9 fF at 74 ps slew on the wire to the root) then a repeater 36.4 then the root and tree levels of about 20 to 34 ps each and the leaf 49.4; this found the mux driving the long wire,,,,,,
+full-10-utilization,e6ddda3,make cell-mix on full pass 10's 5_1_global_route and make picture of it (runs/full-10_grt.png): 157952 cells at 62.58% of the core and 14.76% SLVT,,,,,,

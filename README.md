@@ -98,7 +98,7 @@ Open, each with its figure and reason in signoff/pending:
 
 The ECO stage tries threshold swaps first and routes again only when it also sized or buffered (commit dc3c762). Its route first takes the touched nets and their neighbours' nets, and the whole block only if that stops on a pin without access (commit 4cde3c7). Detailed routing of this layout takes three to four hours at 8 threads, most of it in the first three iterations and in a tail of two violations, so a pass from synthesis to sign-off does not yet fit in one working session. runs/full-9.rst and runs/full-10.rst give the stage figures and what limits each open class.
 
-Records: runs/runs.csv lists every run and probe. runs/full-10.rst is the latest record, for the clock-tree change. runs/full-9.rst covers the closure flow through detailed routing, with its global-route picture (runs/full-9_grt.png) and excerpts of slack, routing, utilization and clock estimates (runs/full-9_*.txt). runs/full-7.rst covers full passes 7 and 8 and the tag region's wall (runs/full-7_congestion.txt, runs/full-8_paths.txt, runs/full-7_cts.png, runs/full-8_place.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of the layout figures in the table (flow commit 3f352f2).
+Records: runs/runs.csv lists every run and probe. runs/full-10.rst is the latest record, for the clock-tree change, with its global-route picture (runs/full-10_grt.png), worst paths and congestion (runs/full-10_paths.txt), utilization (runs/full-10_utilization.txt) and clock estimates (runs/full-10_clock_estimates.txt), all from flow commit e6ddda3. runs/full-9.rst covers the closure flow through detailed routing, with its global-route picture (runs/full-9_grt.png) and excerpts of slack, routing, utilization and clock estimates (runs/full-9_*.txt). runs/full-7.rst covers full passes 7 and 8 and the tag region's wall (runs/full-7_congestion.txt, runs/full-8_paths.txt, runs/full-7_cts.png, runs/full-8_place.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of the layout figures in the table (flow commit 3f352f2).
 
 Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
 
