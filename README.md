@@ -88,8 +88,8 @@ Open, each with its figure and reason in signoff/pending:
 
 | Class | Full pass 4, extracted | Closure flow, latest (estimates unless said) | Fix in the flow |
 |---|---|---|---|
-| Setup, core_clk, SS | -137.8 ps, 254 endpoints | -17.8 ps after the tree (full pass 10); -57.0 ps at global route in full pass 9, 12 endpoints, all in the tag logic | fitted placement estimate, tag region with a second placement, sizing and buffering ECO after threshold swaps |
-| Slew / load | 3,675 / 9 pins | 0 / 0 after the tree; 435 slew misses at global route (full pass 9) | lane scan-enable buffers, repair after the tree, again in the ECO |
+| Setup, core_clk, SS | -137.8 ps, 254 endpoints | -17.8 ps after the tree and -45.7 ps at global route (full pass 10), 11 endpoints, all in the tag logic; -57.0 ps at global route in full pass 9 | fitted placement estimate, tag region with a second placement, sizing and buffering ECO after threshold swaps |
+| Slew / load | 3,675 / 9 pins | 0 / 0 after the tree; 443 slew misses at global route (full pass 10) | lane scan-enable buffers, repair after the tree, again in the ECO |
 | TX lane window | -19.0 ps hold, -18.4 ps setup at SS | +1.1 to +2.0 ps at SS after the tree (full passes 9 and 10) | one launch structure per bit (review row L1 open) |
 | core_clk insertion | 354.2 ps | 328.4 ps after the tree (full pass 10; 357.0 in full pass 9) | input buffer behind the test mux (e6ddda3) |
 | rx_lclk insertion | 160.4 ps on rx_lclk1 | 169.8 ps on rx_lclk0 after the tree (full pass 10); the other lanes 118.3 to 141.4 ps | the same; the FIFO write side of lane 0 lies 110 um from its pin, and three placements that kept it there failed (pending) |
