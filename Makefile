@@ -137,6 +137,11 @@ test-check-floorplan: $(PLACED)
 	@grep "^FAIL" $(CASE)/check.log
 	@echo "check_floorplan failed the faulty floorplan as it should"
 
+# The reader of the router's marker report (flow/route_markers.tcl) must read a good report and
+# stop on each faulty one.
+test-route-markers:
+	tclsh tests/cases/route_markers_test.tcl
+
 # ---------------------------------------------------------------- early sign-off and picture
 
 EARLY_DB ?= $(B)/3_place.odb
@@ -209,4 +214,4 @@ ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # The early run on the legalized database is part of ci-place.
-ci: ci-signoff test-lane-edge ci-place
+ci: ci-signoff test-lane-edge test-route-markers ci-place

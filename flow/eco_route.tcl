@@ -15,13 +15,6 @@ foreach list [list $build_dir/5_3_eco_shift_nets.txt $build_dir/5_3_eco_func_net
     close $channel
 }
 
-# Threshold swaps alone leave every wire in place.
-if {[dict size $touched] == 0} {
-    puts "ECO: no nets to route again"
-    save_stage 5_3_eco
-    exit
-}
-
 # neighbours
 # Rerouting only the touched nets stopped on full pass 4's layout four times (DRT-1231), each time
 # on an untouched flop's pin beside a new route, whose net the router had ripped up and could not
@@ -29,8 +22,9 @@ if {[dict size $touched] == 0} {
 # therefore also routes again every net of a cell within a micron of a cell on a touched net. If
 # that also stops, the second attempt routes the whole block again from the guides.
 set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
-set halo [ord::microns_to_dbu 1.0]
-set bin [ord::microns_to_dbu 5.0]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set halo $dbu
+set bin [expr {5 * $dbu}]
 set bins [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -41,6 +35,81 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# markers left by detailed routing
+# flow/detail_route.tcl stops after a fixed number of iterations, so a few markers can remain.
+# Every net that a marker names, and every net of a cell within a micron of a marker's box, is
+# routed again here. A report that cannot be read stops the stage (flow/route_markers.tcl).
+source [file join [file dirname [info script]] route_markers.tcl]
+set report $build_dir/reports/5_route_drc.rpt
+set route_log $build_dir/logs/5_route.log
+if {[file exists $report]} {
+    set markers [read_route_markers $report]
+} elseif {[file exists $route_log] && ![catch {exec grep -x {router violations 0} $route_log}]} {
+    set markers {}
+} else {
+    flow_error "no marker report $report, and the route log does not say that none was left"
+}
+set marker_nets 0
+proc add_marker_net {net} {
+    upvar touched touched marker_nets marker_nets
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        incr marker_nets
+    }
+}
+foreach marker $markers {
+    foreach source [dict get $marker sources] {
+        lassign $source kind name
+        switch $kind {
+            net {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { flow_error "marker net $name is not in the block" }
+                add_marker_net $net
+            }
+            iterm {
+                set split [string last / $name]
+                set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+                if {$inst eq "NULL"} { flow_error "marker pin $name is not in the block" }
+                add_marker_net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+            }
+            inst {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} { flow_error "marker cell $name is not in the block" }
+                foreach iterm [$inst getITerms] { add_marker_net [$iterm getNet] }
+            }
+            bterm {
+                set bterm [$block findBTerm $name]
+                if {$bterm eq "NULL"} { flow_error "marker port $name is not in the block" }
+                add_marker_net [$bterm getNet]
+            }
+        }
+    }
+    lassign [dict get $marker box] x1 y1 x2 y2
+    set x1 [expr {round($x1 * $dbu) - $halo}]
+    set y1 [expr {round($y1 * $dbu) - $halo}]
+    set x2 [expr {round($x2 * $dbu) + $halo}]
+    set y2 [expr {round($y2 * $dbu) + $halo}]
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+        for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+            if {![dict exists $bins $x,$y]} continue
+            foreach other [dict get $bins $x,$y] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} continue
+                foreach iterm [$other getITerms] { add_marker_net [$iterm getNet] }
+            }
+        }
+    }
+}
+puts "ECO: [llength $markers] markers left by detailed routing, $marker_nets nets at them added"
+
+# Threshold swaps alone leave every wire in place.
+if {[dict size $touched] == 0} {
+    puts "ECO: no nets to route again"
+    save_stage 5_3_eco
+    exit
+}
+
+# neighbours of the touched cells
 set changed [dict create]
 dict for {name _} $touched {
     foreach iterm [[$block findNet $name] getITerms] {
@@ -102,7 +171,7 @@ if {$attempt > 1} {
     puts "ECO: wires of $destroyed nets destroyed"
 }
 
-if {[catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
     if {$message eq "DRT-1231" && $attempt == 1} {
         puts "ECO: a pin lost its access points, the next attempt routes the whole block"
         exit 3
