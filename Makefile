@@ -94,7 +94,7 @@ $(B)/5_3_eco_func.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)
 
 # An attempt that ends with exit code 3 stopped on a pin without access points, and the next one
 # routes the whole block.
-$(B)/5_3_eco.odb: flow/eco_route.tcl $(FLOW) $(B)/5_3_eco_func.odb
+$(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(B)/5_3_eco_func.odb $(B)/5_route.odb
 	@mkdir -p $(LOGS)
 	@echo "== 5_3_eco"
 	@for attempt in 1 2; do \
