@@ -213,5 +213,11 @@ signoff: handoff
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-# The early run on the legalized database is part of ci-place.
-ci: ci-signoff test-lane-edge test-route-markers ci-place
+# The early run on the legalized database is part of ci-place. The RTL checks and the flow to the
+# legalized placement share no files, so CI runs them side by side.
+.PHONY: ci-bench
+ci-bench: ci-signoff
+	$(MAKE) --no-print-directory test-lane-edge
+
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-bench test-route-markers ci-place
