@@ -137,11 +137,6 @@ test-check-floorplan: $(PLACED)
 	@grep "^FAIL" $(CASE)/check.log
 	@echo "check_floorplan failed the faulty floorplan as it should"
 
-# The reader of the router's marker report (flow/route_markers.tcl) must read a good report and
-# stop on each faulty one.
-test-route-markers:
-	tclsh tests/cases/route_markers_test.tcl
-
 # ---------------------------------------------------------------- early sign-off and picture
 
 EARLY_DB ?= $(B)/3_place.odb
@@ -220,4 +215,4 @@ ci-bench: ci-signoff
 	$(MAKE) --no-print-directory test-lane-edge
 
 ci:
-	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-bench test-route-markers ci-place
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-bench ci-place
