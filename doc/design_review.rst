@@ -30,7 +30,7 @@ The plan was reviewed by reading it against the requirements, working concrete c
    * - R4
      - The far end sends posted write P, then completion C. With ``tlp_out_ready`` low both wait, and a round-robin merge sends C first
      - Serious
-     - Rule 6, received posted writes go ahead on ``tlp_out``
+     - Received posted writes go ahead on ``tlp_out`` (Plan, "Ordering", rule 6)
      - ``model/tte_messages.m``, ``test=mixed,seed=1``, ``test=mixed,seed=2``
    * - R5
      - A sustained read stream returns one credit per read in a one-beat credit PDU, so a completion costs six lane cycles
@@ -123,7 +123,7 @@ The plan was reviewed by reading it against the requirements, working concrete c
      - After a core reset every tag stays out of use for two timeout periods with ``tlp_in_np_ok`` low, so old completions are dropped as not outstanding
      - ``test=reset_core``
    * - L1
-     - Full pass 4 missed the transmit window by up to 19.0 ps at SS. The new launch stack puts the same column of cells at every pin (port buffer, inverter or matching buffer, flop or gate), drops the delay chain, uses an RVT buffer on the clock side so that the clock tracks the flop and inverter at SS and FF, and feeds the lane from two leaf branches. A fresh reading against the requirements and the plan alone rejected it as proposed. The RVT buffer against an all-SLVT data side tracks only at the two corners that sign-off checks. The east branch does not share the gate's leaf net, so its pins carry branch skew and derate that the plan's window does not allow. An SS margin of 1.1 to 2.0 ps on placement estimates lies within the estimate's error. The reading also found a 16 ps mismatch, which came from buffer delays misstated in the description it was given
+     - Full pass 4 missed the transmit window by up to 19.0 ps at SS. The new launch stack puts the same column of cells at every pin (port buffer, inverter or matching buffer, flop or gate) and drops the delay chain. It uses an RVT buffer on the clock side so that the clock tracks the flop and inverter at SS and FF, and it feeds the lane from two leaf branches. A fresh reading against the requirements and the plan alone rejected it as proposed, for three reasons. The RVT buffer against an all-SLVT data side tracks only at the two corners that sign-off checks. The east branch does not share the gate's leaf net, so its pins carry branch skew and derate that the plan's window does not allow. An SS margin of 1.1 to 2.0 ps on placement estimates lies within the estimate's error. The reading also found a 16 ps mismatch, which came from buffer delays misstated in the description it was given
      - Serious
      - Open. Full pass 5 measures the stack on the extracted layout, pin by pin at SS and FF. Acceptance needs a matching cell of the data side's threshold voltage, one shared leaf net or its skew counted in the window, and several ps of extracted margin
      - ``make lane-report``

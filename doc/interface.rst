@@ -13,7 +13,7 @@ Ports
    :widths: 22 8 8 62
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Meaning
    * - ``core_clk``
@@ -233,7 +233,7 @@ T-PDUs
 
 A T-PDU is a header beat followed by 0 to 4 data beats. Idle cycles may stand between its beats. The header's beat count says how many data beats follow. A posted or non-posted T-PDU carries one piece, and a completion T-PDU carries one completion.
 
-Header beat, common fields:
+Every header beat starts with these fields.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,7 @@ Header beat, common fields:
      - credit_total
      - Running total of credit granted for that class and CPort, modulo 64
 
-Posted (type 1) and non-posted (type 2) fields:
+Posted (type 1) and non-posted (type 2) headers add these fields.
 
 .. list-table::
    :header-rows: 1
@@ -284,10 +284,12 @@ Posted (type 1) and non-posted (type 2) fields:
      - traffic class
    * - 118:116
      - attributes {ID-based ordering, relaxed ordering, no snoop}
-   * - 127:119
-     - posted: the TLP's tag bits 7:0 in 126:119, bit 127 zero. Non-posted: the engine tag in 126:119 and the tag generation in 127
+   * - 126:119
+     - Posted, the TLP's tag bits 7:0. Non-posted, the engine tag
+   * - 127
+     - Posted, 0. Non-posted, the tag generation
 
-Completion (type 3) fields:
+A completion (type 3) header adds these fields.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +340,7 @@ This engine grants the credits in CREDIT_GRANT. Its receive request queue holds 
 Alignment beats
 ~~~~~~~~~~~~~~~
 
-An alignment beat is one lane cycle with the alignment word on all four lanes. It is sent only between T-PDUs: at the first T-PDU boundary after every 1,024 lane cycles, as the first beat after a core reset ends, and as the first beat of every link reset. The receiving lane does not store it but marks its next stored word. Not storing it absorbs the difference between the two ends' clocks. The deskew unit realigns the four lanes on these marks after a flush. When the parser meets a marked beat while a T-PDU is unfinished, it discards that T-PDU, counts it in LOST_PDU and takes the marked beat as a header. An unfinished T-PDU has never sent anything north.
+An alignment beat is one lane cycle with the alignment word on all four lanes. It is sent only between T-PDUs. One goes at the first T-PDU boundary after every 1,024 lane cycles, one is the first beat after a core reset ends, and one is the first beat of every link reset. The receiving lane does not store it but marks its next stored word. Not storing it absorbs the difference between the two ends' clocks. The deskew unit realigns the four lanes on these marks after a flush. When the parser meets a marked beat while a T-PDU is unfinished, it discards that T-PDU, counts it in LOST_PDU and takes the marked beat as a header. An unfinished T-PDU has never sent anything north.
 
 Link reset
 ~~~~~~~~~~
@@ -405,9 +407,9 @@ A ring frame is two words on consecutive ``ring_clk`` cycles with valid high: a 
 
 A slice takes a frame whose status is 0 and hop is 0. It forwards a request with a non-zero hop with hop lowered by one, and a response (status 1 or 2) unchanged. Forwarding takes two ``ring_clk`` cycles.
 
-A taken frame is answered by a response frame in its place on the ring: the command word with status OK and hop 0, then the read data for a read or the written data for a write. The response follows after the access has crossed into the core and back. The chiplet's ring master has at most one access in flight on the ring. If a request reaches this slice while it still has one, it is forwarded at once as an error response and is not performed. A frame whose op is neither read nor write is answered with error.
+A taken frame is answered by a response frame in its place on the ring. Its command word has status OK and hop 0, and its data word holds the read data for a read or the written data for a write. The response follows after the access has crossed into the core and back. A write whose response is OK has taken effect.
 
-While the core is in reset, an access is answered with error and not performed. A write whose response is OK has taken effect.
+The chiplet's ring master has at most one access in flight on the ring. If a request reaches this slice while it still has one, it is forwarded at once as an error response and is not performed. A frame whose op is neither read nor write is answered with error. While the core is in reset, an access is answered with error and not performed.
 
 Registers
 ~~~~~~~~~
@@ -431,12 +433,12 @@ All registers are 16 bits. Reading an address that is not listed returns 0 with 
      - CONTROL
      - RW
      - 0
-     - Bit 0: write 1 to start a link reset, reads 0. Bit 1: 1 stops ``tx_lclk0`` to ``tx_lclk3`` (only while the lanes are idle)
+     - Bit 0 starts a link reset when written with 1, and reads 0. Bit 1 set to 1 stops ``tx_lclk0`` to ``tx_lclk3`` (only while the lanes are idle)
    * - 0x02
      - STATUS
      - RO
      - n/a
-     - Bit 0: link up (no link reset in progress). Bit 1: tags quarantined after core reset
+     - Bit 0 is 1 while the link is up (no link reset in progress). Bit 1 is 1 while tags are quarantined after a core reset
    * - 0x03
      - TIMEOUT
      - RW

@@ -1,7 +1,7 @@
 Ordering models
 ===============
 
-The ordering rules, the link reset and the ownership of tags and staging beats are checked in two Murphi models before ``tte_order`` is written. ``tte_messages.m`` follows T-PDUs between two engines. ``tte_order_pipeline.m`` follows the transmit pick of one engine cycle by cycle. ``make model`` (``make -C model``) translates both with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and runs them on four threads unless ``THREADS`` is set. It is not part of CI. ``make -C model counterexamples`` rebuilds each model with one of the decisions below turned off and expects every one of them to fail.
+The ordering rules, the link reset and the ownership of tags and staging beats are checked in two Murphi models before ``tte_order`` is written. ``tte_messages.m`` follows T-PDUs between two engines. ``tte_order_pipeline.m`` follows the transmit pick of one engine cycle by cycle.
 
 Both models use plain Murphi. Every field of a free entry, an empty queue slot or an idle stage is undefined, so free entries do not multiply the states.
 
@@ -71,7 +71,7 @@ Checks
    * - No state is stuck
      - rumur deadlock detection (stuttering)
 
-For the order checks every request carries a ghost mask of the writes of the sending host that were issued before it and not yet delivered. A write that is lost in a loss window leaves every mask, because a lost write is counted but never replayed (see below).
+For the order checks every request carries a ghost mask of the writes of the sending host that were issued before it and not yet delivered. A write that is lost in a loss window leaves every mask, because a lost write is counted but never replayed (see "Findings for the specification").
 
 Pipeline model
 --------------
@@ -145,7 +145,7 @@ Link reset
 
 Every engine that enters a link reset sends a link-reset T-PDU, also when a received link-reset T-PDU started it. A link-reset T-PDU received during a link reset starts nothing, but it tells the engine that the far end has stopped sending writes and reads. The credit init is sent only when that T-PDU has been received and the receive request queue is empty.
 
-Without this, the far end's writes that were already on the link when the link reset started arrive after the credit init and are counted against the new credit. The counterexample (54,701 states) is this:
+Without this, the far end's writes that were already on the link when the link reset started arrive after the credit init and are counted against the new credit. The counterexample (54,701 states) runs as follows.
 
 1. A starts a link reset by register, sends the link-reset T-PDU and, with its queue empty, its credit init.
 2. B writes W1 and W2 on CPort 1, which has one posted credit, and sends W1 before the link-reset T-PDU arrives.
@@ -167,7 +167,7 @@ The pick takes two edges. The grant register is loaded by the round-robin at cyc
 
 The credit check of cycle 3 reads the sent count, the grant register and the pick register as they stand before the edge, and it subtracts a pick of the same class and CPort in either register. A pick takes its credit at the edge after the pick register, so at some edge each of the two registers holds the only record of a pick in flight.
 
-With the grant register left out of the check, the counterexample (3,959 states) is three one-beat writes back to back with one posted credit on CPort 0: W0 on CPort 0, W1 on CPort 1, W2 on CPort 0. The edge that moves W0 from the grant register to the pick register also sets the request flop of CPort 0 for W2, because W0 is then in neither the sent count nor the pick register. W2 is granted one edge later and sent without credit.
+With the grant register left out of the check, the counterexample (3,959 states) is three one-beat writes back to back (W0 on CPort 0, W1 on CPort 1, W2 on CPort 0) with one posted credit on CPort 0. The edge that moves W0 from the grant register to the pick register also sets the request flop of CPort 0 for W2, because W0 is then in neither the sent count nor the pick register. W2 is granted one edge later and sent without credit.
 
 With the pick register left out, the counterexample (741 states) is two one-beat writes on CPort 1 one cycle apart, with one posted credit. W2 is requested in the cycle where W1 sits in the pick register and has not yet taken its credit.
 
@@ -186,12 +186,14 @@ A tag is reallocated only when no request or completion with the generation it w
 Findings for the specification
 ------------------------------
 
-Writes lost in a loss window are counted in LOST_PDU but not replayed. A completion that was sent after them can still reach the far host, so producer-consumer order holds only for writes that arrive. The Interface document says so in its ordering rules.
+Writes lost in a loss window are counted in LOST_PDU but not replayed. A completion that was sent after them can still reach the far host, so producer-consumer order holds only for writes that arrive. The Interface document says so in "Ordering at the ports".
 
-The Interface document's link reset now follows the decision above: a link-reset T-PDU received during a link reset starts nothing new, and tells the engine that the far end has stopped sending writes and reads.
+The section "Link reset" of the Interface document now follows the link reset decision above.
 
 Run figures
 -----------
+
+``make model`` (``make -C model``) translates both models with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and runs them on four threads unless ``THREADS`` is set. It is not part of CI. ``make -C model counterexamples`` rebuilds each model with one of the decisions above turned off and expects every one of them to fail.
 
 The figures are from ``make -C model THREADS=3``, with rumur v2025.02.02. The whole run takes 2 min 36 s, compilation included.
 

@@ -3,7 +3,7 @@ Plan
 
 The ``tte`` block is a PCIe-over-UniPro transport engine for the storage bridge chiplet. The chiplet carries two engines, one per UniPro link, and this is one of them. It takes TLPs from the PCIe transaction layer on its north edge, orders them, cuts them into T-PDUs for 16 UniPro CPorts and stripes them over four 32-bit transmit lanes on its south edge. In the other direction it takes T-PDUs from four receive lanes, each on its own clock, reassembles the completions of the requests it sent and hands TLPs back north.
 
-The block is built flat in ASAP7 with ``core_clk`` at 1.1 GHz (909 ps), about 50,000 placed instances and eight SRAM macros. What is seen at the ports and in the registers is specified in the Interface document. This plan describes how the block is built and derives its main sizes and margins.
+The block is built flat in ASAP7 with ``core_clk`` at 1.1 GHz (909 ps), about 50,000 placed instances and eight SRAM macros. What is seen at the ports and in the registers is specified in the Interface document.
 
 Units and data flow
 -------------------
@@ -105,7 +105,11 @@ A posted write must reach the lane pins within 9 core cycles of the ingress regi
      - Data beats at the pins
      - ``tte_tx_lane``
 
-The header beat is at the pins in cycle 8, so one cycle of the 9 is left in reserve. The pick was first a single stage at cycle 4, with the 48-way round-robin, the fan-out of its select to about 140 bits and the class multiplexer in one cycle. A placed trial of ``tte_order`` missed it by 470 ps at SS. The grant is now registered first and the fields selected a cycle later, and the credit check subtracts a pick held in either register. The grant register also keeps the class and CPort of the grant, and per-CPort copies of the held grant and of the pick register. The field select, the request masks and the credit check therefore all start from flops. Data beats follow the header back to back when the transaction layer sends its TLP without gaps. The segmenter reads a beat only after its write, so a gap on ``tlp_in`` becomes an idle cycle inside the T-PDU and never sends stale data.
+The header beat is at the pins in cycle 8, which leaves one cycle of the 9 in reserve. The round-robin grant is registered first and the fields are selected a cycle later. The grant register also keeps the class and CPort of the grant, and per-CPort copies of the held grant and of the pick register. The field select, the request masks and the credit check therefore all start from flops. The credit check subtracts a pick held in either register.
+
+We split the pick because a single stage at cycle 4 did not fit. With the 48-way round-robin, the fan-out of its select to about 140 bits and the class multiplexer in one cycle, a placed trial of ``tte_order`` missed it by 470 ps at SS.
+
+Data beats follow the header back to back when the transaction layer sends its TLP without gaps. The segmenter reads a beat only after its write, so a gap on ``tlp_in`` becomes an idle cycle inside the T-PDU and never sends stale data.
 
 Ordering
 --------
@@ -130,7 +134,11 @@ Receive path
 
 Each receive lane captures data and valid on ``rx_lclkN`` at its pins and writes valid words into an 8-word asynchronous FIFO with Gray pointers and two-flop synchronizers. The deskew unit reads all four FIFOs in the same ``core_clk`` cycle once each holds a word, which gives one 128-bit beat. An alignment beat is not stored. It marks the next stored word, and the deskew unit realigns the four lanes on these marks after a flush. The parser routes credit updates to the segmenter, completions to reassembly and far-end requests to the request queue.
 
-A completion looks up its tag's state, writes its data into the tag's 64-byte slot and subtracts its length from the tag's remaining byte count. The lookup is registered, addressed by the parser's tag register, and the reassembly holds each beat for a cycle to meet it. The registered lookup can therefore miss the ends of the two completions before, the one in the end register and the one that the tag state took at the last edge. For a matching tag the reassembly takes the state from those two registers instead, the newer first. The end register also carries the tag decoded to one bit per tag, so the tag state needs no decode behind it. The parser is the only reader of the tag table, and the fields that the egress needs travel with the release queue entry. When the count reaches zero the tag joins the release queue, the egress reads the beats and rebuilds the completion header, and the tag is freed. Because a completer splits only at 64-byte boundaries and each read piece lies inside one aligned 64-byte block, every 16-byte word of a slot is written by exactly one completion. This matters because the reassembly macros have no write mask.
+A completion looks up its tag's state, writes its data into the tag's 64-byte slot and subtracts its length from the tag's remaining byte count. When the count reaches zero the tag joins the release queue, the egress reads the beats and rebuilds the completion header, and the tag is freed. The parser keeps each tag's state in per-tag flops. The release logic is the only reader of the tag table macros (``tte_tags``), and the fields that the egress needs travel with the release queue entry.
+
+The lookup is registered, addressed by the parser's tag register, and the reassembly holds each beat for a cycle to meet it. The registered lookup can therefore miss the ends of the two completions before (the one in the end register and the one that the tag state took at the last edge). For a matching tag the reassembly takes the state from those two registers instead, the newer first. The end register also carries the tag decoded to one bit per tag, so the tag state needs no decode behind it.
+
+The reassembly macros have no write mask. This is safe because a completer splits only at 64-byte boundaries and each read piece lies inside one aligned 64-byte block, which means that every 16-byte word of a slot is written by exactly one completion.
 
 A completion for a tag that is not outstanding, or of the wrong generation, is dropped and counted. A tag's timeout starts when its request is sent, and tags in the release queue do not time out. A timed-out tag returns a Completer Abort completion north and stays out of use for a further period before it is freed. The Interface document gives the bounds in its section "Completion timeout". Every piece carries a link to the next piece of its read. After the first unsuccessful completion of a read goes north, its remaining pieces are discarded as they complete or time out, and their tags are freed by the normal rules.
 
@@ -215,12 +223,14 @@ There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shif
 
 Flops are swapped for scan flops and stitched by location into 16 chains, and no chain crosses a clock domain. Chains 0 to 10 are on ``core_clk``, 11 to 14 on ``rx_lclk0`` to ``rx_lclk3`` and 15 on ``ring_clk``. Reset synchronizers stay off the chains, and no chain ends on a synchronizer's first stage.
 
-Every reset asserts asynchronously and is released through a two-flop synchronizer (``tte_reset_sync``) in its own domain. All other flops have a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. A core reset clears the core and holds every port closed. A ring reset clears only the ring slice. A lane reset clears one lane's capture logic and freezes its FIFO write pointer, so that no multi-bit jump reaches the synchronizer. The core then flushes all four FIFOs by loading each read pointer from its synchronized write pointer. A core reset or a lane reset starts a link reset, by which both ends replace their credit counts and count the T-PDUs lost. After a core reset every tag stays out of use for two timeout periods with ``tlp_in_np_ok`` low, so that completions sent before the reset are dropped as not outstanding. The behaviour of each reset alone, the minimum lengths and the link reset sequence are given in the Interface document, sections "Resets" and "Link reset".
+Every reset asserts asynchronously and is released through a two-flop synchronizer (``tte_reset_sync``) in its own domain. All other flops have a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. A core reset clears the core and holds every port closed. A ring reset clears only the ring slice. A lane reset clears one lane's capture logic and freezes its FIFO write pointer, so that no multi-bit jump reaches the synchronizer. The core then flushes all four FIFOs by loading each read pointer from its synchronized write pointer.
+
+A core reset or a lane reset starts a link reset, by which both ends replace their credit counts and count the T-PDUs lost. After a core reset every tag stays out of use for two timeout periods with ``tlp_in_np_ok`` low, so that completions sent before the reset are dropped as not outstanding. The behaviour of each reset alone, the minimum lengths and the link reset sequence are given in the Interface document, sections "Resets" and "Link reset".
 
 Floorplan
 ---------
 
-The figure shows the first floorplan. The core is a 3:2 rectangle with its long edges north and south, 257.2 x 171.45 um as set from the first synthesis (derived below).
+The figure shows the first floorplan. The core is a 3:2 rectangle with its long edges north and south, 257.2 x 171.45 um as set from the first synthesis (derived in "Area and outline").
 
 ::
 
@@ -268,11 +278,33 @@ The north edge carries 523 pins on 257 um, about one pin per 0.49 um, or ten M5 
 Regions and macros
 ~~~~~~~~~~~~~~~~~~
 
-Each lane's cells are kept in a region at its pins, a band about 12 um tall and one quarter of the width, with transmit in the west half and receive in the east half. Every output of a transmit lane, ``tx_lclkN`` included, has the same column of cells centred on its pin: the port buffer, then the inverter (the matching buffer for the clock), then the launch flop (the clock gate for the clock). The flops alternate between two rows, because a flop is wider than the pin pitch.
+Each lane's cells are kept in a region at its pins, a band about 12 um tall and one quarter of the width, with transmit in the west half and receive in the east half. Every output of a transmit lane, ``tx_lclkN`` included, has the same column of cells centred on its pin: the port buffer, then the inverter (the matching buffer for the clock), then the launch flop (the clock gate for the clock). The flops alternate between two rows, because a flop is wider than the pin pitch. Receive-lane regions of the same kind made global placement diverge (GPL-0305), so the receive lanes have no region. Their test muxes are placed at their clock pins instead.
 
-The tag logic is about a quarter of the design. Tracing every cell on a path from one tag register to another finds 31,500 cells in 3,587 um2. Left free in full pass 4, it spread 140 um along the lane band, and the decode nets of its worst paths crossed the densest routing. Global placement now keeps it in a square region of 7,970 um2 (89.3 um on a side) at 45% cell density, against the tag table's pin face and above the lane band. The region serves global placement only and is lifted before legalization, so that repair and clock buffers can go anywhere. On full pass 4's netlist with the fitted wire estimate, a first region of 6,520 um2 at 55% density, reaching halfway into the lane band, took setup after placement repair from -70.0 to -40.6 ps and the total negative slack from 56.0 to 39.5 ns, for 18% more wire length (probe-rc-region and probe-rc-free in the run table). Global routing could not clear its overflow, though. On the legalized placements with five extra iterations, the router left a total overflow of 4,576 on 3,016 edges with that region, 141 on 119 edges without one, and 558 on 446 edges with the region as it is now (probe-grt rows). With it, placement repair reads -31.5 ps on core_clk and 36.4 ns of negative slack (full-6-place in the run table), but the global route of the placed design still ran over two hours against overflow. The overflow lay along the region's west edge: the tag cells crowd the side that their nets pull towards, the placer keeps other cells out of the region, and those that connect to the tag logic pile up against it at 70 to 79% density (run record "Full pass 7"). The region therefore only seeds a first global placement. A second placement without it starts from that result and relaxes the wall. The tag logic stays together, at about 50% density between x 20 and 160 um and y 60 and 130 um, and the legalized placement's overflow falls from 633 to 12 edges with 11% less wire (probe-grt-leg7 and probe-gpl-second in the run table). Receive-lane regions of the same kind made global placement diverge (GPL-0305), so the receive lanes have no region. Their test muxes are placed at their clock pins instead.
+The tag logic is about a quarter of the design. Tracing every cell on a path from one tag register to another finds 31,500 cells in 3,587 um2. We place it in two steps. A first global placement keeps it in a square region of 7,970 um2 (89.3 um on a side) at 45% cell density, against the tag table's pin face and above the lane band. A second placement without the region starts from that result. The tag logic stays together, at about 50% density between x 20 and 160 um and y 60 and 130 um. The region serves global placement only and is lifted before legalization, so that repair and clock buffers can go anywhere.
 
-The staging macros sit at the west edge, stacked either side of mid-height and mirrored (MY) so that their pins face the ordering engine. The ``core_clk`` trunk passes over them on M6, since the macros block only M1 to M4. The two tag table macros stand stacked in R0 at the west end of the macro row, against the pinless west side of B0 with two halos between them, so their pins face the tag logic and the ordering engine to the west. Two earlier arrangements set them apart in the middle of the core, first facing each other across a pin channel and then back to back. In both, tag logic lay on both sides and the traffic between the sides had only M6 over the macros. Global routing overflowed there by 7,844 and 5,430 edges at placement, and by 112 with the macros stacked at the row's west end (run records "Placement 6" and "Placement 7"). The reassembly banks run east from there in the order B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0), so each pair faces a 12 um pin channel and the pairs stand back to back. Every macro has a 2 um halo. The east row then needs about 111 um, which sets a floor on the width of any outline that the first synthesis may suggest.
+Left free in full pass 4, the tag logic spread 140 um along the lane band, and the decode nets of its worst paths crossed the densest routing. On full pass 4's netlist with the fitted wire estimate, a first region of 6,520 um2 at 55% density, reaching halfway into the lane band, took setup after placement repair from -70.0 to -40.6 ps and the total negative slack from 56.0 to 39.5 ns, for 18% more wire length (probe-rc-region and probe-rc-free in the run table). Global routing could not clear its overflow, though. The table gives the router's total overflow on the legalized placements with five extra iterations (probe-grt rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag region
+     - Total overflow
+     - Edges
+   * - First region, 6,520 um2 at 55%
+     - 4,576
+     - 3,016
+   * - None
+     - 141
+     - 119
+   * - Present region, 7,970 um2 at 45%
+     - 558
+     - 446
+
+With the present region, placement repair reads -31.5 ps on core_clk and 36.4 ns of negative slack (full-6-place in the run table), but the global route of the placed design still ran over two hours against overflow. The overflow lay along the region's west edge. The tag cells crowd the side that their nets pull towards, the placer keeps other cells out of the region, and the cells that connect to the tag logic pile up against it at 70 to 79% density (run record "Full pass 7"). The second placement relaxes this wall, and the legalized placement's overflow falls from 633 to 12 edges with 11% less wire (probe-grt-leg7 and probe-gpl-second in the run table).
+
+The staging macros sit at the west edge, stacked either side of mid-height and mirrored (MY) so that their pins face the ordering engine. The ``core_clk`` trunk passes over them on M6, since the macros block only M1 to M4. The two tag table macros stand stacked in R0 at the west end of the macro row, against the pinless west side of B0 with two halos between them, so their pins face the tag logic and the ordering engine to the west. The reassembly banks run east from there in the order B0 (MY), channel, B1 (R0), B2 (MY), channel, B3 (R0). Each pair faces a 12 um pin channel and the pairs stand back to back. Every macro has a 2 um halo. The east row then needs about 111 um, which sets a floor on the width of any outline that the first synthesis may suggest.
+
+Two earlier arrangements set the tag table macros apart in the middle of the core, first facing each other across a pin channel and then back to back. In both, tag logic lay on both sides and the traffic between the sides had only M6 over the macros. Global routing overflowed there by 7,844 and 5,430 edges at placement, and by 112 with the macros stacked at the row's west end (run records "Placement 6" and "Placement 7").
 
 Channels and long wires
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +316,7 @@ Clock tree
 
 ``core_clk`` enters on the west edge near mid-height and passes its test mux beside the pin. The input buffer follows the mux, so that the mux drives only a short wire and the strong SLVT buffer the long one to the centre of the core, where the tree builder takes over. With the buffer ahead of the mux, the mux and a repeater on that wire took 77 ps at SS, and the insertion delay read 361.7 ps on full pass 9's tree with placement estimates. Behind it, the same tree reads 333.0 ps (probe-tree-mux-first in the run table). Each ``rx_lclkN`` has its buffer behind its mux in the same way. The tree uses LVT or SLVT clock buffers and routes on M5 and above. With RVT buffers the 277 um from the pin to the far corners would already take about 345 ps at SS, with no room under the 350 ps target.
 
-The four lane clusters hang on one balanced branch, so that ``tx_lclk0`` to ``tx_lclk3`` are within 60 ps of each other. Each lane's leaf buffer sits mid-lane and drives two branch buffers of 17 sinks each, and the clock gate is on the west branch. The clock leaves through the gate, an RVT BUFx4 in the inverter's place and a port buffer like the data's. The launch flop and inverter on the data side take 15.4 ps at SS and 7.5 ps at FF more than the gate, and the RVT buffer takes 15.0 and 7.3 ps more than an SLVT one, so the two sides track each other at both corners without a delay chain. Row L1 of the Design review lists what this arrangement still leaves open: the mixed threshold voltage, the east branch that the gate does not share, and the margin at SS. The clock gate also serves ``CONTROL`` bit 1, which stops the forwarded clocks while the lanes are idle.
+The four lane clusters hang on one balanced branch to hold the spread of ``tx_lclk0`` to ``tx_lclk3`` (see "Forwarded clock window"). Each lane's leaf buffer sits mid-lane and drives two branch buffers of 17 sinks each, and the clock gate is on the west branch. The clock leaves through the gate, an RVT BUFx4 in the inverter's place and a port buffer like the data's. The launch flop and inverter on the data side take 15.4 ps at SS and 7.5 ps at FF more than the gate, and the RVT buffer takes 15.0 and 7.3 ps more than an SLVT one, so the two sides track each other at both corners without a delay chain. Row L1 of the Design review lists what this arrangement still leaves open: the mixed threshold voltage, the east branch that the gate does not share, and the margin at SS. The clock gate also serves ``CONTROL`` bit 1, which stops the forwarded clocks while the lanes are idle.
 
 Each ``rx_lclkN`` has a small local tree in its lane region. The capture flops and the FIFO write side are its only sinks. ``ring_clk`` drives the ring slice near the west edge. The macros' clock pins hang on the register tree of ``core_clk``.
 
@@ -331,20 +363,20 @@ where J_pll is the PLL's output jitter with its reference, J_chip the chip-level
 
 Added linearly the same terms would give 3.23 ps RMS, or 45 ps peak to peak, which is the error that the calculator's "Common mistakes" warns of. A deterministic term, such as supply ripple at a fixed frequency, would add linearly to the RMS total (Clock Tree Jitter Budget Calculator, "Assumptions" item 2) and would come off the 30 ps before the random terms. The specification names none.
 
-On ``ring_clk``, 100 ps allows 100 / 14 = 7.1 ps RMS, 2% of its 5 ns period. On ``scan_clk``, 300 ps allows 21.4 ps RMS, 3% of 10 ns. The textbook section's worked example is this case exactly, 300 ps of peak-to-peak jitter leaving 9.7 ns of a 10 ns period.
+On ``ring_clk``, 100 ps allows 100 / 14 = 7.1 ps RMS, 2% of its 5 ns period. On ``scan_clk``, 300 ps allows 21.4 ps RMS, 3% of 10 ns. The worked example of the textbook section is the same case, in which 300 ps of peak-to-peak jitter leaves 9.7 ns of a 10 ns period.
 
 Skew is not jitter. It is a fixed spatial difference that the built tree has and that is measured from it, while jitter is a variation in time that no balancing removes (13.3 Clock Jitter: Cycle-to-Cycle Timing Variation, sections "Core concept: skew is spatial, jitter is temporal" and "Important Rules"). The clocks are propagated once the tree is built, so skew enters every check through the real arrivals, and we keep it out of the uncertainty to avoid counting it twice.
 
 Hold uncertainty is 8 ps on every clock. A hold check launches and captures on the same edge, so the source's period jitter is common to both ends and cancels. What remains is the jitter picked up on the unshared branches of the tree. With the allocation above and three unshared stages on each side, that is sqrt(2 x 3) x 0.2 = 0.49 ps RMS, or 6.9 ps at the crest factor, within the 8 ps.
 
-The forwarded clocks ``tx_lclk0`` to ``tx_lclk3`` carry 8 ps on both sides. Their only checks are the pin window, and both sides of it compare data and forwarded clock launched by the same ``core_clk`` edge (multicycle 0 for setup, -1 for hold). The period jitter is common to data and clock there, just as in a hold check, and the far end sees it in both alike, which is the point of forwarding the clock. A 30 ps setup uncertainty would count period jitter in a check that spans no period, and would close the window to -17 to -5 ps of data-to-clock difference before any derate. The locked limits carry the same 8 ps on both sides of ``tx_lclk0`` to ``tx_lclk3``.
+The forwarded clocks ``tx_lclk0`` to ``tx_lclk3`` carry 8 ps on both sides, and the specification's limits carry the same. Their only checks are the pin window, and both sides of it compare data and forwarded clock launched by the same ``core_clk`` edge (multicycle 0 for setup, -1 for hold). The period jitter is common to data and clock there, just as in a hold check, and the far end sees it in both alike, which is the point of forwarding the clock. A 30 ps setup uncertainty would count period jitter in a check that spans no period, and would close the window to -17 to -5 ps of data-to-clock difference before any derate.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
 The first estimate takes about 8,600 um2 of standard cells for 50,000 instances. The figure from the first synthesis, grown by the factor read from the first placement, replaces it, and the outline is then set once from the same sum.
 
-The first synthesis of the full design (commit b368076, tracking depth 16) gave 130,506 cells in 16,567 um2, almost three times the estimate. The count is far above 50,000 at every accepted depth, so the depth is set to its lowest value, 16. The frozen RTL (6dc18bb) synthesizes to 138,388 cells (full passes 4 and 5). The planned size is therefore the measured one, about 138,000 synthesized cells, and 50,000 stays only as the first estimate. The locked ceiling of 100,000 cells is intended. Sign-off's size ratio turns it into 150,000 synthesized cells, so closure can grow the netlist by about 8% at most. Most of the cells hold state: the 256 tags' flops and their lookups, the 24-beat request queue, and the tracking, read and completion queues with their selects.
+The first synthesis of the full design (commit b368076, tracking depth 16) gave 130,506 cells in 16,567 um2, almost three times the estimate. The count is far above 50,000 at every accepted depth, so the depth is set to its lowest value, 16. The frozen RTL (6dc18bb) synthesizes to 138,388 cells (full passes 4 and 5). The planned size is therefore the measured one, about 138,000 synthesized cells, and 50,000 stays only as the first estimate. The specification's ceiling of 100,000 cells is intended. Sign-off's size ratio turns it into 150,000 synthesized cells, so closure can grow the netlist by about 8% at most. Most of the cells hold state: the 256 tags' flops and their lookups, the 24-beat request queue, and the tracking, read and completion queues with their selects.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +401,7 @@ A 3:2 rectangle of 43,978 um2 is 256.8 x 171.2 um. On the ASAP7 grid (0.054 um s
 Wire parasitics of the estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Placement and the repairs after the tree time the block from estimated wires, and they can only mend what the estimate shows. The kit's default estimate is 32.3 ohm and 0.173 fF per um of Steiner length for signals. In full pass 4 the worst setup path read +5.5 ps after the tree, -194.8 ps at global route and -323.4 ps on the extracted layout. The repairs had worked on wires far kinder than the routed ones. We therefore fitted the signal estimate to that extraction. For one net in twelve (12,541 nets), we took the estimated length from the kit's estimate and the total resistance and capacitance from the extracted SPEF of the routed layout. The table holds the 7,404 of them that the fit used; the script that drew the sample was not committed and full pass 4's SPEF is gone, so which nets it left out, and why, can no longer be read back.
+Placement and the repairs after the tree time the block from estimated wires, and they can only mend what the estimate shows. The kit's default estimate is 32.3 ohm and 0.173 fF per um of Steiner length for signals. In full pass 4 the worst setup path read +5.5 ps after the tree, -194.8 ps at global route and -323.4 ps on the extracted layout. The repairs had worked on wires far kinder than the routed ones. We therefore fitted the signal estimate to that extraction. For one net in twelve (12,541 nets), we took the estimated length from the kit's estimate and the total resistance and capacitance from the extracted SPEF of the routed layout. The table holds the 7,404 of them that the fit used. The script that drew the sample was not committed and full pass 4's SPEF is gone, so which nets it left out, and why, can no longer be read back.
 
 .. list-table::
    :header-rows: 1
