@@ -78,3 +78,6 @@ full-10-grt,e6ddda3,5_1_global_route of full pass 10: no overflow after 11 extra
 probe-useful-skew,e6ddda3,setup slack out of and hold slack into the 27 endpoints within 5 ps of a setup miss on full pass 10's 4_cts with placement estimates (2 threads): every miss is u_order.u_completion.index[0][*] (worst -17.8 ps); paths launched from those registers have 582 to 643 ps of setup slack and their own inputs 88 to 97 ps of hold slack; so a later clock on them (useful skew) has room; not yet in the flow,,,,,,
 probe-clock-path,4cde3c7,report_checks with the clock path expanded to u_reasm.read_bank_last[1] (the latest core_clk register) on full pass 9's 4_cts with placement estimates at 2 threads: port 5.4 ps then input buffer 14.3 then the AO22 test mux 40.7 (12.9 fF at 74 ps slew on the wire to the root) then a repeater 36.4 then the root and tree levels of about 20 to 34 ps each and the leaf 49.4; this found the mux driving the long wire,,,,,,
 full-10-utilization,e6ddda3,make cell-mix on full pass 10's 5_1_global_route and make picture of it (runs/full-10_grt.png): 157952 cells at 62.58% of the core and 14.76% SLVT,,,,,,
+probe-eco-markers,c458c78,the ECO route's marker step run alone on full pass 10's 5_1_global_route with a one-marker report naming a net and a pin and a cell (1 thread): 63 nets added; the marker reader stopped with an error on each of five faulty reports (cut short; unknown source kind; extra line; inverted box; NaN),,,,,,
+ci-9,e740542,.ci/run with an empty HOME: passed in 39 min 9 s (the RTL checks then the flow one after the other) beside full pass 10's detailed route and the release candidate's synthesis at 8 threads each,,,,,,
+ci-10,012a5a1,.ci/run with an empty HOME: passed in 29 min 18 s with the RTL checks and the flow to the legalized placement side by side (make -j3) beside two flow runs at 8 threads,,,,,,
