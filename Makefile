@@ -1,11 +1,13 @@
-# tte: flow, checks and hand-off
+# tte flow, checks and hand-off
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TTE_DESIGN ?= $(CURDIR)/design.json
 export TTE_BUILD ?= $(CURDIR)/build/tte
-# Yosys' ABC can hang with a long TMPDIR.
+
+# Keep TMPDIR short, because Yosys' ABC can hang on a long one.
 export TMPDIR := /tmp
 
+# tools and paths
 OPENROAD ?= openroad
 YOSYS ?= yosys
 export THREADS ?= 8
@@ -15,7 +17,7 @@ RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.a
 FLOW := flow/settings.tcl flow/setup.tcl flow/rc.tcl
 SDC := constraints/tte.sdc
 
-# A stage's log stays in build/; on failure its last lines are shown.
+# stage runner, tail of the log on failure
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "== $(1)"
@@ -26,7 +28,7 @@ endef
 
 all: finish
 
-# ---------------------------------------------------------------- flow stages
+# flow stages
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -38,6 +40,7 @@ route: $(B)/5_route.odb
 finish: $(B)/6_final.gds
 eco: $(B)/5_3_eco.odb
 
+# synthesis to routing
 $(B)/1_synth.v: flow/synth.tcl flow/settings.tcl $(TTE_DESIGN) $(RTL)
 	@test -n "$(RTL)" || { echo "no file list in $(TTE_DESIGN)"; exit 1; }
 	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
@@ -61,12 +64,12 @@ $(B)/3_place.odb: flow/place_repair.tcl $(FLOW) $(SDC) $(B)/3_2_legalized.odb
 $(B)/4_1_tree.odb: flow/cts.tcl flow/scan.tcl $(FLOW) $(SDC) $(B)/3_place.odb
 	$(call run_stage,4_1_tree,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl)
 
-# The lane window is set with the slow corner alone.
+# The lane window is tuned at the slow corner alone.
 $(B)/4_2_lanes.odb: flow/lanes.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/4_1_tree.odb
 	$(call run_stage,4_2_lanes,env TTE_CORNER=slow $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lanes.tcl)
 	@grep "^lane" $(LOGS)/4_2_lanes.log
 
-# Hold repair, one mode a session
+# hold repair, one mode per session
 $(B)/4_3_hold_func.odb: flow/cts_repair.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/4_2_lanes.odb
 	$(call run_stage,4_3_hold_func,env TTE_MODE=func $(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts_repair.tcl)
 
@@ -79,8 +82,7 @@ $(B)/5_1_global_route.odb: flow/route.tcl $(FLOW) $(SDC) constraints/tte_func.sd
 $(B)/5_route.odb: flow/detail_route.tcl $(FLOW) $(B)/5_1_global_route.odb
 	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/detail_route.tcl)
 
-# Parasitics of the routed layout, and the timing ECO against them, which the GDS is written from.
-# The touched nets are routed again only if the ECO did more than swap threshold flavors.
+# extraction and timing ECO
 $(B)/5_route.spef: flow/extract.tcl $(FLOW) $(B)/5_route.odb
 	$(call run_stage,5_2_extract,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/extract.tcl)
 
@@ -92,8 +94,10 @@ $(B)/5_3_eco_func.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)
 	$(call run_stage,5_3_eco_func,env TTE_MODE=func $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
 	@grep -E "^(==|worst slack|tns|electrical|SLVT share|ECO)" $(LOGS)/5_3_eco_func.log
 
-# An attempt that ends with exit code 3 stopped on a pin without access points, and the next one
-# routes the whole block.
+# ECO route
+# The touched nets are routed again only if the ECO did more than swap threshold flavors. Exit
+# code 3 means that an attempt stopped on a pin without access points, and the second attempt
+# then routes the whole block.
 $(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(B)/5_3_eco_func.odb $(B)/5_route.odb
 	@mkdir -p $(LOGS)
 	@echo "== 5_3_eco"
@@ -105,20 +109,15 @@ $(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(B)/5_3_eco
 		if [ $$status -ne 3 ]; then tail -n 40 $(LOGS)/5_3_eco_$$attempt.log; exit 1; fi; \
 	done; echo "5_3_eco: no attempt routed the block"; exit 1
 
+# GDS
 $(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_3_eco.odb
 	$(call run_stage,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)
 
-# ---------------------------------------------------------------- hand-off views
-
-# The views, the hand-off folder and the timing model's check are in mk/handoff.mk.
-
-# ---------------------------------------------------------------- own checks, by topic
-
+# hand-off views and own checks, by topic
 include $(wildcard mk/*.mk)
 
-# ---------------------------------------------------------------- floorplan and scan check
-
-# CI checks the legalized placement, before timing repair. Set PLACED to check another one.
+# floorplan and scan check
+# CI checks the legalized placement, before timing repair (PLACED selects another).
 PLACED ?= $(B)/3_2_legalized.odb
 check-floorplan: $(PLACED)
 	CHECK_DB=$(PLACED) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -137,16 +136,17 @@ test-check-floorplan: $(PLACED)
 	@grep "^FAIL" $(CASE)/check.log
 	@echo "check_floorplan failed the faulty floorplan as it should"
 
-# ---------------------------------------------------------------- early sign-off and picture
-
+# early sign-off on a saved database
+# Neither this target nor picture depends on the database, to avoid restarting the flow after an
+# RTL edit.
 EARLY_DB ?= $(B)/3_place.odb
 EARLY_OUT ?= $(CURDIR)/build/signoff-early
-# Neither target rebuilds the database, so a changed RTL file does not start the flow over.
 early:
 	@test -f $(EARLY_DB) || { echo "no $(EARLY_DB), run make place first"; exit 1; }
 	signoff run signoff/tte.toml -j $(THREADS) --early $(EARLY_DB) --out $(EARLY_OUT)
 
-# save_image draws without a display through Qt's offscreen platform.
+# layout picture
+# Qt's offscreen platform lets save_image draw without a display.
 PICTURE_STAGE ?= 3_place
 PICTURE_FILE ?= $(CURDIR)/runs/place.png
 picture:
@@ -155,8 +155,8 @@ picture:
 		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl
 	@echo "picture in $(PICTURE_FILE)"
 
-# Global-route probe of a saved database: overflow after a few extra iterations, and its map by
-# tile. PROBE_TIMING=1 also reports core_clk setup with the placement estimate.
+# global-route probe of a saved database
+# PROBE_TIMING=1 also reports core_clk setup from the placement estimate.
 PROBE_DB ?= $(B)/3_2_legalized.odb
 PROBE_ITERATIONS ?= 5
 probe-grt:
@@ -167,33 +167,33 @@ probe-grt:
 	@grep -E "^region|Total wirelength|^Total " $(B)/probe/grt_probe.log
 	python3 scripts/congestion_map.py $(B)/probe/reports/grt_probe_congestion.rpt 10
 
-# ---------------------------------------------------------------- CI
-
-# CI places without timing repair, which takes longer than CI allows. make place adds it.
+# CI placement and early sign-off
+# CI stops before timing repair, which takes longer than CI allows.
 ci-place: check-floorplan test-check-floorplan
 	$(MAKE) early EARLY_DB=$(PLACED)
 
+# remove the build
 clean-flow:
 	rm -rf $(B)
 
-# ---------------------------------------------------------------- bench, models and sign-off
+# testbench, models and sign-off
 
 SIGNOFF ?= signoff
 CONFIG := signoff/tte.toml
 
 .PHONY: bench model ci ci-signoff
 
-# specification checks and the testbench on the RTL
+# RTL checks and testbench
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
-# Murphi models of the ordering rules (outside CI)
+# Murphi models of the ordering rules, outside CI
 model:
 	$(MAKE) -C model
 
-# The whole sign-off: the flow to GDS, the hand-off views, every check of signoff and the
-# project's own checks. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# own checks, each run even after a failure
 OWN_CHECKS ?= check-floorplan scan-shift xcheck clock-figures cell-mix lane-report model-check
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks
 own-checks:
@@ -201,18 +201,21 @@ own-checks:
 		$(MAKE) --no-print-directory $$check PLACED=$(B)/6_final.odb || failed="$$failed $$check"; done; \
 		if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
+# full sign-off with the views and own checks
 signoff: handoff
 	@status=0; $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tte || status=$$?; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
+# CI checks of the RTL
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-# The early run on the legalized database is part of ci-place. The RTL checks and the flow to the
-# legalized placement share no files, so CI runs them side by side.
+# RTL checks and the lane edge test
 .PHONY: ci-bench
 ci-bench: ci-signoff
 	$(MAKE) --no-print-directory test-lane-edge
 
+# The RTL checks and the flow to the legalized placement share no files, so CI runs them side by
+# side.
 ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-bench ci-place

@@ -1,8 +1,9 @@
 # tte timing by clock and interface (ps, fF)
-#
-# The mode files set tte_mode to func or shift and hold test_mode and scan_en by case analysis.
-# Read alone, this file is the flow's SDC: both modes at once, with test_mode and scan_en free,
-# so that placement and repair see the functional paths and the shift paths together.
+
+# mode selection
+# Read alone, this file times both modes at once with test_mode and scan_en free, so that
+# placement and repair see the functional and shift paths together. The mode files set tte_mode
+# and hold both pins by case analysis.
 if {![info exists ::tte_mode]} {
     set ::tte_mode flow
 }
@@ -10,6 +11,7 @@ set func_timing [expr {$::tte_mode in {func flow}}]
 set shift_timing [expr {$::tte_mode in {shift flow}}]
 source /opt/signoff/sdc.tcl
 
+# port name against glob patterns
 proc port_matches {port patterns} {
     foreach pattern $patterns {
         if {[string match $pattern [get_full_name $port]]} {
@@ -19,8 +21,9 @@ proc port_matches {port patterns} {
     return 0
 }
 
-# every port
-# A timing model would count the driver into every arc, so the hand-off views go without it.
+# drive and load
+# Leave the driving cell out of the hand-off views, because a timing model would count it into
+# every arc.
 if {![info exists ::tte_views]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -54,10 +57,11 @@ if {$func_timing} {
         set_output_delay -clock tx_lclk$lane -max -25 $lane_outputs
         set_output_delay -clock tx_lclk$lane -min 25 $lane_outputs
         # Data and its forwarded clock leave on the same core_clk edge, so setup is checked on that
-        # edge. The bench's far end checks that a lane's data and valid change only in a time step
-        # in which its forwarded clock rises, or while that clock is stopped (same-edge check).
+        # edge. The testbench's far end backs this with its same-edge check, which allows a lane's
+        # data and valid to change only in a time step where its forwarded clock rises, or while
+        # that clock is stopped.
         set_multicycle_path 0 -setup -from [get_clocks core_clk] -to $lane_outputs
-        # and hold on that edge too, under the same bench check
+        # Hold is checked on the launching edge too, backed by the far end's same-edge check.
         set_multicycle_path -1 -hold -from [get_clocks core_clk] -to $lane_outputs
     }
 }
@@ -89,8 +93,8 @@ if {$func_timing} {
 }
 
 # scan pins in functional mode
-# The chains' end flops also drive functional logic, so the scan pins get the core's port budget
-# against the clock of their own chain and leave no path untimed while they idle.
+# Give each scan pin the core's port budget against the clock of its chain, because the chains'
+# end flops also drive functional logic. No path is then left untimed while the pins idle.
 if {$::tte_mode eq "func"} {
     set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk
         7 core_clk 8 core_clk 9 core_clk 10 core_clk 11 rx_lclk0 12 rx_lclk1 13 rx_lclk2 14 rx_lclk3
@@ -109,8 +113,8 @@ if {$shift_timing} {
     create_clock -name scan_clk -period 10000 [get_ports scan_clk]
     set_clock_uncertainty -setup 300 [get_clocks scan_clk]
     set_clock_uncertainty -hold 8 [get_clocks scan_clk]
-    # Clocks carry no delay, resets and test_mode have a bound of their own, and scan_en is held
-    # in shift. The lane clock outputs are plain tester outputs in shift, where no generated clock
+    # Clocks carry no delay, resets and test_mode are bounded elsewhere, and scan_en is held in
+    # shift. In shift the lane clock outputs are plain tester outputs, because no generated clock
     # starts on them.
     set untimed {core_clk ring_clk scan_clk rx_lclk* core_rst_n ring_rst_n rx_lane*_rst_n test_mode}
     if {$::tte_mode eq "shift"} {
@@ -176,12 +180,12 @@ if {$func_timing} {
 # asynchronous resets
 set reset_ports [get_ports "core_rst_n ring_rst_n rx_lane*_rst_n"]
 # Every reset asserts asynchronously and is released through a two-flop synchronizer in its
-# domain, so the pin needs only a bounded delay
+# domain, so the pin needs only a bounded delay.
 set_max_delay 900 -ignore_clock_latency -from $reset_ports
-# and no hold check.
+# The release synchronizers take any hold outcome.
 set_false_path -hold -from $reset_ports
 
-# derates
+# OCV derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

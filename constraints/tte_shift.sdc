@@ -1,9 +1,9 @@
 # tte in scan shift
 set ::tte_mode shift
 
-# Shift mode puts scan_clk on every clock root and holds the resets inactive
+# Shift mode puts scan_clk on every clock root and holds the resets inactive.
 set_case_analysis 1 [get_ports test_mode]
-# and shifts every chain.
+# Shift mode shifts every chain.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/tte.sdc

@@ -1,4 +1,4 @@
-# Clock trees of tte and repair against the propagated clocks
+# Clock tree synthesis of tte
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 load_stage 3_place
@@ -8,9 +8,9 @@ set_parasitics
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# lane outputs
-# The RTL puts a matched buffer on every lane data, valid and clock output, so the second buffer
-# that buffer_ports added goes again, and data and clock keep the same cells to their pins.
+# lane port buffers
+# The buffer that buffer_ports added on each lane data, valid and clock output is removed. The RTL
+# already has a matched buffer there, and data and clock must keep the same cells to their pins.
 set lane_ports [concat [get_ports tx_lclk*] [get_ports tx_lane*_data*] [get_ports tx_lane*_valid]]
 foreach port $lane_ports {
     set bterm [$block findBTerm [get_full_name $port]]
@@ -24,8 +24,7 @@ foreach port $lane_ports {
     $bterm connect $inner
 }
 
-# test muxes
-# The clock muxes drive the roots of every tree, so they take the fastest flavour.
+# clock test muxes in SLVT
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match *clock_mux* [$inst getName]] && [regexp {^(AO22x2|INVx1)_ASAP7_75t_[RL]$} $master -> kind]} {
@@ -34,9 +33,8 @@ foreach inst [$block getInsts] {
 }
 
 # clock input buffers
-# Each clock port's buffer at its pin (flow/place.tcl) ends up driving the wire to its tree's root
-# (below). In LVT it took 25 to 28 ps at SS of rx_lclk's 150 ps, so it takes the strongest SLVT
-# buffer here.
+# Each clock pin's buffer (flow/place.tcl) takes the strongest SLVT buffer, because it ends up
+# driving the wire to its tree root (below). In LVT it took 25 to 28 ps of rx_lclk's 150 ps at SS.
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         if {[get_property $source direction] ne "input"} continue
@@ -51,8 +49,9 @@ foreach clock [all_clocks] {
     }
 }
 
-# The tree builder would give the macros a tree of their own, clocked well before the flops. They
-# leave the tree here and get leaf buffers of their own afterwards.
+# macro clock pins
+# The macro clock pins leave the tree here and get leaf buffers after it is built. The tree
+# builder would give them a separate tree, clocked well before the flops.
 set macro_clocks {}
 foreach inst [macro_instances] {
     foreach iterm [$inst getITerms] {
@@ -65,18 +64,20 @@ foreach inst [macro_instances] {
     }
 }
 
-# The lane clock gates go on the lane leaves below. Left on the tree, the builder counted them as
-# macros and split core_clk's root into two trees, which cost one buffer stage of insertion delay
-# on every register in full pass 4.
+# lane clock gates
+# The lane clock gates leave the tree here and join the lane leaves below. Left on it, they were
+# counted as macros and split core_clk into two trees, one buffer stage deeper on every register.
 foreach inst [$block getInsts] {
     if {[string match "u_tx_lane*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
         [$inst findITerm CLK] disconnect
     }
 }
 
+# tree synthesis
 timed clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -apply_ndr none -repair_clock_nets
 
+# leaf search
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -97,8 +98,7 @@ proc nearest_leaf {x y root} {
     return $best
 }
 
-# A new leaf buffer beside its sinks, fed from the net that feeds a given leaf, so it sits at that
-# leaf's depth in the tree.
+# leaf at a sibling's depth
 proc add_leaf {name sibling sinks} {
     global block db clock_leaf_buffer
     set parent [[[[$sibling getFirstOutput] getInst] findITerm A] getNet]
@@ -135,8 +135,8 @@ foreach {iterm root} $macro_clocks {
 }
 
 # lane leaves
-# Each lane's launch flops and its forwarded clock's gate get one leaf buffer of their own, at
-# the depth of the leaf that held most of those flops, so data and clock part only after it.
+# Each lane's 33 launch flops and its clock gate share one leaf buffer, at the depth of the leaf
+# that held most of the flops, so that data and clock part only after it.
 foreach lane {0 1 2 3} {
     set gate ""
     set launch {}
@@ -165,10 +165,8 @@ foreach lane {0 1 2 3} {
 
 # input buffers behind the test muxes
 # Each clock's input buffer moves from ahead of its test mux to behind it, so that the mux drives
-# only the short wire to the buffer and the strong buffer drives the long one to the tree. This
-# took core_clk's insertion delay from 361.7 to 333.0 ps and rx_lclk0's from 206.0 to 171.4 ps on
-# full pass 9's tree with placement estimates (probe-tree-mux-first). It is done once the trees
-# are built, because the tree builder skips a root net that a buffer drives (CTS-0105).
+# a short wire and the strong buffer drives the long one to the tree. This is done after tree
+# synthesis, because the tree builder skips a root net that a buffer drives (CTS-0105).
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         if {[get_property $source direction] ne "input"} continue

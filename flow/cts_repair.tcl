@@ -1,27 +1,30 @@
-# Hold repair of tte against its propagated clock trees, one mode a session (TTE_MODE)
+# Repair of tte after the clock tree, one mode per session (TTE_MODE)
 source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(TTE_MODE)
 load_stage [dict get {func 4_2_lanes shift 4_3_hold_func} $mode]
 set_parasitics
 
-# Port budgets count from the mean clock arrival, which exists only once the tree is built.
-# Hold is repaired in each mode with its own case analysis. The flow's SDC leaves scan_en free,
-# which also times capture paths between the domains' trees under scan_clk, in no mode of the
-# block, and thousands of those stopped hold repair (RSZ-3009).
+# mode constraints
+# With the tree built, the SDC counts port budgets from the mean clock arrival.
 set ::clock_tree_built 1
+# Each mode is repaired with its own SDC. The flow's SDC leaves scan_en free and times capture
+# paths under scan_clk that occur in neither mode, and thousands of those stopped hold repair
+# (RSZ-3009).
 read_constraints $project_dir/constraints/tte_$mode.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# With both corners loaded the forwarded clocks' latency mixes them, so this session cannot judge
-# the lane window. lanes.tcl set it with SS alone, and repair here leaves those ports out.
+# lane window excluded
+# The lane outputs are false paths in this session. With both corners loaded the forwarded clocks'
+# latency mixes SS and FF, and the window was already set at SS alone (flow/lanes.tcl).
 if {$mode eq "func"} {
     set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
 }
 
-# The lane gates are frozen with the window (flow/lanes.tcl), but their enable is a data pin
-# with a gating check, and hold repair stops (RSZ-3009) when the only load it can buffer is
-# frozen. The freeze is lifted for the repair and set again after it.
+# lane clock gates released
+# The lane clock gates are released for the repair and frozen again after it. Their enable is a
+# data pin with a gating check, and hold repair stops (RSZ-3009) when the only load it can buffer
+# is frozen.
 set lane_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match "u_tx_lane*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
@@ -33,21 +36,19 @@ if {[llength $lane_gates] != 4} {
     flow_error "found [llength $lane_gates] lane clock gates, expected 4"
 }
 
+# electrical repair limits
+# Nets are bounded to 100 um (about 50 ps of M2 or M3 wire at SS), because routing repairs no
+# slew under the resistance-aware layer assignment (flow/route.tcl).
 set max_wire_length 100
-# Slew and load keep a margin, since the estimate is fitted to the extraction on average only.
+# The wire estimate matches the extraction only on average, so slew and load keep a margin.
 set slew_margin 15
 set cap_margin 15
 
 # receive clocks in shift mode
-# In shift mode scan_clk reaches each receive lane's registers through its test mux and the lane's
-# small tree, about 150 ps before it reaches the core registers through the core tree. The
-# receive FIFO words are read by the core's deskew registers, so those paths need that much data
-# delay for hold in shift mode alone. In full pass 3 hold repair here buffered them against
-# placement estimates, and on the extracted layout, whose core tree came later, shift hold missed
-# by 73.9 ps at FF on 200 of them. The scan_clk input of each receive mux gets a chain of delay
-# buffers instead, until the worst hold slack from the lane's registers to the core is at least
-# rx_shift_hold_target. The chain is on scan_clk's branch alone, so functional mode does not see it,
-# and the hold repair below then mends the core-to-lane paths that the later lane clock shortens.
+# In shift mode scan_clk reaches the receive FIFO words about 150 ps before the core deskew
+# registers that read them, and data buffers sized on placement estimates missed that hold on the
+# extracted layout (run record Full pass 3). We delay only scan_clk's branch instead, with buffers
+# at each receive test mux, until the worst lane-to-core hold slack reaches rx_shift_hold_target.
 set rx_shift_hold_target 90.0
 set rx_shift_delay_buffer BUFx2_ASAP7_75t_R
 set rx_shift_buffer_delay 12.0
@@ -78,11 +79,9 @@ proc receive_mux_scan_pin {lane} {
     flow_error "lane $lane: no input of [$mux getName] traces back to scan_clk"
 }
 
-# Names in the flat netlist carry the generate loops' brackets, which patterns read as a class,
-# so the patterns take a single-character wildcard in their place.
-# The lane's FIFO words are its only registers on the lane clock that the deskew registers read;
-# the lane's read side is on the core tree. In full pass 4's first try of this stage the pattern took
-# every register of the lane, and the read side's paths (58.9 to 76.0 ps) hid the words' slack.
+# hold slack from FIFO words to deskew
+# Only the FIFO words are on the lane clock, and the lane's read side would hide their slack.
+# Each ? stands for a generate-loop bracket, which a pattern reads as a character class.
 proc receive_to_core_hold {lane} {
     set from [get_pins "g_rx_lane?$lane?.u_rx_lane.u_fifo.words*/CLK"]
     if {![llength $from]} {
@@ -96,6 +95,7 @@ proc receive_to_core_hold {lane} {
     return [get_property [lindex $paths 0] slack]
 }
 
+# scan_clk delay chains
 proc balance_receive_shift_clocks {} {
     global rx_shift_hold_target rx_shift_delay_buffer rx_shift_buffer_delay rx_shift_max_buffers
     set added {0 0 1 0 2 0 3 0}
@@ -106,7 +106,7 @@ proc balance_receive_shift_clocks {} {
         puts [format "lane %d shift: hold slack from the receive lane to the core %.1f ps" $lane $before]
         dict set start $lane $before
     }
-    # From the second round on, each lane's delay per buffer is the one measured so far.
+    # measured delay per buffer from round 2
     set frozen {}
     foreach round {1 2 3} {
         foreach lane {0 1 2 3} {
@@ -127,7 +127,8 @@ proc balance_receive_shift_clocks {} {
                     -buffer_cell $rx_shift_delay_buffer -buffer_name rx_shift_delay${lane}_$name \
                     -net_name rx_shift_clock${lane}_$name \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-                # insert_buffer may add a suffix to the name, so the buffer is found as the pin's driver.
+                # insert_buffer can add a suffix to the name, so the buffer is found as the pin's
+                # driver.
                 set driver [[$pin getNet] getFirstOutput]
                 if {$driver eq "NULL" || ![string match "rx_shift_delay*" [[$driver getInst] getName]]} {
                     flow_error "lane $lane: no delay buffer in front of [$mux getName]"
@@ -139,8 +140,8 @@ proc balance_receive_shift_clocks {} {
         detailed_placement
         estimate_parasitics -placement
     }
-    # global_connect skips frozen cells, so the buffers get their supplies before they are frozen.
-    # It leaves the estimated parasitics stale (EST-0104 in the hold repair), so they are estimated again.
+    # The buffers are frozen so that later repair keeps their delay. global_connect runs first,
+    # because it skips frozen cells, and the parasitics are estimated again after it (EST-0104).
     global_connect
     foreach inst $frozen {
         $inst setDoNotTouch 1
@@ -152,16 +153,9 @@ proc balance_receive_shift_clocks {} {
     }
 }
 
-# repair
-# Setup first, in functional mode, against the built trees: their skew (50 to 130 ps) is what
-# the ideal clocks of placement did not see. Routing repairs only the worst paths again.
+# functional setup repair
 if {$mode eq "func"} {
-    # Slew, load and long wires. In full pass 3 the worst setup paths on the extracted layout were
-    # nets of 50 fF and more, 200 to 300 um long, that placement's estimate had left unbuffered:
-    # one BUFx12f stage with its wire took 247 ps at SS, and 2,376 pins broke the slew limit.
-    # Routing repairs no slew with the resistance-aware layer assignment (flow/route.tcl), so
-    # every net is bounded here to max_wire_length, where a wire on M2 or M3 costs about 50 ps
-    # at SS.
+    # slew, load and long wires
     puts "electrical violations before repair: slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
     timed repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
     puts "electrical violations after repair: slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
@@ -169,9 +163,13 @@ if {$mode eq "func"} {
         -max_utilization $place_max_utilization
     report_worst_slack -max -digits 1
 }
+
+# scan_clk delays in shift mode
 if {$mode eq "shift"} {
     balance_receive_shift_clocks
 }
+
+# hold repair
 timed repair_timing -hold -hold_margin $hold_margin
 timed detailed_placement
 check_placement -verbose

@@ -1,6 +1,4 @@
-# Timing ECO on the routed tte against its extracted parasitics
-# Shift mode runs first and only repairs hold. Its touched nets are listed, and the functional
-# session repairs the rest and routes them all.
+# Timing ECO of the routed tte, one mode per session (TTE_MODE)
 source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(TTE_MODE)
 load_stage [dict get {shift 5_route func 5_3_eco_shift} $mode]
@@ -8,21 +6,25 @@ set ::clock_tree_built 1
 read_constraints $project_dir/constraints/tte_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Nets that the repair changes are estimated from placement with the fitted wire RC, and every
-# other net keeps its extracted parasitics. The global routes that the router rebuilds from a
-# routed database miss some pins, and the resizer stopped on them (RSZ-0074 as the source of
-# parasitics, GRT-0703 in setup repair), so the repair runs before incremental routing starts.
+# parasitics
+# Nets that the repair changes are estimated from placement, and every other net keeps its
+# extracted parasitics. Global routes rebuilt from a routed database miss some pins and stopped
+# the resizer (RSZ-0074, GRT-0703), so the repair runs before any incremental routing.
 set_parasitics
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_route.spef
 }
-# As in routing, the lane window was set with SS alone (flow/lanes.tcl) and is left as it is.
+
+# lane window excluded
+# The lane outputs are false paths here, as in routing. The window was set at SS alone
+# (flow/lanes.tcl), and with both corners loaded the forwarded clocks' latency mixes them.
 if {$mode eq "func"} {
     set_false_path -to [get_ports "tx_lane*_data* tx_lane*_valid"]
 }
 
 set block [ord::get_db_block]
 
+# SLVT share
 proc standard_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -40,7 +42,9 @@ proc slvt_share {} {
     return [expr {100.0 * $slvt / [llength $cells]}]
 }
 
-# Threshold flavors share one layout and pin set, so a swap between them leaves the wires valid.
+# layout snapshots
+# A cell's shape leaves out its threshold flavour, because the flavours share one layout and pin
+# set and a swap between them leaves the wires valid.
 proc cell_shape {inst} {
     set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
     return [list {*}[$inst getLocation] [$inst getOrient] $footprint]
@@ -63,6 +67,7 @@ proc net_pins {} {
     return $pins
 }
 
+# stage report
 proc electrical_counts {} {
     return "slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
 }
@@ -76,13 +81,14 @@ proc report_stage {label} {
     puts [format "SLVT share %s %.2f%%" $label [slvt_share]]
 }
 
+# state before the ECO
 set before [cell_shapes]
 set pins_before [net_pins]
 report_stage "before the ECO"
 
 # repair
-# The lane gates are frozen with the window but have a gated enable that hold repair may buffer
-# (flow/route.tcl).
+# The lane clock gates are released for the repair and frozen again after it, because hold repair
+# can stop (RSZ-3009) when their enable is the only load it may buffer (flow/route.tcl).
 set lane_gates {}
 foreach inst [$block getInsts] {
     if {[string match "u_tx_lane*" [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
@@ -94,7 +100,7 @@ if {$mode eq "func"} {
     timed repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     report_stage "after slew and load repair"
 
-    # Threshold swaps first, since they need no new routing.
+    # threshold swaps first, no new routing
     timed repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns 100 \
         -max_utilization $place_max_utilization -max_iterations $eco_max_iterations
     report_stage "after threshold swaps"
@@ -102,6 +108,8 @@ if {$mode eq "func"} {
         -max_utilization $place_max_utilization -max_iterations $eco_max_iterations
     report_stage "after setup repair"
 }
+
+# hold repair
 timed repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $place_max_utilization
 report_stage "after hold repair"
 foreach inst $lane_gates {
@@ -124,9 +132,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed, or that reach a new, moved or resized cell, lose their wires and are
-# routed again. The router learns of them by reconnecting one of their pins once incremental
-# routing has started.
+# touched nets
 set touched {}
 dict for {name pins} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -143,6 +149,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# SLVT limit and reports
 global_connect
 set share [slvt_share]
 if {$share > $eco_slvt_share_limit} {
@@ -153,7 +161,7 @@ if {$mode eq "func"} {
     report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $build_dir/reports/5_3_eco_worst.txt
 }
 
-# Both sessions list their touched nets for flow/eco_route.tcl.
+# touched nets for flow/eco_route.tcl
 set channel [open $build_dir/5_3_eco_${mode}_nets.txt w]
 puts $channel [join [dict keys $touched] \n]
 close $channel

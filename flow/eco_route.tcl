@@ -15,15 +15,14 @@ foreach list [list $build_dir/5_3_eco_shift_nets.txt $build_dir/5_3_eco_func_net
     close $channel
 }
 
-# neighbours
-# Rerouting only the touched nets stopped on full pass 4's layout four times (DRT-1231), each time
-# on an untouched flop's pin beside a new route, whose net the router had ripped up and could not
-# reach again, even with the blocked pins' nets added one attempt at a time. The first attempt
-# therefore also routes again every net of a cell within a micron of a cell on a touched net. If
-# that also stops, the second attempt routes the whole block again from the guides.
+# neighbour search
+# The first attempt also reroutes every net of a cell within a micron of a touched cell, and the
+# second reroutes the whole block from the guides. Rerouting the touched nets alone stopped with
+# DRT-1231 on untouched pins beside new routes, which the router had ripped up and could not reach.
 set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo $dbu
+# cells by 5 um bin
 set bin [expr {5 * $dbu}]
 set bins [dict create]
 foreach inst [$block getInsts] {
@@ -35,10 +34,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
 # markers left by detailed routing
-# flow/detail_route.tcl stops after a fixed number of iterations, so a few markers can remain.
-# Every net that a marker names, and every net of a cell within a micron of a marker's box, is
-# routed again here. A report that cannot be read stops the stage (flow/route_markers.tcl).
+# Detailed routing stops at a fixed iteration (flow/detail_route.tcl), so a few markers can remain.
+# Every net that a marker names, and every net of a cell within a micron of its box, is rerouted.
 source [file join [file dirname [info script]] route_markers.tcl]
 set report $build_dir/reports/5_route_drc.rpt
 set route_log $build_dir/logs/5_route.log
@@ -102,7 +101,7 @@ foreach marker $markers {
 }
 puts "ECO: [llength $markers] markers left by detailed routing, $marker_nets nets at them added"
 
-# Threshold swaps alone leave every wire in place.
+# nothing to reroute
 if {[dict size $touched] == 0} {
     puts "ECO: no nets to route again"
     save_stage 5_3_eco
@@ -143,7 +142,9 @@ dict for {inst _} $changed {
 }
 puts "ECO: $neighbours neighbouring nets added"
 
-# The router learns of each net by a pin reconnected once incremental routing has started.
+# incremental global route
+# Each touched net loses its wires and has one pin reconnected after the incremental route starts,
+# which is how the router learns of it.
 timed global_route -start_incremental -allow_congestion
 dict for {name _} $touched {
     set net [$block findNet $name]
@@ -159,7 +160,7 @@ dict for {name _} $touched {
 puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
 timed global_route -end_incremental -allow_congestion
 
-# whole block
+# whole block, second attempt
 if {$attempt > 1} {
     set destroyed 0
     foreach net [$block getNets] {
@@ -171,6 +172,8 @@ if {$attempt > 1} {
     puts "ECO: wires of $destroyed nets destroyed"
 }
 
+# detailed route
+# A DRT-1231 stop on the first attempt exits with code 3, and make then runs the second attempt.
 if {[catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
     if {$message eq "DRT-1231" && $attempt == 1} {
         puts "ECO: a pin lost its access points, the next attempt routes the whole block"

@@ -15,9 +15,9 @@ write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 write_abstract_lef $build_dir/6_final.lef
 
-# GDS, merged with the kit's cells in KLayout
-# The technology file names its LEFs relative to the DEF's folder, so a run-time copy is made
-# there. The macros have no layout of their own.
+# GDS in KLayout
+# The KLayout technology file names its LEFs relative to the DEF's folder, so a copy is generated
+# in the build folder. The macros have no layout, and GDS_ALLOW_EMPTY lets their cells stay empty.
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
     --output $build_dir/klayout.lyt --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs \
     --reference-dir $build_dir >@ stdout 2>@ stderr
@@ -34,8 +34,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 file delete -force $build_dir/6_final.spef
 write_spef $build_dir/6_final.spef
-# write_spef only informs (RCX-0134) when nothing was extracted, so an unrouted database would
-# leave no parasitics without an error.
+# An empty extraction gives only an info message (RCX-0134), so the SPEF size is checked.
 if {![file exists $build_dir/6_final.spef] || [file size $build_dir/6_final.spef] < 1000000} {
     flow_error "no parasitics were extracted"
 }

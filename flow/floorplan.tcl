@@ -1,4 +1,4 @@
-# Floorplan of tte: outline, macros, pins and taps
+# Floorplan of tte
 source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $build_dir/1_synth.v
@@ -6,9 +6,7 @@ link_design $top
 set_dont_use $dont_use
 read_constraints $project_dir/constraints/tte.sdc
 
-# outline
-# The core holds the synthesized cells and the macros at the starting utilization, in a 3:2
-# rectangle with its long edges north and south.
+# core and die outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -41,8 +39,8 @@ set core_bottom $margin
 set core_top [expr {$margin + $core_height}]
 
 # macros
-# Macro pins all lie on one edge (west in R0, east in MY). Each pair of banks faces a pin channel,
-# and the pairs stand back to back.
+# Every macro has its pins on one edge (west in R0, east in MY). Each pair of banks faces a pin
+# channel, and the two pairs stand back to back.
 proc snap {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
 }
@@ -76,7 +74,7 @@ set channel 10.8
 set lane_band [expr {0.15 * $core_height}]
 set north_band 14.04
 
-# staging, stacked on the west edge below the ingress rows, pins east toward the ordering logic
+# staging buffer on the west edge
 set y [expr {$core_top - $north_band - 2 * $file_height}]
 foreach inst $staging {
     put_macro $inst $core_left $y MY
@@ -84,7 +82,7 @@ foreach inst $staging {
 }
 set staging_bottom [expr {$core_top - $north_band - 2 * $file_height}]
 
-# reassembly banks, east, two pairs back to back ending on the east edge
+# reassembly banks on the east edge
 set x [expr {$core_right - 4 * $bank_width - 2 * $channel}]
 set y [expr {$core_bottom + $lane_band}]
 set bank_left $x
@@ -93,19 +91,17 @@ foreach inst $banks orientation {MY R0 MY R0} step [list [expr {$bank_width + $c
     set x [expr {$x + $step}]
 }
 
-# tag table, stacked against the pinless west side of bank 0, pins west, as the plan's floorplan
-# drawing shows. Set apart in the middle of the core (facing each other, and later back to back),
-# the two macros were islands with tag logic on both sides, and the horizontal traffic between
-# the sides had only M6 over them: global routing overflowed there by 5,000 to 7,800 edges. Here
-# all the tag logic lies on one side and nothing has to cross them.
+# tag table
+# The tag macros are stacked against the pinless west side of bank 0, pins west, so that all the
+# tag logic lies on one side. Placed apart in the middle of the core, they had tag logic on both
+# sides with only M6 to cross them, and global routing overflowed by 5,000 to 7,800 edges.
 set x [expr {$bank_left - 2 * $macro_halo - $file_width}]
 set y [expr {$core_bottom + $lane_band}]
 foreach inst $tags {
     put_macro $inst $x $y R0
-    # half a row over the top edge, so that the next one snaps to the row above it
+    # half a row up, so that the next macro snaps to the row above
     set y [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $row_height / 2}]
 }
-
 
 # halos and channels
 proc macro_box {inst} {
@@ -118,8 +114,8 @@ foreach inst [macro_instances] {
         [ord::microns_to_dbu $macro_halo] [ord::microns_to_dbu $macro_halo] 0
 }
 
-# The placer would fill the pin channels with logic and choke their mouths. A soft blockage
-# keeps global placement out and still lets repair put buffers at the pins.
+# A soft blockage in each pin channel keeps global placement out, which would otherwise choke the
+# channel mouths with logic, and still lets repair put buffers at the pins.
 proc channel_blockage {left right} {
     lassign [macro_box $left] x1 y1 x2 y2
     lassign [macro_box $right] u1 v1 u2 v2
@@ -132,13 +128,9 @@ channel_blockage [lindex $banks 0] [lindex $banks 1]
 channel_blockage [lindex $banks 2] [lindex $banks 3]
 
 # tag region
-# The tag logic spread 140 um along the lane band in full pass 4, and its decode nets crossed the
-# densest routing. Global placement keeps it in one square beside the tag table's pin face, above
-# the lane band. The square holds every cell on a path from one tag register to another, found by
-# tracing the netlist, at 45% of its area. At 55% and reaching into the lane band, global routing
-# of the placed design overflowed on 4,576 edges, against 141 without a region and 558 as set here.
-# flow/place.tcl lifts the region after a first global placement and places again from there, so
-# that neither a wall at the region's edge nor repair and clock buffers are bound by it.
+# The first global placement keeps the tag logic in a square beside the tag table's pin face,
+# above the lane band, because left free it spread along the lane band and its decode nets crossed
+# the densest routing. flow/place.tcl lifts the region and places again from that result.
 proc sequential {inst} {
     set master [$inst getMaster]
     return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL)} [$master getName]]}]
@@ -169,7 +161,7 @@ proc trace_cells {seeds direction max_fanout max_depth} {
     return $reached
 }
 
-# Sequential cells whose names match, with every cell on a path from one of them to another
+# unit cells by netlist tracing
 proc unit_cells {pattern} {
     global row_height
     set cells [lmap inst [[ord::get_db_block] getInsts] {
@@ -224,7 +216,7 @@ proc bus {name width} {
     return $names
 }
 
-# Pins of one list are spread evenly between two points of one edge, in list order.
+# even spread in list order
 proc spread_pins {names edge from to} {
     global pin_layer_horizontal pin_layer_vertical die_width die_height
     set count [llength $names]
@@ -241,15 +233,14 @@ proc spread_pins {names edge from to} {
     }
 }
 
-# PCIe streams on the north edge in bit order, tlp_in west and tlp_out east
+# PCIe streams on the north edge
 set half [expr {$die_width / 2}]
 set inbound [concat tlp_in_valid tlp_in_ready tlp_in_sop tlp_in_eop [bus tlp_in_hdr 128] [bus tlp_in_data 128] tlp_in_np_ok tlp_in_cpl_ok]
 set outbound [concat tlp_out_valid tlp_out_ready tlp_out_sop tlp_out_eop [bus tlp_out_hdr 128] [bus tlp_out_data 128] tlp_out_np_ok]
 spread_pins $inbound north $core_left $half
 spread_pins $outbound north $half $core_right
 
-# Lanes on the south edge, lane 0 in the west quarter. Each lane clock sits in the middle slot of
-# its own bits.
+# lanes on the south edge
 set quarter [expr {$core_width / 4}]
 foreach lane {0 1 2 3} {
     set transmit [concat [bus tx_lane${lane}_data 32] tx_lane${lane}_valid]
@@ -259,12 +250,13 @@ foreach lane {0 1 2 3} {
     spread_pins $names south $from [expr {$from + $quarter}]
 }
 
-# West edge: the ring above the staging macros, clocks, resets and test below them
+# west edge ports
 set ring [concat ring_in_valid [bus ring_in_data 16] ring_out_valid [bus ring_out_data 16]]
 spread_pins $ring west [expr {$core_top - $north_band + 1}] [expr {$core_top - 1}]
 set control [concat scan_clk ring_clk ring_rst_n core_rst_n core_clk test_mode scan_en [bus scan_in 16] [bus scan_out 16]]
 spread_pins [lreverse $control] west [expr {$core_bottom + $lane_band}] [expr {$staging_bottom - 2}]
 
+# unplaced port check
 set unplaced {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

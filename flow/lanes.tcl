@@ -1,4 +1,4 @@
-# Transmit lane window of tte: one launch column per pin and a balanced lane clock
+# Transmit lane window of tte
 source [file join [file dirname [info script]] setup.tcl]
 if {$corners ne "slow"} {
     flow_error "the lane window is judged with the slow corner alone, set TTE_CORNER=slow"
@@ -7,8 +7,7 @@ load_stage 4_1_tree
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Each lane's data must reach its pins within 25 ps of the forwarded clock, early and late. With
-# both corners loaded a generated clock's latency mixes them, so this stage runs with SS alone.
+# lane queries
 proc lane_cells {lane} {
     global block
     set cells {}
@@ -20,7 +19,7 @@ proc lane_cells {lane} {
     return $cells
 }
 
-# The port buffer of each output, the launch flop behind it and the inverter between them.
+# port buffer, inverter and launch flop
 proc launch_chain {buffer} {
     set cells [list $buffer]
     set net [[$buffer findITerm A] getNet]
@@ -53,15 +52,12 @@ proc lane_slack {lane delay} {
 }
 
 # feed of the lane leaves
-# The tree builder gave each lane leaf the net of a last-level tree buffer (flow/cts.tcl), and the
-# leaf then follows its sinks to the pins, with four local buffers under it. In full pass 3 that
-# net ran 50 ps of wire to the south edge (171 ps of slew at the leaf), and with the local buffers'
-# extra stage lane 3's launch flops were clocked about 45 ps after the bulk of the core at SS,
-# which broke the core_clk port register skew (114.7 ps against 45.45). The leaf is fed instead
-# from the output net of a tree buffer one level higher, at the tree point nearest the leaf, so
-# that its path has as many buffers as any other register's and little wire of its own.
+# Each lane leaf is fed from a tree buffer one level above the one that the tree builder gave it
+# (flow/cts.tcl), at the tree point nearest the leaf, so that its path has as many buffers as any
+# other register's. Fed from the last level, it added a stage and 50 ps of wire to the south edge,
+# and lane 3 broke the core_clk port register skew (run record Full pass 3).
 
-# Buffers between a tree buffer and the first cell above it that is not a buffer (the test mux).
+# buffer depth below the test mux
 proc tree_depth {inst} {
     set depth 0
     set current $inst
@@ -124,11 +120,9 @@ proc refeed_lane_leaf {lane leaf} {
 }
 
 # launch columns
-# Every data, valid and clock output gets the same column of cells above its pin: the port buffer
-# in the first row, the inverter in the second (a buffer on the clock) and the launch flop in the
-# third (the clock gate on the clock). A flop is wider than the pin pitch, so every other column
-# takes its flop one row higher. The clock path has a buffer where the data has its inverter,
-# sized so that gate and buffer take as long as flop and inverter at SS and at FF alike.
+# Every data, valid and clock output gets the same column of cells above its pin: port buffer,
+# then inverter (a matched buffer on the clock), then launch flop (the clock gate on the clock).
+# Flops are wider than the pin pitch, so alternate columns take theirs one row higher.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core [$block getCoreArea]
@@ -136,15 +130,15 @@ set launch_flop SDFHx4_ASAP7_75t_SL
 set launch_inverter INVx2_ASAP7_75t_SL
 set port_buffer BUFx6f_ASAP7_75t_SL
 set lane_gate_cell ICGx4_ASAP7_75t_SL
-# The clock's buffer is RVT on purpose. Flop and inverter outlast gate and an SLVT buffer by
-# 15 ps at SS and 7.5 ps at FF, and only the RVT buffer's extra delay (15.0 and 7.3 ps) scales
-# between the corners as that difference does.
+# The clock's matched buffer is RVT, because flop and inverter outlast gate and SLVT buffer by
+# 15 ps at SS and 7.5 ps at FF, and only the RVT buffer's extra delay (15.0 and 7.3 ps) tracks that.
 set clock_match_cell BUFx4_ASAP7_75t_R
 set lane_input_buffer BUFx4_ASAP7_75t_SL
 set lane_leaf_buffer BUFx12f_ASAP7_75t_SL
 set lane_branch_buffer BUFx8_ASAP7_75t_SL
 set scan_out_buffer BUFx2_ASAP7_75t_SL
 
+# rows and fixed cells
 set row_orients {}
 foreach row [$block getRows] {
     dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
@@ -158,7 +152,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Centre a cell on x in the given row, or on the nearest free sites beside it.
+# cell on the nearest free sites
 proc place_in_row {inst x row} {
     global core row_height site_width occupied row_orients
     set width [[$inst getMaster] getWidth]
@@ -187,7 +181,8 @@ proc place_in_row {inst x row} {
     flow_error "no free sites for [$inst getName] in row $row"
 }
 
-# Wire buffers that placement put in front of a lane cell go, so every column has the same cells.
+# Wire buffers that placement put in front of a lane cell are removed, so that every column has
+# the same cells.
 proc remove_buffers_before {sink} {
     set net [$sink getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -208,6 +203,7 @@ proc remove_buffers_before {sink} {
     }
 }
 
+# columns of each lane
 foreach lane {0 1 2 3} {
     set columns {}
     foreach port [concat [get_ports "tx_lane${lane}_data* tx_lane${lane}_valid"] [get_ports tx_lclk$lane]] {
@@ -253,9 +249,8 @@ foreach lane {0 1 2 3} {
     }
 
     # scan outputs
-    # A launch flop's QN also feeds the next flop of its scan chain, which can be anywhere in
-    # the lane, and that wire slowed QN by up to 15 ps at SS. The scan load goes behind a small
-    # buffer beside the inverter, so every QN sees the same load.
+    # Each launch flop's scan load goes behind a small buffer beside its inverter, so that every QN
+    # sees the same load. The wire to the next flop of the chain slowed QN by up to 15 ps at SS.
     foreach column $columns {
         lassign $column x chain
         lassign $chain buffer inverter flop
@@ -276,10 +271,9 @@ foreach lane {0 1 2 3} {
     }
 
     # lane clock
-    # The leaf buffer sits in the middle of the lane, two rows above the flops, and drives two
-    # equal branch buffers, each in the middle of half of the lane's 34 clock pins. On one net the
-    # end flops were clocked 6 ps after the middle ones at SS, from the wire alone. The clock gate
-    # is the innermost pin of the west half.
+    # The leaf buffer drives two branch buffers, each centred on half of the lane's 34 clock pins.
+    # On a single net the end flops were clocked 6 ps after the middle ones at SS, from the wire
+    # alone.
     set leaf [$block findInst clkbuf_tx_lane$lane]
     if {$leaf eq "NULL"} {
         flow_error "lane $lane has no leaf buffer clkbuf_tx_lane$lane"
@@ -309,9 +303,9 @@ foreach lane {0 1 2 3} {
     }
 
     # inputs of the frozen cells
-    # Repair leaves a net alone when a frozen cell hangs on it, so every net that reaches a frozen
-    # cell of the lane from outside gets a buffer of its own at the lane. The scan enable pins of
-    # the lane are gathered on one buffer, whichever branch of the scan enable tree fed them.
+    # Repair leaves alone any net with a frozen cell on it, so every net entering the lane's frozen
+    # cells gets a buffer at the lane. The scan enable pins share one buffer, whichever branch of
+    # the scan enable tree fed them.
     set frozen [lmap inst [lane_cells $lane] {expr {[string match SDFH* [[$inst getMaster] getName]] ? [continue] : $inst}}]
     foreach column $columns {
         lappend frozen {*}[lrange [lindex $column 1] 0 1]
@@ -359,12 +353,14 @@ read_constraints $project_dir/constraints/tte_func.sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 
-# Frozen cells are skipped by global_connect, so the new cells get their supplies first.
+# The new cells get their supplies before they are frozen, because global_connect skips frozen
+# cells.
 global_connect
 
-# The window's gates, buffers and clock cells are now set, so repair must leave them alone. The
-# launch flops stay free, because hold repair must be able to buffer their scan inputs, and
-# RSZ-3009 stops it when the load it picks is frozen.
+# window freeze
+# The window's gates, buffers and clock cells are frozen so that repair leaves them alone. The
+# launch flops stay free, because hold repair must buffer their scan inputs and stops (RSZ-3009)
+# when the load it picks is frozen.
 foreach lane {0 1 2 3} {
     puts [format "lane %d: window slack late %.1f ps, early %.1f ps at SS" $lane \
         [lane_slack $lane max] [lane_slack $lane min]]

@@ -9,8 +9,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
-# M1 and M2 follow the rails, M5 and M6 carry the mesh, and the M7 straps are the block's
-# supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,18 +18,19 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default V6 arrays stand 34 nm apart where the deck wants 45, so the cuts are spread.
+# The V6 cuts are spread, because the default arrays stand 34 nm apart where the deck wants 45.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # macro grid
-# The macros' rails run on M4 under their obstruction, so M5 straps cross them and join the mesh.
+# The macro rails run on M4 under the obstruction, so M5 straps cross them and join the mesh.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
-# At an offset of 0.3 the east bank's last strap fell on the final 0.04 um of its rails, where the
-# core edge clips it and no via fits. At 1.0 every strap crosses whole rails.
+# The offset is 1.0 so that every strap crosses whole rails. At 0.3 the east bank's last strap fell
+# on the final 0.04 um of its rails, where the core edge clips it and no via fits.
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# grid generation
 pdngen
 
 # checks

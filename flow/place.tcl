@@ -1,4 +1,4 @@
-# Placement of tte: scan flops, global placement, scan chains, port buffers and legalization
+# Placement of tte
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 load_stage 2_pdn
@@ -6,18 +6,17 @@ read_constraints $project_dir/constraints/tte.sdc
 set_parasitics
 
 # scan flops
-# The twins are wider than the flops they replace, so they go in before any cell is placed.
+# Scan flops go in before any cell is placed, because they are wider than the flops they replace.
 timed swap_scan_flops
 global_connect
 
 # global placement
 timed global_placement -density $place_density
 
-# The tag region (flow/floorplan.tcl) only seeds global placement. Alone it leaves a wall at its
-# west edge, where tag cells and their neighbours pile up: a five-iteration global route of that
-# legalized placement overflowed 633 edges, all along the wall and in the region's west half.
-# A second placement without the region, from the first one's result, keeps the tag logic
-# together, overflowed 12 edges and cut the routed wire length by 11% (probe-gpl-second).
+# second placement without the tag region
+# The tag region (flow/floorplan.tcl) only seeds global placement, and a second placement starts
+# from that result without it. Kept, the region left a wall of piled-up cells at its west edge,
+# where global routing overflowed 633 edges against 12 with the second placement.
 foreach group [[ord::get_db_block] getGroups] {
     odb::dbGroup_destroy $group
 }
@@ -34,6 +33,7 @@ timed stitch_scan_chains $build_dir/reports/scan_chains.txt
 estimate_parasitics -placement
 timed buffer_ports -inputs -outputs
 
+# clock input buffers
 # buffer_ports leaves clock nets alone, so every clock input gets its buffer here, just inside
 # its pin.
 set block [ord::get_db_block]
@@ -48,8 +48,8 @@ foreach clock [all_clocks] {
         set location [list [expr {max($x, $core_left + 1.0)}] [expr {max($y, $core_bottom + 1.0)}]]
         insert_buffer -net $name -buffer_cell $clock_input_buffer -buffer_name ${name}_input \
             -net_name ${name}_buffered -location $location
-        # A clock's own test mux goes beside its buffer as well. In full pass 4 placement left
-        # rx_lclk1's mux 57 um from its pin. scan_clk feeds every mux and moves none.
+        # Each clock's test mux moves beside its buffer, because placement left rx_lclk1's mux
+        # 57 um from its pin. scan_clk feeds every mux and moves none.
         set buffer [lindex [lmap inst [$block getInsts] {expr {[string match ${name}_input* [$inst getName]] ? $inst : [continue]}}] 0]
         set muxes [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
             expr {[string match *clock_mux.u_mux [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}

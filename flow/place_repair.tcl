@@ -5,13 +5,14 @@ read_constraints $project_dir/constraints/tte.sdc
 set_parasitics
 set reports $build_dir/reports
 
-# The lane window compares each lane's data with its own forwarded clock on one edge. With ideal
-# clocks that clock reaches its pin with no delay at all, so the window cannot be met or judged
-# before the tree exists. A full period of latency on the lane clocks keeps it out of this repair.
-# Path exceptions are left alone, because unset_path_exceptions also drops the window's multicycle.
+# lane window set aside
+# A full period of latency on the lane clocks keeps the lane window out of this repair, because
+# with ideal clocks it cannot be judged before the tree exists. Path exceptions are not unset
+# instead, since unset_path_exceptions would also drop the window's multicycle.
 set lane_clocks [get_clocks tx_lclk*]
 set_clock_latency $core_period_ps $lane_clocks
 
+# reports before repair
 report_path_units $reports/3_place_units_before.txt 400
 report_worst_slack -max -digits 1
 report_tns -digits 1

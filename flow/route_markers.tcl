@@ -1,11 +1,13 @@
-# Reader of the detailed router's marker report (detailed_route -output_drc). Each marker is
+# Reader of the detailed router's marker report
+
+# A marker in the report of detailed_route -output_drc reads:
 #   violation type: <rule>
 #   <tab>srcs: net:<name> iterm:<inst>/<pin> inst:<name> bterm:<name> obstruction:
 #   <tab>comment: <text>                      (optional)
 #   <tab>bbox = (<x1>, <y1>) - (<x2>, <y2>) on Layer <layer>
-# read_route_markers returns one dict a marker (type, sources, box in microns, layer). A line
-# that does not fit this grammar, a source of another kind or an empty box stops the reader with
-# an error, so that a changed report format is never read as "no markers".
+# Each becomes a dict of type, sources, box (in microns) and layer. A line outside this grammar,
+# a source of another kind or an inverted box is an error, so that a changed report format is
+# not read as no markers.
 proc read_route_markers {path} {
     set channel [open $path]
     set lines [split [read $channel] \n]

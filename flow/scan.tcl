@@ -1,6 +1,6 @@
-# Scan insertion by odb: flop swap before placement, chains by location after it
+# Scan insertion by odb
 
-# chains of each clock root, by the port that feeds the root's test mux
+# scan chains by clock root
 set scan_chains_of_root {
     core_clk {0 1 2 3 4 5 6 7 8 9 10}
     rx_lclk0 11
@@ -12,6 +12,7 @@ set scan_chains_of_root {
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_first_stage_pattern *sync*stage1*
 
+# pin and port connections
 proc connect_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
@@ -34,8 +35,8 @@ proc bterm_net {name} {
     return $net
 }
 
-# ASAP7 has no scan flop with an asynchronous reset, so only the plain flops get a twin. The twin
-# takes over the name and the nets of the flop it replaces.
+# flop swap
+# ASAP7 has no scan flop with an asynchronous reset, so only the plain flops get a scan twin.
 proc swap_scan_flops {} {
     global scan_twin
     set block [ord::get_db_block]
@@ -65,8 +66,7 @@ proc swap_scan_flops {} {
     return $count
 }
 
-# The port whose test mux feeds a clock pin, found through buffers, inverters and clock gates.
-# Results are kept by net, since a clock net reaches thousands of flops.
+# clock root of a pin, cached by net
 set clock_root_of_net {}
 
 proc clock_root {iterm} {
@@ -118,8 +118,7 @@ proc scan_flops {} {
     return $found
 }
 
-# Flops of one root are ordered in a serpentine over rows of bands and cut into equal chains, so
-# each chain covers one strip of the core.
+# serpentine chains per root
 proc stitch_scan_chains {report} {
     global scan_chains_of_root sync_first_stage_pattern
     set domains {}
@@ -152,7 +151,7 @@ proc stitch_scan_chains {report} {
             set end [expr {($total * ([lsearch $chains $chain] + 1)) / $count}]
             set members [lrange $ordered $start [expr {$end - 1}]]
             set start $end
-            # A chain never ends on a synchronizer's first stage.
+            # no synchronizer first stage at a chain end
             set last [llength $members]
             while {$last > 1 && [string match $sync_first_stage_pattern [[lindex $members [expr {$last - 1}]] getName]]} {
                 incr last -1
@@ -168,6 +167,7 @@ proc stitch_scan_chains {report} {
     close $channel
 }
 
+# chain links and scan_out
 proc link_chain {chain members} {
     set block [ord::get_db_block]
     set net [bterm_net "scan_in\[$chain\]"]
@@ -180,8 +180,8 @@ proc link_chain {chain members} {
         }
     }
 
-    # The output port leaves whatever the netlist gave it for the last flop, a tie cell and often a
-    # buffer behind it. That cone would still drive a net of the port's name, so it goes too.
+    # The port's old driver cone from the netlist (a tie cell, often with a buffer) is removed,
+    # because it would still drive a net of the port's name.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
@@ -191,6 +191,7 @@ proc link_chain {chain members} {
     $bterm connect $net
 }
 
+# dead cone removal
 proc remove_unloaded {net} {
     if {[llength [$net getBTerms]] > 0} {
         return

@@ -8,7 +8,8 @@ set design_json [expr {[info exists ::env(TTE_DESIGN)] ? $::env(TTE_DESIGN) : "$
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set top tte
 
-# Runs repeat only with a fixed thread count, and the machine is shared, so eight at most.
+# threads
+# The thread count is fixed (eight by default), because results repeat only with the same count.
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # kit
@@ -25,7 +26,8 @@ foreach flavor $vt_flavors {
 set macro_lefs [lmap master $macro_masters {string cat $platform_dir/lef/$master.lef}]
 set macro_libs [lmap master $macro_masters {string cat $platform_dir/lib/NLDM/$master.lib}]
 
-# Liberty by corner (SS 0.63 V 100 C, FF 0.77 V 25 C). The macros have a typical view only.
+# Liberty by corner (SS 0.63 V 100 C, FF 0.77 V 25 C)
+# The macros have a typical view only.
 proc corner_libs {corner} {
     global platform_dir vt_flavors
     set process [dict get {slow SS fast FF} $corner]
@@ -40,7 +42,7 @@ proc corner_libs {corner} {
 }
 
 # synthesis
-# DFFHQx4 has no scan twin, so it stays out of the netlist.
+# DFFHQx4 is not used, because it has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
@@ -60,7 +62,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-# cell share of the placement regions, which leaves room for repair buffers
+# cell share of the tag region, with room for buffers
 set region_density 0.45
 
 # power grid
@@ -80,7 +82,7 @@ set place_max_utilization 70
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
-# the clock ports' input buffers from the tree on
+# clock input buffers after CTS
 set clock_input_buffer_tree BUFx12f_ASAP7_75t_SL
 set setup_margin 10
 set hold_margin 15
@@ -91,8 +93,8 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set max_layer M7
 
-# ECO on the routed layout (flow/eco.tcl). The specification allows 28% SLVT cells, and the ECO
-# stops one point short of it.
+# ECO on the routed layout
+# The ECO stops at 27% SLVT cells, one point under the 28% limit.
 set eco_setup_margin 5
 set eco_hold_margin 10
 set eco_slew_margin 10

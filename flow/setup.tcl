@@ -1,4 +1,4 @@
-# OpenROAD session set-up shared by every stage
+# OpenROAD session setup for every stage
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 file mkdir $build_dir/reports
@@ -8,8 +8,9 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-# The macros' one typical view serves both corners. OpenSTA refuses a second library of the same
-# name, so the fast corner reads a run-time copy under its own name.
+# renamed macro Liberty for FF
+# The macros' single typical view serves both corners. OpenSTA refuses a second library of the
+# same name, so the fast corner reads a copy under its own name.
 file mkdir $build_dir/kit
 set fast_macro_libs {}
 foreach lib $macro_libs {
@@ -24,8 +25,9 @@ foreach lib $macro_libs {
     lappend fast_macro_libs $copy
 }
 
-# The hand-off views load one corner a session, because with both loaded a generated clock's
-# latency mixes them.
+# corners
+# TTE_CORNER selects one corner for the lane window and the hand-off views, because with both
+# loaded a generated clock's latency mixes them.
 set corners [expr {[info exists ::env(TTE_CORNER)] ? $::env(TTE_CORNER) : {slow fast}}]
 define_corners {*}$corners
 if {"slow" in $corners} {
@@ -39,7 +41,7 @@ if {"fast" in $corners} {
     }
 }
 
-# A stage stops at the first error, so a check below fails its make target.
+# stage control
 proc flow_error {message} {
     puts "FLOW ERROR: $message"
     exit 1
@@ -70,8 +72,8 @@ proc set_parasitics {} {
 }
 
 # constraints
-# Every object query in the SDC must find something. The stock commands only warn, which would
-# let a misspelt name drop its constraint without notice.
+# Every object query in the SDC must match something. The stock commands only warn, and a
+# misspelt name would drop its constraint without notice.
 proc read_constraints {sdc} {
     foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         if {[info commands ::flow_raw_$command] eq ""} {
@@ -92,11 +94,10 @@ proc read_constraints {sdc} {
     }
 }
 
-# check_setup must find nothing: no unconstrained endpoint, unclocked register, missing port
-# delay, loop or bad generated clock. Registers see two clocks in the flow, because its SDC leaves
-# the test muxes free, so that check is left to the mode files. A forwarded clock's own output
-# port is where its generated clock starts, and it is no data endpoint. An asynchronous input
-# has its set_max_delay in place of a port delay.
+# constraint check
+# check_setup must find nothing except a forwarded clock's output port, which is no data endpoint,
+# and an asynchronous input, which has a set_max_delay in place of a port delay. Multiple clocks on
+# a register are left to the mode files, because the flow's SDC leaves the test muxes free.
 proc check_constraints {report} {
     global asynchronous_inputs
     set clock_ports {}
@@ -152,7 +153,7 @@ proc macro_instances {{master_pattern fake*}} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Every supply pin of every instance must sit on its net.
+# supply connection check
 proc check_supplies {} {
     set open 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -173,8 +174,8 @@ proc check_supplies {} {
     }
 }
 
-# Worst setup paths by the units they start and end in, and by start register. A unit is the
-# first two levels of the instance name, and a register drops its bit index.
+# failing paths by unit and register
+# A unit is the first two levels of the instance name, and a register drops its bit index.
 proc path_unit {pin} {
     set name [get_full_name $pin]
     if {[string first / $name] < 0} {
@@ -226,7 +227,7 @@ proc report_path_units {file count} {
     close $channel
 }
 
-# Slack by path group at the slow corner, with the worst path of each group.
+# slack by path group
 proc report_place_timing {file} {
     set channel [open $file w]
     set groups [concat [lmap clock [all_clocks] {get_name $clock}] {asynchronous {path delay}}]

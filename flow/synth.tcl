@@ -23,8 +23,8 @@ hierarchy -check -top $top
 setattr -unset init
 
 # generic synthesis
-# Yosys' own ABC pass is skipped, and the adders keep the generic map, because both gave slow
-# logic at this clock.
+# The ABC pass inside synth is skipped and the adders keep the generic map, because both gave
+# slow logic at this clock.
 synth -flatten -top $top -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -noabc -run fine:
 chformal -remove
@@ -38,6 +38,7 @@ set dont_use_args [concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 dfflibmap {*}$lib_args {*}$dont_use_args
 opt
 
+# ABC at the core period
 set constraints $build_dir/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell $abc_driver"
@@ -46,6 +47,7 @@ close $channel
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
     -constr $constraints -D $core_period_ps
 
+# ties and buffers
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

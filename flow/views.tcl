@@ -1,26 +1,26 @@
-# Timing models of the routed tte at one corner (TTE_CORNER), late and early
+# Timing models of the routed tte
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 6_final
 set corner $::env(TTE_CORNER)
 
 # constraints
-# The SDC leaves out its driving cells under tte_views, because write_timing_model would count a
-# driver into every arc, about 25 ps on each clock port. The top puts its own drivers on our pins.
+# tte_views makes the SDC leave out its driving cells, which write_timing_model would count into
+# every arc (about 25 ps on each clock port). The top level puts its own drivers on our pins.
 set ::tte_views 1
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/tte_func.sdc
 set_propagated_clock [all_clocks]
-# write_timing_model sets the derates aside while it writes. They are removed here as well, so
-# that the early arrivals below are taken on the same terms.
+# The derates are removed, because write_timing_model sets them aside while it writes and the
+# early arrivals below must be taken on the same terms.
 unset_timing_derate
 
 # The forwarded clocks are deleted, so that the model times tx_lclk0-3 from core_clk. Kept, each
-# would be written as an arc from its own pin, which the top cannot use.
+# would be written as an arc from its own pin, which the top level cannot use.
 delete_generated_clock [get_clocks tx_lclk*]
 
-# The outputs are written unloaded, and the SPEF is read after that. Reduced parasitics keep the
-# load that was set when they were first used, and write_timing_model adds its load tables on top
-# of it, which counted the SDC's 10 fF twice (24 ps on tlp_in_ready at SS).
+# The outputs are unloaded before the SPEF is read. Reduced parasitics keep the load set when
+# they were first used, and write_timing_model adds its load tables on top, which counted the
+# SDC's 10 fF twice (24 ps on tlp_in_ready at SS).
 set_load 0 [all_outputs]
 read_spef $build_dir/6_final.spef
 
@@ -31,8 +31,8 @@ set written_model $build_dir/views/written_$corner.lib
 write_timing_model -library_name tte_$corner $written_model
 
 # early arrivals
-# write_timing_model gives each output its latest arrival only, which would hide hold at the top.
-# The early model takes each output's earliest arrival instead, as an offset on the late tables.
+# The early model moves the late tables to each output's earliest arrival, because
+# write_timing_model gives the latest arrival only, which would hide hold at the top level.
 set offsets [dict create]
 foreach port [all_outputs] {
     set pin [sta::get_port_pin $port]
@@ -67,9 +67,9 @@ if {[llength $macro_ports]} {
 }
 
 # Liberty edits
-# The supplies are written as plain inputs and become supply pins. A forwarded clock is written
-# as one arc from each edge of core_clk, each with a made-up delay for the transition that never
-# occurs, so the two become one positive unate arc.
+# The supplies, written as plain inputs, become supply pins. A forwarded clock is written as one
+# arc from each edge of core_clk, each with a dummy delay for the transition that never occurs, so
+# the two are merged into one positive unate arc.
 proc table_lines {group name} {
     set start [lsearch -regexp $group "^        $name\\("]
     if {$start < 0} {

@@ -1,10 +1,13 @@
-# The far end's same-edge check of the transmit lanes, which stands under the lane window's
-# multicycle paths, must fail on a lane bit that turns between two edges of its forwarded clock.
-# It reuses the bench that sign-off's bench check built (make bench, or make ci-signoff).
+# lane edge fault test
+
+# testbench binary from make bench or make ci-signoff
 BENCH_BIN ?= $(firstword $(wildcard build/signoff-ci/bench/obj/bench build/signoff-bench/bench/obj/bench))
 LANE_EDGE_CASE ?= build/lane-edge-case
 
 .PHONY: test-lane-edge
+
+# The far end's same-edge check backs the lane window's multicycle paths, so it must fail on a
+# lane bit that changes between two edges of its forwarded clock.
 test-lane-edge:
 	@test -n "$(BENCH_BIN)" && test -x "$(BENCH_BIN)" || { echo "no bench binary: run make bench or make ci-signoff first"; exit 1; }
 	@mkdir -p $(LANE_EDGE_CASE)

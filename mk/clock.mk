@@ -1,4 +1,4 @@
-# Clock tree figures, utilization and cell mix, and the lane report for the PHY team
+# clock, cell mix and lane reports
 
 CLOCK_DB ?= $(B)/6_final.odb
 CLOCK_SPEF ?= $(B)/6_final.spef
@@ -15,6 +15,7 @@ CLOCK_OPENROAD = $(OPENROAD) -exit -no_init -threads $(CLOCK_THREADS)
 
 .PHONY: clock-figures cell-mix lane-report test-clock-figures test-cell-mix test-lane-report
 
+# clock tree figures at SS
 clock-figures:
 	@mkdir -p $(CLOCK_REPORTS)
 	@rm -f $(CLOCK_REPORTS)/clock_figures.txt
@@ -25,13 +26,14 @@ clock-figures:
 	else grep -E "^(FAIL|Error)" $(CLOCK_REPORTS)/clock_figures.log || tail -n 20 $(CLOCK_REPORTS)/clock_figures.log; status=1; fi; \
 	exit $$status
 
+# utilization and threshold voltage mix
 cell-mix:
 	@mkdir -p $(CLOCK_REPORTS)
 	FLOORPLAN_DB=$(CELL_MIX_FLOORPLAN_DB) FINAL_DB=$(CELL_MIX_DB) REPORT=$(CLOCK_REPORTS)/cell_mix.txt \
 		$(CLOCK_OPENROAD) scripts/cell_mix.tcl
 
-# Each corner has a session of its own. Both always run, so the report is whole even when one
-# corner misses.
+# lane report for the PHY team, one session per corner
+# Both corners always run, so the report is whole even when one corner misses.
 lane-report:
 	@mkdir -p $(CLOCK_REPORTS)
 	@rm -f $(CLOCK_REPORTS)/lane_report*.txt
@@ -47,9 +49,9 @@ lane-report:
 	echo "lane report in $(CLOCK_REPORTS)/lane_report.txt"; \
 	exit $$status
 
-# Each check must fail on constraints or a database with known faults, and name every fault.
-# A fault whose query finds nothing only warns, and the figure that it should break then passes
-# as it was, so such a warning fails the test.
+# fault tests of the clock, lane and cell mix checks
+# Each check must fail on known faults and name every one. A fault whose query finds nothing
+# only warns and leaves its figure passing, so such a warning fails the test.
 test-clock-figures:
 	@mkdir -p $(CLOCK_CASE)
 	@$(TIMING_SESSION) SDC=tests/cases/clock_figures_faults.sdc CORNER=slow REPORT=$(CLOCK_CASE)/clock_figures.txt \

@@ -1,4 +1,4 @@
-# line and branch coverage over every bench run
+# line and branch coverage of every testbench run
 
 .PHONY: coverage
 

@@ -1,4 +1,4 @@
-# Hand-off views of tte and the check of its timing model
+# hand-off views and timing model check
 
 STA ?= sta
 MODELS := $(B)/views/tte_slow.lib $(B)/views/tte_fast.lib
@@ -9,14 +9,17 @@ MODEL_SESSION = env SIDE=model WORK=$(MODEL_CHECK) $(STA) -no_init -exit -thread
 
 .PHONY: handoff lef-check test-lef-check model-check test-model-check
 
-# One corner a session, so the fast model gets only fast delays. The session writes the late and
-# the early model.
+# timing models, one corner per session
+# A session of its own keeps slow delays out of the fast model. Each session writes both the late
+# and the early model.
 $(MODELS): $(B)/views/tte_%.lib: flow/views.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/6_final.odb
 	$(call run_stage,views_$*,env TTE_CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl)
 	@tail -n 1 $(LOGS)/views_$*.log
 
+# early models, written with the late ones
 $(B)/views/tte_%_early.lib: $(B)/views/tte_%.lib ;
 
+# hand-off folder
 # The mode files source tte.sdc from constraints/, so the folder keeps that layout.
 handoff: $(B)/6_final.gds $(MODELS) $(MODELS:.lib=_early.lib) lef-check
 	@mkdir -p $(HANDOFF)/constraints
@@ -38,6 +41,7 @@ handoff: $(B)/6_final.gds $(MODELS) $(MODELS:.lib=_early.lib) lef-check
 		} > $(HANDOFF)/README
 	@ls -l $(HANDOFF) $(HANDOFF)/constraints
 
+# abstract check
 lef-check: $(B)/6_final.gds
 	@mkdir -p $(LOGS)
 	@LEF=$(B)/6_final.lef NETLIST=$(B)/6_final.v $(OPENROAD) -exit -no_init scripts/lef_check.tcl > $(LOGS)/lef_check.log 2>&1; status=$$?; \
@@ -57,11 +61,13 @@ test-lef-check: $(B)/6_final.gds
 	@grep "^FAIL" $(LEF_CASE)/check.log
 	@echo "lef_check failed the faulty abstract as it should"
 
-# The model check times the block and the model with the same port constraints, one corner and
-# one side a session. The block side is the long one and is kept for the faulty case.
+# block side of the model check
+# The block and the model are timed with the same port constraints, one corner and one side per
+# session. The block side is the long one, so its results are kept for the faulty case.
 $(MODEL_CHECK)/block_%.txt $(MODEL_CHECK)/block_%.sdc: scripts/model_check.tcl scripts/netlist_ports.tcl $(SDC) constraints/tte_func.sdc $(B)/6_final.odb
 	$(call run_stage,model_check_block_$*,env CORNER=$* SIDE=block WORK=$(MODEL_CHECK) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/model_check.tcl)
 
+# model side against the block
 # Both corners always run, so the report is whole even when one corner misses.
 model-check: $(MODELS) $(MODELS:.lib=_early.lib) $(MODEL_CHECK)/block_slow.txt $(MODEL_CHECK)/block_fast.txt
 	@status=0; for corner in slow fast; do \

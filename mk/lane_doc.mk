@@ -1,4 +1,4 @@
-# The lane report as the PHY team's document
+# lane report document for the PHY team
 
 LANE_DOC ?= doc/lane_report.rst
 LANE_DOC_CASE ?= $(B)/lane-doc-case
@@ -7,9 +7,9 @@ LANE_COMMIT ?=
 LANE_DOC_REPORTS = --slow $(CLOCK_REPORTS)/lane_report_slow.txt --fast $(CLOCK_REPORTS)/lane_report_fast.txt \
 	--database $(CLOCK_DB) --spef $(CLOCK_SPEF)
 
-# lane-report-doc runs make lane-report first. LANE_REPORT_RUN=no takes the reports that are
-# already in $(CLOCK_REPORTS), and so does naming lane-report as an earlier goal of the same
-# make, which then needs make -k while a lane misses its window.
+# report reuse
+# LANE_REPORT_RUN=no takes the reports already in $(CLOCK_REPORTS), and so does naming
+# lane-report as an earlier goal. That make then needs -k while a lane misses its window.
 LANE_REPORT_RUN ?= yes
 ifneq ($(filter lane-report,$(MAKECMDGOALS)),)
 LANE_REPORT_RUN := no
@@ -17,9 +17,10 @@ endif
 
 .PHONY: lane-report-doc test-lane-report-doc
 
-# make lane-report fails while a lane misses its window, and the document must show those misses
-# as well, so its status is only printed here. The generator then fails unless both corners'
-# reports are whole, agree with themselves and come from this database and SPEF.
+# document from both corners
+# The status of make lane-report is only printed, because the document must also show a lane that
+# misses its window. The generator fails unless both reports are whole, consistent and from this
+# database and SPEF.
 lane-report-doc:
 	@test -n "$(LANE_RUN)" || { echo "FAIL LANE_RUN names no run"; exit 1; }
 	@test -n "$(LANE_COMMIT)" || { echo "FAIL LANE_COMMIT names no commit"; exit 1; }
@@ -28,9 +29,10 @@ lane-report-doc:
 		$(MAKE) --no-print-directory lane-report || echo "make lane-report failed, the reports are checked below"; fi
 	python3 scripts/lane_report_rst.py $(LANE_DOC_REPORTS) --run "$(LANE_RUN)" --commit "$(LANE_COMMIT)" --output $(LANE_DOC)
 
-# The generator must write the document from the whole reports, and must fail on a report cut
-# short, a malformed pin row and a summary that its pins do not give, and on a missing report
-# and commit. It must then leave no document behind.
+# generator fault test
+# The generator must write the document from whole reports. It must fail, and leave no document
+# behind, on a truncated report, a malformed pin row, a summary that its pins do not give, and a
+# missing report and commit.
 test-lane-report-doc:
 	@rm -rf $(LANE_DOC_CASE)
 	@mkdir -p $(LANE_DOC_CASE)

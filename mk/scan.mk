@@ -18,9 +18,11 @@ else
 SCAN_NETLIST := $(NETLIST)
 endif
 
+# shift simulation through every chain
 scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --work $(SCAN_WORK)/shift
 
+# scan shift fault test
 # One copy has a flop of chain 5 out of shift, the other has chain 12 cut. Each must fail on
 # its own chain and no other.
 SCAN_CASE := $(SCAN_WORK)/case
@@ -39,14 +41,16 @@ test-scan-shift: $(SCAN_NETLIST)
 	done
 	@echo "scan_shift failed both broken netlists on the broken chain, as it should"
 
-# Icarus 13 does not elaborate the RTL (it wants casts on enum assignments), so the check runs
-# on the synthesized netlist with the kit's cell models.
+# four-state reset check
+# Run on the synthesized netlist with the kit's cell models, because Icarus 13 does not elaborate
+# the RTL (it wants casts on enum assignments).
 XCHECK_WORK := build/xcheckC
 XCHECK_NETLIST ?= $(B)/1_synth.v
 
 xcheck:
 	scripts/xcheck.sh $(XCHECK_NETLIST) $(XCHECK_WORK)/run
 
+# xcheck fault test
 # The case leaves the tx_lane2_valid flop without reset, and the check must name that output.
 test-xcheck:
 	@mkdir -p $(XCHECK_WORK)/case

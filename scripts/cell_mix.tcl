@@ -1,4 +1,4 @@
-# Utilization and threshold voltage mix of tte against the specification's targets
+# utilization and threshold voltage mix of tte
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 proc setting {name default} {
@@ -11,6 +11,7 @@ set report [setting REPORT ""]
 set rows {}
 set failures {}
 
+# report row, failures collected
 proc row {name value target met} {
     global failures
     if {!$met} {
@@ -19,6 +20,7 @@ proc row {name value target met} {
     return [format "%-40s %12s %14s  %s" $name $value $target [expr {$met ? "pass" : "FAIL"}]]
 }
 
+# areas in um2
 proc um2 {block master} {
     set dbu [$block getDbUnitsPerMicron]
     return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -30,7 +32,7 @@ proc core_area {block} {
     return [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 
-# Instances by kind: macro, tap (well taps and end caps), fill, decap or a standard cell.
+# instance kind
 proc kind {master} {
     set name [$master getName]
     if {[$master isBlock]} {
@@ -48,6 +50,7 @@ proc kind {master} {
     return cell
 }
 
+# block of a database, or empty
 proc load {file} {
     if {![file readable $file]} {
         return ""
@@ -62,9 +65,8 @@ proc load {file} {
 }
 
 # starting utilization
-# As the floorplan counts it: standard cells and macros over the core, before taps and end caps,
-# which the floorplan adds after sizing the core. Within one point of 53%, as the floorplan check
-# holds it.
+# Count cells and macros only, as the floorplan does, because it adds taps and end caps after
+# sizing the core.
 set start_block [load $floorplan_db]
 if {$start_block eq ""} {
     lappend failures "$floorplan_db can't be read"
@@ -84,8 +86,6 @@ if {$start_block eq ""} {
 }
 
 # final utilization and threshold voltage mix
-# Fill, decap, taps, end caps and macros are left out of the cell count. Every other cell must
-# name its flavor (_L, _R or _SL).
 set final_block [load $final_db]
 if {$final_block eq ""} {
     lappend failures "$final_db can't be read"
@@ -129,6 +129,7 @@ if {$final_block eq ""} {
     }
 }
 
+# report
 set text [list "tte utilization and cell mix" "floorplan [file tail $floorplan_db], final [file tail $final_db]" "" \
     [format "%-40s %12s %14s" figure measured target] {*}$rows ""]
 foreach failure $failures {

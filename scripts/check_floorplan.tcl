@@ -1,7 +1,8 @@
-# Holds the placed tte and the flow settings to the floorplan and scan targets
+# floorplan and scan check of the placed tte
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $flow_dir/scan.tcl
 
+# inputs and results
 set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
 set floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build_dir/2_floorplan.odb"}]
 set passed 0
@@ -23,6 +24,7 @@ proc flow_error {message} {
     exit 1
 }
 
+# placed database
 foreach file [list $placed_db $floorplan_db] {
     if {![file exists $file]} {
         puts "FAIL input $file is missing"
@@ -35,6 +37,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_db $placed_db
 set block [ord::get_db_block]
+
+# geometry in microns
 proc um {value} {
     return [ord::dbu_to_microns $value]
 }
@@ -77,6 +81,7 @@ foreach inst [[[$start getChip] getBlock] getInsts] {
 set start_utilization [expr {$start_area / $core_area}]
 check utilization/start [expr {abs($start_utilization - 0.53) <= 0.01}] [format "(%.1f%%)" [expr {100 * $start_utilization}]]
 
+# placed utilization
 set placed_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -154,7 +159,7 @@ foreach inst $macros {
     }
 }
 
-# orientation: MY puts the pins on the east edge, R0 on the west edge
+# orientation (MY puts the pins east, R0 west)
 proc orientations {insts} {
     return [lmap inst $insts {$inst getOrient}]
 }
@@ -164,7 +169,8 @@ check macros/staging [expr {[orientations $staging] eq {MY MY} && [lindex $stagi
 set tag_boxes [lmap inst $tags {box_um [$inst getBBox]}]
 set bank_west [lindex [box_um [[lindex $banks 0] getBBox]] 0]
 set tag_stacked [expr {abs([lindex $tag_boxes 0 0] - [lindex $tag_boxes 1 0]) < 1e-3 && abs(abs([lindex $tag_boxes 0 1] - [lindex $tag_boxes 1 1]) - ([lindex $tag_boxes 0 3] - [lindex $tag_boxes 0 1])) < 0.3}]
-# two halos between them, less up to one site (0.054 um) where placement snapped to the site grid
+# Allow two halos less one site (0.054 um) between tags and banks, because placement snaps to
+# the site grid.
 set tag_gap [expr {$bank_west - [lindex $tag_boxes 0 2]}]
 check macros/tags [expr {[orientations $tags] eq {R0 R0} && $tag_stacked && $tag_gap > 2 * $macro_halo - 0.054 - 1e-3 && $tag_gap < 2 * $macro_halo + 1.0}] \
     "(stacked, pins west, [format %.2f $tag_gap] um west of bank 0, [orientations $tags])"
@@ -240,6 +246,7 @@ proc check_pins {group names edge {from -1e9} {to 1e9} {ordered 0}} {
     check pins/$group [expr {[llength $wrong] == 0}] "([llength $names] on $edge[expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 4]" : ""}])"
 }
 
+# PCIe streams
 set middle [expr {($die_left + $die_right) / 2}]
 foreach bus_name {tlp_in_hdr tlp_in_data} {
     check_pins $bus_name [bus $bus_name 128] north $die_left $middle 1
@@ -250,6 +257,7 @@ foreach bus_name {tlp_out_hdr tlp_out_data} {
 }
 check_pins tlp_out_control {tlp_out_valid tlp_out_ready tlp_out_sop tlp_out_eop tlp_out_np_ok} north $middle $die_right
 
+# lanes
 set quarter [expr {$core_width / 4}]
 foreach lane {0 1 2 3} {
     set from [expr {$core_left + $lane * $quarter}]
@@ -269,9 +277,11 @@ foreach lane {0 1 2 3} {
         check pins/lane$lane/$clock [expr {$offset <= $pitch}] [format "(%.2f um from the middle of its bits)" $offset]
     }
 }
+# ring, clocks and scan
 check_pins west [concat ring_in_valid [bus ring_in_data 16] ring_out_valid [bus ring_out_data 16] \
     core_clk core_rst_n ring_clk ring_rst_n scan_clk test_mode scan_en [bus scan_in 16] [bus scan_out 16]] west
 
+# pin layers
 set layers {}
 foreach bterm [$block getBTerms] {
     set location [pin_center [$bterm getName]]
@@ -298,6 +308,8 @@ foreach net [$block getNets] {
     }
 }
 check layers/supply [expr {$high == 0}] "($high supply shapes above $max_layer)"
+
+# supply pins
 set supply_pins {}
 foreach name {VDD VSS} {
     set bterm [$block findBTerm $name]
@@ -316,12 +328,12 @@ foreach name {VDD VSS} {
 check layers/supply_pins [expr {[llength $supply_pins] == 0}] "([lsort -unique $supply_pins])"
 
 # scan chains
-# Repair may have buffered any scan net, so connections are followed through buffers and inverters.
+# Follow connections through buffers and inverters, because repair may have buffered any scan net.
 proc is_repeater {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# The pins and ports that a net reaches through repeaters.
+# pins and ports reached through repeaters
 proc reached {net} {
     set pins {}
     set ports {}
@@ -350,6 +362,7 @@ proc reached {net} {
     return [list $pins $ports]
 }
 
+# scan enable
 set flops [scan_flops]
 lassign [reached [[$block findBTerm scan_en] getNet]] enabled
 set enabled [lmap iterm $enabled {
@@ -360,10 +373,12 @@ set enabled [lsort -unique $enabled]
 set loose_enable [expr {[llength $flops] - [llength $enabled]}]
 check scan/enable [expr {[llength $flops] > 0 && $loose_enable == 0}] "([llength $flops] scan flops, $loose_enable not on scan_en)"
 
-# Only plain flops have a scan twin, so the reset synchronizers stay as they are.
+# scan flop swap
+# Only plain flops have a scan twin in ASAP7, so the reset synchronizers are not swapped.
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF[HL]QN}]]
 check scan/swapped [expr {$plain == 0}] "($plain plain flops left)"
 
+# chains
 set chained {}
 set chain_count 0
 dict for {root chains} $scan_chains_of_root {
@@ -411,6 +426,7 @@ dict for {root chains} $scan_chains_of_root {
 }
 set missing [expr {[llength $flops] - [dict size $chained]}]
 check scan/coverage [expr {$missing == 0 && $chain_count == 16}] "($chain_count chains, $missing scan flops on no chain)"
+
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -1,13 +1,13 @@
-# Clock tree figures of tte against the specification's targets, at SS by default
-# Insertion delay is the latest propagated arrival of the rising clock edge at a register or macro clock pin, counted from the clock's port.
+# clock tree figures of tte
 source [file join [file dirname [info script]] clock_figures_session.tcl]
 
-# The SDC is written in ps, and every figure below is read in the session's unit.
+# Stop unless core_clk reads 909, because every figure below assumes the SDC's ps.
 set core_period [get_property [get_clocks -quiet core_clk] period]
 if {$core_period eq "" || abs($core_period - 909) > 0.5} {
     give_up "core_clk period reads '$core_period', not 909 ps"
 }
 
+# late rising arrival at a pin, or empty
 proc late_arrival {pin} {
     set value [get_property $pin arrival_max_rise]
     if {![string is double -strict $value] || abs($value) > 1e5} {
@@ -16,7 +16,7 @@ proc late_arrival {pin} {
     return $value
 }
 
-# Latest arrival at each clock pin of a clock's registers and macros, as {pin ps instance}.
+# latest arrival per clock pin, as {pin ps instance}
 proc sink_arrivals {clock} {
     global failures sink_owner
     if {[get_clocks -quiet $clock] eq ""} {
@@ -48,6 +48,7 @@ proc sink_arrivals {clock} {
     return [lsort -real -index 1 $arrivals]
 }
 
+# insertion delay and skew rows
 proc tree_rows {clock arrivals insertion_limit skew_limit} {
     if {![llength $arrivals]} {
         return [list [figure "$clock insertion delay" "" $insertion_limit] [figure "$clock skew" "" $skew_limit]]
@@ -109,5 +110,6 @@ foreach lane {0 1 2 3} {
     lappend rows {*}[tree_rows rx_lclk$lane [sink_arrivals rx_lclk$lane] 150 25]
 }
 
+# report
 set heading [format "%-44s %10s %10s" figure measured target]
 finish "tte clock tree figures" [list "Insertion delay is the latest arrival of the rising edge at a clock pin, from the clock's port, with the SDC's derates. Skew is the latest less the earliest of those arrivals." "" $heading {*}$rows]

@@ -1,11 +1,11 @@
-# One-corner timing session of tte for the clock figures and the lane report
+# one-corner timing session for the clock and lane reports
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count [expr {min($thread_count, 4)}]
 suppress_message STA 1212
 
 set failures {}
 
-# Anything that can't be read or found ends the run, so no figure is ever a default.
+# Stop on anything that can't be read or found, so that no figure is ever a default.
 proc give_up {message} {
     puts "FAIL $message"
     exit 2
@@ -15,6 +15,7 @@ proc setting {name default} {
     return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 
+# inputs
 set corner [setting CORNER slow]
 if {$corner ni {slow fast}} {
     give_up "corner '$corner' is neither slow nor fast"
@@ -52,8 +53,8 @@ if {$block eq "NULL"} {
 set tree_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]]
 
 # parasitics
-# A partly annotated design would time its open nets as bare pins, so the SPEF must cover every
-# driven net. Tree dummy loads and unused gate outputs drive no net and need no entry.
+# Stop unless the SPEF covers every driven net, because an open net would be timed as a bare pin.
+# Tree dummy loads and unused gate outputs drive no net and need no entry.
 proc read_parasitics {} {
     global parasitics spef platform_dir flow_dir
     if {$parasitics eq "estimate"} {
@@ -83,7 +84,7 @@ proc read_parasitics {} {
         if {$pin ne ""} {
             set net [get_nets -quiet -of_objects $pin]
         } elseif {[get_ports -quiet $name] ne ""} {
-            # get_nets takes no port in -of_objects (STA-0100); a port's net has its name.
+            # get_nets -of_objects takes no port (STA-0100), so the net is found by the port's name.
             set net [get_nets -quiet $name]
         } else {
             lappend open $name
@@ -100,8 +101,8 @@ proc read_parasitics {} {
 read_parasitics
 
 # constraints
-# Port budgets take the registers' mean clock arrival once a tree is built, and a load that the
-# SDC sets after that arrival is timed wrongly until the parasitics are read again.
+# Read the parasitics again after the SDC. Port budgets take the registers' mean clock arrival
+# once a tree is built, and a load set after that is timed wrongly until then.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set here [pwd]
@@ -123,7 +124,7 @@ if {!$tree_buffers} {
     append source_note ", no clock tree buffers yet"
 }
 
-# results
+# report rows and output
 proc figure {name value limit {compare le} {unit ps}} {
     global failures
     if {$value eq ""} {

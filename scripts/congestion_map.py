@@ -7,12 +7,15 @@ import re
 import sys
 from collections import Counter
 
+# arguments
 if len(sys.argv) not in (2, 3, 7):
     sys.exit(__doc__)
 tile = float(sys.argv[2]) if len(sys.argv) > 2 else 30.0
 box = [float(v) for v in sys.argv[3:7]] if len(sys.argv) == 7 else None
 entry = re.compile(r"overflow:\s*(\d+)")
 where = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)")
+
+# overflow by layer and tile
 layers, tiles, edges, inside = Counter(), Counter(), 0, 0
 pending = None
 with open(sys.argv[1]) as report:
@@ -35,6 +38,8 @@ with open(sys.argv[1]) as report:
             pending = None
 if pending is not None:
     sys.exit("report ends inside an entry")
+
+# totals and tile map
 total = sum(layers.values())
 print("layers: " + ", ".join(f"{k} {v}" for k, v in sorted(layers.items())) + f"; total {total} on {edges} edges")
 if box:

@@ -1,7 +1,7 @@
-# Lane timing of tte at the pins for the PHY team, one corner per run
+# lane timing at the pins, one corner per run
 source [file join [file dirname [info script]] clock_figures_session.tcl]
 
-# The report's JSON is in seconds. Each field must be there, or the path counts as missing.
+# Fields of one path in ps (the JSON gives seconds). A path with any field missing counts as missing.
 proc check_fields {arguments fields} {
     sta::redirect_string_begin
     report_checks {*}$arguments -format json
@@ -20,6 +20,7 @@ proc check_fields {arguments fields} {
     return $values
 }
 
+# the 33 data and valid ports of a lane
 proc lane_ports {pattern lane} {
     set ports [get_ports -quiet [string map [list N $lane] "${pattern}N_data* ${pattern}N_valid"]]
     if {[llength $ports] != 33} {
@@ -28,6 +29,7 @@ proc lane_ports {pattern lane} {
     return [lsort -dictionary [lmap port $ports {get_full_name $port}]]
 }
 
+# clock arrival at a port, or empty
 proc port_clock_arrival {name side} {
     set value [get_property [sta::get_port_pin [get_ports $name]] arrival_${side}_rise]
     if {![string is double -strict $value] || abs($value) > 1e5} {
@@ -47,9 +49,8 @@ set summary {}
 set details {}
 
 # transmit lanes
-# Data and tx_lclk leave on the same core_clk edge. An offset is the data's arrival at its pin
-# less the clock's, with the common part of their trees counted once (the timer's reconvergence
-# credit), so it is what the far end sees between the two pins.
+# An offset is the data's arrival at its pin less the clock's, with the CRPR credit for their
+# shared core_clk tree taken off. That is what the far end sees between the two pins.
 foreach lane {0 1 2 3} {
     set clock tx_lclk$lane
     set clock_early [port_clock_arrival $clock min]
@@ -125,9 +126,8 @@ foreach lane {0 1 2 3} {
 }
 
 # receive lanes
-# The PHY drives data and valid 100 to 450 ps after rising rx_lclk at the pins, as the SDC's input
-# delays state. A pin still captures when its data changes from 100 less the hold slack to 450
-# plus the setup slack.
+# The SDC's input delays put data and valid 100 to 450 ps after rising rx_lclk. A pin still
+# captures data that changes from 100 ps less its hold slack to 450 ps plus its setup slack.
 foreach lane {0 1 2 3} {
     set clock rx_lclk$lane
     set rows {}
@@ -172,6 +172,7 @@ foreach lane {0 1 2 3} {
     lappend details {*}$rows ""
 }
 
+# report
 set explanation {
 Transmit: early and late are the offsets of data and valid from tx_lclk at the pins (ps, data
 minus clock, earliest and latest over the lane's pins). The window is +-25 ps less the SDC's

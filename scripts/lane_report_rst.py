@@ -11,13 +11,14 @@ import sys
 CORNERS = {"slow": "SS", "fast": "FF"}
 CORNER_NAMES = {"SS": "SS (0.63 V, 100 C)", "FF": "FF (0.77 V, 25 C)"}
 LANES = (0, 1, 2, 3)
-# the specification's window: TX within 25 ps of tx_lclk, RX changing 100 to 450 ps after rx_lclk
+# lane windows, ps
 TX_WINDOW = 25.0
 RX_OPEN = 100.0
 RX_CLOSE = 450.0
-# Figures are printed to 0.1 ps, so a figure derived from printed ones may differ by a rounding step.
+# Allow one rounding step, because the reports print figures to 0.1 ps.
 ROUNDING = 0.051
 
+# report line formats
 HEADING = re.compile(r"^tte lane report at (SS|FF)$")
 SOURCE = re.compile(r"^(\S+), corner (slow|fast) \(([^)]*)\), parasitics (.*)$")
 SUMMARY = re.compile(r"^  (tx|rx) (\d) +(\S+) +(\S+) +(\S+) +(\S+) +(\S+)  (pass|FAIL)$")
@@ -280,6 +281,7 @@ def check_sources(reports, database, spef, faults):
         faults.append(f"the corners read different parasitics: {', '.join(sorted(spefs))}")
 
 
+# run name and commit, against runs/runs.csv
 def check_run(run, commit, root, faults):
     if not run:
         faults.append("no run is named (LANE_RUN)")
@@ -367,7 +369,7 @@ def document(reports, run, commit, margin, root):
         "",
     ]
 
-    # verdict in one paragraph
+    # verdict paragraph
     sentences = []
     for report in reports:
         missed = [str(lane) for lane in LANES if not report.summary[("tx", lane)]["met"]]
@@ -418,7 +420,7 @@ def document(reports, run, commit, margin, root):
                 rows.append([str(lane), report.corner, word, pin(first), ps(early), pin(last), ps(late), ps(late - early)])
     out += table(["Lane", "Corner", "Data", "Earliest pin", "Offset, ps", "Latest pin", "Offset, ps", "Spread, ps"], rows)
 
-    # deskew
+    # deskew range
     section("Reading a deskew range", "-")
     ranges = []
     for lane in LANES:

@@ -1,4 +1,4 @@
-# Pins, supply pins and obstructions of the hand-off LEF against the floorplan's layers
+# hand-off LEF check
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] netlist_ports.tcl]
 
@@ -15,11 +15,12 @@ set lef [setting LEF $build_dir/6_final.lef]
 set netlist [setting NETLIST $build_dir/6_final.v]
 set failures {}
 
-# a count, and the first few names when there are any
+# count and first few names
 proc some {names} {
     return [expr {[llength $names] ? "[llength $names] ([join [lrange $names 0 3] {, }])" : 0}]
 }
 
+# one result line
 proc item {name met detail} {
     global failures
     if {!$met} {
@@ -160,6 +161,7 @@ foreach mterm [$master getMTerms] {
 }
 item "nothing above $max_layer" [expr {![llength $above]}] "[some $above] shapes on [join $upper_layers {, }]"
 
+# verdict
 if {[llength $failures]} {
     puts "lef check: [llength $failures] failed: [join $failures {, }]"
     exit 1

@@ -1,7 +1,8 @@
-# Port timing of the hand-off Liberty model against the extracted block, one corner a session
+# hand-off timing model against the extracted block
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] netlist_ports.tcl]
-# The block is timed in openroad, the model in sta.
+
+# The block is timed in openroad and the model in sta, which name the message command differently.
 if {[info commands suppress_message] ne ""} {
     suppress_message STA 1212
 } else {
@@ -12,12 +13,13 @@ proc setting {name default} {
     return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 
-# Anything that can't be read or found ends the run, so no item ever passes by default.
+# Stop on anything that can't be read or found, so that no item passes by default.
 proc give_up {message} {
     puts "FAIL $message"
     exit 2
 }
 
+# inputs
 set corner [setting CORNER ""]
 if {$corner ni {slow fast}} {
     give_up "corner '$corner' is neither slow nor fast"
@@ -46,6 +48,7 @@ dict set groups "ring outputs" {output ring_out_*}
 dict set groups "scan inputs" {input scan_in*}
 dict set groups "scan outputs" {output scan_out*}
 
+# ports of a group
 proc group_ports {spec} {
     set ports {}
     foreach pattern [lrange $spec 1 end] {
@@ -54,7 +57,7 @@ proc group_ports {spec} {
     return $ports
 }
 
-# The worst path from a group's inputs or to its outputs: {slack port}, or nothing.
+# worst path of a group, as {slack port} or empty
 proc worst_path {spec ports delay} {
     set input [expr {[lindex $spec 0] eq "input"}]
     set found {}
@@ -69,9 +72,9 @@ proc worst_path {spec ports delay} {
     return $found
 }
 
-# The clock reconvergence credit of the worst path from or to one port, in ps. The model can't
-# carry it: a lane's data and its forwarded clock share most of the core_clk tree inside the
-# block, but are two separate arcs of the model.
+# CRPR credit of a port's worst path, in ps
+# The model can't carry this credit, because a lane's data and its forwarded clock share most of
+# the core_clk tree inside the block but are two separate arcs of the model.
 proc reconvergence_credit {spec port delay slack} {
     sta::redirect_string_begin
     report_checks [expr {[lindex $spec 0] eq "input" ? "-from" : "-to"}] [get_ports $port] -path_delay $delay -format json
@@ -79,13 +82,14 @@ proc reconvergence_credit {spec port delay slack} {
     if {![regexp {"crpr": ([-+0-9.eE]+)} $text -> crpr] || ![regexp {"slack": ([-+0-9.eE]+)} $text -> check]} {
         give_up "no reconvergence credit in the report of $port"
     }
-    # The report gives four digits.
+    # Compare with a tolerance, because the JSON report gives four digits.
     if {abs($check * 1e12 - $slack) > max(0.05, 1e-3 * abs($slack))} {
         give_up "the report of $port shows another path (slack [expr {$check * 1e12}] ps, not $slack ps)"
     }
     return [expr {abs($crpr) * 1e12}]
 }
 
+# setup and hold slack of every group
 proc group_slacks {} {
     global groups
     set slacks [dict create]
@@ -102,8 +106,8 @@ proc group_slacks {} {
 }
 
 # block
-# write_timing_model sets the SDC's derates aside while it writes, so the model holds delays
-# without them. Both sides are compared without derates.
+# Both sides are compared without derates, because write_timing_model sets the SDC's derates
+# aside while it writes the model.
 if {$side eq "block"} {
     set database [setting TIMING_DB $build_dir/6_final.odb]
     set spef [setting SPEF $build_dir/6_final.spef]
@@ -128,10 +132,9 @@ if {$side eq "block"} {
     set_propagated_clock [all_clocks]
     unset_timing_derate
 
-    # The model has no registers to refer a port delay to, so the SDC is written out with each
-    # reference pin's clock arrival moved into its delay: added to an input's, taken from an
-    # output's. A late delay takes the late arrival and an early delay the early one, as the timer
-    # pairs them.
+    # Fold each reference pin's clock arrival into its port delay (added to an input's, taken
+    # from an output's), because the model has no registers to refer a delay to. A late delay
+    # takes the late arrival and an early delay the early one, as the timer pairs them.
     set raw $work/block_${corner}_raw.sdc
     write_sdc -no_timestamp $raw
     set channel [open $raw]
@@ -140,7 +143,7 @@ if {$side eq "block"} {
     set lines {}
     set folded 0
     foreach line [split $text \n] {
-        # The model is read under a wrapper of another name.
+        # Drop current_design, because the model is read under a wrapper of another name.
         if {[string match "current_design *" $line]} {
             continue
         }
@@ -167,6 +170,8 @@ if {$side eq "block"} {
     puts -nonewline $channel [join $lines \n]
     close $channel
 
+
+    # block slacks with their CRPR credit
     set channel [open $block_slacks.part w]
     puts $channel [list corner $corner]
     dict for {item found} [group_slacks] {
@@ -185,7 +190,7 @@ if {$side eq "block"} {
 }
 
 # model
-# A wrapper of the block's ports holds one instance of the model. The late model serves setup
+# A wrapper with the block's ports holds one instance of the model. The late model serves setup
 # and the early one hold.
 set model [setting MODEL $build_dir/views/tte_$corner.lib]
 set early_model [setting EARLY_MODEL [file rootname $model]_early.lib]
@@ -209,6 +214,7 @@ puts $channel "  $top model ([join [lmap port $ports {string cat . [lindex $port
 puts $channel "endmodule"
 close $channel
 
+# link and constrain the wrapper
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
@@ -260,10 +266,9 @@ if {![dict size $block]} {
 }
 
 # comparison
-# write_timing_model adds the top's load to an output through the driving cell's table alone,
-# without the resistance of our wire to the pin, which put the model 5.1 ps off the block at the
-# SDC's 10 fF at SS. Inputs are written with an ideal edge where the block sees the slew of the
-# SDC's driving cell, up to 2.4 ps apart.
+# The default tolerance is 6 ps, because write_timing_model loads an output through the driving
+# cell's table alone, without the resistance of our wire to the pin (5.1 ps at 10 fF at SS). It
+# also gives inputs an ideal edge where the block sees the driving cell's slew (up to 2.4 ps).
 set tolerance [setting TOLERANCE 6]
 set failures {}
 puts "tte timing models [file tail $model] and [file tail $early_model] against the extracted block at [dict get {slow {SS 0.63 V 100 C} fast {FF 0.77 V 25 C}} $corner], tolerance $tolerance ps"

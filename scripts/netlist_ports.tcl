@@ -1,6 +1,8 @@
-# Port declarations of a module in a written netlist: {name direction msb lsb}, msb and lsb empty
-# for a single bit. Only the header is read, so a 150,000-cell netlist takes no time. An empty
-# answer means that the module or its declarations were not found.
+# ports of a module in a written netlist
+
+# Each port is {name direction msb lsb}, with msb and lsb empty for a single bit. Reading stops
+# after the module header, to avoid scanning a netlist of 150,000 cells. An empty list means that
+# the module or its declarations were not found.
 proc netlist_ports {file module} {
     if {![file readable $file]} {
         return {}
@@ -24,7 +26,7 @@ proc netlist_ports {file module} {
     return $ports
 }
 
-# The bit names of those ports, each with its direction: {name direction ...}
+# bit names and directions, as {name direction ...}
 proc port_bits {ports} {
     set bits {}
     foreach port $ports {

@@ -19,6 +19,7 @@ TOKEN = re.compile(r"""
   | (?P<other>.)
 """, re.X | re.S)
 
+# name and cell patterns
 PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
 DIRECTIONS = ("input", "output", "inout")
 BUFFER = re.compile(r"(BUF|HB\d)")
@@ -42,7 +43,7 @@ def tokens(text, source, strict=True):
         yield kind, match.group(), match.start()
 
 
-# Pin directions of every cell and macro, from their Verilog models
+# pin directions from the cell and macro models
 def model_pins(paths):
     pins = {}
     for path in paths:
@@ -120,7 +121,7 @@ class Netlist:
         step = -1 if high >= low else 1
         return [f"{name}[{index}]" for index in range(high, low + step, step)]
 
-    # one connection: names, bit and part selects, constants and concatenations
+    # one connection (names, selects, constants, concatenations)
     def expression(self):
         if self.peek() == "{":
             self.take("{")
@@ -221,7 +222,7 @@ class Netlist:
             self.take("endmodule")
 
 
-# Nets joined by assign statements are one net.
+# nets, with assigned bits merged
 class Nets:
     def __init__(self, netlist):
         self.parent = {}
@@ -269,7 +270,7 @@ def single_output(netlist, cell, connections):
     return outputs[0] if len(outputs) == 1 else None
 
 
-# Scan inputs and ports reached from a net through buffers and inverters, with the inversion on the way
+# scan inputs and ports reached through repeaters, with the inversion
 def reached(netlist, nets, start):
     found = []
     frontier = [(start, 0)]
@@ -296,6 +297,7 @@ def reached(netlist, nets, start):
     return found
 
 
+# chain tracing
 def trace(netlist, nets, chain_count):
     chains = []
     problems = []
@@ -345,14 +347,14 @@ def trace(netlist, nets, chain_count):
     return chains, problems
 
 
-# The kit's scan flop model is built from gates and table primitives and runs four times slower in
-# Icarus than a single process, so SDFH flops use their own one-process model.
+# SDFH flops use our own one-process model, because the kit's model of gates and table
+# primitives runs four times slower in Icarus.
 SHIFT_FLOP = re.compile(r"SDFHx[1-4]_ASAP7_75t_")
 
 
-# Only the cells that scan data, scan enables and clocks depend on are simulated, which keeps the
-# run to minutes. Functional data pins of the scan flops are left open, so a flop that is not in
-# shift reads X and fails the compare.
+# Only the cone of scan data, scan enables and clocks is simulated, to keep the run to minutes.
+# The scan flops' functional data pins are left open, so a flop that is not in shift reads X and
+# fails the compare.
 def write_shift_cone(netlist, nets, path):
     driver_of = {}
     for instance, (cell, connections) in netlist.instances.items():
@@ -440,8 +442,8 @@ def main():
     if len(cell_models) < 6 or not macro_models:
         sys.exit(f"FAIL scan shift: cell models missing under {platform} or rtl/models")
 
-    # The kit has RVT models only, and the three flavors share one function, so every flavor
-    # is read as RVT.
+    # Every flavor is read as RVT, because the kit has RVT models only and the three flavors
+    # share one function.
     pins = {}
     for cell, found in model_pins(cell_models).items():
         for flavor in ("R", "L", "SL"):
@@ -477,6 +479,8 @@ def main():
     copy = os.path.join(arguments.work, "scan_shift_netlist.v")
     kept = write_shift_cone(netlist, nets, copy)
     print(f"simulating {kept} cells that drive scan inputs, scan enables, clocks and scan_out")
+
+    # compile
     longest = max(length for _, length, _ in chains)
     image = os.path.join(arguments.work, "scan_shift.vvp")
     compile_command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb",
@@ -488,6 +492,7 @@ def main():
         print("\n".join(errors[:20] or (result.stdout + result.stderr).splitlines()[-20:]))
         sys.exit("FAIL scan shift: iverilog did not compile the netlist")
 
+    # shift run
     plusargs = []
     for chain, length, inverted in chains:
         plusargs += [f"+length{chain}={length}", f"+inverted{chain}={int(inverted)}"]

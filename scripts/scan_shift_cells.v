@@ -1,4 +1,4 @@
-// Scan flop of the SDFH family for the shift bench, from its Liberty function
+// SDFH scan flop for the shift testbench, from its Liberty function
 module scan_shift_flop (
     output reg QN,
     input      D,

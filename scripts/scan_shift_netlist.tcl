@@ -1,3 +1,3 @@
-# Gate netlist of a placed or routed database, for the scan shift bench
+# netlist of a saved database for the scan shift testbench
 read_db $::env(SCAN_DB)
 write_verilog $::env(SCAN_NETLIST)

@@ -1,4 +1,4 @@
-// Scan shift bench for the tte gate netlist
+// scan shift testbench for the tte netlist
 `timescale 1ns/1ps
 module scan_shift_tb;
 
@@ -9,7 +9,7 @@ module scan_shift_tb;
     logic [CHAINS-1:0] scan_in = '0;
     wire  [CHAINS-1:0] scan_out;
 
-    // Functional clocks stay low and resets inactive, since test_mode gives every domain scan_clk.
+    // Functional clocks stay low and resets inactive, because test_mode gives every domain scan_clk.
     tte dut (
         .core_clk       (1'b0),
         .core_rst_n     (1'b1),
@@ -69,6 +69,7 @@ module scan_shift_tb;
         .rx_lane3_rst_n (1'b1)
     );
 
+    // per-chain state
     int          length [CHAINS];
     int          inverted [CHAINS];
     logic [31:0] lfsr [CHAINS];
@@ -101,8 +102,8 @@ module scan_shift_tb;
             first_bad[chain] = -1;
         end
 
-        // Outputs are sampled 1 ns into the low phase, so a bit driven before edge t leaves a chain
-        // of n flops just before edge t + n.
+        // Outputs are sampled 1 ns into the low phase. A bit driven before edge t then leaves a
+        // chain of n flops just before edge t + n.
         for (int cycle = 0; cycle < CYCLES; cycle++) begin
             #1;
             for (int chain = 0; chain < CHAINS; chain++) begin

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state reset check of a tte gate netlist with Icarus: xcheck.sh NETLIST WORK
+# four-state reset check in Icarus (xcheck.sh NETLIST WORK)
 set -u
 netlist=$1
 work=$2
@@ -11,6 +11,7 @@ fail() {
     exit 1
 }
 
+# tools and cell models
 for tool in iverilog vvp timeout; do
     command -v $tool > /dev/null || fail "no $tool"
 done
@@ -19,10 +20,11 @@ models=$(ls "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v 2> /dev/nu
 test $(echo "$models" | wc -w) -eq 5 || fail "cell models missing under $cells"
 mkdir -p "$work"
 
-# The kit has RVT models only, and the three flavors share one function, so every flavor is
-# read as RVT.
+# Every flavor is read as RVT, because the kit has RVT models only and the three flavors share
+# one function.
 sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" > "$work/xcheck_netlist.v" || fail "netlist not copied"
 
+# compile
 iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb "$here/xcheck_tb.sv" "$work/xcheck_netlist.v" \
     $models "$cells/empty.v" "$here"/../rtl/models/*.v > "$work/compile.log" 2>&1
 status=$?
@@ -31,6 +33,7 @@ if [ $status -ne 0 ] || grep -qi "error" "$work/compile.log"; then
     fail "iverilog did not compile $netlist"
 fi
 
+# simulate and judge
 timeout 300 vvp -n "$work/xcheck.vvp" > "$work/xcheck.log" 2>&1
 status=$?
 grep -E "^(FAIL|PASS)" "$work/xcheck.log"

@@ -1,4 +1,4 @@
-// Four-state power-up of tte: control outputs must be known once every reset has ended
+// four-state reset testbench
 `timescale 1ns/1ps
 module xcheck_tb;
 
@@ -14,7 +14,7 @@ module xcheck_tb;
     always #2.5 ring_clk = ~ring_clk;
     always #5.0 scan_clk = ~scan_clk;
 
-    // The receive lanes run 100 ppm apart and out of phase, as asynchronous clocks would.
+    // The receive lane clocks run 100 ppm apart and out of phase, as asynchronous clocks would.
     for (genvar lane = 0; lane < 4; lane++) begin : g_rx_clock
         initial begin
             #(0.11 * (lane + 1));
@@ -106,9 +106,9 @@ module xcheck_tb;
         .rx_lane3_rst_n (rx_rst_n[3])
     );
 
-    // Control outputs are the handshakes, the room signals, every valid, the forwarded clocks,
-    // scan_out, and the lane words. Lane data counts as control because with valid low it tells
-    // idle from an alignment word. Headers and payload are qualified by a valid and not checked.
+    // control output checks
+    // Lane data is checked as control, because with valid low it tells idle from an alignment
+    // word. Headers and payload are qualified by a valid and are not checked.
     int unknown = 0;
     int samples = 0;
 
@@ -151,6 +151,7 @@ module xcheck_tb;
         ring_ended = 1'b1;
     end
 
+    // sampling after each reset ends
     always @(core_clk) begin
         if (core_ended) begin
             #0.2 check_core();
@@ -163,6 +164,7 @@ module xcheck_tb;
         end
     end
 
+    // verdict
     initial begin
         #(RUN_NS);
         if (!core_ended || !ring_ended || samples == 0) begin
