@@ -314,7 +314,7 @@ The 128-bit streams run north and south through the pin channels and past the ma
 Clock tree
 ----------
 
-``core_clk`` enters on the west edge near mid-height and passes its test mux beside the pin. The input buffer follows the mux, so that the mux drives only a short wire and the strong SLVT buffer the long one to the centre of the core, where the tree builder takes over. With the buffer ahead of the mux, the mux and a repeater on that wire took 77 ps at SS, and the insertion delay read 361.7 ps on full pass 9's tree with placement estimates. Behind it, the same tree reads 333.0 ps (probe-tree-mux-first in the run table). Each ``rx_lclkN`` has its buffer behind its mux in the same way. The tree uses LVT or SLVT clock buffers and routes on M5 and above. With RVT buffers the 277 um from the pin to the far corners would already take about 345 ps at SS, with no room under the 350 ps target.
+``core_clk`` enters on the west edge near mid-height and passes its test mux beside the pin. The input buffer follows the mux, so that the mux drives only a short wire and the strong SLVT buffer the long one to the centre of the core, where the tree builder takes over. With the buffer ahead of the mux, the mux and a repeater on that wire took 77 ps at SS, and the insertion delay read 361.7 ps on full pass 9's tree with placement estimates. Behind it, the same tree reads 333.0 ps (probe-tree-mux-first in the run table). Each ``rx_lclkN`` has its buffer behind its mux in the same way. The tree uses LVT or SLVT clock buffers and routes on M4 to M7. With RVT buffers the 277 um from the pin to the far corners would already take about 345 ps at SS, with no room under the 350 ps target.
 
 The four lane clusters hang on one balanced branch to hold the spread of ``tx_lclk0`` to ``tx_lclk3`` (see "Forwarded clock window"). Each lane's leaf buffer sits mid-lane and drives two branch buffers of 17 sinks each, and the clock gate is on the west branch. The clock leaves through the gate, an RVT BUFx4 in the inverter's place and a port buffer like the data's. The launch flop and inverter on the data side take 15.4 ps at SS and 7.5 ps at FF more than the gate, and the RVT buffer takes 15.0 and 7.3 ps more than an SLVT one, so the two sides track each other at both corners without a delay chain. Row L1 of the Design review lists what this arrangement still leaves open: the mixed threshold voltage, the east branch that the gate does not share, and the margin at SS. The clock gate also serves ``CONTROL`` bit 1, which stops the forwarded clocks while the lanes are idle.
 
