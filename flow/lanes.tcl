@@ -217,7 +217,7 @@ foreach lane {0 1 2 3} {
                 flow_error "lane $lane: [$buffer getName] is not fed by its clock gate"
             }
             set match [odb::dbInst_create $block [$db findMaster $clock_match_cell] clock_match_tx_lane$lane]
-            set net [odb::dbNet_create $block clock_match_tx_lane$lane]
+            set net [odb::dbNet_create $block clock_match_tx_lane${lane}_net]
             set gated [[$gate findITerm GCLK] getNet]
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $net
@@ -260,7 +260,7 @@ foreach lane {0 1 2 3} {
         if {![llength $loads]} continue
         set name scan_out_tx_lane${lane}_[lsearch $columns $column]
         set scan_buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] $name]
-        set scan_net [odb::dbNet_create $block $name]
+        set scan_net [odb::dbNet_create $block ${name}_net]
         [$scan_buffer findITerm A] connect $output
         [$scan_buffer findITerm Y] connect $scan_net
         foreach iterm $loads {
@@ -332,7 +332,7 @@ foreach lane {0 1 2 3} {
         set source [[lindex $loads 0] getNet]
         set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
         set buffer [odb::dbInst_create $block [$db findMaster $lane_input_buffer] lane_input_tx_lane${lane}_$count]
-        set output [odb::dbNet_create $block lane_input_tx_lane${lane}_$count]
+        set output [odb::dbNet_create $block lane_input_tx_lane${lane}_${count}_net]
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $output
         foreach iterm $loads {
