@@ -8,6 +8,23 @@ global_connect
 check_supplies
 check_placement -verbose
 
+# net names
+# A net that has an instance's name is renamed, because the SPEF reader takes its nodes (NAME:N)
+# for pins of that instance and leaves the net unannotated (STA-1652).
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        append new _
+    }
+    $net rename $new
+    incr renamed
+}
+puts "nets renamed: $renamed"
+
 # views
 save_stage 6_final
 write_def $build_dir/6_final.def
