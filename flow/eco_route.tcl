@@ -109,6 +109,7 @@ if {[dict size $touched] == 0} {
 }
 
 # neighbours of the touched cells
+# Frozen cells and nets (the transmit lane stacks) are left as routed, to keep the lane window.
 set changed [dict create]
 dict for {name _} $touched {
     foreach iterm [[$block findNet $name] getITerms] {
@@ -129,9 +130,10 @@ dict for {inst _} $changed {
             foreach other [dict get $bins $x,$y] {
                 set other_box [$other getBBox]
                 if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} continue
+                if {[$other isDoNotTouch]} continue
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
                         dict set touched [$net getName] 1
                         incr neighbours
                     }
@@ -144,7 +146,8 @@ puts "ECO: $neighbours neighbouring nets added"
 
 # incremental global route
 # Each touched net loses its wires and has one pin reconnected after the incremental route starts,
-# which is how the router learns of it.
+# which is how the router learns of it. A frozen lane cell or net is unfrozen for the reconnection
+# alone (ODB-0370).
 timed global_route -start_incremental -allow_congestion
 dict for {name _} $touched {
     set net [$block findNet $name]
@@ -153,8 +156,14 @@ dict for {name _} $touched {
     }
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
+        set inst [$iterm getInst]
+        set frozen [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $inst setDoNotTouch [lindex $frozen 0]
+        $net setDoNotTouch [lindex $frozen 1]
     }
 }
 puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
