@@ -1,9 +1,12 @@
 Full pass 10: the clock trees' input buffers behind their test muxes
 ======================================================================
 
-Full pass 10 runs the flow of commit e6ddda3 at 8 threads. Its stages up to placement have the
-same inputs as full pass 9's, so it starts from that pass's placed database (3_place, copied into
-its own build folder). The tree stage is the first that differs.
+Full pass 10 runs the flow of commit e6ddda3 at 8 threads through global routing. Its stages up
+to placement have the same inputs as full pass 9's, so it starts from that pass's placed database
+(3_place, copied into its own build folder). The tree stage is the first that differs. Detailed
+routing and extraction ran on the flow of a9181f5 to e740542, and the ECO route and the finish
+stage on flow/eco_route.tcl, flow/route_markers.tcl and flow/finish.tcl of commit 58d41a1 (the
+other flow files of that commit differ from e740542's in comments only).
 
 Cause and fix
 -------------
@@ -73,10 +76,76 @@ other than the macros' channels. On that database (runs/full-10_utilization.txt)
 runs/full-10_paths.txt has the worst paths and the congestion by layer, and
 runs/full-10_clock_estimates.txt holds the clock figures and the lane summaries at SS and FF.
 
-Not run in this session
------------------------
+Detailed route
+--------------
 
-The pass was stopped after global routing, in detailed routing, which takes three to four hours
-on this layout and could not end within the session. The first stop ended only the make recipe's
-wrapper, so the router ran on for 28 minutes beside full pass 9's route before it was ended too. Extraction, the ECO, the final database, the hand-off views and ``make signoff`` have
-not run on it.
+The first detailed route of this pass was stopped by hand after 28 minutes in the last session.
+It was started again from the saved global route with the iteration limit lowered from 64 to 40
+(commit a9181f5), stopped 11 minutes in for that change, and then ran to the end alone at 8
+threads:
+
+=========  ==========  =========  ==========
+Iteration  Violations  Iteration  Violations
+=========  ==========  =========  ==========
+0          77,543      8          124
+1          24,005      9          87
+2          23,422      10         17
+3          3,886       11, 12     16
+4          1,179       13 to 15   1
+5          594         16         0
+6          289
+7          194
+=========  ==========  =========  ==========
+
+The router stopped with no violation after iteration 16, in 2 h 36 min (9,377 s). It laid
+1,397,267 um of wire (M2 244,432, M3 436,053, M4 362,054, M5 168,697, M6 138,357, M7 47,671 um)
+and 2,038,268 vias.
+
+Unannotated lane nets
+---------------------
+
+``make clock-figures`` and ``make lane-report`` on the routed database stopped on the parasitic
+annotation report, which listed 144 partially annotated drivers::
+
+    [WARNING STA-1652] .../5_route.spef line 985381, pin scan_out_tx_lane2_22:34 not found.
+    Found 2195 unannotated drivers.
+    Found 144 partially unannotated drivers.
+
+The lane stage had given each net it creates the name of the buffer that drives it
+(``scan_out_tx_lane*``, ``lane_input_tx_lane*``, ``clock_match_tx_lane*``). OpenRCX writes a
+net's inner nodes as NAME:N, and the SPEF reader took those for pins of the same-named instance,
+so the 144 nets were read without parasitics. The other 2,195 drivers are the tree's dummy loads,
+which drive no net, and eight unused ``tlp_in_hdr`` inputs. The lane stage now names its nets
+apart (commit 1bd8e92), and the finish stage renames any net that carries an instance's name
+(commit 5b4a298). On a copy of this routed database the rename touched 144 nets, and a new
+extraction left no partially annotated driver. The ECO of this pass still read the first SPEF,
+so it timed those 144 lane nets without wires. The lane cells are frozen, and the ECO does not
+change them.
+
+ECO
+---
+
+The shift-mode session repaired hold from -16.1 to +10.0 ps. The functional session, on the
+extracted layout at SS:
+
+=============================  =========  ==========  ============  ============
+Step                           Setup      TNS         Slew misses   SLVT share
+=============================  =========  ==========  ============  ============
+before the ECO                 -194.9 ps  -12.19 ns   1,121         14.78%
+slew and load repair           -128.9 ps  -7.05 ns    2             14.73%
+threshold swaps (590 cells)    -9.5 ps    -0.02 ns    0             15.10%
+setup repair (10 resized)      +5.1 ps    0           0             15.09%
+hold repair (96 buffers)       +5.1 ps    0           0             15.09%
+=============================  =========  ==========  ============  ============
+
+Functional hold ends at +10.0 ps. Slew repair added 491 buffers on 419 nets. The global route had
+read -45.7 ps, so the fitted estimate was still 149 ps kinder than the extracted layout on the
+worst path. The sizing and swaps closed that gap. The ECO lists 1,257 functional and 188 shift
+nets to route again.
+
+The first ECO route stopped at once on ``[ERROR ODB-0370] Attempt to disconnect term A of
+dont_touch instance u_tx_lane0.u_valid_buffer``. A neighbour net of a new cell ran to a frozen
+lane cell, and the router learns of a net only through a pin reconnected after the incremental
+route starts. The neighbour search now leaves frozen cells and nets as routed, and a frozen cell
+or net is unfrozen only while its pin is reconnected (commit 58d41a1). The second try added
+44,340 neighbouring nets, 45,784 nets to route again in all.

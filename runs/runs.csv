@@ -81,3 +81,9 @@ full-10-utilization,e6ddda3,make cell-mix on full pass 10's 5_1_global_route and
 probe-eco-markers,c458c78,the ECO route's marker step run alone on full pass 10's 5_1_global_route with a one-marker report naming a net and a pin and a cell (1 thread): 63 nets added; the marker reader stopped with an error on each of five faulty reports (cut short; unknown source kind; extra line; inverted box; NaN),,,,,,
 ci-9,e740542,.ci/run with an empty HOME: passed in 39 min 9 s (the RTL checks then the flow one after the other) beside full pass 10's detailed route and the release candidate's synthesis at 8 threads each,,,,,,
 ci-10,012a5a1,.ci/run with an empty HOME: passed in 29 min 18 s with the RTL checks and the flow to the legalized placement side by side (make -j3) beside two flow runs at 8 threads,,,,,,
+full-10-route,a9181f5,5_route detailed route of full pass 10 from its saved global route at 8 threads alone (iteration limit 40): 77543 violations after iteration 0 then 24005 23422 3886 1179 594 289 194 124 87 17 16 16 1 1 1 and 0 after iteration 16; 2 h 36 min; wire 1397267 um; 2038268 vias,,,,,0,
+full-10-eco-shift,e740542,5_3_eco_shift of full pass 10 with the routed layout's SPEF (144 lane nets unannotated): hold -16.1 to +10.0 ps; 188 nets to route again,,,10.0,,,
+full-10-eco-func,e740542,5_3_eco_func of full pass 10 at SS with the routed layout's SPEF (144 lane nets unannotated): -194.9 ps and TNS -12186.2 ps before; slew repair (491 buffers) -128.9; 590 threshold swaps -9.5; setup repair +5.1; 96 hold buffers; slew 1121 to 0; SLVT 15.09%; 1257 nets to route again,5.1,0.0,10.0,,,
+full-10-eco-route-1,e740542,5_3_eco first ECO route of full pass 10: stopped on ODB-0370 when reconnecting a pin of the frozen u_tx_lane0.u_valid_buffer (44391 neighbouring nets),,,,,,
+full-11a,08beaf1,release candidate make signoff from an empty build folder at 8 threads: stopped by hand in 4_2_lanes after 1 h 5 min since the comment-only style pass followed,,,,,,
+full-11b,7715329,release candidate make signoff from an empty build folder at 8 threads: stopped by hand in 4_3_hold_func after 1 h 38 min for the lane stage's net names (1bd8e92); synthesis to 4_1_tree kept and the run started again from 4_2_lanes,,,,,,
