@@ -148,4 +148,36 @@ dont_touch instance u_tx_lane0.u_valid_buffer``. A neighbour net of a new cell r
 lane cell, and the router learns of a net only through a pin reconnected after the incremental
 route starts. The neighbour search now leaves frozen cells and nets as routed, and a frozen cell
 or net is unfrozen only while its pin is reconnected (commit 58d41a1). The second try added
-44,340 neighbouring nets, 45,784 nets to route again in all.
+44,340 neighbouring nets, 45,784 nets to route again in all. Its detailed route left 55,716
+violations after iteration 0 and 7,947 after iteration 1, and stopped in iteration 2 on::
+
+    [ERROR DRT-1231] Pin u_order.u_posted.fields\[0\]\[1\]$_DFFE_PP_/SI does not have access point
+
+That is the fifth partial reroute on this block to stop on a pin without access. Four on full
+pass 4's layout took the touched nets alone, then with the blocked pins' nets, then with every
+scan-enable net, and this one took every net within a micron of a changed cell. Each time the pin
+belongs to an untouched flop whose net is routed again among wires that stay fixed. The make
+recipe then started the second attempt, which destroys the wires of all 111,863 routed signal
+nets and routes the whole block from the guides. It was still running when these records were
+landed, so the final database, the extracted clock figures, the lane report and ``make signoff``
+have not run on this pass.
+
+Next for the ECO route: a partial reroute has now failed on five tries, and each costs about 45
+minutes before it stops. The whole-block route takes about as long as the first detailed route.
+The larger gain is upstream. The global-route parasitics read -45.7 ps where the extraction read
+-194.9 ps, so the repair after global routing works on a picture some 150 ps too kind. Fitting
+the global-route layer RC to this extraction, as the placement estimate was fitted to full pass
+4's, would let that repair do the sizing, and leave the routed ECO to threshold swaps, which need
+no new routing.
+
+Release candidate
+-----------------
+
+Full pass 11 runs ``make signoff`` at 8 threads in an empty build folder: synthesis to the tree
+(4_1_tree) on commit 7715329, and the lane stage on from commit 1bd8e92 after a restart for the
+lane nets' names. Its synthesized netlist is identical to full passes 9 and 10 (same checksum),
+and every figure of its logs through global routing equals full pass 10's: -17.8 ps, TNS
+-216.7 ps and 5,980 hold buffers after the tree, 1,485 shift hold buffers, and -45.7 ps, TNS
+-230.4 ps and hold +14.9 ps at global route. Its global route took 19 min 40 s. The run was
+stopped when its detailed route began, since that could not end within the session, and it
+restarts from its saved global route.

@@ -4,7 +4,7 @@
 
 <img src="runs/route.png" alt="tte routed, full pass 4" width="420">
 
-**The block is not signed off.** The last `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst). The closure flow has since been taken through detailed routing in full pass 9 (flow of 8605a8c, ECO files of dc3c762), whose router was still clearing its last two violations when these records were landed (runs/full-9.rst). Full pass 10 (flow of e6ddda3) adds the clock-tree change and stops after global routing (runs/full-10.rst). Neither has reached extraction, the ECO or sign-off, so the layout figures in the table are still full pass 4's unless a row names a later pass. Release 1.0 waits for a signed-off pass. CI passed last on 16e53fc (41 min 34 s beside two flow runs), whose successors change records only.
+**The block is not signed off.** The last completed `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst), and the table below gives its figures unless a row names a later pass. Full pass 10 is the first pass of the closure flow through detailed routing and the routed ECO: no routing violation after 16 router iterations, and on its extracted layout the ECO took setup at SS from -194.9 to +5.1 ps with no slew or load miss (runs/full-10.rst). Its ECO route stopped on a pin without access (DRT-1231) and was routing the whole block again when these records were landed, so no final database or sign-off exists for it. The release candidate, full pass 11, was rebuilt from an empty build folder through global routing (flow of commit 1bd8e92) and matches full pass 10 there figure for figure. Release 1.0 waits for a sign-off run. CI passed last on 012a5a1 (29 min 18 s beside two flow runs); later commits change the flow's comments, the lane stage's net names, the ECO route, the finish stage and the records.
 
 ## Targets and results
 
@@ -57,9 +57,9 @@ It runs `signoff run signoff/tte.toml --only lock,design,bench,mutants,coverage`
 | `floorplan`, `pdn` | outline, macros, pins, taps, the tag region for global placement, power grid |
 | `legalize`, `place` | scan flops, global placement seeded by the tag region and placed again without it, scan chains, port and clock-input buffers, setup repair |
 | `cts` | clock trees with each input buffer moved behind its test mux, the transmit lane stacks, slew, load, setup and hold repair in functional mode, receive shift-clock delay and hold repair in shift mode |
-| `route` | resistance-aware global route with functional hold repair (5_1_global_route), then detailed route from its guides |
-| `eco` | extraction, shift-mode hold repair, functional slew and load repair, threshold swaps, then setup and hold repair against the extracted parasitics; if any cell was sized, added or moved, global routing of the touched nets and a detailed route of those nets and their neighbours' nets, or of the whole block if that stops on a pin without access (flow/eco.tcl, flow/eco_route.tcl) |
-| `finish` | fill, GDS, extraction |
+| `route` | resistance-aware global route with functional hold repair (5_1_global_route), then detailed route from its guides, stopped after iteration 40 |
+| `eco` | extraction, shift-mode hold repair, functional slew and load repair, threshold swaps, then setup and hold repair against the extracted parasitics; then global routing of the touched nets and a detailed route of those nets, their neighbours' nets and the nets at any marker the router left, or of the whole block if that stops on a pin without access (flow/eco.tcl, flow/eco_route.tcl) |
+| `finish` | fill, net names apart from instance names, GDS, extraction |
 | `handoff` | GDS, LEF (checked by `make lef-check`), netlist, SPEF, the SDC of both modes, and late and early Liberty models at SS and FF, in build/tte/handoff |
 
 The project's own checks cover what `signoff` does not measure. Each fails on a miss and on anything it cannot read, and each has a target that runs it on a faulty input from tests/cases/ and expects it to fail (`make test-NAME`).
@@ -88,17 +88,17 @@ Open, each with its figure and reason in signoff/pending:
 
 | Class | Full pass 4, extracted | Closure flow, latest (estimates unless said) | Fix in the flow |
 |---|---|---|---|
-| Setup, core_clk, SS | -137.8 ps, 254 endpoints | -17.8 ps after the tree and -45.7 ps at global route (full pass 10), 11 endpoints, all in the tag logic; -57.0 ps at global route in full pass 9 | fitted placement estimate, tag region with a second placement, sizing and buffering ECO after threshold swaps |
-| Slew / load | 3,675 / 9 pins | 0 / 0 after the tree; 443 slew misses at global route (full pass 10) | lane scan-enable buffers, repair after the tree, again in the ECO |
-| TX lane window | -19.0 ps hold, -18.4 ps setup at SS | +1.1 to +2.0 ps at SS after the tree (full passes 9 and 10) | one launch structure per bit (review row L1 open) |
-| core_clk insertion | 354.2 ps | 328.4 ps after the tree (full pass 10; 357.0 in full pass 9) | input buffer behind the test mux (e6ddda3) |
-| rx_lclk insertion | 160.4 ps on rx_lclk1 | 169.8 ps on rx_lclk0 after the tree (full pass 10); the other lanes 118.3 to 141.4 ps | the same; the FIFO write side of lane 0 lies 110 um from its pin, and three placements that kept it there failed (pending) |
-| Shift output hold, FF | -7.9 ps on scan_out[15] | not measured | shift-mode repair in the ECO |
+| Setup, core_clk, SS | -137.8 ps, 254 endpoints | +5.1 ps after the routed ECO, before its route (full pass 10; -194.9 ps on its extracted layout before the ECO and -45.7 ps at global route) | fitted placement estimate, tag region with a second placement, slew repair, threshold swaps and sizing in the routed ECO |
+| Slew / load | 3,675 / 9 pins | 0 / 0 after the routed ECO (full pass 10; 1,121 slew misses before it) | lane scan-enable buffers, repair after the tree and again in the ECO |
+| TX lane window | -19.0 ps hold, -18.4 ps setup at SS | +1.1 to +2.0 ps at SS after the tree (estimates, full passes 9 and 10); not yet measured on an extracted layout | one launch structure per bit (review row L1 open) |
+| core_clk insertion | 354.2 ps | 328.4 ps after the tree (estimate, full pass 10; 357.0 in full pass 9) | input buffer behind the test mux (e6ddda3) |
+| rx_lclk insertion | 160.4 ps on rx_lclk1 | 169.8 ps on rx_lclk0 after the tree (estimate, full pass 10); the other lanes 118.3 to 141.4 ps | the same; the FIFO write side of lane 0 lies 110 um from its pin, and three placements that kept it there failed (pending) |
+| Shift output hold, FF | -7.9 ps on scan_out[15] | shift hold +10.0 ps at SS after the routed ECO (full pass 10); FF not yet measured | shift-mode repair in the ECO |
 | Antennas | not applicable (no rules in the kit's LEF) | the same | none possible |
 
-The ECO stage tries threshold swaps first and routes again only when it also sized or buffered (commit dc3c762). Its route first takes the touched nets and their neighbours' nets, and the whole block only if that stops on a pin without access (commit 4cde3c7). Detailed routing of this layout takes three to four hours at 8 threads, most of it in the first three iterations and in a tail of two violations, so a pass from synthesis to sign-off does not yet fit in one working session. runs/full-9.rst and runs/full-10.rst give the stage figures and what limits each open class.
+Detailed routing of full pass 10 took 2 h 36 min at 8 threads. The ECO route's partial reroute has now stopped on DRT-1231 five times (four on full pass 4, once on full pass 10 after 45 minutes), each on an untouched flop's pin among wires that stay fixed, and the whole-block reroute takes as long as the first detailed route. A pass from synthesis to sign-off therefore takes about ten hours and spans two working sessions. The global-route parasitics read 150 ps kinder than the extraction on full pass 10, which leaves the sizing to the routed ECO; fitting them is the next step (runs/full-10.rst). The lane stage used to give its nets the names of their buffers, which left 144 lane nets without parasitics in the SPEF reader (STA-1652); since commit 1bd8e92 it names them apart, and the finish stage renames any such net.
 
-Records: runs/runs.csv lists every run and probe. runs/full-10.rst is the latest record, for the clock-tree change, with its global-route picture (runs/full-10_grt.png), worst paths and congestion (runs/full-10_paths.txt), utilization (runs/full-10_utilization.txt) and clock estimates (runs/full-10_clock_estimates.txt), all from flow commit e6ddda3. runs/full-9.rst covers the closure flow through detailed routing, with its global-route picture (runs/full-9_grt.png) and excerpts of slack, routing, utilization and clock estimates (runs/full-9_*.txt). runs/full-7.rst covers full passes 7 and 8 and the tag region's wall (runs/full-7_congestion.txt, runs/full-8_paths.txt, runs/full-7_cts.png, runs/full-8_place.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of the layout figures in the table (flow commit 3f352f2).
+Records: runs/runs.csv lists every run and probe. runs/full-10.rst is the latest record, for the clock-tree change, detailed routing, the routed ECO and the release candidate, with its routed picture (runs/full-10_route.png), global-route picture (runs/full-10_grt.png), worst paths and congestion (runs/full-10_paths.txt), utilization (runs/full-10_utilization.txt) and clock estimates (runs/full-10_clock_estimates.txt), all from flow commit e6ddda3. runs/full-9.rst covers the closure flow through detailed routing, with its global-route picture (runs/full-9_grt.png) and excerpts of slack, routing, utilization and clock estimates (runs/full-9_*.txt). runs/full-7.rst covers full passes 7 and 8 and the tag region's wall (runs/full-7_congestion.txt, runs/full-8_paths.txt, runs/full-7_cts.png, runs/full-8_place.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of the layout figures in the table (flow commit 3f352f2).
 
 Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
 
