@@ -168,7 +168,11 @@ The larger gain is upstream. The global-route parasitics read -45.7 ps where the
 -194.9 ps, so the repair after global routing works on a picture some 150 ps too kind. Fitting
 the global-route layer RC to this extraction, as the placement estimate was fitted to full pass
 4's, would let that repair do the sizing, and leave the routed ECO to threshold swaps, which need
-no new routing.
+no new routing. A first fit on 4,355 nets of this layout (scripts/layer_rc_fit.py,
+runs/full-10_layer_rc.txt) reads 7 to 32% more capacitance per um than the kit's layer values
+that the global-route estimate uses (M2 0.197 against 0.185 fF/um, M6 0.233 against 0.176), and
+12 to 32% less resistance on M2 to M4. The capacitance fits to within 9.9% per net on average
+and the resistance to within 1.4%. The flow does not use these values yet.
 
 Release candidate
 -----------------

@@ -78,7 +78,7 @@ The project's own checks cover what `signoff` does not measure. Each fails on a 
 
 Other targets: `make model` (Murphi models, needs the Debian package rumur), `make bench`, `make coverage`, `make picture`.
 
-Tools the project needs: `signoff` (the project's sign-off, installed in /opt/signoff), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only a `signoff run` that ends in SIGNOFF PASS signs the block off.
+Tools the project needs: `signoff` (the project's sign-off, installed in /opt/signoff), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 (NumPy for scripts/layer_rc_fit.py, outside CI), and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only a `signoff run` that ends in SIGNOFF PASS signs the block off.
 
 ## Closed and open
 
