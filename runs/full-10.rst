@@ -138,7 +138,9 @@ setup repair (10 resized)      +5.1 ps    0           0             15.09%
 hold repair (96 buffers)       +5.1 ps    0           0             15.09%
 =============================  =========  ==========  ============  ============
 
-Functional hold ends at +10.0 ps. Slew repair added 491 buffers on 419 nets. The global route had
+On the worst path (runs/full-10_paths.txt) the extraction reads the OR3x1 and AOI22x1 loads at
+18.2 and 20.1 fF against 13.9 and 14.3 fF at global route, which adds 24.6 and 48.7 ps to them
+and 25.6 ps to the AND5x1 behind, and the launch clock arrives 18.3 ps later. Functional hold ends at +10.0 ps. Slew repair added 491 buffers on 419 nets. The global route had
 read -45.7 ps, so the fitted estimate was still 149 ps kinder than the extracted layout on the
 worst path. The sizing and swaps closed that gap. The ECO lists 1,257 functional and 188 shift
 nets to route again.
