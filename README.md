@@ -4,7 +4,7 @@
 
 <img src="runs/route.png" alt="tte routed, full pass 4" width="420">
 
-**The block is not signed off.** The last completed `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst), and the table below gives its figures unless a row names a later pass. Full pass 10 is the first pass of the closure flow through detailed routing and the routed ECO: no routing violation after 16 router iterations, and on its extracted layout the ECO took setup at SS from -194.9 to +5.1 ps with no slew or load miss (runs/full-10.rst). Its ECO route stopped on a pin without access (DRT-1231) and was routing the whole block again when these records were landed, so no final database or sign-off exists for it. The release candidate, full pass 11, was rebuilt from an empty build folder through global routing (flow of commit 1bd8e92) and matches full pass 10 there figure for figure. Release 1.0 waits for a sign-off run. CI passed last on 012a5a1 (29 min 18 s beside two flow runs); later commits change the flow's comments, the lane stage's net names, the ECO route, the finish stage and the records.
+**The block is not signed off.** The last completed `make signoff` ran on full pass 4 (flow of commit 3f352f2, RTL frozen at 6dc18bb) and ended in SIGNOFF FAIL, with slack and electrical failing (runs/full-4.rst), and the table below gives its figures unless a row names a later pass. Full pass 10 is the first pass of the closure flow through detailed routing and the routed ECO: no routing violation after 16 router iterations, and on its extracted layout the ECO took setup at SS from -194.9 to +5.1 ps with no slew or load miss (runs/full-10.rst). Its ECO route stopped on a pin without access (DRT-1231) and was routing the whole block again when these records were landed, so no final database or sign-off exists for it. The release candidate, full pass 11, was rebuilt from an empty build folder through global routing (flow of commit 1bd8e92) and matches full pass 10 there figure for figure. Release 1.0 waits for a sign-off run. CI passed last on dc543f9 (29 min 32 s beside a flow run); later commits add records and scripts/layer_rc_fit.py, which CI does not run.
 
 ## Targets and results
 
