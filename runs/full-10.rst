@@ -160,8 +160,8 @@ pass 4's layout took the touched nets alone, then with the blocked pins' nets, t
 scan-enable net, and this one took every net within a micron of a changed cell. Each time the pin
 belongs to an untouched flop whose net is routed again among wires that stay fixed. The make
 recipe then started the second attempt, which destroys the wires of all 111,863 routed signal
-nets and routes the whole block from the guides. It was still running when these records were
-landed, so the final database, the extracted clock figures, the lane report and ``make signoff``
+nets and routes the whole block from the guides. It read 71,868 violations after its iteration 0
+and was still running when these records were landed, so the final database, the extracted clock figures, the lane report and ``make signoff``
 have not run on this pass.
 
 Next for the ECO route: a partial reroute has now failed on five tries, and each costs about 45

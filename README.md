@@ -84,7 +84,7 @@ Tools the project needs: `signoff` (the project's sign-off, installed in /opt/si
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models (`make model`), the RTL (frozen at 6dc18bb), the testbench with its reference model, coverage and mutants, the constraints of both modes, the flow to the GDS, and the hand-off views with their checks. On full pass 4, sign-off's bench, coverage, mutants, equiv, gatesim, lvs, crossings, power, ir, routing and sdc checks pass, and drc and clocks found no miss but failed on two pending rows of full pass 3 that matched nothing, since removed.
 
-Open, each with its figure and reason in signoff/pending:
+Open, each with its figure and reason in signoff/pending. The latest column comes from full pass 10: flow of commit e6ddda3 through the tree and global routing, detailed routing and the ECO on the flow of a9181f5 to e740542 (runs/full-10.rst).
 
 | Class | Full pass 4, extracted | Closure flow, latest (estimates unless said) | Fix in the flow |
 |---|---|---|---|
@@ -98,7 +98,7 @@ Open, each with its figure and reason in signoff/pending:
 
 Detailed routing of full pass 10 took 2 h 36 min at 8 threads. The ECO route's partial reroute has now stopped on DRT-1231 five times (four on full pass 4, once on full pass 10 after 45 minutes), each on an untouched flop's pin among wires that stay fixed, and the whole-block reroute takes as long as the first detailed route. A pass from synthesis to sign-off therefore takes about ten hours and spans two working sessions. The global-route parasitics read 150 ps kinder than the extraction on full pass 10, which leaves the sizing to the routed ECO; fitting them is the next step (runs/full-10.rst). The lane stage used to give its nets the names of their buffers, which left 144 lane nets without parasitics in the SPEF reader (STA-1652); since commit 1bd8e92 it names them apart, and the finish stage renames any such net.
 
-Records: runs/runs.csv lists every run and probe. runs/full-10.rst is the latest record, for the clock-tree change, detailed routing, the routed ECO and the release candidate, with its routed picture (runs/full-10_route.png), global-route picture (runs/full-10_grt.png), worst paths and congestion (runs/full-10_paths.txt), utilization (runs/full-10_utilization.txt) and clock estimates (runs/full-10_clock_estimates.txt), all from flow commit e6ddda3. runs/full-9.rst covers the closure flow through detailed routing, with its global-route picture (runs/full-9_grt.png) and excerpts of slack, routing, utilization and clock estimates (runs/full-9_*.txt). runs/full-7.rst covers full passes 7 and 8 and the tag region's wall (runs/full-7_congestion.txt, runs/full-8_paths.txt, runs/full-7_cts.png, runs/full-8_place.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of the layout figures in the table (flow commit 3f352f2).
+Records: runs/runs.csv lists every run and probe. runs/full-10.rst is the latest record, for the clock-tree change, detailed routing, the routed ECO and the release candidate, with its global-route picture (runs/full-10_grt.png), worst paths and congestion at global route (runs/full-10_paths.txt), utilization (runs/full-10_utilization.txt) and clock estimates after the tree (runs/full-10_clock_estimates.txt) from flow commit e6ddda3, and its detailed-route picture (runs/full-10_route.png), the worst path on the extracted layout before the ECO (end of runs/full-10_paths.txt) and the per-layer RC fit (runs/full-10_layer_rc.txt) from the routed database of commit a9181f5. runs/full-9.rst covers the closure flow through detailed routing, with its global-route picture (runs/full-9_grt.png) and excerpts of slack, routing, utilization and clock estimates (runs/full-9_*.txt). runs/full-7.rst covers full passes 7 and 8 and the tag region's wall (runs/full-7_congestion.txt, runs/full-8_paths.txt, runs/full-7_cts.png, runs/full-8_place.png). runs/full-4.rst is the last sign-off run, with its excerpts (runs/full-4_*.txt), runs/route.png and runs/signoff.csv, and is the source of the layout figures in the table (flow commit 3f352f2).
 
 Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
 
