@@ -11,6 +11,8 @@ export TMPDIR := /tmp
 OPENROAD ?= openroad
 YOSYS ?= yosys
 export THREADS ?= 8
+# Detailed routing has a pinned count of its own, since it is most of a pass and runs alone.
+ROUTE_THREADS ?= 12
 B := $(TTE_BUILD)
 LOGS := $(B)/logs
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TTE_DESIGN) 2>/dev/null)
@@ -80,7 +82,7 @@ $(B)/5_1_global_route.odb: flow/route.tcl $(FLOW) $(SDC) constraints/tte_func.sd
 	$(call run_stage,5_1_global_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl)
 
 $(B)/5_route.odb: flow/detail_route.tcl $(FLOW) $(B)/5_1_global_route.odb
-	$(call run_stage,5_route,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/detail_route.tcl)
+	$(call run_stage,5_route,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl)
 
 # extraction and timing ECO
 $(B)/5_route.spef: flow/extract.tcl $(FLOW) $(B)/5_route.odb
@@ -96,17 +98,24 @@ $(B)/5_3_eco_func.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)
 
 # ECO route
 # The touched nets are routed again only if the ECO did more than swap threshold flavors. Exit
-# code 3 means that an attempt stopped on a pin without access points, and the second attempt
-# then routes the whole block.
+# code 3 means that an attempt stopped on a pin without access points (DRT-1231). That pin is
+# added to the blocked list, whose cells' nets the next attempt also routes again, and the last
+# attempt routes the whole block.
+ECO_ROUTE_ATTEMPTS := 1 2 3
 $(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(B)/5_3_eco_func.odb $(B)/5_route.odb
 	@mkdir -p $(LOGS)
 	@echo "== 5_3_eco"
-	@for attempt in 1 2; do \
-		status=0; ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_route.tcl \
+	@rm -f $(B)/5_3_eco_blocked_pins.txt; touch $(B)/5_3_eco_blocked_pins.txt
+	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+		status=0; ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LAST=$(lastword $(ECO_ROUTE_ATTEMPTS)) THREADS=$(ROUTE_THREADS) \
+			$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco_route.tcl \
 			> $(LOGS)/5_3_eco_$$attempt.log 2>&1 || status=$$?; \
-		grep -E "^(ECO|router violations)" $(LOGS)/5_3_eco_$$attempt.log; \
+		grep -E "^(ECO|router violations|\[ERROR DRT-1231\])" $(LOGS)/5_3_eco_$$attempt.log; \
 		if [ $$status -eq 0 ]; then exit 0; fi; \
 		if [ $$status -ne 3 ]; then tail -n 40 $(LOGS)/5_3_eco_$$attempt.log; exit 1; fi; \
+		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $(LOGS)/5_3_eco_$$attempt.log); \
+		if [ -z "$$pins" ]; then echo "5_3_eco: exit 3 without a DRT-1231 line"; exit 1; fi; \
+		printf "%s\n" "$$pins" >> $(B)/5_3_eco_blocked_pins.txt; \
 	done; echo "5_3_eco: no attempt routed the block"; exit 1
 
 # GDS

@@ -15,11 +15,12 @@ foreach list [list $build_dir/5_3_eco_shift_nets.txt $build_dir/5_3_eco_func_net
     close $channel
 }
 
-# neighbour search
-# The first attempt also reroutes every net of a cell within a micron of a touched cell, and the
-# second reroutes the whole block from the guides. Rerouting the touched nets alone stopped with
-# DRT-1231 on untouched pins beside new routes, which the router had ripped up and could not reach.
+# attempts
+# The first attempt reroutes the touched nets and the nets at the router's markers. A later one
+# also reroutes every net of a cell within a micron of a pin that stopped an earlier attempt
+# (DRT-1231, listed by make), and the last reroutes the whole block from the guides.
 set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+set last_attempt [expr {[info exists ::env(ECO_ROUTE_LAST)] ? $::env(ECO_ROUTE_LAST) : 1}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo $dbu
 # cells by 5 um bin
@@ -108,41 +109,44 @@ if {[dict size $touched] == 0} {
     exit
 }
 
-# neighbours of the touched cells
-# Frozen cells and nets (the transmit lane stacks) are left as routed, to keep the lane window.
-set changed [dict create]
-dict for {name _} $touched {
-    foreach iterm [[$block findNet $name] getITerms] {
-        dict set changed [$iterm getInst] 1
-    }
-}
-set neighbours 0
-dict for {inst _} $changed {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $halo}]
-    set y1 [expr {[$box yMin] - $halo}]
-    set x2 [expr {[$box xMax] + $halo}]
-    set y2 [expr {[$box yMax] + $halo}]
-    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
-        for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
-            if {![dict exists $bins $x,$y]} continue
-            foreach other [dict get $bins $x,$y] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} continue
-                if {[$other isDoNotTouch]} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
-                        dict set touched [$net getName] 1
-                        incr neighbours
+# cells at blocked pins
+set blocked_list $build_dir/5_3_eco_blocked_pins.txt
+set blocked_nets 0
+if {$attempt > 1} {
+    if {![file exists $blocked_list]} { flow_error "no blocked pin list $blocked_list" }
+    set channel [open $blocked_list]
+    set blocked [split [string trim [read $channel]] \n]
+    close $channel
+    if {[llength $blocked] == 0} { flow_error "attempt $attempt without a blocked pin" }
+    foreach name $blocked {
+        set split [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { flow_error "blocked pin $name is not in the block" }
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $halo}]
+        set y1 [expr {[$box yMin] - $halo}]
+        set x2 [expr {[$box xMax] + $halo}]
+        set y2 [expr {[$box yMax] + $halo}]
+        for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+            for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+                if {![dict exists $bins $x,$y]} continue
+                foreach other [dict get $bins $x,$y] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} continue
+                    if {[$other isDoNotTouch]} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
+                            dict set touched [$net getName] 1
+                            incr blocked_nets
+                        }
                     }
                 }
             }
         }
     }
+    puts "ECO: [llength $blocked] blocked pins, $blocked_nets nets at them added"
 }
-puts "ECO: $neighbours neighbouring nets added"
 
 # incremental global route
 # Each touched net loses its wires and has one pin reconnected after the incremental route starts,
@@ -169,8 +173,8 @@ dict for {name _} $touched {
 puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
 timed global_route -end_incremental -allow_congestion
 
-# whole block, second attempt
-if {$attempt > 1} {
+# whole block, last attempt
+if {$attempt > 1 && $attempt == $last_attempt} {
     set destroyed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -182,10 +186,10 @@ if {$attempt > 1} {
 }
 
 # detailed route
-# A DRT-1231 stop on the first attempt exits with code 3, and make then runs the second attempt.
+# A DRT-1231 stop before the last attempt exits with code 3, and make then runs the next attempt.
 if {[catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
-    if {$message eq "DRT-1231" && $attempt == 1} {
-        puts "ECO: a pin lost its access points, the next attempt routes the whole block"
+    if {$message eq "DRT-1231" && $attempt < $last_attempt} {
+        puts "ECO: a pin has no access point, attempt [expr {$attempt + 1}] follows"
         exit 3
     }
     flow_error "detailed routing stopped: $message"
