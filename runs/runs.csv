@@ -91,3 +91,4 @@ full-10-eco-route-2,58d41a1,5_3_eco second ECO route of full pass 10 (attempt 1 
 full-11-grt,1bd8e92,release candidate full pass 11 from an empty build folder at 8 threads (synthesis to 4_1_tree on 7715329): 1_synth.v identical to full passes 9 and 10; after the tree -17.8 ps and TNS -216.7 ps; global route in 19 min 40 s at -45.7 ps and TNS -230.4 ps and hold +14.9 ps as in full pass 10; stopped at the start of detailed routing,-45.7,-230.4,14.9,0,,
 probe-layer-rc,dc543f9,scripts/layer_rc_fit.py on full pass 10's routed DEF and SPEF (4355 nets; one in 20): capacitance per um 7 to 32% above the kit's layer values on M2 to M7 (mean error 9.9% per net) and resistance 12 to 32% below on M2 to M4 (1.4%); via 16.9 ohm; not yet in the flow,,,,,,
 ci-11,dc543f9,.ci/run with an empty HOME: passed in 29 min 32 s beside full pass 10's whole-block ECO route at 8 threads and a 4-thread timing session,,,,,,
+ci-12,62ce8d4,.ci/run with an empty HOME on 7 cores (taskset) beside the release candidate's placement at 8 threads: passed in 16 min 44 s,,,,,,
