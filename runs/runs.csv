@@ -92,3 +92,13 @@ full-11-grt,1bd8e92,release candidate full pass 11 from an empty build folder at
 probe-layer-rc,dc543f9,scripts/layer_rc_fit.py on full pass 10's routed DEF and SPEF (4355 nets; one in 20): capacitance per um 7 to 32% above the kit's layer values on M2 to M7 (mean error 9.9% per net) and resistance 12 to 32% below on M2 to M4 (1.4%); via 16.9 ohm; not yet in the flow,,,,,,
 ci-11,dc543f9,.ci/run with an empty HOME: passed in 29 min 32 s beside full pass 10's whole-block ECO route at 8 threads and a 4-thread timing session,,,,,,
 ci-12,62ce8d4,.ci/run with an empty HOME on 7 cores (taskset) beside the release candidate's placement at 8 threads: passed in 16 min 44 s,,,,,,
+full-12-grt,3215c37,release candidate full pass 12 make signoff from an empty build folder at 8 threads (synthesis to 5_1_global_route on 6a95069; the later commits change no file of those stages): synthesis 138388 cells; after the tree -17.8 ps and TNS -216.7 ps with 5983 functional and 1485 shift hold buffers; global route without overflow (1693537 um) at -60.4 ps and TNS -289.5 ps and hold +13.8 ps after 863 hold buffers; 157396 cells; 1 h 35 min from the start of synthesis to the saved global route,-60.4,-289.5,13.8,0,,
+probe-layer-rc-grt,3215c37,scripts/layer_rc_probe.tcl on full pass 12's 5_1_global_route at 3 threads (global routes rebuilt with the flow's settings): kit layer RC -56.3 ps and TNS -273.2 ps and 398 slew misses; the fit of runs/full-10_layer_rc.txt on the same routes -147.5 ps and TNS -3189.5 ps and 779 slew misses; worst endpoint u_tags.expired_seen[0] in both (runs/full-12_layer_rc_probe.txt),-147.5,-3189.5,2.8,,,
+full-12-route,3215c37,5_route detailed route of full pass 12 at 12 threads (ROUTE_THREADS): 78428 violations after iteration 0 then 24677 24252 3673 1348 710 366 273 206 121 38 27 27 1 1 1 and 0 after iteration 16; 61 min 15 s; wire 1396664 um; 2048043 vias,,,,,0,
+full-12-eco-shift,3215c37,5_3_eco_shift of full pass 12 on its extracted layout: hold -18.9 to +10.1 ps; 238 nets to route again,,,10.1,,,
+full-12-eco-func,3215c37,5_3_eco_func of full pass 12 at SS on its extracted layout: -209.3 ps and TNS -17549.6 ps and 1245 slew misses before; slew and load repair (514 buffers on 433 nets and 42 resized) -136.0; 560 threshold swaps -22.2; setup repair (10 sized up and 12 swaps) +5.0; hold +10.0; slew and load 0; SLVT 15.06%; 1345 nets to route again,5.0,0.0,10.0,,,
+full-12-eco-route-1,3215c37,5_3_eco attempt 1 of full pass 12 (1581 touched nets at 12 threads): stopped on DRT-1231 at u_ingress.piece_fields[25]/SE after about 5 min,,,,,,
+full-12-eco-route-2,3215c37,5_3_eco attempt 2 of full pass 12 (1658 nets with the 77 around the blocked pin): stopped on DRT-1231 at u_tags.g_tag[12].u_entry.missing[1]/SE after about 4 min; attempt 3 routes the whole block,,,,,,
+probe-layer-rc-repair,3215c37,scripts/layer_rc_probe.tcl with PROBE_REPAIR=1 on full pass 12's 5_1_global_route at 3 threads: on the fitted layer RC slew and load repair (14 min) took 779 slew misses to 0 and -147.5 to -111.8 ps; threshold swaps (2 min) took it to -5.0 ps; after detailed placement and the incremental route it read -495.9 ps and TNS -94493 ps with 478 slew misses: a reset buffer that slew repair added drives 132 fF (not yet read further),-495.9,-94493.1,,,,
+full-12-eco-route-3,3215c37,5_3_eco attempt 3 of full pass 12 (wires of all 155970 routed signal nets destroyed and the block routed from the guides at 12 threads): 72528 violations after iteration 0 then 19660 18649 1821 339 114 87 26 14 14 5 3 3 and 0 after iteration 13; 43 min; wire 1356922 um; 2008529 vias,,,,,0,
+full-12-finish,3215c37,6_finish of full pass 12: fill and GDS and extraction in 2 min; no net renamed,,,,,,

@@ -58,3 +58,18 @@ foreach cut {V1 V2 V3 V4 V5 V6} {
 }
 estimate_parasitics -global_routing
 report_probe "fitted layer RC"
+
+# optional repair on the fitted estimate (PROBE_REPAIR=1), as global routing could run it
+if {[info exists ::env(PROBE_REPAIR)] && $::env(PROBE_REPAIR)} {
+    global_route -start_incremental -allow_congestion
+    timed repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    report_probe "fitted layer RC, after slew and load repair"
+    timed repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns 100 \
+        -max_utilization $place_max_utilization -max_iterations $eco_max_iterations
+    report_probe "fitted layer RC, after threshold swaps"
+    timed detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    report_probe "fitted layer RC, after the incremental route"
+    puts [format "SLVT cells %d" [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] *_SL]]]
+}
