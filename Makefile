@@ -40,7 +40,7 @@ place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_route.odb
 finish: $(B)/6_final.gds
-eco: $(B)/5_3_eco.odb
+eco: $(B)/5_4_swap.odb
 
 # synthesis to routing
 $(B)/1_synth.v: flow/synth.tcl flow/settings.tcl $(TTE_DESIGN) $(RTL)
@@ -118,8 +118,16 @@ $(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(B)/5_3_eco
 		printf "%s\n" "$$pins" >> $(B)/5_3_eco_blocked_pins.txt; \
 	done; echo "5_3_eco: no attempt routed the block"; exit 1
 
+# threshold swaps against the rerouted block's own extraction
+$(B)/5_3_eco.spef: flow/extract.tcl $(FLOW) $(B)/5_3_eco.odb
+	$(call run_stage,5_4_extract,env EXTRACT_STAGE=5_3_eco $(OPENROAD) -exit -no_init -threads $(THREADS) flow/extract.tcl)
+
+$(B)/5_4_swap.odb: flow/swap.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/5_3_eco.odb $(B)/5_3_eco.spef
+	$(call run_stage,5_4_swap,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/swap.tcl)
+	@grep -E "^(==|worst slack|tns|electrical|SLVT share|slew round)" $(LOGS)/5_4_swap.log
+
 # GDS
-$(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_3_eco.odb
+$(B)/6_final.odb $(B)/6_final.gds &: flow/finish.tcl $(FLOW) $(SDC) $(B)/5_4_swap.odb
 	$(call run_stage,6_finish,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/finish.tcl)
 
 # hand-off views and own checks, by topic

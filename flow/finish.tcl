@@ -1,6 +1,6 @@
 # Fill, final views and GDS of tte
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 5_3_eco
+load_stage 5_4_swap
 
 # fill
 filler_placement $fill_cells
