@@ -7,6 +7,8 @@ load_stage 5_3_eco
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/tte_func.sdc
 set_propagated_clock [all_clocks]
+# The resizer needs the wire RC even for swaps, and the SPEF then overrides the estimate.
+set_parasitics
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_3_eco.spef
 }
