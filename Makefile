@@ -97,11 +97,11 @@ $(B)/5_3_eco_func.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)
 	@grep -E "^(==|worst slack|tns|electrical|SLVT share|ECO)" $(LOGS)/5_3_eco_func.log
 
 # ECO route
-# The touched nets are routed again only if the ECO did more than swap threshold flavors. Exit
-# code 3 means that an attempt stopped on a pin without access points (DRT-1231). That pin is
-# added to the blocked list, whose cells' nets the next attempt also routes again, and the last
-# attempt routes the whole block.
-ECO_ROUTE_ATTEMPTS := 1 2 3
+# The block is routed again only if the ECO did more than swap threshold flavors. The last attempt
+# routes the whole block, and by default it is the only one. With ECO_ROUTE_ATTEMPTS="1 2 3",
+# exit code 3 means that a partial attempt stopped on a pin without access points (DRT-1231). That
+# pin is added to the blocked list, whose cells' nets the next attempt also routes again.
+ECO_ROUTE_ATTEMPTS ?= 1
 $(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(B)/5_3_eco_func.odb $(B)/5_route.odb
 	@mkdir -p $(LOGS)
 	@echo "== 5_3_eco"

@@ -16,9 +16,12 @@ foreach list [list $build_dir/5_3_eco_shift_nets.txt $build_dir/5_3_eco_func_net
 }
 
 # attempts
-# The first attempt reroutes the touched nets and the nets at the router's markers. A later one
-# also reroutes every net of a cell within a micron of a pin that stopped an earlier attempt
-# (DRT-1231, listed by make), and the last reroutes the whole block from the guides.
+# The last attempt routes the whole block again, globally and in detail, and make runs only that
+# one by default (ECO_ROUTE_ATTEMPTS). An earlier attempt reroutes the touched nets and the nets at
+# the router's markers, and after the first also every net of a cell within a micron of a pin that
+# stopped an earlier attempt (DRT-1231, listed by make). Every partial attempt on this block has
+# stopped on DRT-1231 (run record Full pass 12), and its incremental global route gives the ECO's
+# new nets no guides, which the check of unrouted nets below would stop on.
 set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
 set last_attempt [expr {[info exists ::env(ECO_ROUTE_LAST)] ? $::env(ECO_ROUTE_LAST) : 1}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -148,33 +151,37 @@ if {$attempt > 1} {
     puts "ECO: [llength $blocked] blocked pins, $blocked_nets nets at them added"
 }
 
-# incremental global route
-# Each touched net loses its wires and has one pin reconnected after the incremental route starts,
-# which is how the router learns of it. A frozen lane cell or net is unfrozen for the reconnection
-# alone (ODB-0370).
-timed global_route -start_incremental -allow_congestion
-dict for {name _} $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+set whole_block [expr {$attempt == $last_attempt}]
+if {!$whole_block} {
+    # incremental global route
+    # Each touched net loses its wires and has one pin reconnected after the incremental route
+    # starts, which is how the router learns of it. A frozen lane cell or net is unfrozen for the
+    # reconnection alone (ODB-0370).
+    timed global_route -start_incremental -allow_congestion
+    dict for {name _} $touched {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            set inst [$iterm getInst]
+            set frozen [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch [lindex $frozen 0]
+            $net setDoNotTouch [lindex $frozen 1]
+        }
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        set inst [$iterm getInst]
-        set frozen [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-        $inst setDoNotTouch 0
-        $net setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $inst setDoNotTouch [lindex $frozen 0]
-        $net setDoNotTouch [lindex $frozen 1]
-    }
-}
-puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
-timed global_route -end_incremental -allow_congestion
-
-# whole block, last attempt
-if {$attempt > 1 && $attempt == $last_attempt} {
+    puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
+    timed global_route -end_incremental -allow_congestion
+} else {
+    # whole block, last attempt
+    # Every wire is destroyed and the block is routed globally again with the flow's settings
+    # (flow/route.tcl). The incremental route made no guides for the ECO's new nets, and full pass
+    # 12 left 638 of them without wires.
     set destroyed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -182,7 +189,11 @@ if {$attempt > 1 && $attempt == $last_attempt} {
             incr destroyed
         }
     }
-    puts "ECO: wires of $destroyed nets destroyed"
+    puts "ECO: wires of $destroyed nets destroyed, attempt $attempt routes the whole block"
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+    timed global_route -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt -verbose \
+        -allow_congestion -congestion_iterations 50 -resistance_aware
 }
 
 # detailed route
@@ -193,6 +204,17 @@ if {[catch {detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -drout
         exit 3
     }
     flow_error "detailed routing stopped: $message"
+}
+# unrouted nets
+# The router counts no open, so every net with two or more pins must have wires.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted] > 0} {
+    flow_error "[llength $unrouted] nets without wires after the ECO route: [lrange $unrouted 0 9]"
 }
 set violations 0
 if {[file exists $build_dir/reports/5_3_eco_drc.rpt]} {
