@@ -111,5 +111,32 @@ would leave the routed ECO far less to do, but that step must be understood firs
 Sign-off
 --------
 
-``make signoff`` was still running when this record was first written.
+``signoff run`` (runs/full-12_signoff.txt, runs/signoff.csv recorded from it) ended in SIGNOFF
+FAIL: 23 checks passed, and routing, lvs, parasitics, slack and electrical failed.
+
+================  =================================================================================
+Check             Failing items
+================  =================================================================================
+routing, lvs,     638 nets open, without parasitics at every corner: the ECO's new nets (``netNNNNN``,
+parasitics        such as the outputs of its repair buffers wire14671 and load_slew15074), never routed
+slack             setup at SS -56.7 ps, 37 of 47,280 endpoints, 0.43 ns in all, worst
+                  u_tags.release_group[0] to u_tags.release_age; output hold at SS -0.2 ps on 2 of 410
+                  lane endpoints (tx_lane3_data[25]); every other mode, corner and kind passes
+electrical        17 pins over the 320 ps slew limit at SS in both modes, worst wire14777/A at 460.8 ps;
+                  no load miss, and TT and FF pass
+both              pending rows of full pass 4 that no longer match a failure (load at every corner,
+                  slew at TT and FF, output setup at SS and TT, output hold at TT and FF, shift-mode
+                  output hold at FF)
+================  =================================================================================
+
+The other checks passed: lock, size, design, placement, structure, grid, bench, coverage, equiv,
+crossings, macros, gatesim, rtl, drc, power (140.19 mW), mutants, corners, ir, exceptions,
+constrained, clocks, sdc and goals. The open nets come from the ECO route: its whole-block attempt
+kept the guides of the incremental global route, which has none for a net that the ECO created,
+and the detailed router routes no net without guides and counts no open. A session on 5_3_eco.odb
+counted the same 638 nets without wires, and 0 on 5_route.odb. The setup and slew misses come
+from the same reroute: against the first route's extraction the ECO had left +5.0 ps and no slew
+miss. The whole-block attempt now routes globally again first, every net of two or more pins must
+have wires after the ECO route (commit 8bfc941), and a stage of threshold swaps against the
+rerouted block's own extraction follows it (5_4_swap, commit e7091ee).
 
