@@ -140,3 +140,8 @@ miss. The whole-block attempt now routes globally again first, every net of two 
 have wires after the ECO route (commit 8bfc941), and a stage of threshold swaps against the
 rerouted block's own extraction follows it (5_4_swap, commit e7091ee).
 
+Of the project's own checks, check-floorplan (95 items), scan-shift (16 chains), xcheck, cell-mix
+(52.93% at the floorplan, 15.03% SLVT of 158,713 cells) and model-check (every port group within
+6 ps at SS and FF) passed. clock-figures and lane-report stopped on the 638 unannotated nets, as
+they must, so this pass has no extracted clock figure and no lane report.
+

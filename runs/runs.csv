@@ -102,4 +102,4 @@ full-12-eco-route-2,3215c37,5_3_eco attempt 2 of full pass 12 (1658 nets with th
 probe-layer-rc-repair,3215c37,scripts/layer_rc_probe.tcl with PROBE_REPAIR=1 on full pass 12's 5_1_global_route at 3 threads: on the fitted layer RC slew and load repair (14 min) took 779 slew misses to 0 and -147.5 to -111.8 ps; threshold swaps (2 min) took it to -5.0 ps; after detailed placement and the incremental route it read -495.9 ps and TNS -94493 ps with 478 slew misses: a reset buffer that slew repair added drives 132 fF (not yet read further),-495.9,-94493.1,,,,
 full-12-eco-route-3,3215c37,5_3_eco attempt 3 of full pass 12 (wires of all 155970 routed signal nets destroyed and the block routed from the guides at 12 threads): 72528 violations after iteration 0 then 19660 18649 1821 339 114 87 26 14 14 5 3 3 and 0 after iteration 13; 43 min; wire 1356922 um; 2008529 vias,,,,,0,
 full-12-finish,3215c37,6_finish of full pass 12: fill and GDS and extraction in 2 min; no net renamed,,,,,,
-full-12-signoff,3215c37,make signoff SIGNOFF_FLAGS=--record of full pass 12 (signoff run at 8 threads in 48 min): SIGNOFF FAIL with 23 checks passed; routing and lvs and parasitics failed on 638 nets that the whole-block ECO route left unrouted; slack failed on setup at SS -56.7 ps (37 endpoints) and lane output hold at SS -0.2 ps (2 endpoints); electrical failed on 17 slew pins at SS and on pending rows that no longer fail; power 140.19 mW; IR 0.99%; own checks: check-floorplan scan-shift xcheck and cell-mix passed and clock-figures and lane-report stopped on the 638 unannotated nets (runs/full-12_signoff.txt),-56.7,-429.5,-0.2,,,21868
+full-12-signoff,3215c37,make signoff SIGNOFF_FLAGS=--record of full pass 12 (signoff run at 8 threads in 48 min): SIGNOFF FAIL with 23 checks passed; routing and lvs and parasitics failed on 638 nets that the whole-block ECO route left unrouted; slack failed on setup at SS -56.7 ps (37 endpoints) and lane output hold at SS -0.2 ps (2 endpoints); electrical failed on 17 slew pins at SS and on pending rows that no longer fail; power 140.19 mW; IR 0.99%; own checks: check-floorplan scan-shift xcheck cell-mix and model-check passed and clock-figures and lane-report stopped on the 638 unannotated nets (runs/full-12_signoff.txt),-56.7,-429.5,-0.2,,,21868

@@ -88,7 +88,7 @@ Open, each with its figure and reason in signoff/pending:
 
 Full pass 12 reached its sign-off verdict about 5 hours after the start of synthesis, on 15 cores: 1 h 35 min to global routing, 61 min of detailed routing at 12 threads, 58 min of ECO routing (two partial attempts that stopped on DRT-1231, then the whole block), and 50 min of sign-off. Every partial ECO reroute on this block has stopped on DRT-1231, so the ECO route now routes the whole block. A probe fitted the global-route wire RC to the extraction: the estimate then reads -147.5 ps where the kit's values read -56.3 and the extraction -209.3, and slew repair and threshold swaps on it reached -5.0 ps before an incremental route that is not yet understood (runs/full-12.rst). Repair at global routing on that estimate would leave the routed ECO less to do.
 
-The project's own checks ran after sign-off on full pass 12: check-floorplan, scan-shift, xcheck and cell-mix passed; clock-figures and lane-report stopped on the 638 unannotated nets, as they must. Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
+The project's own checks ran after sign-off on full pass 12: check-floorplan, scan-shift, xcheck, cell-mix and model-check passed; clock-figures and lane-report stopped on the 638 unannotated nets, as they must. Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
 
 Records: runs/runs.csv lists every run and probe; runs/full-12.rst is the latest record, with runs/full-12_signoff.txt, runs/full-12_layer_rc_probe.txt and the final picture; runs/full-10.rst, full-9, full-7 and full-4 hold the earlier passes.
 
