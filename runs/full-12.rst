@@ -145,3 +145,12 @@ Of the project's own checks, check-floorplan (95 items), scan-shift (16 chains),
 6 ps at SS and FF) passed. clock-figures and lane-report stopped on the 638 unannotated nets, as
 they must, so this pass has no extracted clock figure and no lane report.
 
+
+Pass 12b
+--------
+
+The fixed ECO route (commit 8bfc941), the threshold swaps and ``make signoff`` were started from
+this pass's 5_3_eco_func database in a second build folder, at 8 threads and 12 for the routing.
+Its whole-block global route had no overflow (13.4 min), and its detailed route read 80,625
+violations after iteration 0 and 23,297 after iteration 1 when these records were landed. It had
+not reached the swaps or sign-off.

@@ -4,7 +4,7 @@
 
 <img src="runs/full-12_final.png" alt="tte final layout, full pass 12" width="420">
 
-**The block is not signed off, and there is no release 1.0 yet.** The latest `make signoff` is full pass 12 (runs/full-12.rst), the release candidate rebuilt from an empty build folder on the flow of commit 3215c37. It ended in SIGNOFF FAIL. The ECO's whole-block route left 638 new nets without wires, which failed routing, lvs and parasitics. Setup at SS missed by 56.7 ps on 37 endpoints, the lane window's output hold at SS missed by 0.2 ps on 2 endpoints, and 17 pins missed the slew limit at SS. The other 23 checks passed. The flow now routes those nets (commit 8bfc941) and swaps threshold voltages against the rerouted block's own extraction (commit e7091ee). Neither change has been through sign-off yet. CI passed last on 62ce8d4.
+**The block is not signed off, and there is no release 1.0 yet.** The latest `make signoff` is full pass 12 (runs/full-12.rst), the release candidate rebuilt from an empty build folder on the flow of commit 3215c37. It ended in SIGNOFF FAIL. The ECO's whole-block route left 638 new nets without wires, which failed routing, lvs and parasitics. Setup at SS missed by 56.7 ps on 37 endpoints, the lane window's output hold at SS missed by 0.2 ps on 2 endpoints, and 17 pins missed the slew limit at SS. The other 23 checks passed. The flow now routes those nets (commit 8bfc941) and swaps threshold voltages against the rerouted block's own extraction (commit e7091ee). Neither change has been through sign-off yet. CI passed last on 78979b7 (24 min on 3 cores beside flow runs); later commits change records only.
 
 ## Targets and results
 
