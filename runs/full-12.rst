@@ -149,8 +149,26 @@ they must, so this pass has no extracted clock figure and no lane report.
 Pass 12b
 --------
 
-The fixed ECO route (commit 8bfc941), the threshold swaps and ``make signoff`` were started from
-this pass's 5_3_eco_func database in a second build folder, at 8 threads and 12 for the routing.
-Its whole-block global route had no overflow (13.4 min), and its detailed route read 80,625
-violations after iteration 0 and 23,297 after iteration 1 when these records were landed. It had
-not reached the swaps or sign-off.
+The fixed ECO route (commit 8bfc941) and the threshold swaps were run from this pass's
+5_3_eco_func database in a second build folder, at 8 threads and 12 for the routing. The
+whole-block global route had no overflow (13.4 min), and the detailed route reached 0 violations
+after iteration 8 (80,625, 23,297, 21,882, 1,949, 352, 84, 27, 27, 0), with 1,426,759 um of wire.
+The check of unrouted nets passed. The rerouted block's own extraction then read far worse than
+full pass 12's:
+
+================  ==================  ==================
+Figure at SS      Full pass 12        Pass 12b
+================  ==================  ==================
+setup             -56.7 ps, 0.43 ns   -561.9 ps, 184.8 ns
+slew / load       17 / 0              1,078 / 3
+hold              -0.2 ps             +2.4 ps
+wire              1,356,922 um        1,426,759 um
+================  ==================  ==================
+
+The swap stage then stopped with a segmentation fault inside repair_timing, in the global
+router's callback on a master swap (grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster,
+with 2,178 endpoints to repair). Neither the cause of the -561.9 ps nor the crash has been read
+yet. So a fresh global route of the whole block after the ECO is no cure: full pass 12 kept the
+first route's guides for the old nets and lost the new ones, and pass 12b routed every net anew
+and lost the timing. The next step is to keep the first route's guides and give only the ECO's
+new nets fresh ones, and to run the swaps where the global router has no callback.

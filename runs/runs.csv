@@ -104,4 +104,5 @@ full-12-eco-route-3,3215c37,5_3_eco attempt 3 of full pass 12 (wires of all 1559
 full-12-finish,3215c37,6_finish of full pass 12: fill and GDS and extraction in 2 min; no net renamed,,,,,,
 full-12-signoff,3215c37,make signoff SIGNOFF_FLAGS=--record of full pass 12 (signoff run at 8 threads in 48 min): SIGNOFF FAIL with 23 checks passed; routing and lvs and parasitics failed on 638 nets that the whole-block ECO route left unrouted; slack failed on setup at SS -56.7 ps (37 endpoints) and lane output hold at SS -0.2 ps (2 endpoints); electrical failed on 17 slew pins at SS and on pending rows that no longer fail; power 140.19 mW; IR 0.99%; own checks: check-floorplan scan-shift xcheck cell-mix and model-check passed and clock-figures and lane-report stopped on the 638 unannotated nets (runs/full-12_signoff.txt),-56.7,-429.5,-0.2,,,21868
 ci-13,78979b7,.ci/run with an empty HOME on 3 cores (taskset) beside full pass 12's own checks and the ECO route of pass 12b at 12 threads: passed in 24 min 1 s,,,,,,
-full-12b-eco-route,8bfc941,pass 12b: 5_3_eco from full pass 12's 5_3_eco_func with the whole-block attempt alone and a full global route (no overflow; 13.4 min at 12 threads): 80625 violations after iteration 0 and 23297 after iteration 1 at landing,,,,,,
+full-12b-eco-route,8bfc941,pass 12b: 5_3_eco from full pass 12's 5_3_eco_func with the whole-block attempt alone and a full global route at 12 threads: no overflow (13.4 min); 80625 violations after iteration 0 then 23297 21882 1949 352 84 27 27 and 0 after iteration 8; wire 1426759 um; no unrouted net,,,,0,0,
+full-12b-swap,1f0dff7,pass 12b: 5_4_swap on its own extraction: before the swaps -561.9 ps and TNS -184845.4 ps and hold +2.4 ps and 1078 slew and 3 load misses; repair_timing -sequence vt_swap then stopped with a segmentation fault in grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster (2178 endpoints),-561.9,-184845.4,2.4,,,

@@ -4,7 +4,7 @@
 
 <img src="runs/full-12_final.png" alt="tte final layout, full pass 12" width="420">
 
-**The block is not signed off, and there is no release 1.0 yet.** The latest `make signoff` is full pass 12 (runs/full-12.rst), the release candidate rebuilt from an empty build folder on the flow of commit 3215c37. It ended in SIGNOFF FAIL. The ECO's whole-block route left 638 new nets without wires, which failed routing, lvs and parasitics. Setup at SS missed by 56.7 ps on 37 endpoints, the lane window's output hold at SS missed by 0.2 ps on 2 endpoints, and 17 pins missed the slew limit at SS. The other 23 checks passed. The flow now routes those nets (commit 8bfc941) and swaps threshold voltages against the rerouted block's own extraction (commit e7091ee). Neither change has been through sign-off yet. CI passed last on 78979b7 (24 min on 3 cores beside flow runs); later commits change records only.
+**The block is not signed off, and there is no release 1.0 yet.** The latest `make signoff` is full pass 12 (runs/full-12.rst), the release candidate rebuilt from an empty build folder on the flow of commit 3215c37. It ended in SIGNOFF FAIL. The ECO's whole-block route left 638 new nets without wires, which failed routing, lvs and parasitics. Setup at SS missed by 56.7 ps on 37 endpoints, the lane window's output hold at SS missed by 0.2 ps on 2 endpoints, and 17 pins missed the slew limit at SS. The other 23 checks passed. The flow now routes those nets by a fresh global route of the whole block (commit 8bfc941) and swaps threshold voltages against the rerouted block's own extraction (commit e7091ee). Tried from full pass 12's ECO database (pass 12b), the fresh route left no open net but read -561.9 ps with 1,078 slew misses, and the swap stage stopped with a segmentation fault, so the ECO route is still open (runs/full-12.rst). CI passed last on 78979b7 (24 min on 3 cores beside flow runs); later commits change records only.
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ Open, each with its figure and reason in signoff/pending:
 
 | Class | Full pass 4 | Full pass 12 | Next |
 |---|---|---|---|
-| Open nets from the ECO route | none | 638 | full global route in the whole-block ECO route, and a check of unrouted nets (8bfc941) |
+| Open nets from the ECO route | none | 638 | a check of unrouted nets (8bfc941); a fresh global route of the whole block (8bfc941) routed them but read -561.9 ps in pass 12b, so the first route's guides must be kept and only the new nets given fresh ones |
 | Setup, `core_clk`, SS | -137.8 ps, 254 endpoints | -56.7 ps, 37 endpoints (+5.0 ps in the ECO before its reroute) | threshold swaps against the rerouted block's extraction (e7091ee) |
 | Slew / load | 3,675 / 9 pins | 17 / 0 pins | the same swaps give each such net's driver SLVT |
 | TX lane window | -19.0 ps hold at SS | -0.2 ps hold at SS, 2 endpoints | review row L1 open |
