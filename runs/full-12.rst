@@ -129,7 +129,7 @@ both              pending rows of full pass 4 that no longer match a failure (lo
                   output hold at FF)
 ================  =================================================================================
 
-The other checks passed: lock, size, design, placement, structure, grid, bench, coverage, equiv,
+runs/full-12_paths.txt holds the worst setup path and the slew violators at SS and the global route's congestion by layer, and runs/full-12_utilization.txt the cell mix. The other checks passed: lock, size, design, placement, structure, grid, bench, coverage, equiv,
 crossings, macros, gatesim, rtl, drc, power (140.19 mW), mutants, corners, ir, exceptions,
 constrained, clocks, sdc and goals. The open nets come from the ECO route: its whole-block attempt
 kept the guides of the incremental global route, which has none for a net that the ECO created,
