@@ -102,7 +102,7 @@ $(B)/5_3_eco_func.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)
 # exit code 3 means that a partial attempt stopped on a pin without access points (DRT-1231). That
 # pin is added to the blocked list, whose cells' nets the next attempt also routes again.
 ECO_ROUTE_ATTEMPTS ?= 1
-$(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(B)/5_3_eco_func.odb $(B)/5_route.odb
+$(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/5_3_eco_func.odb $(B)/5_route.odb
 	@mkdir -p $(LOGS)
 	@echo "== 5_3_eco"
 	@rm -f $(B)/5_3_eco_blocked_pins.txt; touch $(B)/5_3_eco_blocked_pins.txt

@@ -1,6 +1,11 @@
 # Routing after the ECO (flow/eco.tcl)
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_3_eco_func
+# The SDC tells the global router which nets are clocks (GRT-0019). Without it, pass 12b's global
+# route found no clock nets, against 2,930 at 5_1, and routed the trees as signal nets.
+set ::clock_tree_built 1
+read_constraints $project_dir/constraints/tte_func.sdc
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # touched nets
@@ -16,12 +21,11 @@ foreach list [list $build_dir/5_3_eco_shift_nets.txt $build_dir/5_3_eco_func_net
 }
 
 # attempts
-# The last attempt routes the whole block again, globally and in detail, and make runs only that
-# one by default (ECO_ROUTE_ATTEMPTS). An earlier attempt reroutes the touched nets and the nets at
-# the router's markers, and after the first also every net of a cell within a micron of a pin that
-# stopped an earlier attempt (DRT-1231, listed by make). Every partial attempt on this block has
-# stopped on DRT-1231 (run record Full pass 12), and its incremental global route gives the ECO's
-# new nets no guides, which the check of unrouted nets below would stop on.
+# The last attempt routes the whole block again in detail, and make runs only that one by default
+# (ECO_ROUTE_ATTEMPTS). An earlier attempt reroutes the touched nets and the nets at the router's
+# markers, and after the first also every net of a cell within a micron of a pin that stopped an
+# earlier attempt (DRT-1231, listed by make). Every partial attempt on this block has stopped on
+# DRT-1231 (run record Full pass 12).
 set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
 set last_attempt [expr {[info exists ::env(ECO_ROUTE_LAST)] ? $::env(ECO_ROUTE_LAST) : 1}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -152,36 +156,39 @@ if {$attempt > 1} {
 }
 
 set whole_block [expr {$attempt == $last_attempt}]
-if {!$whole_block} {
-    # incremental global route
-    # Each touched net loses its wires and has one pin reconnected after the incremental route
-    # starts, which is how the router learns of it. A frozen lane cell or net is unfrozen for the
-    # reconnection alone (ODB-0370).
-    timed global_route -start_incremental -allow_congestion
-    dict for {name _} $touched {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            set inst [$iterm getInst]
-            set frozen [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-            $inst setDoNotTouch 0
-            $net setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $net
-            $inst setDoNotTouch [lindex $frozen 0]
-            $net setDoNotTouch [lindex $frozen 1]
-        }
+
+# incremental global route
+# Each touched net loses its wires and has one pin reconnected after the incremental route starts,
+# which is how the router learns of it and gives it guides. Every other net keeps the guides of
+# the first global route. A frozen lane cell or net is unfrozen for the reconnection alone
+# (ODB-0370).
+timed global_route -start_incremental -allow_congestion
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
-    timed global_route -end_incremental -allow_congestion
-} else {
-    # whole block, last attempt
-    # Every wire is destroyed and the block is routed globally again with the flow's settings
-    # (flow/route.tcl). The incremental route made no guides for the ECO's new nets, and full pass
-    # 12 left 638 of them without wires.
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        set inst [$iterm getInst]
+        set frozen [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch [lindex $frozen 0]
+        $net setDoNotTouch [lindex $frozen 1]
+    }
+}
+puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
+timed global_route -end_incremental -allow_congestion
+
+# whole block, last attempt
+# Every wire is destroyed, and the detailed route follows the guides: the first global route's for
+# untouched nets, the incremental route's for the touched and new ones. Pass 12's whole-block
+# attempt kept only the first route's guides and left 638 new nets unrouted; pass 12b routed the
+# block globally afresh without the SDC and read -561.9 ps at extraction (run record Full pass 12).
+if {$whole_block} {
     set destroyed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -189,11 +196,7 @@ if {!$whole_block} {
             incr destroyed
         }
     }
-    puts "ECO: wires of $destroyed nets destroyed, attempt $attempt routes the whole block"
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-    timed global_route -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt -verbose \
-        -allow_congestion -congestion_iterations 50 -resistance_aware
+    puts "ECO: wires of $destroyed more nets destroyed, attempt $attempt routes the whole block"
 }
 
 # detailed route
