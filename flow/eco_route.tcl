@@ -156,39 +156,70 @@ if {$attempt > 1} {
 }
 
 set whole_block [expr {$attempt == $last_attempt}]
-
-# incremental global route
-# Each touched net loses its wires and has one pin reconnected after the incremental route starts,
-# which is how the router learns of it and gives it guides. Every other net keeps the guides of
-# the first global route. A frozen lane cell or net is unfrozen for the reconnection alone
-# (ODB-0370).
-timed global_route -start_incremental -allow_congestion
-dict for {name _} $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+if {!$whole_block} {
+    # incremental global route
+    # Each touched net loses its wires and has one pin reconnected after the incremental route
+    # starts, which is how the router learns of it. A frozen lane cell or net is unfrozen for the
+    # reconnection alone (ODB-0370). This route gave none of the ECO's new nets guides (run record
+    # Full pass 13).
+    timed global_route -start_incremental -allow_congestion
+    dict for {name _} $touched {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            set inst [$iterm getInst]
+            set frozen [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch [lindex $frozen 0]
+            $net setDoNotTouch [lindex $frozen 1]
+        }
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        set inst [$iterm getInst]
-        set frozen [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-        $inst setDoNotTouch 0
-        $net setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $inst setDoNotTouch [lindex $frozen 0]
-        $net setDoNotTouch [lindex $frozen 1]
+    puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
+    timed global_route -end_incremental -allow_congestion
+} else {
+    # whole block, last attempt
+    # Every untouched net keeps the guides of the first global route, and the touched and new nets
+    # take the guides of a global route of the whole block with the flow's settings
+    # (flow/route.tcl). Then every wire is destroyed and the block is routed again in detail.
+    # Pass 12 kept the first route's guides alone and left 638 new nets without wires; pass 12b
+    # took the new route's guides for every net and read -561.9 ps at extraction.
+    set kept [dict create]
+    set kept_guides 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        if {[llength $guides] > 0} {
+            dict set kept [$net getName] $guides
+            incr kept_guides [llength $guides]
+        }
     }
-}
-puts "ECO: [dict size $touched] nets to route again, attempt $attempt"
-timed global_route -end_incremental -allow_congestion
-
-# whole block, last attempt
-# Every wire is destroyed, and the detailed route follows the guides: the first global route's for
-# untouched nets, the incremental route's for the touched and new ones. Pass 12's whole-block
-# attempt kept only the first route's guides and left 638 new nets unrouted; pass 12b routed the
-# block globally afresh without the SDC and read -561.9 ps at extraction (run record Full pass 12).
-if {$whole_block} {
+    puts "ECO: $kept_guides guides of [dict size $kept] untouched nets kept"
+    set_parasitics
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+    timed global_route -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt -verbose \
+        -allow_congestion -congestion_iterations 50 -resistance_aware
+    dict for {name guides} $kept {
+        set net [$block findNet $name]
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+            set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+            $created setIsJumper $jumper
+            $created setIsConnectedToTerm $connected
+        }
+    }
     set destroyed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -196,7 +227,7 @@ if {$whole_block} {
             incr destroyed
         }
     }
-    puts "ECO: wires of $destroyed more nets destroyed, attempt $attempt routes the whole block"
+    puts "ECO: guides of [dict size $kept] nets restored, wires of $destroyed nets destroyed, attempt $attempt routes the whole block"
 }
 
 # detailed route
