@@ -56,8 +56,82 @@ set before [layout_snapshot]
 report_stage "before the swaps"
 
 # setup
-timed repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns 100 \
-    -max_utilization $place_max_utilization -max_iterations $eco_max_iterations
+# repair_timing stopped with a segmentation fault in the global router's callback on a rerouted
+# block (grt::GlobalRouter::addDirtyNet, pass 12b), so the swaps are made here. Each round takes
+# the worst path of every endpoint under the margin, and every cell that drives a pin of its data
+# part takes the next faster flavor (R to L, L to SL). A cell whose output has less hold slack
+# than the guard keeps its flavor, and so do registers, clock gates and frozen cells (the transmit
+# lane stacks).
+set swap_rounds 8
+set swap_hold_guard 10
+proc faster_cell {inst} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base flavor]} { return "" }
+    set target [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get {R L L SL} $flavor]]
+    if {$target eq ""} { return "" }
+    return [get_full_name [lindex $target 0]]
+}
+
+proc hold_slack {name} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $eco_setup_margin]
+    if {[llength $ends] == 0} break
+    set cells [dict create]
+    foreach end $ends {
+        # Points before the startpoint (the launch clock's tree, where the path carries it) are left alone.
+        set start [get_full_name [get_property $end startpoint]]
+        set data 0
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {!$data} {
+                set data [expr {[get_full_name $pin] eq $start}]
+                if {!$data} continue
+            }
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    set swaps {}
+    set guarded 0
+    foreach name [dict keys $cells] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {[regexp {^(DFF|SDF|ASYNC|ICG|DHL|DLL)} [[$inst getMaster] getName]]} continue
+        set target [faster_cell $inst]
+        if {$target eq ""} continue
+        if {[hold_slack $name] < $swap_hold_guard} { incr guarded; continue }
+        lappend swaps $name $target
+    }
+    set worst_before [sta::worst_slack_cmd max]
+    set tns_before [sta::total_negative_slack_cmd max]
+    set undo {}
+    foreach {name target} $swaps {
+        lappend undo $name [get_full_name [get_lib_cells -of_objects [get_cells $name]]]
+        replace_cell $name $target
+    }
+    set worst [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    puts [format "setup round %d: %d endpoints under the margin, %d cells swapped, %d kept for hold, worst %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+        $round [llength $ends] [expr {[llength $swaps] / 2}] $guarded [sta::time_sta_ui $worst_before] \
+        [sta::time_sta_ui $worst] [sta::time_sta_ui $tns_before] [sta::time_sta_ui $tns]]
+    # A round that leaves the worst slack or the total worse is undone, and the swaps end.
+    if {$worst < $worst_before || $tns < $tns_before} {
+        foreach {name master} $undo {
+            replace_cell $name $master
+        }
+        puts "setup round $round undone"
+        break
+    }
+    if {[llength $swaps] == 0} break
+}
 report_stage "after setup swaps"
 
 # slew
