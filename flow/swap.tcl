@@ -86,7 +86,8 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
     if {[llength $ends] == 0} break
     set cells [dict create]
     foreach end $ends {
-        # Points before the startpoint (the launch clock's tree, where the path carries it) are left alone.
+        # Points before the startpoint (the launch clock's tree, where the path carries it) are
+        # left alone.
         set start [get_full_name [get_property $end startpoint]]
         set data 0
         foreach point [get_property $end points] {

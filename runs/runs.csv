@@ -106,3 +106,8 @@ full-12-signoff,3215c37,make signoff SIGNOFF_FLAGS=--record of full pass 12 (sig
 ci-13,78979b7,.ci/run with an empty HOME on 3 cores (taskset) beside full pass 12's own checks and the ECO route of pass 12b at 12 threads: passed in 24 min 1 s,,,,,,
 full-12b-eco-route,8bfc941,pass 12b: 5_3_eco from full pass 12's 5_3_eco_func with the whole-block attempt alone and a full global route at 12 threads: no overflow (13.4 min); 80625 violations after iteration 0 then 23297 21882 1949 352 84 27 27 and 0 after iteration 8; wire 1426759 um; no unrouted net,,,,0,0,
 full-12b-swap,1f0dff7,pass 12b: 5_4_swap on its own extraction: before the swaps -561.9 ps and TNS -184845.4 ps and hold +2.4 ps and 1078 slew and 3 load misses; repair_timing -sequence vt_swap then stopped with a segmentation fault in grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster (2178 endpoints),-561.9,-184845.4,2.4,,,
+full-13-eco,bb709f1,full pass 13: make in full pass 12's build folder on bb709f1 reran 5_2_extract (extract.tcl had changed) then 5_3_eco_shift (238 nets) and 5_3_eco_func (1345 nets); 5_3_eco_func.odb bit-identical to pass 12's (md5 51a3d92e),,,,,,
+lane-13-route,3215c37,make lane-report on full pass 12's 5_route.odb and 5_route.spef (before any ECO): tx lane 3 hold -0.5 ps at SS on data[21] to data[31] and valid (setup +5.0 to +5.6 ps on those pins); lanes 0 to 2 pass; at FF every lane passes (lane 3 hold +6.6 ps); the lane miss predates the ECO route,,,-0.5,,,
+full-13a-eco-route,bb709f1,pass 13a: 5_3_eco from pass 12's 5_3_eco_func with the SDC read and the incremental route for 1581 touched nets before the whole-block detailed route (12 threads 46 min): 0 violations and 1356922 um as in pass 12 but 638 nets without wires (flow error); the incremental route gave the new nets no guides,,,,,0,
+swap-13,1f0dff7,scratch sessions on pass 12b's 5_3_eco: repair_timing -sequence vt_swap stopped with the same segmentation fault without the SPEF and with every guide cleared; on pass 12's 5_route it made no move and no fault,,,,,,
+swap-13-own,0d6422e,scratch 5_4_swap on pass 12b's 5_3_eco with the stage's own swap rounds: with registers and clock gates swapped too the worst slack fell from -561.9 to -781.8 ps; without them -561.9 to -543.2 to -536.1 ps (TNS -184845.4 to -93090.6 ps; round 3 undone at -536.3); slew misses 1078 to 1056 after the setup swaps and 910 after the slew swaps; SLVT 16.66%,-536.1,-93090.6,2.4,,,
