@@ -186,9 +186,11 @@ if {!$whole_block} {
     # whole block, last attempt
     # Every untouched net keeps the guides of the first global route, and the touched and new nets
     # take the guides of a global route of the whole block with the flow's settings
-    # (flow/route.tcl). Then every wire is destroyed and the block is routed again in detail.
-    # Pass 12 kept the first route's guides alone and left 638 new nets without wires; pass 12b
-    # took the new route's guides for every net and read -561.9 ps at extraction.
+    # (flow/route.tcl), run after every wire is destroyed. Then the block is routed again in
+    # detail. Pass 12 kept the first route's guides alone and left 638 new nets without wires;
+    # pass 12b took the new route's guides for every net and read -561.9 ps at extraction; pass
+    # 13b ran the global route with the old wires in place, which left it 1,563 overflowed edges,
+    # and its detailed route stalled near 500 violations (run record Full pass 13).
     set kept [dict create]
     set kept_guides 0
     foreach net [$block getNets] {
@@ -205,6 +207,13 @@ if {!$whole_block} {
         }
     }
     puts "ECO: $kept_guides guides of [dict size $kept] untouched nets kept"
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
     set_parasitics
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
@@ -218,13 +227,6 @@ if {!$whole_block} {
             set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
             $created setIsJumper $jumper
             $created setIsConnectedToTerm $connected
-        }
-    }
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
         }
     }
     puts "ECO: guides of [dict size $kept] nets restored, wires of $destroyed nets destroyed, attempt $attempt routes the whole block"
