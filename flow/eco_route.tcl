@@ -184,29 +184,12 @@ if {!$whole_block} {
     timed global_route -end_incremental -allow_congestion
 } else {
     # whole block, last attempt
-    # Every untouched net keeps the guides of the first global route, and the touched and new nets
-    # take the guides of a global route of the whole block with the flow's settings
-    # (flow/route.tcl), run after every wire is destroyed. Then the block is routed again in
-    # detail. Pass 12 kept the first route's guides alone and left 638 new nets without wires;
-    # pass 12b took the new route's guides for every net and read -561.9 ps at extraction; pass
-    # 13b ran the global route with the old wires in place, which left it 1,563 overflowed edges,
-    # and its detailed route stalled near 500 violations (run record Full pass 13).
-    set kept [dict create]
-    set kept_guides 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-        }
-        if {[llength $guides] > 0} {
-            dict set kept [$net getName] $guides
-            incr kept_guides [llength $guides]
-        }
-    }
-    puts "ECO: $kept_guides guides of [dict size $kept] untouched nets kept"
+    # Every wire is destroyed, the block is routed globally again with the flow's settings
+    # (flow/route.tcl) and the SDC's clock nets, and then routed again in detail. Pass 12 kept the
+    # first route's guides and left 638 new nets without wires. Pass 12b routed globally afresh
+    # without the SDC, so that the router found no clock nets, and read -561.9 ps at extraction.
+    # Passes 13b and 13c gave only the touched and new nets fresh guides beside the first route's,
+    # and their detailed routes converged far more slowly (run record Full pass 13).
     set destroyed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -219,17 +202,7 @@ if {!$whole_block} {
     set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
     timed global_route -congestion_report_file $build_dir/reports/5_3_eco_congestion.rpt -verbose \
         -allow_congestion -congestion_iterations 50 -resistance_aware
-    dict for {name guides} $kept {
-        set net [$block findNet $name]
-        $net clearGuides
-        foreach guide $guides {
-            lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
-            set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-            $created setIsJumper $jumper
-            $created setIsConnectedToTerm $connected
-        }
-    }
-    puts "ECO: guides of [dict size $kept] nets restored, wires of $destroyed nets destroyed, attempt $attempt routes the whole block"
+    puts "ECO: wires of $destroyed nets destroyed, attempt $attempt routes the whole block"
 }
 
 # detailed route
