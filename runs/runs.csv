@@ -111,3 +111,6 @@ lane-13-route,3215c37,make lane-report on full pass 12's 5_route.odb and 5_route
 full-13a-eco-route,bb709f1,pass 13a: 5_3_eco from pass 12's 5_3_eco_func with the SDC read and the incremental route for 1581 touched nets before the whole-block detailed route (12 threads 46 min): 0 violations and 1356922 um as in pass 12 but 638 nets without wires (flow error); the incremental route gave the new nets no guides,,,,,0,
 swap-13,1f0dff7,scratch sessions on pass 12b's 5_3_eco: repair_timing -sequence vt_swap stopped with the same segmentation fault without the SPEF and with every guide cleared; on pass 12's 5_route it made no move and no fault,,,,,,
 swap-13-own,0d6422e,scratch 5_4_swap on pass 12b's 5_3_eco with the stage's own swap rounds: with registers and clock gates swapped too the worst slack fell from -561.9 to -781.8 ps; without them -561.9 to -543.2 to -536.1 ps (TNS -184845.4 to -93090.6 ps; round 3 undone at -536.3); slew misses 1078 to 1056 after the setup swaps and 910 after the slew swaps; SLVT 16.66%,-536.1,-93090.6,2.4,,,
+full-13b-eco-route,23c8a38,pass 13b: 5_3_eco from pass 12's 5_3_eco_func keeping 1679276 guides of 156142 untouched nets and taking a global route's guides for the touched and new nets with the old wires in place (876 nets routed and 99726 um in 21.4 min with 1563 overflowed edges); detailed route 87663 30347 28732 7164 4096 2547 1877 1604 1339 1074 765 560 514 and 496 violations after iteration 13 (8.6 and 12.5 min for the last two) and 1443116 um; stopped after 2 h 15 min,,,,1563,496,
+full-13c-eco-route,dedfa6d,pass 13c: as 13b but every wire destroyed before the global route (157723 nets and 1708483 um in 17.2 min with no overflow) and the untouched nets' guides restored; detailed route 86984 then 34148 violations after iteration 1 (12.9 min each); stopped as it followed 13b,,,,0,34148,
+ci-14,0d6422e,.ci/run with an empty HOME on 3 cores (taskset) beside the ECO route of pass 13b at 12 threads: passed in 21 min 34 s,,,,,,

@@ -4,7 +4,7 @@
 
 <img src="runs/full-12_final.png" alt="tte final layout, full pass 12" width="420">
 
-**The block is not signed off, and there is no release 1.0 yet.** The latest `make signoff` is full pass 12 (runs/full-12.rst), the release candidate rebuilt from an empty build folder on the flow of commit 3215c37. It ended in SIGNOFF FAIL. The ECO's whole-block route left 638 new nets without wires, which failed routing, lvs and parasitics. Setup at SS missed by 56.7 ps on 37 endpoints, the lane window's output hold at SS missed by 0.2 ps on 2 endpoints, and 17 pins missed the slew limit at SS. The other 23 checks passed. The flow now routes those nets by a fresh global route of the whole block (commit 8bfc941) and swaps threshold voltages against the rerouted block's own extraction (commit e7091ee). Tried from full pass 12's ECO database (pass 12b), the fresh route left no open net but read -561.9 ps with 1,078 slew misses, and the swap stage stopped with a segmentation fault, so the ECO route is still open (runs/full-12.rst). CI passed last on 78979b7 (24 min on 3 cores beside flow runs); later commits change records only.
+**The block is not signed off, and there is no release 1.0 yet.** The latest `make signoff` is full pass 12 (runs/full-12.rst), the release candidate rebuilt from an empty build folder on the flow of commit 3215c37. It ended in SIGNOFF FAIL: the ECO's whole-block route left 638 new nets without wires, which failed routing, lvs and parasitics; setup at SS missed by 56.7 ps on 37 endpoints; the lane window's output hold at SS missed by 0.2 ps on 2 endpoints; and 17 pins missed the slew limit at SS. The other 23 checks passed. Since then the ECO route has been tried four more ways on full pass 12's ECO database (pass 13, runs/full-13.rst). Keeping the first route's guides for untouched nets either gave the new nets none or left the detailed route stalled near 500 violations, so the whole-block attempt now routes every net globally afresh with the SDC's clock nets (commit 1c379e7). The swap stage after it now makes its own threshold swaps, since repair_timing stopped with a segmentation fault there. Pass 13d, that ECO route, was routing at the time of these records and has no result here. CI passed last on 0d6422e (21 min 34 s on 3 cores beside a detailed route); later commits change the ECO route and records, which CI does not run.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Figures are `signoff run` on the extracted layout of full pass 12 (commit 3215c3
 | Line and branch coverage; mutants caught, all / control | 90% / 90%; 85% / 70% | pass, three exclusions with reasons; pass | full-12 |
 | Setup slack, `core_clk`, func | 0 or more | **-56.7 ps at SS** (37 of 47,280 endpoints, 0.43 ns in all); +4.9 ps at TT, +6.5 ps at FF | full-12 |
 | Hold slack, func / shift | 0 or more | func +4.3 ps at TT and +7.0 at FF, **-0.2 ps at SS** (lane window, below); shift +31.3 / +18.3 / +10.5 ps at SS / TT / FF | full-12 |
-| TX data and valid against `tx_lclkN` at the pins, SS and FF | within 25 ps | output setup passes at every corner; **output hold -0.2 ps at SS** on 2 of 410 endpoints (tx_lane3_data[25]); -19.0 ps in full-4 | full-12, signoff slack |
+| TX data and valid against `tx_lclkN` at the pins, SS and FF | within 25 ps | output setup passes at every corner; **output hold -0.2 ps at SS** on 2 of 410 endpoints (tx_lane3_data[25]); -19.0 ps in full-4. On full-12's first detailed route, before any ECO, `make lane-report` read lane 3 at -0.5 ps (data[21] to [31] and valid) | full-12, signoff slack; lane-13-route |
 | `core_clk` port register skew | 45.45 ps | passes (signoff clocks check, 25 of 25 items) | full-12 |
 | `core_clk` insertion delay / skew | 350 / 80 ps | **354.2** / 50.5 ps (full-4, extracted); 328.4 / 53.5 ps estimated after the tree (full-10) | full-4, full-10, `make clock-figures` |
 | `tx_lclk0-3` spread / root to lane pin | 60 / 480 ps | 17.9 / 427.5 to 445.4 ps | full-4, `make clock-figures` |
@@ -55,7 +55,7 @@ The flow runs at a pinned 8 threads, and detailed routing at a pinned 12 (`THREA
 | `legalize`, `place` | scan flops, global placement, scan chains, port and clock-input buffers, setup repair |
 | `cts` | clock trees, the transmit lane stacks, slew, load, setup and hold repair in functional mode, receive shift-clock delay and hold repair in shift mode |
 | `route` | resistance-aware global route with functional hold repair, then detailed route |
-| `eco` | extraction; shift-mode hold repair; functional slew and load repair, threshold swaps, setup and hold repair against the extracted parasitics; the whole block routed again; threshold swaps against its new extraction (flow/eco.tcl, flow/eco_route.tcl, flow/swap.tcl) |
+| `eco` | extraction; shift-mode hold repair; functional slew and load repair, threshold swaps, setup and hold repair against the extracted parasitics; the whole block routed again, globally and in detail; threshold swaps against its new extraction (flow/eco.tcl, flow/eco_route.tcl, flow/swap.tcl) |
 | `finish` | fill, GDS, extraction |
 
 The project's own checks cover what `signoff` does not measure. Each fails on a miss and on anything that it cannot read, and `make test-NAME` runs it on a faulty input from tests/cases/ and expects it to fail.
@@ -78,19 +78,19 @@ Open, each with its figure and reason in signoff/pending:
 
 | Class | Full pass 4 | Full pass 12 | Next |
 |---|---|---|---|
-| Open nets from the ECO route | none | 638 | a check of unrouted nets (8bfc941); a fresh global route of the whole block (8bfc941) routed them but read -561.9 ps in pass 12b, so the first route's guides must be kept and only the new nets given fresh ones |
-| Setup, `core_clk`, SS | -137.8 ps, 254 endpoints | -56.7 ps, 37 endpoints (+5.0 ps in the ECO before its reroute) | threshold swaps against the rerouted block's extraction (e7091ee) |
-| Slew / load | 3,675 / 9 pins | 17 / 0 pins | the same swaps give each such net's driver SLVT |
-| TX lane window | -19.0 ps hold at SS | -0.2 ps hold at SS, 2 endpoints | review row L1 open |
+| Open nets from the ECO route | none | 638 | a check of unrouted nets (8bfc941); a whole-block global route with the SDC's clock nets (1c379e7, pass 13d, no result yet) |
+| Setup, `core_clk`, SS | -137.8 ps, 254 endpoints | -56.7 ps, 37 endpoints (+5.0 ps in the ECO before its reroute) | the swap stage's own threshold swaps against the rerouted block's extraction (0d6422e): -561.9 to -536.1 ps on pass 12b's database, not yet on a good route |
+| Slew / load | 3,675 / 9 pins | 17 / 0 pins | the swap stage gives each such net's driver SLVT (1,078 to 910 misses on pass 12b's database) |
+| TX lane window | -19.0 ps hold at SS | -0.2 ps hold at SS, 2 endpoints; -0.5 ps on the first route before any ECO | lane 3's east-branch flops have about 5 ps between hold and setup, against 13 ps on the branch that the clock gate shares (review row L1 open); a change of the lane stack needs a run from the tree |
 | `core_clk` insertion | 354.2 ps | no extracted figure (328.4 ps estimated in full-10) | the own check stopped on the open nets |
 | `rx_lclk0` insertion | 160.4 ps on rx_lclk1 | 169.8 ps estimated (full-10) | three placements failed; pending with this figure |
 | Antennas | not applicable | not applicable | the kit's LEF has no antenna rules |
 
-Full pass 12 reached its sign-off verdict about 5 hours after the start of synthesis, on 15 cores: 1 h 35 min to global routing, 61 min of detailed routing at 12 threads, 58 min of ECO routing (two partial attempts that stopped on DRT-1231, then the whole block), and 50 min of sign-off. Every partial ECO reroute on this block has stopped on DRT-1231, so the ECO route now routes the whole block. A probe fitted the global-route wire RC to the extraction: the estimate then reads -147.5 ps where the kit's values read -56.3 and the extraction -209.3, and slew repair and threshold swaps on it reached -5.0 ps before an incremental route that is not yet understood (runs/full-12.rst). Repair at global routing on that estimate would leave the routed ECO less to do.
+Full pass 12 reached its sign-off verdict about 5 hours after the start of synthesis, on 15 cores: 1 h 35 min to global routing, 61 min of detailed routing at 12 threads, 58 min of ECO routing, and 50 min of sign-off. Pass 13's ECO route attempts took 46 min (13a, 638 nets unrouted), over 2 h 15 min (13b, stopped at 496 violations) and 44 min to iteration 1 (13c, stopped). A probe fitted the global-route wire RC to the extraction: the estimate then reads -147.5 ps where the kit's values read -56.3 and the extraction -209.3, and slew repair and threshold swaps on it reached -5.0 ps before an incremental route that is not yet understood (runs/full-12.rst). Repair at global routing on that estimate would leave the routed ECO less to do.
 
 The project's own checks ran after sign-off on full pass 12: check-floorplan, scan-shift, xcheck, cell-mix and model-check passed; clock-figures and lane-report stopped on the 638 unannotated nets, as they must. Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
 
-Records: runs/runs.csv lists every run and probe; runs/full-12.rst is the latest record, with its sign-off excerpt (runs/full-12_signoff.txt), worst setup path, slew violators and global-route congestion (runs/full-12_paths.txt), utilization (runs/full-12_utilization.txt), the layer RC probe (runs/full-12_layer_rc_probe.txt) and the final picture (runs/full-12_final.png); runs/full-10.rst, full-9, full-7 and full-4 hold the earlier passes.
+Records: runs/runs.csv lists every run and probe; runs/full-13.rst records pass 13's ECO route attempts and swap sessions; runs/full-12.rst is the latest sign-off record, with its sign-off excerpt (runs/full-12_signoff.txt), worst setup path, slew violators and global-route congestion (runs/full-12_paths.txt), utilization (runs/full-12_utilization.txt), the layer RC probe (runs/full-12_layer_rc_probe.txt) and the final picture (runs/full-12_final.png); runs/full-10.rst, full-9, full-7 and full-4 hold the earlier passes.
 
 ## Tools
 
