@@ -114,3 +114,4 @@ swap-13-own,0d6422e,scratch 5_4_swap on pass 12b's 5_3_eco with the stage's own 
 full-13b-eco-route,23c8a38,pass 13b: 5_3_eco from pass 12's 5_3_eco_func keeping 1679276 guides of 156142 untouched nets and taking a global route's guides for the touched and new nets with the old wires in place (876 nets routed and 99726 um in 21.4 min with 1563 overflowed edges); detailed route 87663 30347 28732 7164 4096 2547 1877 1604 1339 1074 765 560 514 and 496 violations after iteration 13 (8.6 and 12.5 min for the last two) and 1443116 um; stopped after 2 h 15 min,,,,1563,496,
 full-13c-eco-route,dedfa6d,pass 13c: as 13b but every wire destroyed before the global route (157723 nets and 1708483 um in 17.2 min with no overflow) and the untouched nets' guides restored; detailed route 86984 then 34148 violations after iteration 1 (12.9 min each); stopped as it followed 13b,,,,0,34148,
 ci-14,0d6422e,.ci/run with an empty HOME on 3 cores (taskset) beside the ECO route of pass 13b at 12 threads: passed in 21 min 34 s,,,,,,
+ci-15,1c379e7,.ci/run with an empty HOME on 3 cores (taskset) beside the global route of pass 13d: passed in 21 min 32 s,,,,,,
