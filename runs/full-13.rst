@@ -66,9 +66,10 @@ different route of the old nets left free, so they meet the old nets' guides in 
 Pass 13d (commit 1c379e7) destroys every wire and routes the whole block globally afresh with the
 SDC's 2,930 clock nets, and takes every net's guides from that route. It differs from pass 12b
 only in the clock nets. Its global route covered all 157,723 nets with no overflow (1,708,483 um,
-15.5 minutes, the same route as pass 13c's). Its detailed route read 82,898 violations after
-iteration 0 and 26,182 after iteration 1 (12.9 and 12.7 minutes), against 80,625 and 23,297 in
-pass 12b, and was still routing when these records were written. make goes on from it to the
+15.5 minutes, the same route as pass 13c's). Its detailed route read 82,898, 26,182, 25,471, 4,716
+and 1,930 violations after iterations 0 to 4 (12.9, 12.7, 10.7 and 2.4 minutes for the last),
+against 80,625, 23,297, 21,882, 1,949 and 352 in pass 12b, and was still routing when these
+records were written. make goes on from it to the
 extraction, the swap stage, the GDS and sign-off in that folder; none of it has a result here.
 
 Swap stage

@@ -115,4 +115,4 @@ full-13b-eco-route,23c8a38,pass 13b: 5_3_eco from pass 12's 5_3_eco_func keeping
 full-13c-eco-route,dedfa6d,pass 13c: as 13b but every wire destroyed before the global route (157723 nets and 1708483 um in 17.2 min with no overflow) and the untouched nets' guides restored; detailed route 86984 then 34148 violations after iteration 1 (12.9 min each); stopped as it followed 13b,,,,0,34148,
 ci-14,0d6422e,.ci/run with an empty HOME on 3 cores (taskset) beside the ECO route of pass 13b at 12 threads: passed in 21 min 34 s,,,,,,
 ci-15,1c379e7,.ci/run with an empty HOME on 3 cores (taskset) beside the global route of pass 13d: passed in 21 min 32 s,,,,,,
-full-13d-eco-route,1c379e7,pass 13d: 5_3_eco from pass 12's 5_3_eco_func with every wire destroyed and a whole-block global route with the SDC (2930 clock nets; 157723 nets and 1708483 um in 15.5 min with no overflow) whose guides serve every net; detailed route 82898 then 26182 violations after iteration 1 (12.9 and 12.7 min); still routing when recorded,,,,0,26182,
+full-13d-eco-route,1c379e7,pass 13d: 5_3_eco from pass 12's 5_3_eco_func with every wire destroyed and a whole-block global route with the SDC (2930 clock nets; 157723 nets and 1708483 um in 15.5 min with no overflow) whose guides serve every net; detailed route 82898 26182 25471 4716 and 1930 violations after iteration 4; still routing when recorded,,,,0,1930,

@@ -4,7 +4,7 @@
 
 <img src="runs/full-12_final.png" alt="tte final layout, full pass 12" width="420">
 
-**The block is not signed off, and there is no release 1.0 yet.** The latest `make signoff` is full pass 12 (runs/full-12.rst), the release candidate rebuilt from an empty build folder on the flow of commit 3215c37. It ended in SIGNOFF FAIL: the ECO's whole-block route left 638 new nets without wires, which failed routing, lvs and parasitics; setup at SS missed by 56.7 ps on 37 endpoints; the lane window's output hold at SS missed by 0.2 ps on 2 endpoints; and 17 pins missed the slew limit at SS. The other 23 checks passed. Since then the ECO route has been tried four more ways on full pass 12's ECO database (pass 13, runs/full-13.rst). Keeping the first route's guides for untouched nets either gave the new nets none or left the detailed route stalled near 500 violations, so the whole-block attempt now routes every net globally afresh with the SDC's clock nets (commit 1c379e7). The swap stage after it now makes its own threshold swaps, since repair_timing stopped with a segmentation fault there. Pass 13d, that ECO route, was in detailed routing when these records were written (26,182 violations after iteration 1, against 23,297 in pass 12b) and has no result here. CI passed last on 1c379e7 (21 min 32 s on 3 cores beside a global route); later commits change records only.
+**The block is not signed off, and there is no release 1.0 yet.** The latest `make signoff` is full pass 12 (runs/full-12.rst), the release candidate rebuilt from an empty build folder on the flow of commit 3215c37. It ended in SIGNOFF FAIL: the ECO's whole-block route left 638 new nets without wires, which failed routing, lvs and parasitics; setup at SS missed by 56.7 ps on 37 endpoints; the lane window's output hold at SS missed by 0.2 ps on 2 endpoints; and 17 pins missed the slew limit at SS. The other 23 checks passed. Since then the ECO route has been tried four more ways on full pass 12's ECO database (pass 13, runs/full-13.rst). Keeping the first route's guides for untouched nets either gave the new nets none or left the detailed route stalled near 500 violations, so the whole-block attempt now routes every net globally afresh with the SDC's clock nets (commit 1c379e7). The swap stage after it now makes its own threshold swaps, since repair_timing stopped with a segmentation fault there. Pass 13d, that ECO route, was in detailed routing when these records were written (1,930 violations after iteration 4, against 352 in pass 12b) and has no result here. CI passed last on 1c379e7 (21 min 32 s on 3 cores beside a global route); later commits change records only.
 
 ## Targets and results
 
