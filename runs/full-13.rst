@@ -96,3 +96,14 @@ slew swaps (70 drivers to SLVT)            -536.1 ps  -93.0 ns    910           
 The first version also swapped registers and clock gates and undid no round; it ended 220 ps
 worse after eight rounds. Which of the two made it worse was not separated. The stage changed no
 cell's place, footprint or nets in either version, and no fault occurred.
+
+Excerpts and picture
+--------------------
+
+runs/full-13_excerpts.txt holds the tool's lines behind the figures above: the lane report of
+full pass 12's first route at SS and FF, each ECO route attempt's global-route summary and
+congestion table and its detailed route's violations by iteration, and the swap stage's and
+repair_timing's scratch sessions. No attempt of pass 13 saved a database, so there is no pass 13
+picture; the latest layout picture is full pass 12's final database (runs/full-12_final.png),
+whose worst paths, slew violators, congestion and utilization are in runs/full-12_paths.txt and
+runs/full-12_utilization.txt.

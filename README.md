@@ -90,7 +90,7 @@ Full pass 12 reached its sign-off verdict about 5 hours after the start of synth
 
 The project's own checks ran after sign-off on full pass 12: check-floorplan, scan-shift, xcheck, cell-mix and model-check passed; clock-figures and lane-report stopped on the 638 unannotated nets, as they must. Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
 
-Records: runs/runs.csv lists every run and probe; runs/full-13.rst records pass 13's ECO route attempts and swap sessions; runs/full-12.rst is the latest sign-off record, with its sign-off excerpt (runs/full-12_signoff.txt), worst setup path, slew violators and global-route congestion (runs/full-12_paths.txt), utilization (runs/full-12_utilization.txt), the layer RC probe (runs/full-12_layer_rc_probe.txt) and the final picture (runs/full-12_final.png); runs/full-10.rst, full-9, full-7 and full-4 hold the earlier passes.
+Records: runs/runs.csv lists every run and probe; runs/full-13.rst records pass 13's ECO route attempts and swap sessions, with the tool's lines in runs/full-13_excerpts.txt (no pass 13 attempt saved a database, so the latest picture is full pass 12's); runs/full-12.rst is the latest sign-off record, with its sign-off excerpt (runs/full-12_signoff.txt), worst setup path, slew violators and global-route congestion (runs/full-12_paths.txt), utilization (runs/full-12_utilization.txt), the layer RC probe (runs/full-12_layer_rc_probe.txt) and the final picture (runs/full-12_final.png); runs/full-10.rst, full-9, full-7 and full-4 hold the earlier passes.
 
 ## Tools
 
