@@ -116,3 +116,5 @@ full-13c-eco-route,dedfa6d,pass 13c: as 13b but every wire destroyed before the 
 ci-14,0d6422e,.ci/run with an empty HOME on 3 cores (taskset) beside the ECO route of pass 13b at 12 threads: passed in 21 min 34 s,,,,,,
 ci-15,1c379e7,.ci/run with an empty HOME on 3 cores (taskset) beside the global route of pass 13d: passed in 21 min 32 s,,,,,,
 full-13d-eco-route,1c379e7,pass 13d: 5_3_eco from pass 12's 5_3_eco_func with every wire destroyed and a whole-block global route with the SDC (2930 clock nets; 157723 nets and 1708483 um in 15.5 min with no overflow) whose guides serve every net; detailed route 82898 26182 25471 4716 and 1930 violations after iteration 4; still routing when recorded,,,,0,1930,
+ci-16,e3d2132,.ci/run with an empty HOME on 3 cores (taskset) on a new machine beside full pass 14's tree and global route at 8 threads: passed in 19 min 33 s,,,,,,
+probe-lane-crpr,e3d2132,report_checks to tx_lane3_data[25] and [5] on full pass 14's 4_2_lanes with placement estimates at SS (1 session 2 threads): CRPR credit 38.4 ps for data[25] on the east branch against 43.2 ps for data[5] on the gate's branch; the east branch buffer reads 26.8 ps early and 31.6 ps late; hold slack 1.2 against 8.0 ps,,,,,,
