@@ -125,5 +125,5 @@ The plan was reviewed by reading it against the requirements, working concrete c
    * - L1
      - Full pass 4 missed the transmit window by up to 19.0 ps at SS. The new launch stack puts the same column of cells at every pin (port buffer, inverter or matching buffer, flop or gate) and drops the delay chain. It uses an RVT buffer on the clock side so that the clock tracks the flop and inverter at SS and FF, and it feeds the lane from two leaf branches. A fresh reading against the requirements and the plan alone rejected it as proposed, for three reasons. The RVT buffer against an all-SLVT data side tracks only at the two corners that sign-off checks. The east branch does not share the gate's leaf net, so its pins carry branch skew and derate that the plan's window does not allow. An SS margin of 1.1 to 2.0 ps on placement estimates lies within the estimate's error. The reading also found a 16 ps mismatch, which came from buffer delays misstated in the description it was given
      - Serious
-     - Open. Full pass 5 measures the stack on the extracted layout, pin by pin at SS and FF. Acceptance needs a matching cell of the data side's threshold voltage, one shared leaf net or its skew counted in the window, and several ps of extracted margin
+     - Open. On full pass 14's extracted layout lane 3 misses by 0.1 ps of hold at SS on an east-branch pin and every lane passes at FF; the east branch gets 4.8 ps less reconvergence credit than the gate's branch at SS. Acceptance needs a matching cell of the data side's threshold voltage, one shared leaf net or its skew counted in the window, and several ps of extracted margin
      - ``make lane-report``

@@ -3,12 +3,12 @@ Integration
 
 ``tte`` is one of the chiplet's two PCIe-over-UniPro transport engines, and both are instances of this one hardened block. The PCIe transaction layer sits against its north edge and the UniPro PHY's four transmit and four receive lanes against its south edge. These notes are for the owners of the chiplet top and of the PHY. The ports and registers are specified in the Interface document, and the plan derives the budgets quoted here.
 
-Every measured figure below comes from full pass 4 (runs/full-4.rst), which ran the flow of commit 3f352f2 on the frozen RTL of commit 6dc18bb, except the list of open items at the end, which also gives full pass 12's. The release run will replace them. The block is not signed off yet.
+Every measured figure below comes from full pass 14 (runs/full-14.rst), the run of release 1.0: the flow of commit e3d2132 from an empty build folder on the frozen RTL of commit 6dc18bb. The block is not signed off; the last section lists what is open.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the final database into ``build/tte/handoff``. The table lists them as full pass 4 delivered them.
+``make handoff`` copies the views of the final database into ``build/tte/handoff``, with a README that lists them. The table lists them as full pass 14 delivered them.
 
 .. list-table::
    :header-rows: 1
@@ -114,21 +114,21 @@ The plan's section "Setup and hold uncertainty" shares the 30 ps of ``core_clk``
 Balancing core_clk
 ~~~~~~~~~~~~~~~~~~
 
-The specification caps our ``core_clk`` insertion delay at 350 ps at SS, and the top balances the transaction layer's registers and the PHY's ``core_clk`` domain to our pin plus that figure. In full pass 4 our registers see the rising edge 303.8 to 354.2 ps after our pin at SS, from the extracted layout with the SDC's derates (runs/full-4_clock_figures.txt). The latest arrival misses the cap by 4.2 ps, and the skew is 50.5 ps. The top should plan with 354.2 ps until the release run replaces it.
+The specification caps our ``core_clk`` insertion delay at 350 ps at SS, and the top balances the transaction layer's registers and the PHY's ``core_clk`` domain to our pin plus that figure. In full pass 14 our 21,893 ``core_clk`` pins see the rising edge 276.5 to 340.7 ps after our pin at SS, from the extracted layout with the SDC's derates (``make clock-figures``), so the skew is 64.1 ps and the cap holds with 9.3 ps to spare.
 
-The PCIe budgets count from the mean clock arrival at our 1,218 ``core_clk`` port registers rather than from our pin, so that mean is the point to which the transaction layer's registers are balanced. In full pass 4 it was 302.4 ps at SS, 235.6 ps at TT and 200.7 ps at FF, and no port register was more than 21.6 ps from it, against the bound of 45.45 ps in sign-off's clocks check. Every picosecond of imbalance comes off the setup margin on one side of the interface and the hold margin on the other.
+The PCIe budgets count from the mean clock arrival at our 1,218 ``core_clk`` port registers rather than from our pin, so that mean is the point to which the transaction layer's registers are balanced. In full pass 14 it is 281.8 ps at SS, 220.7 ps at TT and 189.1 ps at FF, and no port register is more than 22.8 ps from it, against the bound of 45.45 ps in sign-off's clocks check. Every picosecond of imbalance comes off the setup margin on one side of the interface and the hold margin on the other.
 
-The Liberty model gives the clock tree path of ``core_clk`` as 268.0 to 327.7 ps for a rising edge at SS and 175.5 to 224.1 ps at FF. These are lower than the measured figures, and we have not yet traced why, so the top should not balance to them.
+The Liberty model gives the clock tree path of ``core_clk`` as 247.9 to 321.1 ps for a rising edge at SS and 165.1 to 222.2 ps at FF. These are lower than the measured figures, most likely because the models carry no OCV derate and the measured figures carry the SDC's; this was not checked path by path. The top should balance to the measured figures.
 
 Forwarded transmit clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each ``tx_lclkN`` is launched by the same ``core_clk`` edge as its lane's data and valid, through a clock gate and output buffer that match the lane's launch flops. At our pins, data and valid must change within 25 ps of rising ``tx_lclkN``, early and late, at SS and FF, and the PHY captures them on the next rising edge. The four lane clocks must leave within 60 ps of each other, and no lane clock pin may be more than 480 ps from our ``core_clk`` pin. In full pass 4 the lane clocks left 427.5 to 445.4 ps after ``core_clk``, 17.9 ps apart, but the lanes' data spread over 42.5 to 71.4 ps at SS, so every lane misses the window at SS and lanes 0, 2 and 3 miss it at FF. The lane report gives each pin's offset, and the PHY sets its deskew range from it. The top keeps each lane's bits matched to its clock from our pins to the PHY. Setting ``CONTROL`` bit 1 stops all four clocks in idle lane cycles.
+Each ``tx_lclkN`` is launched by the same ``core_clk`` edge as its lane's data and valid, through a clock gate and output buffer that match the lane's launch flops. At our pins, data and valid must change within 25 ps of rising ``tx_lclkN``, early and late, at SS and FF, and the PHY captures them on the next rising edge. The four lane clocks must leave within 60 ps of each other, and no lane clock pin may be more than 480 ps from our ``core_clk`` pin. In full pass 14 the lane clocks left 371.2 to 386.9 ps after ``core_clk``, 15.7 ps apart. Each lane's data and valid spread over 29.7 to 31.3 ps at SS and 18.1 to 20.0 ps at FF against its clock, and lanes 0 to 2 meet the window at both corners. Lane 3 misses it at SS by 0.1 ps of hold on ``tx_lane3_data[25]`` and meets it at FF. The lane report gives each pin's offset, and the PHY sets its deskew range from it. The top keeps each lane's bits matched to its clock from our pins to the PHY. Setting ``CONTROL`` bit 1 stops all four clocks in idle lane cycles.
 
 Receive clocks
 ~~~~~~~~~~~~~~
 
-At our pins, each receive lane's data and valid must change 100 to 450 ps after rising ``rx_lclkN``. We capture them on the next rising edge. The window includes the PHY's launch and the top's route. Inside the block each lane clock drives only its lane's capture flops and FIFO write side, with an insertion delay of at most 150 ps and at most 25 ps of skew. Full pass 4 measured 132.2 to 160.4 ps and 2.7 to 5.1 ps, with ``rx_lclk1`` 10.4 ps over. Every receive lane captures at both corners, with 98.5 ps or more of setup slack and 110.5 ps or more of hold slack. Each ``rx_lclkN`` must run during a core reset, and during its own lane reset.
+At our pins, each receive lane's data and valid must change 100 to 450 ps after rising ``rx_lclkN``. We capture them on the next rising edge. The window includes the PHY's launch and the top's route. Inside the block each lane clock drives only its lane's capture flops and FIFO write side, with an insertion delay of at most 150 ps and at most 25 ps of skew. Full pass 14 measured 115.8 to 161.7 ps and 3.0 to 22.8 ps, with ``rx_lclk0`` 11.7 ps over. Every receive lane captures at both corners, with 52.8 ps or more of setup slack and 86.8 ps or more of hold slack. Each ``rx_lclkN`` must run during a core reset, and during its own lane reset.
 
 Port budgets
 ------------
@@ -205,7 +205,7 @@ In scan shift every reset is held inactive by ``test_mode``.
 Scan
 ----
 
-In scan shift the top drives ``test_mode`` and ``scan_en`` to 1 and runs ``scan_clk``, which the test clock mux at each clock root passes to every domain. In functional mode both must be 0. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, no chain crosses a clock domain, and the reset synchronizers are on no chain. The lengths below were stitched by location after placement (``flow/scan.tcl``) and read from ``build/tte/reports/scan_chains.txt`` of full pass 4. ``make scan-shift`` shifted a pattern through all 16 chains of the final netlist.
+In scan shift the top drives ``test_mode`` and ``scan_en`` to 1 and runs ``scan_clk``, which the test clock mux at each clock root passes to every domain. In functional mode both must be 0. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, no chain crosses a clock domain, and the reset synchronizers are on no chain. The lengths below were stitched by location after placement (``flow/scan.tcl``) and read from ``build/tte/reports/scan_chains.txt`` of full pass 14. ``make scan-shift`` shifted a pattern through all 16 chains of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -233,16 +233,16 @@ Power and IR drop
    :widths: 30 20 50
 
    * - Figure
-     - Full pass 4
+     - Full pass 14
      - Source and limit
    * - Power on the testbench's workload, TT
-     - 140.04 mW (estimate)
+     - 140.40 mW (estimate)
      - Sign-off's power check with the final netlist and parasitics. No limit is set
    * - Static IR drop, ``VSS``
-     - 0.99% (6.92 mV)
+     - 0.99% (6.93 mV)
      - Sign-off's ir check, at most 3% by the locked limits
    * - Static IR drop, ``VDD``
-     - 0.985% (6.89 mV)
+     - 0.987% (6.91 mV)
      - As for ``VSS``
 
 Both drops are taken at the workload's power against the TT supply of 0.7 V, with ideal supplies on our M7 straps, and both peak at the upper staging macro near the west edge. Sign-off marks power and IR drop as estimates, because the macros' power is only what their Liberty and the specification's figures (4 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` at full rate) state.
@@ -254,42 +254,39 @@ Timing model and lane report
 
 The Liberty models are written by ``flow/views.tcl`` from the final database and its SPEF in functional mode, one corner a session, so ``tte_slow.lib`` holds only SS delays and ``tte_fast.lib`` only FF delays. There is no TT model, and scan shift has no model. ``write_timing_model`` keeps only each output's latest delay, which would hide hold at the top, so each corner also has an early model (``tte_slow_early.lib``, ``tte_fast_early.lib``) with the earliest arrivals, to be read with ``read_liberty -min``. The models are written without our SDC's driving cells and output loads and without OCV derates, so the top's own drivers, loads and derates apply. ``tx_lclk0`` to ``tx_lclk3`` are plain outputs timed from ``core_clk``. No port arc passes through a macro, so the models do not rest on the macros' typical-only view.
 
-``make model-check`` reads the models back in OpenSTA with our port constraints and compares each port group's worst setup and hold slack with the extracted block's, within 6 ps, at SS and FF. The transmit lanes differ from flat timing by the part of the ``core_clk`` tree that a lane's data and its forwarded clock share, which only flat timing credits (up to 13.6 ps at SS in full pass 4). The model is therefore pessimistic for the lane window, and the PHY team should take the window from the lane report.
+``make model-check`` reads the models back in OpenSTA with our port constraints and compares each port group's worst setup and hold slack with the extracted block's, within 6 ps, at SS and FF. The transmit lanes differ from flat timing by the part of the ``core_clk`` tree that a lane's data and its forwarded clock share, which only flat timing credits (up to 13.9 ps at SS in full pass 14, where every port group agreed within 6 ps at SS and FF). The model is therefore pessimistic for the lane window, and the PHY team should take the window from the lane report.
 
-The lane report (doc/lane_report.rst) is generated by ``make lane-report-doc`` from the extracted timing at SS and FF. For each transmit lane it gives the data-to-clock offsets of every data and valid pin against ``tx_lclkN`` at our pins, for rising and falling data, the earliest and latest pin, and the spread. For each receive lane it gives the capture slacks against the 100 to 450 ps window, and the range in which the lane's data may change. Its section "Reading a deskew range" shows how the PHY team reads its deskew range from the offsets. The current report is from full pass 4, and the release run will regenerate it.
+The lane report (doc/lane_report.rst) is generated by ``make lane-report-doc`` from the extracted timing at SS and FF. For each transmit lane it gives the data-to-clock offsets of every data and valid pin against ``tx_lclkN`` at our pins, for rising and falling data, the earliest and latest pin, and the spread. For each receive lane it gives the capture slacks against the 100 to 450 ps window, and the range in which the lane's data may change. Its section "Reading a deskew range" shows how the PHY team reads its deskew range from the offsets. The current report is from full pass 14.
 
 Open items
 ----------
 
-The block is not signed off. The latest ``make signoff`` is full pass 12 (runs/full-12.rst), which ended in SIGNOFF FAIL. Its clock and lane reports stopped on the nets that its ECO route left open, so the clock and lane figures in the sections above are still full pass 4's. These classes are open, each with its full pass 12 figure and its full pass 4 figure.
+The block is not signed off. Release 1.0's ``signoff run`` (full pass 14, runs/full-14.rst) ended in SIGNOFF OPEN (not signed off): 26 checks passed, and slack and electrical failed only on items that signoff/pending lists. These classes are open, each with its full pass 14 figure and its full pass 4 figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - Class
-     - Full pass 12
+     - Full pass 14
      - Full pass 4
-   * - Open nets
-     - 638 nets that the ECO created, left without wires by its route
-     - None
    * - Setup at SS, functional mode
-     - -56.7 ps on 37 of 47,280 endpoints, in the tag table. TT and FF pass
+     - -122.2 ps on 48 of 47,280 endpoints, in the tag table. TT and FF pass
      - -137.8 ps on 254 endpoints
-   * - Transmit lane window
-     - Output hold at SS -0.2 ps on 2 endpoints of lane 3; setup and every other corner pass
-     - Every lane misses at SS (worst hold -19.0 ps), and lanes 0, 2 and 3 at FF
-   * - Shift-mode output hold
-     - Passes at every corner
-     - ``scan_out[15]`` -7.9 ps at FF
-   * - Clock insertion delay at SS
-     - No extracted figure; ``core_clk`` 328.4 ps and ``rx_lclk0`` 169.8 ps estimated after the tree in full pass 10
-     - ``core_clk`` 354.2 ps against 350, ``rx_lclk1`` 160.4 ps against 150
-   * - Slew and load
-     - 17 pins over the slew limit at SS; none at TT and FF; no load miss
+   * - Hold at FF
+     - -5.1 ps on 10 endpoints in functional mode and -7.1 ps on 17 in shift mode; SS and TT pass
+     - ``scan_out[15]`` -7.9 ps at FF in shift mode
+   * - Slew
+     - 291 pins over the limit at SS, 95 at TT and 73 at FF, in both modes; no load miss
      - 3,675 slew pins at SS and 9 load pins
+   * - Transmit lane window
+     - Lane 3 misses at SS by 0.1 ps of hold on ``tx_lane3_data[25]``; lanes 0 to 2 and every lane at FF pass
+     - Every lane misses at SS (worst hold -19.0 ps), and lanes 0, 2 and 3 at FF
+   * - ``rx_lclk0`` insertion delay at SS
+     - 161.7 ps against 150
+     - 160.4 ps on ``rx_lclk1``
    * - Antennas
      - Not checked, because the kit's technology LEF has no antenna rules and the platform has no diode cell
      - The same
 
-Besides these, the power and IR-drop figures and every timing figure that rests on a macro path are estimates, since the macros have typical-only views.
+The first three come from the route after the ECO: the ECO repairs against the first route's parasitics, and the whole block is then routed again, which lays some weak drivers' nets up to 70% longer. ``core_clk`` insertion delay (340.7 ps) and the open nets of full pass 12 are closed. Besides these, the power and IR-drop figures and every timing figure that rests on a macro path are estimates, since the macros have typical-only views.

@@ -118,3 +118,15 @@ ci-15,1c379e7,.ci/run with an empty HOME on 3 cores (taskset) beside the global 
 full-13d-eco-route,1c379e7,pass 13d: 5_3_eco from pass 12's 5_3_eco_func with every wire destroyed and a whole-block global route with the SDC (2930 clock nets; 157723 nets and 1708483 um in 15.5 min with no overflow) whose guides serve every net; detailed route 82898 26182 25471 4716 and 1930 violations after iteration 4; still routing when recorded,,,,0,1930,
 ci-16,e3d2132,.ci/run with an empty HOME on 3 cores (taskset) on a new machine beside full pass 14's tree and global route at 8 threads: passed in 19 min 33 s,,,,,,
 probe-lane-crpr,e3d2132,report_checks to tx_lane3_data[25] and [5] on full pass 14's 4_2_lanes with placement estimates at SS (1 session 2 threads): CRPR credit 38.4 ps for data[25] on the east branch against 43.2 ps for data[5] on the gate's branch; the east branch buffer reads 26.8 ps early and 31.6 ps late; hold slack 1.2 against 8.0 ps,,,,,,
+full-14-grt,e3d2132,release run full pass 14 from an empty build folder in a fresh checkout at 8 threads pinned to 12 cores: synthesis 138388 cells; after the tree -17.8 ps and TNS -216.7 ps with 5980 functional and 1485 shift hold buffers; global route without overflow 1686912 um in 11.1 min; hold repair 866 buffers; 1 h 32 min from synthesis,-45.7,-230.4,14.9,0,,
+full-14-route,e3d2132,5_route of full pass 14 at 12 threads: 77543 violations after iteration 0 then 24005 23422 3886 1179 594 289 194 124 87 17 16 16 1 1 1 and 0 after iteration 16; 56 min 21 s; wire 1397267 um; 2038268 vias; peak 25.8 GB,,,,,0,
+full-14-eco-shift,e3d2132,5_3_eco_shift of full pass 14 on its extracted layout: hold -16.1 to +10.0 ps; 166 nets to route again,,,10.0,,,
+full-14-eco-func,e3d2132,5_3_eco_func of full pass 14 at SS on its extracted layout: -194.9 ps and TNS -12186.2 ps and 1121 slew misses before; slew and load repair (491 buffers on 419 nets and 42 resized) -128.9; 590 threshold swaps -9.5; setup repair (10 cells) +5.1; hold +10.0 (96 buffers); 1257 nets to route again,5.1,0,10.0,,,
+full-14-eco-route,e3d2132,5_3_eco of full pass 14: whole-block global route with the SDC (2930 clock nets; no overflow; 1709304 um in 12.3 min) then detailed route at 12 threads: 82868 25443 24990 3953 1557 803 563 413 289 188 98 33 24 20 20 20 then 2 from iteration 16 to 28 and 0 after iteration 29; 58 min 6 s; wire 1407425 um; 2065140 vias; no net without wires,,,,0,0,
+full-14-swap,e3d2132,5_4_swap of full pass 14 on its own extraction at SS: -122.2 ps and TNS -6005.2 ps and 389 slew misses before; 8 setup rounds (912 cells) TNS -1860.0 ps with the worst path unchanged (all SLVT); 27 slew drivers to SLVT: 291 slew misses; hold -7.0 ps; SLVT 15.19%,-122.2,-1859.4,-7.0,,,
+full-14-probe,e3d2132,signoff run --only slack and electrical on full pass 14's 6_final (4 jobs; 15 min) to write the pending rows before the full run: setup SS -122.2 ps (48 endpoints); hold FF -5.1 ps func and -7.1 ps shift; lane output hold SS -0.1 ps (1 endpoint); slew 291 pins at SS and 95 at TT and 73 at FF in both modes,-122.2,-1859.0,-7.1,,,
+probe-reroute-nets,eb7aa6a,report_net and pin slew at SS on full pass 14's 5_route and 6_final with their SPEFs (2 threads): the reroute gave the worst slew net _077170_ 59.3 fF of wire against 38.2 (slew 668 against 279 ps) and the worst setup path's nets 31.9 and 21.0 and 24.2 fF against 18.7 and 15.5 and 18.3,,,,,,
+full-14-finish,e3d2132,5_4_extract and 6_finish of full pass 14: extraction 2 min; fill and GDS and extraction 4 min; 4 h 42 min from the start of synthesis to the GDS,,,,,,
+full-14-handoff,e3d2132,make handoff of full pass 14 in 14 min: tte.gds and tte.lef and tte.v and tte.spef and the SS and FF models with early variants and the mode files,,,,,,
+full-14-signoff,eb7aa6a,release 1.0: signoff run signoff/tte.toml -j 8 --record of full pass 14 in 45 min 51 s: SIGNOFF OPEN (not signed off) with 26 checks passed; open slack (setup SS -122.2 ps on 48 endpoints and hold FF -5.1 func and -7.1 shift and lane output hold SS -0.1) and electrical (slew 291 pins SS and 95 TT and 73 FF in both modes); routing and lvs and parasitics pass; power 140.40 mW; IR 0.99%,-122.2,-1859.0,-7.1,0,0,21858
+full-14-own,eb7aa6a,make own-checks of full pass 14 beside sign-off: check-floorplan and scan-shift and xcheck and cell-mix and model-check pass; clock-figures fails on rx_lclk0 161.7 ps (core_clk 340.7 ps and skew 64.1 ps pass); lane-report fails on lane 3 at SS (hold -0.1 ps) and passes every lane at FF,,,,,,

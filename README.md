@@ -2,61 +2,48 @@
 
 `tte` is the PCIe-over-UniPro transport engine of the storage bridge chiplet. It takes TLPs from the PCIe transaction layer on its north edge, orders them, cuts them into T-PDUs for 16 UniPro CPorts and stripes them over four forwarded-clock transmit lanes on its south edge. In the other direction it takes T-PDUs from four receive lanes, each on its own clock, reassembles the completions of its reads and hands TLPs back north. It is built flat in ASAP7 with `core_clk` at 1.1 GHz, eight SRAM macros, and two modes, `func` and `shift`.
 
-<img src="runs/full-12_final.png" alt="tte final layout, full pass 12" width="420">
+<img src="runs/full-14_final.png" alt="tte final layout, full pass 14" width="420">
 
-**The block is not signed off, and there is no release 1.0 yet.** The latest `make signoff` is full pass 12 (runs/full-12.rst), the release candidate rebuilt from an empty build folder on the flow of commit 3215c37. It ended in SIGNOFF FAIL: the ECO's whole-block route left 638 new nets without wires, which failed routing, lvs and parasitics; setup at SS missed by 56.7 ps on 37 endpoints; the lane window's output hold at SS missed by 0.2 ps on 2 endpoints; and 17 pins missed the slew limit at SS. The other 23 checks passed. Since then the ECO route has been tried four more ways on full pass 12's ECO database (pass 13, runs/full-13.rst). Keeping the first route's guides for untouched nets either gave the new nets none or left the detailed route stalled near 500 violations, so the whole-block attempt now routes every net globally afresh with the SDC's clock nets (commit 1c379e7). The swap stage after it now makes its own threshold swaps, since repair_timing stopped with a segmentation fault there. Pass 13d, that ECO route, was in detailed routing when these records were written (1,930 violations after iteration 4, against 352 in pass 12b) and has no result here. CI passed last on 1c379e7 (21 min 32 s on 3 cores beside a global route); later commits change records only.
+**The block is not signed off.** Release 1.0 is full pass 14 (runs/full-14.rst): the flow of commit e3d2132 from an empty build folder, and `signoff run` on commit eb7aa6a, which ended in SIGNOFF OPEN (not signed off): 26 checks passed, and slack and electrical failed only on items that signoff/pending lists. Setup at SS, hold at FF, slew at every corner and one lane output at SS miss, and the project's own clock check finds `rx_lclk0`'s insertion delay 11.7 ps over; each is open in signoff/pending with its figure. Every other sign-off check passed. CI passed on e3d2132 (19 min 33 s on 3 cores); the later commits change the pending list and records only.
 
 ## Targets and results
 
-Figures are `signoff run` on the extracted layout of full pass 12 (commit 3215c37), unless the row names another run. Bench figures come from the frozen RTL of commit 6dc18bb, whose bench, coverage and mutants also passed in full pass 12.
+Figures are full pass 14's: `signoff run` on the extracted final layout, and the project's own checks on the same database (run `full-14` in runs/runs.csv). The bench figures come from the frozen RTL of commit 6dc18bb.
 
-| Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Run |
+| Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Source |
 |---|---|---|---|
-| Posted / completion throughput, lane cycles per 64 bytes | 5.0 or less | 5.000 / 5.000 | bench `test=workload`, full-12 |
-| Posted latency, ingress register to header at the lane pins | 9 cycles or less | 8 cycles (bench assertion) | every bench run |
-| Line and branch coverage; mutants caught, all / control | 90% / 90%; 85% / 70% | pass, three exclusions with reasons; pass | full-12 |
-| Setup slack, `core_clk`, func | 0 or more | **-56.7 ps at SS** (37 of 47,280 endpoints, 0.43 ns in all); +4.9 ps at TT, +6.5 ps at FF | full-12 |
-| Hold slack, func / shift | 0 or more | func +4.3 ps at TT and +7.0 at FF, **-0.2 ps at SS** (lane window, below); shift +31.3 / +18.3 / +10.5 ps at SS / TT / FF | full-12 |
-| TX data and valid against `tx_lclkN` at the pins, SS and FF | within 25 ps | output setup passes at every corner; **output hold -0.2 ps at SS** on 2 of 410 endpoints (tx_lane3_data[25]); -19.0 ps in full-4. On full-12's first detailed route, before any ECO, `make lane-report` read lane 3 at -0.5 ps (data[21] to [31] and valid) | full-12, signoff slack; lane-13-route |
-| `core_clk` port register skew | 45.45 ps | passes (signoff clocks check, 25 of 25 items) | full-12 |
-| `core_clk` insertion delay / skew | 350 / 80 ps | **354.2** / 50.5 ps (full-4, extracted); 328.4 / 53.5 ps estimated after the tree (full-10) | full-4, full-10, `make clock-figures` |
-| `tx_lclk0-3` spread / root to lane pin | 60 / 480 ps | 17.9 / 427.5 to 445.4 ps | full-4, `make clock-figures` |
-| RX insertion delay / skew of each `rx_lclkN` | 150 / 25 ps | **169.8** ps on rx_lclk0 estimated after the tree (full-10); skew within 24.5 ps | full-10, `make clock-figures` |
-| RX capture slack, hold / setup, SS and FF | not negative | 110.5 to 275.5 / 98.5 to 345.8 ps | full-4, `make lane-report` |
-| Slew / load | Liberty limits | **17 pins over 320 ps at SS** (worst 460.8 ps), none at TT and FF; no load miss | full-12 |
-| Routing, LVS, parasitics | clean, every net | **638 nets open**; otherwise clean | full-12 |
-| DRC | clean | no marker in the 98 windows that the deck ran | full-12 |
-| Equivalence, gate simulation, crossings | clean | pass (gatesim 24 of 24) | full-12 |
-| Static IR drop per rail | 3% | 0.99% (6.93 mV) | full-12 |
-| Power, the workload (TT) | none set | 140.19 mW (estimate: the macros' power is their Liberty's) | full-12 |
-| Global routing overflow / detailed routing violations | 0 / 0 | 0 / 0 (detailed route 61 min at 12 threads) | full-12 |
-| PCIe / ring port budgets | 410 ps / 2.0 ns | in the SDC; signoff sdc and constrained pass | full-12 |
-| SLVT share of cells | 28% or less | 15.03% of 158,713 cells | full-12, `make cell-mix` |
-| Starting utilization, aspect | 53%, 3:2 | 52.93%, core 262.06 x 174.69 um (62.83% final, fill and decap left out) | full-12, `make cell-mix` |
-| Placed instances | about 50,000 (first estimate) | 158,713 standard cells at the end, 138,388 synthesized: the design synthesizes to about 138,000 cells at the smallest accepted tracking depth, and the plan takes that measured size ("Area and outline") | full-12 |
-
-Die 266.38 x 179.01 um (47,685 um2, goal at most 47,700), core 262.06 x 174.69 um.
+| Posted / completion throughput, lane cycles per 64 bytes | 5.0 or less | 5.000 / 5.000 | signoff bench, `test=workload` |
+| Posted latency, ingress register to header at the lane pins | 9 cycles or less | 8 cycles | bench assertion, every run |
+| Line and branch coverage; mutants caught, all / control | 90% / 90%; 85% / 70% | pass, three exclusions with reasons; pass | signoff coverage, mutants |
+| Setup slack, `core_clk`, func | 0 or more | **-122.2 ps at SS** (48 of 47,280 endpoints, 1.86 ns in all); TT and FF pass | signoff slack |
+| Hold slack, func / shift | 0 or more | **-5.1 ps / -7.1 ps at FF** (10 and 17 endpoints); SS and TT pass | signoff slack |
+| TX data and valid against `tx_lclkN` at the pins, SS and FF | within 25 ps | **lane 3 hold -0.1 ps at SS** (tx_lane3_data[25]); lanes 0 to 2 pass at SS, every lane at FF | signoff slack, `make lane-report` |
+| `core_clk` insertion delay / skew | 350 / 80 ps | 340.7 / 64.1 ps | `make clock-figures` |
+| `tx_lclk0-3` spread / root to lane pin | 60 / 480 ps | 15.7 / 371.2 to 386.9 ps | `make clock-figures` |
+| RX insertion delay / skew of each `rx_lclkN` | 150 / 25 ps | **161.7** ps on rx_lclk0, 115.8 to 132.8 ps on the others; skew 3.0 to 22.8 ps | `make clock-figures` |
+| RX capture slack, hold / setup, SS and FF | not negative | 86.8 to 291.9 / 52.8 to 354.3 ps | `make lane-report` |
+| `core_clk` port register skew | 45.45 ps | 22.8 ps at SS, 19.3 at TT and 18.1 at FF from the mean arrival; 0 of 1,218 port registers over | signoff clocks |
+| Slew / load | Liberty limits | **slew: 291 pins at SS, 95 at TT, 73 at FF** (worst 667.6 ps); no load miss | signoff electrical |
+| Routing, LVS, parasitics, DRC | clean, every net | clean: no open, short or rule violation of 157,644 signal nets, parasitics on every loaded net, the GDS equal to the database; the DRC deck (258 rules, 98 of 486 windows) judged no marker | signoff routing, lvs, parasitics, drc |
+| Equivalence, gate simulation, crossings | clean | pass (gatesim 24 of 24) | signoff |
+| Static IR drop per rail | 3% | 0.99% (6.93 mV) on VSS, 0.987% (6.91 mV) on VDD | signoff ir |
+| Power, the workload (TT) | none set | 140.40 mW (estimate: the macros' power is their Liberty's) | signoff power |
+| PCIe / ring port budgets | 410 ps / 2.0 ns | in the SDC; sdc (28 of 28) and constrained (19 of 19) pass | signoff sdc, constrained |
+| SLVT share of cells | 28% or less | 15.17% of 158,622 cells | `make cell-mix` |
+| Starting utilization, aspect | 53%, 3:2 | 52.93%, core 262.06 x 174.69 um (62.80% final, fill and decap left out) | `make cell-mix` |
+| Die area | 47,700 um2 or less | 266.38 x 179.01 um, 47,685 um2 | signoff goals |
+| Placed instances | about 50,000 (first estimate) | 158,622 standard cells at the end, 138,388 synthesized. The design synthesizes to about 138,000 cells at the smallest accepted tracking depth, and the plan takes that measured size ("Area and outline") | signoff size |
 
 ## Build, test and hand-off
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,mutants,coverage`, the bench's lane-edge fault case, the flow to the legalized placement with the floorplan check and its fault case, and `signoff run --early` on that placement (about 17 minutes) |
-| `make signoff` | The block from a clean checkout to the GDS and the hand-off views, then every check of `signoff run signoff/tte.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. About four hours on 15 cores |
+| `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,mutants,coverage`, the bench's lane-edge fault case, the flow to the legalized placement with the floorplan check and its fault case, and `signoff run --early` on that placement (about 20 minutes on 3 cores) |
+| `make signoff` | The block from a clean checkout to the GDS and the hand-off views, then `signoff run signoff/tte.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. About 5.5 hours on 15 cores |
 | `make handoff` | GDS, LEF, netlist, SPEF, the SDC of both modes and the SS and FF timing models (late and early), in build/tte/handoff |
 | `make lane-report-doc LANE_RUN=... LANE_COMMIT=...` | doc/lane_report.rst from the extracted layout at SS and FF |
 
-The flow runs at a pinned 8 threads, and detailed routing at a pinned 12 (`THREADS`, `ROUTE_THREADS`). Each stage saves its database in build/tte/ and is a target of its own:
-
-| Target | Stage |
-|---|---|
-| `synth` | Yosys synthesis at SS |
-| `floorplan`, `pdn` | outline, macros, pins, taps, the tag region for global placement, power grid |
-| `legalize`, `place` | scan flops, global placement, scan chains, port and clock-input buffers, setup repair |
-| `cts` | clock trees, the transmit lane stacks, slew, load, setup and hold repair in functional mode, receive shift-clock delay and hold repair in shift mode |
-| `route` | resistance-aware global route with functional hold repair, then detailed route |
-| `eco` | extraction; shift-mode hold repair; functional slew and load repair, threshold swaps, setup and hold repair against the extracted parasitics; the whole block routed again, globally and in detail; threshold swaps against its new extraction (flow/eco.tcl, flow/eco_route.tcl, flow/swap.tcl) |
-| `finish` | fill, GDS, extraction |
+The flow runs at a pinned 8 threads, and detailed routing at a pinned 12 (`THREADS`, `ROUTE_THREADS`). Each stage saves its database in build/tte/ and is a make target: `synth`, `floorplan`, `pdn`, `legalize`, `place`, `cts` (trees, lane stacks, repair in both modes), `route`, `eco` (extraction, ECO in both modes, the whole block routed again, threshold swaps) and `finish` (fill, GDS, extraction). doc/plan.rst describes each stage.
 
 The project's own checks cover what `signoff` does not measure. Each fails on a miss and on anything that it cannot read, and `make test-NAME` runs it on a faulty input from tests/cases/ and expects it to fail.
 
@@ -70,27 +57,24 @@ The project's own checks cover what `signoff` does not measure. Each fails on a 
 | `lane-report` | each TX lane's data-to-clock offsets and each RX lane's capture slack, SS and FF |
 | `model-check` | the Liberty models against the extracted block at the PCIe, lane, ring and scan ports, within 6 ps |
 
+In full pass 14, check-floorplan, scan-shift, xcheck, cell-mix and model-check passed; clock-figures failed on `rx_lclk0` insertion delay and lane-report on lane 3 at SS, both open in signoff/pending. The bench's known weaknesses, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
+
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models, the RTL (frozen at 6dc18bb), the testbench with its reference model, coverage and mutants, the constraints of both modes, and the flow from synthesis to the GDS and the hand-off views. Since full pass 4 the closure flow has closed the load misses, the slew misses at TT and FF, the lane window at TT and FF and its output setup at SS, and shift-mode hold at every corner (full-12 against full-4).
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models, the RTL (frozen at 6dc18bb), the testbench with its reference model, coverage and mutants, the constraints of both modes, the flow from synthesis to the GDS, and the hand-off views. Against full pass 4, full pass 14 has closed the `core_clk` insertion delay (354.2 to 340.7 ps), the load misses, the lane window at FF and in lanes 0 to 2 at SS, and shift-mode output hold; and full pass 12's open nets are gone.
 
-Open, each with its figure and reason in signoff/pending:
+Open, each with its figure and cause in signoff/pending:
 
-| Class | Full pass 4 | Full pass 12 | Next |
-|---|---|---|---|
-| Open nets from the ECO route | none | 638 | a check of unrouted nets (8bfc941); a whole-block global route with the SDC's clock nets (1c379e7, pass 13d, no result yet) |
-| Setup, `core_clk`, SS | -137.8 ps, 254 endpoints | -56.7 ps, 37 endpoints (+5.0 ps in the ECO before its reroute) | the swap stage's own threshold swaps against the rerouted block's extraction (0d6422e): -561.9 to -536.1 ps on pass 12b's database, not yet on a good route |
-| Slew / load | 3,675 / 9 pins | 17 / 0 pins | the swap stage gives each such net's driver SLVT (1,078 to 910 misses on pass 12b's database) |
-| TX lane window | -19.0 ps hold at SS | -0.2 ps hold at SS, 2 endpoints; -0.5 ps on the first route before any ECO | lane 3's east-branch flops have about 5 ps between hold and setup, against 13 ps on the branch that the clock gate shares (review row L1 open); a change of the lane stack needs a run from the tree |
-| `core_clk` insertion | 354.2 ps | no extracted figure (328.4 ps estimated in full-10) | the own check stopped on the open nets |
-| `rx_lclk0` insertion | 160.4 ps on rx_lclk1 | 169.8 ps estimated (full-10) | three placements failed; pending with this figure |
-| Antennas | not applicable | not applicable | the kit's LEF has no antenna rules |
+| Class | Full pass 4 | Full pass 12 | Full pass 14 | Cause and next step |
+|---|---|---|---|---|
+| Setup, `core_clk`, SS | -137.8 ps, 254 endpoints | -56.7 ps, 37 | -122.2 ps, 48 | The ECO repairs against the first route (+5.1 ps), and the whole-block reroute after it lays weak drivers' nets up to 70% longer. Next: repair on the rerouted block, or margins in the ECO that cover the reroute |
+| Hold at FF, func / shift | pass / -7.9 ps | pass / pass | -5.1 / -7.1 ps | The same reroute, after the ECO's hold repair (+10.0 ps) |
+| Slew | 3,675 pins at SS | 17 at SS | 291 at SS, 95 at TT, 73 at FF | The same reroute; the swap stage's SLVT drivers took 389 to 291 |
+| TX lane window | -19.0 ps hold at SS | -0.2 ps, 2 endpoints | -0.1 ps, 1 endpoint | Lane 3's east-branch flops do not share the clock gate's branch, which costs 4.8 ps of reconvergence credit (review row L1) |
+| `rx_lclk0` insertion | 160.4 ps on rx_lclk1 | not measured | 161.7 ps | Lane 0's FIFO write side sits 110 um east of its clock pin; three placements that moved it failed |
+| Antennas | not applicable | not applicable | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
-Full pass 12 reached its sign-off verdict about 5 hours after the start of synthesis, on 15 cores: 1 h 35 min to global routing, 61 min of detailed routing at 12 threads, 58 min of ECO routing, and 50 min of sign-off. Pass 13's ECO route attempts took 46 min (13a, 638 nets unrouted), over 2 h 15 min (13b, stopped at 496 violations) and 44 min to iteration 1 (13c, stopped). A probe fitted the global-route wire RC to the extraction: the estimate then reads -147.5 ps where the kit's values read -56.3 and the extraction -209.3, and slew repair and threshold swaps on it reached -5.0 ps before an incremental route that is not yet understood (runs/full-12.rst). Repair at global routing on that estimate would leave the routed ECO less to do.
-
-The project's own checks ran after sign-off on full pass 12: check-floorplan, scan-shift, xcheck, cell-mix and model-check passed; clock-figures and lane-report stopped on the 638 unannotated nets, as they must. Known weaknesses of the bench, from the mutants that survive: two cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, and the test input of a receive clock mux), and two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the alignment-due flag stuck at 1).
-
-Records: runs/runs.csv lists every run and probe; runs/full-13.rst records pass 13's ECO route attempts and swap sessions, with the tool's lines in runs/full-13_excerpts.txt (no pass 13 attempt saved a database, so the latest picture is full pass 12's); runs/full-12.rst is the latest sign-off record, with its sign-off excerpt (runs/full-12_signoff.txt), worst setup path, slew violators and global-route congestion (runs/full-12_paths.txt), utilization (runs/full-12_utilization.txt), the layer RC probe (runs/full-12_layer_rc_probe.txt) and the final picture (runs/full-12_final.png); runs/full-10.rst, full-9, full-7 and full-4 hold the earlier passes.
+Records: runs/runs.csv lists every run and probe; runs/full-14.rst is the release run, with its sign-off excerpt (runs/full-14_signoff.txt), worst paths and slew violators (runs/full-14_paths.txt), utilization (runs/full-14_utilization.txt) and the final picture. runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes.
 
 ## Tools
 
@@ -98,7 +82,20 @@ Records: runs/runs.csv lists every run and probe; runs/full-13.rst records pass 
 
 ## Release notes
 
-No release yet. Release 1.0 will carry the commit of its `make signoff` from an empty build folder, the verdict and the open rows of signoff/pending, and the tag v1.0.
+**Release 1.0, not signed off.** Version 1.0 is the layout of full pass 14: the flow of commit e3d2132 from an empty build folder on a fresh checkout, with `signoff run signoff/tte.toml --record` on commit eb7aa6a, which changed signoff/pending and the run table only. The tag v1.0 marks the commit that carries these notes; between eb7aa6a and it only the README, doc/, runs/ and the text of signoff/pending's own rows (those without a colon) change, so it rebuilds the same block. Sign-off verdict: SIGNOFF OPEN, not signed off. Open rows of signoff/pending:
+
+| Row | Figure |
+|---|---|
+| tte:slack:setup/func/SS | -122.2 ps, 48 of 47,280 endpoints, 1.86 ns in all |
+| tte:slack:hold/func/FF, hold/shift/FF | -5.1 ps on 10 endpoints, -7.1 ps on 17 |
+| tte:slack:output_hold/func/SS | -0.1 ps on tx_lane3_data[25] |
+| tte:electrical:slew, both modes | 291 pins at SS, 95 at TT, 73 at FF, worst 667.6 ps |
+| clock_rx_insertion | rx_lclk0 161.7 ps against 150 |
+| lane_window, lane_stack_review | lane 3 at SS, -0.1 ps (review row L1 open) |
+| eco_route | the reroute after the ECO, the cause of the first three rows |
+| antenna_repair | no antenna rules in the kit |
+
+`make handoff` gives tte.gds, tte.lef, tte.v, tte.spef, tte_slow.lib, tte_fast.lib and their early variants, and the constraints of both modes; doc/integration.rst and doc/lane_report.rst are from the same run. Timing through the macros, power and IR drop are estimates, since the macros have typical-only views.
 
 ## Repository
 
