@@ -68,7 +68,7 @@ Open, each with its figure and cause in signoff/pending:
 | Class | Full pass 4 | Full pass 12 | Full pass 14 | Cause and next step |
 |---|---|---|---|---|
 | Setup, `core_clk`, SS | -137.8 ps, 254 endpoints | -56.7 ps, 37 | -122.2 ps, 48 | The ECO repairs against the first route (+5.1 ps), and the whole-block reroute after it lays weak drivers' nets up to 70% longer. Next: repair on the rerouted block, or margins in the ECO that cover the reroute |
-| Hold at FF, func / shift | pass / -7.9 ps | pass / pass | -5.1 / -7.1 ps | The same reroute, after the ECO's hold repair (+10.0 ps) |
+| Hold at FF, func / shift | -6.4 ps on lane outputs / -7.9 ps on scan_out[15] | pass / pass | -5.1 / -7.1 ps, inside the block | The same reroute, after the ECO's hold repair (+10.0 ps) |
 | Slew | 3,675 pins at SS | 17 at SS | 291 at SS, 95 at TT, 73 at FF | The same reroute; the swap stage's SLVT drivers took 389 to 291 |
 | TX lane window | -19.0 ps hold at SS | -0.2 ps, 2 endpoints | -0.1 ps, 1 endpoint | Lane 3's east-branch flops do not share the clock gate's branch, which costs 4.8 ps of reconvergence credit (review row L1) |
 | `rx_lclk0` insertion | 160.4 ps on rx_lclk1 | not measured | 161.7 ps | Lane 0's FIFO write side sits 110 um east of its clock pin; three placements that moved it failed |
