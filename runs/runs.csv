@@ -130,3 +130,4 @@ full-14-finish,e3d2132,5_4_extract and 6_finish of full pass 14: extraction 2 mi
 full-14-handoff,e3d2132,make handoff of full pass 14 in 14 min: tte.gds and tte.lef and tte.v and tte.spef and the SS and FF models with early variants and the mode files,,,,,,
 full-14-signoff,eb7aa6a,release 1.0: signoff run signoff/tte.toml -j 8 --record of full pass 14 in 45 min 51 s: SIGNOFF OPEN (not signed off) with 26 checks passed; open slack (setup SS -122.2 ps on 48 endpoints and hold FF -5.1 func and -7.1 shift and lane output hold SS -0.1) and electrical (slew 291 pins SS and 95 TT and 73 FF in both modes); routing and lvs and parasitics pass; power 140.40 mW; IR 0.99%,-122.2,-1859.0,-7.1,0,0,21858
 full-14-own,eb7aa6a,make own-checks of full pass 14 beside sign-off: check-floorplan and scan-shift and xcheck and cell-mix and model-check pass; clock-figures fails on rx_lclk0 161.7 ps (core_clk 340.7 ps and skew 64.1 ps pass); lane-report fails on lane 3 at SS (hold -0.1 ps) and passes every lane at FF,,,,,,
+ci-17,9d6bad8,.ci/run with an empty HOME on 3 cores (taskset) on the release commit v1.0 after full pass 14: passed in 17 min 32 s,,,,,,

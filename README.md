@@ -4,7 +4,7 @@
 
 <img src="runs/full-14_final.png" alt="tte final layout, full pass 14" width="420">
 
-**The block is not signed off.** Release 1.0 is full pass 14 (runs/full-14.rst): the flow of commit e3d2132 from an empty build folder, and `signoff run` on commit eb7aa6a, which ended in SIGNOFF OPEN (not signed off): 26 checks passed, and slack and electrical failed only on items that signoff/pending lists. Setup at SS, hold at FF, slew at every corner and one lane output at SS miss, and the project's own clock check finds `rx_lclk0`'s insertion delay 11.7 ps over; each is open in signoff/pending with its figure. Every other sign-off check passed. CI passed on e3d2132 (19 min 33 s on 3 cores); the later commits change the pending list and records only.
+**The block is not signed off.** Release 1.0 is full pass 14 (runs/full-14.rst): the flow of commit e3d2132 from an empty build folder, and `signoff run` on commit eb7aa6a, which ended in SIGNOFF OPEN (not signed off): 26 checks passed, and slack and electrical failed only on items that signoff/pending lists. Setup at SS, hold at FF, slew at every corner and one lane output at SS miss, and the project's own clock check finds `rx_lclk0`'s insertion delay 11.7 ps over; each is open in signoff/pending with its figure. Every other sign-off check passed. CI passed on the release commit 9d6bad8, tagged v1.0 (17 min 32 s on 3 cores); later commits change records only.
 
 ## Targets and results
 
