@@ -196,5 +196,8 @@ PICTURE_STAGE=6_final``). runs/full-14_paths.txt holds the worst setup path at S
 hold path at FF and the first 20 slew violators at SS from sign-off's reports; the same reports of
 the first ``--only`` run were identical. runs/full-14_signoff.txt holds the check lines,
 runs/full-14_utilization.txt the cell mix and runs/full-14_clock_figures.txt the clock figures.
+runs/full-14_excerpts.txt holds both global routes' congestion by layer (no overflow; M2 at
+54.8% in the first), the swap stage's rounds, and the tool's lines of the two probes above
+(the nets of the reroute and the lane's reconvergence credit).
 doc/lane_report.rst was generated from this run's lane reports (``make lane-report-doc
 LANE_RUN=full-14 LANE_COMMIT=e3d2132 LANE_REPORT_RUN=no``).

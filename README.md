@@ -8,7 +8,7 @@
 
 ## Targets and results
 
-Figures are full pass 14's: `signoff run` on the extracted final layout, and the project's own checks on the same database (run `full-14` in runs/runs.csv). The bench figures come from the frozen RTL of commit 6dc18bb.
+Figures are full pass 14's, the flow of commit e3d2132 with `signoff run` on commit eb7aa6a: sign-off on the extracted final layout, and the project's own checks on the same database (runs `full-14-*` in runs/runs.csv). The bench figures come from the frozen RTL of commit 6dc18bb.
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Source |
 |---|---|---|---|
@@ -74,7 +74,7 @@ Open, each with its figure and cause in signoff/pending:
 | `rx_lclk0` insertion | 160.4 ps on rx_lclk1 | not measured | 161.7 ps | Lane 0's FIFO write side sits 110 um east of its clock pin; three placements that moved it failed |
 | Antennas | not applicable | not applicable | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
-Records: runs/runs.csv lists every run and probe; runs/full-14.rst is the release run, with its sign-off excerpt (runs/full-14_signoff.txt), worst paths and slew violators (runs/full-14_paths.txt), utilization (runs/full-14_utilization.txt) and the final picture. runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes.
+Records: runs/runs.csv lists every run and probe; runs/full-14.rst is the release run, with its sign-off excerpt (runs/full-14_signoff.txt), worst paths and slew violators (runs/full-14_paths.txt), congestion, swap rounds and probes (runs/full-14_excerpts.txt), utilization (runs/full-14_utilization.txt), clock figures (runs/full-14_clock_figures.txt) and the final picture (runs/full-14_final.png). runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes.
 
 ## Tools
 
