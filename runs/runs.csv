@@ -145,3 +145,8 @@ mends-1-model,aca271f,make -C model check THREADS=3: no error in 3 min 23 s (lin
 ci-18,315f35d,.ci/run with an empty HOME on 3 cores (taskset) on the landing of the RTL mends: passed in 27 min 13 s (mutants 1375 s of it; lane pointer check and its faulty case included),,,,,,
 mends-1-tree,315f35d,4_3_hold_func of the mended RTL at 8 threads after placement at 4: 5756 hold buffers; 287 of the 400 worst endpoints from u_order.window_full into u_order.u_posted and 79 from tlp_out_ready into the egress (scratch session at SS),-84.9,-104179.4,14.6,,,
 mends-1-grt,315f35d,5_1_global_route of the mended RTL at 8 threads: no overflow; 1658859 um; 788 hold buffers; 160885 cells,-50.9,-484.5,14.0,0,,
+eco-probe-2-run1,495768e,scripts/eco_held_route_probe.tcl (an earlier state without guide clearing or patches) on ECO route probe 1's 5_3_eco_func at 3 threads: touched nets only (1422); global route 40996 um; detailed route stopped on DRT-0218 at held nets' old guides,,,,0,,
+eco-probe-2-run2,495768e,the same with held nets' guides cleared (no patches yet): pin access passed without DRT-1231; iteration 0 at 37790 violations at 80% of the die; stopped,,,,0,,
+eco-probe-2-run3,495768e,FREE_LEVEL=0 GRT_OBSTRUCTIONS=0 ECO_END_ITER=1 at 7 threads: 291743 patches held; iteration 0 48610 and iteration 1 38170 violations (25939 markers: 24328 touched against held); stopped on DRT-0300,,,,0,,
+eco-probe-2-run4,495768e,GRT_OBSTRUCTIONS=0 (FREE_HALO 1.0 FREE_LEVEL 4): 42994 nets freed; global route of 44416 nets 866899 um; stopped in pin access as too wide a reroute,,,,0,,
+eco-probe-2-run5,495768e,FREE_LEVEL=2 FREE_HALO=0.5 with obstructions (1256164): 30045 nets freed; global route of 31467 nets 719427 um in 484 s; detailed route stopped at 20% of iteration 0 (19.3 GB) to keep memory for the release run,,,,0,,

@@ -81,7 +81,7 @@ Open, each with its figure and cause in signoff/pending:
 | `rx_lclk0` insertion | 160.4 ps on rx_lclk1 | not measured | 161.7 ps | Lane 0's FIFO write side sits 110 um east of its clock pin; three placements that moved it failed |
 | Antennas | not applicable | not applicable | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
-Records: runs/runs.csv lists every run and probe; runs/mends-1.rst holds the RTL mends, their tests, the model runs and the review of the mends, with the global-route picture of the mended RTL (runs/mends-1_grt.png) and its report excerpts (runs/mends-1_excerpts.txt), and runs/eco-probe-1.rst the ECO route probe; runs/full-14.rst is the release run, with its sign-off excerpt (runs/full-14_signoff.txt), worst paths and slew violators (runs/full-14_paths.txt), congestion, swap rounds and probes (runs/full-14_excerpts.txt), utilization (runs/full-14_utilization.txt), clock figures (runs/full-14_clock_figures.txt) and the final picture (runs/full-14_final.png). runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes.
+Records: runs/runs.csv lists every run and probe; runs/mends-1.rst holds the RTL mends, their tests, the model runs and the review of the mends, with the global-route picture of the mended RTL (runs/mends-1_grt.png) and its report excerpts (runs/mends-1_excerpts.txt), runs/eco-probe-1.rst the ECO route probe of the fresh global route, and runs/eco-probe-2.rst the probe of a route that holds the untouched wires; runs/full-14.rst is the release run, with its sign-off excerpt (runs/full-14_signoff.txt), worst paths and slew violators (runs/full-14_paths.txt), congestion, swap rounds and probes (runs/full-14_excerpts.txt), utilization (runs/full-14_utilization.txt), clock figures (runs/full-14_clock_figures.txt) and the final picture (runs/full-14_final.png). runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes.
 
 ## Tools
 
