@@ -150,3 +150,4 @@ eco-probe-2-run2,495768e,the same with held nets' guides cleared (no patches yet
 eco-probe-2-run3,495768e,FREE_LEVEL=0 GRT_OBSTRUCTIONS=0 ECO_END_ITER=1 at 7 threads: 291743 patches held; iteration 0 48610 and iteration 1 38170 violations (25939 markers: 24328 touched against held); stopped on DRT-0300,,,,0,,
 eco-probe-2-run4,495768e,GRT_OBSTRUCTIONS=0 (FREE_HALO 1.0 FREE_LEVEL 4): 42994 nets freed; global route of 44416 nets 866899 um; stopped in pin access as too wide a reroute,,,,0,,
 eco-probe-2-run5,495768e,FREE_LEVEL=2 FREE_HALO=0.5 with obstructions (1256164): 30045 nets freed; global route of 31467 nets 719427 um in 484 s; detailed route stopped at 20% of iteration 0 (19.3 GB) to keep memory for the release run,,,,0,,
+ci-19,7dbf105,.ci/run with an empty HOME on 3 cores (taskset) beside the release run of the mended RTL: passed in 26 min 31 s (mutants 1260 s of it; lane pointer check and its faulty case included),,,,,,

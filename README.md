@@ -4,7 +4,7 @@
 
 <img src="runs/full-14_final.png" alt="tte final layout, full pass 14" width="420">
 
-**The block is not signed off.** Release 1.0 is full pass 14 (runs/full-14.rst): the flow of commit e3d2132 from an empty build folder on the frozen RTL of commit 6dc18bb, and `signoff run` on commit eb7aa6a, which ended in SIGNOFF OPEN (not signed off). Since then eight defects of that RTL have been mended, each with a test that fails on 6dc18bb, and a review of the changed architecture found six more faults, which were mended too (run record runs/mends-1.rst, rows N1 to N6 of doc/design_review.rst). The mended RTL has been taken to global route but not routed in detail or signed off, so **no layout of the current RTL exists**. The layout figures below are release 1.0's and describe the RTL of 6dc18bb. The next `make signoff` builds the mended RTL from an empty folder. Figures of the mended RTL (bench, coverage, mutants, synthesis, placement, tree and global route) come from commits a8f7fe8 and 315f35d, which hold the same RTL; layout and sign-off figures come from full pass 14 (e3d2132 and eb7aa6a). CI passed on commit 315f35d (27 min 13 s on 3 cores, most of it the mutants); later commits change records only.
+**The block is not signed off.** Release 1.0 is full pass 14 (runs/full-14.rst): the flow of commit e3d2132 from an empty build folder on the frozen RTL of commit 6dc18bb, and `signoff run` on commit eb7aa6a, which ended in SIGNOFF OPEN (not signed off). Since then eight defects of that RTL have been mended, each with a test that fails on 6dc18bb, and a review of the changed architecture found six more faults, which were mended too (run record runs/mends-1.rst, rows N1 to N6 of doc/design_review.rst). The mended RTL has been taken to global route but not routed in detail or signed off, so **no layout of the current RTL exists**. The layout figures below are release 1.0's and describe the RTL of 6dc18bb. The next `make signoff` builds the mended RTL from an empty folder. Figures of the mended RTL (bench, coverage, mutants, synthesis, placement, tree and global route) come from commits a8f7fe8 and 315f35d, which hold the same RTL; layout and sign-off figures come from full pass 14 (e3d2132 and eb7aa6a). CI passed on commit 7dbf105 (26 min 31 s on 3 cores, most of it the mutants; run ci-19); later commits change records only.
 
 ## Targets and results
 
