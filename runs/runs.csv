@@ -151,3 +151,10 @@ eco-probe-2-run3,495768e,FREE_LEVEL=0 GRT_OBSTRUCTIONS=0 ECO_END_ITER=1 at 7 thr
 eco-probe-2-run4,495768e,GRT_OBSTRUCTIONS=0 (FREE_HALO 1.0 FREE_LEVEL 4): 42994 nets freed; global route of 44416 nets 866899 um; stopped in pin access as too wide a reroute,,,,0,,
 eco-probe-2-run5,495768e,FREE_LEVEL=2 FREE_HALO=0.5 with obstructions (1256164): 30045 nets freed; global route of 31467 nets 719427 um in 484 s; detailed route stopped at 20% of iteration 0 (19.3 GB) to keep memory for the release run,,,,0,,
 ci-19,7dbf105,.ci/run with an empty HOME on 3 cores (taskset) beside the release run of the mended RTL: passed in 26 min 31 s (mutants 1260 s of it; lane pointer check and its faulty case included),,,,,,
+full-15-grt,b06ef86,release run full pass 15 (the mended RTL) from an empty build folder in a fresh checkout at 8 threads pinned to 12 cores: synthesis 142076 cells and 23567 flops; after the tree -84.9 ps and TNS -104179.4 ps with 5756 functional and 1472 shift hold buffers; global route no overflow 1658859 um in 11.1 min; 788 hold buffers; 160885 cells; 1 h 50 min to the saved global route,-50.9,-484.5,14.0,0,,
+full-15-route,b06ef86,5_route of full pass 15 at 12 threads: 73899 violations after iteration 0 then 19164 16912 1582 404 141 83 33 22 22 6 3 3 1 1 1 and 0 after iteration 16; 54 min 53 s; wire 1360866 um; 2039461 vias; peak 25.8 GB,,,,,0,
+full-15-eco-shift,b06ef86,5_3_eco_shift of full pass 15 on its extracted layout: hold -28.5 to +10.1 ps; 813 slew misses left to the functional session; 221 nets to route again,,,10.1,,,
+full-15-eco-func,b06ef86,5_3_eco_func of full pass 15 at SS on its extracted layout: -157.9 ps and TNS -17144.6 ps and 813 slew misses before; slew and load repair -152.1 (3 slew misses); threshold swaps -29.5; setup repair -17.3 and TNS -17.3 ps on one endpoint; hold +10.2; SLVT 20.63%; 1225 nets to route again,-17.3,-17.3,10.2,,,
+full-15-eco-route,b06ef86,5_3_eco of full pass 15: whole-block global route with the SDC (2973 clock nets; no overflow; 1668257 um in 10.6 min) then detailed route at 12 threads: 74267 19059 16574 1396 405 141 70 3 3 1 1 1 1 1 then 0 after iteration 14 in 47 min 22 s; wire 1369571 um; 2038955 vias; peak 29.7 GB; 1 h 14 min,,,,0,0,
+full-15-swap,b06ef86,5_4_swap of full pass 15 on its own extraction at SS: -117.7 ps and TNS -13105.8 ps and 299 slew misses before; setup round 1 (1297 cells) took TNS to -6931.5 ps but the worst to -118.5 ps and was undone; 20 slew drivers to SLVT: 245 slew misses and TNS -12454.4 ps; 4 h 45 min from the start of synthesis to the GDS,-117.7,-12454.4,-6.9,,,
+full-15-probe,efcd6b8,signoff run --only slack and electrical on full pass 15's 6_final (4 jobs; 18 min) to write the pending rows before the full run: setup SS -117.7 ps (384 endpoints and 12.46 ns); hold FF shift -14.4 ps (8 endpoints); func hold and lane output hold pass; slew 245/36/5 pins at SS/TT/FF in both modes,-117.7,-12460.0,-14.4,,,
