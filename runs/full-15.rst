@@ -1,5 +1,5 @@
-Full pass 15: release 1.1, the mended RTL from an empty build folder
-===================================================================
+Full pass 15: the mended RTL from an empty build folder (not released)
+=====================================================================
 
 Full pass 15 is ``make signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record`` on commit
 b06ef86 in a fresh checkout with an empty build folder, pinned to 12 of the 15 cores. The RTL is
@@ -97,3 +97,72 @@ undone; the stage's rule costs the TNS here, and that rule was left as it is in 
 full pass 14, the whole-block reroute took the ECO's figure (-17.3 ps) about 100 ps down. From the
 start of synthesis to the GDS took 4 h 45 min (extraction and ECO 25 min, ECO route 1 h 14 min, swaps 17 min,
 finish 4 min).
+
+Own checks
+----------
+
+``make own-checks`` on the final database, beside sign-off:
+
+=================  ======================================================================
+Check              Result
+=================  ======================================================================
+check-floorplan    pass, 95 items
+scan-shift         pass, 16 chains, 4,036 shifts
+xcheck             pass, every control output known in 831 samples up to 400 ns
+clock-figures      fail on ``rx_lclk0`` insertion delay, 153.5 ps against 150 (pending);
+                   ``core_clk`` 330.4 ps, skew 55.3 ps; ``tx_lclk`` spread 18.5 ps, root to
+                   lane pin 368.9 to 387.4 ps (runs/full-15_clock_figures.txt)
+cell-mix           pass: 52.87% at the floorplan, 62.62% final, SLVT 20.61% of 162,166 cells
+                   (runs/full-15_utilization.txt)
+lane-report        pass: every transmit lane meets the window at SS (hold and setup 1.7 to
+                   2.7 ps) and at FF (6.6 to 9.2 ps); every receive lane captures (setup 40.4
+                   ps or more, hold 96.8 ps or more) (doc/lane_report.rst)
+model-check        pass at SS and FF: every port group within 6 ps of the block; the lanes'
+                   shared-tree credit up to 13.8 ps at SS
+=================  ======================================================================
+
+``make handoff`` built every view: tte.gds, tte.lef, tte.v, tte.spef, the SS and FF models with
+their early variants, the two mode files with tte.sdc, and a README. doc/lane_report.rst was
+generated from this run's lane reports (``make lane-report-doc LANE_RUN=full-15
+LANE_COMMIT=b06ef86 LANE_REPORT_RUN=no``). runs/full-15_final.png is the final database after fill
+(``make picture PICTURE_STAGE=6_final``).
+
+Sign-off
+--------
+
+``make signoff`` ran to the GDS and the hand-off views; its own ``signoff run``, which had started
+on b06ef86's pending list, was stopped. A first ``signoff run --only slack,electrical -j 4`` on the
+final database (18 minutes, its own output folder) gave the failing items, and signoff/pending
+took them with their figures (commit efcd6b8): setup at SS and shift hold at FF with the new
+figures, slew in both modes, and the removal of the functional hold and lane output hold rows,
+which pass now. ``signoff run signoff/tte.toml -j 8 --record`` then ran on efcd6b8, beside ``make
+own-checks``, with the locked limits in place:
+
+=============  ==========================================================================
+Verdict        SIGNOFF FAIL (not signed off), exit 1, about 60 min
+Passed (25)    lock, size, placement, structure, design, grid, equiv, bench, coverage,
+               macros, crossings, lvs, gatesim, power, drc, ir, rtl, parasitics, corners,
+               mutants, exceptions, clocks, constrained, sdc, routing
+Failed         goals: die_area_um2 48,556 um2 (at most 47,700)
+Open           slack: setup/func/SS -117.7 ps, hold/shift/FF -14.4 ps; electrical: slew at
+               SS, TT and FF in both modes (245, 36 and 5 pins)
+N/A            frozen, rebuilt, antenna, levels, faults, record
+=============  ==========================================================================
+
+The die is 268.81 x 180.63 um. The floorplan sizes the core from the synthesized cell area at the
+requirements' 53% starting utilization (52.87% measured), and the mended RTL has 142,076 cells
+against the frozen RTL's 138,388, so the core grew from 262.06 x 174.69 to 264.49 x 176.31 um and
+the die from 47,685 to 48,556 um2. The goal's 47,700 is the outline at the RTL freeze. At that
+outline the same cells give 53.85% starting utilization, inside the floorplan check's 53 +- 1%, so
+the next layout holds the die there. signoff/pending took the die area as an open row after this
+run; no full run has read that row yet (``signoff run --only goals`` cannot judge it alone, since
+it measures no figure).
+
+Routing, LVS, parasitics and the DRC deck are clean: no open, short or rule violation of 161,192
+signal nets, and the deck (258 rules, 103 of 513 windows) judged no marker. Power is 141.44 mW on
+the workload at TT (estimate), IR drop 1.29% on VSS and 1.09% on VDD, and the ``core_clk`` port
+registers lie within 23.5 ps of their mean arrival (281.2 ps at SS). runs/full-15_signoff.txt
+holds the check lines and failing items, and runs/signoff.csv its figures. The worst setup path
+(runs/full-15_paths.txt) runs from ``u_tags.release_group[3]`` through five BUFx2 of fanout 10
+(28 to 36 fF each) and two AND3 into ``u_tags.release_select[5]``; the worst shift hold path runs
+from lane 2's FIFO ``write_gray[3]`` into its pointer synchronizer's first stage.

@@ -158,3 +158,6 @@ full-15-eco-func,b06ef86,5_3_eco_func of full pass 15 at SS on its extracted lay
 full-15-eco-route,b06ef86,5_3_eco of full pass 15: whole-block global route with the SDC (2973 clock nets; no overflow; 1668257 um in 10.6 min) then detailed route at 12 threads: 74267 19059 16574 1396 405 141 70 3 3 1 1 1 1 1 then 0 after iteration 14 in 47 min 22 s; wire 1369571 um; 2038955 vias; peak 29.7 GB; 1 h 14 min,,,,0,0,
 full-15-swap,b06ef86,5_4_swap of full pass 15 on its own extraction at SS: -117.7 ps and TNS -13105.8 ps and 299 slew misses before; setup round 1 (1297 cells) took TNS to -6931.5 ps but the worst to -118.5 ps and was undone; 20 slew drivers to SLVT: 245 slew misses and TNS -12454.4 ps; 4 h 45 min from the start of synthesis to the GDS,-117.7,-12454.4,-6.9,,,
 full-15-probe,efcd6b8,signoff run --only slack and electrical on full pass 15's 6_final (4 jobs; 18 min) to write the pending rows before the full run: setup SS -117.7 ps (384 endpoints and 12.46 ns); hold FF shift -14.4 ps (8 endpoints); func hold and lane output hold pass; slew 245/36/5 pins at SS/TT/FF in both modes,-117.7,-12460.0,-14.4,,,
+full-15-handoff,b06ef86,make handoff of full pass 15 (inside make signoff): tte.gds and tte.lef and tte.v and tte.spef and the SS and FF models with early variants and the mode files,,,,,,
+full-15-signoff,efcd6b8,signoff run signoff/tte.toml -j 8 --record of full pass 15 in about 60 min: SIGNOFF FAIL (not signed off) with 25 checks passed; goals failed on die_area_um2 48556 (at most 47700: the mended RTL's cells at 53% starting utilization); open slack (setup SS -117.7 ps on 384 endpoints and hold FF shift -14.4 ps on 8) and electrical (slew 245/36/5 pins at SS/TT/FF); power 141.44 mW; IR 1.29% VSS and 1.09% VDD; 161192 nets clean,-117.7,-12460.0,-14.4,0,0,48556
+full-15-own,efcd6b8,make own-checks of full pass 15 beside sign-off: check-floorplan (95 items) and scan-shift (16 chains 4036 shifts) and xcheck and cell-mix (52.87% start and SLVT 20.61%) and lane-report (every lane at SS 1.7 to 2.7 ps and FF 6.6 to 9.2 ps) and model-check (within 6 ps; credit up to 13.8 ps) pass; clock-figures fails on rx_lclk0 153.5 ps (core_clk 330.4 ps skew 55.3 ps),,,,,,
