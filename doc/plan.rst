@@ -398,6 +398,8 @@ The first synthesis of the full design (commit b368076, tracking depth 16) gave 
 
 A 3:2 rectangle of 43,978 um2 is 256.8 x 171.2 um. On the ASAP7 grid (0.054 um sites, 0.27 um rows) the floorplan script rounds this to a core of 257.2 x 171.45 um (44,097 um2 at 52.9% utilization) in a die of 261.5 x 175.8 um. The first estimate of 8,600 um2 would have given 208.4 x 138.9 um. The east macro row needs about 111 um of width, which both outlines leave.
 
+The floorplan script sets the core from the synthesized cells at 53% each run. For the frozen RTL that gave a die of 266.38 x 179.01 um (47,685 um2), the outline that the locked limits hold at 47,700 um2. For the mended RTL it gave 268.81 x 180.63 um (48,556 um2, full pass 15), over that outline. Inside release 1.0's outline the mended RTL's cells start at 53.85%, within the floorplan check's 53 +- 1%, so the die is to be held at that outline rather than grown with the cell count; full pass 15 did not do so.
+
 Wire parasitics of the estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

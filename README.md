@@ -4,7 +4,7 @@
 
 <img src="runs/full-15_final.png" alt="tte final layout, full pass 15" width="420">
 
-**The block is not signed off.** Full pass 15 (runs/full-15.rst) is the layout of the mended RTL: the flow of commit b06ef86 from an empty build folder on the mended RTL, whose eight defect mends (each with a test that fails on the frozen RTL of 6dc18bb) and six review mends (rows N1 to N6 of doc/design_review.rst) are in run record Mends 1. Its layout is routed with no open, short or rule violation, but its `signoff run` on commit efcd6b8 ended in **SIGNOFF FAIL**: the die grew to 48,556 um2 against the outline's 47,700, because the floorplan sizes the core from the synthesized cells at 53% starting utilization and the mended RTL has 3,688 more cells. Setup at SS (-117.7 ps), shift-mode hold at FF (-14.4 ps), slew at every corner and the `rx_lclk0` insertion delay stay open, each in signoff/pending with the die area. So full pass 15 is **not released**: release 1.0 (tag v1.0, the frozen RTL) stays the last release, and the next layout holds the die at release 1.0's outline. Figures of the RTL (bench, coverage, mutants) come from commit a8f7fe8, which holds the same RTL; layout and sign-off figures from full pass 15. CI passed on commit 7dbf105 (26 min 31 s on 3 cores, most of it the mutants; run ci-19); later commits change records only.
+**The block is not signed off.** Full pass 15 (runs/full-15.rst) is the layout of the mended RTL: the flow of commit b06ef86 from an empty build folder on the mended RTL, whose eight defect mends (each with a test that fails on the frozen RTL of 6dc18bb) and six review mends (rows N1 to N6 of doc/design_review.rst) are in run record Mends 1. Its layout is routed with no open, short or rule violation, but its `signoff run` on commit efcd6b8 ended in **SIGNOFF FAIL**: the die grew to 48,556 um2 against the outline's 47,700, because the floorplan sizes the core from the synthesized cells at 53% starting utilization and the mended RTL has 3,688 more cells. Setup at SS (-117.7 ps), shift-mode hold at FF (-14.4 ps), slew at every corner and the `rx_lclk0` insertion delay stay open, each in signoff/pending with the die area. So full pass 15 is **not released**: release 1.0 (tag v1.0, the frozen RTL) stays the last release, and the next layout holds the die at release 1.0's outline. Figures of the RTL (bench, coverage, mutants) come from commit a8f7fe8, which holds the same RTL; layout and sign-off figures from full pass 15. CI passed on commit 7dbf105 (26 min 31 s on 3 cores, most of it the mutants; run ci-19); later commits change records, documents and signoff/pending only.
 
 ## Targets and results
 
