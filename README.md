@@ -76,7 +76,7 @@ Open, each with its figure and cause in signoff/pending:
 | Hold at FF, shift | -7.9 ps on scan_out[15] | -7.1 ps | -14.4 ps, 8 endpoints | The same reroute, after the shift ECO's hold repair (+10.1 ps) |
 | Slew | 3,675 pins at SS | 291 at SS, 95 at TT, 73 at FF | 245 at SS, 36 at TT, 5 at FF | The same reroute; the swap stage's SLVT drivers took 299 to 245 |
 | `rx_lclk0` insertion | 160.4 ps on rx_lclk1 | 161.7 ps | 153.5 ps | Lane 0's FIFO write side sits east of its clock pin; three placements that moved it failed |
-| Die area | pass | 47,685 um2, pass | 48,556 um2 | The floorplan sizes the core at 53% from the grown cell count. Next: hold the die at release 1.0's outline (53.85% starting utilization) |
+| Die area | goals passed | 47,685 um2, pass | 48,556 um2 | The floorplan sizes the core at 53% from the grown cell count. Next: hold the die at release 1.0's outline (53.85% starting utilization) |
 | Antennas | not applicable | not applicable | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
 Records: runs/runs.csv lists every run and probe; runs/mends-1.rst holds the RTL mends, their tests, the model runs and the review of the mends, with the global-route picture of the mended RTL (runs/mends-1_grt.png) and its report excerpts (runs/mends-1_excerpts.txt), runs/eco-probe-1.rst the ECO route probe of the fresh global route, and runs/eco-probe-2.rst the probe of a route that holds the untouched wires; runs/full-15.rst is the layout of the mended RTL (not released), with its sign-off excerpt (runs/full-15_signoff.txt), worst paths and slew violators (runs/full-15_paths.txt), congestion, ECO and swap rounds (runs/full-15_excerpts.txt), utilization (runs/full-15_utilization.txt), clock figures (runs/full-15_clock_figures.txt) and the final picture (runs/full-15_final.png); runs/full-14.rst is release 1.0's, on the frozen RTL, with the same kinds of excerpt. runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee) and scripts/eco_held_route_probe.tcl (495768e).
