@@ -13,6 +13,7 @@ module tte_tag_entry (
     input  logic [3:0] end_missing,
     // timeout sweep
     input  logic       visit,
+    input  logic       visit_counts,
     // release
     input  logic       release_hit,
     input  logic       release_keep,
@@ -27,6 +28,7 @@ module tte_tag_entry (
     output logic       timed_out,
     output logic       quarantine_ends,
     output logic       quarantine_left,
+    output logic       live,
     output logic       ready,
     output logic       generation,
     output logic [3:0] missing,
@@ -41,9 +43,9 @@ module tte_tag_entry (
     localparam logic [2:0] RELEASED   = 3'b100;
     localparam logic [2:0] QUARANTINE = 3'b101;
 
-    // Sweep visits still to come before a timed-out tag may be taken again. A read may be answered
-    // until 2T after its header, and it can time out as early as T/2 after it, so the tag sits out
-    // three visits, which are T/2 apart.
+    // Counted sweep visits still to come before a timed-out tag may be taken again. A read may be
+    // answered until 2T after its header, and it can time out as early as T/2 after it, so the tag
+    // sits out three counted visits, which are at least T/2 apart.
     localparam logic [1:0] QUARANTINE_VISITS = 2'd3;
 
     logic [2:0] state;
@@ -55,14 +57,16 @@ module tte_tag_entry (
     assign expiring        = waiting && age[0];
     assign timed_out       = (state == TIMED_OUT);
     assign quarantine_ends = (state == QUARANTINE) && !age[1];
-    assign quarantine_left = age[1] || (age[0] && !visit);
+    assign quarantine_left = age[1] || (age[0] && !(visit && visit_counts));
+    assign live            = waiting || timed_out || (state == QUARANTINE);
     assign ready           = head && state[1] && !state[0];
 
     // state and age
     // Release and the slot reader each name only tags in their own states, and a visit acts on
     // WAITING, TIMED_OUT and QUARANTINE only, so the order below decides only real overlaps.
     // In WAITING the age counts visits up to the timeout, and from the timeout on it counts the
-    // visits of the quarantine down. A visit that meets a release is lost, which only lengthens it.
+    // counted visits of the quarantine down. A visit that meets a release is lost, which only
+    // lengthens it.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state      <= FREE;
@@ -91,7 +95,7 @@ module tte_tag_entry (
                 age   <= QUARANTINE_VISITS;
             end else if (waiting) begin
                 age <= 2'd1;
-            end else if (timed_out || (state == QUARANTINE)) begin
+            end else if (visit_counts && (timed_out || (state == QUARANTINE))) begin
                 if (quarantine_ends)
                     state <= FREE;
                 age <= age - 2'(age != 2'd0);

@@ -77,6 +77,7 @@ module tte_tags
     logic [255:0] timed_out;
     logic [255:0] quarantine_ends;
     logic [255:0] quarantine_left;
+    logic [255:0] live;
     logic [255:0] ready_unmasked;
     logic [255:0] ready;
     logic [255:0] generation;
@@ -113,6 +114,11 @@ module tte_tags
     logic [2:0]   ticks_after_reset;
     logic [15:0]  timeout_last;
     logic [127:0] sweep_visit;
+    logic [15:0]  timeout_held;
+    logic         timeout_lowered;
+    logic [17:0]  counted_units;
+    logic         tick_counts;
+    logic         sweep_counts;
     logic [1:0]   due_other;
     logic [1:0]   due_end;
     logic [1:0]   expired_now;
@@ -208,6 +214,7 @@ module tte_tags
             .end_done           (end_done),
             .end_missing        (end_missing),
             .visit              (visit[tag]),
+            .visit_counts       (sweep_counts),
             .release_hit        (release_hit[tag]),
             .release_keep       (release_data),
             .release_quarantine (release_timed_out && release_quarantine_left),
@@ -220,6 +227,7 @@ module tte_tags
             .timed_out          (timed_out[tag]),
             .quarantine_ends    (quarantine_ends[tag]),
             .quarantine_left    (quarantine_left[tag]),
+            .live               (live[tag]),
             .ready              (ready_unmasked[tag]),
             .generation         (generation[tag]),
             .missing            (missing[tag]),
@@ -307,6 +315,45 @@ module tte_tags
 
     assign tag_quarantine = !ticks_after_reset[2];
 
+    // quarantine ticks
+    // A timed-out tag must stay out of use until 2T after its read's header, with T as it was when
+    // the read was sent, and software may lower TIMEOUT meanwhile. So we hold the largest value in
+    // force since no tag was last waiting or timed out, and once a lower value has been in force, a
+    // tick counts for the quarantine only if it comes at least T of the held value after the last
+    // counted one. Three counted ticks then span 2T whenever the timeout came.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            timeout_held    <= 16'd1;
+            timeout_lowered <= 1'b0;
+        end else if (!(|live)) begin
+            timeout_held    <= timeout_value;
+            timeout_lowered <= 1'b0;
+        end else begin
+            if (timeout_value > timeout_held)
+                timeout_held <= timeout_value;
+            if (timeout_value < timeout_held)
+                timeout_lowered <= 1'b1;
+        end
+    end
+
+    assign tick_counts = !(timeout_lowered || (timeout_value < timeout_held))
+                         || (counted_units >= {1'b0, timeout_held, 1'b0} - 18'd1);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            counted_units <= 18'd0;
+            sweep_counts  <= 1'b0;
+        end else if (tick) begin
+            sweep_counts <= tick_counts;
+            if (tick_counts)
+                counted_units <= 18'd0;
+            else
+                counted_units <= counted_units + 18'd1;
+        end else if (prescale == 7'd127) begin
+            counted_units <= counted_units + 18'd1;
+        end
+    end
+
     // sweep, two tags a cycle, so that it ends within the shortest tick period of 128 cycles
     // The visited pair is a one-hot that shifts out after the last pair.
     always_ff @(posedge clk) begin
@@ -327,7 +374,7 @@ module tte_tags
         for (int tag = 0; tag < 256; tag++) begin
             due_other[tag % 2]       = due_other[tag % 2] | (sweep_due[tag] & ~end_waiting[tag]);
             due_end[tag % 2]         = due_end[tag % 2] | (sweep_due[tag] & end_waiting[tag]);
-            quarantine_over[tag % 2] = quarantine_over[tag % 2] | (quarantine_ends[tag] & visit[tag]);
+            quarantine_over[tag % 2] = quarantine_over[tag % 2] | (quarantine_ends[tag] & visit[tag] & sweep_counts);
         end
     end
 
