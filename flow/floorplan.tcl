@@ -18,15 +18,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
-set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+lassign $die_size die_width die_height
+set margin [expr {$core_margin_rows * $row_height}]
+set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.2f%% at the start" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

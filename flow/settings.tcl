@@ -57,6 +57,10 @@ set asynchronous_inputs {core_rst_n ring_rst_n rx_lane*_rst_n test_mode}
 # floorplan
 set utilization 0.53
 set aspect 1.5
+# The die is the one given to integration at the RTL freeze. A margin of four rows leaves room for
+# the pins and gives a core of 4,893 sites by 655 rows.
+set die_size {266.382 179.010}
+set core_margin_rows 4
 set macro_halo 2.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
