@@ -417,7 +417,7 @@ A read that finds no free tag waits, and ``tlp_in_np_ok`` falls before that can 
 Completions north
 ~~~~~~~~~~~~~~~~~
 
-A piece is complete when completions have brought all of its bytes. A far end answers a piece with completions in increasing address order that never repeat a byte. A completion that repeats bytes already received is forbidden, and the piece's data north is then undefined. The pieces of one read go north in address order, each as one completion whose header carries the original Requester ID, tag, traffic class and attributes, the piece's lower address (address bits 6:0 of its first enabled byte, as the PCIe specification defines it), and the byte count that remains of the original read from that piece on. Completer ID is the COMPLETER_ID register, and status is Successful Completion. A zero-length read (Length 1, no byte enabled) is answered as PCIe requires, with one doubleword and Byte Count 1.
+A piece is complete when completions have brought all of its bytes. A far end answers a piece with completions in increasing address order, each ending at a 16-byte boundary except the last, that never repeat a byte. Other splits and repeated bytes are forbidden, and the piece's data north is then undefined. The pieces of one read go north in address order, each as one completion whose header carries the original Requester ID, tag, traffic class and attributes, the piece's lower address (address bits 6:0 of its first enabled byte, as the PCIe specification defines it), and the byte count that remains of the original read from that piece on. Completer ID is the COMPLETER_ID register, and status is Successful Completion. A zero-length read (Length 1, no byte enabled) is answered as PCIe requires, with one doubleword and Byte Count 1.
 
 A piece fails when a completion for it has a status other than Successful Completion, or when it times out. A failed piece goes north in its turn as a completion without data, with the piece's lower address, the received status (Completer Abort after a timeout) and the byte count that remains. Nothing more goes north for that read, and its remaining pieces are discarded as they complete or time out. Their tags are freed by the normal rules.
 
@@ -608,7 +608,7 @@ Where requests meet
      - Dropped and counted. A reused tag has the other generation
    * - Tag
      - Two completions for one piece
-     - The second finds the piece complete or released and is dropped as not outstanding. A completion that repeats bytes is forbidden
+     - The second finds the piece complete or released and is dropped as not outstanding
    * - Staging beat
      - A write and a completion from ``tlp_in``
      - Completions hold at most 32 beats. Each beat has one owner from ingress to transmit

@@ -138,7 +138,7 @@ A completion looks up its tag's state, writes its data into the tag's 64-byte sl
 
 The lookup is registered, addressed by the parser's tag register, and the reassembly holds each beat for a cycle to meet it. The registered lookup can therefore miss the ends of the two completions before (the one in the end register and the one that the tag state took at the last edge). For a matching tag the reassembly takes the state from those two registers instead, the newer first. The end register also carries the tag decoded to one bit per tag, so the tag state needs no decode behind it.
 
-The reassembly macros have no write mask. This is safe because a completer splits only at 64-byte boundaries and each read piece lies inside one aligned 64-byte block, which means that every 16-byte word of a slot is written by exactly one completion.
+The reassembly macros have no write mask, so each completion writes its address-aligned 16-byte words whole. This is safe because each read piece lies inside one aligned 64-byte block and a far end may split a piece's answer only at 16-byte boundaries (Interface, "Completions north"), which means that every 16-byte word of a slot is written by exactly one completion. A PCIe completer splits only at its read completion boundary, so a piece normally comes in one completion.
 
 A completion for a tag that is not outstanding, or of the wrong generation, is dropped and counted. A tag's timeout starts when its request is sent, and tags in the release queue do not time out. A timed-out tag returns a Completer Abort completion north and stays out of use for a further period before it is freed. The Interface document gives the bounds in its section "Completion timeout". Every piece carries a link to the next piece of its read. After the first unsuccessful completion of a read goes north, its remaining pieces are discarded as they complete or time out, and their tags are freed by the normal rules.
 
