@@ -576,6 +576,10 @@ package tte_model;
         bit      generation = 0;
         longint  sent_cycle = -1;
         int      sent_timeout = 0;
+        int      timeout_least = 0;
+        int      timeout_most = 0;
+        bit      timed_out = 0;
+        int      late_share = 0;
         int      answer_status = -1;
         bit      answered = 0;
         byte unsigned answer_data[];
@@ -609,12 +613,13 @@ package tte_model;
     endclass
 
     // Answer rules of the far end for the engine's read pieces
-    typedef enum int {ANSWER_NORMAL, ANSWER_NEVER, ANSWER_STATUS, ANSWER_TWICE, ANSWER_HOLD} answer_e;
+    typedef enum int {ANSWER_NORMAL, ANSWER_NEVER, ANSWER_STATUS, ANSWER_TWICE, ANSWER_HOLD, ANSWER_LATE} answer_e;
 
     class answer_c;
         piece_c  piece;
         pdu_c    pdu;
         longint  ready_cycle = 0;
+        longint  sent_cycle = -1;
         bit      stale = 0;
     endclass
 
@@ -707,6 +712,17 @@ package tte_model;
         int           answer_delay_min = 2;
         int           answer_delay_max = 12;
         bit           answer_hold_all = 0;
+
+        // late answers to timed-out reads, and answers that may meet their read's timeout
+        piece_c       late_pieces [$];
+        answer_c      stale_sent [int];
+        int           late_answers_sent = 0;
+        int           late_answers_skipped = 0;
+        bit           early_timeouts = 0;
+        int           early_answers = 0;
+
+        // TIMEOUT in core cycles of a ring write in flight, 0 when there is none
+        int           timeout_pending = 0;
 
         // expected counter values and whether they are exact
         int           expect_count [6] = '{default: 0};
@@ -1144,6 +1160,10 @@ package tte_model;
                 expected.generation = pdu.generation;
                 expected.sent_cycle = pdu.header_cycle;
                 expected.sent_timeout = regs.timeout_cycles();
+                if (timeout_pending != 0 && timeout_pending < expected.sent_timeout)
+                    expected.sent_timeout = timeout_pending;
+                expected.timeout_least = expected.sent_timeout;
+                expected.timeout_most = expected.sent_timeout;
                 check_generation_reuse(expected);
                 if (by_engine_tag.exists(expected.engine_tag)) begin
                     piece_c previous = by_engine_tag[expected.engine_tag];
@@ -1160,28 +1180,42 @@ package tte_model;
         endfunction
 
         // A timed-out read may still be answered up to 2T after its header, so its tag must not
-        // be taken again, with either generation, before then. T is the lowest value in force
-        // since that header, because lowering TIMEOUT shortens the timeout and the quarantine.
+        // be taken again, with either generation, before then. T is the largest value in force
+        // from that header until 2T after it. A read counts as timed out when it was never to be
+        // answered, when its tag comes back before its answer went out, or when its Completer
+        // Abort went north.
         function automatic void check_generation_reuse(piece_c piece);
             int     key = 2 * piece.engine_tag + int'(piece.generation);
             piece_c previous;
             longint limit = 0;
+            bit     timed_out = 0;
             for (int g = 0; g < 2; g++) begin
                 if (by_tag_generation.exists(2 * piece.engine_tag + g)) begin
                     previous = by_tag_generation[2 * piece.engine_tag + g];
-                    limit = 2 * (previous.sent_timeout < piece.sent_timeout ? previous.sent_timeout : piece.sent_timeout);
-                    if (previous.never_answer && piece.sent_cycle - previous.sent_cycle < limit)
-                        fail($sformatf("engine took tag %0d with generation %0d again %0d cycles after the header of a read that timed out with generation %0d, 2T is %0d",
-                                       piece.engine_tag, piece.generation, piece.sent_cycle - previous.sent_cycle, g, limit));
+                    timed_out = previous.never_answer || !previous.answered || previous.timed_out;
+                    limit = 2 * previous.timeout_most;
+                    if (timed_out && piece.sent_cycle - previous.sent_cycle < limit)
+                        fail($sformatf("engine took tag %0d again with generation %0d %0d cycles after the header beat of a read that timed out on it with generation %0d, 2T is %0d (TIMEOUT %0d at that header, up to %0d since)",
+                                       piece.engine_tag, piece.generation, piece.sent_cycle - previous.sent_cycle, g, limit,
+                                       previous.sent_timeout / 256, previous.timeout_most / 256));
                 end
             end
             by_tag_generation[key] = piece;
         endfunction
 
+        // A written value joins every read whose 2T has not yet passed
+        function automatic void timeout_changed(piece_c piece, int value);
+            if (value < piece.timeout_least)
+                piece.timeout_least = value;
+            if (value > piece.timeout_most && cycle < piece.sent_cycle + 2 * piece.timeout_most)
+                piece.timeout_most = value;
+        endfunction
+
         function automatic void timeout_written();
             foreach (by_tag_generation[key])
-                if (regs.timeout_cycles() < by_tag_generation[key].sent_timeout)
-                    by_tag_generation[key].sent_timeout = regs.timeout_cycles();
+                timeout_changed(by_tag_generation[key], regs.timeout_cycles());
+            foreach (late_pieces[i])
+                timeout_changed(late_pieces[i], regs.timeout_cycles());
         endfunction
 
         function automatic void far_take_completion(pdu_c pdu);
@@ -1220,9 +1254,13 @@ package tte_model;
             answer_c answer;
             if (answer_rule.exists(piece.body.address))
                 rule = answer_rule[piece.body.address];
-            if (rule == ANSWER_NEVER) begin
+            if (rule == ANSWER_NEVER || rule == ANSWER_LATE) begin
                 piece.never_answer = 1;
                 expect_count[CNT_TIMEOUTS]++;
+                if (rule == ANSWER_LATE) begin
+                    piece.late_share = $urandom_range(99);
+                    late_pieces.push_back(piece);
+                end
                 return;
             end
             answer = new;
@@ -1287,17 +1325,68 @@ package tte_model;
             return pattern(address, 2);
         endfunction
 
+        // an answer to a read that timed out, sent next and dropped by the engine
+        function automatic void send_late_answer(piece_c piece);
+            answer_c stale = new;
+            stale.piece = piece;
+            stale.pdu = make_answer(piece, STATUS_SC);
+            stale.stale = 1;
+            stale.ready_cycle = rx_cycle;
+            answers.push_front(stale);
+            expect_count[CNT_DROPPED_CPL]++;
+        endfunction
+
+        // A late answer goes once the read has surely timed out, at T + 256 after its header with
+        // T the largest value in force or being written since, and no later than 2T after it with
+        // T as it was at the header. The window stays shut for TIMEOUT 1, and such a read is
+        // never answered.
+        function automatic void late_answer_tick();
+            for (int i = 0; i < late_pieces.size(); i++) begin
+                piece_c piece = late_pieces[i];
+                longint opens = piece.sent_cycle + piece.timeout_most + 256 + 64;
+                longint shuts = piece.sent_cycle + 2 * piece.sent_timeout - 64;
+                longint due = 0;
+                if (timeout_pending > piece.timeout_most)
+                    opens = piece.sent_cycle + timeout_pending + 256 + 64;
+                due = opens + (shuts - opens) * piece.late_share / 100;
+                if (cycle >= shuts) begin
+                    late_answers_skipped++;
+                    late_pieces.delete(i);
+                    i--;
+                end else if (cycle >= due) begin
+                    note($sformatf("far end answers tag %0d generation %0d late, %0d cycles after its header",
+                                   piece.engine_tag, piece.generation, cycle - piece.sent_cycle));
+                    send_late_answer(piece);
+                    late_answers_sent++;
+                    late_pieces.delete(i);
+                    i--;
+                end
+            end
+        endfunction
+
         // the far end has put an answer on its lanes
         function automatic void answer_sent(answer_c answer, longint order);
             piece_c piece = answer.piece;
-            if (answer.stale)
+            if (answer.stale) begin
+                answer.sent_cycle = cycle;
+                stale_sent[2 * piece.engine_tag + int'(piece.generation)] = answer;
                 return;
+            end
             piece.answered = 1;
             piece.answer_status = int'(answer.pdu.body.status);
             piece.answer_data = answer.pdu.body.data;
             piece.answer_order = order;
             if (loss_window)
                 piece.may_fail = 1;
+
+            // An answer that leaves close to T/2 after its header may meet the timeout, with T
+            // the lowest value in force since, so the read may end either way.
+            if (early_timeouts && cycle - piece.sent_cycle > piece.timeout_least / 2 - 40) begin
+                piece.may_fail = 1;
+                early_answers++;
+                count_exact[CNT_TIMEOUTS] = 0;
+                count_exact[CNT_DROPPED_CPL] = 0;
+            end
             if (answer.pdu.body.status != STATUS_SC)
                 note($sformatf("far end answers tag %0d with status %0d", piece.engine_tag, answer.pdu.body.status));
         endfunction
@@ -1569,7 +1658,18 @@ package tte_model;
             expected.lower = piece.lower;
             expected.length = piece.body.length;
 
-            if (piece.answered && piece.answer_status != STATUS_SC) begin
+            if ((!piece.answered || piece.never_answer) && tlp.kind == CPLD && late_answer_since(piece)) begin
+                fail($sformatf("completion north with data for a read on tag %0d generation %0d that the far end has not answered, %0d cycles after its header and after the late answer to an earlier read that timed out on that tag%s: %s (piece %0d of %s)",
+                               piece.engine_tag, piece.generation, when - piece.sent_cycle,
+                               carries_late_data(piece, tlp) ? ", whose bytes it carries" : "", tlp.describe(), piece.index,
+                               read.original.describe()));
+                read.next_north++;
+                if (read.next_north == read.pieces.size()) begin
+                    read.done = 1;
+                    reads.delete(key);
+                end
+                return;
+            end else if (piece.answered && piece.answer_status != STATUS_SC) begin
                 expected.kind = CPL;
                 expected.length = 0;
                 expected.status = 3'(piece.answer_status);
@@ -1579,12 +1679,13 @@ package tte_model;
                 expected.length = 0;
                 expected.status = STATUS_CA;
                 failed = 1;
-                if (piece.sent_cycle >= 0 && when - piece.sent_cycle < regs.timeout_cycles() / 2)
+                piece.timed_out = 1;
+                if (piece.sent_cycle >= 0 && when - piece.sent_cycle < piece.timeout_least / 2)
                     fail($sformatf("timeout completion %0d cycles after the read was sent, T/2 is %0d",
-                                   when - piece.sent_cycle, regs.timeout_cycles() / 2));
-                if (timeout_bounds && piece.sent_cycle >= 0 && when - piece.sent_cycle > regs.timeout_cycles() + 256 + 64)
+                                   when - piece.sent_cycle, piece.timeout_least / 2));
+                if (timeout_bounds && piece.sent_cycle >= 0 && when - piece.sent_cycle > piece.timeout_most + 256 + 64)
                     fail($sformatf("timeout completion %0d cycles after the read was sent, T + 256 is %0d",
-                                   when - piece.sent_cycle, regs.timeout_cycles() + 256));
+                                   when - piece.sent_cycle, piece.timeout_most + 256));
             end else if (!piece.answered) begin
                 fail($sformatf("completion north for a piece the far end has not answered: %s", tlp.describe()));
                 return;
@@ -1604,6 +1705,25 @@ package tte_model;
             end
         endfunction
 
+        // A late answer to an earlier read on the piece's tag and generation went out after the
+        // piece's header or so shortly before it that it reached the engine after the tag was taken
+        function automatic bit late_answer_since(piece_c piece);
+            int key = 2 * piece.engine_tag + int'(piece.generation);
+            if (!stale_sent.exists(key))
+                return 0;
+            return stale_sent[key].piece.sent_cycle < piece.sent_cycle && stale_sent[key].sent_cycle > piece.sent_cycle - 100;
+        endfunction
+
+        function automatic bit carries_late_data(piece_c piece, tlp_c tlp);
+            answer_c stale = stale_sent[2 * piece.engine_tag + int'(piece.generation)];
+            if (stale.pdu.body.data.size() != tlp.data.size())
+                return 0;
+            for (int b = 0; b < tlp.data.size(); b++)
+                if (tlp.byte_enabled(b) && tlp.data[b] != stale.pdu.body.data[b])
+                    return 0;
+            return 1;
+        endfunction
+
         // ---------------------------------------------------------------
         // core reset: everything the engine held is gone
         function automatic void core_reset();
@@ -1620,6 +1740,8 @@ package tte_model;
             reads.delete();
             by_engine_tag.delete();
             by_tag_generation.delete();
+            late_pieces.delete();
+            stale_sent.delete();
             far_outstanding.delete();
             answers.delete();
             latency_piece = null;

@@ -155,15 +155,23 @@ module tte_ring_master
     task automatic write(int address, logic [15:0] value, int tries = 40);
         int status = 0;
         logic [15:0] data = '0;
+
+        // the core may take a new TIMEOUT at any time before the response
+        if (address == 8'h03)
+            sb.timeout_pending = (value == 0 ? 1 : int'(value)) * 256;
         for (int i = 0; i < tries; i++) begin
             access(OP_WRITE, address, value, status, data);
             if (status == RING_OK) begin
                 sb.regs.write(address, value);
-                if (address == 8'h03)
+                if (address == 8'h03) begin
                     sb.timeout_written();
+                    sb.timeout_pending = 0;
+                end
                 return;
             end
         end
+        if (address == 8'h03)
+            sb.timeout_pending = 0;
         fail($sformatf("ring write of %h to %h not answered with OK", value, address));
     endtask
 

@@ -385,6 +385,8 @@ module tte_tb;
         else
             core_reset_edges = 0;
         sb.latency_tick(cycle);
+        if (sb.late_pieces.size() != 0)
+            sb.late_answer_tick();
     end
 
     // session bit clear
@@ -1702,6 +1704,136 @@ module tte_tb;
         wait_idle(12000);
     endtask
 
+    // The far end holds the answer to a read A while TIMEOUT is 16 (T of 4,096 cycles). Once A's
+    // Completer Abort has gone north, TIMEOUT is written with 1, and reads of 64 bytes follow, each
+    // answered within 60 cycles. The engine takes the lowest free tag, so we keep X + 3 reads
+    // outstanding, with X the tag of A, to reach X. A read B that takes X with A's generation from
+    // cycle 4,863 after A's header on is held, and A's answer goes out at once, or at cycle 5,063
+    // if no read takes X. B comes so late because with TIMEOUT 1 it would time out itself. A's tag
+    // must stay out of use until 2T after A's header, so the answer must be dropped and B must get
+    // its own data.
+    task automatic late_answer_after_lowered_timeout();
+        piece_c      late [$];
+        piece_c      reuse;
+        piece_c      last_seen;
+        logic [63:0] address = address_of(13, 16'hD800);
+        logic [15:0] value = '0;
+        longint      header = 0;
+        longint      send_at = 0;
+        int          tag = 0;
+        int          reads = 0;
+        int          takes = 0;
+        int          dropped = 0;
+
+        wait_idle(3000);
+        u_ring.write(8'h03, 16'd16);
+        sb.answer_delay_min = 10;
+        sb.answer_delay_max = 50;
+        sb.answer_rule[address] = ANSWER_NEVER;
+        read_pieces(address, 1, late);
+        header = late[0].sent_cycle;
+        tag = late[0].engine_tag;
+        send_at = header + 5063;
+        last_seen = late[0];
+
+        while (!late[0].parent.done && cycle < header + 4096 + 256 + 200)
+            @(negedge core_clk);
+        if (!late[0].parent.done)
+            fail($sformatf("no Completer Abort north for the read on tag %0d %0d cycles after its header", tag, cycle - header));
+        $display("read on tag %0d generation %0d timed out, Completer Abort north %0d cycles after its header",
+                 tag, late[0].generation, cycle - header);
+        u_ring.write(8'h03, 16'd1);
+
+        while (reuse == null && cycle < send_at) begin
+            if (sb.reads.num() < tag + 3 && u_host.request_q.size() == 0) begin
+                host_read(address_of(14, 16'h4000 + 16'h0040 * (reads % 256)), 64);
+                reads++;
+            end
+            @(negedge core_clk);
+            if (sb.by_engine_tag[tag] != last_seen) begin
+                last_seen = sb.by_engine_tag[tag];
+                if (takes == 0)
+                    $display("tag %0d taken again with generation %0d, %0d cycles after the header of the read that timed out on it",
+                             tag, last_seen.generation, last_seen.sent_cycle - header);
+                takes++;
+                if (last_seen.generation == late[0].generation && cycle >= send_at - 200) begin
+                    reuse = last_seen;
+                    foreach (sb.answers[a])
+                        if (sb.answers[a].piece == reuse)
+                            sb.answers[a].ready_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+                    $display("tag %0d taken with generation %0d by the read held as B, %0d cycles after that header",
+                             tag, reuse.generation, reuse.sent_cycle - header);
+                end
+            end
+        end
+        while (reuse == null && cycle < send_at)
+            @(negedge core_clk);
+
+        dropped = sb.expect_count[CNT_DROPPED_CPL] + 1;
+        sb.send_late_answer(late[0]);
+        $display("late answer %0d cycles after its read's header, 2T is %0d, after %0d reads, the tag taken %0d times in between",
+                 cycle - header, 2 * late[0].timeout_most, reads, takes);
+        wait_cycles(60);
+        foreach (sb.answers[a])
+            if (!sb.answers[a].stale)
+                sb.answers[a].ready_cycle = rx_cycle;
+        wait_idle(3000);
+        u_ring.read(8'h08, value);
+        if (sb.count_exact[CNT_DROPPED_CPL] && int'(value) != dropped)
+            fail($sformatf("DROPPED_CPL reads %0d after the late answer to the read that timed out, expected %0d", value, dropped));
+    endtask
+
+    // Reads while TIMEOUT is written with values from 1 to 6. A fifth of the pieces are never
+    // answered, and a fifth get an answer after their timeout and inside 2T of the value at their
+    // header.
+    task automatic timeout_changes(int length);
+        longint stop = cycle + length;
+        int     reads = 0;
+        int     writes = 0;
+
+        wait_idle(3000);
+        sb.answer_delay_min = 2;
+        sb.answer_delay_max = 30;
+        sb.early_timeouts = 1;
+        fork
+            while (cycle < stop) begin
+                u_ring.write(8'h03, 16'($urandom_range(6, 1)));
+                writes++;
+                wait_cycles($urandom_range(1200, 150));
+            end
+            while (cycle < stop) begin
+                tlp_c        tlp;
+                tlp_c        pieces [$];
+                logic [63:0] address = address_of($urandom_range(15), 28'h0100000 + 28'h200 * reads + $urandom_range(63));
+                wait_reads_below(6);
+                tlp = u_host.make_read(address, $urandom_range(192, 4));
+                while (tlp == null) begin
+                    @(negedge core_clk);
+                    tlp = u_host.make_read(address, $urandom_range(192, 4));
+                end
+                cut(tlp, pieces);
+                foreach (pieces[i]) begin
+                    int draw = $urandom_range(99);
+                    if (draw < 20)
+                        sb.answer_rule[pieces[i].address] = ANSWER_NEVER;
+                    else if (draw < 40)
+                        sb.answer_rule[pieces[i].address] = ANSWER_LATE;
+                end
+                u_host.send(tlp);
+                reads++;
+                wait_cycles($urandom_range(40));
+            end
+        join
+        while (sb.late_pieces.size() != 0)
+            @(negedge core_clk);
+        wait_idle(6000);
+        sb.early_timeouts = 0;
+        $display("%0d reads under %0d TIMEOUT writes: %0d late answers sent, %0d left out because TIMEOUT 1 or a higher value shut their window, %0d answers near the timeout",
+                 reads, writes, sb.late_answers_sent, sb.late_answers_skipped, sb.early_answers);
+        if (sb.late_answers_sent == 0)
+            fail("no late answer sent while TIMEOUT changed");
+    endtask
+
     task automatic test_timeout();
         piece_c      lost [$];
         tlp_c        original;
@@ -1813,6 +1945,8 @@ module tte_tb;
         sb.timeout_bounds = 1;
         late_completion(1, 7323);
         late_completion(2, 7600);
+        late_answer_after_lowered_timeout();
+        timeout_changes(16000);
 
         // TIMEOUT written with 0 acts as 1
         u_ring.write(8'h03, 16'd0);
