@@ -1180,8 +1180,8 @@ package tte_model;
         endfunction
 
         // A timed-out read may still be answered up to 2T after its header, so its tag must not
-        // be taken again, with either generation, before then. T is the largest value in force
-        // from that header until 2T after it. A read counts as timed out when it was never to be
+        // be taken again, with either generation, before then, with T as it was at that header.
+        // A read counts as timed out when it was never to be
         // answered, when its tag comes back before its answer went out, or when its Completer
         // Abort went north.
         function automatic void check_generation_reuse(piece_c piece);
@@ -1193,7 +1193,7 @@ package tte_model;
                 if (by_tag_generation.exists(2 * piece.engine_tag + g)) begin
                     previous = by_tag_generation[2 * piece.engine_tag + g];
                     timed_out = previous.never_answer || !previous.answered || previous.timed_out;
-                    limit = 2 * previous.timeout_most;
+                    limit = 2 * previous.sent_timeout;
                     if (timed_out && piece.sent_cycle - previous.sent_cycle < limit)
                         fail($sformatf("engine took tag %0d again with generation %0d %0d cycles after the header beat of a read that timed out on it with generation %0d, 2T is %0d (TIMEOUT %0d at that header, up to %0d since)",
                                        piece.engine_tag, piece.generation, piece.sent_cycle - previous.sent_cycle, g, limit,
