@@ -1658,6 +1658,124 @@ module tte_tb;
             fail($sformatf("%0d reads held at once after every tag timed out, %0d before", held_after, held_before));
     endtask
 
+    // Every tag but eight spares takes a read that is never answered, with TIMEOUT HIGH, and
+    // TIMEOUT is then written with 1. A read of nine pieces waits at tlp_in, and the engine accepts
+    // it only with nine tags free, so it takes the spares and the first timed-out tag to come back,
+    // which the scoreboard checks against 2T after that tag's header. Reads of one piece leave
+    // eight tags free, so the spares are 248 to 255 in the first layout. In the second they are 239
+    // to 246, held by answered reads while a read of nine pieces takes 247 to 255.
+    // The Completer Aborts are held on tlp_out for six ticks of the new value, so that a tag whose
+    // quarantine ends too early is freed at its release, where the free count sees it. In the first
+    // layout four answered reads of one beat fill the egress beforehand (output register, skid
+    // entry and two descriptors), so that no tag is released early. In the second the lowest few
+    // are, and the first layout covers them.
+    task automatic lowered_timeout_every_tag(int high, bit spares_low, ref bit covered [256]);
+        tlp_c        tlp;
+        tlp_c        upper [$];
+        int          spares [$];
+        logic [63:0] address = '0;
+        longint      start = 0;
+        longint      lowered = 0;
+        longint      first_header = 64'h7FFF_FFFF_FFFF_FFFF;
+        longint      last_header = 0;
+        longint      taken = -1;
+        int          base = spares_low ? 28'h0340000 : 28'h0300000;
+        int          timeout_cycles = 256 * high;
+        int          victims = 0;
+        int          key = 0;
+
+        wait_idle(6000);
+        u_ring.write(8'h03, 16'(high));
+        start = cycle;
+
+        // egress filled with completions whose tags are free again
+        if (!spares_low) begin
+            u_host.hold_ready_low = 1;
+            for (int i = 0; i < 4; i++)
+                host_read(address_of(i, base + 28'h10000 + 64 * i), 4);
+        end
+
+        // victims
+        for (int i = 0; i < (spares_low ? 239 : 248); i++) begin
+            address = address_of(i % 16, base + 64 * (i / 16));
+            sb.answer_rule[address] = ANSWER_NEVER;
+            host_read(address, 4);
+        end
+
+        // spares held until the upper tags are taken, then a victim of nine pieces
+        if (spares_low) begin
+            for (int i = 0; i < 8; i++) begin
+                address = address_of(i, base + 28'h10000 + 64 * i);
+                sb.answer_rule[address] = ANSWER_HOLD;
+                tlp = u_host.make_read(address, 4);
+                spares.push_back(sb.read_key(tlp.requester, tlp.tag));
+                u_host.send(tlp);
+            end
+            tlp = u_host.make_read(address_of(15, base + 28'h20020), 512);
+            cut(tlp, upper);
+            foreach (upper[i])
+                sb.answer_rule[upper[i].address] = ANSWER_NEVER;
+            u_host.send(tlp);
+        end
+
+        // Every read must be on the lanes long before a victim's tag may come back at 2T.
+        while ((reads_unsent() != 0 || u_host.request_q.size() != 0) && cycle - start < timeout_cycles + 512)
+            @(negedge core_clk);
+        if (reads_unsent() != 0 || u_host.request_q.size() != 0)
+            fail($sformatf("%0d of the lowered-timeout round's reads not on the lanes after %0d cycles, so fewer than 256 tags were free",
+                           reads_unsent() + u_host.request_q.size(), cycle - start));
+        foreach (sb.answers[a])
+            if (!sb.answers[a].stale)
+                sb.answers[a].ready_cycle = rx_cycle;
+        foreach (spares[i])
+            while (sb.reads.exists(spares[i]) && cycle - start < timeout_cycles + 512)
+                @(negedge core_clk);
+        foreach (spares[i])
+            if (sb.reads.exists(spares[i]))
+                fail("spare reads of the lowered-timeout round not answered");
+
+        foreach (sb.by_engine_tag[tag]) begin
+            piece_c piece = sb.by_engine_tag[tag];
+            if (piece.never_answer && piece.sent_cycle >= start) begin
+                victims++;
+                covered[tag] = 1;
+                if (piece.sent_cycle < first_header)
+                    first_header = piece.sent_cycle;
+                if (piece.sent_cycle > last_header)
+                    last_header = piece.sent_cycle;
+            end
+        end
+
+        // lower TIMEOUT with the Completer Aborts held
+        u_host.hold_ready_low = 1;
+        u_ring.write(8'h03, 16'd1);
+        lowered = cycle;
+        $display("%0d reads never answered on the lanes with TIMEOUT %0d over %0d cycles, TIMEOUT 1 %0d cycles after the last header",
+                 victims, high, last_header - first_header, lowered - last_header);
+        tlp = u_host.make_read(address_of(14, base + 28'h30020), 512);
+        key = sb.read_key(tlp.requester, tlp.tag);
+        u_host.send(tlp);
+        wait_cycles(6 * 128);
+        u_host.hold_ready_low = 0;
+
+        // the read that takes the first tag to come back
+        while (taken < 0 && cycle - lowered < 4 * timeout_cycles) begin
+            @(negedge core_clk);
+            if (sb.reads.exists(key) && sb.reads[key].pieces[0].sent_cycle >= 0)
+                taken = sb.reads[key].pieces[0].sent_cycle;
+        end
+        if (taken < 0)
+            fail($sformatf("read of nine pieces not on the lanes %0d cycles after TIMEOUT was lowered", cycle - lowered));
+        $display("read of nine pieces on the lanes %0d cycles after the first header and %0d after the last, 2T is %0d",
+                 taken - first_header, taken - last_header, 2 * timeout_cycles);
+
+        // A victim is free again three counted ticks after its timeout, or four if its release
+        // met a visit.
+        wait_idle(3000);
+        while (cycle < lowered + 4 * timeout_cycles + 256)
+            @(negedge core_clk);
+    endtask
+
     // Every tag times out at the same tick, with TIMEOUT 16 (T of 4096 cycles). The Completer
     // Aborts are held on tlp_out so that all but the upper tags leave before the second tick of
     // the quarantine and the rest after it. A read offered then must wait for a tag until the
@@ -1841,6 +1959,7 @@ module tte_tb;
         logic [15:0] value = '0;
         int          reissued = 0;
         bit          reused = 0;
+        bit          covered [256] = '{default: 0};
 
         grant_all(8, 16);
         power_up(2);
@@ -1939,6 +2058,14 @@ module tte_tb;
         wait_idle(6000);
 
         every_tag_times_out();
+
+        // every tag timed out, then TIMEOUT lowered
+        lowered_timeout_every_tag(4, 0, covered);
+        lowered_timeout_every_tag(4, 1, covered);
+        foreach (covered[tag])
+            if (!covered[tag])
+                fail($sformatf("tag %0d never timed out before TIMEOUT was lowered", tag));
+
         tags_released_late();
 
         // late answers inside 2T, to a read of one piece and to one of two
