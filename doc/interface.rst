@@ -426,7 +426,7 @@ Completion timeout
 
 T is TIMEOUT times 256 core cycles. A timeout tick comes every T/2, from a counter that restarts at each tick and ticks when it reaches or has passed the TIMEOUT value in force, so lowering TIMEOUT gives a tick at once. A tag times out no earlier than T/2 and no later than T + 256 core cycles after the header beat of its read was sent. Tags whose pieces are complete do not time out. A timed-out tag is not taken again before 2T after the header beat of its read, with T as it was when the read was sent, whatever is written to TIMEOUT later, and a completion that arrives for it in the meantime is dropped. The tag stays out of use until the timeout sweep has passed it at three more counted ticks. While TIMEOUT is not lowered every tick counts, so the wait is at least 3T/2 after a timeout that came at least T/2 after the header beat. The engine also holds the largest TIMEOUT value in force since the last cycle in which no tag was waiting or timed out. Once a lower value has been in force in that time, a tick counts only if it comes at least T of the held value after the last counted tick, so the wait is at least 2T of the held value after the timeout, however early that came. TIMEOUTS counts timeouts.
 
-After a core reset every tag is out of use, and ``tlp_in_np_ok`` is low, for four ticks (2T), so that a completion sent before the reset is dropped as not outstanding. The far end must answer every read within 2T. The quarantine counts its ticks at the TIMEOUT value in force, so a lower value written during it shortens it, and the far end must then answer within 2T of the lower value.
+After a core reset every tag is out of use, and ``tlp_in_np_ok`` is low, for four ticks (2T), so that a completion sent before the reset is dropped as not outstanding. The far end must answer every read within 2T. These four ticks are counted at the TIMEOUT value in force, so a lower value written during them shortens the wait, and the far end must then answer a read sent before the reset within 2T of the lower value.
 
 Register ring
 -------------
