@@ -161,3 +161,10 @@ full-15-probe,efcd6b8,signoff run --only slack and electrical on full pass 15's 
 full-15-handoff,b06ef86,make handoff of full pass 15 (inside make signoff): tte.gds and tte.lef and tte.v and tte.spef and the SS and FF models with early variants and the mode files,,,,,,
 full-15-signoff,efcd6b8,signoff run signoff/tte.toml -j 8 --record of full pass 15 in about 60 min: SIGNOFF FAIL (not signed off) with 25 checks passed; goals failed on die_area_um2 48556 (at most 47700: the mended RTL's cells at 53% starting utilization); open slack (setup SS -117.7 ps on 384 endpoints and hold FF shift -14.4 ps on 8) and electrical (slew 245/36/5 pins at SS/TT/FF); power 141.44 mW; IR 1.29% VSS and 1.09% VDD; 161192 nets clean,-117.7,-12460.0,-14.4,0,0,48556
 full-15-own,efcd6b8,make own-checks of full pass 15 beside sign-off: check-floorplan (95 items) and scan-shift (16 chains 4036 shifts) and xcheck and cell-mix (52.87% start and SLVT 20.61%) and lane-report (every lane at SS 1.7 to 2.7 ps and FF 6.6 to 9.2 ps) and model-check (within 6 ps; credit up to 13.8 ps) pass; clock-figures fails on rx_lclk0 153.5 ps (core_clk 330.4 ps skew 55.3 ps),,,,,,
+mends-2-old,0d1a4e5,signoff run --only design and bench with the tags of 44cdfe1 (before the mend) and the testbench of 0d1a4e5: bench fails in test=timeout only (tag 2 taken again 3418 cycles after a timed-out header with 2T 8192 and a late answer carried north as the next read's data); the other 11 runs pass,,,,,,
+mends-2-bench,0d1a4e5,signoff run --only design and bench on the mended tags: 21 of 21 items and all 12 runs pass (47 late answers among 253 reads under 25 TIMEOUT writes in the random round),,,,,,
+mends-2-answer-probe,44cdfe1,scratch far end answering N lane cycles after the start's header reaches its pins after a core reset (not kept): N up to 6 fails without lane skew and up to 9 with 3 cycles of skew; N 10 to 16 always came up over every periodic beat position and +-300 ppm and 64 phases; the engine answers after 10.5 to 11.5 lane cycles,,,,,,
+mends-2-cm,0d1a4e5,signoff run --only lock and design and bench and coverage and mutants (3 jobs): all pass; lines 99.847% and branches 99.632%; mutants 26 of 30 and 17 of 20 control; new survivor 94 (counted-visit condition stuck at 1 in tag 54),,,,,,
+mends-2-mutants,de0e7c7,signoff run --only mutants (3 jobs; 1214 s) after the two rounds that time out every tag before TIMEOUT is lowered: 26 of 30 and 18 of 20 control; 94 caught by test=timeout; survivors 0 1 5 28 91 110,,,,,,
+full-16-synth,43a9aac,make synth of full pass 16 (mended tags): 143792 cells and 23603 flops and 18037 um2 of cells; SLVT 9.7% of cells,,,,,,
+ci-20,118bfe4,.ci/run in a fresh clone with an empty HOME and build folder on 3 cores beside full pass 16's detailed route: pass in 40 min 38 s (mutants 1874 s; bench 12 runs 16.1 s of simulation; lines 99.847% and branches 99.632%; mutants 26 of 30 and 18 of 20 control; check-floorplan 95 items with 53.0% at the start; early sign-off passes),,,,,,
