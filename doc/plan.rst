@@ -398,7 +398,7 @@ The first synthesis of the full design (commit b368076, tracking depth 16) gave 
 
 A 3:2 rectangle of 43,978 um2 is 256.8 x 171.2 um. On the ASAP7 grid (0.054 um sites, 0.27 um rows) the floorplan script rounds this to a core of 257.2 x 171.45 um (44,097 um2 at 52.9% utilization) in a die of 261.5 x 175.8 um. The first estimate of 8,600 um2 would have given 208.4 x 138.9 um. The east macro row needs about 111 um of width, which both outlines leave.
 
-The floorplan script sets the core from the synthesized cells at 53% each run. For the frozen RTL that gave a die of 266.38 x 179.01 um (47,685 um2), the outline that the locked limits hold at 47,700 um2. For the mended RTL it gave 268.81 x 180.63 um (48,556 um2, full pass 15), over that outline. Inside release 1.0's outline the mended RTL's cells start at 53.85%, within the floorplan check's 53 +- 1%, so the die is to be held at that outline rather than grown with the cell count; full pass 15 did not do so.
+The outline is fixed at the frozen RTL's: a die of 266.382 x 179.010 um (47,685 um2), which the locked limits hold at 47,700 um2 and which integration already has. Sizing the core from the cells at each run would grow the die with the RTL, and the mended RTL's 18,037 um2 of cells would then need a die of about 268.8 x 180.6 um. Inside the fixed die, a core margin of eight rows (2.16 um) would start the mended RTL at 54.13%, outside the floorplan check's 53 +- 1%. The margin is therefore four rows (1.08 um), which still clears the 0.4 um pins on the die edge, and the core of 264.222 x 176.850 um (4,893 sites by 655 rows, a ratio of 1.494) starts at 53.03%.
 
 Wire parasitics of the estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -168,3 +168,13 @@ mends-2-cm,0d1a4e5,signoff run --only lock and design and bench and coverage and
 mends-2-mutants,de0e7c7,signoff run --only mutants (3 jobs; 1214 s) after the two rounds that time out every tag before TIMEOUT is lowered: 26 of 30 and 18 of 20 control; 94 caught by test=timeout; survivors 0 1 5 28 91 110,,,,,,
 full-16-synth,43a9aac,make synth of full pass 16 (mended tags): 143792 cells and 23603 flops and 18037 um2 of cells; SLVT 9.7% of cells,,,,,,
 ci-20,118bfe4,.ci/run in a fresh clone with an empty HOME and build folder on 3 cores beside full pass 16's detailed route: pass in 40 min 38 s (mutants 1874 s; bench 12 runs 16.1 s of simulation; lines 99.847% and branches 99.632%; mutants 26 of 30 and 18 of 20 control; check-floorplan 95 items with 53.0% at the start; early sign-off passes),,,,,,
+full-16-place,43a9aac,3_place of full pass 16 (the mended RTL in release 1.0's die; 53.03% at the start with a four-row core margin; a first floorplan with eight rows started at 54.13% and was stopped),-292.4,-54306.3,-9.1,,,27494
+full-16-tree,43a9aac,4_cts of full pass 16: tree and functional hold repair (6288 buffers: -40.1 ps and TNS -1.06 ns at SS) then shift hold repair (1427 buffers),-40.1,-1062.6,14.8,,,
+full-16-grt,43a9aac,5_1_global_route of full pass 16: 2978 clock nets; 1668464 um in 9.5 min; M2 at 56.8%; hold repair 924 buffers,-23.9,-68.4,13.0,0,,
+full-16-route,43a9aac,5_route of full pass 16 at 12 threads (CI beside it): 72463 17196 14090 645 50 14 14 then 0 after iteration 7 in 1 h 12 min; 1370635 um; 2061265 vias; peak 26.1 GB,,,,0,0,
+full-16-eco-shift,43a9aac,5_3_eco_shift of full pass 16 on its extraction at FF: hold -0.8 to +10.1 ps with 31 buffers; 62 nets to route again,,,10.1,,,
+full-16-eco-func,43a9aac,5_3_eco_func of full pass 16 at SS: -147.5 ps and TNS -4.56 ns and 519 slew misses before; slew repair (388 buffers) then VT swaps (-23.0 ps) then setup repair (-15.7 ps); SLVT 14.56%; 867 nets to route again,-15.7,-41.4,10.0,,,
+full-16-eco-route,43a9aac,5_3_eco of full pass 16: whole-block global route with the SDC (2978 clock nets; no overflow; 1675410 um in 13.1 min) then detailed route at 12 threads: 71902 17083 14732 593 17 6 6 then 0 after iteration 7 in 51 min; 1373284 um; peak 29.8 GB; 1 h 25 min,,,,0,0,
+full-16-swap,43a9aac,5_4_swap of full pass 16 on its own extraction at SS: -65.3 ps and TNS -2255.7 ps and 140 slew misses before; setup rounds 1 to 8 (864 cells) to -39.7 ps and TNS -208.9 ps; 24 slew drivers to SLVT: 92 slew misses; 5 h 40 min from the start of synthesis to the GDS,-39.7,-208.9,2.8,,,
+full-16-handoff,43a9aac,make handoff of full pass 16: tte.gds and tte.lef and tte.v and tte.spef and the SS and FF models with early variants and the mode files,,,,,,
+full-16-probe,4ae22d6,signoff run --only slack and electrical on full pass 16's 6_final (12 jobs; 25 min) to write the pending rows: setup SS -39.7 ps (12 endpoints and 0.21 ns); shift hold -20.6 ps at FF (12 endpoints) and -6.3 ps at TT (3); func hold passes; slew 92/17/9 pins at SS/TT/FF in both modes,-39.7,-208.9,-20.6,,,
