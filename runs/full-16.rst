@@ -113,3 +113,47 @@ ECO's figure down, from -15.7 to -65.3 ps, less than in full pass 15 (-17.3 to -
 this time every setup round kept the worst slack and was kept. From the start of synthesis to the
 GDS took 5 h 40 min (extraction and ECO 32 min, ECO route 1 h 25 min, extraction and swaps 17 min,
 finish 6 min).
+
+Own checks
+----------
+
+``make own-checks`` on the final database, beside sign-off:
+
+=================  ======================================================================
+Check              Result
+=================  ======================================================================
+check-floorplan    pass, 95 items (53.0% at the start)
+scan-shift         pass, 16 chains, 4,042 shifts
+xcheck             pass, every control output known in 831 samples up to 400 ns
+clock-figures      fail on ``rx_lclk0`` insertion delay, 162.1 ps against 150, and on
+                   ``rx_lclk1`` skew, 28.9 ps against 25 (both own rows of signoff/pending);
+                   ``core_clk`` 324.8 ps, skew 53.3 ps; ``tx_lclk`` spread 16.1 ps, root to
+                   lane pin 374.9 to 391.0 ps (runs/full-16_clock_figures.txt)
+cell-mix           pass: 53.03% at the floorplan, 62.67% final, SLVT 14.60% of 164,419 cells
+                   (runs/full-16_utilization.txt)
+lane-report        pass: every transmit lane meets the window at SS (hold and setup 0.3 to
+                   3.0 ps, 0.3 ps of setup in lane 1) and at FF (5.5 to 8.5 ps); every
+                   receive lane captures (setup 34.6 ps or more, hold 94.7 ps or more)
+                   (doc/lane_report.rst)
+model-check        not finished when this record was written
+=================  ======================================================================
+
+``make handoff`` built every view: tte.gds, tte.lef, tte.v, tte.spef, the SS and FF models with
+their early variants, the two mode files with tte.sdc, and a README. doc/lane_report.rst was
+generated from this run's lane reports (``make lane-report-doc LANE_RUN=full-16
+LANE_COMMIT=43a9aac LANE_REPORT_RUN=no``). runs/full-16_final.png is the final database after fill
+(``make picture PICTURE_STAGE=6_final``).
+
+The rx_lclk1 skew is new: its earliest pin (104.6 ps) and latest (133.5 ps) are both in lane 1's
+FIFO words. The layout was not read further for its cause.
+
+Sign-off
+--------
+
+``signoff run signoff/tte.toml --only slack,electrical -j 12`` on the final database (25 minutes,
+its own output folder) gave the failing items, and signoff/pending took them with their figures
+(commit 3dd8e7a): setup at SS, shift hold at FF and now also at TT, and slew in both modes at
+every corner, and the die area row went. ``signoff run signoff/tte.toml -j 12 --record`` then ran
+on 3dd8e7a, beside ``make own-checks``, with the locked limits in place:
+
+Its checks up to the power check passed, and slack and electrical were open on the pending rows alone; the rest of that run is not recorded here.
