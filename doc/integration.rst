@@ -236,16 +236,16 @@ Power and IR drop
      - Full pass 16
      - Source and limit
    * - Power on the testbench's workload, TT
-     - 141.44 mW (estimate)
+     - not recorded
      - Sign-off's power check with the final netlist and parasitics. No limit is set
    * - Static IR drop, ``VSS``
-     - 1.29% (9.00 mV)
+     - not recorded
      - Sign-off's ir check, at most 3% by the locked limits
    * - Static IR drop, ``VDD``
-     - 1.09% (7.63 mV)
+     - not recorded
      - As for ``VSS``
 
-Both drops are taken at the workload's power against the TT supply of 0.7 V, with ideal supplies on our M7 straps; in full pass 14 both peaked at the upper staging macro near the west edge, and where full pass 15's peak lies was not read. Sign-off marks power and IR drop as estimates, because the macros' power is only what their Liberty and the specification's figures (4 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` at full rate) state.
+Both drops are taken at the workload's power against the TT supply of 0.7 V, with ideal supplies on our M7 straps; in full pass 14 both peaked at the upper staging macro near the west edge. Sign-off marks power and IR drop as estimates, because the macros' power is only what their Liberty and the specification's figures (4 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` at full rate) state.
 
 The 3% is the block's own share, from its M7 pins inward. The top's grid adds its own drop between the supply sources and our pins, and the two add at every cell. So the top must keep its own drop to our pins within the chip's allowance less 3%, state that share in its own limits and check the sum, because sign-off checks each level against its own share only.
 
