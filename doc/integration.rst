@@ -116,7 +116,7 @@ Balancing core_clk
 
 The specification caps our ``core_clk`` insertion delay at 350 ps at SS, and the top balances the transaction layer's registers and the PHY's ``core_clk`` domain to our pin plus that figure. In full pass 16 our 22,241 ``core_clk`` pins see the rising edge 271.5 to 324.8 ps after our pin at SS, from the extracted layout with the SDC's derates (``make clock-figures``), so the skew is 53.3 ps and the cap holds with 25.2 ps to spare.
 
-The PCIe budgets count from the mean clock arrival at our 1,218 ``core_clk`` port registers rather than from our pin, so that mean is the point to which the transaction layer's registers are balanced. In full pass 15 it is 281.2 ps at SS, 220.1 ps at TT and 188.5 ps at FF, and no port register is more than 23.5 ps from it, against the bound of 45.45 ps in sign-off's clocks check. Every picosecond of imbalance comes off the setup margin on one side of the interface and the hold margin on the other.
+The PCIe budgets count from the mean clock arrival at our 1,218 ``core_clk`` port registers rather than from our pin, so that mean is the point to which the transaction layer's registers are balanced. In full pass 16 it is 275.8 ps at SS, 215.7 ps at TT and 184.5 ps at FF, and no port register is more than 22.3 ps from it, against the bound of 45.45 ps in sign-off's clocks check. Every picosecond of imbalance comes off the setup margin on one side of the interface and the hold margin on the other.
 
 In full pass 14 the Liberty model gave the clock tree path of ``core_clk`` as 247.9 to 321.1 ps for a rising edge at SS and 165.1 to 222.2 ps at FF (full pass 16's models were not read for this figure). These were lower than the measured figures of that run, most likely because the models carry no OCV derate and the measured figures carry the SDC's; this was not checked path by path. The top should balance to the measured figures.
 
@@ -236,16 +236,16 @@ Power and IR drop
      - Full pass 16
      - Source and limit
    * - Power on the testbench's workload, TT
-     - not recorded
+     - 140.33 mW (estimate)
      - Sign-off's power check with the final netlist and parasitics. No limit is set
    * - Static IR drop, ``VSS``
-     - not recorded
+     - 1.09% (7.61 mV)
      - Sign-off's ir check, at most 3% by the locked limits
    * - Static IR drop, ``VDD``
-     - not recorded
+     - 1.09% (7.64 mV)
      - As for ``VSS``
 
-Both drops are taken at the workload's power against the TT supply of 0.7 V, with ideal supplies on our M7 straps; in full pass 14 both peaked at the upper staging macro near the west edge. Sign-off marks power and IR drop as estimates, because the macros' power is only what their Liberty and the specification's figures (4 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` at full rate) state.
+Both drops are taken at the workload's power against the TT supply of 0.7 V, with ideal supplies on our M7 straps; in full pass 14 both peaked at the upper staging macro near the west edge, and where full pass 16's peak lies was not read. Sign-off marks power and IR drop as estimates, because the macros' power is only what their Liberty and the specification's figures (4 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` at full rate) state.
 
 The 3% is the block's own share, from its M7 pins inward. The top's grid adds its own drop between the supply sources and our pins, and the two add at every cell. So the top must keep its own drop to our pins within the chip's allowance less 3%, state that share in its own limits and check the sum, because sign-off checks each level against its own share only.
 
@@ -254,14 +254,14 @@ Timing model and lane report
 
 The Liberty models are written by ``flow/views.tcl`` from the final database and its SPEF in functional mode, one corner a session, so ``tte_slow.lib`` holds only SS delays and ``tte_fast.lib`` only FF delays. There is no TT model, and scan shift has no model. ``write_timing_model`` keeps only each output's latest delay, which would hide hold at the top, so each corner also has an early model (``tte_slow_early.lib``, ``tte_fast_early.lib``) with the earliest arrivals, to be read with ``read_liberty -min``. The models are written without our SDC's driving cells and output loads and without OCV derates, so the top's own drivers, loads and derates apply. ``tx_lclk0`` to ``tx_lclk3`` are plain outputs timed from ``core_clk``. No port arc passes through a macro, so the models do not rest on the macros' typical-only view.
 
-``make model-check`` reads the models back in OpenSTA with our port constraints and compares each port group's worst setup and hold slack with the extracted block's, within 6 ps, at SS and FF. The transmit lanes differ from flat timing by the part of the ``core_clk`` tree that a lane's data and its forwarded clock share, which only flat timing credits (up to 13.8 ps at SS in full pass 15, where every port group agreed within 6 ps at SS and FF). The model is therefore pessimistic for the lane window, and the PHY team should take the window from the lane report.
+``make model-check`` reads the models back in OpenSTA with our port constraints and compares each port group's worst setup and hold slack with the extracted block's, within 6 ps, at SS and FF. The transmit lanes differ from flat timing by the part of the ``core_clk`` tree that a lane's data and its forwarded clock share, which only flat timing credits (up to 13.9 ps in full pass 16, where every port group agreed within 6 ps at SS and FF). The model is therefore pessimistic for the lane window, and the PHY team should take the window from the lane report.
 
 The lane report (doc/lane_report.rst) is generated by ``make lane-report-doc`` from the extracted timing at SS and FF. For each transmit lane it gives the data-to-clock offsets of every data and valid pin against ``tx_lclkN`` at our pins, for rising and falling data, the earliest and latest pin, and the spread. For each receive lane it gives the capture slacks against the 100 to 450 ps window, and the range in which the lane's data may change. Its section "Reading a deskew range" shows how the PHY team reads its deskew range from the offsets. The current report is from full pass 16.
 
 Open items
 ----------
 
-The block is not signed off. Sign-off's slack and electrical checks on full pass 16 fail only on items that signoff/pending lists. These classes are open on full pass 16:
+The block is not signed off. Full pass 16's ``signoff run`` (runs/full-16.rst) ended in SIGNOFF OPEN (not signed off): 26 checks passed, and slack and electrical failed only on items that signoff/pending lists. These classes are open on full pass 16:
 
 .. list-table::
    :header-rows: 1

@@ -135,7 +135,7 @@ lane-report        pass: every transmit lane meets the window at SS (hold and se
                    3.0 ps, 0.3 ps of setup in lane 1) and at FF (5.5 to 8.5 ps); every
                    receive lane captures (setup 34.6 ps or more, hold 94.7 ps or more)
                    (doc/lane_report.rst)
-model-check        not finished when this record was written
+model-check        pass at SS and FF: every port group within 6 ps of the block; the lanes' shared-tree credit up to 13.9 ps
 =================  ======================================================================
 
 ``make handoff`` built every view: tte.gds, tte.lef, tte.v, tte.spef, the SS and FF models with
@@ -156,4 +156,15 @@ its own output folder) gave the failing items, and signoff/pending took them wit
 every corner, and the die area row went. ``signoff run signoff/tte.toml -j 12 --record`` then ran
 on 3dd8e7a, beside ``make own-checks``, with the locked limits in place:
 
-Its checks up to the power check passed, and slack and electrical were open on the pending rows alone; the rest of that run is not recorded here.
+==============  ==========================================================================
+Verdict         SIGNOFF OPEN (not signed off)
+Passed (26)     lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+                structure, crossings, placement, macros, grid, routing, power, ir, drc,
+                lvs, corners, parasitics, clocks, sdc, constrained, exceptions, goals
+Open            slack, electrical: setup/func/SS -39.7 ps, hold/shift/FF -20.6 ps,
+                hold/shift/TT -6.3 ps; slew at SS, TT and FF in both modes (92, 17 and 9
+                pins)
+N/A             frozen, antenna, rebuilt, levels, faults, record
+==============  ==========================================================================
+
+Power 140.33 mW, IR drop 1.09% (7.61 mV) on VSS, 1.09% (7.64 mV) on VDD; routing, LVS and DRC clean on 163,475 signal nets.

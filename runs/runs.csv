@@ -178,3 +178,5 @@ full-16-eco-route,43a9aac,5_3_eco of full pass 16: whole-block global route with
 full-16-swap,43a9aac,5_4_swap of full pass 16 on its own extraction at SS: -65.3 ps and TNS -2255.7 ps and 140 slew misses before; setup rounds 1 to 8 (864 cells) to -39.7 ps and TNS -208.9 ps; 24 slew drivers to SLVT: 92 slew misses; 5 h 40 min from the start of synthesis to the GDS,-39.7,-208.9,2.8,,,
 full-16-handoff,43a9aac,make handoff of full pass 16: tte.gds and tte.lef and tte.v and tte.spef and the SS and FF models with early variants and the mode files,,,,,,
 full-16-probe,4ae22d6,signoff run --only slack and electrical on full pass 16's 6_final (12 jobs; 25 min) to write the pending rows: setup SS -39.7 ps (12 endpoints and 0.21 ns); shift hold -20.6 ps at FF (12 endpoints) and -6.3 ps at TT (3); func hold passes; slew 92/17/9 pins at SS/TT/FF in both modes,-39.7,-208.9,-20.6,,,
+full-16-own,3dd8e7a,make own-checks of full pass 16 beside sign-off: check-floorplan (95 items) and scan-shift (16 chains 4042 shifts) and xcheck and cell-mix (53.03% start and SLVT 14.60%) and lane-report (every lane at SS 0.3 to 3.0 ps and FF 5.5 to 8.5 ps) and model-check (within 6 ps; credit up to 13.9 ps) pass; clock-figures fails on rx_lclk0 162.1 ps and rx_lclk1 skew 28.9 ps (core_clk 324.8 ps skew 53.3 ps),,,,,,
+full-16-signoff,3dd8e7a,signoff run signoff/tte.toml -j 12 --record of full pass 16 in about 55 min: SIGNOFF OPEN (not signed off) with 26 checks passed; open slack (setup SS -39.7 ps on 12 endpoints and shift hold -20.6 ps at FF on 12 and -6.3 ps at TT on 3) and electrical (slew 92/17/9 pins at SS/TT/FF); goals pass (die 47685 um2); power 140.33 mW; IR 1.09% VSS and 1.09% VDD; 163475 nets clean,-39.7,-208.9,-20.6,0,0,47685

@@ -4,7 +4,7 @@
 
 <img src="runs/full-16_final.png" alt="tte final layout, full pass 16" width="420">
 
-**The block is not signed off.** Full pass 16 (runs/full-16.rst) is the layout of the RTL with every mend (run records Mends 1 and Mends 2): the flow of commit 43a9aac from an empty build folder, with the die held at release 1.0's 266.382 x 179.010 um. It is routed with no open, short or rule violation. `signoff run --only slack,electrical` on its final database failed only on setup at SS (-39.7 ps on 12 endpoints), shift-mode hold at FF and TT (-20.6 and -6.3 ps, on lane 2's FIFO write pointer) and slew at every corner (92, 17 and 9 pins), and signoff/pending lists each of them; a full `signoff run -j 12 --record` on commit 3dd8e7a had passed lock, size, placement, structure, design, grid, bench, equiv, coverage, crossings, gatesim, drc, macros, mutants, parasitics, corners, lvs, rtl and power, and found slack and electrical open on those rows only, when these notes were written; its remaining checks (ir, clocks, sdc, constrained, exceptions, routing, goals) and its verdict are not recorded here. Figures of the RTL (bench, coverage, mutants) come from CI run ci-20 on commit 118bfe4, which holds the same RTL and testbench; layout and sign-off figures from full pass 16. CI passed on commit 118bfe4 (40 min 38 s on 3 cores beside a detailed route, most of it the mutants); later commits change records, documents and signoff/pending only. Release 1.0 (tag v1.0, commit c232fa2, the frozen RTL) stays the last release.
+**The block is not signed off.** Full pass 16 (runs/full-16.rst) is the layout of the RTL with every mend (run records Mends 1 and Mends 2): the flow of commit 43a9aac from an empty build folder, with the die held at release 1.0's 266.382 x 179.010 um. It is routed with no open, short or rule violation. `signoff run --only slack,electrical` on its final database failed only on setup at SS (-39.7 ps on 12 endpoints), shift-mode hold at FF and TT (-20.6 and -6.3 ps, on lane 2's FIFO write pointer) and slew at every corner (92, 17 and 9 pins), and signoff/pending lists each of them; the full `signoff run -j 12 --record` on commit 3dd8e7a then ended in **SIGNOFF OPEN** (not signed off): 26 checks passed, and all that failed is on the pending list. Figures of the RTL (bench, coverage, mutants) come from CI run ci-20 on commit 118bfe4, which holds the same RTL and testbench; layout and sign-off figures from full pass 16. CI passed on commit 118bfe4 (40 min 38 s on 3 cores beside a detailed route, most of it the mutants); later commits change records, documents and signoff/pending only. Release 1.0 (tag v1.0, commit c232fa2, the frozen RTL) stays the last release.
 
 ## Targets and results
 
@@ -22,13 +22,13 @@ The bench, coverage and mutant figures are from CI run ci-20 (`signoff run --onl
 | `tx_lclk0-3` spread / root to lane pin | 60 / 480 ps | 16.1 / 374.9 to 391.0 ps | `make clock-figures` |
 | RX insertion delay / skew of each `rx_lclkN` | 150 / 25 ps | **162.1** ps on rx_lclk0, 122.1 to 133.5 ps on the others; skew 3.6 to 10.4 ps, **28.9 ps on rx_lclk1** | `make clock-figures` |
 | RX capture slack, hold / setup, SS and FF | not negative | 94.7 to 312.1 / 34.6 to 362.8 ps | `make lane-report` |
-| `core_clk` port register skew | 45.45 ps | not read on this layout | signoff clocks |
+| `core_clk` port register skew | 45.45 ps | 22.3 ps at SS, 19.4 at TT and 18.5 at FF from the mean arrival; 0 of 1,218 port registers over | signoff clocks |
 | Slew / load | Liberty limits | **slew: 92 pins at SS, 17 at TT, 9 at FF** (worst 451.6 ps); no load miss | signoff electrical |
-| Routing, LVS, parasitics, DRC | clean, every net | router 0 violations; LVS, DRC (98 of 486 windows) and parasitics pass; sign-off's routing check not recorded | signoff routing, lvs, parasitics, drc |
+| Routing, LVS, parasitics, DRC | clean, every net | clean: no open, short or rule violation of 163,475 signal nets, parasitics on every loaded net, the GDS equal to the database; the DRC deck (98 of 486 windows) judged no marker | signoff routing, lvs, parasitics, drc |
 | Equivalence, gate simulation, crossings | clean | pass (gatesim 24 of 24) | signoff |
-| Static IR drop per rail | 3% | not recorded | signoff ir |
-| Power, the workload (TT) | none set | not recorded | signoff power |
-| PCIe / ring port budgets | 410 ps / 2.0 ns | in the SDC; sdc and constrained not recorded on this layout | signoff sdc, constrained |
+| Static IR drop per rail | 3% | 1.09% (7.61 mV) on VSS, 1.09% (7.64 mV) on VDD | signoff ir |
+| Power, the workload (TT) | none set | 140.33 mW (estimate: the macros' power is their Liberty's) | signoff power |
+| PCIe / ring port budgets | 410 ps / 2.0 ns | in the SDC; sdc (pass, 28 items) and constrained (pass, 19 items) | signoff sdc, constrained |
 | SLVT share of cells | 28% or less | 14.60% of 164,419 cells | `make cell-mix` |
 | Starting utilization, aspect | 53%, 3:2 | 53.03%, core 264.222 x 176.850 um (ratio 1.494); 62.67% final (fill and decap left out) | `make cell-mix` |
 | Die area | 47,700 um2 or less | 266.382 x 179.010 um, 47,685 um2 | signoff goals |
@@ -58,7 +58,7 @@ The project's own checks cover what `signoff` does not measure. Each fails on a 
 | `lane-report` | each TX lane's data-to-clock offsets and each RX lane's capture slack, SS and FF |
 | `model-check` | the Liberty models against the extracted block at the PCIe, lane, ring and scan ports, within 6 ps |
 
-In full pass 16, check-floorplan, scan-shift, xcheck, cell-mix and lane-report passed; clock-figures failed on the `rx_lclk0` insertion delay and the `rx_lclk1` skew, both open in signoff/pending; model-check had not finished.. The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
+In full pass 16, check-floorplan, scan-shift, xcheck, cell-mix and lane-report passed; clock-figures failed on the `rx_lclk0` insertion delay and the `rx_lclk1` skew, both open in signoff/pending; model-check passed at SS and FF, every port group within 6 ps of the block.. The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
 
 ## Closed and open
 
@@ -87,7 +87,7 @@ Records: runs/runs.csv lists every run and probe. runs/full-16.rst is this layou
 
 ## Release notes
 
-**Full pass 16, not released.** Full pass 16 is the layout of the RTL with every mend: the flow of commit 43a9aac from an empty build folder, with `signoff run signoff/tte.toml -j 12 --record` on commit 3dd8e7a, which changed signoff/pending only. Verdict: not recorded (see above). It is not tagged, because it is not signed off and no `signoff run --release` has judged it. Its figures are in the tables above, and signoff/pending lists what is open.
+**Full pass 16, not released.** Full pass 16 is the layout of the RTL with every mend: the flow of commit 43a9aac from an empty build folder, with `signoff run signoff/tte.toml -j 12 --record` on commit 3dd8e7a, which changed signoff/pending only. Verdict: SIGNOFF OPEN, 26 checks passed, slack and electrical open on the pending rows. It is not tagged, because it is not signed off and no `signoff run --release` has judged it. Its figures are in the tables above, and signoff/pending lists what is open.
 
 **Release 1.0, not signed off.** Version 1.0 is the layout of full pass 14: the flow of commit e3d2132 from an empty build folder on a fresh checkout, with `signoff run signoff/tte.toml --record` on commit eb7aa6a, which changed signoff/pending and the run table only. The tag v1.0 marks the commit that carries these notes; between eb7aa6a and it only the README, doc/, runs/ and the text of signoff/pending's own rows (those without a colon) change, so it rebuilds the same block. Sign-off verdict: SIGNOFF OPEN, not signed off. Open rows of signoff/pending:
 
