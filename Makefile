@@ -96,13 +96,18 @@ $(B)/5_3_eco_func.odb: flow/eco.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)
 	$(call run_stage,5_3_eco_func,env TTE_MODE=func $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl)
 	@grep -E "^(==|worst slack|tns|electrical|SLVT share|ECO)" $(LOGS)/5_3_eco_func.log
 
+# receive clock ECO, in shift mode
+$(B)/5_3_eco_clock.odb: flow/eco_clock.tcl $(FLOW) $(SDC) constraints/tte_shift.sdc $(B)/5_3_eco_func.odb $(B)/5_route.spef
+	$(call run_stage,5_3_eco_clock,$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_clock.tcl)
+	@grep -E "^(lane|ECO|worst slack)" $(LOGS)/5_3_eco_clock.log
+
 # ECO route
 # The block is routed again only if the ECO did more than swap threshold flavors. The last attempt
 # routes the whole block, and by default it is the only one. With ECO_ROUTE_ATTEMPTS="1 2 3",
 # exit code 3 means that a partial attempt stopped on a pin without access points (DRT-1231). That
 # pin is added to the blocked list, whose cells' nets the next attempt also routes again.
 ECO_ROUTE_ATTEMPTS ?= 1
-$(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/5_3_eco_func.odb $(B)/5_route.odb
+$(B)/5_3_eco.odb: flow/eco_route.tcl flow/route_markers.tcl $(FLOW) $(SDC) constraints/tte_func.sdc $(B)/5_3_eco_clock.odb $(B)/5_route.odb
 	@mkdir -p $(LOGS)
 	@echo "== 5_3_eco"
 	@rm -f $(B)/5_3_eco_blocked_pins.txt; touch $(B)/5_3_eco_blocked_pins.txt

@@ -1,6 +1,6 @@
 # Routing after the ECO (flow/eco.tcl)
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 5_3_eco_func
+load_stage 5_3_eco_clock
 # The SDC tells the global router which nets are clocks (GRT-0019). Without it, pass 12b's global
 # route found no clock nets, against 2,930 at 5_1, and routed the trees as signal nets.
 set ::clock_tree_built 1
