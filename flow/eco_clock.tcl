@@ -100,11 +100,11 @@ proc lift_registers {lane} {
 }
 
 # trunk buffers in series
-# Lane 0's write side lies about 100 um east of its clock pin, and the tree builder reached it with
-# a repeater and a top buffer that drives only the two branch buffers. With these two stages in
-# series the lane was 12 ps over the 150 ps insertion limit at SS in full pass 16. The input buffer
-# (BUFx12f) drives the 120 um to the branch buffers on M4 to M7 itself. A trunk with one buffer
-# ahead of its first branching is left as it is.
+# Lane 0's write side lies about 100 um east of its clock pin, and the tree builder reaches it with
+# a repeater and a top buffer that drives only the two branch buffers. These two stages in series
+# put the lane over the 150 ps insertion limit at SS, so the input buffer (BUFx12f) drives the
+# 120 um to the branch buffers on M4 to M7 itself. A trunk with one buffer ahead of its first
+# branching is left as it is.
 proc collapse_trunk {lane} {
     set root [lane_root $lane]
     set series {}
@@ -152,9 +152,8 @@ proc collapse_trunk {lane} {
 # shift hold from the receive lanes
 # In shift mode scan_clk reaches the receive lane registers through a delay chain at each test mux
 # (flow/cts_repair.tcl), sized there on the FIFO words alone. The write pointer's path into its
-# synchronizer is shorter, and full pass 16 left it 20.6 ps short of hold at FF. The worst hold
-# slack of every path launched by a lane's registers is taken against the first route's extraction,
-# with the estimate's change since the ECO added (trunk and registers above).
+# synchronizer is shorter, so the chains are lengthened here on every path between a lane's
+# registers and the rest of the block.
 proc lane_clock_pins {lane} {
     set pins {}
     foreach entry [tree_nets [lane_root $lane]] {
@@ -249,8 +248,8 @@ estimate_parasitics -placement
 puts "ECO: $lifted registers moved to leaf nets, $removed trunk buffers removed"
 
 # scan_clk delay
-# The target covers the drift of the whole-block route after this stage, which took this path from
-# +10.1 to -20.6 ps at FF in full pass 16, and leaves the 10 ps ECO margin on top.
+# The target covers the drift of the whole-block route after this stage (30.7 ps on this path at
+# FF in full pass 16) and keeps the 10 ps ECO margin on top.
 set shift_hold_target 40.0
 set shift_delay_buffer BUFx2_ASAP7_75t_R
 set shift_delay_limit 6
