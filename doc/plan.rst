@@ -318,7 +318,7 @@ Clock tree
 
 The four lane clusters hang on one balanced branch to hold the spread of ``tx_lclk0`` to ``tx_lclk3`` (see "Forwarded clock window"). Each lane's leaf buffer sits mid-lane and drives two branch buffers of 17 sinks each, and the clock gate is on the west branch. The clock leaves through the gate, an RVT BUFx4 in the inverter's place and a port buffer like the data's. The launch flop and inverter on the data side take 15.4 ps at SS and 7.5 ps at FF more than the gate, and the RVT buffer takes 15.0 and 7.3 ps more than an SLVT one, so the two sides track each other at both corners without a delay chain. Row L1 of the Design review lists what this arrangement still leaves open: the mixed threshold voltage, the east branch that the gate does not share, and the margin at SS. The clock gate also serves ``CONTROL`` bit 1, which stops the forwarded clocks while the lanes are idle, one edge after a word and two after an alignment beat.
 
-Each ``rx_lclkN`` has a small local tree in its lane region. The capture flops and the FIFO write side are its only sinks. ``ring_clk`` drives the ring slice near the west edge. The macros' clock pins hang on the register tree of ``core_clk``.
+Each ``rx_lclkN`` has a small local tree in its lane region. The capture flops and the FIFO write side are its only sinks. The tree builder can leave a register on a branch net, a buffer stage ahead of its lane's leaves, and it reaches lane 0's write side, about 100 um east of its pin, through a repeater and a top buffer in series. Either costs a lane its 25 ps skew or 150 ps insertion budget, so an ECO stage after the first route moves such registers to the nearest leaf and lets the input buffer drive lane 0's two branch buffers itself. In shift mode ``scan_clk`` reaches each receive lane through a chain of delay buffers at its test mux, because its tree is far shorter than the core's and the lane's registers would otherwise be clocked well before the core registers that read them. The chains are set after the tree on the FIFO words' paths and lengthened in the same ECO stage on every path between a lane and the core, up to 40 ps of hold slack at FF on the first route's extraction. ``ring_clk`` drives the ring slice near the west edge. The macros' clock pins hang on the register tree of ``core_clk``.
 
 Power grid
 ----------
