@@ -125,7 +125,7 @@ The plan was reviewed by reading it against the requirements, working concrete c
    * - L1
      - Full pass 4 missed the transmit window by up to 19.0 ps at SS. The new launch stack puts the same column of cells at every pin (port buffer, inverter or matching buffer, flop or gate) and drops the delay chain. It uses an RVT buffer on the clock side so that the clock tracks the flop and inverter at SS and FF, and it feeds the lane from two leaf branches. A fresh reading against the requirements and the plan alone rejected it as proposed, for three reasons. The RVT buffer against an all-SLVT data side tracks only at the two corners that sign-off checks. The east branch does not share the gate's leaf net, so its pins carry branch skew and derate that the plan's window does not allow. An SS margin of 1.1 to 2.0 ps on placement estimates lies within the estimate's error. The reading also found a 16 ps mismatch, which came from buffer delays misstated in the description it was given
      - Serious
-     - Open. On full pass 16's extracted layout every lane meets the window at SS, with 0.3 to 3.0 ps of hold and setup slack (0.3 ps of setup in lane 1), and at FF with 5.5 ps or more; on full pass 14's, lane 3 missed by 0.1 ps of hold at SS on an east-branch pin, and the east branch got 4.8 ps less reconvergence credit than the gate's branch at SS. Acceptance needs a matching cell of the data side's threshold voltage, one shared leaf net or its skew counted in the window, and several ps of extracted margin
+     - Open. On full pass 17's extracted layout every lane meets the window at SS, with 1.0 to 3.0 ps of hold and setup slack (1.0 ps of hold in lane 3 and of setup in lane 1), and at FF with 5.8 ps or more; on full pass 14's, lane 3 missed by 0.1 ps of hold at SS on an east-branch pin, and the east branch got 4.8 ps less reconvergence credit than the gate's branch at SS. Acceptance needs a matching cell of the data side's threshold voltage, one shared leaf net or its skew counted in the window, and several ps of extracted margin
      - ``make lane-report``
    * - N1
      - Both ends' starts cross at power-up, and B answers and sends its credit init CI1 at once. A takes CI1, goes up and sends write W1. B has a lane reset after CI1 has left, restarts with a new session and receives A's answer to its old start, on which it sends CI2 with an empty queue while W1 is still on the way. A restarts, takes CI2, zeroes its sent count and sends a second write against the same credit

@@ -3,12 +3,12 @@ Integration
 
 ``tte`` is one of the chiplet's two PCIe-over-UniPro transport engines, and both are instances of this one hardened block. The PCIe transaction layer sits against its north edge and the UniPro PHY's four transmit and four receive lanes against its south edge. These notes are for the owners of the chiplet top and of the PHY. The ports and registers are specified in the Interface document, and the plan derives the budgets quoted here.
 
-Every measured figure below comes from full pass 16 (runs/full-16.rst), the layout of the RTL with every mend: the flow of commit 43a9aac from an empty build folder, in release 1.0's die. The block is not signed off; the last section lists what is open.
+Every measured figure below comes from full pass 17 (runs/full-17.rst), the layout of the RTL with every mend in release 1.0's die: full pass 16's flow (commit 43a9aac, from an empty build folder) to its functional ECO, then the receive clock ECO and the stages after it (commit 546bc0e). The block is not signed off; the last section lists what is open.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the final database into ``build/tte/handoff``, with a README that lists them. The table lists them as full pass 16 delivered them.
+``make handoff`` copies the views of the final database into ``build/tte/handoff``, with a README that lists them. The table lists them as full pass 17 delivered them.
 
 .. list-table::
    :header-rows: 1
@@ -114,21 +114,21 @@ The plan's section "Setup and hold uncertainty" shares the 30 ps of ``core_clk``
 Balancing core_clk
 ~~~~~~~~~~~~~~~~~~
 
-The specification caps our ``core_clk`` insertion delay at 350 ps at SS, and the top balances the transaction layer's registers and the PHY's ``core_clk`` domain to our pin plus that figure. In full pass 16 our 22,241 ``core_clk`` pins see the rising edge 271.5 to 324.8 ps after our pin at SS, from the extracted layout with the SDC's derates (``make clock-figures``), so the skew is 53.3 ps and the cap holds with 25.2 ps to spare.
+The specification caps our ``core_clk`` insertion delay at 350 ps at SS, and the top balances the transaction layer's registers and the PHY's ``core_clk`` domain to our pin plus that figure. In full pass 17 our 22,241 ``core_clk`` pins see the rising edge 270.6 to 322.5 ps after our pin at SS, from the extracted layout with the SDC's derates (``make clock-figures``), so the skew is 52.0 ps and the cap holds with 27.5 ps to spare.
 
-The PCIe budgets count from the mean clock arrival at our 1,218 ``core_clk`` port registers rather than from our pin, so that mean is the point to which the transaction layer's registers are balanced. In full pass 16 it is 275.8 ps at SS, 215.7 ps at TT and 184.5 ps at FF, and no port register is more than 22.3 ps from it, against the bound of 45.45 ps in sign-off's clocks check. Every picosecond of imbalance comes off the setup margin on one side of the interface and the hold margin on the other.
+The PCIe budgets count from the mean clock arrival at our 1,218 ``core_clk`` port registers rather than from our pin, so that mean is the point to which the transaction layer's registers are balanced. In full pass 17 it is 274.9 ps at SS, 215.1 ps at TT and 184.2 ps at FF, and no port register is more than 21.9 ps from it, against the bound of 45.45 ps in sign-off's clocks check. Every picosecond of imbalance comes off the setup margin on one side of the interface and the hold margin on the other.
 
-In full pass 14 the Liberty model gave the clock tree path of ``core_clk`` as 247.9 to 321.1 ps for a rising edge at SS and 165.1 to 222.2 ps at FF (full pass 16's models were not read for this figure). These were lower than the measured figures of that run, most likely because the models carry no OCV derate and the measured figures carry the SDC's; this was not checked path by path. The top should balance to the measured figures.
+In full pass 14 the Liberty model gave the clock tree path of ``core_clk`` as 247.9 to 321.1 ps for a rising edge at SS and 165.1 to 222.2 ps at FF (later passes' models were not read for this figure). These were lower than the measured figures of that run, most likely because the models carry no OCV derate and the measured figures carry the SDC's; this was not checked path by path. The top should balance to the measured figures.
 
 Forwarded transmit clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each ``tx_lclkN`` is launched by the same ``core_clk`` edge as its lane's data and valid, through a clock gate and output buffer that match the lane's launch flops. At our pins, data and valid must change within 25 ps of rising ``tx_lclkN``, early and late, at SS and FF, and the PHY captures them on the next rising edge. The four lane clocks must leave within 60 ps of each other, and no lane clock pin may be more than 480 ps from our ``core_clk`` pin. In full pass 16 the lane clocks left 374.9 to 391.0 ps after ``core_clk``, 16.1 ps apart. Each lane's data and valid spread over 29.9 to 31.7 ps at SS and 18.5 to 20.1 ps at FF against its clock, and every lane meets the window at both corners, with 0.3 ps or more of hold and setup slack at SS (lane 1's setup) and 5.5 ps or more at FF. The lane report gives each pin's offset, and the PHY sets its deskew range from it. The top keeps each lane's bits matched to its clock from our pins to the PHY. Setting ``CONTROL`` bit 1 stops all four clocks in idle lane cycles. They still rise once after each word and twice after each alignment beat, which is what a receive lane of this design needs (see "Receive clocks").
+Each ``tx_lclkN`` is launched by the same ``core_clk`` edge as its lane's data and valid, through a clock gate and output buffer that match the lane's launch flops. At our pins, data and valid must change within 25 ps of rising ``tx_lclkN``, early and late, at SS and FF, and the PHY captures them on the next rising edge. The four lane clocks must leave within 60 ps of each other, and no lane clock pin may be more than 480 ps from our ``core_clk`` pin. In full pass 17 the lane clocks left 374.6 to 388.7 ps after ``core_clk``, 14.1 ps apart. Each lane's data and valid spread over 30.0 to 31.4 ps at SS and 18.6 to 19.8 ps at FF against its clock, and every lane meets the window at both corners, with 1.0 ps or more of hold and setup slack at SS (lane 3's hold and lane 1's setup) and 5.8 ps or more at FF. The lane report gives each pin's offset, and the PHY sets its deskew range from it. The top keeps each lane's bits matched to its clock from our pins to the PHY. Setting ``CONTROL`` bit 1 stops all four clocks in idle lane cycles. They still rise once after each word and twice after each alignment beat, which is what a receive lane of this design needs (see "Receive clocks").
 
 Receive clocks
 ~~~~~~~~~~~~~~
 
-At our pins, each receive lane's data and valid must change 100 to 450 ps after rising ``rx_lclkN``. We capture them on the next rising edge. The window includes the PHY's launch and the top's route. Inside the block each lane clock drives only its lane's capture flops and FIFO write side, with an insertion delay of at most 150 ps and at most 25 ps of skew. Full pass 16 measured 122.1 to 162.1 ps and 3.6 to 28.9 ps, with the insertion delay of ``rx_lclk0`` 12.1 ps over and the skew of ``rx_lclk1`` 3.9 ps over. Every receive lane captures at both corners, with 34.6 ps or more of setup slack and 94.7 ps or more of hold slack. The four receive clocks are the far end's forwarded clocks, at one frequency within 300 ppm of ``core_clk`` and with any phase between lanes. The words of one beat must reach our pins within 3 lane cycles of each other, which is the skew between lanes that the FIFOs and the deskew absorb. Each ``rx_lclkN`` must run during its own lane reset and for 8 cycles after its pin rises. During a core reset it may stop, and the lanes may then lose what arrives until it has risen 8 times after ``core_rst_n`` rises, which the link reset that follows recovers. At other times it may stop, but only after it has risen once more after the edge that captured a word and twice more after the edge that captured an alignment beat. The lane writes a word into its FIFO on the edge after capture and an alignment beat's mark on the second edge, so a clock that stops earlier holds the word or mark back until the next burst.
+At our pins, each receive lane's data and valid must change 100 to 450 ps after rising ``rx_lclkN``. We capture them on the next rising edge. The window includes the PHY's launch and the top's route. Inside the block each lane clock drives only its lane's capture flops and FIFO write side, with an insertion delay of at most 150 ps and at most 25 ps of skew. Full pass 17 measured 122.2 to 134.5 ps and 4.0 to 10.0 ps. Every receive lane captures at both corners, with 36.8 ps or more of setup slack and 105.6 ps or more of hold slack. The four receive clocks are the far end's forwarded clocks, at one frequency within 300 ppm of ``core_clk`` and with any phase between lanes. The words of one beat must reach our pins within 3 lane cycles of each other, which is the skew between lanes that the FIFOs and the deskew absorb. Each ``rx_lclkN`` must run during its own lane reset and for 8 cycles after its pin rises. During a core reset it may stop, and the lanes may then lose what arrives until it has risen 8 times after ``core_rst_n`` rises, which the link reset that follows recovers. At other times it may stop, but only after it has risen once more after the edge that captured a word and twice more after the edge that captured an alignment beat. The lane writes a word into its FIFO on the edge after capture and an alignment beat's mark on the second edge, so a clock that stops earlier holds the word or mark back until the next burst.
 
 Port budgets
 ------------
@@ -205,7 +205,7 @@ In scan shift every reset is held inactive by ``test_mode``.
 Scan
 ----
 
-In scan shift the top drives ``test_mode`` and ``scan_en`` to 1 and runs ``scan_clk``, which the test clock mux at each clock root passes to every domain. In functional mode both must be 0. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, no chain crosses a clock domain, and the reset synchronizers are on no chain. The lengths below were stitched by location after placement (``flow/scan.tcl``) and read from ``build/tte/reports/scan_chains.txt`` of full pass 16. ``make scan-shift`` shifted a pattern through all 16 chains of the final netlist.
+In scan shift the top drives ``test_mode`` and ``scan_en`` to 1 and runs ``scan_clk``, which the test clock mux at each clock root passes to every domain. In functional mode both must be 0. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, no chain crosses a clock domain, and the reset synchronizers are on no chain. The lengths below were stitched by location after placement (``flow/scan.tcl``) and read from ``build/tte/reports/scan_chains.txt`` of full pass 16, whose placement full pass 17 keeps. ``make scan-shift`` shifted a pattern through all 16 chains of full pass 17's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -233,19 +233,19 @@ Power and IR drop
    :widths: 30 20 50
 
    * - Figure
-     - Full pass 16
+     - Full pass 17
      - Source and limit
    * - Power on the testbench's workload, TT
-     - 140.33 mW (estimate)
+     - 140.34 mW (estimate)
      - Sign-off's power check with the final netlist and parasitics. No limit is set
    * - Static IR drop, ``VSS``
-     - 1.09% (7.61 mV)
+     - 1.07% (7.51 mV)
      - Sign-off's ir check, at most 3% by the locked limits
    * - Static IR drop, ``VDD``
-     - 1.09% (7.64 mV)
+     - 1.08% (7.55 mV)
      - As for ``VSS``
 
-Both drops are taken at the workload's power against the TT supply of 0.7 V, with ideal supplies on our M7 straps; in full pass 14 both peaked at the upper staging macro near the west edge, and where full pass 16's peak lies was not read. Sign-off marks power and IR drop as estimates, because the macros' power is only what their Liberty and the specification's figures (4 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` at full rate) state.
+Both drops are taken at the workload's power against the TT supply of 0.7 V, with ideal supplies on our M7 straps; in full pass 17 both peak at a ``core_clk`` tree buffer near (161.8, 37.5) um. Sign-off marks power and IR drop as estimates, because the macros' power is only what their Liberty and the specification's figures (4 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeregfile_128x64`` at full rate) state.
 
 The 3% is the block's own share, from its M7 pins inward. The top's grid adds its own drop between the supply sources and our pins, and the two add at every cell. So the top must keep its own drop to our pins within the chip's allowance less 3%, state that share in its own limits and check the sum, because sign-off checks each level against its own share only.
 
@@ -254,30 +254,28 @@ Timing model and lane report
 
 The Liberty models are written by ``flow/views.tcl`` from the final database and its SPEF in functional mode, one corner a session, so ``tte_slow.lib`` holds only SS delays and ``tte_fast.lib`` only FF delays. There is no TT model, and scan shift has no model. ``write_timing_model`` keeps only each output's latest delay, which would hide hold at the top, so each corner also has an early model (``tte_slow_early.lib``, ``tte_fast_early.lib``) with the earliest arrivals, to be read with ``read_liberty -min``. The models are written without our SDC's driving cells and output loads and without OCV derates, so the top's own drivers, loads and derates apply. ``tx_lclk0`` to ``tx_lclk3`` are plain outputs timed from ``core_clk``. No port arc passes through a macro, so the models do not rest on the macros' typical-only view.
 
-``make model-check`` reads the models back in OpenSTA with our port constraints and compares each port group's worst setup and hold slack with the extracted block's, within 6 ps, at SS and FF. The transmit lanes differ from flat timing by the part of the ``core_clk`` tree that a lane's data and its forwarded clock share, which only flat timing credits (up to 13.9 ps in full pass 16, where every port group agreed within 6 ps at SS and FF). The model is therefore pessimistic for the lane window, and the PHY team should take the window from the lane report.
+``make model-check`` reads the models back in OpenSTA with our port constraints and compares each port group's worst setup and hold slack with the extracted block's, within 6 ps, at SS and FF. The transmit lanes differ from flat timing by the part of the ``core_clk`` tree that a lane's data and its forwarded clock share, which only flat timing credits (up to 13.9 ps in full pass 17, where every port group agreed within 6 ps at SS and FF). The model is therefore pessimistic for the lane window, and the PHY team should take the window from the lane report.
 
-The lane report (doc/lane_report.rst) is generated by ``make lane-report-doc`` from the extracted timing at SS and FF. For each transmit lane it gives the data-to-clock offsets of every data and valid pin against ``tx_lclkN`` at our pins, for rising and falling data, the earliest and latest pin, and the spread. For each receive lane it gives the capture slacks against the 100 to 450 ps window, and the range in which the lane's data may change. Its section "Reading a deskew range" shows how the PHY team reads its deskew range from the offsets. The current report is from full pass 16.
+The lane report (doc/lane_report.rst) is generated by ``make lane-report-doc`` from the extracted timing at SS and FF. For each transmit lane it gives the data-to-clock offsets of every data and valid pin against ``tx_lclkN`` at our pins, for rising and falling data, the earliest and latest pin, and the spread. For each receive lane it gives the capture slacks against the 100 to 450 ps window, and the range in which the lane's data may change. Its section "Reading a deskew range" shows how the PHY team reads its deskew range from the offsets. The current report is from full pass 17.
 
 Open items
 ----------
 
-The block is not signed off. Full pass 16's ``signoff run`` (runs/full-16.rst) ended in SIGNOFF OPEN (not signed off): 26 checks passed, and slack and electrical failed only on items that signoff/pending lists. These classes are open on full pass 16:
+The block is not signed off. Full pass 17's ``signoff run`` (runs/full-17.rst) ended in SIGNOFF OPEN (not signed off): 26 checks passed, and slack and electrical failed only on items that signoff/pending lists. These classes are open on full pass 17:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Class
-     - Full pass 16
+     - Full pass 17
    * - Setup at SS, functional mode
-     - -39.7 ps on 12 of 48,061 endpoints, in the tags' sweep and free count. TT and FF pass
-   * - Hold in shift mode
-     - -20.6 ps on 12 endpoints at FF and -6.3 ps on 3 at TT, lane 2's FIFO write pointer into its synchronizer; functional mode and SS pass
+     - -50.3 ps on 33 of 48,061 endpoints, in the tags' release select. TT and FF pass
    * - Slew
-     - 92 pins over the limit at SS, 17 at TT and 9 at FF, in both modes; no load miss
-   * - ``rx_lclk0`` insertion delay and ``rx_lclk1`` skew at SS
-     - 162.1 ps against 150, and the skew of ``rx_lclk1`` 28.9 ps against 25
+     - 113 pins over the limit at SS and 11 at TT, in both modes; none at FF and no load miss
+   * - Link reset answer
+     - After a start that arrives during its own link reset, the engine can send the alignment beat ahead of its answer 8.7 lane cycles after the start's header, short of the 9.3 that the Interface's "Link reset" asks of a far end
    * - Antennas
      - Not checked, because the kit's technology LEF has no antenna rules and the platform has no diode cell
 
-Setup, hold and slew come from the route after the ECO: the ECO repairs against the first route's parasitics, and the whole block is then routed again, which lays some weak drivers' nets longer. Besides these, the power and IR-drop figures and every timing figure that rests on a macro path are estimates, since the macros have typical-only views.
+Setup and slew come from the route after the ECO: the ECO repairs against the first route's parasitics, and the whole block is then routed again, which lays some weak drivers' nets longer. Besides these, the power and IR-drop figures and every timing figure that rests on a macro path are estimates, since the macros have typical-only views.

@@ -180,3 +180,14 @@ full-16-handoff,43a9aac,make handoff of full pass 16: tte.gds and tte.lef and tt
 full-16-probe,4ae22d6,signoff run --only slack and electrical on full pass 16's 6_final (12 jobs; 25 min) to write the pending rows: setup SS -39.7 ps (12 endpoints and 0.21 ns); shift hold -20.6 ps at FF (12 endpoints) and -6.3 ps at TT (3); func hold passes; slew 92/17/9 pins at SS/TT/FF in both modes,-39.7,-208.9,-20.6,,,
 full-16-own,3dd8e7a,make own-checks of full pass 16 beside sign-off: check-floorplan (95 items) and scan-shift (16 chains 4042 shifts) and xcheck and cell-mix (53.03% start and SLVT 14.60%) and lane-report (every lane at SS 0.3 to 3.0 ps and FF 5.5 to 8.5 ps) and model-check (within 6 ps; credit up to 13.9 ps) pass; clock-figures fails on rx_lclk0 162.1 ps and rx_lclk1 skew 28.9 ps (core_clk 324.8 ps skew 53.3 ps),,,,,,
 full-16-signoff,3dd8e7a,signoff run signoff/tte.toml -j 12 --record of full pass 16 in about 55 min: SIGNOFF OPEN (not signed off) with 26 checks passed; open slack (setup SS -39.7 ps on 12 endpoints and shift hold -20.6 ps at FF on 12 and -6.3 ps at TT on 3) and electrical (slew 92/17/9 pins at SS/TT/FF); goals pass (die 47685 um2); power 140.33 mW; IR 1.09% VSS and 1.09% VDD; 163475 nets clean,-39.7,-208.9,-20.6,0,0,47685
+probe-tree-swaps-16,a809847,own sessions on full pass 16's 6_final with its SPEF: scan trunk buffers to RVT and lane trees to LVT or RVT (not kept): shift hold at FF from -20.6 to -7.6 ps with the trunk alone; lanes 2 and 3 reach 160.6 and 166.4 ps of insertion with slower trees,,,,,,
+probe-eco-clock-route,a809847,scripts/eco_clock_route_probe.tcl on a copy of full pass 16's 5_4_swap: the tree edits of 5_3_eco_clock then detailed_route -no_pin_access of the three touched nets: stopped on an assertion in the router's pin access table and on DRT-0218 for untouched nets' guides,,,,,,
+link-reset-answer-probe,a809847,bench probe outside the repository (far-end model answering N lane cycles after the start's header; far clocks on an absolute time grid): deskew limit 9.25 lane cycles (9.2 fails in 1 of 48 phases and 9.0 in 11); engine answer beat 9.78 lane cycles or more from up and 8.78 during its own link reset over 21636 answers,,,,,,
+full-17-eco-clock,546bc0e,5_3_eco_clock of full pass 17 on full pass 16's 5_3_eco_func in shift mode: lane 1's words[5][2] to a leaf net; lane 0's repeater and top buffer removed; 1 2 3 2 delay buffers at the receive test muxes for an expected shift hold of 43.2 40.3 46.6 40.9 ps at FF (into the lanes 10.6 ps or more),,,,,,
+full-17-eco-route,546bc0e,5_3_eco of full pass 17: whole-block global route (no overflow; 1674698 um in 9.2 min) then detailed route at 12 threads: 56250 15972 13981 689 36 3 2 then 0 after iteration 7; 1374350 um; 2061549 vias; peak 27.1 GB; 67 min,,,,0,0,
+full-17-clock,546bc0e,scripts/clock_figures.tcl on full pass 17's 5_3_eco with its extraction at SS: rx_lclk0 insertion 134.5 ps; rx_lclk1 skew 4.2 ps; core_clk 322.5 ps and skew 52.0 ps; tx spread 14.1 ps,,,,,,
+full-17-swap,546bc0e,5_4_swap of full pass 17 on its own extraction at SS: -60.6 ps and TNS -1886.4 ps and 176 slew misses before; setup round 1 (614 cells) to -50.3 ps and TNS -520.9 ps; round 2 undone (-50.4 ps); 29 slew drivers to SLVT: 113 slew misses,-50.3,-521.5,2.3,,,
+full-17-probe,885b6bf,signoff run --only slack and electrical on full pass 17's 6_final (8 jobs; 25 min) to write the pending rows: setup SS -50.3 ps (33 endpoints and 0.52 ns); shift hold passes at FF and TT; slew 113 pins at SS and 11 at TT and none at FF,-50.3,-521.5,1.0,,,
+full-17-handoff,885b6bf,make handoff of full pass 17: tte.gds and tte.lef and tte.v and tte.spef and the SS and FF models with early variants and the mode files,,,,,,
+full-17-own,f1ffcfb,make own-checks of full pass 17 beside sign-off: all pass; check-floorplan (95 items) and scan-shift (16 chains 4042 shifts) and xcheck and clock-figures (rx insertion 122.2 to 134.5 ps and skew 4.0 to 10.0 ps) and cell-mix (53.03% start and SLVT 14.57%) and lane-report (SS 1.0 to 3.0 ps and FF 5.8 to 8.4 ps) and model-check (within 6 ps at SS and FF),,,,,,
+full-17-signoff,f1ffcfb,signoff run signoff/tte.toml -j 10 --record of full pass 17 in 54 min: SIGNOFF OPEN (not signed off) with 26 checks passed; open slack (setup SS -50.3 ps on 33 endpoints) and electrical (slew 113 pins at SS and 11 at TT); hold passes everywhere (worst +1.0 ps); power 140.34 mW; IR 1.07% and 1.08%,-50.3,-521.5,1.0,0,0,22391
