@@ -191,3 +191,5 @@ full-17-probe,885b6bf,signoff run --only slack and electrical on full pass 17's 
 full-17-handoff,885b6bf,make handoff of full pass 17: tte.gds and tte.lef and tte.v and tte.spef and the SS and FF models with early variants and the mode files,,,,,,
 full-17-own,f1ffcfb,make own-checks of full pass 17 beside sign-off: all pass; check-floorplan (95 items) and scan-shift (16 chains 4042 shifts) and xcheck and clock-figures (rx insertion 122.2 to 134.5 ps and skew 4.0 to 10.0 ps) and cell-mix (53.03% start and SLVT 14.57%) and lane-report (SS 1.0 to 3.0 ps and FF 5.8 to 8.4 ps) and model-check (within 6 ps at SS and FF),,,,,,
 full-17-signoff,f1ffcfb,signoff run signoff/tte.toml -j 10 --record of full pass 17 in 54 min: SIGNOFF OPEN (not signed off) with 26 checks passed; open slack (setup SS -50.3 ps on 33 endpoints) and electrical (slew 113 pins at SS and 11 at TT); hold passes everywhere (worst +1.0 ps); power 140.34 mW; IR 1.07% and 1.08%,-50.3,-521.5,1.0,0,0,22391
+probe-rx-tree-16,a809847,own sessions on full pass 16's 6_final with its SPEF: rx_lclk1's early sink words[5][2] hangs on branch net clknet_2_1__leaf (104.6 ps against 132.6 to 133.5); rx_lclk0's path mux 26.5 then input buffer 46.3 then wire5053 73.9 then clkbuf_0 99.4 then branch 123.5 then leaf 160.7 ps; shift hold at FF from the lanes into their pointer synchronizers -12.0 -20.6 -15.2 ps on lanes 1 to 3 and +12.3 ps on lane 0,,,,,,
+probe-rx-trunk-estimate-16,a809847,placement estimates in func mode at SS on full pass 16's 6_final (not kept): rx_lclk0 insertion 168.9 ps as built; 156.5 ps with only the top buffer removed; 148.1 ps with the repeater and the top buffer removed (the variant taken into 5_3_eco_clock),,,,,,

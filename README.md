@@ -62,7 +62,7 @@ In full pass 17, check-floorplan, scan-shift, xcheck, clock-figures, cell-mix an
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models, the RTL (mended after release 1.0, run records Mends 1 and Mends 2, with the review rows N1 to N6), the testbench with its reference model, coverage and mutants, the constraints of both modes, the flow from synthesis to the GDS, the hand-off views, and the die area (held at release 1.0's outline).
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models, the RTL (mended after release 1.0, run records Mends 1 and Mends 2, with the review rows N1 to N6), the testbench with its reference model, coverage and mutants, the constraints of both modes, the flow from synthesis to the GDS, the hand-off views, the die area (held at release 1.0's outline), and, on full pass 17, every clock tree figure (the `rx_lclkN` insertion delay and skew among them), hold in both modes at every corner, the transmit lane window, IR drop and every own check. The RTL keeps one open item, the link reset answer below.
 
 The receive clock ECO (stage 5_3_eco_clock, runs/full-17.rst) mends three misses of full pass 16 at their causes ahead of the whole-block ECO route: it moves a register that the tree builder left on a branch net of `rx_lclk1` to a leaf (skew 28.9 to 4.2 ps), lets lane 0's input buffer drive its two branch buffers in place of a repeater and a top buffer in series (`rx_lclk0` insertion 162.1 to 134.5 ps), and lengthens the receive lanes' `scan_clk` delay chains on the write pointers' paths into their synchronizers (shift hold at FF from -20.6 ps to a pass). The whole-block reroute after the ECO then took setup from the first route's figures to -60.6 ps, and the swap stage to -50.3 ps, 10.6 ps worse than full pass 16; the worst path now runs from the tags' `release_group[0]` through four BUFx3 fan-out stages into `release_timed_out` (runs/full-17_paths.txt). The reroute lays weak drivers' nets longer than the first route did (ECO route probe 1, runs/eco-probe-1.rst). ECO route probe 2 (runs/eco-probe-2.rst) held every untouched wire as a special net, and its variant that frees the nets next to the touched cells has not been run to the end; a partial route of the receive clock ECO's three nets with the stored pin access (scripts/eco_clock_route_probe.tcl) stopped in the router.
 
@@ -78,7 +78,7 @@ Open, each with its figure and cause in signoff/pending (earlier passes' figures
 | Link reset answer | the engine answers a start that arrives during its own link reset 8.78 lane cycles after its header, under the 9.25 that its deskew needs (signoff/pending link_reset_answer) | Found by a bench probe against the bench's far-end model; a restart during a link reset that waits its settle cycle is the likely RTL mend, not made |
 | Antennas | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
-Records: runs/runs.csv lists every run and probe. runs/full-17.rst is this layout's record, with its causes, ECO, route and swap rounds and sign-off excerpt, its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) and scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build).
+Records: runs/runs.csv lists every run and probe. runs/full-17.rst is this layout's record, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) and scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build).
 
 ## Tools
 
