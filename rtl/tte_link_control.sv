@@ -92,7 +92,10 @@ module tte_link_control (
         if (restart) begin
             in_reset_next          = 1'b1;
             // After core reset no pick can be in flight, so the hold needs no cycle to settle.
-            settled_next           = !reset_done || in_reset;
+            // Every other restart, during a link reset too, waits one cycle, so the alignment
+            // beat ahead of an answer leaves no sooner after a far start than the Interface's
+            // "Link reset" allows a far end.
+            settled_next           = !reset_done;
             align_needed_next      = 1'b1;
             link_reset_needed_next = 1'b1;
             // A start not yet sent also answers the far end, so it is never turned into an answer.
