@@ -99,9 +99,14 @@ set max_layer M7
 
 # ECO on the routed layout
 # The ECO stops at 27% SLVT cells, one point under the 28% limit.
-set eco_setup_margin 5
+# The ECO repairs against the first route's extraction, and the whole-block route after it lays the
+# nets anew: in full passes 16 and 17 that took the worst setup slack 45 to 50 ps lower and left 140
+# to 176 pins over the slew limit where the ECO had left none. The ECO's setup and slew margins
+# cover that loss. The swap stage works on the rerouted block and aims just above zero.
+set eco_setup_margin 40
+set swap_setup_margin 5
 set eco_hold_margin 10
-set eco_slew_margin 10
+set eco_slew_margin 25
 set eco_cap_margin 10
 set eco_slvt_share_limit 27
 set eco_max_iterations 10000

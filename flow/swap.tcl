@@ -82,7 +82,7 @@ proc hold_slack {name} {
 
 for {set round 1} {$round <= $swap_rounds} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $eco_setup_margin]
+        -slack_max $swap_setup_margin]
     if {[llength $ends] == 0} break
     set cells [dict create]
     foreach end $ends {
