@@ -66,6 +66,16 @@ module tte_far_end
     longint  rx_completion_cycles [$];
     realtime rx_completion_times [$];
 
+    // far-end starts and credit inits at the receive lane pins
+    typedef struct {
+        bit      init;
+        bit      session;
+        realtime arrival;
+        int      lanes;
+    } far_header_t;
+
+    far_header_t far_headers [$];
+
     // ------------------------------------------------------------------
     // transmit lanes
     pdu_c   current;
@@ -102,6 +112,99 @@ module tte_far_end
     int  link_align_edges_min = 1 << 30;
     bit  link_reset_window = 0;
 
+    // Answer time. The alignment beat ahead of every answer must be launched at least
+    // answer_cycles_min lane cycles after the header beat of the far-end start that it answers
+    // has been driven on all four receive lanes. The start is the newest one with the answer's
+    // session whose header was in before that beat. Answers to starts that came in during our
+    // own link reset, after our start had left, are counted apart.
+    real     answer_cycles_min = 9.7;
+    bit      sampled_after_stop = 0;
+    realtime align_launch = -1.0;
+    longint  align_lane_cycle = -1;
+    realtime engine_start_times [$];
+    realtime engine_init_times [$];
+    int      answers_checked = 0;
+    real     answer_least = 0;
+    real     answer_last = 0;
+    int      crossed_answers = 0;
+    real     crossed_least = 0;
+
+    // Our link reset runs from our start until our credit init has left and one from the far
+    // end has come in.
+    function automatic bit in_own_link_reset(realtime arrival);
+        realtime own_start = -1.0;
+        bit      own_init = 0;
+        bit      far_init = 0;
+        foreach (engine_start_times[i])
+            if (engine_start_times[i] < arrival)
+                own_start = engine_start_times[i];
+        if (own_start < 0)
+            return 0;
+        foreach (engine_init_times[i])
+            if (engine_init_times[i] > own_start && engine_init_times[i] < arrival)
+                own_init = 1;
+        foreach (far_headers[i])
+            if (far_headers[i].init && far_headers[i].arrival > own_start && far_headers[i].arrival < arrival)
+                far_init = 1;
+        return !(own_init && far_init);
+    endfunction
+
+    function automatic void check_answer(bit session);
+        int  found = -1;
+        real cycles = 0;
+
+        if (align_launch < 0 || align_lane_cycle != tx_lane_cycles - 1) begin
+            fail($sformatf("link-reset answer, session %0d, without an alignment beat launched in the lane cycle before it", session));
+            return;
+        end
+        if (rise_period == 0) begin
+            fail("link-reset answer before the tx_lclk0 period was measured");
+            return;
+        end
+
+        foreach (far_headers[i])
+            if (!far_headers[i].init && far_headers[i].lanes == 4 && far_headers[i].arrival < align_launch
+                && far_headers[i].session == session && (found < 0 || far_headers[i].arrival > far_headers[found].arrival))
+                found = i;
+        if (found < 0) begin
+            fail($sformatf("link-reset answer, session %0d, with no far-end start of that session before its alignment beat", session));
+            return;
+        end
+
+        cycles = (align_launch - far_headers[found].arrival) / rise_period;
+        answer_last = cycles;
+        if (answers_checked == 0 || cycles < answer_least)
+            answer_least = cycles;
+        answers_checked++;
+        if (in_own_link_reset(far_headers[found].arrival)) begin
+            if (crossed_answers == 0 || cycles < crossed_least)
+                crossed_least = cycles;
+            crossed_answers++;
+        end
+        note($sformatf("answer, session %0d, alignment beat %0.3f lane cycles after the start at %0.3f ns", session, cycles, far_headers[found].arrival));
+        if (cycles < answer_cycles_min)
+            fail($sformatf("alignment beat ahead of a link-reset answer launched at %0.3f ns, %0.3f lane cycles after the far-end start reached the receive lane pins at %0.3f ns, limit %0.1f",
+                           align_launch, cycles, far_headers[found].arrival, answer_cycles_min));
+    endfunction
+
+    bit answer_summary_shown = 0;
+
+    function automatic void answer_summary();
+        string text = $sformatf("answer time: %0d answers checked", answers_checked);
+        if (answers_checked != 0)
+            text = {text, $sformatf(", least %0.3f lane cycles", answer_least)};
+        text = {text, $sformatf("; %0d to a start in the engine's own link reset", crossed_answers)};
+        if (crossed_answers != 0)
+            text = {text, $sformatf(", least %0.3f lane cycles", crossed_least)};
+        $display("%s", text);
+        answer_summary_shown = 1;
+    endfunction
+
+    // also for a run stopped by its failures
+    final
+        if (!answer_summary_shown)
+            answer_summary();
+
     always @(posedge tx_lclk0) begin
         if (last_rise > 0 && (rise_period == 0 || $realtime - last_rise < rise_period))
             rise_period = $realtime - last_rise;
@@ -110,8 +213,11 @@ module tte_far_end
                 fail("tx_lclk0 stopped during the engine's link reset with CONTROL bit 1 set");
             run_edges = 0;
             if ({tx_lane3_valid, tx_lane2_valid, tx_lane1_valid, tx_lane0_valid} != 0
-                || {tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data} != 0)
+                || {tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data} != 0) begin
+                sampled_after_stop = 1;
                 sample_transmit();
+                sampled_after_stop = 0;
+            end
         end
         run_edges++;
         last_rise = $realtime;
@@ -220,6 +326,8 @@ module tte_far_end
                 tx_align_beats++;
                 align_cycles.push_back(tx_lane_cycles);
                 align_core_cycles.push_back(cycle);
+                align_launch = sampled_after_stop ? -1.0 : last_rise;
+                align_lane_cycle = tx_lane_cycles;
                 if (current != null) begin
                     if (!reset_during_pdu)
                         fail($sformatf("alignment beat inside an unfinished %s", current.describe()));
@@ -252,6 +360,12 @@ module tte_far_end
                     fail($sformatf("no alignment beat for %0d lane cycles", align_age));
                 if (pdu.typ == PDU_LINK_RESET && !previous_align)
                     fail("link-reset T-PDU without an alignment beat just before it");
+                if (pdu.typ == PDU_LINK_RESET && pdu.answer)
+                    check_answer(pdu.session);
+                if (pdu.typ == PDU_LINK_RESET && !pdu.answer)
+                    engine_start_times.push_back(last_rise);
+                if (pdu.typ == PDU_CREDIT_INIT)
+                    engine_init_times.push_back(last_rise);
                 if (pdu.typ == PDU_LINK_RESET && sb.regs.control[1]) begin
                     if (align_run_edges < link_align_edges_min)
                         link_align_edges_min = align_run_edges;
@@ -302,6 +416,42 @@ module tte_far_end
     } word_t;
 
     word_t  lane_q [4][$];
+
+    // Each lane word of a far-end start's or credit init's header beat carries the header's
+    // number in far_headers beside lane_q. The header is in once all four lanes have driven it.
+    int lane_header [4][$];
+    int frame_left = 0;
+
+    function automatic int header_number(logic [128:0] entry);
+        far_header_t header;
+        if (!entry[128]) begin
+            if (entry[127:0] == {4{ALIGN_WORD}})
+                frame_left = 0;
+            return 0;
+        end
+        if (frame_left > 0) begin
+            frame_left--;
+            return 0;
+        end
+        frame_left = int'(entry[9:7]);
+        header.init = entry[2:0] == 3'(PDU_CREDIT_INIT);
+        if (!header.init && (entry[2:0] != 3'(PDU_LINK_RESET) || entry[22]))
+            return 0;
+        header.session = entry[23];
+        header.arrival = -1.0;
+        header.lanes = 0;
+        far_headers.push_back(header);
+        return far_headers.size();
+    endfunction
+
+    function automatic void header_word_driven(int number);
+        if (number == 0)
+            return;
+        far_headers[number - 1].lanes++;
+        if (far_headers[number - 1].lanes == 4)
+            far_headers[number - 1].arrival = $realtime;
+    endfunction
+
     logic [128:0] sending [$];
     longint rx_align_age = 0;
     longint link_align_cycle = 0;
@@ -328,6 +478,7 @@ module tte_far_end
 
     function automatic void push_beat(logic valid, logic [127:0] beat);
         logic [128:0] entry = {valid, beat};
+        int           header = 0;
         if (hold_lanes || held.size() != 0) begin
             if (valid || beat != 0)
                 held.push_back(entry);
@@ -338,8 +489,11 @@ module tte_far_end
                     hold_release--;
             end
         end
-        for (int n = 0; n < 4; n++)
+        header = header_number(entry);
+        for (int n = 0; n < 4; n++) begin
             lane_q[n].push_back({entry[128], entry[32 * n +: 32]});
+            lane_header[n].push_back(header);
+        end
     endfunction
 
     // lets the held beats through the far end's next link-reset T-PDU leave
@@ -394,8 +548,10 @@ module tte_far_end
 
     // one lane's words from now on arrive later than the others'
     function automatic void delay_lane(int lane, int words);
-        repeat (words)
+        repeat (words) begin
             lane_q[lane].push_back('0);
+            lane_header[lane].push_back(0);
+        end
     endfunction
 
     // CONTROL bit 0 of the far end, ignored during a link reset
@@ -601,41 +757,53 @@ module tte_far_end
     // data changes 0.2 ns after the rising lane clock, inside the 100 to 450 ps window
     always @(posedge far_clk0) begin
         word_t word;
+        int    header;
         rx_cycle++;
         rx_lane_cycles++;
         schedule();
         word = lane_q[0].size() != 0 ? lane_q[0].pop_front() : '0;
+        header = lane_header[0].size() != 0 ? lane_header[0].pop_front() : 0;
         launched(0, word);
         #0.2;
         rx_lane0_valid = word.valid;
         rx_lane0_data = word.data;
+        header_word_driven(header);
     end
 
     always @(posedge far_clk1) begin
         word_t word;
+        int    header;
         word = lane_q[1].size() != 0 ? lane_q[1].pop_front() : '0;
+        header = lane_header[1].size() != 0 ? lane_header[1].pop_front() : 0;
         launched(1, word);
         #0.2;
         rx_lane1_valid = word.valid;
         rx_lane1_data = word.data;
+        header_word_driven(header);
     end
 
     always @(posedge far_clk2) begin
         word_t word;
+        int    header;
         word = lane_q[2].size() != 0 ? lane_q[2].pop_front() : '0;
+        header = lane_header[2].size() != 0 ? lane_header[2].pop_front() : 0;
         launched(2, word);
         #0.2;
         rx_lane2_valid = word.valid;
         rx_lane2_data = word.data;
+        header_word_driven(header);
     end
 
     always @(posedge far_clk3) begin
         word_t word;
+        int    header;
         word = lane_q[3].size() != 0 ? lane_q[3].pop_front() : '0;
+        header = lane_header[3].size() != 0 ? lane_header[3].pop_front() : 0;
         launched(3, word);
         #0.2;
         rx_lane3_valid = word.valid;
         rx_lane3_data = word.data;
+        header_word_driven(header);
     end
 
 endmodule

@@ -766,6 +766,7 @@ module tte_tb;
         if (u_far.same_edge_changes[0] == 0 || u_far.same_edge_changes[1] == 0 || u_far.same_edge_changes[2] == 0
             || u_far.same_edge_changes[3] == 0)
             fail("a transmit lane never changed on its forwarded clock's edge, same-edge check unexercised");
+        u_far.answer_summary();
         if (sb.latency_checks == 0)
             fail("no posted write was sent without contention, latency unchecked");
         if (errors == 0)
