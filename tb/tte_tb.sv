@@ -2324,6 +2324,68 @@ module tte_tb;
         write.may_lose = 1;
     endtask
 
+    // Starts that cross on an idle link. The far end's start is held until our start by CONTROL
+    // bit 0 has reached the far end and let go delay lane cycles later, so that it arrives in our
+    // link reset. The far end's answer and credit init stay held until we have answered.
+    task automatic crossed_start_answer(int delay);
+        int seen_before = 0;
+        int answers = u_far.crossed_answers;
+        wait_idle(6000);
+        u_far.hold_lanes = 1;
+        u_far.hold_release = 0;
+        u_far.start_link_reset();
+        seen_before = sb.link_resets_seen;
+        u_ring.write(8'h01, 16'h0001);
+        link_resets_started++;
+        wait_link_reset_start(300, seen_before);
+        repeat (delay)
+            @(posedge far_clk0);
+        u_far.release_through_link_reset();
+        wait_cycles(40);
+        u_far.hold_lanes = 0;
+        wait_link_up(3000);
+        check_link_status();
+        if (u_far.crossed_answers == answers)
+            fail("no answer to a far-end start that came in during our own link reset");
+    endtask
+
+    // The receive lane clocks slip against core_clk, so each round of crossed starts waits for
+    // a sixteenth of the core cycle, at the rise of rx_lclk3, that no round has had yet. The
+    // answer times must then spread over most of a lane cycle.
+    realtime core_rise = 0;
+
+    always @(posedge core_clk)
+        core_rise = $realtime;
+
+    task automatic crossed_start_phases();
+        bit     used [16] = '{default: 0};
+        int     phase = 0;
+        longint start = 0;
+        real    least = 0;
+        real    most = 0;
+        traffic_on = 0;
+        wait_idle(6000);
+        for (int round = 0; round < 16; round++) begin
+            start = cycle;
+            do begin
+                @(posedge far_clk3);
+                phase = int'($floor(($realtime - core_rise) / u_far.rise_period * 16)) % 16;
+            end while (used[phase] && cycle - start < 6000);
+            if (used[phase])
+                fail("receive lane clocks do not slip against core_clk, so crossed starts meet too few phases");
+            used[phase] = 1;
+            crossed_start_answer(round % 4);
+            if (round == 0 || u_far.answer_last < least)
+                least = u_far.answer_last;
+            if (round == 0 || u_far.answer_last > most)
+                most = u_far.answer_last;
+        end
+        $display("crossed starts at 16 phases of core_clk: answers %0.3f to %0.3f lane cycles after the start", least, most);
+        if (most - least < 0.75)
+            fail($sformatf("crossed starts at 16 phases of core_clk gave answers only %0.3f to %0.3f lane cycles after the start",
+                           least, most));
+    endtask
+
     // Crossed starts, then a lane reset here after our credit init has left and before the far
     // end's answer arrives. That answer echoes our old session, so we must not send a credit init
     // on it while the far end's write under our earlier credit init is still on its way.
@@ -2711,6 +2773,7 @@ module tte_tb;
         lane_reset_across_init(3, 26, 1);
         lane_reset_across_init(0, 16, 2);
         lane_reset_after_crossed_starts();
+        crossed_start_phases();
         beats_while_settling();
         beats_while_settling();
 
