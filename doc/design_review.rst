@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading it against the requirements, working concrete cases through it step by step and recomputing its budgets. The later changes to the link reset, the receive lanes' realignment and forwarded clocks, the tag quarantine, the credit choice and the ring slice's reset response were reviewed in the same way, against the requirements, the plan and the Interface, and their faults are rows N1 to N6. Each fault below was shown by a failing case, and the plan and the Interface document now carry the fix. Bench runs are plusargs runs of ``tb/tte_tb.sv``, and the Murphi models run with ``make model``.
+The plan was reviewed by reading it against the requirements, working concrete cases through it step by step and recomputing its budgets. The later changes to the link reset, the receive lanes' realignment and forwarded clocks, the tag quarantine, the credit choice and the ring slice's reset response were reviewed in the same way, against the requirements, the plan and the Interface, and their faults are rows N1 to N6. Row N7 was found by a bench probe that measured the link reset's answer times against the testbench's far-end model. Each fault below was shown by a failing case, and the plan and the Interface document now carry the fix. Bench runs are plusargs runs of ``tb/tte_tb.sv``, and the Murphi models run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,8 @@ The plan was reviewed by reading it against the requirements, working concrete c
      - Minor
      - The Interface gives the last write, the first write after release and the last unmarked alignment beat by edge
      - ``test=reset_lane``, on a lane instance of its own in the testbench
+   * - N7
+     - Two starts cross, and the far end's start reaches the engine a few lane cycles after the engine's own start has left. The engine restarts its link reset without the settle cycle that a restart from up takes, so the alignment beat ahead of its answer leaves 8.78 lane cycles after the start's header reached its receive lane pins, where the deskew of an engine of this kind needs 9.25 once a periodic beat has restarted its settling
+     - Moderate
+     - Every restart except the one at the end of a core reset waits one cycle before the link reset's requests. The Interface gives both bounds, 9.3 lane cycles for a far end and 9.7 for this engine
+     - the testbench's answer-time check in every run, ``test=reset_lane`` (crossed starts at 16 phases of ``core_clk``)

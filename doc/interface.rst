@@ -395,7 +395,7 @@ A received start tells the engine that the far end has stopped sending posted an
 
 Note that the two ends' starts can cross, for example when both leave a core reset together. Each end then restarts on the other's start and answers it. Suppose B then has a lane reset whose flush comes after B's credit init has left and before A's answer arrives. B restarts with a new session and receives A's answer to its old start. B must not send a credit init on it, because A may already be up and sending writes under B's earlier credit init. B waits for A's answer to its new start, which comes behind those writes.
 
-A reset of either end, at any time, is recovered in this way, provided that a far end sends the alignment beat ahead of its answer no sooner than 9.3 lane cycles after the header beat of the start has reached all four of its receive lane pins. This engine sends it at least 9.7 lane cycles after a start that arrives while its link is up. After a start that arrives during its own link reset, as when two starts cross, it can send it 8.7 lane cycles after, which is short of that limit.
+A reset of either end, at any time, is recovered in this way, provided that a far end sends the alignment beat ahead of its answer no sooner than 9.3 lane cycles after the header beat of the start has reached all four of its receive lane pins. This engine sends it at least 9.7 lane cycles after.
 
 * A core reset clears the link reset with the rest of the core but keeps the session bit. The receive lanes discard what arrives during the reset, and the deskew unit then drops every entry until it has settled and realigned on an alignment beat (see "Alignment beats"). When the reset ends the engine sends a start with the other session, and the far end answers it and sends a new credit init. An answer that the far end sent to the start before the reset does not match it.
 * A lane reset loses the words that arrive until the lanes have realigned, which can hold the far end's link-reset T-PDU or credit init. The engine restarts its link reset with a start, even while one runs, and the far end answers and sends a new credit init.

@@ -132,7 +132,7 @@ Before ``tte_order`` is written, two Murphi models check the rules, the ownershi
 Receive path
 ------------
 
-Each receive lane captures data and valid on ``rx_lclkN`` at its pins and writes valid words into an 8-word asynchronous FIFO with Gray pointers and two-flop synchronizers. The deskew unit reads all four FIFOs in the same ``core_clk`` cycle once each holds a word, which gives one 128-bit beat. An alignment beat is not stored. It marks the next word, or an empty entry written in place of the idle cycle after it, so its mark is in the FIFO two lane clock edges after the beat and no mark waits in a lane. After a flush the deskew unit drops entries until no mark has arrived for six cycles, and then realigns the four lanes on the next marks. A periodic beat of the far end in that time starts the six cycles again, which is why the Interface's "Link reset" bounds how soon a far end may send the alignment beat ahead of its answer. The lane reset reaches the write pointer through a second two-flop synchronizer on ``rx_lclkN``, so the pointer freezes on a lane clock edge. The parser routes credit updates to the segmenter, completions to reassembly and far-end requests to the request queue.
+Each receive lane captures data and valid on ``rx_lclkN`` at its pins and writes valid words into an 8-word asynchronous FIFO with Gray pointers and two-flop synchronizers. The deskew unit reads all four FIFOs in the same ``core_clk`` cycle once each holds a word, which gives one 128-bit beat. An alignment beat is not stored. It marks the next word, or an empty entry written in place of the idle cycle after it, so its mark is in the FIFO two lane clock edges after the beat and no mark waits in a lane. After a flush the deskew unit drops entries until no mark has arrived for six cycles, and then realigns the four lanes on the next marks. A periodic beat of the far end in that time starts the six cycles again, which is why the Interface's "Link reset" bounds how soon a far end may send the alignment beat ahead of its answer, and how soon this engine sends its own. The lane reset reaches the write pointer through a second two-flop synchronizer on ``rx_lclkN``, so the pointer freezes on a lane clock edge. The parser routes credit updates to the segmenter, completions to reassembly and far-end requests to the request queue.
 
 A completion looks up its tag's state, writes its data into the tag's 64-byte slot and subtracts its length from the tag's remaining byte count. When the count reaches zero the tag joins the release queue, the egress reads the beats and rebuilds the completion header, and the tag is freed. The parser keeps each tag's state in per-tag flops. The release logic is the only reader of the tag table macros (``tte_tags``), and the fields that the egress needs travel with the release queue entry.
 

@@ -193,3 +193,4 @@ full-17-own,f1ffcfb,make own-checks of full pass 17 beside sign-off: all pass; c
 full-17-signoff,f1ffcfb,signoff run signoff/tte.toml -j 10 --record of full pass 17 in 54 min: SIGNOFF OPEN (not signed off) with 26 checks passed; open slack (setup SS -50.3 ps on 33 endpoints) and electrical (slew 113 pins at SS and 11 at TT); hold passes everywhere (worst +1.0 ps); power 140.34 mW; IR 1.07% and 1.08%,-50.3,-521.5,1.0,0,0,22391
 probe-rx-tree-16,a809847,own sessions on full pass 16's 6_final with its SPEF: rx_lclk1's early sink words[5][2] hangs on branch net clknet_2_1__leaf (104.6 ps against 132.6 to 133.5); rx_lclk0's path mux 26.5 then input buffer 46.3 then wire5053 73.9 then clkbuf_0 99.4 then branch 123.5 then leaf 160.7 ps; shift hold at FF from the lanes into their pointer synchronizers -12.0 -20.6 -15.2 ps on lanes 1 to 3 and +12.3 ps on lane 0,,,,,,
 probe-rx-trunk-estimate-16,a809847,placement estimates in func mode at SS on full pass 16's 6_final (not kept): rx_lclk0 insertion 168.9 ps as built; 156.5 ps with only the top buffer removed; 148.1 ps with the repeater and the top buffer removed (the variant taken into 5_3_eco_clock),,,,,,
+link-reset-answer-probe-2,2c209f2,the bench probe of link-reset-answer-probe on the mended link control (same far-end model patch outside the repository and far clocks on an absolute time grid): deskew limit unchanged at 9.25 lane cycles (9.2 fails in 1 of 48 phases and 9.0 in 11; at +300 and -300 ppm and with other lane skew patterns no N of 9.25 or more fails); engine answer beat 9.78 lane cycles or more over 21636 answers (crossing starts 9.781 and from up 9.780),,,,,,
