@@ -426,6 +426,71 @@ module tte_pair_tb;
     end
 
     // ------------------------------------------------------------------
+    // alignment beats at the transmit pins
+    localparam logic [31:0] ALIGN_WORD = 32'hBC5AC35A;
+
+    realtime align_time [2] = '{-1.0, -1.0};
+    int      align_count [2] = '{0, 0};
+
+    for (genvar side = 0; side < 2; side++) begin : g_align
+        always @(posedge core_clk[side]) begin
+            #0.2;
+            if (!tx_valid[side][0] && tx_data[side][0] == ALIGN_WORD) begin
+                align_time[side] = $realtime;
+                align_count[side]++;
+            end
+        end
+    end
+
+    // +trace prints each engine's alignment beats, link-reset T-PDUs and credit inits at its pins.
+    bit trace = 0;
+    int data_beats_left [2] = '{0, 0};
+
+    for (genvar side = 0; side < 2; side++) begin : g_trace
+        always @(posedge core_clk[side]) begin
+            logic [127:0] beat;
+            #0.2;
+            beat = {tx_data[side][3], tx_data[side][2], tx_data[side][1], tx_data[side][0]};
+            if (tx_valid[side][0]) begin
+                if (data_beats_left[side] > 0) begin
+                    data_beats_left[side]--;
+                end else begin
+                    data_beats_left[side] = int'(beat[9:7]);
+                    if (trace && beat[2:0] == 3'd5)
+                        $display("trace %0.3f ns: %s sends a link-reset %s, session %0d", $realtime,
+                                 side_name(side), beat[22] ? "answer" : "start", beat[23]);
+                    if (trace && beat[2:0] == 3'd6)
+                        $display("trace %0.3f ns: %s sends a credit init", $realtime, side_name(side));
+                end
+            end else if (trace && tx_data[side][0] == ALIGN_WORD) begin
+                $display("trace %0.3f ns: %s sends an alignment beat", $realtime, side_name(side));
+            end
+            if (!core_rst_n[side])
+                data_beats_left[side] = 0;
+        end
+    end
+
+    // The next alignment beat of an engine whose link is up and idle is a periodic one.
+    task automatic wait_align(input int side, output realtime launched);
+        int count = align_count[side];
+        realtime limit = $realtime + 1500.0;
+        while (align_count[side] == count && $realtime < limit)
+            #1.0;
+        launched = align_count[side] == count ? -1.0 : align_time[side];
+    endtask
+
+    // lane reset released at a given time, held for at least 8 edges of its clock
+    task automatic lane_reset_until(input int side, input int lane, input realtime release_time);
+        if (release_time - 30.0 > $realtime)
+            #(release_time - 30.0 - $realtime);
+        lane_rst_n[side][lane] = 1'b0;
+        wait_rx_rises(side, lane, 8);
+        if (release_time > $realtime)
+            #(release_time - $realtime);
+        lane_rst_n[side][lane] = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------
     // rounds
     typedef enum int {
         POWER_UP,
@@ -435,12 +500,15 @@ module tte_pair_tb;
         LANE_A,
         LANE_B,
         LANE_IN_LINK_RESET,
+        LANE_BOTH,
+        LANE_AT_BEAT,
         CONTROL_BOTH,
         KINDS
     } kind_t;
 
     string kind_names [KINDS] = '{"power-up", "core reset A", "core reset B", "core reset both",
                                   "lane reset A", "lane reset B", "lane reset in a link reset",
+                                  "lane resets at both", "lane resets at a periodic beat",
                                   "CONTROL bit 0 both"};
     int      kind_count [KINDS];
     real     kind_most_cycles [KINDS];
@@ -543,6 +611,7 @@ module tte_pair_tb;
         realtime length [2];
         int      side;
         int      lane;
+        int      other_lane;
         int      writer;
 
         case (kind)
@@ -614,6 +683,48 @@ module tte_pair_tb;
                 last_event = $realtime;
             end
 
+            LANE_BOTH: begin
+                offset = draw(2) == 0 ? draw_real(-5.0, 5.0) : draw_real(-40.0, 40.0);
+                lane = draw(4);
+                other_lane = draw(4);
+                round_text = $sformatf("reset of receive lane %0d of A and, %0.3f ns later, of lane %0d of B",
+                                       lane, offset, other_lane);
+                fork
+                    lane_reset_until(0, lane, $realtime + 40.0 + (offset < 0 ? -offset : 0.0));
+                    lane_reset_until(1, other_lane, $realtime + 40.0 + (offset > 0 ? offset : 0.0));
+                join
+                last_event = $realtime;
+            end
+
+            // The far end's periodic alignment beat reaches an engine that has just flushed its
+            // lanes, while the far end starts a link reset of its own.
+            LANE_AT_BEAT: begin
+                realtime beat;
+                realtime release_time [2];
+                side = draw(2);
+                wait_align(1 - side, beat);
+                if (beat < 0) begin
+                    fail($sformatf("round %0d: no alignment beat from engine %s", round, side_name(1 - side)));
+                    beat = $realtime;
+                end
+                beat += 1024.0 * core_period[1 - side];
+                release_time[side] = beat - draw_real(0.0, 60.0) * CORE_PERIOD;
+                release_time[1 - side] = draw(3) == 0 ? -1.0 : release_time[side] + draw_real(-20.0, 20.0) * CORE_PERIOD;
+                lane = draw(4);
+                other_lane = draw(4);
+                round_text = $sformatf("reset of receive lane %0d of %s released %0.1f lane cycles before the periodic beat of %s",
+                                       lane, side_name(side), (beat - release_time[side]) / CORE_PERIOD, side_name(1 - side));
+                if (release_time[1 - side] >= 0)
+                    round_text = {round_text, $sformatf(", and of lane %0d of %s %0.1f lane cycles later", other_lane,
+                                                        side_name(1 - side), (release_time[1 - side] - release_time[side]) / CORE_PERIOD)};
+                fork
+                    lane_reset_until(side, lane, release_time[side]);
+                    if (release_time[1 - side] >= 0)
+                        lane_reset_until(1 - side, other_lane, release_time[1 - side]);
+                join
+                last_event = $realtime;
+            end
+
             CONTROL_BOTH: begin
                 offset = draw(3) == 0 ? 0.0 : draw_real(-20.0, 20.0);
                 round_text = $sformatf("CONTROL bit 0 at A and %0.3f ns later at B", offset);
@@ -655,9 +766,9 @@ module tte_pair_tb;
         // clock stop in a third of the rounds, never on the engine that feeds a lane reset
         stop_a = draw(3) == 0 && draw(2) == 0;
         stop_b = draw(3) == 0 && draw(2) == 0;
-        if (kind == LANE_A || kind == LANE_IN_LINK_RESET)
+        if (kind == LANE_A || kind == LANE_IN_LINK_RESET || kind == LANE_BOTH || kind == LANE_AT_BEAT)
             stop_b = 0;
-        if (kind == LANE_B || kind == LANE_IN_LINK_RESET)
+        if (kind == LANE_B || kind == LANE_IN_LINK_RESET || kind == LANE_BOTH || kind == LANE_AT_BEAT)
             stop_a = 0;
         if (kind == POWER_UP) begin
             clock_stop[0] = 0;
@@ -736,6 +847,7 @@ module tte_pair_tb;
     // run
     int seed = 1;
     int rounds = 24;
+    int only_kind = -1;
     realtime limit_ns;
 
     task automatic summary();
@@ -761,6 +873,8 @@ module tte_pair_tb;
 
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("rounds=%d", rounds));
+        void'($value$plusargs("kind=%d", only_kind));
+        trace = $test$plusargs("trace");
         seed_random(seed);
         limit_ns = 2000.0 + rounds * 6000.0;
 
@@ -788,6 +902,8 @@ module tte_pair_tb;
         // power-up, then rounds of random kinds, each kind at least once
         for (int i = 0; i < rounds; i++) begin
             kind = i < KINDS ? kind_t'(i) : kind_t'(draw(KINDS));
+            if (only_kind >= 0 && i > 0)
+                kind = kind_t'(only_kind);
             run_round(kind);
         end
 
