@@ -1,8 +1,10 @@
 # Two engines back to back through resets of either end
 
 PAIR_WORK ?= build/pair
-PAIR_SEEDS ?= 1 2 3 4 5 6
-PAIR_ROUNDS ?= 24
+# Seed 13 meets, in round 30, lane resets at both engines a few lane cycles apart just before a
+# periodic alignment beat, after which neither engine receives the other's start.
+PAIR_SEEDS ?= 1 2 3 4 5 13
+PAIR_ROUNDS ?= 30
 PAIR_JOBS ?= 3
 # wall-clock limit of one run, in seconds
 PAIR_TIME_LIMIT ?= 600
@@ -26,12 +28,13 @@ define pair_build
 endef
 
 # One run per seed, three at a time. A run passes when it ends in PAIR PASS after its summary.
-# Seed 1 runs again from another random start, and both runs must give the same output hash.
+# The first seed runs again from another random start, and both runs must give the same output
+# hash.
 pair:
 	$(call pair_build,$(PAIR_WORK),$(PAIR_RTL))
 	@rm -f $(PAIR_WORK)/*.log.run
 	@for seed in $(PAIR_SEEDS) repeat; do echo $$seed; done | xargs -P $(PAIR_JOBS) -I{} sh -c '\
-		if [ {} = repeat ]; then args="+seed=1 +verilator+seed+7 +verilator+rand+reset+2"; else args="+seed={} +verilator+seed+{} +verilator+rand+reset+2"; fi; \
+		if [ {} = repeat ]; then args="+seed=$(firstword $(PAIR_SEEDS)) +verilator+seed+7 +verilator+rand+reset+2"; else args="+seed={} +verilator+seed+{} +verilator+rand+reset+2"; fi; \
 		timeout $(PAIR_TIME_LIMIT) $(PAIR_WORK)/obj/pair $$args +rounds=$(PAIR_ROUNDS) > $(PAIR_WORK)/seed_{}.log 2>&1; \
 		echo $$? > $(PAIR_WORK)/seed_{}.status'
 	@failed=""; for seed in $(PAIR_SEEDS) repeat; do \
@@ -41,17 +44,18 @@ pair:
 		elif [ "$$(grep -v '^- ' $$log | tail -n 1)" != "PAIR PASS" ]; then echo "seed $$seed: PAIR FAIL"; grep -m 5 "PAIR ERROR" $$log; failed="$$failed $$seed"; \
 		else echo "seed $$seed: PAIR PASS"; fi; \
 		grep "^summary: longest time" $$log; done; \
-		first=$$(grep "^summary: control output hash" $(PAIR_WORK)/seed_1.log); \
+		first=$$(grep "^summary: control output hash" $(PAIR_WORK)/seed_$(firstword $(PAIR_SEEDS)).log); \
 		again=$$(grep "^summary: control output hash" $(PAIR_WORK)/seed_repeat.log); \
 		if [ -z "$$first" ] || [ "$$first" != "$$again" ]; then \
-			echo "reset state: seed 1 gave '$$first' and '$$again' from two random starts"; failed="$$failed hash"; \
-		else echo "reset state: both random starts of seed 1 gave the same outputs"; fi; \
+			echo "reset state: seed $(firstword $(PAIR_SEEDS)) gave '$$first' and '$$again' from two random starts"; failed="$$failed hash"; \
+		else echo "reset state: both random starts of seed $(firstword $(PAIR_SEEDS)) gave the same outputs"; fi; \
 		if [ -n "$$failed" ]; then echo "PAIR FAIL:$$failed"; exit 1; fi; echo "pair: every seed passed"
 
 # The same runs on a faulty link control must end in PAIR FAIL. PAIR_FAULT picks the variant
-# (tests/cases/pair_faults.py).
-PAIR_FAULT ?= settle
+# (tests/cases/pair_faults.py). Only no_align is caught apart from seed 13's round 30.
+PAIR_FAULT ?= no_align
 PAIR_FAULT_SEEDS ?= $(PAIR_SEEDS)
+PAIR_FAULT_ARGS ?=
 PAIR_CASE := $(PAIR_WORK)/case-$(PAIR_FAULT)
 
 test-pair:
@@ -59,7 +63,7 @@ test-pair:
 	python3 tests/cases/pair_faults.py $(PAIR_FAULT) $(PAIR_CASE)/tte_link_control.sv
 	$(call pair_build,$(PAIR_CASE),$(subst rtl/tte_link_control.sv,$(PAIR_CASE)/tte_link_control.sv,$(PAIR_RTL)))
 	@for seed in $(PAIR_FAULT_SEEDS); do echo $$seed; done | xargs -P $(PAIR_JOBS) -I{} sh -c '\
-		timeout $(PAIR_TIME_LIMIT) $(PAIR_CASE)/obj/pair +seed={} +rounds=$(PAIR_ROUNDS) > $(PAIR_CASE)/seed_{}.log 2>&1; \
+		timeout $(PAIR_TIME_LIMIT) $(PAIR_CASE)/obj/pair +seed={} +rounds=$(PAIR_ROUNDS) $(PAIR_FAULT_ARGS) > $(PAIR_CASE)/seed_{}.log 2>&1; \
 		echo $$? > $(PAIR_CASE)/seed_{}.status'
 	@caught=""; for seed in $(PAIR_FAULT_SEEDS); do \
 		log=$(PAIR_CASE)/seed_$$seed.log; \
