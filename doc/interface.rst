@@ -375,7 +375,8 @@ The engine starts a link reset, or restarts the one that is running, and sends a
 * its core reset ends,
 * a receive lane's reset has ended and the lane FIFOs have been flushed, also while a link reset runs,
 * CONTROL.link_reset is written with 1 while the link is up (during a link reset the write is ignored),
-* it receives a credit init while the link is up. That credit init is not taken.
+* it receives a credit init while the link is up. That credit init is not taken,
+* its link reset has received neither a start nor an answer with its own session 2,048 ``core_clk`` cycles after it started or last restarted.
 
 When it receives a start, at any time, it starts or restarts the link reset and sends an answer. A restart clears everything that the link reset had received and sent, and begins again at step 1 below. A start that has not gone out yet is never turned into an answer, because a start also serves as one.
 
@@ -399,6 +400,7 @@ A reset of either end, at any time, is recovered in this way, provided that a fa
 
 * A core reset clears the link reset with the rest of the core but keeps the session bit. The receive lanes discard what arrives during the reset, and the deskew unit then drops every entry until it has settled and realigned on an alignment beat (see "Alignment beats"). When the reset ends the engine sends a start with the other session, and the far end answers it and sends a new credit init. An answer that the far end sent to the start before the reset does not match it.
 * A lane reset loses the words that arrive until the lanes have realigned, which can hold the far end's link-reset T-PDU or credit init. The engine restarts its link reset with a start, even while one runs, and the far end answers and sends a new credit init.
+* When both ends have a lane reset at nearly the same time, each end's deskew can drop the other's start while it settles. Each end then restarts with a new start 2,048 ``core_clk`` cycles after its last restart, the two starts cross, and each answers the other's. A far end that answers later than that only delays the link, which comes up once an answer arrives in time.
 * A reset of the far end, which loses what the engine sent, ends with a start from the far end. The engine restarts and sends an answer and a new credit init.
 * If the far end takes an older credit init of the engine and leaves its link reset while the engine restarts, the engine's new credit init reaches the far end while it is up. The far end does not take it and starts a new link reset, so both ends agree on the credit again. Until then the far end sends under the totals that the engine carried before that credit init, which still match the engine's receive request queue.
 

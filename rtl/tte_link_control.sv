@@ -1,7 +1,7 @@
 // Link reset sequence of the transmit side.
 // A link reset starts, or restarts while one runs, with a start T-PDU when core reset ends, on a
-// lane reset, on CONTROL bit 0 while up and on a credit init received while up, and with an answer
-// T-PDU on every received start. Once every posted and non-posted pick taken before the hold has
+// lane reset, on CONTROL bit 0 while up, on a credit init received while up and when it has heard
+// nothing from the far end for RETRY_CYCLES, and with an answer T-PDU on every received start. Once every posted and non-posted pick taken before the hold has
 // gone out, we ask the segmenter for an alignment beat and the link-reset T-PDU. Only after a
 // received start, or an answer with our own session, and with the receive request queue empty, do
 // we ask for our credit init and take the far end's. The link is up again when ours has gone and
@@ -53,6 +53,7 @@ module tte_link_control (
     logic fresh;
 
     // restarts
+    logic retry;
     logic far_start;
     logic far_answer;
     logic own_start;
@@ -60,7 +61,7 @@ module tte_link_control (
 
     assign far_start  = rx_link_reset && !rx_link_reset_answer;
     assign far_answer = rx_link_reset && rx_link_reset_answer;
-    assign own_start  = !reset_done || rx_lane_reset_seen || (!in_reset && (cfg_link_reset || rx_credit_init_valid));
+    assign own_start  = !reset_done || rx_lane_reset_seen || retry || (!in_reset && (cfg_link_reset || rx_credit_init_valid));
     assign restart    = own_start || far_start;
 
     assign credit_init_take = rx_credit_init_valid && in_reset && fresh;
@@ -138,6 +139,23 @@ module tte_link_control (
             fresh             <= fresh_next;
             ev_link_reset     <= restart && (!reset_done || !in_reset);
         end
+    end
+
+    // retry
+    // When both ends flush their lanes at nearly the same time, each deskew can drop the other's
+    // start while it settles, and neither end would send another. A link reset that has received
+    // neither a start nor an answer to its own start RETRY_CYCLES after it began sends a new start.
+    localparam int RETRY_CYCLES = 2048;
+
+    logic [10:0] retry_count;
+
+    assign retry = in_reset && !fresh && (retry_count == 11'(RETRY_CYCLES - 1));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || restart || !in_reset || fresh)
+            retry_count <= '0;
+        else
+            retry_count <= retry_count + 11'd1;
     end
 
     // The session bit is kept through a core reset, so the first start after it differs from the
