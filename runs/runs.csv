@@ -194,3 +194,4 @@ full-17-signoff,f1ffcfb,signoff run signoff/tte.toml -j 10 --record of full pass
 probe-rx-tree-16,a809847,own sessions on full pass 16's 6_final with its SPEF: rx_lclk1's early sink words[5][2] hangs on branch net clknet_2_1__leaf (104.6 ps against 132.6 to 133.5); rx_lclk0's path mux 26.5 then input buffer 46.3 then wire5053 73.9 then clkbuf_0 99.4 then branch 123.5 then leaf 160.7 ps; shift hold at FF from the lanes into their pointer synchronizers -12.0 -20.6 -15.2 ps on lanes 1 to 3 and +12.3 ps on lane 0,,,,,,
 probe-rx-trunk-estimate-16,a809847,placement estimates in func mode at SS on full pass 16's 6_final (not kept): rx_lclk0 insertion 168.9 ps as built; 156.5 ps with only the top buffer removed; 148.1 ps with the repeater and the top buffer removed (the variant taken into 5_3_eco_clock),,,,,,
 link-reset-answer-probe-2,2c209f2,the bench probe of link-reset-answer-probe on the mended link control (same far-end model patch outside the repository and far clocks on an absolute time grid): deskew limit unchanged at 9.25 lane cycles (9.2 fails in 1 of 48 phases and 9.0 in 11; at +300 and -300 ppm and with other lane skew patterns no N of 9.25 or more fails); engine answer beat 9.78 lane cycles or more over 21636 answers (crossing starts 9.781 and from up 9.780),,,,,,
+ci-21,e7fd8fc,.ci/run in a fresh clone with an empty HOME and build folder on 3 cores beside full pass 18's clock tree stage: pass in 16 min 26 s (mutants 427 s; bench 12 runs 14.4 s of simulation with the answer-time check; lines 99.847% and branches 99.632%; mutants 26 of 30 and 18 of 20 control; check-floorplan 95 items with 53.1% at the start; early sign-off passes),,,,,,
