@@ -12,7 +12,9 @@ module tte_pair_tb;
     // answer and for each credit init, which also waits for the far end's 24 beats of request
     // queue to drain. A crossed start can cost one more exchange, and STATUS is polled about every
     // 60 lane cycles. The bound also stays well under the 1,024 lane cycles between periodic
-    // alignment beats, so a recovery that waits for one fails.
+    // alignment beats, so a recovery that waits for one fails. When both ends lose each other's
+    // start, the link can only come up after a retry start 2,048 core_clk cycles after the last
+    // restart, so a round in which the testbench sees a retry gets the same bound from that start.
     localparam int UP_BOUND_CYCLES = 500;
 
     // stay-up window after the bound, longer than two alignment periods
@@ -461,9 +463,15 @@ module tte_pair_tb;
                                  side_name(side), beat[22] ? "answer" : "start", beat[23]);
                     if (trace && beat[2:0] == 3'd6)
                         $display("trace %0.3f ns: %s sends a credit init", $realtime, side_name(side));
+                    if (beat[2:0] == 3'd5)
+                        sent_link_reset(side, beat[22], beat[23]);
+                    if (beat[2:0] == 3'd6)
+                        sent_credit_init(side);
                 end
-            end else if (trace && tx_data[side][0] == ALIGN_WORD) begin
-                $display("trace %0.3f ns: %s sends an alignment beat", $realtime, side_name(side));
+            end else if (tx_data[side][0] == ALIGN_WORD) begin
+                if (trace)
+                    $display("trace %0.3f ns: %s sends an alignment beat", $realtime, side_name(side));
+                sent_align(side);
             end
             if (!core_rst_n[side])
                 data_beats_left[side] = 0;
@@ -520,26 +528,199 @@ module tte_pair_tb;
     bit      clock_stop [2] = '{0, 0};
     string   round_text;
 
-    // Polls STATUS until the end of the round and keeps the time of the first 1 after the last 0.
+    // Bound and end of the running round, moved later when a retry is seen
+    realtime round_bound;
+    realtime round_end;
+    bit      round_active = 0;
+
+    // ------------------------------------------------------------------
+    // link-reset retries
+    // The restart behind a start is not seen at the pins. A start counts as a retry when its engine
+    // has had no reset or CONTROL write and has sent no credit init since its previous start, and
+    // it is timed from that start.
+    localparam int RETRY_CYCLES = 2048;
+
+    // A start leaves a fixed time after its restart, plus the settle cycle (none after a core reset),
+    // up to 12 lane cycles for the T-PDU on the lanes and a pending pick, 8 for the clocks to warm
+    // with CONTROL bit 1, and 3 for a credit T-PDU and a periodic beat. The retry waits only for the
+    // settle cycle and the last of these, because its link reset has already stopped posted writes.
+    // It therefore leaves from 23 lane cycles before to 4 after 2,048 from the previous start.
+    localparam int RETRY_EARLY = 23;
+    localparam int RETRY_LATE = 4;
+
+    // An engine's own start leaves well within this many lane cycles of a reset or CONTROL write.
+    localparam int CAUSE_CYCLES = 100;
+
+    // A start or answer that reaches the receive pins this long before a retry leaves has passed
+    // the receive lanes, deskew and parser (about 20 lane cycles) before the retry's restart.
+    localparam int HEARD_CYCLES = 50;
+
+    // After a reset of its own end, the deskew surely takes the first alignment beat that arrives
+    // SETTLE_CYCLES after the release, with no other beat in the QUIET_CYCLES before it.
+    localparam int SETTLE_CYCLES = 40;
+    localparam int QUIET_CYCLES = 10;
+
+    int      retries = 0;
+    int      round_retries = 0;
+    string   retry_rounds = "";
+    real     retry_up_most = 0;
+    realtime retry_last = -1.0;
+
+    // restart causes that the testbench makes
+    int      event_count [2] = '{0, 0};
+    realtime event_last [2] = '{0.0, 0.0};
+    bit      control_writing [2] = '{0, 0};
+
+    function automatic void note_event(int side);
+        event_count[side]++;
+        event_last[side] = $realtime;
+    endfunction
+
+    function automatic bit reset_held(int side);
+        return !core_rst_n[side] || !lane_rst_n[side][0] || !lane_rst_n[side][1] || !lane_rst_n[side][2] ||
+               !lane_rst_n[side][3];
+    endfunction
+
+    // receive side of each engine
+    realtime settle_from [2] = '{0.0, 0.0};
+    realtime beat_arrived [2] = '{-1.0e9, -1.0e9};
+    bit      rx_aligned [2] = '{0, 0};
+
+    for (genvar side = 0; side < 2; side++) begin : g_event
+        always @(core_rst_n[side] or lane_rst_n[side][0] or lane_rst_n[side][1] or lane_rst_n[side][2] or
+                 lane_rst_n[side][3]) begin
+            note_event(side);
+            rx_aligned[side] = 0;
+            settle_from[side] = $realtime + SETTLE_CYCLES * CORE_PERIOD;
+        end
+    end
+
+    // what each engine has sent since its last start
+    bit      start_seen [2] = '{0, 0};
+    realtime start_time [2];
+    bit      start_session [2];
+    int      start_events [2];
+    bit      answered [2] = '{0, 0};
+    bit      init_sent [2] = '{0, 0};
+    realtime heard_at [2] = '{-1.0, -1.0};
+
+    function automatic realtime lane_delay_most(int side);
+        realtime most = 0;
+        realtime delay [4];
+        if (side == 0) begin
+            delay[0] = g_side[0].g_lane[0].u_lane.data_delay;
+            delay[1] = g_side[0].g_lane[1].u_lane.data_delay;
+            delay[2] = g_side[0].g_lane[2].u_lane.data_delay;
+            delay[3] = g_side[0].g_lane[3].u_lane.data_delay;
+        end else begin
+            delay[0] = g_side[1].g_lane[0].u_lane.data_delay;
+            delay[1] = g_side[1].g_lane[1].u_lane.data_delay;
+            delay[2] = g_side[1].g_lane[2].u_lane.data_delay;
+            delay[3] = g_side[1].g_lane[3].u_lane.data_delay;
+        end
+        foreach (delay[lane])
+            if (delay[lane] > most)
+                most = delay[lane];
+        return most;
+    endfunction
+
+    function automatic void beat_arrives(int side);
+        if (!reset_held(side) && $realtime >= settle_from[side] &&
+            $realtime - beat_arrived[side] > QUIET_CYCLES * CORE_PERIOD)
+            rx_aligned[side] = 1;
+        beat_arrived[side] = $realtime;
+    endfunction
+
+    function automatic void link_reset_arrives(int side, bit answer, bit session);
+        if (rx_aligned[side] && !reset_held(side) && start_seen[side] && heard_at[side] < 0 &&
+            (!answer || session == start_session[side]))
+            heard_at[side] = $realtime;
+    endfunction
+
+    task automatic sent_align(input int side);
+        realtime delay = lane_delay_most(side);
+        fork
+            begin
+                #(delay);
+                beat_arrives(1 - side);
+            end
+        join_none
+    endtask
+
+    task automatic sent_credit_init(input int side);
+        init_sent[side] = 1;
+    endtask
+
+    task automatic sent_link_reset(input int side, input bit answer, input bit session);
+        realtime delay = lane_delay_most(side);
+        fork
+            begin
+                #(delay);
+                link_reset_arrives(1 - side, answer, session);
+            end
+        join_none
+        if (answer) begin
+            answered[side] = 1;
+        end else begin
+            if (start_seen[side] && !reset_held(side) && !control_writing[side] && !init_sent[side] &&
+                event_count[side] == start_events[side] && $realtime - event_last[side] > CAUSE_CYCLES * CORE_PERIOD)
+                check_retry(side, session);
+            start_seen[side] = 1;
+            start_time[side] = $realtime;
+            start_session[side] = session;
+            start_events[side] = event_count[side];
+            answered[side] = 0;
+            init_sent[side] = 0;
+            heard_at[side] = -1.0;
+        end
+    endtask
+
+    // A retry is allowed only while its engine has heard neither a start nor an answer to its own
+    // start. An answer that the engine itself sent shows that it has received a start.
+    function automatic void check_retry(int side, bit session);
+        real cycles = ($realtime - start_time[side]) / core_period[side];
+        string text = $sformatf("round %0d (%s): engine %s sent a retry start %0.1f lane cycles after its previous start",
+                                round, round_text, side_name(side), cycles);
+        retries++;
+        round_retries++;
+        retry_last = $realtime;
+        retry_rounds = {retry_rounds, $sformatf(" %0d %s (%0.1f)", round, side_name(side), cycles)};
+        if (cycles < RETRY_CYCLES - RETRY_EARLY || cycles > RETRY_CYCLES + RETRY_LATE)
+            fail($sformatf("%s, expected %0d to %0d", text, RETRY_CYCLES - RETRY_EARLY, RETRY_CYCLES + RETRY_LATE));
+        if (session == start_session[side])
+            fail($sformatf("%s, with the same session %0d", text, session));
+        if (answered[side])
+            fail($sformatf("%s, though it has answered a start since", text));
+        else if (heard_at[side] >= 0 && heard_at[side] < $realtime - HEARD_CYCLES * core_period[side])
+            fail($sformatf("%s, though a start or an answer with its session %0d reached its pins at %0.3f ns",
+                           text, start_session[side], heard_at[side]));
+        if (round_active && $realtime + UP_BOUND_CYCLES * CORE_PERIOD > round_bound) begin
+            round_bound = $realtime + UP_BOUND_CYCLES * CORE_PERIOD;
+            round_end = round_bound + STAY_NS;
+        end
+    endfunction
+
+    // Polls STATUS until the end of the round. Keeps the time of the first 1 after the last 0, and
+    // the last time the link was seen down again after being up.
     realtime up_at [2];
-    realtime down_after_bound [2];
+    realtime down_again [2];
     bit      poll_running = 0;
 
-    task automatic poll_status(input int side, input realtime bound_time, input realtime end_time);
+    task automatic poll_status(input int side);
         logic [15:0] data;
         bit          ok;
         bit          up = 0;
         up_at[side] = -1.0;
-        down_after_bound[side] = -1.0;
-        while ($realtime < end_time) begin
+        down_again[side] = -1.0;
+        while ($realtime < round_end) begin
             ring_read(side, REG_STATUS, data, ok);
             if (ok && data[0]) begin
                 if (!up)
                     up_at[side] = $realtime;
                 up = 1;
             end else begin
-                if (up_at[side] >= 0 && $realtime > bound_time && down_after_bound[side] < 0)
-                    down_after_bound[side] = $realtime;
+                if (up_at[side] >= 0)
+                    down_again[side] = $realtime;
                 up = 0;
                 up_at[side] = -1.0;
             end
@@ -560,10 +741,10 @@ module tte_pair_tb;
         end
     endtask
 
-    task automatic send_writes(input realtime end_time);
+    task automatic send_writes();
         #(draw_real(0.0, 300.0));
         queue_writes(1);
-        while ((up_at[0] < 0 || up_at[1] < 0) && $realtime < end_time)
+        while ((up_at[0] < 0 || up_at[1] < 0) && $realtime < round_end - 1000.0)
             #10.0;
         #(draw_real(0.0, 100.0));
         queue_writes(0);
@@ -599,10 +780,14 @@ module tte_pair_tb;
     endtask
 
     task automatic link_reset_write(input int side);
+        control_writing[side] = 1;
+        note_event(side);
         if (side == 0)
             g_side[0].u_ring.write(REG_CONTROL, {14'd0, clock_stop[0], 1'b1});
         else
             g_side[1].u_ring.write(REG_CONTROL, {14'd0, clock_stop[1], 1'b1});
+        control_writing[side] = 0;
+        note_event(side);
     endtask
 
     // the events of one round; last_event is when the last of them took place
@@ -748,9 +933,9 @@ module tte_pair_tb;
     endtask
 
     task automatic run_round(input kind_t kind);
-        realtime     bound_time;
-        realtime     end_time;
+        realtime     read_bound = -1.0;
         real         cycles [2];
+        real         after_retry;
         logic [15:0] count_at_bound [2];
         logic [15:0] count_at_end [2];
         logic [15:0] data;
@@ -779,23 +964,34 @@ module tte_pair_tb;
         end
         #(draw_real(0.0, 200.0));
 
+        round_retries = 0;
         apply_events(kind);
-        bound_time = last_event + UP_BOUND_CYCLES * CORE_PERIOD;
-        end_time = bound_time + STAY_NS;
+        round_bound = last_event + UP_BOUND_CYCLES * CORE_PERIOD;
+        round_end = round_bound + STAY_NS;
+        round_active = 1;
 
         // link up, traffic, and the stay-up window
         up_at[0] = -1.0;
         up_at[1] = -1.0;
         fork
-            poll_status(0, bound_time, end_time);
-            poll_status(1, bound_time, end_time);
-            send_writes(end_time - 1000.0);
-            begin
-                #(bound_time - $realtime);
-                ring_read(0, REG_LINK_RESETS, count_at_bound[0], ok);
-                ring_read(1, REG_LINK_RESETS, count_at_bound[1], ok);
+            poll_status(0);
+            poll_status(1);
+            send_writes();
+
+            // LINK_RESETS at the bound, again whenever a retry moves it
+            while ($realtime < round_end) begin
+                if (read_bound == round_bound) begin
+                    #(round_end - $realtime < 5.0 ? round_end - $realtime : 5.0);
+                end else if ($realtime < round_bound) begin
+                    #(round_bound - $realtime);
+                end else begin
+                    read_bound = round_bound;
+                    ring_read(0, REG_LINK_RESETS, count_at_bound[0], ok);
+                    ring_read(1, REG_LINK_RESETS, count_at_bound[1], ok);
+                end
             end
         join
+        round_active = 0;
 
         for (int side = 0; side < 2; side++) begin
             ring_read(side, REG_LINK_RESETS, count_at_end[side], ok);
@@ -803,13 +999,17 @@ module tte_pair_tb;
             cycles[side] = up_at[side] < 0 ? -1.0 : (up_at[side] - last_event) / CORE_PERIOD;
             if (up_at[side] < 0 || !ok || !data[0])
                 fail($sformatf("round %0d (%s): engine %s not up %0.0f lane cycles after the last event",
-                               round, round_text, side_name(side), (end_time - last_event) / CORE_PERIOD));
-            else if (up_at[side] > bound_time)
+                               round, round_text, side_name(side), (round_end - last_event) / CORE_PERIOD));
+            else if (up_at[side] > round_bound && round_retries == 0)
                 fail($sformatf("round %0d (%s): engine %s up only %0.1f lane cycles after the last event, bound %0d",
                                round, round_text, side_name(side), cycles[side], UP_BOUND_CYCLES));
-            if (down_after_bound[side] >= 0)
+            else if (up_at[side] > round_bound)
+                fail($sformatf("round %0d (%s): engine %s up only %0.1f lane cycles after the last retry start, bound %0d",
+                               round, round_text, side_name(side), (up_at[side] - retry_last) / CORE_PERIOD,
+                               UP_BOUND_CYCLES));
+            if (down_again[side] > round_bound)
                 fail($sformatf("round %0d (%s): engine %s link down again at %0.3f ns", round, round_text,
-                               side_name(side), down_after_bound[side]));
+                               side_name(side), down_again[side]));
             if (count_at_end[side] != count_at_bound[side])
                 fail($sformatf("round %0d (%s): engine %s LINK_RESETS went from %0d to %0d after link up",
                                round, round_text, side_name(side), count_at_bound[side], count_at_end[side]));
@@ -820,10 +1020,13 @@ module tte_pair_tb;
                                round, round_text, writes_pending(side), side_name(side)));
             if (cycles[side] > kind_most_cycles[kind])
                 kind_most_cycles[kind] = cycles[side];
-            if (cycles[side] > up_most_cycles) begin
+            if (round_retries == 0 && cycles[side] > up_most_cycles) begin
                 up_most_cycles = cycles[side];
                 up_most_round = round;
             end
+            after_retry = (up_at[side] - retry_last) / CORE_PERIOD;
+            if (round_retries != 0 && up_at[side] >= 0 && after_retry > retry_up_most)
+                retry_up_most = after_retry;
         end
         for (int side = 0; side < 2; side++)
             for (int cport = 0; cport < 16; cport++) begin
@@ -834,6 +1037,8 @@ module tte_pair_tb;
             end
 
         verdict = failures == failures_before ? "" : "; FAILED";
+        if (round_retries != 0)
+            verdict = {$sformatf("; %0d retry starts", round_retries), verdict};
         $display("round %0d: %s; clock stop A %0d B %0d; lane skew A->B %0.2f B->A %0.2f cycles; up A %0.1f B %0.1f lane cycles; link resets A %0d B %0d%s",
                  round, round_text, clock_stop[0], clock_stop[1], lane_skew_cycles[0], lane_skew_cycles[1],
                  cycles[0], cycles[1], count_at_end[0], count_at_end[1], verdict);
@@ -860,6 +1065,11 @@ module tte_pair_tb;
         $display("summary: %0d rounds with CONTROL bit 1 set", stop_rounds);
         $display("summary: longest time to link up %0.1f lane cycles (%0.1f ns) in round %0d, bound %0d",
                  up_most_cycles, up_most_cycles * CORE_PERIOD, up_most_round, UP_BOUND_CYCLES);
+        if (retries == 0)
+            $display("summary: 0 retry starts");
+        else
+            $display("summary: %0d retry starts, by round, engine and lane cycles after the previous start:%s; longest time to link up after a retry start %0.1f lane cycles, bound %0d",
+                     retries, retry_rounds, retry_up_most, UP_BOUND_CYCLES);
         $display("summary: lane skew up to %0.3f lane cycles (%0d delay sets at 0, %0d at the full 3), data %0.3f to %0.3f ns after the clock",
                  skew_most, skew_rounds_zero, skew_rounds_full, window_least, window_most);
         $display("summary: writes A to B %0d sent, %0d received, %0d lost in a link reset; B to A %0d sent, %0d received, %0d lost in a link reset",
