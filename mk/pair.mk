@@ -2,8 +2,9 @@
 
 PAIR_WORK ?= build/pair
 # Seed 13 meets, in round 30, lane resets at both engines a few lane cycles apart just before a
-# periodic alignment beat, after which neither engine receives the other's start.
-PAIR_SEEDS ?= 1 2 3 4 5 13
+# periodic alignment beat. Each deskew drops the other's start, and the link comes up only after
+# both engines send a retry start 2,048 core_clk cycles later.
+PAIR_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
 PAIR_ROUNDS ?= 30
 PAIR_JOBS ?= 3
 # wall-clock limit of one run, in seconds
@@ -43,7 +44,7 @@ pair:
 		elif ! grep -q "^summary: .* errors" $$log; then echo "seed $$seed: no summary (status $$status)"; tail -n 5 $$log; failed="$$failed $$seed"; \
 		elif [ "$$(grep -v '^- ' $$log | tail -n 1)" != "PAIR PASS" ]; then echo "seed $$seed: PAIR FAIL"; grep -m 5 "PAIR ERROR" $$log; failed="$$failed $$seed"; \
 		else echo "seed $$seed: PAIR PASS"; fi; \
-		grep "^summary: longest time" $$log; done; \
+		grep "^summary: longest time" $$log; grep "^summary: .* retry starts" $$log; done; \
 		first=$$(grep "^summary: control output hash" $(PAIR_WORK)/seed_$(firstword $(PAIR_SEEDS)).log); \
 		again=$$(grep "^summary: control output hash" $(PAIR_WORK)/seed_repeat.log); \
 		if [ -z "$$first" ] || [ "$$first" != "$$again" ]; then \
@@ -52,8 +53,9 @@ pair:
 		if [ -n "$$failed" ]; then echo "PAIR FAIL:$$failed"; exit 1; fi; echo "pair: every seed passed"
 
 # The same runs on a faulty link control must end in PAIR FAIL. PAIR_FAULT picks the variant
-# (tests/cases/pair_faults.py). Only no_align is caught apart from seed 13's round 30.
-PAIR_FAULT ?= no_align
+# (tests/cases/pair_faults.py). The link control without the retry fails only at seed 13, where
+# round 30 misses the bound.
+PAIR_FAULT ?= no_retry
 PAIR_FAULT_SEEDS ?= $(PAIR_SEEDS)
 PAIR_FAULT_ARGS ?=
 PAIR_CASE := $(PAIR_WORK)/case-$(PAIR_FAULT)
