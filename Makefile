@@ -232,12 +232,15 @@ signoff: handoff
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-# RTL checks, the lane edge test and the lane pointer check with its faulty case
+# RTL checks, the lane edge test, the lane pointer check and the two-engine test, each with its
+# faulty case
 .PHONY: ci-bench
 ci-bench: ci-signoff
 	$(MAKE) --no-print-directory test-lane-edge
 	$(MAKE) --no-print-directory lane-pointer
 	$(MAKE) --no-print-directory test-lane-pointer
+	$(MAKE) --no-print-directory pair
+	$(MAKE) --no-print-directory test-pair
 
 # The RTL checks and the flow to the legalized placement share no files, so CI runs them side by
 # side.
