@@ -34,7 +34,8 @@ const
   MARKED_LINK_RESET: true;
 
   -- false: a link reset ignores resets and link-reset T-PDUs that arrive
-  -- while it runs, and a credit init is taken without an answer before it
+  -- while it runs and has no retry, and a credit init is taken without an
+  -- answer before it
   ANSWERED_LINK_RESET: true;
 
   -- false: an answer to any start makes the next credit init fresh
@@ -46,6 +47,10 @@ const
 
   -- false: every core reset clears the session bit
   KEPT_SESSION: true;
+
+  -- false: a link reset that has lost the far end's start or answer
+  -- waits for ever
+  RETRY: true;
 
 type
   engine_t: 0..1;
@@ -946,27 +951,37 @@ ruleset e: engine_t do
     Trigger(e);
   end;
 
-  -- Every link-reset T-PDU follows an alignment beat, so a loss window
-  -- ends at the latest when one arrives. In a core reset it is lost too.
+  -- The deskew drops every word until it has settled after a flush, and
+  -- a link-reset T-PDU with its alignment beat is lost like any other.
   rule "lose"
     eng[e].lossy & link[Far(e)].count > 0
   ==>
   var m: pdu_t;
   begin
     m := link[Far(e)].pdu[0];
-    if m.kind = PDU_LR & !eng[e].core_reset then
-      eng[e].lossy := false;
-    else
-      Pop(Far(e));
-      if m.kind = PDU_P then Forget(Far(e), m.pid); end;
-    end;
+    Pop(Far(e));
+    if m.kind = PDU_P then Forget(Far(e), m.pid); end;
   end;
 
+  -- also the beat ahead of a link-reset T-PDU that is kept
   rule "periodic alignment"
     eng[e].lossy & !eng[e].core_reset
   ==>
   begin
     eng[e].lossy := false;
+  end;
+
+  -- The retry timer outlasts the link latency and the wait of a link-reset
+  -- T-PDU for its slot, so it expires only when neither end has one waiting
+  -- and both directions are empty. It has no budget, because the link can
+  -- need it after the last reset.
+  rule "retry"
+    RETRY & ANSWERED_LINK_RESET & eng[e].in_reset & !eng[e].answered &
+    !eng[e].core_reset & !eng[e].lr_pending & !eng[Far(e)].lr_pending &
+    link[e].count = 0 & link[Far(e)].count = 0
+  ==>
+  begin
+    StartLinkReset(e, true, false);
   end;
 
   -- an alignment beat goes ahead of it
