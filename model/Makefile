@@ -54,13 +54,15 @@ $(BUILD)/%.run: $(BUILD)/%
 # Counterexamples as configuration:flag:error, each expected to fail with
 # that error (underscores stand for spaces). The link reset configuration
 # starts at power-up, whose link reset already meets the one reset that
-# follows it.
+# follows it. Deadlock detection is on only where a deadlock is expected,
+# because the variant without RETRY deadlocks before its liveness pass.
 VARIANTS := \
 	tte_messages.link_reset:MARKED_LINK_RESET:write_received_without_credit \
 	tte_messages.link_reset:ANSWERED_LINK_RESET:deadlock \
 	tte_messages.link_reset:SESSION_LINK_RESET:write_received_without_credit \
 	tte_messages.link_reset:FRESH_CREDIT_INIT:write_received_without_credit \
 	tte_messages.link_reset:KEPT_SESSION:write_received_without_credit \
+	tte_messages.link_reset:RETRY:link_comes_back_up \
 	tte_order_pipeline:COVER_AT_ALLOCATION:completion_passed_a_posted_write \
 	tte_order_pipeline:CLEAR_ON_PICK:pick_with_no \
 	tte_order_pipeline:GRANT_IN_FLIGHT:sent_without_credit \
@@ -72,11 +74,12 @@ counterexamples: $(sort $(foreach v,$(VARIANTS),$(BUILD)/$(firstword $(subst :, 
 	  out=$(BUILD)/$$config.no_$$flag; \
 	  sed -e "s/^  $$flag: true;/  $$flag: false;/" $(BUILD)/$$config.m > $$out.m && \
 	  grep -q "^  $$flag: false;" $$out.m || { echo "$$config: no flag $$flag"; exit 1; }; \
-	  rumur --threads $(THREADS) --output $$out.c $$out.m && \
+	  detection=off; [ "$$expected" = deadlock ] && detection=stuttering; \
+	  rumur --threads $(THREADS) --deadlock-detection $$detection --output $$out.c $$out.m && \
 	  $(CC) $(CFLAGS) -o $$out $$out.c -lpthread || exit 1; \
 	  if $$out > $$out.out 2>&1; then echo "$$config without $$flag: no error, expected one"; exit 1; fi; \
 	  grep -q "$$expected" $$out.out || { echo "$$config without $$flag: expected \"$$expected\""; tail -n 20 $$out.out; exit 1; }; \
-	  echo "$$config without $$flag:"; grep -E "failed|^Rule|liveness|deadlock|states, " $$out.out; \
+	  echo "$$config without $$flag:"; grep -E "failed|violated|^Rule|deadlock|states, " $$out.out; \
 	done
 
 $(BUILD):
