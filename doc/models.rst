@@ -50,7 +50,7 @@ Two engines, A (engine 0) and B (engine 1), are joined by a link that carries T-
      - one core reset of A
      - any number
 
-The message model is checked in two configurations, because the whole model (10,733,427 states, 470 s on three threads) runs past five minutes. Nearly all of its states come from host reads that meet resets. Both configurations start at power-up, with both engines in core reset, no credit on either side and both session bits at 0, so the first link reset has crossed starts.
+The message model is checked in two configurations, because the whole model runs past five minutes. Nearly all of its states come from host reads that meet resets. Both configurations start at power-up, with both engines in core reset, no credit on either side and both session bits at 0, so the first link reset has crossed starts.
 
 * The link reset configuration has no host reads, so tags and completions stay idle. Both hosts write, and one core reset, lane reset or register write of either engine comes on top of power-up, at any time. It checks credit, beat ownership, write order, the restart bound, deadlock and the liveness of the link. Every counterexample of the link reset runs in this configuration.
 * The order configuration has A's reads, B's completions and both hosts' writes. Its one reset after power-up is a core reset of A, which brings A's tags back with generation 0 while older requests and completions may still be on the link. It checks every invariant, order, completion data, credit, the restart bound and deadlock, but not liveness.
@@ -65,7 +65,9 @@ On receive, writes and read headers go to the receive queue, and a completion is
 
 Either engine can have a core reset and a lane reset at any time, also during a link reset, and can start a link reset by register while its link is up. Together these are bounded to RESETS (1) per run after power-up, so that the state space is finite, and in the order configuration the only one is a core reset of A. A core reset clears every structure of the engine: its staging beats, tracking entries, tags (which come back with generation 0 and are reused only when nothing of that generation is in flight, the model's form of the quarantine), credit counts, receive queue and link reset state, apart from the session bit. The host's writes that are already on the link stay live. The T-PDU that the engine was sending when the reset came may be cut, and the far end never receives it. A lane reset restarts the engine's link reset.
 
-Both resets open a loss window at the receiving engine, in which every arriving T-PDU is dropped. A lane reset's window ends at the next alignment beat, which in the model is either a periodic beat at any time or the beat ahead of a link-reset T-PDU. In a core reset the window stays open until the reset ends, and a link-reset T-PDU that arrives is lost too. A link-reset T-PDU or a credit init can therefore be lost in any reset, and at any point of a link reset. The engine sends its link-reset T-PDU from a pending flag once the link has room, so a restart can replace one that has not gone out yet. Each link-reset T-PDU carries start or answer and a session bit, as in the Interface.
+Both resets open a loss window at the receiving engine, in which every arriving T-PDU is dropped. After a flush the deskew unit drops every entry until it has settled, so link-reset T-PDUs are lost in the window like any other. The window ends when the deskew unit keeps an alignment beat, which may be a periodic beat or the beat ahead of a link-reset T-PDU. The model does this in one step at any time outside a core reset (rule ``periodic alignment``), and a link-reset T-PDU that arrives after it is received. In a core reset the window stays open until the reset ends. A link-reset T-PDU or a credit init can therefore be lost in any reset, and at any point of a link reset. The engine sends its link-reset T-PDU from a pending flag once the link has room, so a restart can replace one that has not gone out yet. Each link-reset T-PDU carries start or answer and a session bit, as in the Interface.
+
+A link reset that has received neither a start nor an answer with its own session since its last restart (``answered`` is false) can retry. The retry sends a new start with the other session, as the restart of a lane reset does, but opens no loss window. The design's retry timer runs far longer than the link latency and than any wait of a link-reset T-PDU for the lanes, so in the model the retry fires only when both directions of the link are empty and neither engine has a link-reset T-PDU waiting to be sent. The retry draws on neither RESETS nor RESTARTS, because the link can need it after the last reset. A retry can follow a retry without end, but each one only sets the link reset state of its engine, so the state space stays finite.
 
 Checks
 ~~~~~~
@@ -183,12 +185,13 @@ Without this (``MARKED_LINK_RESET`` false), the far end's writes that were alrea
 Link reset after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The link reset must survive the loss of either T-PDU in a reset of either end. Three rules make it do so, and the model fails without each of them.
+The link reset must survive the loss of either T-PDU in a reset of either end. The rules below make it do so, and the model fails without each of them.
 
 * A start is always answered, also during a link reset, and a lane reset restarts a running link reset. Without this (``ANSWERED_LINK_RESET`` false, the earlier rule), the model deadlocks in the power-up link reset. B leaves its core reset first, and its link-reset T-PDU is lost because A is still in its core reset. A then sends its own, which B takes as the sign that A has stopped, so B sends its credit init and A takes it. A never received a link-reset T-PDU from B, so it never sends a credit init, and both ends stay in link reset.
 * A credit init is taken only after an answer with the engine's own session, or a start, received since the last restart. With only a start or answer bit and no session bit (``SESSION_LINK_RESET`` false), the model finds this run. B has two lane resets in a row and sends two starts. A answers each, and B takes the credit init that answers its first start after it has sent its second one. B leaves the link reset and sends a write W1. B then starts a link reset by register, takes the answer and credit init of its second start as fresh, sets its sent count to 0 and sends W2 while W1 still holds the only posted credit of its CPort at A ("write received without credit").
 * A credit init received while up is not taken and starts a link reset, because the far end may have reset its totals while we send under the earlier credit.
 * A credit init is sent only after a start, or an answer with the engine's own session, received since the last restart, the same condition as for taking one. With any received link-reset T-PDU as the condition (``FRESH_CREDIT_INIT`` false), the model finds this run from power-up with one reset. The two starts cross, and B sends its answer and credit init CI1 at once. A takes CI1, answers, goes up and sends write W1. B has a lane reset after CI1 has left and restarts with a new session. It then receives A's answer to its old start and sends CI2 while W1 is still on the way. A restarts on B's new start, takes CI2, sets its sent count to 0 and sends a second write against the same credit ("write received without credit").
+* A link reset that has received neither a start nor an answer with its own session 2,048 cycles after it started or last restarted sends a new start. Without this (``RETRY`` false), the model deadlocks from power-up with one lane reset. A sends its start when its core reset ends and then has a lane reset, which restarts it with a new start. B leaves its core reset, and both of A's starts arrive while B's deskew unit is still settling, so B loses them. A has received B's start, so it sends its credit init, which B discards. A then waits for B's credit init and B for a start or answer from A, and neither end sends again. With deadlock detection off, the same variant fails the liveness property ``link comes back up``.
 * A core reset alone keeps the session bit. When every core reset clears it (``KEPT_SESSION`` false), the model finds a run from power-up with one reset in which one engine, after a core reset, sends a start with the same session as its last start before the reset. It takes the far end's answer to that older start as fresh, with the credit init behind it, and a write that the far end sent under the older credit is counted against the new one ("write received without credit").
 
 Oldest unsent register
@@ -228,12 +231,14 @@ Writes lost in a loss window are counted in LOST_PDU but not replayed. A complet
 
 The section "Link reset" of the Interface document now follows the link reset decision above.
 
+That section also says that a far end which answers later than the retry only delays the link. The model finds a case where this does not hold, when the late T-PDU is the far end's start, which also serves as the answer. If the retry may fire while the far end still holds a start back, the order configuration finds a write received without credit. Both ends leave their core resets, and B sends start S1. A receives S1 while its own start is still waiting, and B retries with start S0 before that start leaves. A's start then reaches B, which takes it as fresh, and B takes the credit init that A sent on S1 and goes up. A has a core reset, receives S0, which B sent before it went up, and grants fresh credit while B's write under the earlier credit init is still on its way. B restarts on A's next start, takes the new credit init and sends a second write against the one posted credit of its CPort. An engine of this kind sends a waiting link-reset T-PDU within a few lane cycles of its restart, so two such engines are not affected. A far end of another kind needs a bound on how long it may hold its start back.
+
 Run figures
 -----------
 
 ``make model`` (``make -C model``) translates both models with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and runs them on four threads unless ``THREADS`` is set. It is not part of CI. ``make -C model counterexamples`` rebuilds each model with one of the decisions above turned off and expects every one of them to fail.
 
-The figures are from ``make -C model THREADS=3``, with rumur v2025.02.02, pinned to three cores. The whole run takes 3 min 23 s, compilation included, and compiling the three verifiers takes about 90 s of that.
+The figures are from ``make -C model THREADS=3``, with rumur v2025.02.02 on three threads. The whole run takes 7 min 8 s, compilation included, and compiling the three verifiers takes about 55 s of that.
 
 .. list-table::
    :header-rows: 1
@@ -245,31 +250,32 @@ The figures are from ``make -C model THREADS=3``, with rumur v2025.02.02, pinned
      - Time
    * - tte_messages, link reset configuration
      - no error
-     - 482,261
-     - 1,714,866
-     - 18 s
+     - 2,896,904
+     - 10,632,202
+     - 110 s
    * - tte_messages, order configuration
      - no error
-     - 3,017,421
-     - 11,251,473
-     - 58 s
+     - 11,975,560
+     - 45,219,811
+     - 220 s
    * - tte_order_pipeline
      - no error
      - 1,857,934
      - 9,130,217
-     - 45 s
+     - 44 s
 
-About half of the link reset configuration's time is rumur's liveness pass. The order configuration leaves liveness out, because that pass proved only about 600 states a second on it, with about 2.4 million states still to prove after its search. With a core reset of B as well as of A, the order configuration passes at 5,782,281 states and 21,805,424 rules in 109 s, which would take the whole run past four minutes, so it is left out. Earlier, the message model ran with credit totals wrapping at 4, four T-PDUs in flight and writes on both CPorts from both engines, and was stopped at five minutes after more than 25 million states without an error.
+About half of the link reset configuration's time is rumur's liveness pass. The order configuration leaves liveness out, because that pass proved only about 600 states a second on it, with about 2.4 million states still to prove after its search. A core reset of B as well as of A is left out of the order configuration, because it about doubles its states and would take it past five minutes. Earlier, the message model ran with credit totals wrapping at 4, four T-PDUs in flight and writes on both CPorts from both engines, and was stopped at five minutes after more than 25 million states without an error.
 
 The pipeline model with reads and completions on both CPorts was stopped at five minutes after 18.6 million states without an error. With the grant register added, the model with two completion entries on CPort 0 finished without an error at 14,808,079 states and 74,814,962 rules in 689 s on two threads. That is over the limit, so the completion queue was cut to one entry.
 
-Each variant of the decisions above fails from power-up with one reset. In ``make -C model counterexamples THREADS=3`` (3 min 27 s in all, mostly compilation), a write arrives without credit without ``MARKED_LINK_RESET`` (227,495 states, 3 s), without ``SESSION_LINK_RESET`` (59,003 states), without ``FRESH_CREDIT_INIT`` (59,740 states) and without ``KEPT_SESSION`` (80,431 states). Without ``ANSWERED_LINK_RESET`` the model deadlocks (741 states). The link reset variants run in the link reset configuration. The pipeline variants fail within a second: ``COVER_AT_ALLOCATION`` with a completion that passed a posted write (6,216 states), ``CLEAR_ON_PICK`` with a posted pick that finds no posted write (214), and ``GRANT_IN_FLIGHT`` and ``PICK_IN_FLIGHT`` with a pick sent without credit (3,221 and 6,845). Make checks that each variant fails with its own error. With three threads the state counts at which an error is found change from run to run.
+Each variant of the decisions above fails from power-up with one reset. In ``make -C model counterexamples THREADS=3`` (3 min 5 s in all, mostly compilation), a write arrives without credit without ``MARKED_LINK_RESET`` (602,215 states, 10 s), without ``SESSION_LINK_RESET`` (178,752 states), without ``FRESH_CREDIT_INIT`` (173,694 states) and without ``KEPT_SESSION`` (69,908 states). Without ``ANSWERED_LINK_RESET`` the model deadlocks (2,733 states). Without ``RETRY`` the liveness property fails after 551,951 states and its liveness pass (24 s). That variant deadlocks too (3,370 states), so deadlock detection is on only for the variant that is expected to deadlock. The link reset variants run in the link reset configuration. The pipeline variants fail within a second: ``COVER_AT_ALLOCATION`` with a completion that passed a posted write (2,928 states), ``CLEAR_ON_PICK`` with a posted pick that finds no posted write (214), and ``GRANT_IN_FLIGHT`` and ``PICK_IN_FLIGHT`` with a pick sent without credit (709 and 7,699). Make checks that each variant fails with its own error. With three threads the state counts at which an error is found change from run to run.
 
 What the models leave out
 -------------------------
 
 * Liveness apart from the link coming back up. Deadlock detection finds only states from which nothing can move. A CPort that is stuck while link resets and timeouts can still fire is not caught.
 * More than one core reset, lane reset or register write after power-up in one run (RESETS 1).
+* A far end that holds a link-reset T-PDU back for as long as the retry time. The retry fires only when neither engine has one waiting (see "Findings for the specification").
 * Host reads and completions together with a lane reset, a register write or a core reset of B. The link reset configuration has no reads, and the only reset of the order configuration is a core reset of A. A read whose request or completion is lost in such a reset times out in the design, as after A's own core reset.
 * Liveness with host reads. The order configuration has deadlock detection only.
 * A core reset that overlaps a reset of all four lanes after power-up, which clears the session bit. Only the power-up start has one. A core reset that overlaps a reset of fewer lanes keeps the bit, as a core reset alone does, and the model leaves the lane reset out of it, because the core reset already drops what arrives and ends in a start.
