@@ -115,7 +115,7 @@ PCIe streams
 Handshake
 ~~~~~~~~~
 
-Both streams use valid and ready. A beat transfers on a rising edge of ``core_clk`` at which valid and ready are both 1. Once the sender asserts valid it holds the beat unchanged until it transfers. The first beat of a TLP has ``sop`` set and carries the header on ``hdr``, and the last beat has ``eop`` set. A TLP without payload is one beat with both set. The transaction layer may leave gaps between the beats of a TLP.
+Both streams use valid and ready. A beat transfers on a rising edge of ``core_clk`` at which valid and ready are both 1. Once the sender asserts valid it holds the beat unchanged until it transfers. The first beat of a TLP has ``sop`` set and carries the header on ``hdr``, and the last beat has ``eop`` set. A TLP without payload is one beat with both set. The transaction layer may leave gaps between the beats of a TLP, each shorter than 1,000 cycles, because a link reset's start waits for the T-PDU on the lanes (see "Link reset").
 
 ``hdr`` holds the TLP header as four doublewords: DW0 in bits 31:0, DW1 in 63:32, DW2 in 95:64 and DW3 in 127:96. Inside each doubleword the bits are numbered as in the PCIe specification, so the Fmt field of DW0 is ``hdr[31:29]`` and the Length field is ``hdr[9:0]``. A 3DW header leaves bits 127:96 unused.
 
@@ -400,7 +400,7 @@ A reset of either end, at any time, is recovered in this way, provided that a fa
 
 * A core reset clears the link reset with the rest of the core but keeps the session bit. The receive lanes discard what arrives during the reset, and the deskew unit then drops every entry until it has settled and realigned on an alignment beat (see "Alignment beats"). When the reset ends the engine sends a start with the other session, and the far end answers it and sends a new credit init. An answer that the far end sent to the start before the reset does not match it.
 * A lane reset loses the words that arrive until the lanes have realigned, which can hold the far end's link-reset T-PDU or credit init. The engine restarts its link reset with a start, even while one runs, and the far end answers and sends a new credit init.
-* When both ends have a lane reset at nearly the same time, each end's deskew can drop the other's start while it settles. Each end then restarts with a new start 2,048 ``core_clk`` cycles after its last restart, the two starts cross, and each answers the other's. A far end that answers later than that only delays the link, which comes up once an answer arrives in time.
+* When both ends have a lane reset at nearly the same time, each end's deskew can drop the other's start while it settles. Each end then restarts with a new start 2,048 ``core_clk`` cycles after its last restart, the two starts cross, and each answers the other's. The retry needs every end to send its link-reset T-PDU within 1,000 lane cycles of its start or restart, which this engine does while the gaps inside a TLP on ``tlp_in`` stay under 1,000 cycles.
 * A reset of the far end, which loses what the engine sent, ends with a start from the far end. The engine restarts and sends an answer and a new credit init.
 * If the far end takes an older credit init of the engine and leaves its link reset while the engine restarts, the engine's new credit init reaches the far end while it is up. The far end does not take it and starts a new link reset, so both ends agree on the credit again. Until then the far end sends under the totals that the engine carried before that credit init, which still match the engine's receive request queue.
 

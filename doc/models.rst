@@ -231,7 +231,7 @@ Writes lost in a loss window are counted in LOST_PDU but not replayed. A complet
 
 The section "Link reset" of the Interface document now follows the link reset decision above.
 
-That section also says that a far end which answers later than the retry only delays the link. The model finds a case where this does not hold, when the late T-PDU is the far end's start, which also serves as the answer. If the retry may fire while the far end still holds a start back, the order configuration finds a write received without credit. Both ends leave their core resets, and B sends start S1. A receives S1 while its own start is still waiting, and B retries with start S0 before that start leaves. A's start then reaches B, which takes it as fresh, and B takes the credit init that A sent on S1 and goes up. A has a core reset, receives S0, which B sent before it went up, and grants fresh credit while B's write under the earlier credit init is still on its way. B restarts on A's next start, takes the new credit init and sends a second write against the one posted credit of its CPort. An engine of this kind sends a waiting link-reset T-PDU within a few lane cycles of its restart, so two such engines are not affected. A far end of another kind needs a bound on how long it may hold its start back.
+The retry is safe only if no end holds a link-reset T-PDU back for long. If the retry may fire while the far end still holds a start back, the order configuration finds a write received without credit. Both ends leave their core resets, and B sends start S1. A receives S1 while its own start is still waiting, and B retries with start S0 before that start leaves. A's start then reaches B, which takes it as fresh, and B takes the credit init that A sent on S1 and goes up. A has a core reset, receives S0, which B sent before it went up, and grants fresh credit while B's write under the earlier credit init is still on its way. B restarts on A's next start, takes the new credit init and sends a second write against the one posted credit of its CPort. The Interface therefore bounds how long an end may hold its link-reset T-PDU back, to 1,000 lane cycles, which this engine keeps while its transaction layer keeps each gap inside a TLP under 1,000 cycles. The model does not show that this bound is enough. A retry that fires just after the far end's own restart, while the far end's start is still waiting, can still meet this case, and the model leaves it out.
 
 Run figures
 -----------
@@ -274,7 +274,7 @@ What the models leave out
 -------------------------
 
 * Liveness apart from the link coming back up. Deadlock detection finds only states from which nothing can move. A CPort that is stuck while link resets and timeouts can still fire is not caught.
-* More than one core reset, lane reset or register write after power-up in one run (RESETS 1).
+* More than one core reset, lane reset or register write after power-up in one run (RESETS 1). With RESETS at 2, the link reset configuration of the model before the retry found a write received without credit after two lane resets of B back to back. B's session bit flips twice before its start goes out, so the answer to its start before them matches its session again. Whether the lane resets' minimum lengths and the time that a start takes to leave allow this in the design has not been checked.
 * A far end that holds a link-reset T-PDU back for as long as the retry time. The retry fires only when neither engine has one waiting (see "Findings for the specification").
 * Host reads and completions together with a lane reset, a register write or a core reset of B. The link reset configuration has no reads, and the only reset of the order configuration is a core reset of A. A read whose request or completion is lost in such a reset times out in the design, as after A's own core reset.
 * Liveness with host reads. The order configuration has deadlock detection only.
