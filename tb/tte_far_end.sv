@@ -66,11 +66,13 @@ module tte_far_end
     longint  rx_completion_cycles [$];
     realtime rx_completion_times [$];
 
-    // far-end starts and credit inits at the receive lane pins
+    // far-end link-reset T-PDUs and credit inits at the receive lane pins
     typedef struct {
         bit      init;
+        bit      answer;
         bit      session;
         realtime arrival;
+        longint  arrival_cycle;
         int      lanes;
     } far_header_t;
 
@@ -163,7 +165,7 @@ module tte_far_end
         end
 
         foreach (far_headers[i])
-            if (!far_headers[i].init && far_headers[i].lanes == 4 && far_headers[i].arrival < align_launch
+            if (!far_headers[i].init && !far_headers[i].answer && far_headers[i].lanes == 4 && far_headers[i].arrival < align_launch
                 && far_headers[i].session == session && (found < 0 || far_headers[i].arrival > far_headers[found].arrival))
                 found = i;
         if (found < 0) begin
@@ -197,6 +199,10 @@ module tte_far_end
         if (crossed_answers != 0)
             text = {text, $sformatf(", least %0.3f lane cycles", crossed_least)};
         $display("%s", text);
+        if (retries_seen == 0)
+            $display("link-reset retries: none");
+        else
+            $display("link-reset retries: %0d, %0d to %0d cycles after the start before them", retries_seen, retry_gap_least, retry_gap_most);
         answer_summary_shown = 1;
     endfunction
 
@@ -222,6 +228,84 @@ module tte_far_end
         run_edges++;
         last_rise = $realtime;
     end
+
+    // Link-reset retry. During a link reset only a core reset, a lane reset or the retry makes the
+    // engine send a start, and only a restart by its own start arms the retry, so a restart by a
+    // far-end start (sent as an answer) never leads to one. A start that follows another
+    // link-reset T-PDU of the engine, with no core reset between, no lane reset in the last
+    // reset_margin cycles and the link not up in between, is therefore a retry. It must follow a
+    // start, and no far-end start, nor an answer with that start's session, may have reached all
+    // four receive lanes between the two, up to heard_margin cycles before the retry. The link may
+    // have been up once the engine has sent a credit init and one from the far end has arrived.
+    //
+    // The restarts are not seen here. Each start leaves a fixed time after its restart plus the
+    // time it waits for what is in flight, so the retry follows the first start by 2,048 cycles,
+    // later by what the retry waits for inside a link reset (one completion and one periodic beat,
+    // 6 cycles) and earlier by what the first start waited for (from up, also a posted pick and
+    // 8 cycles of clock warm-up with CONTROL bit 1), hence retry_late and retry_early.
+    localparam int retry_cycles = 2048;
+
+    int     retry_early = 24;
+    int     retry_late = 8;
+    int     reset_margin = 64;
+    int     heard_margin = 32;
+    bit     engine_previous_valid = 0;
+    bit     engine_previous_answer = 0;
+    bit     engine_previous_session = 0;
+    longint engine_previous_launch = 0;
+    longint engine_init_launch = -1;
+    longint reset_change_cycle = -1;
+    int     retries_seen = 0;
+    longint retry_gap_least = 0;
+    longint retry_gap_most = 0;
+
+    always @(core_rst_n or lane_rst_n) begin
+        reset_change_cycle = cycle;
+        if (!core_rst_n)
+            engine_previous_valid = 0;
+    end
+
+    function automatic void check_retry(bit session);
+        longint gap = cycle - engine_previous_launch;
+        bit     far_init = 0;
+        if (!engine_previous_valid || !core_rst_n || lane_rst_n != 4'b1111 || reset_change_cycle >= cycle - reset_margin)
+            return;
+        foreach (far_headers[i])
+            if (far_headers[i].init && far_headers[i].lanes == 4 && far_headers[i].arrival_cycle > engine_previous_launch)
+                far_init = 1;
+        if (far_init && engine_init_launch > engine_previous_launch)
+            return;
+
+        if (engine_previous_answer) begin
+            fail($sformatf("engine sent a link-reset start, session %0d, %0d cycles after its answer, with no core or lane reset just before it and the link not up between",
+                           session, gap));
+            return;
+        end
+        foreach (far_headers[i])
+            if (!far_headers[i].init && far_headers[i].lanes == 4 && (!far_headers[i].answer || far_headers[i].session == engine_previous_session)
+                && far_headers[i].arrival_cycle > engine_previous_launch && far_headers[i].arrival_cycle < cycle - heard_margin)
+                fail($sformatf("engine sent a link-reset start, session %0d, as a retry %0d cycles after its start with session %0d, though a far-end %s with session %0d reached the receive lanes %0d cycles after that start",
+                               session, gap, engine_previous_session, far_headers[i].answer ? "answer" : "start",
+                               far_headers[i].session, far_headers[i].arrival_cycle - engine_previous_launch));
+        if (gap < retry_cycles - retry_early || gap > retry_cycles + retry_late)
+            fail($sformatf("engine sent a link-reset start, session %0d, %0d cycles after its start with session %0d, with no core or lane reset just before it and the link not up between, outside the retry window of %0d cycles (-%0d, +%0d)",
+                           session, gap, engine_previous_session, retry_cycles, retry_early, retry_late));
+        if (retries_seen == 0 || gap < retry_gap_least)
+            retry_gap_least = gap;
+        if (retries_seen == 0 || gap > retry_gap_most)
+            retry_gap_most = gap;
+        retries_seen++;
+        note($sformatf("engine retry start, session %0d, %0d cycles after its start with session %0d", session, gap, engine_previous_session));
+    endfunction
+
+    function automatic void engine_link_reset_launched(bit answer, bit session);
+        if (!answer)
+            check_retry(session);
+        engine_previous_valid = 1;
+        engine_previous_answer = answer;
+        engine_previous_session = session;
+        engine_previous_launch = cycle;
+    endfunction
 
     // Same-edge check, the bench's side of the lane window's multicycle paths in the timing
     // constraints (setup on the launching edge, hold on the edge before it): a lane's data and
@@ -364,8 +448,12 @@ module tte_far_end
                     check_answer(pdu.session);
                 if (pdu.typ == PDU_LINK_RESET && !pdu.answer)
                     engine_start_times.push_back(last_rise);
-                if (pdu.typ == PDU_CREDIT_INIT)
+                if (pdu.typ == PDU_LINK_RESET)
+                    engine_link_reset_launched(pdu.answer, pdu.session);
+                if (pdu.typ == PDU_CREDIT_INIT) begin
                     engine_init_times.push_back(last_rise);
+                    engine_init_launch = cycle;
+                end
                 if (pdu.typ == PDU_LINK_RESET && sb.regs.control[1]) begin
                     if (align_run_edges < link_align_edges_min)
                         link_align_edges_min = align_run_edges;
@@ -417,7 +505,7 @@ module tte_far_end
 
     word_t  lane_q [4][$];
 
-    // Each lane word of a far-end start's or credit init's header beat carries the header's
+    // Each lane word of a far-end link-reset T-PDU's or credit init's header beat carries the header's
     // number in far_headers beside lane_q. The header is in once all four lanes have driven it.
     int lane_header [4][$];
     int frame_left = 0;
@@ -435,10 +523,12 @@ module tte_far_end
         end
         frame_left = int'(entry[9:7]);
         header.init = entry[2:0] == 3'(PDU_CREDIT_INIT);
-        if (!header.init && (entry[2:0] != 3'(PDU_LINK_RESET) || entry[22]))
+        if (!header.init && entry[2:0] != 3'(PDU_LINK_RESET))
             return 0;
+        header.answer = !header.init && entry[22];
         header.session = entry[23];
         header.arrival = -1.0;
+        header.arrival_cycle = -1;
         header.lanes = 0;
         far_headers.push_back(header);
         return far_headers.size();
@@ -448,8 +538,10 @@ module tte_far_end
         if (number == 0)
             return;
         far_headers[number - 1].lanes++;
-        if (far_headers[number - 1].lanes == 4)
+        if (far_headers[number - 1].lanes == 4) begin
             far_headers[number - 1].arrival = $realtime;
+            far_headers[number - 1].arrival_cycle = cycle;
+        end
     endfunction
 
     logic [128:0] sending [$];
