@@ -283,10 +283,11 @@ module tte_far_end
         end
         foreach (far_headers[i])
             if (!far_headers[i].init && far_headers[i].lanes == 4 && (!far_headers[i].answer || far_headers[i].session == engine_previous_session)
-                && far_headers[i].arrival_cycle > engine_previous_launch && far_headers[i].arrival_cycle < cycle - heard_margin)
+                && far_headers[i].arrival_cycle > engine_previous_launch && far_headers[i].arrival_cycle < cycle - heard_margin) begin
+                string heard = far_headers[i].answer ? "answer" : "start";
                 fail($sformatf("engine sent a link-reset start, session %0d, as a retry %0d cycles after its start with session %0d, though a far-end %s with session %0d reached the receive lanes %0d cycles after that start",
-                               session, gap, engine_previous_session, far_headers[i].answer ? "answer" : "start",
-                               far_headers[i].session, far_headers[i].arrival_cycle - engine_previous_launch));
+                               session, gap, engine_previous_session, heard, far_headers[i].session, far_headers[i].arrival_cycle - engine_previous_launch));
+            end
         if (gap < retry_cycles - retry_early || gap > retry_cycles + retry_late)
             fail($sformatf("engine sent a link-reset start, session %0d, %0d cycles after its start with session %0d, with no core or lane reset just before it and the link not up between, outside the retry window of %0d cycles (-%0d, +%0d)",
                            session, gap, engine_previous_session, retry_cycles, retry_early, retry_late));

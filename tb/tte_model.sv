@@ -694,6 +694,7 @@ package tte_model;
         int  inits_seen = 0;
         int  far_inits_sent = 0;
         int  far_link_resets_sent = 0;
+        bit  far_drop_start = 0;
 
         // far-end requests and its own tags
         far_request_c far_posted_q [16][$];
@@ -913,13 +914,20 @@ package tte_model;
                 PDU_COMPLETION: far_take_completion(pdu);
                 PDU_CREDIT: ;
                 PDU_LINK_RESET: begin
+                    bit dropped = !pdu.answer && far_drop_start;
                     link_resets_seen++;
-                    engine_link_reset_seen = 1;
                     engine_init_due = 1;
-                    for (int k = 0; k < 2; k++)
-                        for (int c = 0; c < 16; c++)
-                            freed_since[k][c] = 0;
-                    credit_wait_clear();
+                    // A far end whose deskew settles loses the start and stays as it was
+                    if (dropped) begin
+                        far_drop_start = 0;
+                        note($sformatf("far end: start with session %0d dropped", pdu.session));
+                    end else begin
+                        engine_link_reset_seen = 1;
+                        for (int k = 0; k < 2; k++)
+                            for (int c = 0; c < 16; c++)
+                                freed_since[k][c] = 0;
+                        credit_wait_clear();
+                    end
                     // Each start of the engine inverts its session bit. A core reset alone keeps the
                     // bit, and one that overlaps a reset of all four lanes clears it to 0.
                     if (!pdu.answer) begin
@@ -935,8 +943,10 @@ package tte_model;
                         engine_session = pdu.session;
                         engine_session_known = 1;
                         engine_session_cleared = 0;
-                        far_restart(1, pdu.session);
-                        far_may_take = 1;
+                        if (!dropped) begin
+                            far_restart(1, pdu.session);
+                            far_may_take = 1;
+                        end
                     end else if (far_in_link_reset) begin
                         if (pdu.session == far_session)
                             far_may_take = 1;

@@ -2544,6 +2544,7 @@ module tte_tb;
         core_reset_after_crossed_starts();
         core_reset_stopped_far_clocks();
         far_core_reset_stopped_clocks();
+        late_answer_retry();
         traffic_on = 1;
         fork
             background();
@@ -2689,6 +2690,169 @@ module tte_tb;
         wait_idle(3000);
     endtask
 
+    // Link-reset retry. On an idle link nothing is in flight when the engine restarts, apart from
+    // one beat (a periodic alignment beat or a credit T-PDU), so its start leaves a fixed time
+    // after the restart, give or take one lane cycle. A retry start must then follow the lost
+    // start by 2,048 cycles within retry_tolerance.
+    int retry_tolerance = 1;
+
+    task automatic read_link_resets(output int count);
+        logic [15:0] value = '0;
+        u_ring.read(8'h0D, value);
+        count = int'(value);
+    endtask
+
+    // The far end loses our start, as a far end whose deskew is still settling would, while it is
+    // up or in a link reset of its own. Up, it misses a start by CONTROL bit 0. In its own link
+    // reset, its start reaches us during a reset of all four lanes and is lost too, and it misses
+    // our start after that reset. We must send a new start with the other session 2,048 cycles
+    // after the lost one, which the far end answers. LINK_RESETS counts only the first start.
+    task automatic lost_start_retry(bit far_in_reset);
+        int     seen_before = 0;
+        int     retries = u_far.retries_seen;
+        int     counted = 0;
+        int     counted_after = 0;
+        longint lost_launch = 0;
+        bit     lost_session = 0;
+        longint start = 0;
+
+        traffic_on = 0;
+        wait_idle(6000);
+        read_link_resets(counted);
+        seen_before = sb.link_resets_seen;
+        sb.far_drop_start = 1;
+        if (far_in_reset) begin
+            int sent = sb.far_link_resets_sent;
+            lane_reset_losses();
+            rx_rst_n = 4'b0000;
+            u_far.start_link_reset();
+            while (sb.far_link_resets_sent == sent)
+                @(posedge far_clk0);
+            repeat (6)
+                @(posedge far_clk0);
+            rx_rst_n = 4'b1111;
+        end else begin
+            u_ring.write(8'h01, 16'h0001);
+        end
+        link_resets_started++;
+        wait_link_reset_start(300, seen_before);
+        if (sb.far_drop_start || u_far.engine_previous_answer) begin
+            fail("the far end has not dropped a start of ours for the retry round");
+            sb.far_drop_start = 0;
+        end
+        lost_launch = u_far.engine_previous_launch;
+        lost_session = u_far.engine_previous_session;
+
+        // the retry
+        start = cycle;
+        while (sb.link_resets_seen == seen_before + 1 && cycle - start < 2048 + 200)
+            @(negedge core_clk);
+        if (sb.link_resets_seen == seen_before + 1) begin
+            fail($sformatf("no link-reset T-PDU from the engine %0d cycles after its lost start", cycle - lost_launch));
+        end else begin
+            longint gap = u_far.engine_previous_launch - lost_launch;
+            string  state = far_in_reset ? "in its own link reset" : "up";
+            string  sent = u_far.engine_previous_answer ? "an answer" : "a start";
+            $display("retry round, far end %s: lost start with session %0d, new start %0d cycles later", state, lost_session, gap);
+            if (u_far.engine_previous_answer || u_far.engine_previous_session == lost_session)
+                fail($sformatf("engine followed its lost start with session %0d by %s with session %0d, not a start with the other session",
+                               lost_session, sent, u_far.engine_previous_session));
+            if (gap < 2048 - retry_tolerance || gap > 2048 + retry_tolerance)
+                fail($sformatf("engine sent its new start %0d cycles after the lost one, expected 2048 within %0d", gap, retry_tolerance));
+            if (u_far.retries_seen != retries + 1)
+                fail("the far end did not take the engine's new start as a retry");
+        end
+
+        wait_link_up(3000);
+        check_link_status();
+        read_link_resets(counted_after);
+        if (counted_after != counted + 1)
+            fail($sformatf("LINK_RESETS went from %0d to %0d over one link reset with a retry", counted, counted_after));
+    endtask
+
+    // The far end's answer to our start, and all that follows it, is held on its lanes until we
+    // have sent a new start. The late answer carries our old session, so it and the credit init
+    // behind it must not count, and the link comes up on the answer to the new start.
+    task automatic late_answer_retry();
+        int     seen_before = 0;
+        int     counted = 0;
+        int     counted_after = 0;
+        longint first_launch = 0;
+        bit     first_session = 0;
+        longint start = 0;
+
+        traffic_on = 0;
+        wait_idle(6000);
+        read_link_resets(counted);
+        seen_before = sb.link_resets_seen;
+        u_far.hold_lanes = 1;
+        u_far.hold_release = 0;
+        u_ring.write(8'h01, 16'h0001);
+        link_resets_started++;
+        wait_link_reset_start(300, seen_before);
+        first_launch = u_far.engine_previous_launch;
+        first_session = u_far.engine_previous_session;
+
+        start = cycle;
+        while (sb.link_resets_seen == seen_before + 1 && cycle - start < 2048 + 200)
+            @(negedge core_clk);
+        if (sb.link_resets_seen == seen_before + 1) begin
+            fail($sformatf("no new start from the engine %0d cycles after a start whose answer is held", cycle - first_launch));
+        end else begin
+            longint gap = u_far.engine_previous_launch - first_launch;
+            string  sent = u_far.engine_previous_answer ? "an answer" : "a start";
+            $display("retry round, far end answers late: start with session %0d, new start %0d cycles later", first_session, gap);
+            if (u_far.engine_previous_answer || u_far.engine_previous_session == first_session
+                || gap < 2048 - retry_tolerance || gap > 2048 + retry_tolerance)
+                fail($sformatf("engine followed its start with session %0d by %s with session %0d %0d cycles later, expected a start with the other session after 2048 within %0d",
+                               first_session, sent, u_far.engine_previous_session, gap, retry_tolerance));
+        end
+
+        u_far.hold_lanes = 0;
+        wait_link_up(3000);
+        check_link_status();
+        read_link_resets(counted_after);
+        if (counted_after != counted + 1)
+            fail($sformatf("LINK_RESETS went from %0d to %0d over one link reset with a retry", counted, counted_after));
+    endtask
+
+    // The far end answers our start, or starts a link reset itself, and then holds its credit
+    // init for 2,600 cycles. We have heard from it, so we must not send a start again.
+    task automatic held_init_no_retry(bit far_starts);
+        int     seen_before = 0;
+        int     counted = 0;
+        int     counted_after = 0;
+        int     inits = 0;
+        longint start = 0;
+
+        traffic_on = 0;
+        wait_idle(6000);
+        read_link_resets(counted);
+        seen_before = sb.link_resets_seen;
+        inits = sb.inits_seen;
+        sb.far_hold_init = 1;
+        if (far_starts)
+            u_far.start_link_reset();
+        else
+            u_ring.write(8'h01, 16'h0001);
+        link_resets_started++;
+        wait_link_reset_start(300, seen_before);
+        start = cycle;
+        while (cycle - start < 2600)
+            @(negedge core_clk);
+        if (sb.link_resets_seen != seen_before + 1)
+            fail($sformatf("engine sent %0d link-reset T-PDUs in a link reset that had heard from the far end, expected one",
+                           sb.link_resets_seen - seen_before));
+        if (sb.inits_seen == inits)
+            fail("engine sent no credit init while the far end held its own");
+        sb.far_hold_init = 0;
+        wait_link_up(3000);
+        check_link_status();
+        read_link_resets(counted_after);
+        if (counted_after != counted + 1)
+            fail($sformatf("LINK_RESETS went from %0d to %0d over one link reset", counted, counted_after));
+    endtask
+
     task automatic test_reset_lane();
         int seen_before = 0;
         fork
@@ -2776,6 +2940,10 @@ module tte_tb;
         crossed_start_phases();
         beats_while_settling();
         beats_while_settling();
+        lost_start_retry(0);
+        lost_start_retry(1);
+        held_init_no_retry(0);
+        held_init_no_retry(1);
 
         traffic_on = 1;
         fork
