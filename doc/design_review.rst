@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading it against the requirements, working concrete cases through it step by step and recomputing its budgets. The later changes to the link reset, the receive lanes' realignment and forwarded clocks, the tag quarantine, the credit choice and the ring slice's reset response were reviewed in the same way, against the requirements, the plan and the Interface, and their faults are rows N1 to N6. Row N7 was found by a bench probe that measured the link reset's answer times against the testbench's far-end model. Each fault below was shown by a failing case, and the plan and the Interface document now carry the fix. Bench runs are plusargs runs of ``tb/tte_tb.sv``, and the Murphi models run with ``make model``.
+The plan was reviewed by reading it against the requirements, working concrete cases through it step by step and recomputing its budgets. The later changes to the link reset, the receive lanes' realignment and forwarded clocks, the tag quarantine, the credit choice and the ring slice's reset response were reviewed in the same way, against the requirements, the plan and the Interface, and their faults are rows N1 to N6. Row N7 was found by a bench probe that measured the link reset's answer times against the testbench's far-end model, and row N8 by the two-engine testbench (``make pair``). Each fault below was shown by a failing case, and the plan and the Interface document now carry the fix. Bench runs are plusargs runs of ``tb/tte_tb.sv``, and the Murphi models run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,8 @@ The plan was reviewed by reading it against the requirements, working concrete c
      - Moderate
      - Every restart except the one at the end of a core reset waits one cycle before the link reset's requests. The Interface gives both bounds, 9.3 lane cycles for a far end and 9.7 for this engine
      - the testbench's answer-time check in every run, ``test=reset_lane`` (crossed starts at 16 phases of ``core_clk``)
+   * - N8
+     - Both ends have a lane reset a few lane cycles apart, just before a periodic alignment beat. Each deskew is still settling when the other's start arrives and drops it, and since neither end sends another start, both links stay in link reset for good
+     - Serious
+     - A link reset that has received neither a start nor an answer with its own session 2,048 ``core_clk`` cycles after it started or last restarted sends a new start. Every end must send its link-reset T-PDU within 1,000 lane cycles of a start or restart, so gaps inside a TLP on ``tlp_in`` stay under 1,000 cycles
+     - ``make pair`` (seed 13, round 30) and ``make test-pair``, the testbench's retry check in every run, ``test=reset_lane`` and ``test=reset_core`` (lost and late starts), model variant ``RETRY``
