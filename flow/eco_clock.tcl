@@ -275,11 +275,32 @@ foreach lane {0 1 2 3} {
         estimate_parasitics -placement
         puts [format "lane %d shift: buffer %d, hold from the lane %.1f ps, into the lane %.1f ps (expected)" \
             $lane $count [expected_hold $lane] [expected_hold $lane 1]]
+
+        # A buffer that takes the hold into the lane under the margin comes out again, and the
+        # lane keeps the hold from it that the buffers before gave.
+        if {[expected_hold $lane 1] < $eco_hold_margin && $count > 1} {
+            set input [[$buffer findITerm A] getNet]
+            set output [$pin getNet]
+            $pin disconnect
+            $pin connect $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            set added [lrange $added 0 end-1]
+            incr count -1
+            estimate_parasitics -placement
+            puts [format "lane %d shift: buffer %d removed, hold into the lane would fall under %.1f ps" \
+                $lane [expr {$count + 1}] $eco_hold_margin]
+            break
+        }
     }
     puts [format "lane %d shift: %d delay buffers added, hold from the lane %.1f to %.1f ps, into the lane %.1f ps (expected)" \
         $lane $count $before [expected_hold $lane] [expected_hold $lane 1]]
     if {[expected_hold $lane] < $shift_hold_target} {
-        flow_error "lane $lane: shift hold stays under $shift_hold_target ps after $count buffers"
+        puts [format "WARNING lane %d: shift hold from the lane %.1f ps expected, under the %.1f ps target" \
+            $lane [expected_hold $lane] $shift_hold_target]
+    }
+    if {[expected_hold $lane] < $eco_hold_margin} {
+        flow_error "lane $lane: shift hold from the lane stays under $eco_hold_margin ps after $count buffers"
     }
     if {[expected_hold $lane 1] < $eco_hold_margin} {
         flow_error "lane $lane: shift hold into the lane falls under $eco_hold_margin ps"
