@@ -196,3 +196,4 @@ probe-rx-trunk-estimate-16,a809847,placement estimates in func mode at SS on ful
 link-reset-answer-probe-2,2c209f2,the bench probe of link-reset-answer-probe on the mended link control (same far-end model patch outside the repository and far clocks on an absolute time grid): deskew limit unchanged at 9.25 lane cycles (9.2 fails in 1 of 48 phases and 9.0 in 11; at +300 and -300 ppm and with other lane skew patterns no N of 9.25 or more fails); engine answer beat 9.78 lane cycles or more over 21636 answers (crossing starts 9.781 and from up 9.780),,,,,,
 ci-21,e7fd8fc,.ci/run in a fresh clone with an empty HOME and build folder on 3 cores beside full pass 18's clock tree stage: pass in 16 min 26 s (mutants 427 s; bench 12 runs 14.4 s of simulation with the answer-time check; lines 99.847% and branches 99.632%; mutants 26 of 30 and 18 of 20 control; check-floorplan 95 items with 53.1% at the start; early sign-off passes),,,,,,
 full-18a,51a05e1,make finish THREADS=8 ROUTE_THREADS=12 from an empty build folder on the link control of 2c209f2 (settle cycle) with the ECO margins of 51a05e1: 144108 cells after synthesis; estimate after the clock tree stage -45.2 ps setup and +13.4 ps hold (full pass 16: -40.1 and +14.8); stopped in its global route when the link reset retry changed the RTL,-45.2,-1419.9,13.4,,,
+ci-22,4060c50,.ci/run in a fresh clone with an empty HOME and build folder on 3 cores beside full pass 18's ECO: pass in 18 min 6 s (mutants 446 s; bench 12 runs 15.6 s of simulation with the answer-time and retry checks; lines 99.847% and branches 99.633%; mutants 26 of 30 and 18 of 20 control with the same six survivors; make pair 21 runs pass and make test-pair fails the link control without the retry at seed 13; check-floorplan 95 items with 53.1% at the start; early sign-off passes),,,,,,

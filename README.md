@@ -4,17 +4,17 @@
 
 <img src="runs/full-17_final.png" alt="tte final layout, full pass 17" width="420">
 
-**The block is not signed off.** Full pass 17 (runs/full-17.rst) is the layout of the RTL with every mend (run records Mends 1 and Mends 2) in release 1.0's 266.382 x 179.010 um die. It is full pass 16 up to its functional ECO, then the receive clock ECO (stage 5_3_eco_clock, commit 546bc0e) and every stage after it: the `rx_lclk1` skew, the `rx_lclk0` insertion delay and hold in scan shift now meet the requirements. It is routed with no open, short or rule violation. The full `signoff run -j 10 --record` on commit f1ffcfb ended in **SIGNOFF OPEN** (not signed off): 26 checks passed, and all that failed (setup at SS, -50.3 ps on 33 endpoints, and slew at SS and TT, 113 and 11 pins) is on the pending list. Figures of the RTL (bench, coverage, mutants) come from CI run ci-20 on commit 118bfe4, which holds the same RTL and testbench; layout and sign-off figures from full pass 17. CI passed on commit 118bfe4 (40 min 38 s on 3 cores beside a detailed route, most of it the mutants); later commits change the flow after the first route, records, documents and signoff/pending, none of which CI runs. Release 1.0 (tag v1.0, commit c232fa2, the frozen RTL) stays the last release.
+**The block is not signed off.** The RTL changed twice in the link reset after the last finished layout (review rows N7 and N8): a restart during a link reset now waits its settle cycle, so the engine answers a start no sooner than it asks of a far end (commit 2c209f2), and a link reset that hears nothing from the far end for 2,048 cycles sends a new start, which ends a deadlock of two engines found by the new two-engine testbench (commit 3dbd5fa). Full pass 18 lays out this RTL, with the flow of commit 51a05e1 up to its functional ECO and of commit 95047dd from the receive clock ECO on, and had not finished at this commit (runs/full-18.rst says how far it got). The layout figures below are therefore full pass 17's (runs/full-17.rst), of the RTL before both mends, in release 1.0's 266.382 x 179.010 um die: routed with no open, short or rule violation, and `signoff run -j 10 --record` on commit f1ffcfb ended in **SIGNOFF OPEN** (not signed off), with 26 checks passed and all that failed (setup at SS, -50.3 ps on 33 endpoints, and slew at SS and TT, 113 and 11 pins) on the pending list. Full pass 17's netlist has not been run against the current testbench, whose answer-time and retry checks its link control would not meet. Figures of the RTL (bench, coverage, mutants) come from CI run ci-22 on commit 4060c50, which holds the current RTL and testbench. Release 1.0 (tag v1.0, commit c232fa2, the frozen RTL) stays the last release.
 
 ## Targets and results
 
-The bench, coverage and mutant figures are from CI run ci-20 (`signoff run --only lock,design,bench,mutants,coverage` inside `make ci`) on commit 118bfe4. Every other figure is full pass 17's, the flow of commit 546bc0e after full pass 16's functional ECO: sign-off on the extracted final layout, and the project's own checks on the same database (runs `full-17-*` in runs/runs.csv).
+The bench, coverage and mutant figures are from CI run ci-22 (`signoff run --only lock,design,bench,mutants,coverage` inside `make ci`) on commit 4060c50, the current RTL. Every other figure is full pass 17's, of the RTL before the two link reset mends, the flow of commit 546bc0e after full pass 16's functional ECO: sign-off on the extracted final layout, and the project's own checks on the same database (runs `full-17-*` in runs/runs.csv).
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Source |
 |---|---|---|---|
 | Posted / completion throughput, lane cycles per 64 bytes | 5.0 or less | 5.000 / 5.000 | signoff bench, `test=workload` |
 | Posted latency, ingress register to header at the lane pins | 9 cycles or less | 8 cycles | bench assertion, every run |
-| Line and branch coverage; mutants caught, all / control | 90% / 90%; 85% / 70% | 99.847% / 99.632%, three exclusions with reasons; 26 of 30 / 18 of 20 | signoff coverage, mutants |
+| Line and branch coverage; mutants caught, all / control | 90% / 90%; 85% / 70% | 99.847% / 99.633%, three exclusions with reasons; 26 of 30 / 18 of 20 | signoff coverage, mutants |
 | Setup slack, `core_clk`, func | 0 or more | **-50.3 ps at SS** (33 of 48,061 endpoints, 0.52 ns in all); TT and FF pass | signoff slack |
 | Hold slack, func / shift | 0 or more | pass in both modes at every corner: worst +1.0 ps (the transmit window's hold at SS), register to register +4.0 ps (func, FF) and +1.9 ps (shift, FF) | signoff slack |
 | TX data and valid against `tx_lclkN` at the pins, SS and FF | within 25 ps | every lane meets it: 1.0 to 3.0 ps of slack at SS (lane 3's hold and lane 1's setup 1.0 ps), 5.8 to 8.4 ps at FF | signoff slack, `make lane-report` |
@@ -38,11 +38,12 @@ The bench, coverage and mutant figures are from CI run ci-20 (`signoff run --onl
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,mutants,coverage`, the bench's lane-edge fault case, the lane pointer check (`make lane-pointer`, a lane reset inside the setup and hold window of the edge that writes the lane FIFO, on the lane's netlist with timed flops) with its faulty case, the flow to the legalized placement with the floorplan check and its fault case, and `signoff run --early` on that placement (40.6 minutes on 3 cores in run ci-20, beside a detailed route, and 26.5 in run ci-19 on a quiet machine, over the 20 that CI aims at, because the mutants take most of it) |
+| `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,mutants,coverage`, the bench's lane-edge fault case, the lane pointer check (`make lane-pointer`, a lane reset inside the setup and hold window of the edge that writes the lane FIFO, on the lane's netlist with timed flops) with its faulty case, the two-engine test (`make pair`) with its faulty case, the flow to the legalized placement with the floorplan check and its fault case, and `signoff run --early` on that placement (18.1 minutes on 3 cores in run ci-22, beside full pass 18's ECO stages) |
+| `make pair` | Two engines back to back through resets of either end (tb/tte_pair_tb.sv): clocks on an absolute time grid up to 300 ppm apart, lane skew up to 3 lane cycles each way, power-up, core, lane and register resets alone and together, posted writes both ways; both links must come up within the bound derived in the testbench, and every retry start is checked for its time and cause. Seeds 1 to 20 in about 2.5 minutes on 3 cores; `make test-pair` expects it to fail on the link control without the retry |
 | `make signoff` | The block from a clean checkout to the GDS and the hand-off views, then `signoff run signoff/tte.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. About 5.7 hours to the GDS on 12 cores (full pass 16), and 12 minutes more for the receive clock ECO (full pass 17), and an hour for sign-off |
 | `make handoff` | GDS, LEF, netlist, SPEF, the SDC of both modes and the SS and FF timing models (late and early), in build/tte/handoff |
 | `make lane-report-doc LANE_RUN=... LANE_COMMIT=...` | doc/lane_report.rst from the extracted layout at SS and FF |
-| `make model` | the Murphi models (rumur), about 3.5 minutes; `make -C model counterexamples` expects each decision's variant to fail |
+| `make model` | the Murphi models (rumur), about 7 minutes on 3 threads; `make -C model counterexamples` (about 3 minutes) expects each decision's variant to fail |
 
 The flow runs at a pinned 8 threads, and detailed routing at a pinned 12 (`THREADS`, `ROUTE_THREADS`). Each stage saves its database in build/tte/ and is a make target: `synth`, `floorplan`, `pdn`, `legalize`, `place`, `cts` (trees, lane stacks, repair in both modes), `route`, `eco` (extraction, ECO in both modes, the receive clock ECO, the whole block routed again, threshold swaps) and `finish` (fill, GDS, extraction). doc/plan.rst describes each stage.
 
@@ -58,11 +59,11 @@ The project's own checks cover what `signoff` does not measure. Each fails on a 
 | `lane-report` | each TX lane's data-to-clock offsets and each RX lane's capture slack, SS and FF |
 | `model-check` | the Liberty models against the extracted block at the PCIe, lane, ring and scan ports, within 6 ps |
 
-In full pass 17, check-floorplan, scan-shift, xcheck, clock-figures, cell-mix and lane-report passed; model-check passed at SS and FF, every port group within 6 ps of the block. The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The bench's clock generators round each half period to 1 ps, so `core_clk` runs at 910 ps and the receive lane clocks at 908 ps, about 2,200 ppm apart where the requirements allow 300; the probe behind signoff/pending's link_reset_answer put its clocks on an absolute time grid instead. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
+In full pass 17, check-floorplan, scan-shift, xcheck, clock-figures, cell-mix and lane-report passed; model-check passed at SS and FF, every port group within 6 ps of the block. The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The bench's clock generators round each half period to 1 ps, so `core_clk` runs at 910 ps and the receive lane clocks at 908 ps, about 2,200 ppm apart where the requirements allow 300; the two-engine testbench and the answer probe put their clocks on an absolute time grid instead. The answer-time check pairs an answer with the far end's newest start of the same session, so it does not judge whether the session is right; the engine's least answer time (9.78 lane cycles in the probe) is only about 0.1 lane cycle above the 9.7 that it checks, and the link control before the settle-cycle mend fails it in `test=reset_core` and in the 16 crossed-start rounds of `test=reset_lane`, while a single crossed start at a favourable phase passes. The 9.25 lane cycles that the deskew needs, behind the Interface's 9.3, come from a probe outside the repository (a patch of the far-end model, runs link-reset-answer-probe and link-reset-answer-probe-2 in runs/runs.csv), which no committed test repeats. In the two-engine testbench the check against a retry start that should not have been sent has not been seen to fail, because no faulty link control that was tried sends one; the unknown-value check there is two-state (two random starting states must give the same outputs); the time to link up is read by polling STATUS, to within about 60 lane cycles; the lane skews change only across a core reset of the receiving engine; and the traffic is posted writes only. In the single-engine bench only the retry rounds of `test=reset_lane` and `test=reset_core` make the engine retry (three retries in all, each 2,048 cycles after the lost start, and every lost start had session 0), so the check that runs in every run has met a retry only there; the far-end model never retries itself, so two retry starts that cross are tested only in `make pair`; and the retry signal is a continuous assignment, which line coverage does not count, so the evidence that it fires is the bench's own count. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models, the RTL (mended after release 1.0, run records Mends 1 and Mends 2, with the review rows N1 to N6), the testbench with its reference model, coverage and mutants, the constraints of both modes, the flow from synthesis to the GDS, the hand-off views, the die area (held at release 1.0's outline), and, on full pass 17, every clock tree figure (the `rx_lclkN` insertion delay and skew among them), hold in both modes at every corner, the transmit lane window, IR drop and every own check. The RTL keeps one open item, the link reset answer below.
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models, the RTL (mended after release 1.0, run records Mends 1 and Mends 2, with the review rows N1 to N6, and in the link reset by rows N7 and N8), the testbench with its reference model, coverage and mutants, the constraints of both modes, the flow from synthesis to the GDS, the hand-off views, the die area (held at release 1.0's outline), and, on full pass 17, every clock tree figure (the `rx_lclkN` insertion delay and skew among them), hold in both modes at every corner, the transmit lane window, IR drop and every own check. No layout of the current RTL has been finished (full pass 18 below).
 
 The receive clock ECO (stage 5_3_eco_clock, runs/full-17.rst) mends three misses of full pass 16 at their causes ahead of the whole-block ECO route: it moves a register that the tree builder left on a branch net of `rx_lclk1` to a leaf (skew 28.9 to 4.2 ps), lets lane 0's input buffer drive its two branch buffers in place of a repeater and a top buffer in series (`rx_lclk0` insertion 162.1 to 134.5 ps), and lengthens the receive lanes' `scan_clk` delay chains on the write pointers' paths into their synchronizers (shift hold at FF from -20.6 ps to a pass). The whole-block reroute after the ECO then took setup from the first route's figures to -60.6 ps, and the swap stage to -50.3 ps, 10.6 ps worse than full pass 16; the worst path now runs from the tags' `release_group[0]` through four BUFx3 fan-out stages into `release_timed_out` (runs/full-17_paths.txt). The reroute lays weak drivers' nets longer than the first route did (ECO route probe 1, runs/eco-probe-1.rst). ECO route probe 2 (runs/eco-probe-2.rst) held every untouched wire as a special net, and its variant that frees the nets next to the touched cells has not been run to the end; a partial route of the receive clock ECO's three nets with the stored pin access (scripts/eco_clock_route_probe.tcl) stopped in the router.
 
@@ -70,21 +71,25 @@ A reset of the core and all four receive lanes together after power-up clears th
 
 Open, each with its figure and cause in signoff/pending (earlier passes' figures are in their run records):
 
-| Class | Full pass 17 | Cause and next step |
+| Class | Figure (full pass 17 for the layout classes) | Cause and next step |
 |---|---|---|
-| Setup, `core_clk`, SS | -50.3 ps on 33 endpoints (full pass 16: -39.7 on 12) | The ECO repairs against the first route, and the whole-block reroute after it lays weak drivers' nets longer (-60.6 ps before the swap stage). The worst path is a fan-out of BUFx3 stages from the tags' `release_group[0]`. Next: the held-wire ECO route of probe 2, or margins in the ECO that cover the reroute |
+| Setup, `core_clk`, SS | -50.3 ps on 33 endpoints (full pass 16: -39.7 on 12) | The ECO repairs against the first route, and the whole-block reroute after it lays weak drivers' nets longer (-60.6 ps before the swap stage). The worst path is a fan-out of BUFx3 stages from the tags' `release_group[0]`. Full pass 18 runs the ECO with margins that cover the reroute (40 ps of setup, 25% of slew); next, if that falls short, the held-wire ECO route of probe 2 |
 | Slew | 113 pins at SS, 11 at TT, none at FF (full pass 16: 92, 17, 9) | The same reroute; the swap stage took 176 to 113 at SS |
 | Lane stack review (row L1) | passes with 1.0 ps of hold at SS in lane 3 and 1.0 ps of setup in lane 1 (up to 3.0 ps elsewhere) and 5.8 ps at FF | The stack's margin at SS stays under 3 ps; a stack on one shared branch has not been tried |
-| Link reset answer | the engine answers a start that arrives during its own link reset 8.78 lane cycles after its header, under the 9.25 that its deskew needs (signoff/pending link_reset_answer) | Found by a bench probe against the bench's far-end model; a restart during a link reset that waits its settle cycle is the likely RTL mend, not made |
+| Layout of the current RTL | full pass 18 had not finished at this commit (runs/full-18.rst) | The two link reset mends changed the RTL after full pass 17; the next step is full pass 18's ECO route, swap and finish stages, then sign-off |
+| Link reset retry, far end holding its start back | not shown safe | The message model finds credit exceeded once when a retry fires while the far end's start still waits to leave. The Interface bounds that wait to 1,000 lane cycles (gaps inside a TLP on `tlp_in` under 1,000 cycles), and the model checks the retry only when no link-reset T-PDU waits; a retry just after the far end's own restart is left out (doc/models.rst) |
+| Two lane resets back to back | not checked against the design | With two resets in one run, the model of the link reset before the retry finds credit exceeded once after two lane resets of one engine whose session bit flips twice before its start goes out; the configured model allows one reset (doc/models.rst) |
 | Antennas | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
-Records: runs/runs.csv lists every run and probe. runs/full-17.rst is this layout's record, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) and scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build).
+Records: runs/runs.csv lists every run and probe. runs/full-18.rst records full pass 18 as far as it got at this commit, and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) and scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build).
 
 ## Tools
 
 `signoff` (the project's sign-off, installed in /opt/signoff; only a `signoff run` that ends in SIGNOFF PASS signs the block off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, GNU make, Python 3 (NumPy for scripts/layer_rc_fit.py, outside CI), rumur for `make model`, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Release notes
+
+**Full pass 18, not finished.** Full pass 18 is the flow of commit 51a05e1 from an empty build folder on the RTL of commit 3dbd5fa, and of commit 95047dd from the receive clock ECO on; runs/full-18.rst gives the stages that it finished before this commit.
 
 **Full pass 17, not released.** Full pass 17 is full pass 16 (the flow of commit 43a9aac from an empty build folder) up to its functional ECO, then the receive clock ECO and every stage after it on the flow of commit 546bc0e, with `signoff run signoff/tte.toml -j 10 --record` on commit f1ffcfb, which changed signoff/pending only. Verdict: SIGNOFF OPEN, 26 checks passed, slack and electrical open on the pending rows. It is not tagged, because it is not signed off and no `signoff run --release` has judged it. Its figures are in the tables above, and signoff/pending lists what is open. Full pass 16 (runs/full-16.rst) ended in SIGNOFF OPEN too, with shift hold and the receive clock figures also open.
 
