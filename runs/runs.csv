@@ -197,3 +197,8 @@ link-reset-answer-probe-2,2c209f2,the bench probe of link-reset-answer-probe on 
 ci-21,e7fd8fc,.ci/run in a fresh clone with an empty HOME and build folder on 3 cores beside full pass 18's clock tree stage: pass in 16 min 26 s (mutants 427 s; bench 12 runs 14.4 s of simulation with the answer-time check; lines 99.847% and branches 99.632%; mutants 26 of 30 and 18 of 20 control; check-floorplan 95 items with 53.1% at the start; early sign-off passes),,,,,,
 full-18a,51a05e1,make finish THREADS=8 ROUTE_THREADS=12 from an empty build folder on the link control of 2c209f2 (settle cycle) with the ECO margins of 51a05e1: 144108 cells after synthesis; estimate after the clock tree stage -45.2 ps setup and +13.4 ps hold (full pass 16: -40.1 and +14.8); stopped in its global route when the link reset retry changed the RTL,-45.2,-1419.9,13.4,,,
 ci-22,4060c50,.ci/run in a fresh clone with an empty HOME and build folder on 3 cores beside full pass 18's ECO: pass in 18 min 6 s (mutants 446 s; bench 12 runs 15.6 s of simulation with the answer-time and retry checks; lines 99.847% and branches 99.633%; mutants 26 of 30 and 18 of 20 control with the same six survivors; make pair 21 runs pass and make test-pair fails the link control without the retry at seed 13; check-floorplan 95 items with 53.1% at the start; early sign-off passes),,,,,,
+full-18-route,51a05e1,make finish THREADS=8 ROUTE_THREADS=12 from an empty build folder on the RTL of 3dbd5fa up to 5_route: 144164 cells after synthesis; -28.8 ps after the tree stage; +1.2 ps and no overflow at global route; detailed route 0 violations in 39.7 min (peak 25.4 GB),1.2,0.0,10.8,0,0,
+full-18-eco,51a05e1,5_3_eco_func of full pass 18 on the first route's extraction with setup margin 40 ps and slew margin 25%: -123.3 ps and 294 slew misses before; 626 buffers on 381 nets then 988 threshold swaps then 9 buffers and 144 resizes; -8.7 ps and TNS -37.4 ps after with hold +10.1 ps and SLVT 16.06%,-8.7,-37.4,10.1,,,
+full-18-eco-clock,95047dd,5_3_eco_clock of full pass 18 (second run; the first stopped when lane 0's second delay buffer left 1.2 ps of shift hold into the lane): lane 0 trunk buffers removed; 1 2 3 2 delay buffers for an expected shift hold from the lanes of 34.7 32.7 42.3 41.0 ps at FF (lanes 0 and 1 under the 40 ps target),,,,,,
+full-18-eco-route,95047dd,5_3_eco of full pass 18: whole-block global route (no overflow; 1655911 um in 8.8 min) then detailed route at 12 threads: 55274 15215 12997 421 48 then 0; 1354748 um; 2053455 vias; peak 29.7 GB; about 58 min,,,,0,0,
+full-18-swap,95047dd,5_4_swap of full pass 18 on the rerouted block's extraction: -78.5 ps with 75 slew misses and hold -1.6 ps before; three setup rounds (180 cells) and one slew round; -41.8 ps with TNS -661.1 ps and 52 slew misses after (flow estimate; no sign-off run),-41.8,-661.1,-1.6,,,
