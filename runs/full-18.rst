@@ -134,6 +134,7 @@ estimates on the stage's extraction; sign-off has not run on this pass.
 Not done at this commit
 -----------------------
 
-Sign-off, the hand-off views and the project's own checks have not run on full pass 18, and its
-worst paths, slew violators and utilization have not been read. Full pass 17 stays the last
+The finish stage (fill, GDS and extraction) ended without an error at 05:23, so full pass 18 has a
+GDS. Sign-off, the hand-off views and the project's own checks have not run on it, and its worst
+paths, slew violators and utilization have not been read. Full pass 17 stays the last
 layout with a sign-off record.

@@ -4,7 +4,7 @@
 
 <img src="runs/full-17_final.png" alt="tte final layout, full pass 17" width="420">
 
-**The block is not signed off.** The RTL changed twice in the link reset after the last finished layout (review rows N7 and N8): a restart during a link reset now waits its settle cycle, so the engine answers a start no sooner than it asks of a far end (commit 2c209f2), and a link reset that hears nothing from the far end for 2,048 cycles sends a new start, which ends a deadlock of two engines found by the new two-engine testbench (commit 3dbd5fa). Full pass 18 lays out this RTL, with the flow of commit 51a05e1 up to its functional ECO and of commit 95047dd from the receive clock ECO on, and had not finished at this commit (runs/full-18.rst says how far it got). The layout figures below are therefore full pass 17's (runs/full-17.rst), of the RTL before both mends, in release 1.0's 266.382 x 179.010 um die: routed with no open, short or rule violation, and `signoff run -j 10 --record` on commit f1ffcfb ended in **SIGNOFF OPEN** (not signed off), with 26 checks passed and all that failed (setup at SS, -50.3 ps on 33 endpoints, and slew at SS and TT, 113 and 11 pins) on the pending list. Full pass 17's netlist has not been run against the current testbench, whose answer-time and retry checks its link control would not meet. Figures of the RTL (bench, coverage, mutants) come from CI run ci-22 on commit 4060c50, which holds the current RTL and testbench. Release 1.0 (tag v1.0, commit c232fa2, the frozen RTL) stays the last release.
+**The block is not signed off.** The RTL changed twice in the link reset after the last finished layout (review rows N7 and N8): a restart during a link reset now waits its settle cycle, so the engine answers a start no sooner than it asks of a far end (commit 2c209f2), and a link reset that hears nothing from the far end for 2,048 cycles sends a new start, which ends a deadlock of two engines found by the new two-engine testbench (commit 3dbd5fa). Full pass 18 lays out this RTL, with the flow of commit 51a05e1 up to its functional ECO and of commit 95047dd from the receive clock ECO on, and reached its GDS, but has had no sign-off run yet (runs/full-18.rst). The layout figures below are therefore full pass 17's (runs/full-17.rst), of the RTL before both mends, in release 1.0's 266.382 x 179.010 um die: routed with no open, short or rule violation, and `signoff run -j 10 --record` on commit f1ffcfb ended in **SIGNOFF OPEN** (not signed off), with 26 checks passed and all that failed (setup at SS, -50.3 ps on 33 endpoints, and slew at SS and TT, 113 and 11 pins) on the pending list. Full pass 17's netlist has not been run against the current testbench, whose answer-time and retry checks its link control would not meet. Figures of the RTL (bench, coverage, mutants) come from CI run ci-22 on commit 4060c50, which holds the current RTL and testbench. Release 1.0 (tag v1.0, commit c232fa2, the frozen RTL) stays the last release.
 
 ## Targets and results
 
@@ -73,15 +73,15 @@ Open, each with its figure and cause in signoff/pending (earlier passes' figures
 
 | Class | Figure (full pass 17 for the layout classes) | Cause and next step |
 |---|---|---|
-| Setup, `core_clk`, SS | -50.3 ps on 33 endpoints (full pass 16: -39.7 on 12) | The ECO repairs against the first route, and the whole-block reroute after it lays weak drivers' nets longer (-60.6 ps before the swap stage). The worst path is a fan-out of BUFx3 stages from the tags' `release_group[0]`. Full pass 18 runs the ECO with margins that cover the reroute (40 ps of setup, 25% of slew); next, if that falls short, the held-wire ECO route of probe 2 |
+| Setup, `core_clk`, SS | -50.3 ps on 33 endpoints (full pass 16: -39.7 on 12) | The ECO repairs against the first route, and the whole-block reroute after it lays weak drivers' nets longer (-60.6 ps before the swap stage). The worst path is a fan-out of BUFx3 stages from the tags' `release_group[0]`. Full pass 18 ran the ECO with margins that cover the reroute (40 ps of setup, 25% of slew): the reroute still took it from -8.7 to -78.5 ps, and the swap stage to -41.8 ps, though slew misses fell to 52 (flow estimates). Next: the held-wire ECO route of probe 2 |
 | Slew | 113 pins at SS, 11 at TT, none at FF (full pass 16: 92, 17, 9) | The same reroute; the swap stage took 176 to 113 at SS |
 | Lane stack review (row L1) | passes with 1.0 ps of hold at SS in lane 3 and 1.0 ps of setup in lane 1 (up to 3.0 ps elsewhere) and 5.8 ps at FF | The stack's margin at SS stays under 3 ps; a stack on one shared branch has not been tried |
-| Layout of the current RTL | full pass 18 had not finished at this commit (runs/full-18.rst) | The two link reset mends changed the RTL after full pass 17; the next step is full pass 18's ECO route, swap and finish stages, then sign-off |
+| Layout of the current RTL | full pass 18 reached its GDS; after the swap stage: -41.8 ps of setup, 52 slew misses and a hold miss of 1.6 ps in the flow's own estimate (runs/full-18.rst) | The two link reset mends changed the RTL after full pass 17; next, full pass 18's sign-off, hand-off views and own checks, and shift hold at FF on receive lanes 0 and 1, whose delay chains fall short of the receive clock ECO's 40 ps target |
 | Link reset retry, far end holding its start back | not shown safe | The message model finds credit exceeded once when a retry fires while the far end's start still waits to leave. The Interface bounds that wait to 1,000 lane cycles (gaps inside a TLP on `tlp_in` under 1,000 cycles), and the model checks the retry only when no link-reset T-PDU waits; a retry just after the far end's own restart is left out (doc/models.rst) |
 | Two lane resets back to back | not checked against the design | With two resets in one run, the model of the link reset before the retry finds credit exceeded once after two lane resets of one engine whose session bit flips twice before its start goes out; the configured model allows one reset (doc/models.rst) |
 | Antennas | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
-Records: runs/runs.csv lists every run and probe. runs/full-18.rst records full pass 18 as far as it got at this commit, and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) and scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build).
+Records: runs/runs.csv lists every run and probe. runs/full-18.rst records full pass 18 up to its GDS, before any sign-off, and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) and scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build).
 
 ## Tools
 
@@ -89,7 +89,7 @@ Records: runs/runs.csv lists every run and probe. runs/full-18.rst records full 
 
 ## Release notes
 
-**Full pass 18, not finished.** Full pass 18 is the flow of commit 51a05e1 from an empty build folder on the RTL of commit 3dbd5fa, and of commit 95047dd from the receive clock ECO on; runs/full-18.rst gives the stages that it finished before this commit.
+**Full pass 18, not signed off.** Full pass 18 is the flow of commit 51a05e1 from an empty build folder on the RTL of commit 3dbd5fa, and of commit 95047dd from the receive clock ECO on; it reached the GDS, and runs/full-18.rst gives its stage figures. No sign-off, hand-off or own check has run on it.
 
 **Full pass 17, not released.** Full pass 17 is full pass 16 (the flow of commit 43a9aac from an empty build folder) up to its functional ECO, then the receive clock ECO and every stage after it on the flow of commit 546bc0e, with `signoff run signoff/tte.toml -j 10 --record` on commit f1ffcfb, which changed signoff/pending only. Verdict: SIGNOFF OPEN, 26 checks passed, slack and electrical open on the pending rows. It is not tagged, because it is not signed off and no `signoff run --release` has judged it. Its figures are in the tables above, and signoff/pending lists what is open. Full pass 16 (runs/full-16.rst) ended in SIGNOFF OPEN too, with shift hold and the receive clock figures also open.
 
