@@ -4,7 +4,7 @@
 
 <img src="runs/full-17_final.png" alt="tte final layout, full pass 17" width="420">
 
-**The block is not signed off.** The RTL changed twice in the link reset after the last finished layout (review rows N7 and N8): a restart during a link reset now waits its settle cycle, so the engine answers a start no sooner than it asks of a far end (commit 2c209f2), and a link reset that hears nothing from the far end for 2,048 cycles sends a new start, which ends a deadlock of two engines found by the new two-engine testbench (commit 3dbd5fa). Full pass 18 lays out this RTL, with the flow of commit 51a05e1 up to its functional ECO and of commit 95047dd from the receive clock ECO on, and reached its GDS, but has had no sign-off run yet (runs/full-18.rst). The layout figures below are therefore full pass 17's (runs/full-17.rst), of the RTL before both mends, in release 1.0's 266.382 x 179.010 um die: routed with no open, short or rule violation, and `signoff run -j 10 --record` on commit f1ffcfb ended in **SIGNOFF OPEN** (not signed off), with 26 checks passed and all that failed (setup at SS, -50.3 ps on 33 endpoints, and slew at SS and TT, 113 and 11 pins) on the pending list. Full pass 17's netlist has not been run against the current testbench, whose answer-time and retry checks its link control would not meet. Figures of the RTL (bench, coverage, mutants) come from CI run ci-22 on commit 4060c50, which holds the current RTL and testbench. Release 1.0 (tag v1.0, commit c232fa2, the frozen RTL) stays the last release.
+**The block is not signed off.** The RTL changed twice in the link reset after full pass 17, the last layout with a sign-off run (review rows N7 and N8): a restart during a link reset now waits its settle cycle, so the engine answers a start no sooner than it asks of a far end (commit 2c209f2), and a link reset that hears nothing from the far end for 2,048 cycles sends a new start, which ends a deadlock of two engines found by the new two-engine testbench (commit 3dbd5fa). Full pass 18 lays out this RTL, with the flow of commit 51a05e1 up to its functional ECO and of commit 95047dd from the receive clock ECO on, and reached its GDS, but has had no sign-off run yet (runs/full-18.rst). The layout figures below are therefore full pass 17's (runs/full-17.rst), of the RTL before both mends, in release 1.0's 266.382 x 179.010 um die: routed with no open, short or rule violation, and `signoff run -j 10 --record` on commit f1ffcfb ended in **SIGNOFF OPEN** (not signed off), with 26 checks passed and all that failed (setup at SS, -50.3 ps on 33 endpoints, and slew at SS and TT, 113 and 11 pins) on the pending list. Full pass 17's netlist has not been run against the current testbench, whose answer-time and retry checks its link control would not meet. Figures of the RTL (bench, coverage, mutants) come from CI run ci-22 on commit 4060c50, which holds the current RTL and testbench. Release 1.0 (tag v1.0, commit c232fa2, the frozen RTL) stays the last release.
 
 ## Targets and results
 
