@@ -135,6 +135,11 @@ Not done at this commit
 -----------------------
 
 The finish stage (fill, GDS and extraction) ended without an error at 05:23, so full pass 18 has a
-GDS. Sign-off, the hand-off views and the project's own checks have not run on it, and its worst
-paths, slew violators and utilization have not been read. Full pass 17 stays the last
+GDS (picture: runs/full-18_final.png). On its extracted database, scripts/final_paths.tcl (one
+OpenSTA session a corner, functional mode) reads setup -41.8 ps at SS, from the tags'
+``release_group[1]`` to ``release_failed``, and hold -15.4 ps at FF, from the input
+``tlp_in_data[113]`` to the ingress skid register, a miss that the swap stage's reading did not
+show (runs/full-18_paths.txt). ``make cell-mix`` passes: 53.13% at the floorplan, 62.84% at the
+end, SLVT 16.04% of 164,621 cells (runs/full-18_utilization.txt). Sign-off, the hand-off views and
+the other own checks have not run on it, and its slew violators have not been listed. Full pass 17 stays the last
 layout with a sign-off record.

@@ -76,12 +76,12 @@ Open, each with its figure and cause in signoff/pending (earlier passes' figures
 | Setup, `core_clk`, SS | -50.3 ps on 33 endpoints (full pass 16: -39.7 on 12) | The ECO repairs against the first route, and the whole-block reroute after it lays weak drivers' nets longer (-60.6 ps before the swap stage). The worst path is a fan-out of BUFx3 stages from the tags' `release_group[0]`. Full pass 18 ran the ECO with margins that cover the reroute (40 ps of setup, 25% of slew): the reroute still took it from -8.7 to -78.5 ps, and the swap stage to -41.8 ps, though slew misses fell to 52 (flow estimates). Next: the held-wire ECO route of probe 2 |
 | Slew | 113 pins at SS, 11 at TT, none at FF (full pass 16: 92, 17, 9) | The same reroute; the swap stage took 176 to 113 at SS |
 | Lane stack review (row L1) | passes with 1.0 ps of hold at SS in lane 3 and 1.0 ps of setup in lane 1 (up to 3.0 ps elsewhere) and 5.8 ps at FF | The stack's margin at SS stays under 3 ps; a stack on one shared branch has not been tried |
-| Layout of the current RTL | full pass 18 reached its GDS; after the swap stage: -41.8 ps of setup, 52 slew misses and a hold miss of 1.6 ps in the flow's own estimate (runs/full-18.rst) | The two link reset mends changed the RTL after full pass 17; next, full pass 18's sign-off, hand-off views and own checks, and shift hold at FF on receive lanes 0 and 1, whose delay chains fall short of the receive clock ECO's 40 ps target |
+| Layout of the current RTL | full pass 18 reached its GDS: -41.8 ps of setup at SS and 52 slew misses after the swap stage, and -15.4 ps of hold at FF on an input path of `tlp_in_data` on the final extraction, all in the flow's own reading (runs/full-18.rst, runs/full-18_paths.txt) | The two link reset mends changed the RTL after full pass 17; next, full pass 18's sign-off, hand-off views and own checks, and shift hold at FF on receive lanes 0 and 1, whose delay chains fall short of the receive clock ECO's 40 ps target |
 | Link reset retry, far end holding its start back | not shown safe | The message model finds credit exceeded once when a retry fires while the far end's start still waits to leave. The Interface bounds that wait to 1,000 lane cycles (gaps inside a TLP on `tlp_in` under 1,000 cycles), and the model checks the retry only when no link-reset T-PDU waits; a retry just after the far end's own restart is left out (doc/models.rst) |
 | Two lane resets back to back | not checked against the design | With two resets in one run, the model of the link reset before the retry finds credit exceeded once after two lane resets of one engine whose session bit flips twice before its start goes out; the configured model allows one reset (doc/models.rst) |
 | Antennas | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
-Records: runs/runs.csv lists every run and probe. runs/full-18.rst records full pass 18 up to its GDS, before any sign-off, and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) and scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build).
+Records: runs/runs.csv lists every run and probe. runs/full-18.rst records full pass 18 up to its GDS, before any sign-off, with its stage-log excerpts (runs/full-18_excerpts.txt), worst paths (runs/full-18_paths.txt), utilization (runs/full-18_utilization.txt) and final picture (runs/full-18_final.png), and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) and scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build).
 
 ## Tools
 
