@@ -81,7 +81,7 @@ Open, each with its figure and cause in signoff/pending (earlier passes' figures
 | Two lane resets back to back | not checked against the design | With two resets in one run, the model of the link reset before the retry finds credit exceeded once after two lane resets of one engine whose session bit flips twice before its start goes out; the configured model allows one reset (doc/models.rst) |
 | Antennas | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
-Records: runs/runs.csv lists every run and probe. runs/full-18.rst records full pass 18 up to its GDS, before any sign-off, with its stage-log excerpts (runs/full-18_excerpts.txt), worst paths (runs/full-18_paths.txt), utilization (runs/full-18_utilization.txt) and final picture (runs/full-18_final.png), and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) and scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build).
+Records: runs/runs.csv lists every run and probe. runs/full-18.rst records full pass 18 up to its GDS, before any sign-off, with its stage-log excerpts (runs/full-18_excerpts.txt), worst paths (runs/full-18_paths.txt), utilization (runs/full-18_utilization.txt) and final picture (runs/full-18_final.png), and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build) and scripts/final_paths.tcl (e2de5d7, on full pass 18's final database).
 
 ## Tools
 
