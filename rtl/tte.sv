@@ -233,7 +233,7 @@ module tte
     logic [127:0] rx_credit_init_nonposted;
     logic         rx_link_reset;
     logic         rx_link_reset_answer;
-    logic         rx_link_reset_session;
+    logic [SESSION_BITS-1:0] rx_link_reset_session;
     logic         rx_lane_reset_seen;
     logic         rx_lane_reset_all;
     logic         credit_init_take;

@@ -3,10 +3,12 @@
 // lane reset, on CONTROL bit 0 while up, on a credit init received while up and when it has heard
 // nothing from the far end for RETRY_CYCLES, and with an answer T-PDU on every received start. Once every posted and non-posted pick taken before the hold has
 // gone out, we ask the segmenter for an alignment beat and the link-reset T-PDU. Only after a
-// received start, or an answer with our own session, and with the receive request queue empty, do
-// we ask for our credit init and take the far end's. The link is up again when ours has gone and
-// one has been taken.
-module tte_link_control (
+// received start, or an answer to our newest start once it has gone out, and with the receive
+// request queue empty, do we ask for our credit init and take the far end's. The link is up again
+// when ours has gone and one has been taken.
+module tte_link_control
+    import tte_pkg::SESSION_BITS;
+(
     input  logic clk,
     input  logic rst_n,
 
@@ -15,7 +17,7 @@ module tte_link_control (
     input  logic rx_lane_reset_all,
     input  logic rx_link_reset,
     input  logic rx_link_reset_answer,
-    input  logic rx_link_reset_session,
+    input  logic [SESSION_BITS-1:0] rx_link_reset_session,
     input  logic cfg_link_reset,
     input  logic cfg_clock_stop,
 
@@ -31,7 +33,7 @@ module tte_link_control (
     output logic align_request,
     output logic link_reset_request,
     output logic link_reset_answer,
-    output logic link_reset_session,
+    output logic [SESSION_BITS-1:0] link_reset_session,
     output logic credit_init_request,
     output logic requests_next,
 
@@ -46,8 +48,10 @@ module tte_link_control (
     logic align_needed;
     logic link_reset_needed;
     logic send_start;
-    logic echo;
-    logic session;
+    logic [SESSION_BITS-1:0] echo;
+    logic [SESSION_BITS-1:0] session;
+    logic start_waiting;
+    logic start_leaving;
     logic init_sent;
     logic init_received;
     logic fresh;
@@ -66,14 +70,20 @@ module tte_link_control (
 
     assign credit_init_take = rx_credit_init_valid && in_reset && fresh;
 
+    // Session numbers. session is the number of the newest start that has gone to the lanes, and a
+    // start carries the next one, so the number moves only when a start leaves. Until the start of
+    // a restart has left, every answer is to an older start.
+    assign start_waiting = send_start && link_reset_needed;
+    assign start_leaving = send_start && link_reset_sent;
+
     // next state
     logic in_reset_next;
     logic settled_next;
     logic align_needed_next;
     logic link_reset_needed_next;
     logic send_start_next;
-    logic echo_next;
-    logic session_next;
+    logic [SESSION_BITS-1:0] echo_next;
+    logic [SESSION_BITS-1:0] session_next;
     logic init_sent_next;
     logic init_received_next;
     logic fresh_next;
@@ -85,10 +95,10 @@ module tte_link_control (
         link_reset_needed_next = link_reset_needed && !link_reset_sent;
         send_start_next        = send_start;
         echo_next              = echo;
-        session_next           = session;
+        session_next           = start_leaving ? session + 1'b1 : session;
         init_sent_next         = init_sent || credit_init_sent;
         init_received_next     = init_received || credit_init_take;
-        fresh_next             = fresh || (in_reset && far_answer && rx_link_reset_session == session);
+        fresh_next             = fresh || (in_reset && far_answer && !start_waiting && rx_link_reset_session == session);
 
         if (restart) begin
             in_reset_next          = 1'b1;
@@ -102,7 +112,6 @@ module tte_link_control (
             // A start not yet sent also answers the far end, so it is never turned into an answer.
             send_start_next        = own_start || (send_start && link_reset_needed && !link_reset_sent);
             echo_next              = far_start ? rx_link_reset_session : echo;
-            session_next           = own_start ? !session : session;
             init_sent_next         = 1'b0;
             init_received_next     = 1'b0;
             fresh_next             = far_start;
@@ -158,23 +167,25 @@ module tte_link_control (
             retry_count <= retry_count + 11'd1;
     end
 
-    // The session bit is kept through a core reset, so the first start after it differs from the
-    // last one before it and an answer still on its way to that start is never taken as fresh.
+    // The session number is kept through a core reset, so the first start after it differs from
+    // the last one before it and an answer still on its way to that start is never taken as fresh.
     // Only a core reset that overlaps a reset of all four lanes, as at power-up, clears it. The
-    // clear goes through a kit cell, because synthesis otherwise folds it into the toggle logic,
-    // and the folded form leaves an unknown power-up value unknown in a four-state simulation.
-    logic session_hold;
-    logic session_keep;
-    logic session_d;
+    // clear goes through kit cells, because synthesis otherwise folds it into the count logic, and
+    // the folded form leaves an unknown power-up value unknown in a four-state simulation.
+    logic [SESSION_BITS-1:0] session_hold;
+    logic                    session_keep;
+    logic [SESSION_BITS-1:0] session_d;
 
     assign session_hold = rst_n ? session_next : session;
     assign session_keep = rst_n || !rx_lane_reset_all;
 
-    AND2x2_ASAP7_75t_R u_session_clear (
-        .A (session_hold),
-        .B (session_keep),
-        .Y (session_d)
-    );
+    for (genvar i = 0; i < SESSION_BITS; i++) begin : g_session_clear
+        AND2x2_ASAP7_75t_R u_session_clear (
+            .A (session_hold[i]),
+            .B (session_keep),
+            .Y (session_d[i])
+        );
+    end
 
     always_ff @(posedge clk) begin
         session <= session_d;
@@ -207,7 +218,7 @@ module tte_link_control (
     assign align_request       = eligible && align_needed && clock_warm;
     assign link_reset_request  = eligible && !align_needed && link_reset_needed;
     assign link_reset_answer   = !send_start;
-    assign link_reset_session  = send_start ? session : echo;
+    assign link_reset_session  = send_start ? session + 1'b1 : echo;
     assign credit_init_request = eligible && !align_needed && !link_reset_needed && !init_sent && fresh && rx_reqq_empty;
 
     assign link_hold_next = in_reset_next;

@@ -42,6 +42,11 @@ package tte_pkg;
     localparam int HDR_FIELDS_LSB        = 22;
     localparam int HDR_FIELDS_WIDTH      = 106;
 
+    // link-reset fields: answer, then the session number
+    localparam int LR_ANSWER             = 22;
+    localparam int LR_SESSION_LSB        = 23;
+    localparam int SESSION_BITS          = 16;
+
     // posted and non-posted fields
     localparam int REQ_ADDRESS_LSB       = 22;
     localparam int REQ_LENGTH_LSB        = 84;

@@ -28,7 +28,7 @@ module tte_rx_parse
     output logic [127:0] rx_credit_init_nonposted,
     output logic         rx_link_reset,
     output logic         rx_link_reset_answer,
-    output logic         rx_link_reset_session,
+    output logic [SESSION_BITS-1:0] rx_link_reset_session,
     output logic         ev_lost_pdu
 );
 
@@ -143,8 +143,8 @@ module tte_rx_parse
 
     always_ff @(posedge clk) begin
         if (header_now && (header_type == PDU_LINK_RESET)) begin
-            rx_link_reset_answer  <= beat_data[HDR_FIELDS_LSB];
-            rx_link_reset_session <= beat_data[HDR_FIELDS_LSB + 1];
+            rx_link_reset_answer  <= beat_data[LR_ANSWER];
+            rx_link_reset_session <= beat_data[LR_SESSION_LSB +: SESSION_BITS];
         end
     end
 

@@ -38,7 +38,7 @@ module tte_segment
     input  logic         rx_credit_init_valid,
     input  logic         rx_link_reset,
     input  logic         rx_link_reset_answer,
-    input  logic         rx_link_reset_session,
+    input  logic [SESSION_BITS-1:0] rx_link_reset_session,
     input  logic         rx_lane_reset_seen,
     input  logic         rx_lane_reset_all,
     output logic         credit_init_take,
@@ -81,7 +81,7 @@ module tte_segment
     logic link_align_request;
     logic link_reset_request;
     logic link_reset_answer;
-    logic link_reset_session;
+    logic [SESSION_BITS-1:0] link_reset_session;
     logic credit_init_request;
     logic link_requests_next;
     logic priority_request;
@@ -358,7 +358,7 @@ module tte_segment
         if (start_transfer) begin
             header_fields = transfer_fields;
         end else if (start_link_reset) begin
-            header_fields = {104'd0, link_reset_session, link_reset_answer};
+            header_fields = {(HDR_FIELDS_WIDTH - 1 - SESSION_BITS)'(0), link_reset_session, link_reset_answer};
         end else begin
             header_fields = '0;
         end
