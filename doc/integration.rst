@@ -3,7 +3,7 @@ Integration
 
 ``tte`` is one of the chiplet's two PCIe-over-UniPro transport engines, and both are instances of this one hardened block. The PCIe transaction layer sits against its north edge and the UniPro PHY's four transmit and four receive lanes against its south edge. These notes are for the owners of the chiplet top and of the PHY. The ports and registers are specified in the Interface document, and the plan derives the budgets quoted here.
 
-Every measured figure below comes from full pass 17 (runs/full-17.rst), the layout of the RTL with every mend in release 1.0's die: full pass 16's flow (commit 43a9aac, from an empty build folder) to its functional ECO, then the receive clock ECO and the stages after it (commit 546bc0e). The block is not signed off; the last section lists what is open.
+Every measured figure below comes from full pass 17 (runs/full-17.rst), the layout of the RTL before the link reset's settle-cycle and retry mends, in release 1.0's die: full pass 16's flow (commit 43a9aac, from an empty build folder) to its functional ECO, then the receive clock ECO and the stages after it (commit 546bc0e). The block is not signed off; the last section lists what is open.
 
 Hand-off views
 --------------
