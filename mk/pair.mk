@@ -15,7 +15,7 @@ PAIR_TB := tb/tte_pair_pkg.sv tb/tte_pair_cells.sv tb/tte_pair_clock.sv tb/tte_p
 PAIR_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeram_256x128.v
 
 # Every variable starts at random, for the reset-state hash.
-PAIR_VERILATOR := verilator --binary --timing -j 3 --timescale-override 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
+PAIR_VERILATOR := verilator --binary --timing -j $(PAIR_JOBS) --timescale-override 1ns/1fs -Wno-fatal -Wno-lint -Wno-style \
 	--x-assign unique --x-initial unique --top-module tte_pair_tb
 
 .PHONY: pair test-pair
@@ -54,7 +54,8 @@ pair:
 
 # The same runs on a faulty link control must end in PAIR FAIL. PAIR_FAULT picks the variant
 # (tests/cases/pair_faults.py). The link control without the retry fails only at seed 13, where
-# round 30 misses the bound.
+# round 30 misses the bound. The one of 8638448 (one_bit_session) fails every seed, but only on
+# the session numbers of its starts, since no round makes its single bit match a stale answer.
 PAIR_FAULT ?= no_retry
 PAIR_FAULT_SEEDS ?= $(PAIR_SEEDS)
 PAIR_FAULT_ARGS ?=

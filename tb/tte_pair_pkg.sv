@@ -28,6 +28,9 @@ package tte_pair_pkg;
         return low + (high - low) * real'(draw64() >> 11) / 9007199254740992.0;
     endfunction
 
+    // link-reset session number, header bits 38:23
+    typedef logic [15:0] session_t;
+
     // posted writes on their way, by sending side and CPort
     typedef struct {
         logic [127:0] header;

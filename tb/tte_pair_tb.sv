@@ -460,11 +460,11 @@ module tte_pair_tb;
                     data_beats_left[side] = int'(beat[9:7]);
                     if (trace && beat[2:0] == 3'd5)
                         $display("trace %0.3f ns: %s sends a link-reset %s, session %0d", $realtime,
-                                 side_name(side), beat[22] ? "answer" : "start", beat[23]);
+                                 side_name(side), beat[22] ? "answer" : "start", beat[38:23]);
                     if (trace && beat[2:0] == 3'd6)
                         $display("trace %0.3f ns: %s sends a credit init", $realtime, side_name(side));
                     if (beat[2:0] == 3'd5)
-                        sent_link_reset(side, beat[22], beat[23]);
+                        sent_link_reset(side, beat[22], beat[38:23]);
                     if (beat[2:0] == 3'd6)
                         sent_credit_init(side);
                 end
@@ -596,13 +596,13 @@ module tte_pair_tb;
     end
 
     // what each engine has sent since its last start
-    bit      start_seen [2] = '{0, 0};
-    realtime start_time [2];
-    bit      start_session [2];
-    int      start_events [2];
-    bit      answered [2] = '{0, 0};
-    bit      init_sent [2] = '{0, 0};
-    realtime heard_at [2] = '{-1.0, -1.0};
+    bit       start_seen [2] = '{0, 0};
+    realtime  start_time [2];
+    session_t start_session [2];
+    int       start_events [2];
+    bit       answered [2] = '{0, 0};
+    bit       init_sent [2] = '{0, 0};
+    realtime  heard_at [2] = '{-1.0, -1.0};
 
     function automatic realtime lane_delay_most(int side);
         realtime most = 0;
@@ -631,10 +631,48 @@ module tte_pair_tb;
         beat_arrived[side] = $realtime;
     endfunction
 
-    function automatic void link_reset_arrives(int side, bit answer, bit session);
+    function automatic void link_reset_arrives(int side, bit answer, session_t session);
         if (rx_aligned[side] && !reset_held(side) && start_seen[side] && heard_at[side] < 0 &&
             (!answer || session == start_session[side]))
             heard_at[side] = $realtime;
+    endfunction
+
+    // session numbers
+    // Each start carries the session after the engine's previous start, and the first after
+    // power-up carries 1. A core reset can cut a start at the pins after it has taken its number,
+    // so the first start after one may also skip a number.
+    session_t session_last [2];
+    bit       session_skip [2] = '{0, 0};
+    int       starts_checked = 0;
+
+    for (genvar side = 0; side < 2; side++) begin : g_session
+        int overlap = 0;
+        bit core_was_up = 0;
+
+        always @(posedge core_clk[side]) begin
+            if (core_was_up && !core_rst_n[side])
+                session_skip[side] = 1;
+            core_was_up = core_rst_n[side];
+            if (!core_rst_n[side] && !lane_rst_n[side][0] && !lane_rst_n[side][1] && !lane_rst_n[side][2] &&
+                !lane_rst_n[side][3])
+                overlap++;
+            else
+                overlap = 0;
+            if (overlap >= 2) begin
+                session_last[side] = '0;
+                session_skip[side] = 0;
+            end
+        end
+    end
+
+    function automatic void check_session(int side, session_t session);
+        session_t expected = session_last[side] + 16'd1;
+        starts_checked++;
+        if (session != expected && !(session_skip[side] && session == expected + 16'd1))
+            fail($sformatf("round %0d (%s): engine %s sent a start with session %0d after one with %0d",
+                           round, round_text, side_name(side), session, session_last[side]));
+        session_last[side] = session;
+        session_skip[side] = 0;
     endfunction
 
     task automatic sent_align(input int side);
@@ -651,7 +689,7 @@ module tte_pair_tb;
         init_sent[side] = 1;
     endtask
 
-    task automatic sent_link_reset(input int side, input bit answer, input bit session);
+    task automatic sent_link_reset(input int side, input bit answer, input session_t session);
         realtime delay = lane_delay_most(side);
         fork
             begin
@@ -665,6 +703,7 @@ module tte_pair_tb;
             if (start_seen[side] && !reset_held(side) && !control_writing[side] && !init_sent[side] &&
                 event_count[side] == start_events[side] && $realtime - event_last[side] > CAUSE_CYCLES * CORE_PERIOD)
                 check_retry(side, session);
+            check_session(side, session);
             start_seen[side] = 1;
             start_time[side] = $realtime;
             start_session[side] = session;
@@ -677,7 +716,7 @@ module tte_pair_tb;
 
     // A retry is allowed only while its engine has heard neither a start nor an answer to its own
     // start. An answer that the engine itself sent shows that it has received a start.
-    function automatic void check_retry(int side, bit session);
+    function automatic void check_retry(int side, session_t session);
         real cycles = ($realtime - start_time[side]) / core_period[side];
         string text = $sformatf("round %0d (%s): engine %s sent a retry start %0.1f lane cycles after its previous start",
                                 round, round_text, side_name(side), cycles);
@@ -1070,6 +1109,7 @@ module tte_pair_tb;
         else
             $display("summary: %0d retry starts, by round, engine and lane cycles after the previous start:%s; longest time to link up after a retry start %0.1f lane cycles, bound %0d",
                      retries, retry_rounds, retry_up_most, UP_BOUND_CYCLES);
+        $display("summary: %0d starts checked for their session number", starts_checked);
         $display("summary: lane skew up to %0.3f lane cycles (%0d delay sets at 0, %0d at the full 3), data %0.3f to %0.3f ns after the clock",
                  skew_most, skew_rounds_zero, skew_rounds_full, window_least, window_most);
         $display("summary: writes A to B %0d sent, %0d received, %0d lost in a link reset; B to A %0d sent, %0d received, %0d lost in a link reset",

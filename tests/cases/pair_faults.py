@@ -9,14 +9,19 @@ variant, target = sys.argv[1], sys.argv[2]
 root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 path = "rtl/tte_link_control.sv"
 
-# the link control as it stood in these commits
+# The link control as it stood in these commits. Its session ports are one bit wide and connect to
+# bit 0 of the 16-bit session nets, so both engines send the bit in header bit 23 and zeros above it,
+# as that RTL did.
 commits = {
-    # no retry start
-    "no_retry": "b291640",
-    "f66b6db": "f66b6db",
+    # one session bit, inverted at every restart of the engine's own
+    "one_bit_session": "8638448",
 }
 
-# Each edit names the line it replaces, which must be there exactly once.
+# Each edit names the line it replaces, which must be there exactly once. The faults of older
+# commits are made as edits, because their controls also keep one session bit, and the session
+# check would fail them in the first round for that alone.
+no_retry = ("assign retry = in_reset && !fresh && (retry_count == 11'(RETRY_CYCLES - 1));",
+            "assign retry = 1'b0;")
 edits = {
     # no settle cycle after any restart
     "settle": [("settled_next           = !reset_done;", "settled_next           = 1'b1;")],
@@ -26,6 +31,11 @@ edits = {
     "no_warm": [("assign clock_warm = (clock_run_count == CLOCK_WARM);", "assign clock_warm = 1'b1;")],
     # retry after 1,024 cycles
     "retry_early": [("localparam int RETRY_CYCLES = 2048;", "localparam int RETRY_CYCLES = 1024;")],
+    # no retry start, as in b291640
+    "no_retry": [no_retry],
+    # as in f66b6db: no retry, and a restart during a link reset does not wait its settle cycle
+    "f66b6db": [no_retry, ("settled_next           = !reset_done;",
+                           "settled_next           = !reset_done || in_reset;")],
 }
 
 if variant in commits:
