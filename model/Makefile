@@ -5,13 +5,15 @@ THREADS ?= 4
 CC      ?= cc
 CFLAGS  ?= -O2 -mcx16
 
-# The message model runs in two configurations, which together stay under
-# five minutes. The link reset configuration has no host reads and every
-# reset. The order configuration has host reads and one core reset of the
-# reading engine, and leaves out liveness.
+# The message model runs in three configurations, each under five minutes.
+# The link reset configuration has no host reads and every reset. The two
+# resets configuration has two of them, both at engine 0. The order
+# configuration has host reads and one core reset of the reading engine,
+# and leaves out liveness.
 LINK_RESET := HOST_READS=false
+TWO_RESETS := HOST_READS=false RESETS=2 BOTH_ENGINES_RESET=false
 ORDER      := ALL_RESETS=false LINK_LIVENESS=false
-CONFIGS    := tte_messages.link_reset tte_messages.order tte_order_pipeline
+CONFIGS    := tte_messages.link_reset tte_messages.two_resets tte_messages.order tte_order_pipeline
 
 .PHONY: all check counterexamples clean
 .DELETE_ON_ERROR:
@@ -34,6 +36,9 @@ endef
 $(BUILD)/tte_messages.link_reset.m: tte_messages.m | $(BUILD)
 	$(call configure,$(LINK_RESET))
 
+$(BUILD)/tte_messages.two_resets.m: tte_messages.m | $(BUILD)
+	$(call configure,$(TWO_RESETS))
+
 $(BUILD)/tte_messages.order.m: tte_messages.m | $(BUILD)
 	$(call configure,$(ORDER))
 
@@ -54,7 +59,8 @@ $(BUILD)/%.run: $(BUILD)/%
 # Counterexamples as configuration:flag:error, each expected to fail with
 # that error (underscores stand for spaces). The link reset configuration
 # starts at power-up, whose link reset already meets the one reset that
-# follows it. Deadlock detection is on only where a deadlock is expected,
+# follows it. The session bit of the earlier design needs two resets of
+# one engine to fail. Deadlock detection is on only where a deadlock is expected,
 # because the variant without RETRY deadlocks before its liveness pass.
 VARIANTS := \
 	tte_messages.link_reset:MARKED_LINK_RESET:write_received_without_credit \
@@ -62,6 +68,8 @@ VARIANTS := \
 	tte_messages.link_reset:SESSION_LINK_RESET:write_received_without_credit \
 	tte_messages.link_reset:FRESH_CREDIT_INIT:write_received_without_credit \
 	tte_messages.link_reset:KEPT_SESSION:write_received_without_credit \
+	tte_messages.link_reset:SENT_START:write_received_without_credit \
+	tte_messages.two_resets:SESSION_NUMBER:write_received_without_credit \
 	tte_messages.link_reset:RETRY:link_comes_back_up \
 	tte_order_pipeline:COVER_AT_ALLOCATION:completion_passed_a_posted_write \
 	tte_order_pipeline:CLEAR_ON_PICK:pick_with_no \

@@ -26,6 +26,9 @@ const
   -- false: the only reset is a core reset of the reading engine
   ALL_RESETS: true;
 
+  -- false: resets and register writes after power-up come to engine 0 only
+  BOTH_ENGINES_RESET: true;
+
   -- false: the liveness property holds in every state
   LINK_LIVENESS: true;
 
@@ -45,8 +48,21 @@ const
   -- also an answer to an older start
   FRESH_CREDIT_INIT: true;
 
-  -- false: every core reset clears the session bit
+  -- false: every core reset clears the session number
   KEPT_SESSION: true;
+
+  -- false: one session bit, inverted at every restart of the engine's
+  -- own, and an answer with that bit is fresh even while a start waits
+  SESSION_NUMBER: true;
+
+  -- false: an answer with the current session number is fresh even while
+  -- a start of ours waits to be sent
+  SENT_START: true;
+
+  -- The design counts sessions modulo 65,536. Counting them modulo
+  -- SESSIONS here is exact while no start takes a number that an earlier
+  -- start of its engine still has on the way, which is asserted.
+  SESSIONS: 4;
 
   -- false: a link reset that has lost the far end's start or answer
   -- waits for ever
@@ -61,6 +77,7 @@ type
   slot_t: 0..BEATS-1;
   pid_t: 0..PIDS-1;
   count_t: 0..MODULUS-1;
+  session_t: 0..SESSIONS-1;
   class_t: enum {POSTED, NONPOSTED};
 
   slotmask_t: array[slot_t] of boolean;
@@ -75,7 +92,7 @@ type
   pdu_t: record
     kind: kind_t;
     answer: boolean;
-    session: boolean;
+    session: session_t;
     cport: cport_t;
     tag: tag_t;
     gen: boolean;
@@ -178,10 +195,10 @@ type
 
     -- link reset
     in_reset: boolean;
-    session: boolean;
+    session: session_t;
     lr_pending: boolean;
     lr_start: boolean;
-    lr_echo: boolean;
+    lr_echo: session_t;
     far_stopped: boolean;
     answered: boolean;
     init_sent: boolean;
@@ -436,8 +453,75 @@ end;
 
 
 -- link reset
--- A start takes the next session. A start that is still waiting to be
--- sent is not turned into an answer, and answers the far end as well.
+function NextSession(s: session_t): session_t;
+begin
+  if SESSION_NUMBER then return (s + 1) % SESSIONS; end;
+  return 1 - s;
+end;
+
+function StartWaiting(e: engine_t): boolean;
+begin
+  return eng[e].lr_pending & eng[e].lr_start;
+end;
+
+-- a start of engine e with session s, or an answer to it, is on the link
+-- or waits at the far end
+function SessionInFlight(e: engine_t; s: session_t): boolean;
+var f: engine_t;
+begin
+  f := Far(e);
+  for i := 0 to LINK_DEPTH - 1 do
+    if i < link[e].count then
+      if link[e].pdu[i].kind = PDU_LR then
+        if !link[e].pdu[i].answer & link[e].pdu[i].session = s then return true; end;
+      end;
+    end;
+    if i < link[f].count then
+      if link[f].pdu[i].kind = PDU_LR then
+        if link[f].pdu[i].answer & link[f].pdu[i].session = s then return true; end;
+      end;
+    end;
+  end;
+  if eng[f].lr_pending & !eng[f].lr_start then
+    return eng[f].lr_echo = s;
+  end;
+  return false;
+end;
+
+-- Only equality between session numbers matters, so once a start has
+-- taken the next number we count every number of engine e from it. This
+-- keeps out the copies of a state that differ only in that number, which
+-- every retry would add.
+procedure Rebase(e: engine_t);
+var f: engine_t; d: session_t;
+begin
+  f := Far(e);
+  d := eng[e].session;
+  for i := 0 to LINK_DEPTH - 1 do
+    if i < link[e].count then
+      if link[e].pdu[i].kind = PDU_LR then
+        if !link[e].pdu[i].answer then
+          link[e].pdu[i].session := (link[e].pdu[i].session + SESSIONS - d) % SESSIONS;
+        end;
+      end;
+    end;
+    if i < link[f].count then
+      if link[f].pdu[i].kind = PDU_LR then
+        if link[f].pdu[i].answer then
+          link[f].pdu[i].session := (link[f].pdu[i].session + SESSIONS - d) % SESSIONS;
+        end;
+      end;
+    end;
+  end;
+  if eng[f].lr_pending & !eng[f].lr_start then
+    eng[f].lr_echo := (eng[f].lr_echo + SESSIONS - d) % SESSIONS;
+  end;
+  eng[e].session := 0;
+end;
+
+-- A start that is still waiting to be sent is not turned into an answer,
+-- and answers the far end as well. Session bits move at the restart,
+-- session numbers only when the start is sent.
 procedure StartLinkReset(e: engine_t; send_pdu: boolean; answer: boolean);
 begin
   eng[e].in_reset := true;
@@ -446,8 +530,8 @@ begin
   eng[e].init_sent := false;
   eng[e].init_received := false;
   if send_pdu then
-    if !answer & ANSWERED_LINK_RESET then
-      eng[e].session := !eng[e].session;
+    if !answer & ANSWERED_LINK_RESET & !SESSION_NUMBER then
+      eng[e].session := NextSession(eng[e].session);
     end;
     eng[e].lr_start := !answer | (eng[e].lr_pending & eng[e].lr_start);
     eng[e].lr_pending := true;
@@ -472,7 +556,7 @@ begin
   StartLinkReset(e, true, false);
 end;
 
--- Everything that engine e holds is lost but its session bit. Its host's
+-- Everything that engine e holds is lost but its session. Its host's
 -- writes that are already on the link stay live, and its tags come back
 -- with generation 0, to be reused only once nothing of that generation is
 -- in flight.
@@ -526,11 +610,11 @@ begin
 
   StartLinkReset(e, false, false);
   if !KEPT_SESSION then
-    eng[e].session := false;
+    eng[e].session := 0;
   end;
   eng[e].lr_pending := false;
   eng[e].lr_start := false;
-  eng[e].lr_echo := false;
+  eng[e].lr_echo := 0;
   eng[e].lossy := true;
   eng[e].core_reset := true;
 end;
@@ -777,15 +861,19 @@ ruleset e: engine_t do
       if ANSWERED_LINK_RESET then
         -- A start restarts the link reset here and is answered with its
         -- session. An answer tells us that the far end has stopped, and
-        -- with our own session, that its next credit init is fresh.
+        -- with the session of our newest start, once that start has been
+        -- sent, that its next credit init is fresh.
         if !m.answer then
           StartLinkReset(e, true, true);
-          eng[e].lr_echo := m.session;
+          if !eng[e].lr_start then
+            eng[e].lr_echo := m.session;
+          end;
           eng[e].far_stopped := true;
           eng[e].answered := true;
         elsif eng[e].in_reset then
           eng[e].far_stopped := true;
-          if m.session = eng[e].session | !SESSION_LINK_RESET then
+          if !SESSION_LINK_RESET |
+             (m.session = eng[e].session & !(SESSION_NUMBER & SENT_START & StartWaiting(e))) then
             eng[e].answered := true;
           end;
         end;
@@ -913,7 +1001,7 @@ ruleset e: engine_t do
   -- link reset
 
   rule "link reset by register"
-    ALL_RESETS & resets_left > 0 & !eng[e].in_reset
+    ALL_RESETS & (BOTH_ENGINES_RESET | e = 0) & resets_left > 0 & !eng[e].in_reset
   ==>
   begin
     resets_left := resets_left - 1;
@@ -922,7 +1010,7 @@ ruleset e: engine_t do
 
   -- Words arriving in a lane reset are lost until the next alignment beat.
   rule "lane reset"
-    ALL_RESETS & resets_left > 0 & !eng[e].core_reset
+    ALL_RESETS & (BOTH_ENGINES_RESET | e = 0) & resets_left > 0 & !eng[e].core_reset
   ==>
   begin
     resets_left := resets_left - 1;
@@ -934,7 +1022,7 @@ ruleset e: engine_t do
 
   ruleset cut: boolean do
     rule "core reset"
-      (ALL_RESETS | e = READER) & resets_left > 0 & !eng[e].core_reset
+      ((ALL_RESETS & (BOTH_ENGINES_RESET | e = 0)) | e = READER) & resets_left > 0 & !eng[e].core_reset
     ==>
     begin
       resets_left := resets_left - 1;
@@ -994,6 +1082,16 @@ ruleset e: engine_t do
     m.kind := PDU_LR;
     m.answer := !eng[e].lr_start;
     if eng[e].lr_start then
+      -- A core reset that clears the number brings old numbers back on
+      -- purpose, so without KEPT_SESSION numbers are neither checked nor
+      -- counted from the newest one.
+      if SESSION_NUMBER & ANSWERED_LINK_RESET then
+        if KEPT_SESSION then
+          assert !SessionInFlight(e, NextSession(eng[e].session)) "session number reused while in flight";
+        end;
+        eng[e].session := NextSession(eng[e].session);
+        if KEPT_SESSION then Rebase(e); end;
+      end;
       m.session := eng[e].session;
     else
       m.session := eng[e].lr_echo;
@@ -1001,7 +1099,7 @@ ruleset e: engine_t do
     Push(e, m);
     eng[e].lr_pending := false;
     eng[e].lr_start := false;
-    eng[e].lr_echo := false;
+    eng[e].lr_echo := 0;
   end;
 
   rule "send credit init"
@@ -1028,7 +1126,7 @@ end;
 
 
 -- Power-up: both engines are in a core reset that overlaps a reset of all
--- four lanes, which clears their session bits. No later reset does so.
+-- four lanes, which clears their sessions. No later reset does so.
 startstate
 begin
   for e: engine_t do
@@ -1056,10 +1154,10 @@ begin
     eng[e].rxnp_count := 0;
     eng[e].release_count := 0;
     eng[e].in_reset := true;
-    eng[e].session := false;
+    eng[e].session := 0;
     eng[e].lr_pending := false;
     eng[e].lr_start := false;
-    eng[e].lr_echo := false;
+    eng[e].lr_echo := 0;
     eng[e].far_stopped := false;
     eng[e].answered := false;
     eng[e].init_sent := false;
