@@ -66,14 +66,16 @@ module tte_far_end
     longint  rx_completion_cycles [$];
     realtime rx_completion_times [$];
 
-    // far-end link-reset T-PDUs and credit inits at the receive lane pins
+    // Far-end link-reset T-PDUs and credit inits at the receive lane pins. An answer also keeps the
+    // number of the engine start that it answers, in the order of engine_start_times.
     typedef struct {
-        bit      init;
-        bit      answer;
-        bit      session;
-        realtime arrival;
-        longint  arrival_cycle;
-        int      lanes;
+        bit       init;
+        bit       answer;
+        session_t session;
+        int       start_number;
+        realtime  arrival;
+        longint   arrival_cycle;
+        int       lanes;
     } far_header_t;
 
     far_header_t far_headers [$];
@@ -151,7 +153,7 @@ module tte_far_end
         return !(own_init && far_init);
     endfunction
 
-    function automatic void check_answer(bit session);
+    function automatic void check_answer(session_t session);
         int  found = -1;
         real cycles = 0;
 
@@ -199,6 +201,8 @@ module tte_far_end
         if (crossed_answers != 0)
             text = {text, $sformatf(", least %0.3f lane cycles", crossed_least)};
         $display("%s", text);
+        $display("credit inits: %0d checked against what the engine heard, %0d taken ones checked at the request after them; %0d far-end answers to an older start arrived",
+                 inits_checked, takes_checked, stale_answers);
         if (retries_seen == 0)
             $display("link-reset retries: none");
         else
@@ -251,7 +255,7 @@ module tte_far_end
     int     heard_margin = 32;
     bit     engine_previous_valid = 0;
     bit     engine_previous_answer = 0;
-    bit     engine_previous_session = 0;
+    session_t engine_previous_session = 0;
     longint engine_previous_launch = 0;
     longint engine_init_launch = -1;
     longint reset_change_cycle = -1;
@@ -265,7 +269,7 @@ module tte_far_end
             engine_previous_valid = 0;
     end
 
-    function automatic void check_retry(bit session);
+    function automatic void check_retry(session_t session);
         longint gap = cycle - engine_previous_launch;
         bit     far_init = 0;
         if (!engine_previous_valid || !core_rst_n || lane_rst_n != 4'b1111 || reset_change_cycle >= cycle - reset_margin)
@@ -299,13 +303,174 @@ module tte_far_end
         note($sformatf("engine retry start, session %0d, %0d cycles after its start with session %0d", session, gap, engine_previous_session));
     endfunction
 
-    function automatic void engine_link_reset_launched(bit answer, bit session);
+    function automatic void engine_link_reset_launched(bit answer, session_t session);
         if (!answer)
             check_retry(session);
         engine_previous_valid = 1;
         engine_previous_answer = answer;
         engine_previous_session = session;
         engine_previous_launch = cycle;
+    endfunction
+
+    // Credit inits. Since its last restart, the engine must have heard a far-end start, or the far
+    // end's answer to the engine's newest start, before it sends its credit init, and the far-end
+    // credit init that it takes must follow such a T-PDU. Which start an answer belongs to is the
+    // far end's own record, not its session, because an engine with too few session values reuses
+    // them. Restarts are not seen here, so the last one is placed after the engine's T-PDU before
+    // its last link-reset T-PDU, less restart_margin lane cycles for the way through both ends'
+    // pipelines, and after the last release of a core or lane reset before that link-reset T-PDU.
+    // Far-end T-PDUs that the engine's own lanes lost still count, so a loss can hide a miss here.
+    typedef struct {
+        int       typ;
+        bit       answer;
+        session_t session;
+        int       start_number;
+        int       clears;
+        realtime  launch;
+    } engine_header_t;
+
+    engine_header_t engine_headers [$];
+    realtime        reset_rises [$];
+    bit             take_pending = 0;
+    int             restart_margin = 20;
+    int             inits_checked = 0;
+    int             takes_checked = 0;
+    int             stale_answers = 0;
+
+    always @(posedge core_rst_n) reset_rises.push_back($realtime);
+    always @(posedge lane_rst_n[0]) reset_rises.push_back($realtime);
+    always @(posedge lane_rst_n[1]) reset_rises.push_back($realtime);
+    always @(posedge lane_rst_n[2]) reset_rises.push_back($realtime);
+    always @(posedge lane_rst_n[3]) reset_rises.push_back($realtime);
+    always @(negedge core_rst_n) take_pending = 0;
+
+    function automatic void engine_header_sent(pdu_c pdu);
+        engine_header_t header;
+        header.typ = pdu.typ;
+        header.answer = pdu.answer;
+        header.session = pdu.session;
+        header.start_number = pdu.start_number;
+        header.clears = sb.session_clears;
+        header.launch = last_rise;
+        engine_headers.push_back(header);
+        take_pending = pdu.typ == PDU_CREDIT_INIT;
+    endfunction
+
+    // the engine's last link-reset T-PDU and its last start
+    function automatic void last_link_reset(output int last, output int newest);
+        last = -1;
+        newest = -1;
+        for (int i = engine_headers.size() - 1; i >= 0 && newest < 0; i--)
+            if (engine_headers[i].typ == PDU_LINK_RESET) begin
+                if (last < 0)
+                    last = i;
+                if (!engine_headers[i].answer)
+                    newest = i;
+            end
+    endfunction
+
+    function automatic realtime restart_bound(int last);
+        realtime bound = -1.0;
+        if (last > 0)
+            bound = engine_headers[last - 1].launch - restart_margin * rise_period;
+        foreach (reset_rises[i])
+            if (reset_rises[i] < engine_headers[last].launch && reset_rises[i] > bound)
+                bound = reset_rises[i];
+        return bound;
+    endfunction
+
+    function automatic int engine_start(int number);
+        for (int i = engine_headers.size() - 1; i >= 0; i--)
+            if (engine_headers[i].typ == PDU_LINK_RESET && !engine_headers[i].answer && engine_headers[i].start_number == number)
+                return i;
+        return -1;
+    endfunction
+
+    // An answer to an older start with the newest start's session is taken as fresh only across a
+    // clear of the session number, as "Resets" allows after a reset of the core and all four lanes.
+    function automatic bit heard_fresh(int index, realtime bound, int newest);
+        int older = -1;
+        if (far_headers[index].init || far_headers[index].lanes != 4 || far_headers[index].arrival <= bound)
+            return 0;
+        if (!far_headers[index].answer)
+            return 1;
+        if (newest < 0)
+            return 0;
+        if (far_headers[index].start_number == engine_headers[newest].start_number)
+            return 1;
+        older = engine_start(far_headers[index].start_number);
+        return older >= 0 && engine_headers[older].session == engine_headers[newest].session
+            && engine_headers[older].clears != engine_headers[newest].clears;
+    endfunction
+
+    function automatic string answered_start(int index);
+        int older = engine_start(far_headers[index].start_number);
+        if (older < 0)
+            return "a start that the far end saw before these records";
+        return $sformatf("the start that left at %0.3f ns", engine_headers[older].launch);
+    endfunction
+
+    function automatic string newest_start(int newest);
+        if (newest < 0)
+            return "no start of the engine has left";
+        return $sformatf("the engine's newest start, session %0d, left at %0.3f ns", engine_headers[newest].session, engine_headers[newest].launch);
+    endfunction
+
+    function automatic void check_credit_init();
+        int      last = -1;
+        int      newest = -1;
+        int      stale = -1;
+        realtime bound = 0;
+        last_link_reset(last, newest);
+        if (last < 0)
+            return;
+        bound = restart_bound(last);
+        inits_checked++;
+        foreach (far_headers[i])
+            if (far_headers[i].lanes == 4 && far_headers[i].arrival < last_rise) begin
+                if (heard_fresh(i, bound, newest))
+                    return;
+                if (far_headers[i].answer && far_headers[i].arrival > bound)
+                    stale = i;
+            end
+        if (stale >= 0)
+            fail($sformatf("engine sent a credit init at %0.3f ns on a stale far-end answer: the answer, session %0d, reached the receive lane pins at %0.3f ns and answers %s, but %s",
+                           last_rise, far_headers[stale].session, far_headers[stale].arrival, answered_start(stale), newest_start(newest)));
+        else
+            fail($sformatf("engine sent a credit init at %0.3f ns with no far-end start, nor an answer to its newest start, at its receive lane pins since its last restart (after %0.3f ns); %s",
+                           last_rise, bound, newest_start(newest)));
+    endfunction
+
+    function automatic void check_credit_taken(pdu_c pdu);
+        int      last = -1;
+        int      newest = -1;
+        int      heard = -1;
+        int      stale = -1;
+        realtime bound = 0;
+        take_pending = 0;
+        last_link_reset(last, newest);
+        if (last < 0)
+            return;
+        bound = restart_bound(last);
+        takes_checked++;
+        foreach (far_headers[i]) begin
+            if (!far_headers[i].init) begin
+                heard = i;
+                continue;
+            end
+            if (far_headers[i].lanes != 4 || far_headers[i].arrival >= last_rise || far_headers[i].arrival <= bound || heard < 0)
+                continue;
+            if (heard_fresh(heard, bound, newest))
+                return;
+            if (far_headers[heard].answer && far_headers[heard].arrival > bound)
+                stale = heard;
+        end
+        if (stale >= 0)
+            fail($sformatf("engine sent %s at %0.3f ns under a stale far-end credit init: the only credit inits since its last restart follow the answer, session %0d, that reached the receive lane pins at %0.3f ns and answers %s, but %s",
+                           pdu.describe(), last_rise, far_headers[stale].session, far_headers[stale].arrival, answered_start(stale), newest_start(newest)));
+        else
+            fail($sformatf("engine sent %s at %0.3f ns after its credit init with no far-end credit init since its last restart (after %0.3f ns) behind a far-end start or an answer to its newest start",
+                           pdu.describe(), last_rise, bound));
     endfunction
 
     // Same-edge check, the bench's side of the lane window's multicycle paths in the timing
@@ -447,14 +612,21 @@ module tte_far_end
                     fail("link-reset T-PDU without an alignment beat just before it");
                 if (pdu.typ == PDU_LINK_RESET && pdu.answer)
                     check_answer(pdu.session);
-                if (pdu.typ == PDU_LINK_RESET && !pdu.answer)
+                if (pdu.typ == PDU_LINK_RESET && !pdu.answer) begin
+                    pdu.start_number = engine_start_times.size();
                     engine_start_times.push_back(last_rise);
+                end
                 if (pdu.typ == PDU_LINK_RESET)
                     engine_link_reset_launched(pdu.answer, pdu.session);
                 if (pdu.typ == PDU_CREDIT_INIT) begin
+                    check_credit_init();
                     engine_init_times.push_back(last_rise);
                     engine_init_launch = cycle;
                 end
+                if (pdu.typ == PDU_LINK_RESET || pdu.typ == PDU_CREDIT_INIT)
+                    engine_header_sent(pdu);
+                if ((pdu.typ == PDU_POSTED || pdu.typ == PDU_NONPOSTED) && take_pending)
+                    check_credit_taken(pdu);
                 if (pdu.typ == PDU_LINK_RESET && sb.regs.control[1]) begin
                     if (align_run_edges < link_align_edges_min)
                         link_align_edges_min = align_run_edges;
@@ -506,6 +678,9 @@ module tte_far_end
 
     word_t  lane_q [4][$];
 
+    // engine start numbers of the far end's link-reset T-PDUs on their way to the lanes
+    int     link_reset_starts [$];
+
     // Each lane word of a far-end link-reset T-PDU's or credit init's header beat carries the header's
     // number in far_headers beside lane_q. The header is in once all four lanes have driven it.
     int lane_header [4][$];
@@ -527,7 +702,12 @@ module tte_far_end
         if (!header.init && entry[2:0] != 3'(PDU_LINK_RESET))
             return 0;
         header.answer = !header.init && entry[22];
-        header.session = entry[23];
+        header.session = '0;
+        header.start_number = -1;
+        if (!header.init) begin
+            header.session = entry[38:23];
+            header.start_number = link_reset_starts.pop_front();
+        end
         header.arrival = -1.0;
         header.arrival_cycle = -1;
         header.lanes = 0;
@@ -542,6 +722,9 @@ module tte_far_end
         if (far_headers[number - 1].lanes == 4) begin
             far_headers[number - 1].arrival = $realtime;
             far_headers[number - 1].arrival_cycle = cycle;
+            if (far_headers[number - 1].answer && far_headers[number - 1].start_number >= 0
+                && far_headers[number - 1].start_number < engine_start_times.size() - 1)
+                stale_answers++;
         end
     endfunction
 
@@ -597,6 +780,25 @@ module tte_far_end
                 return;
             end
         fail("no far-end link-reset T-PDU held on the lanes");
+    endfunction
+
+    // lets the held beats through the far end's next credit init and its two data beats leave,
+    // counting T-PDU beats so that no data beat is taken for a header
+    function automatic void release_through_init();
+        int left = 0;
+        for (int i = 0; i < held.size(); i++) begin
+            if (!held[i][128]) begin
+                left = 0;
+            end else if (left > 0) begin
+                left--;
+            end else if (held[i][2:0] == 3'(PDU_CREDIT_INIT)) begin
+                hold_release = i + 3;
+                return;
+            end else begin
+                left = int'(held[i][9:7]);
+            end
+        end
+        fail("no far-end credit init held on the lanes");
     endfunction
 
     // Beats for a lane that lags the others by two words: single alignment beats 5 lane cycles
@@ -718,6 +920,7 @@ module tte_far_end
             pdu.typ = PDU_LINK_RESET;
             pdu.body = new;
             sb.far_link_reset_fields(pdu);
+            link_reset_starts.push_back(pdu.start_number);
             sb.far_need_link_reset = 0;
             sb.far_link_reset_sent = 1;
             sb.far_link_resets_sent++;

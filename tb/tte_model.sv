@@ -12,6 +12,9 @@ package tte_model;
     localparam int PDU_LINK_RESET  = 5;
     localparam int PDU_CREDIT_INIT = 6;
 
+    // link-reset session number, header bits 38:23
+    typedef bit [15:0] session_t;
+
     localparam int STATUS_SC = 0;
     localparam int STATUS_UR = 1;
     localparam int STATUS_CRS = 2;
@@ -323,7 +326,8 @@ package tte_model;
         int          credit_total = 0;
         bit          generation = 0;
         bit          answer = 0;
-        bit          session = 0;
+        session_t    session = 0;
+        int          start_number = -1;
         tlp_c        body;
         logic [127:0] raw = '0;
         logic [127:0] data_beats[$];
@@ -340,8 +344,8 @@ package tte_model;
             h[15:12] = 4'(credit_cport);
             h[21:16] = 6'(credit_total);
             if (typ == PDU_LINK_RESET) begin
-                h[22] = answer;
-                h[23] = session;
+                h[22]    = answer;
+                h[38:23] = session;
             end
             if (typ == PDU_POSTED || typ == PDU_NONPOSTED) begin
                 h[83:22]   = body.address[63:2];
@@ -378,7 +382,7 @@ package tte_model;
             credit_cport = int'(h[15:12]);
             credit_total = int'(h[21:16]);
             answer       = typ == PDU_LINK_RESET && h[22];
-            session      = typ == PDU_LINK_RESET && h[23];
+            session      = typ == PDU_LINK_RESET ? h[38:23] : '0;
             body = new;
             if (typ == PDU_POSTED || typ == PDU_NONPOSTED) begin
                 body.kind      = typ == PDU_POSTED ? MWR : MRD;
@@ -680,14 +684,16 @@ package tte_model;
         bit  far_link_reset_sent = 0;
         bit  engine_up = 0;
         bit  engine_link_reset_seen = 0;
-        bit  far_session = 0;
+        session_t far_session = 0;
         bit  far_answer = 0;
-        bit  far_answer_session = 0;
+        session_t far_answer_session = 0;
+        int  far_answer_start = -1;
         bit  far_may_take = 0;
         bit  far_hold_init = 0;
-        bit  engine_session = 0;
-        bit  engine_session_known = 1;
+        session_t engine_session = 0;
         bit  engine_session_cleared = 1;
+        bit  engine_session_either = 0;
+        int  session_clears = 0;
         bit  session_failed = 0;
         bit  engine_init_due = 0;
         int  link_resets_seen = 0;
@@ -928,23 +934,29 @@ package tte_model;
                                 freed_since[k][c] = 0;
                         credit_wait_clear();
                     end
-                    // Each start of the engine inverts its session bit. A core reset alone keeps the
-                    // bit, and one that overlaps a reset of all four lanes clears it to 0.
+                    // Each start of the engine carries its previous start's session plus one. A core
+                    // reset alone keeps the number, and one that overlaps a reset of all four lanes
+                    // clears it to 0. A repeated session is reported every time, because an answer to
+                    // the earlier start would match the later one. Other misses are reported once.
                     if (!pdu.answer) begin
-                        if (engine_session_known && pdu.session == engine_session && !session_failed) begin
-                            if (engine_session_cleared)
-                                fail($sformatf("engine sent a link-reset start with session %0d after its session bit was cleared",
-                                               pdu.session));
-                            else
+                        session_t next = engine_session + 1;
+                        if (pdu.session != next && !(engine_session_either && pdu.session == 1)) begin
+                            if (pdu.session == engine_session && !engine_session_cleared) begin
                                 fail($sformatf("engine sent a link-reset start with session %0d, the same as its previous start",
                                                pdu.session));
-                            session_failed = 1;
+                            end else if (!session_failed) begin
+                                string after = ", its previous start's plus one";
+                                if (engine_session_cleared)
+                                    after = " after its session number was cleared";
+                                fail($sformatf("engine sent a link-reset start with session %0d, expected %0d%s", pdu.session, next, after));
+                                session_failed = 1;
+                            end
                         end
                         engine_session = pdu.session;
-                        engine_session_known = 1;
                         engine_session_cleared = 0;
+                        engine_session_either = 0;
                         if (!dropped) begin
-                            far_restart(1, pdu.session);
+                            far_restart(1, pdu.session, pdu.start_number);
                             far_may_take = 1;
                         end
                     end else if (far_in_link_reset) begin
@@ -1002,16 +1014,18 @@ package tte_model;
         endfunction
 
         // far end: restart or start a link reset. A start that has not gone out stays a start, and
-        // the session bit is inverted once for each start.
-        function automatic void far_restart(bit answer, bit session);
+        // the session number moves once for each start. An answer keeps the number of the
+        // engine's start that it answers, counted at the far end's pins.
+        function automatic void far_restart(bit answer, session_t session, int start_number = -1);
             note($sformatf("far end: link reset restarts with %s", answer ? "an answer" : "a start"));
             if (!answer) begin
                 if (!(far_need_link_reset && !far_answer))
-                    far_session = !far_session;
+                    far_session++;
                 far_answer = 0;
             end else if (!(far_need_link_reset && !far_answer)) begin
                 far_answer = 1;
                 far_answer_session = session;
+                far_answer_start = start_number;
             end
             far_in_link_reset = 1;
             far_need_align = 1;
@@ -1028,7 +1042,7 @@ package tte_model;
         endfunction
 
         // far-end core reset: what it had received and sent is gone, and a start follows. The
-        // session bit is kept, apart from the power-up reset.
+        // session number is kept, apart from the power-up reset.
         function automatic void far_core_reset(bit power_up = 0);
             if (power_up)
                 far_session = 0;
@@ -1041,6 +1055,7 @@ package tte_model;
         function automatic void far_link_reset_fields(pdu_c pdu);
             pdu.answer = far_answer;
             pdu.session = far_answer ? far_answer_session : far_session;
+            pdu.start_number = far_answer ? far_answer_start : -1;
         endfunction
 
         function automatic bit far_init_ready();

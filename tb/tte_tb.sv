@@ -389,9 +389,10 @@ module tte_tb;
             sb.late_answer_tick();
     end
 
-    // session bit clear
+    // session number clear
     // A core reset that overlaps a reset of all four lanes for 2 core cycles clears the engine's
-    // session bit. A shorter overlap may or may not, so the next start may carry either value.
+    // session number, so its next start carries 1. A shorter overlap may or may not, so the next
+    // start may carry 1 or its previous start's session plus one.
     realtime overlap_start = -1.0;
 
     always @(core_rst_n or rx_rst_n) begin
@@ -401,10 +402,11 @@ module tte_tb;
         end else if (overlap_start >= 0) begin
             if ($realtime - overlap_start >= 2 * core_period) begin
                 sb.engine_session = 0;
-                sb.engine_session_known = 1;
                 sb.engine_session_cleared = 1;
+                sb.session_clears++;
             end else if ($realtime > overlap_start) begin
-                sb.engine_session_known = 0;
+                sb.engine_session_either = 1;
+                sb.session_clears++;
             end
             overlap_start = -1.0;
         end
@@ -2404,24 +2406,14 @@ module tte_tb;
         wait_idle(3000);
     endtask
 
-    // Crossed starts with our start on session 1, then a core reset here while the far end's
-    // answer, credit init and write are in flight. The answer must not match the start that
-    // follows the reset.
+    // Crossed starts, then a core reset here while the far end's answer, credit init and write are
+    // in flight. The start that follows the reset carries the next session, so the answer is to an
+    // older start and must not be taken.
     task automatic core_reset_after_crossed_starts();
         far_request_c write;
-        int           seen_before = 0;
         traffic_on = 0;
         wait_idle(6000);
-        if (sb.engine_session) begin
-            seen_before = sb.link_resets_seen;
-            u_ring.write(8'h01, 16'h0001);
-            link_resets_started++;
-            wait_link_reset_start(300, seen_before);
-            wait_link_up(3000);
-        end
         crossed_starts(2, write);
-        if (!sb.engine_session)
-            fail("crossed starts did not carry session 1");
         core_reset_pulse(40);
         wait_link_reset_start(300, 0);
         wait_cycles(20);
@@ -2545,6 +2537,7 @@ module tte_tb;
         core_reset_stopped_far_clocks();
         far_core_reset_stopped_clocks();
         late_answer_retry();
+        session_core_rounds();
         traffic_on = 1;
         fork
             background();
@@ -2705,7 +2698,7 @@ module tte_tb;
     // The far end loses our start, as a far end whose deskew is still settling would, while it is
     // up or in a link reset of its own. Up, it misses a start by CONTROL bit 0. In its own link
     // reset, its start reaches us during a reset of all four lanes and is lost too, and it misses
-    // our start after that reset. We must send a new start with the other session 2,048 cycles
+    // our start after that reset. We must send a new start with the next session 2,048 cycles
     // after the lost one, which the far end answers. LINK_RESETS counts only the first start.
     task automatic lost_start_retry(bit far_in_reset);
         int     seen_before = 0;
@@ -2713,7 +2706,7 @@ module tte_tb;
         int     counted = 0;
         int     counted_after = 0;
         longint lost_launch = 0;
-        bit     lost_session = 0;
+        session_t lost_session = 0;
         longint start = 0;
 
         traffic_on = 0;
@@ -2754,8 +2747,8 @@ module tte_tb;
             string  state = far_in_reset ? "in its own link reset" : "up";
             string  sent = u_far.engine_previous_answer ? "an answer" : "a start";
             $display("retry round, far end %s: lost start with session %0d, new start %0d cycles later", state, lost_session, gap);
-            if (u_far.engine_previous_answer || u_far.engine_previous_session == lost_session)
-                fail($sformatf("engine followed its lost start with session %0d by %s with session %0d, not a start with the other session",
+            if (u_far.engine_previous_answer || u_far.engine_previous_session != session_t'(lost_session + 1))
+                fail($sformatf("engine followed its lost start with session %0d by %s with session %0d, not a start with the next session",
                                lost_session, sent, u_far.engine_previous_session));
             if (gap < 2048 - retry_tolerance || gap > 2048 + retry_tolerance)
                 fail($sformatf("engine sent its new start %0d cycles after the lost one, expected 2048 within %0d", gap, retry_tolerance));
@@ -2778,7 +2771,7 @@ module tte_tb;
         int     counted = 0;
         int     counted_after = 0;
         longint first_launch = 0;
-        bit     first_session = 0;
+        session_t first_session = 0;
         longint start = 0;
 
         traffic_on = 0;
@@ -2802,9 +2795,9 @@ module tte_tb;
             longint gap = u_far.engine_previous_launch - first_launch;
             string  sent = u_far.engine_previous_answer ? "an answer" : "a start";
             $display("retry round, far end answers late: start with session %0d, new start %0d cycles later", first_session, gap);
-            if (u_far.engine_previous_answer || u_far.engine_previous_session == first_session
+            if (u_far.engine_previous_answer || u_far.engine_previous_session != session_t'(first_session + 1)
                 || gap < 2048 - retry_tolerance || gap > 2048 + retry_tolerance)
-                fail($sformatf("engine followed its start with session %0d by %s with session %0d %0d cycles later, expected a start with the other session after 2048 within %0d",
+                fail($sformatf("engine followed its start with session %0d by %s with session %0d %0d cycles later, expected a start with the next session after 2048 within %0d",
                                first_session, sent, u_far.engine_previous_session, gap, retry_tolerance));
         end
 
@@ -2853,6 +2846,213 @@ module tte_tb;
             fail($sformatf("LINK_RESETS went from %0d to %0d over one link reset", counted, counted_after));
     endtask
 
+    // ------------------------------------------------------------------
+    // link-reset sessions
+
+    // A lane reset of 8 lane cycles, the minimum, that returns once the start of the engine's
+    // restart has left
+    task automatic lane_reset_to_start(int lane);
+        int     starts = u_far.engine_start_times.size();
+        longint start = 0;
+        note($sformatf("lane %0d reset for 8 lane cycles", lane));
+        rx_rst_n[lane] = 0;
+        #(8 * rx_period[lane]);
+        rx_rst_n[lane] = 1;
+        start = cycle;
+        while (u_far.engine_start_times.size() == starts && cycle - start < 300)
+            @(negedge core_clk);
+        if (u_far.engine_start_times.size() == starts)
+            fail($sformatf("no link-reset start from the engine 300 cycles after a reset of lane %0d", lane));
+    endtask
+
+    function automatic void queue_full_grant(ref far_request_c writes [$], input int base);
+        for (int c = 0; c < 16; c++)
+            repeat (int'(sb.regs.credit_grant[c][4:0]))
+                writes.push_back(sb.far_write(c, {32'h0, 4'h8, 4'(c), 24'(base + 64 * writes.size())}, 64));
+    endfunction
+
+    int start_lanes [4][3] = '{'{2, 0, 1}, '{3, 3, 3}, '{0, 1, 2}, '{1, 2, 1}};
+
+    // Three starts before the far end's answer to the first. With the link up, lane resets follow
+    // each other gap cycles after the start of each restart has left. The far end's lanes hold
+    // what it sends from before the first, so its answer to the first start and the credit init
+    // behind it arrive only after the third start has left. That answer belongs to an older start,
+    // so the engine must neither send its credit init on it nor take the far end's, and it comes
+    // up on the answer to its third start. A write waits on tlp_in meanwhile, so the engine's first
+    // T-PDU after its credit init shows which far-end credit init it took.
+    task automatic three_starts(int round, int gap);
+        int stale = u_far.stale_answers;
+        wait_idle(3000);
+        u_far.hold_lanes = 1;
+        u_far.hold_release = 0;
+        wait_cycles(4);
+        #((round % 4) * core_period / 4 + 0.1);
+        for (int k = 0; k < 3; k++) begin
+            lane_reset_to_start(start_lanes[round % 4][k]);
+            wait_cycles(gap);
+        end
+        link_resets_started++;
+        host_write(address_of(5, 16'hC000 + 64 * round), 64);
+        u_far.release_through_init();
+        wait_cycles(200);
+        if (u_far.stale_answers == stale)
+            fail("no far-end answer to an older start reached the engine in a round of three starts");
+        u_far.hold_lanes = 0;
+        wait_link_up(3000);
+        check_link_status();
+        wait_idle(3000);
+    endtask
+
+    // Three starts again, the first crossing a far-end start, so that the far end takes the credit
+    // init that the engine sends on that start and writes a full grant under it. The far end's
+    // lanes hold its answer to the first start, its credit init and those writes while two lane
+    // resets send the second and third starts, and tlp_out keeps the writes in the receive request
+    // queue once they arrive. The engine must wait for the answer to its third start and an empty
+    // queue before it grants again, so the second full grant of writes fits and no write is lost.
+    task automatic second_grant(int round, int gap);
+        far_request_c first [$];
+        far_request_c second [$];
+        logic [15:0]  lost = '0;
+        logic [15:0]  lost_after = '0;
+        int           seen_before = 0;
+        int           stale = u_far.stale_answers;
+        longint       start = 0;
+        bit           sent = 0;
+
+        wait_idle(6000);
+        u_ring.read(8'h09, lost);
+
+        // crossed starts, then the far end's first grant
+        u_far.hold_lanes = 1;
+        u_far.hold_release = 0;
+        u_far.start_link_reset();
+        queue_full_grant(first, 24'h700000 + 24'h1000 * round);
+        seen_before = sb.link_resets_seen;
+        u_ring.write(8'h01, 16'h0001);
+        link_resets_started++;
+        wait_link_reset_start(300, seen_before);
+        u_far.release_through_link_reset();
+        start = cycle;
+        while (!sent && cycle - start < 1000) begin
+            @(negedge core_clk);
+            sent = 1;
+            foreach (first[i])
+                sent &= first[i].sent;
+        end
+        if (!sent)
+            fail("far end did not send a full grant of writes under the credit init of crossed starts");
+
+        // second and third starts while the grant is on its way
+        u_host.hold_ready_low = 1;
+        wait_cycles(gap);
+        for (int k = 0; k < 2; k++) begin
+            lane_reset_to_start(start_lanes[round % 4][k]);
+            wait_cycles(gap);
+        end
+        queue_full_grant(second, 24'h780000 + 24'h1000 * round);
+        host_write(address_of(7, 16'hC800 + 64 * round), 64);
+        u_far.release_through_init();
+        wait_cycles(200);
+        if (u_far.stale_answers == stale)
+            fail("no far-end answer to an older start reached the engine in a round of two grants");
+        u_far.hold_lanes = 0;
+        wait_cycles(300);
+        u_host.hold_ready_low = 0;
+        wait_link_up(3000);
+        check_link_status();
+        wait_idle(4000);
+        u_ring.read(8'h09, lost_after);
+        if (lost_after != lost)
+            fail($sformatf("LOST_PDU went from %0d to %0d in a round of two grants of writes", lost, lost_after));
+    endtask
+
+    task automatic session_start_rounds();
+        int gaps [6] = '{0, 1, 3, 6, 10, 15};
+        traffic_on = 0;
+        for (int round = 0; round < 6; round++) begin
+            three_starts(round, gaps[round]);
+            if (round < 4)
+                second_grant(round, gaps[5 - round]);
+        end
+    endtask
+
+    // A lane reset and then a core reset before the start of the next restart leaves. The first
+    // lane reset's start has left, and the far end's lanes hold its answer until after the core
+    // reset. A second lane reset follows, and offset core cycles after its pin rises core_rst_n
+    // falls for 23 to 30 cycles. The start after the core reset must carry the session after the
+    // last one that left, and the held answer belongs to an older start, so it must not be taken.
+    int core_rounds_cut = 0;
+    int core_rounds_left = 0;
+
+    task automatic core_reset_after_restart(int round, int offset);
+        int stale = u_far.stale_answers;
+        int starts = 0;
+        int lane = (round + 1) % 4;
+        wait_idle(3000);
+        u_far.hold_lanes = 1;
+        u_far.hold_release = 0;
+        wait_cycles(4);
+        lane_reset_to_start(round % 4);
+        wait_cycles(2 + round % 3);
+        starts = u_far.engine_start_times.size();
+        note($sformatf("lane %0d reset for 8 lane cycles, core reset %0d core cycles after it", lane, offset));
+        rx_rst_n[lane] = 0;
+        #(8 * rx_period[lane]);
+        rx_rst_n[lane] = 1;
+        repeat (offset)
+            @(posedge core_clk);
+        #(core_period / 4);
+        note($sformatf("core reset for %0d core cycles", 23 + round % 8));
+        core_reset_pulse((23 + round % 8) * core_period);
+        if (u_far.engine_start_times.size() == starts)
+            core_rounds_cut++;
+        else
+            core_rounds_left++;
+
+        // The receive lanes may lose what arrives in the first 8 lane cycles after the reset.
+        wait_link_reset_start(300, 0);
+        host_write(address_of(6, 16'hC000 + 64 * round), 64);
+        wait_cycles(10);
+        u_far.release_through_init();
+        u_ring.write(8'h03, 16'd1, 200);
+        wait_cycles(100);
+        if (u_far.stale_answers == stale)
+            fail("no far-end answer to an older start reached the engine after a core reset");
+        u_far.hold_lanes = 0;
+        wait_link_up(3000);
+        check_link_status();
+    endtask
+
+    task automatic session_core_rounds();
+        traffic_on = 0;
+        for (int round = 0; round < 20; round++)
+            core_reset_after_restart(round, round % 13);
+        $display("core reset after a lane reset: %0d rounds cut the restart's start, %0d let it leave first",
+                 core_rounds_cut, core_rounds_left);
+        if (core_rounds_cut == 0)
+            fail("no round cut the start of a lane reset's restart with the core reset");
+        wait_cycles_until_np_ok(1500);
+        u_ring.write(8'h03, 16'd4);
+    endtask
+
+    task automatic test_session_starts();
+        grant_all(8, 8);
+        power_up(4);
+        latency_probe(2);
+        session_start_rounds();
+        finish_run();
+    endtask
+
+    task automatic test_session_core();
+        grant_all(8, 8);
+        power_up(4);
+        latency_probe(2);
+        session_core_rounds();
+        host_write(address_of(3, 16'hD000), 64);
+        host_read(address_of(3, 16'hD000), 64);
+        finish_run();
+    endtask
+
     task automatic test_reset_lane();
         int seen_before = 0;
         fork
@@ -2861,6 +3061,10 @@ module tte_tb;
         grant_all(8, 8);
         power_up(4);
         latency_probe(2);
+
+        // The far end has been up for long, so its session numbers wrap in this run.
+        sb.far_session = 16'hFFF4;
+
         max_write = 128;
         max_read = 128;
         traffic_gap = 8;
@@ -2944,6 +3148,7 @@ module tte_tb;
         lost_start_retry(1);
         held_init_no_retry(0);
         held_init_no_retry(1);
+        session_start_rounds();
 
         traffic_on = 1;
         fork
@@ -3203,6 +3408,8 @@ module tte_tb;
             "reset_lane":   test_reset_lane();
             "reset_ring":   test_reset_ring();
             "reset_min":    test_reset_min();
+            "session_starts": test_session_starts();
+            "session_core": test_session_core();
             default: begin
                 fail($sformatf("unknown test %s", test_name));
                 $finish;
