@@ -232,11 +232,12 @@ signoff: handoff
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-# RTL checks, the lane edge test, the lane pointer check and the two-engine test, each with its
-# faulty case
+# RTL checks, the lane edge test, the link-reset session tests, the lane pointer check and the
+# two-engine test, each with its faulty case
 .PHONY: ci-bench
 ci-bench: ci-signoff
 	$(MAKE) --no-print-directory test-lane-edge
+	$(MAKE) --no-print-directory test-session
 	$(MAKE) --no-print-directory lane-pointer
 	$(MAKE) --no-print-directory test-lane-pointer
 	$(MAKE) --no-print-directory pair

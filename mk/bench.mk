@@ -17,3 +17,50 @@ test-lane-edge:
 	@if grep -q "^BENCH PASS" $(LANE_EDGE_CASE)/run.log; then echo "the faulty run passed"; exit 1; fi
 	@grep "lane 0 data changed" $(LANE_EDGE_CASE)/run.log
 	@echo "the same-edge check failed the turned lane bit as it should"
+
+# link-reset session fault case
+
+# The link control before the 16-bit session number (commit 8638448) kept one session bit and
+# inverted it at every restart of its own. Three starts before the far end's answer to the first,
+# or a core reset that cuts a restart's start, give the answer to an older start the session of the
+# newest. Its five files put that bit in header bit 23 with zeros above, so the far-end model
+# still reads them, and both session tests must fail on them for that reason.
+SESSION_CASE ?= build/session-case
+SESSION_COMMIT := 8638448
+SESSION_FILES := tte_pkg.sv tte_link_control.sv tte_rx_parse.sv tte_segment.sv tte.sv
+SESSION_JOBS ?= 2
+SESSION_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TTE_DESIGN))
+SESSION_TB = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(TTE_DESIGN))
+
+# The case is built without optimisation, which takes a minute or two where -Os takes over ten.
+SESSION_VERILATOR := verilator --binary --timing -j $(SESSION_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-assign unique --x-initial unique --output-split-cfuncs 1000 --output-groups 2 --top-module tte_tb \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0"
+
+.PHONY: test-session
+
+test-session:
+	@mkdir -p $(SESSION_CASE)/rtl
+	@for file in $(SESSION_FILES); do \
+		git show $(SESSION_COMMIT):rtl/$$file > $(SESSION_CASE)/rtl/$$file \
+			|| { echo "rtl/$$file of commit $(SESSION_COMMIT) is not in this clone"; exit 1; }; done
+	@echo "== session case build in $(SESSION_CASE)"
+	@$(SESSION_VERILATOR) --Mdir $(SESSION_CASE)/obj -o bench tb/tte_pair_cells.sv \
+		$(foreach file,$(SESSION_RTL),$(if $(filter $(notdir $(file)),$(SESSION_FILES)),$(SESSION_CASE)/rtl/$(notdir $(file)),$(file))) \
+		$(SESSION_TB) > $(SESSION_CASE)/build.log 2>&1 \
+		|| { tail -n 30 $(SESSION_CASE)/build.log; echo "session case build failed, log in $(SESSION_CASE)/build.log"; exit 1; }
+	@for test in session_starts session_core; do \
+		$(SESSION_CASE)/obj/bench +verilator+seed+1 +test=$$test +period_ns=0.909 > $(SESSION_CASE)/$$test.log 2>&1; done
+	@missed=0; \
+	for expected in "session_starts:engine sent a credit init at .* on a stale far-end answer" \
+			"session_starts:engine sent .* under a stale far-end credit init" \
+			"session_starts:far-end write lost without a disturbance" \
+			"session_core:engine sent a link-reset start with session .*, the same as its previous start" \
+			"session_core:engine sent a credit init at .* on a stale far-end answer"; do \
+		test=$${expected%%:*}; text=$${expected#*:}; \
+		if grep -m 1 "^BENCH FAIL.*$$text" $(SESSION_CASE)/$$test.log; then :; \
+		else echo "test=$$test did not fail with: $$text"; missed=1; fi; done; \
+	for test in session_starts session_core; do \
+		if grep -q "^BENCH PASS" $(SESSION_CASE)/$$test.log; then echo "test=$$test passed the one-bit session"; missed=1; fi; done; \
+	if [ $$missed -ne 0 ]; then echo "the session case was not failed as it should be, logs in $(SESSION_CASE)"; exit 1; fi; \
+	echo "both session tests failed the one-bit session as they should"
