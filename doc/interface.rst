@@ -364,11 +364,13 @@ A link reset recovers from T-PDUs lost on the way. Each end sends a link-reset T
    * - 22
      - answer
      - 0 start, 1 answer
-   * - 23
+   * - 38:23
      - session
-     - A start carries the sender's own session bit. An answer carries the session bit of the start that it answers
+     - A start carries the sender's session number. An answer carries the session number of the start that it answers
 
-The engine keeps one session bit and inverts it each time it sends a start. A core reset alone keeps the bit, so the first start after the reset differs from the last one before it. A core reset that overlaps a reset of all four receive lanes for at least 2 ``core_clk`` cycles, as at power-up, clears it to 0, and a shorter overlap may or may not clear it.
+The engine keeps a 16-bit session number, which is the number of the newest start that it has sent. Each start carries the number after it, modulo 65,536, and the session number takes that value in the cycle in which the start leaves for the lanes. A restart whose start never leaves, because another restart or a core reset comes first, therefore leaves the number as it was. A core reset asserted in the two ``core_clk`` cycles after a start has left for the lanes can still cut it at the pins (see "Resets"). Its number then stays unused, and since no far end can answer a number that never reached it, the first start after the reset simply carries the next one. A core reset alone keeps the number, so the first start after the reset carries the number after the last start before it. A core reset that overlaps a reset of all four receive lanes for at least 2 ``core_clk`` cycles, as at power-up, clears it to 0, and a shorter overlap may or may not clear it.
+
+An answer matches the newest start when its session number equals the engine's and that start has left. An answer that arrives while the start of a restart is still waiting to leave answers an older start. Every start goes behind its own alignment beat, so the engine sends at most one start in any two ``core_clk`` cycles, and an answer to an older start could carry the number of the newest only if 65,536 starts, at least 131,072 cycles (119 us at 1.1 GHz), had been sent since. A far end must therefore send its answer to a start within 100 us of the start's header leaving this engine's pins, or not at all, which the bound below of 1,000 lane cycles meets on any link whose flight time is well under that.
 
 The engine starts a link reset, or restarts the one that is running, and sends a start when
 
@@ -376,7 +378,7 @@ The engine starts a link reset, or restarts the one that is running, and sends a
 * a receive lane's reset has ended and the lane FIFOs have been flushed, also while a link reset runs,
 * CONTROL.link_reset is written with 1 while the link is up (during a link reset the write is ignored),
 * it receives a credit init while the link is up. That credit init is not taken,
-* its link reset has received neither a start nor an answer with its own session 2,048 ``core_clk`` cycles after it started or last restarted.
+* its link reset has received neither a start nor an answer that matches its newest start 2,048 ``core_clk`` cycles after it started or last restarted.
 
 When it receives a start, at any time, it starts or restarts the link reset and sends an answer. A restart clears everything that the link reset had received and sent, and begins again at step 1 below. A start that has not gone out yet is never turned into an answer, because a start also serves as one.
 
@@ -384,21 +386,21 @@ After a start or restart the engine
 
 1. finishes the T-PDU that it is sending (not after a core reset, which ended it), then sends an alignment beat and its link-reset T-PDU. With ``CONTROL`` bit 1 set, the beat waits until the forwarded clocks have run for 8 lane cycles (see "Lane words"),
 2. stops sending posted and non-posted T-PDUs,
-3. once it has received, since the restart, a start or an answer whose session bit equals its own, and its receive request queue is empty, sends one credit init that grants the CREDIT_GRANT values,
+3. once it has received, since the restart, a start or an answer that matches its newest start, and its receive request queue is empty, sends one credit init that grants the CREDIT_GRANT values,
 4. takes a received credit init as the credit it may now use, and sets its sent counts to 0, only when it has received such a start or answer since the restart. It discards any other credit init received during the link reset,
 5. leaves the link reset when it has both sent and taken a credit init.
 
 Completion T-PDUs may be sent throughout.
 
-For example, CONTROL.link_reset is written with 1 at end A, whose session bit becomes 1. A sends an alignment beat and a start with session 1. End B, which was up, stops, sends an answer with session 1 and, once its request queue is empty, a credit init. A has received B's answer with its own session, so it sends its credit init and takes B's. B takes A's credit init, because it received A's start. Both ends are up again.
+For example, CONTROL.link_reset is written with 1 at end A, whose session number is 6. A sends an alignment beat and a start with session 7, and its number becomes 7 as the start leaves. End B, which was up, stops, sends an answer with session 7 and, once its request queue is empty, a credit init. A has received the answer to its newest start, so it sends its credit init and takes B's. B takes A's credit init, because it received A's start. Both ends are up again.
 
-A received start tells the engine that the far end has stopped sending posted and non-posted T-PDUs, so every T-PDU that the far end sent under the old credit is already in the receive request queue, or lost, before the credit init grants new credit. An answer with the engine's own session shows that the far end received the engine's newest start before it sent what follows, so its credit init grants credit for T-PDUs that the engine has not yet sent. An answer to an older start can arrive after the engine has restarted. The far end may have been up again since it sent it, and T-PDUs that it sent under that credit may still be on the way. The engine therefore neither sends its credit init on such an answer nor takes the credit init behind it.
+A received start tells the engine that the far end has stopped sending posted and non-posted T-PDUs, so every T-PDU that the far end sent under the old credit is already in the receive request queue, or lost, before the credit init grants new credit. An answer that matches the engine's newest start shows that the far end received that start before it sent what follows, so its credit init grants credit for T-PDUs that the engine has not yet sent. An answer to an older start can arrive after the engine has restarted. The far end may have been up again since it sent it, and T-PDUs that it sent under that credit may still be on the way. The engine therefore neither sends its credit init on such an answer nor takes the credit init behind it. This holds however many starts the engine has sent since the older one, for example after three lane resets back to back, each of which restarts it once its last start has left.
 
-Note that the two ends' starts can cross, for example when both leave a core reset together. Each end then restarts on the other's start and answers it. Suppose B then has a lane reset whose flush comes after B's credit init has left and before A's answer arrives. B restarts with a new session and receives A's answer to its old start. B must not send a credit init on it, because A may already be up and sending writes under B's earlier credit init. B waits for A's answer to its new start, which comes behind those writes.
+Note that the two ends' starts can cross, for example when both leave a core reset together. Each end then restarts on the other's start and answers it. Suppose B then has a lane reset whose flush comes after B's credit init has left and before A's answer arrives. B restarts, sends a new start and receives A's answer to its old start. B must not send a credit init on it, because A may already be up and sending writes under B's earlier credit init. B waits for A's answer to its new start, which comes behind those writes.
 
 A reset of either end, at any time, is recovered in this way, provided that a far end sends the alignment beat ahead of its answer no sooner than 9.3 lane cycles after the header beat of the start has reached all four of its receive lane pins. This engine sends it at least 9.7 lane cycles after.
 
-* A core reset clears the link reset with the rest of the core but keeps the session bit. The receive lanes discard what arrives during the reset, and the deskew unit then drops every entry until it has settled and realigned on an alignment beat (see "Alignment beats"). When the reset ends the engine sends a start with the other session, and the far end answers it and sends a new credit init. An answer that the far end sent to the start before the reset does not match it.
+* A core reset clears the link reset with the rest of the core but keeps the session number. The receive lanes discard what arrives during the reset, and the deskew unit then drops every entry until it has settled and realigned on an alignment beat (see "Alignment beats"). When the reset ends the engine sends a start with the next session number, also when a restart just before the reset had not yet sent its start, and the far end answers it and sends a new credit init. An answer that the far end sent to a start before the reset does not match it.
 * A lane reset loses the words that arrive until the lanes have realigned, which can hold the far end's link-reset T-PDU or credit init. The engine restarts its link reset with a start, even while one runs, and the far end answers and sends a new credit init.
 * When both ends have a lane reset at nearly the same time, each end's deskew can drop the other's start while it settles. Each end then restarts with a new start 2,048 ``core_clk`` cycles after its last restart, the two starts cross, and each answers the other's. The retry needs every end to send its link-reset T-PDU within 1,000 lane cycles of its start or restart, which this engine does while the gaps inside a TLP on ``tlp_in`` stay under 1,000 cycles.
 * A reset of the far end, which loses what the engine sent, ends with a start from the far end. The engine restarts and sends an answer and a new credit init.
@@ -572,7 +574,7 @@ Each reset is asserted asynchronously and released in its own domain through a t
      - What a reset of this domain alone does
    * - ``core_rst_n``
      - 20 ns, with ``core_clk`` and ``ring_clk`` running (for ``rx_lclkN`` see "Lane words")
-     - Clears the core and every register, but not the session bit of the link reset. ``tlp_in_ready``, ``tlp_in_np_ok``, ``tlp_in_cpl_ok`` and ``tlp_out_valid`` fall as soon as it is asserted, so no PCIe transfer takes place on any edge after assertion. Every ``tx_laneN_valid`` is 0, and lane data idle, from the second ``core_clk`` edge after assertion, so a T-PDU being sent is cut. The receive lanes discard what arrives. Ring accesses are answered with error. Two to eight core cycles after the reset ends for the block ``tlp_in_ready`` rises, an alignment beat is sent and a link reset starts. Tags stay quarantined for 2T
+     - Clears the core and every register, but not the session number of the link reset. ``tlp_in_ready``, ``tlp_in_np_ok``, ``tlp_in_cpl_ok`` and ``tlp_out_valid`` fall as soon as it is asserted, so no PCIe transfer takes place on any edge after assertion. Every ``tx_laneN_valid`` is 0, and lane data idle, from the second ``core_clk`` edge after assertion, so a T-PDU being sent is cut. The receive lanes discard what arrives. Ring accesses are answered with error. Two to eight core cycles after the reset ends for the block ``tlp_in_ready`` rises, an alignment beat is sent and a link reset starts. Tags stay quarantined for 2T
    * - ``ring_rst_n``
      - 20 ns, with ``ring_clk`` and ``core_clk`` running
      - Clears the ring slice. ``ring_out_valid`` is 0 from the first ``ring_clk`` edge after assertion until release, so a frame being sent is cut and the ring master discards a frame of one word. Registers in the core keep their values. An access in flight is lost without a response, and a write in it may or may not take effect
@@ -582,9 +584,9 @@ Each reset is asserted asynchronously and released in its own domain through a t
 
 A reset ends for the block when its synchronizer releases it, on the second edge of its own clock after the pin rises. A transfer offered in the first cycle after a reset ends is handled like any other. On ``tlp_in`` it waits for ``tlp_in_ready``, and on the ring it is answered. The ring has no back-pressure, so the ring master must start no frame before the third ``ring_clk`` edge after ``ring_rst_n`` rises, and a frame that starts earlier may be lost.
 
-Resets may overlap in any combination. A lane reset that overlaps a core reset also clears that lane's write pointer, and a core reset that overlaps all four lane resets also clears the session bit, which is how they get a known value at power-up. Every reset must be asserted at power-up, the core reset and the lane resets together for at least 2 ``core_clk`` cycles with ``rx_lclkN`` running.
+Resets may overlap in any combination. A lane reset that overlaps a core reset also clears that lane's write pointer, and a core reset that overlaps all four lane resets also clears the session number, which is how they get a known value at power-up. Every reset must be asserted at power-up, the core reset and the lane resets together for at least 2 ``core_clk`` cycles with ``rx_lclkN`` running.
 
-A reset of the core and all four lanes together after power-up clears the session bit as well. If the far end is then still answering this engine's last start, and that start carried session 1, the far end's answer matches the first start after the reset, and credit can be exceeded once. The integrator should therefore reset the core and all four lanes together only at power-up, or when the far end is reset too.
+A reset of the core and all four lanes together after power-up clears the session number as well. If the far end is then still answering this engine's last start, and that start carried session 1, the far end's answer matches the first start after the reset, and credit can be exceeded once. The integrator should therefore reset the core and all four lanes together only at power-up, or when the far end is reset too.
 
 Scan
 ----

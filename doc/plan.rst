@@ -225,7 +225,7 @@ Flops are swapped for scan flops and stitched by location into 16 chains, and no
 
 Every reset asserts asynchronously and is released through a two-flop synchronizer (``tte_reset_sync``) in its own domain. The core reset has a second one on ``ring_clk``, so that the ring slice sees its assertion at once and can turn a response into an error up to the edge that launches it. All other flops have a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. A core reset clears the core and holds every port closed. A ring reset clears only the ring slice. A lane reset clears one lane's capture logic and freezes its FIFO write pointer, so that no multi-bit jump reaches the synchronizer. The core then flushes all four FIFOs by loading each read pointer from its synchronized write pointer.
 
-A core reset or a lane reset starts a link reset, or restarts the one that runs, by which both ends replace their credit counts and count the T-PDUs lost. Link-reset T-PDUs are starts or answers with a session bit, so that an end that lost the far end's link-reset T-PDU or credit init in a reset gets them again. Lane resets at both ends close together can make each end's deskew drop the other's start, so a link reset that has heard neither a start nor an answer to its own start for 2,048 cycles sends a new start. After a core reset every tag stays out of use for two timeout periods with ``tlp_in_np_ok`` low, so that completions sent before the reset are dropped as not outstanding. The behaviour of each reset alone, the minimum lengths and the link reset sequence are given in the Interface document, sections "Resets" and "Link reset".
+A core reset or a lane reset starts a link reset, or restarts the one that runs, by which both ends replace their credit counts and count the T-PDUs lost. Link-reset T-PDUs are starts or answers, so that an end that lost the far end's link-reset T-PDU or credit init in a reset gets them again. Each start carries a 16-bit session number, which counts the starts that have left, and an answer carries the number of the start that it answers, so an answer to an older start is never taken for one to the newest. Lane resets at both ends close together can make each end's deskew drop the other's start, so a link reset that has heard neither a start nor an answer to its own start for 2,048 cycles sends a new start. After a core reset every tag stays out of use for two timeout periods with ``tlp_in_np_ok`` low, so that completions sent before the reset are dropped as not outstanding. The behaviour of each reset alone, the minimum lengths and the link reset sequence are given in the Interface document, sections "Resets" and "Link reset".
 
 Floorplan
 ---------
