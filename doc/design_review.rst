@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading it against the requirements, working concrete cases through it step by step and recomputing its budgets. The later changes to the link reset, the receive lanes' realignment and forwarded clocks, the tag quarantine, the credit choice and the ring slice's reset response were reviewed in the same way, against the requirements, the plan and the Interface, and their faults are rows N1 to N6. Row N7 was found by a bench probe that measured the link reset's answer times against the testbench's far-end model, and row N8 by the two-engine testbench (``make pair``). Each fault below was shown by a failing case, and the plan and the Interface document now carry the fix. Bench runs are plusargs runs of ``tb/tte_tb.sv``, and the Murphi models run with ``make model``.
+The plan was reviewed by reading it against the requirements, working concrete cases through it step by step and recomputing its budgets. The later changes to the link reset, the receive lanes' realignment and forwarded clocks, the tag quarantine, the credit choice and the ring slice's reset response were reviewed in the same way, against the requirements, the plan and the Interface, and their faults are rows N1 to N6. Row N7 was found by a bench probe that measured the link reset's answer times against the testbench's far-end model, and row N8 by the two-engine testbench (``make pair``). Rows N9 and N10 were found by working back-to-back resets of one engine through the link control against the Interface's recovery rule, and row N11 by the message model with one reset at each end. Each fault below was shown by a failing case, and the plan and the Interface document now carry the fix. Bench runs are plusargs runs of ``tb/tte_tb.sv``, and the Murphi models run with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,18 @@ The plan was reviewed by reading it against the requirements, working concrete c
      - Serious
      - A link reset that has received neither a start nor an answer with its own session 2,048 ``core_clk`` cycles after it started or last restarted sends a new start. Every end must send its link-reset T-PDU within 1,000 lane cycles of a start or restart, so gaps inside a TLP on ``tlp_in`` stay under 1,000 cycles
      - ``make pair`` (seed 13, round 30) and ``make test-pair``, the testbench's retry check in every run, ``test=reset_lane`` and ``test=reset_core`` (lost and late starts), model variant ``RETRY``
+   * - N9
+     - The link is up, and three lane resets at their minimum length restart the engine back to back, each after the start of the one before has left, so it sends starts S0, S1 and S2. The far end's answer to S0 and its credit init arrive after S2 has left. With one session bit inverted at each start, the answer to S0 carries the bit of S2, the engine sends its credit init on it and takes the far end's, and a far end that has restarted on S1 and S2 sends a second grant of writes while those under the first still wait, so a write is lost
+     - Serious
+     - The session is a 16-bit number that counts the starts that have left, and an answer matches only the newest start, once that start has left. The engine sends at most one start in two cycles, so an answer cannot alias within 100 us of its start, which the Interface asks of a far end
+     - ``test=reset_lane`` (three starts, and crossed starts with a second grant), ``make test-session``, model variants ``SESSION_NUMBER`` (two resets configuration) and ``SENT_START``
+   * - N10
+     - A lane reset restarts the engine, and a core reset comes before the restart's start has left. The bit was inverted at the restart, without a start to carry it, and the start at the end of the core reset inverted it back, so that start carried the session of the last start before the reset and a late answer to that start matched it
+     - Serious
+     - The session number moves only when a start leaves for the lanes, and a core reset keeps it. A start that a core reset cuts at the pins after it has left leaves its number unused, which no far end can answer
+     - ``test=reset_core`` (20 rounds at 0 to 12 cycles between the lane reset and the core reset), ``make test-session``, the session check on every start
+   * - N11
+     - Both ends have a lane reset just after power-up. B sends start SB1 and credit init CI1 and then restarts. While A's new start waits, A receives SB1, takes CI1 behind it, sends its start, goes up and sends write W0. B takes A's start as the sign that A has stopped and sends credit init CI2 while W0 is on the way, and A, restarted by B's new start, takes CI2 and sends W1 against the same credit
+     - Serious
+     - Open. A received start makes the far end's credit init acceptable even when that credit init was sent before the far end's own restart. Whether the reset lengths and the time that a start takes to leave allow this in the design has not been checked
+     - model probe (link reset configuration with two resets at either engine, outside ``make model``)

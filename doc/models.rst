@@ -243,7 +243,7 @@ Findings for the specification
 
 Writes lost in a loss window are counted in LOST_PDU but not replayed. A completion that was sent after them can still reach the far host, so producer-consumer order holds only for writes that arrive. The Interface document says so in "Ordering at the ports".
 
-The section "Link reset" of the Interface document follows the link reset decisions above, apart from the session, which it still gives as one bit.
+The section "Link reset" of the Interface document follows the link reset decisions above.
 
 A start shows the far end only that we had stopped when we sent it. We can still take a credit init that the far end sent before its own restart, go up and send writes after our start. The far end takes our start as the sign that we have stopped and grants fresh credit while those writes are on the way. The model finds this in two cases that it otherwise leaves out, each time as a write received without credit with the session number in place.
 
