@@ -238,6 +238,7 @@ ci-signoff:
 ci-bench: ci-signoff
 	$(MAKE) --no-print-directory test-lane-edge
 	$(MAKE) --no-print-directory test-session
+	$(MAKE) --no-print-directory test-session-skip
 	$(MAKE) --no-print-directory lane-pointer
 	$(MAKE) --no-print-directory test-lane-pointer
 	$(MAKE) --no-print-directory pair

@@ -203,6 +203,8 @@ module tte_far_end
         $display("%s", text);
         $display("credit inits: %0d checked against what the engine heard, %0d taken ones checked at the request after them; %0d far-end answers to an older start arrived",
                  inits_checked, takes_checked, stale_answers);
+        $display("link-reset sessions: %0d starts checked; %0d alignment beats launched on the first edge of a core reset, %0d numbers skipped after them",
+                 sb.starts_checked, sb.cut_starts, sb.skipped_sessions);
         if (retries_seen == 0)
             $display("link-reset retries: none");
         else
@@ -473,6 +475,21 @@ module tte_far_end
                            pdu.describe(), last_rise, bound));
     endfunction
 
+    // Cut starts. The engine takes a start's session number as the start leaves for the lanes, one
+    // core_clk edge before its alignment beat reaches the pins and two before its header does. The
+    // lanes are idle from the second edge after core_rst_n falls, so a start is cut after its beat
+    // only when core_rst_n falls in the core_clk cycle before the beat's launch edge, and the beat
+    // is then the last word at the pins. Each such beat lets the next start skip one number. A
+    // reset that falls a cycle earlier cuts the beat too and leaves nothing at the pins, so it
+    // allows no skip. The pins do not tell a start's beat from an answer's or a periodic one, and
+    // every beat cut in this way opens a skip.
+    function automatic void start_cut();
+        sb.cuts_open++;
+        sb.cut_starts++;
+        note($sformatf("alignment beat launched on the first edge of the core reset asserted at core cycle %0d, and its T-PDU cut",
+                       core_reset_cycle));
+    endfunction
+
     // Same-edge check, the bench's side of the lane window's multicycle paths in the timing
     // constraints (setup on the launching edge, hold on the edge before it): a lane's data and
     // valid change only in a time step in which that lane's forwarded clock rises, or while it
@@ -545,6 +562,8 @@ module tte_far_end
         // The beat of the first edge in core reset is still taken. A T-PDU left
         // unfinished after it is discarded at the alignment beat that follows.
         if (core_reset_mark && cycle >= core_reset_cycle + 2) begin
+            if (previous_align && align_core_cycles.size() != 0 && align_core_cycles[$] == core_reset_cycle + 1)
+                start_cut();
             reset_during_pdu = current != null;
             expect_align_first = 1;
             core_reset_mark = 0;

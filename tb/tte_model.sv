@@ -695,6 +695,16 @@ package tte_model;
         bit  engine_session_either = 0;
         int  session_clears = 0;
         bit  session_failed = 0;
+
+        // Alignment beats launched on the first edge of a core reset, each of which may lead a start
+        // that took its number and was cut. Each lets the engine's next start skip one number.
+        // session_fault shifts the sessions that the check reads, for its fault test.
+        int       cuts_open = 0;
+        int       cut_starts = 0;
+        int       skipped_sessions = 0;
+        int       starts_checked = 0;
+        session_t session_fault = 0;
+
         bit  engine_init_due = 0;
         int  link_resets_seen = 0;
         int  inits_seen = 0;
@@ -934,27 +944,41 @@ package tte_model;
                                 freed_since[k][c] = 0;
                         credit_wait_clear();
                     end
-                    // Each start of the engine carries its previous start's session plus one. A core
-                    // reset alone keeps the number, and one that overlaps a reset of all four lanes
-                    // clears it to 0. A repeated session is reported every time, because an answer to
-                    // the earlier start would match the later one. Other misses are reported once.
+                    // Each start of the engine carries its previous start's session plus one, and one
+                    // more for each start that a core reset cut at the pins since. A core reset alone
+                    // keeps the number, and one that overlaps a reset of all four lanes clears it to 0.
+                    // A repeated session is reported every time, because an answer to the earlier
+                    // start would match the later one. Other misses are reported once.
                     if (!pdu.answer) begin
+                        session_t session = pdu.session + session_fault;
                         session_t next = engine_session + 1;
-                        if (pdu.session != next && !(engine_session_either && pdu.session == 1)) begin
-                            if (pdu.session == engine_session && !engine_session_cleared) begin
+                        session_t skipped = session - next;
+                        bit       cut_skip = skipped != 0 && int'(skipped) <= cuts_open;
+                        starts_checked++;
+                        if (session != next && !cut_skip && !(engine_session_either && session == 1)) begin
+                            if (session == engine_session && !engine_session_cleared) begin
                                 fail($sformatf("engine sent a link-reset start with session %0d, the same as its previous start",
-                                               pdu.session));
+                                               session));
                             end else if (!session_failed) begin
                                 string after = ", its previous start's plus one";
                                 if (engine_session_cleared)
                                     after = " after its session number was cleared";
-                                fail($sformatf("engine sent a link-reset start with session %0d, expected %0d%s", pdu.session, next, after));
+                                if (cuts_open != 0)
+                                    after = {after, $sformatf(", or up to %0d more for the starts cut at the pins since", cuts_open)};
+                                else
+                                    after = {after, ", with no start cut at the pins since"};
+                                fail($sformatf("engine sent a link-reset start with session %0d, expected %0d%s", session, next, after));
                                 session_failed = 1;
                             end
                         end
-                        engine_session = pdu.session;
+                        if (cut_skip) begin
+                            skipped_sessions += int'(skipped);
+                            note($sformatf("engine start with session %0d skips %0d behind %0d cut starts", session, skipped, cuts_open));
+                        end
+                        engine_session = session;
                         engine_session_cleared = 0;
                         engine_session_either = 0;
+                        cuts_open = 0;
                         if (!dropped) begin
                             far_restart(1, pdu.session, pdu.start_number);
                             far_may_take = 1;

@@ -403,6 +403,7 @@ module tte_tb;
             if ($realtime - overlap_start >= 2 * core_period) begin
                 sb.engine_session = 0;
                 sb.engine_session_cleared = 1;
+                sb.cuts_open = 0;
                 sb.session_clears++;
             end else if ($realtime > overlap_start) begin
                 sb.engine_session_either = 1;
@@ -460,6 +461,27 @@ module tte_tb;
                 fail("control output unknown after reset");
         end
     end
+
+    // Self-test of the session check: +session_fault=plain adds one to every session that it reads
+    // from the end of the first core reset that cut no start, and +session_fault=cut from the end
+    // of the first one that cut a start. The next start then skips a number with no cut, or two
+    // behind one cut.
+    string session_fault = "";
+    int    cuts_before_reset = 0;
+
+    initial
+        void'($value$plusargs("session_fault=%s", session_fault));
+
+    always @(negedge core_rst_n)
+        cuts_before_reset = sb.cut_starts;
+
+    always @(posedge core_rst_n)
+        if (core_reset_pulsed && sb.session_fault == 0
+            && ((session_fault == "plain" && sb.cut_starts == cuts_before_reset)
+                || (session_fault == "cut" && sb.cut_starts != cuts_before_reset))) begin
+            sb.session_fault = 1;
+            note("session check reads every start's session one higher from here");
+        end
 
     // ------------------------------------------------------------------
     // reset tasks
