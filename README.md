@@ -39,11 +39,11 @@ The bench, coverage and mutant figures are from CI run ci-22 (`signoff run --onl
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,mutants,coverage`, the bench's lane-edge fault case, the lane pointer check (`make lane-pointer`, a lane reset inside the setup and hold window of the edge that writes the lane FIFO, on the lane's netlist with timed flops) with its faulty case, the two-engine test (`make pair`) with its faulty case, the flow to the legalized placement with the floorplan check and its fault case, and `signoff run --early` on that placement (18.1 minutes on 3 cores in run ci-22, beside full pass 18's ECO stages) |
-| `make pair` | Two engines back to back through resets of either end (tb/tte_pair_tb.sv): clocks on an absolute time grid up to 300 ppm apart, lane skew up to 3 lane cycles each way, power-up, core, lane and register resets alone and together, posted writes both ways; both links must come up within the bound derived in the testbench, and every retry start is checked for its time and cause. Seeds 1 to 20 in about 2.5 minutes on 3 cores; `make test-pair` expects it to fail on the link control without the retry |
+| `make pair` | Two engines back to back through resets of either end (tb/tte_pair_tb.sv): clocks on an absolute time grid up to 300 ppm apart, lane skew up to 3 lane cycles each way, power-up, core, lane and register resets alone and together, posted writes both ways; both links must come up within the bound derived in the testbench, every retry start is checked for its time and cause, and every start for the session number after its engine's last. Seeds 1 to 20 in 5 min 43 s with the build on 2 jobs; `make test-pair` expects it to fail on the link control without the retry |
 | `make signoff` | The block from a clean checkout to the GDS and the hand-off views, then `signoff run signoff/tte.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. About 5.7 hours to the GDS on 12 cores (full pass 16), and 12 minutes more for the receive clock ECO (full pass 17), and an hour for sign-off |
 | `make handoff` | GDS, LEF, netlist, SPEF, the SDC of both modes and the SS and FF timing models (late and early), in build/tte/handoff |
 | `make lane-report-doc LANE_RUN=... LANE_COMMIT=...` | doc/lane_report.rst from the extracted layout at SS and FF |
-| `make model` | the Murphi models (rumur), about 7 minutes on 3 threads; `make -C model counterexamples` (about 3 minutes) expects each decision's variant to fail |
+| `make model` | the Murphi models (rumur) in three configurations, 7 min 44 s on 2 threads; `make -C model counterexamples` (6 min 1 s) expects each decision's variant to fail |
 
 The flow runs at a pinned 8 threads, and detailed routing at a pinned 12 (`THREADS`, `ROUTE_THREADS`). Each stage saves its database in build/tte/ and is a make target: `synth`, `floorplan`, `pdn`, `legalize`, `place`, `cts` (trees, lane stacks, repair in both modes), `route`, `eco` (extraction, ECO in both modes, the receive clock ECO, the whole block routed again, threshold swaps) and `finish` (fill, GDS, extraction). doc/plan.rst describes each stage.
 
@@ -59,7 +59,7 @@ The project's own checks cover what `signoff` does not measure. Each fails on a 
 | `lane-report` | each TX lane's data-to-clock offsets and each RX lane's capture slack, SS and FF |
 | `model-check` | the Liberty models against the extracted block at the PCIe, lane, ring and scan ports, within 6 ps |
 
-In full pass 17, check-floorplan, scan-shift, xcheck, clock-figures, cell-mix and lane-report passed; model-check passed at SS and FF, every port group within 6 ps of the block. The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The bench's clock generators round each half period to 1 ps, so `core_clk` runs at 910 ps and the receive lane clocks at 908 ps, about 2,200 ppm apart where the requirements allow 300; the two-engine testbench and the answer probe put their clocks on an absolute time grid instead. The answer-time check pairs an answer with the far end's newest start of the same session, so it does not judge whether the session is right; the engine's least answer time (9.78 lane cycles in the probe) is only about 0.1 lane cycle above the 9.7 that it checks, and the link control before the settle-cycle mend fails it in `test=reset_core` and in the 16 crossed-start rounds of `test=reset_lane`, while a single crossed start at a favourable phase passes. The 9.25 lane cycles that the deskew needs, behind the Interface's 9.3, come from a probe outside the repository (a patch of the far-end model, runs link-reset-answer-probe and link-reset-answer-probe-2 in runs/runs.csv), which no committed test repeats. In the two-engine testbench the check against a retry start that should not have been sent has not been seen to fail, because no faulty link control that was tried sends one; the unknown-value check there is two-state (two random starting states must give the same outputs); the time to link up is read by polling STATUS, to within about 60 lane cycles; the lane skews change only across a core reset of the receiving engine; and the traffic is posted writes only. In the single-engine bench only the retry rounds of `test=reset_lane` and `test=reset_core` make the engine retry (three retries in all, each 2,048 cycles after the lost start, and every lost start had session 0), so the check that runs in every run has met a retry only there; the far-end model never retries itself, so two retry starts that cross are tested only in `make pair`; and the retry signal is a continuous assignment, which line coverage does not count, so the evidence that it fires is the bench's own count. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
+In full pass 17, check-floorplan, scan-shift, xcheck, clock-figures, cell-mix and lane-report passed; model-check passed at SS and FF, every port group within 6 ps of the block. The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The bench's clock generators round each half period to 1 ps, so `core_clk` runs at 910 ps and the receive lane clocks at 908 ps, about 2,200 ppm apart where the requirements allow 300; the two-engine testbench and the answer probe put their clocks on an absolute time grid instead. The answer-time check pairs an answer with the far end's newest start of the same session, so it does not judge whether the session is right; the engine's least answer time (9.78 lane cycles in the probe) is only about 0.1 lane cycle above the 9.7 that it checks, and the link control before the settle-cycle mend fails it in `test=reset_core` and in the 16 crossed-start rounds of `test=reset_lane`, while a single crossed start at a favourable phase passes. The 9.25 lane cycles that the deskew needs, behind the Interface's 9.3, come from a probe outside the repository (a patch of the far-end model, runs link-reset-answer-probe and link-reset-answer-probe-2 in runs/runs.csv), which no committed test repeats. In the two-engine testbench the check against a retry start that should not have been sent has not been seen to fail, because no faulty link control that was tried sends one; the unknown-value check there is two-state (two random starting states must give the same outputs); the time to link up is read by polling STATUS, to within about 60 lane cycles; the lane skews change only across a core reset of the receiving engine; and the traffic is posted writes only. Its session check allows one skipped number after a core reset that cut a start, which no run has used; it makes no two restarts of one engine before its start leaves, and on the one-session-bit link control of commit 8638448 (variant `one_bit_session`, outside `make ci`) it fails every seed on the session check alone, without ever reaching a stale answer. In the single-engine bench only the retry rounds of `test=reset_lane` and `test=reset_core` make the engine retry (three retries in all, each 2,048 cycles after the lost start), so the check that runs in every run has met a retry only there; the far-end model never retries itself, so two retry starts that cross are tested only in `make pair`; and the retry signal is a continuous assignment, which line coverage does not count, so the evidence that it fires is the bench's own count. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
 
 ## Closed and open
 
@@ -67,7 +67,7 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (d
 
 The receive clock ECO (stage 5_3_eco_clock, runs/full-17.rst) mends three misses of full pass 16 at their causes ahead of the whole-block ECO route: it moves a register that the tree builder left on a branch net of `rx_lclk1` to a leaf (skew 28.9 to 4.2 ps), lets lane 0's input buffer drive its two branch buffers in place of a repeater and a top buffer in series (`rx_lclk0` insertion 162.1 to 134.5 ps), and lengthens the receive lanes' `scan_clk` delay chains on the write pointers' paths into their synchronizers (shift hold at FF from -20.6 ps to a pass). The whole-block reroute after the ECO then took setup from the first route's figures to -60.6 ps, and the swap stage to -50.3 ps, 10.6 ps worse than full pass 16; the worst path now runs from the tags' `release_group[0]` through four BUFx3 fan-out stages into `release_timed_out` (runs/full-17_paths.txt). The reroute lays weak drivers' nets longer than the first route did (ECO route probe 1, runs/eco-probe-1.rst). ECO route probe 2 (runs/eco-probe-2.rst) held every untouched wire as a special net, and its variant that frees the nets next to the touched cells has not been run to the end; a partial route of the receive clock ECO's three nets with the stored pin access (scripts/eco_clock_route_probe.tcl) stopped in the router.
 
-A reset of the core and all four receive lanes together after power-up clears the link reset's session bit. If the far end is still answering this engine's last start, credit can then be exceeded once, as the Interface's "Resets" says. The message model leaves that reset out.
+A reset of the core and all four receive lanes together after power-up clears the link reset's session number. If the far end is still answering this engine's last start and that start carried session 1, credit can then be exceeded once, as the Interface's "Resets" says. The message model leaves that reset out.
 
 Open, each with its figure and cause in signoff/pending (earlier passes' figures are in their run records):
 
@@ -77,8 +77,8 @@ Open, each with its figure and cause in signoff/pending (earlier passes' figures
 | Slew | 113 pins at SS, 11 at TT, none at FF (full pass 16: 92, 17, 9) | The same reroute; the swap stage took 176 to 113 at SS |
 | Lane stack review (row L1) | passes with 1.0 ps of hold at SS in lane 3 and 1.0 ps of setup in lane 1 (up to 3.0 ps elsewhere) and 5.8 ps at FF | The stack's margin at SS stays under 3 ps; a stack on one shared branch has not been tried |
 | Layout of the current RTL | full pass 18 reached its GDS: -41.8 ps of setup at SS and 52 slew misses after the swap stage, and -15.4 ps of hold at FF on an input path of `tlp_in_data` on the final extraction, all in the flow's own reading (runs/full-18.rst, runs/full-18_paths.txt) | The two link reset mends changed the RTL after full pass 17; next, full pass 18's sign-off, hand-off views and own checks, and shift hold at FF on receive lanes 0 and 1, whose delay chains fall short of the receive clock ECO's 40 ps target |
-| Link reset retry, far end holding its start back | not shown safe | The message model finds credit exceeded once when a retry fires while the far end's start still waits to leave. The Interface bounds that wait to 1,000 lane cycles (gaps inside a TLP on `tlp_in` under 1,000 cycles), and the model checks the retry only when no link-reset T-PDU waits; a retry just after the far end's own restart is left out (doc/models.rst) |
-| Two lane resets back to back | not checked against the design | With two resets in one run, the model of the link reset before the retry finds credit exceeded once after two lane resets of one engine whose session bit flips twice before its start goes out; the configured model allows one reset (doc/models.rst) |
+| Link reset retry, far end holding its start back | not shown safe | With session numbers too, the message model finds credit exceeded once when a retry fires while the far end's start still waits to leave. The Interface bounds that wait to 1,000 lane cycles (gaps inside a TLP on `tlp_in` under 1,000 cycles), and the model checks the retry only when no link-reset T-PDU waits; a retry just after the far end's own restart is left out (doc/models.rst) |
+| Stale credit init with a reset at each end (review row N11) | not checked against the design | With one reset at each engine, the message model finds credit exceeded: an engine takes a credit init that the far end sent before its own restart, because a start received since its own restart makes it acceptable, and sends a write that the far end's next grant does not count (doc/models.rst, "Findings for the specification"). Outside the configured model; whether the reset lengths and the time a start takes to leave allow it in the design has not been checked |
 | Antennas | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
 Records: runs/runs.csv lists every run and probe. runs/full-18.rst records full pass 18 up to its GDS, before any sign-off, with its stage-log excerpts (runs/full-18_excerpts.txt), worst paths (runs/full-18_paths.txt), utilization (runs/full-18_utilization.txt) and final picture (runs/full-18_final.png), and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build) and scripts/final_paths.tcl (e2de5d7, on full pass 18's final database).
