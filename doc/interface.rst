@@ -368,7 +368,7 @@ A link reset recovers from T-PDUs lost on the way. Each end sends a link-reset T
      - session
      - A start carries the sender's session number. An answer carries the session number of the start that it answers
 
-The engine keeps a 16-bit session number, which is the number of the newest start that it has sent. Each start carries the number after it, modulo 65,536, and the session number takes that value in the cycle in which the start leaves for the lanes. A restart whose start never leaves, because another restart or a core reset comes first, therefore leaves the number as it was. The core acts on a core reset from the first ``core_clk`` edge after its assertion, and the lanes fall idle from the second (see "Resets"), so a core reset asserted in the cycle before the edge on which a start leaves for the lanes, or in the cycle after it, lets the start take its number and then cuts it at the pins, its alignment beat too in the first case. Its number then stays unused, and since no far end can answer a number that never reached it, the first start after the reset simply carries the next one. A core reset alone keeps the number, so the first start after the reset carries the number after the last start before it. A core reset that overlaps a reset of all four receive lanes for at least 2 ``core_clk`` cycles, as at power-up, clears it to 0, and a shorter overlap may or may not clear it.
+The engine keeps a 16-bit session number, which is the number of the newest start that it has sent. Each start carries the number after it, modulo 65,536, and the session number takes that value in the cycle in which the start leaves for the lanes. A restart whose start never leaves, because another restart or a core reset comes first, therefore leaves the number as it was. The core's registers take a core reset on the second ``core_clk`` edge after its assertion, the edge from which the lanes fall idle (see "Resets"), and a start is launched on the two edges after the one on which it leaves, so a core reset asserted in the cycle before the edge on which a start leaves for the lanes, or in the cycle after it, lets the start take its number and then cuts it at the pins, its alignment beat too in the first case. Its number then stays unused, and since no far end can answer a number that never reached it, the first start after the reset simply carries the next one. A core reset alone keeps the number, so the first start after the reset carries the number after the last start before it. A core reset that overlaps a reset of all four receive lanes for at least 2 ``core_clk`` cycles, as at power-up, clears it to 0, and a shorter overlap may or may not clear it.
 
 An answer matches the newest start when its session number equals the engine's and that start has left. An answer that arrives while the start of a restart is still waiting to leave answers an older start. Every start goes behind its own alignment beat, so the engine sends at most one start in any two ``core_clk`` cycles, and an answer to an older start could carry the number of the newest only if 65,536 starts, at least 131,072 cycles (119 us at 1.1 GHz), had been sent since. A far end must therefore send its answer to a start within 100 us of the start's header leaving this engine's pins, or not at all, which the bound below of 1,000 lane cycles meets on any link whose flight time is well under that.
 
