@@ -67,10 +67,14 @@ test-session:
 
 # session check fault case
 
-# The session check lets a start skip one number for each alignment beat that a core reset cut
-# from its T-PDU at the pins. +session_fault=plain reads every session one higher from the first
-# core reset that cut nothing, and +session_fault=cut from the first one that cut a beat, so
-# test=session_core must fail on a skip without a cut and on two skips behind one cut.
+# The session check lets a start skip one number for each core reset that may have cut a start
+# after it took its number: one that cut an alignment beat from its T-PDU at the pins, or one
+# asserted with a restart's start due and nothing at the pins. +session_fault=plain reads every
+# session one higher from the first core reset that cut nothing, +session_fault=cut from the
+# first one that cut a beat and +session_fault=hidden from the first one with a start due. The
+# first such reset in test=session_core leaves its start uncut, so the hidden fault runs in
+# test=reset_core, whose first one cuts it. Each run must fail on a skip without a cut or on two
+# skips behind one cut.
 SESSION_SKIP_CASE ?= build/session-skip-case
 
 .PHONY: test-session-skip
@@ -78,15 +82,17 @@ SESSION_SKIP_CASE ?= build/session-skip-case
 test-session-skip:
 	@test -n "$(BENCH_BIN)" && test -x "$(BENCH_BIN)" || { echo "no bench binary: run make bench or make ci-signoff first"; exit 1; }
 	@mkdir -p $(SESSION_SKIP_CASE)
-	@for fault in plain cut; do \
-		$(BENCH_BIN) +verilator+seed+1 +test=session_core +period_ns=0.909 +session_fault=$$fault \
+	@for run in plain:session_core cut:session_core hidden:reset_core; do \
+		fault=$${run%%:*}; test=$${run#*:}; \
+		$(BENCH_BIN) +verilator+seed+1 +test=$$test +period_ns=0.909 +session_fault=$$fault \
 			> $(SESSION_SKIP_CASE)/$$fault.log 2>&1; done; true
 	@missed=0; \
 	for expected in "plain:with no start cut at the pins since" \
-			"cut:or up to 1 more for the starts cut at the pins since"; do \
+			"cut:or up to 1 more for the starts cut at the pins since" \
+			"hidden:or up to 1 more for the starts cut at the pins since"; do \
 		fault=$${expected%%:*}; text=$${expected#*:}; \
 		if grep -m 1 "^BENCH FAIL.*engine sent a link-reset start with session .*, expected .*$$text" $(SESSION_SKIP_CASE)/$$fault.log; then :; \
 		else echo "+session_fault=$$fault did not fail with: $$text"; missed=1; fi; \
 		if grep -q "^BENCH PASS" $(SESSION_SKIP_CASE)/$$fault.log; then echo "+session_fault=$$fault passed"; missed=1; fi; done; \
 	if [ $$missed -ne 0 ]; then echo "the session check missed a fault, logs in $(SESSION_SKIP_CASE)"; exit 1; fi; \
-	echo "the session check failed both skips as it should"
+	echo "the session check failed all three skips as it should"

@@ -203,8 +203,8 @@ module tte_far_end
         $display("%s", text);
         $display("credit inits: %0d checked against what the engine heard, %0d taken ones checked at the request after them; %0d far-end answers to an older start arrived",
                  inits_checked, takes_checked, stale_answers);
-        $display("link-reset sessions: %0d starts checked; %0d alignment beats launched on the first edge of a core reset, %0d numbers skipped after them",
-                 sb.starts_checked, sb.cut_starts, sb.skipped_sessions);
+        $display("link-reset sessions: %0d starts checked; %0d alignment beats launched on the first edge of a core reset, %0d core resets with a start due and nothing at the pins, %0d numbers skipped after them",
+                 sb.starts_checked, sb.cut_starts, sb.hidden_cuts, sb.skipped_sessions);
         if (retries_seen == 0)
             $display("link-reset retries: none");
         else
@@ -265,8 +265,13 @@ module tte_far_end
     longint retry_gap_least = 0;
     longint retry_gap_most = 0;
 
+    bit core_reset_low = 0;
+
     always @(core_rst_n or lane_rst_n) begin
         reset_change_cycle = cycle;
+        if (!core_rst_n && !core_reset_low)
+            start_due_at_reset();
+        core_reset_low = !core_rst_n;
         if (!core_rst_n)
             engine_previous_valid = 0;
     end
@@ -303,6 +308,18 @@ module tte_far_end
             retry_gap_most = gap;
         retries_seen++;
         note($sformatf("engine retry start, session %0d, %0d cycles after its start with session %0d", session, gap, engine_previous_session));
+    endfunction
+
+    // A retry start can leave from core cycle launch on, counted from the previous start's header
+    // as check_retry counts it, while nothing from the far end has answered that start.
+    function automatic bit retry_due(longint launch);
+        if (!engine_previous_valid || engine_previous_answer || launch < engine_previous_launch - 2 + retry_cycles - retry_early)
+            return 0;
+        foreach (far_headers[i])
+            if (far_headers[i].lanes == 4 && far_headers[i].arrival_cycle > engine_previous_launch
+                && (far_headers[i].init || !far_headers[i].answer || far_headers[i].session == engine_previous_session))
+                return 0;
+        return 1;
     endfunction
 
     function automatic void engine_link_reset_launched(bit answer, session_t session);
@@ -490,6 +507,45 @@ module tte_far_end
                        core_reset_cycle));
     endfunction
 
+    // Hidden cuts. A core reset asserted in the cycle before the edge on which a start leaves
+    // cuts its beat as well, so nothing shows at the pins. We allow one skip for it only when a
+    // restart of the engine's own (from the bench's stimulus, or an expected retry) was due with a
+    // start that could have left on the first edge of the reset, and no T-PDU was left unfinished
+    // at the pins there, because the start goes only behind a finished one.
+    //
+    // Each restart carries the earliest core cycle on which its start can leave. The block leaves
+    // a core reset on the second edge after the pin rises and sends its beat two or more cycles
+    // later, one edge after the start leaves, hence 3. A lane reset's start left 11 or 12 cycles
+    // after the pin rose in every run of this bench, by the phase of the lane clock. The Interface
+    // gives no such figure, so we take 11, and an engine that gets faster fails here rather than
+    // passing a skip.
+    int    lane_end_lead = 11;
+    int    core_end_lead = 3;
+    string due_cause = "";
+
+    always @(posedge core_rst_n) sb.own_restart("core reset end", core_end_lead);
+    always @(posedge lane_rst_n[0]) if (core_rst_n) sb.own_restart("lane 0 reset end", lane_end_lead);
+    always @(posedge lane_rst_n[1]) if (core_rst_n) sb.own_restart("lane 1 reset end", lane_end_lead);
+    always @(posedge lane_rst_n[2]) if (core_rst_n) sb.own_restart("lane 2 reset end", lane_end_lead);
+    always @(posedge lane_rst_n[3]) if (core_rst_n) sb.own_restart("lane 3 reset end", lane_end_lead);
+
+    function automatic void start_due_at_reset();
+        int due = sb.own_start_due(cycle + 1);
+        due_cause = "";
+        if (due >= 0)
+            due_cause = $sformatf("%s at core cycle %0d", sb.restarts_due[due].cause, sb.restarts_due[due].trigger);
+        else if (retry_due(cycle + 1))
+            due_cause = $sformatf("a retry of the start at core cycle %0d", engine_previous_launch - 2);
+        sb.restarts_due.delete();
+    endfunction
+
+    function automatic void start_hidden_cut();
+        sb.cuts_open++;
+        sb.hidden_cuts++;
+        note($sformatf("core reset asserted at core cycle %0d with the start of %s due, and nothing at the pins",
+                       core_reset_cycle, due_cause));
+    endfunction
+
     // Same-edge check, the bench's side of the lane window's multicycle paths in the timing
     // constraints (setup on the launching edge, hold on the edge before it): a lane's data and
     // valid change only in a time step in which that lane's forwarded clock rises, or while it
@@ -564,6 +620,9 @@ module tte_far_end
         if (core_reset_mark && cycle >= core_reset_cycle + 2) begin
             if (previous_align && align_core_cycles.size() != 0 && align_core_cycles[$] == core_reset_cycle + 1)
                 start_cut();
+            else if (due_cause != "" && current == null)
+                start_hidden_cut();
+            due_cause = "";
             reset_during_pdu = current != null;
             expect_align_first = 1;
             core_reset_mark = 0;
@@ -634,6 +693,7 @@ module tte_far_end
                 if (pdu.typ == PDU_LINK_RESET && !pdu.answer) begin
                     pdu.start_number = engine_start_times.size();
                     engine_start_times.push_back(last_rise);
+                    sb.own_start_left(cycle - 2);
                 end
                 if (pdu.typ == PDU_LINK_RESET)
                     engine_link_reset_launched(pdu.answer, pdu.session);

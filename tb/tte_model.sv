@@ -697,13 +697,49 @@ package tte_model;
         bit  session_failed = 0;
 
         // Alignment beats launched on the first edge of a core reset, each of which may lead a start
-        // that took its number and was cut. Each lets the engine's next start skip one number.
-        // session_fault shifts the sessions that the check reads, for its fault test.
+        // that took its number and was cut, and core resets that may have cut a start before its
+        // beat. Each lets the engine's next start skip one number. session_fault shifts the
+        // sessions that the check reads, for its fault test.
         int       cuts_open = 0;
         int       cut_starts = 0;
+        int       hidden_cuts = 0;
         int       skipped_sessions = 0;
         int       starts_checked = 0;
         session_t session_fault = 0;
+
+        // restarts of the engine's own whose start has not reached the pins
+        typedef struct {
+            string  cause;
+            longint trigger;
+            longint earliest;
+        } restart_t;
+
+        restart_t restarts_due [$];
+
+        function automatic void own_restart(string cause, int lead);
+            restart_t restart;
+            restart.cause = cause;
+            restart.trigger = cycle;
+            restart.earliest = cycle + lead;
+            restarts_due.push_back(restart);
+        endfunction
+
+        // A start that left on core cycle leave settles every restart whose start could have left by then.
+        function automatic void own_start_left(longint leave);
+            restart_t waiting [$];
+            foreach (restarts_due[i])
+                if (restarts_due[i].earliest > leave)
+                    waiting.push_back(restarts_due[i]);
+            restarts_due = waiting;
+        endfunction
+
+        // the first restart whose start could leave on core cycle launch, or -1
+        function automatic int own_start_due(longint launch);
+            foreach (restarts_due[i])
+                if (restarts_due[i].earliest <= launch)
+                    return i;
+            return -1;
+        endfunction
 
         bit  engine_init_due = 0;
         int  link_resets_seen = 0;

@@ -151,6 +151,10 @@ module tte_ring_master
         busy = 0;
     endtask
 
+    // A frame's data word arrives on its second ring_clk edge, 5 ns after the first, so the start
+    // of a CONTROL.link_reset write leaves 5 or more core cycles after the access begins.
+    int control_lead = 5;
+
     // write, retried while the core answers with error
     task automatic write(int address, logic [15:0] value, int tries = 40);
         int status = 0;
@@ -160,6 +164,8 @@ module tte_ring_master
         if (address == 8'h03)
             sb.timeout_pending = (value == 0 ? 1 : int'(value)) * 256;
         for (int i = 0; i < tries; i++) begin
+            if (address == 8'h01 && value[0])
+                sb.own_restart("CONTROL.link_reset write", control_lead);
             access(OP_WRITE, address, value, status, data);
             if (status == RING_OK) begin
                 sb.regs.write(address, value);

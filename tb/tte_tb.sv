@@ -463,25 +463,35 @@ module tte_tb;
     end
 
     // Self-test of the session check: +session_fault=plain adds one to every session that it reads
-    // from the end of the first core reset that cut no start, and +session_fault=cut from the end
-    // of the first one that cut a start. The next start then skips a number with no cut, or two
-    // behind one cut.
+    // from the end of the first core reset that cut no start, +session_fault=cut from the end of
+    // the first one that cut a start's beat at the pins, and +session_fault=hidden from the end of
+    // the first one that may have cut a due start with nothing at the pins. The next start then
+    // skips a number with no cut, or two behind one cut.
     string session_fault = "";
     int    cuts_before_reset = 0;
+    int    hidden_before_reset = 0;
 
     initial
         void'($value$plusargs("session_fault=%s", session_fault));
 
-    always @(negedge core_rst_n)
+    always @(negedge core_rst_n) begin
         cuts_before_reset = sb.cut_starts;
+        hidden_before_reset = sb.hidden_cuts;
+    end
 
-    always @(posedge core_rst_n)
+    always @(posedge core_rst_n) begin
+        bit cut;
+        bit hidden;
+        cut = sb.cut_starts != cuts_before_reset;
+        hidden = sb.hidden_cuts != hidden_before_reset;
         if (core_reset_pulsed && sb.session_fault == 0
-            && ((session_fault == "plain" && sb.cut_starts == cuts_before_reset)
-                || (session_fault == "cut" && sb.cut_starts != cuts_before_reset))) begin
+            && ((session_fault == "plain" && !cut && !hidden)
+                || (session_fault == "cut" && cut)
+                || (session_fault == "hidden" && hidden))) begin
             sb.session_fault = 1;
             note("session check reads every start's session one higher from here");
         end
+    end
 
     // ------------------------------------------------------------------
     // reset tasks
