@@ -59,7 +59,7 @@ The project's own checks cover what `signoff` does not measure. Each fails on a 
 | `lane-report` | each TX lane's data-to-clock offsets and each RX lane's capture slack, SS and FF |
 | `model-check` | the Liberty models against the extracted block at the PCIe, lane, ring and scan ports, within 6 ps |
 
-In full pass 17, check-floorplan, scan-shift, xcheck, clock-figures, cell-mix and lane-report passed; model-check passed at SS and FF, every port group within 6 ps of the block. The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The bench's clock generators round each half period to 1 ps, so `core_clk` runs at 910 ps and the receive lane clocks at 908 ps, about 2,200 ppm apart where the requirements allow 300; the two-engine testbench and the answer probe put their clocks on an absolute time grid instead. The answer-time check pairs an answer with the far end's newest start of the same session, so it does not judge whether the session is right; the engine's least answer time (9.78 lane cycles in the probe) is only about 0.1 lane cycle above the 9.7 that it checks, and the link control before the settle-cycle mend fails it in `test=reset_core` and in the 16 crossed-start rounds of `test=reset_lane`, while a single crossed start at a favourable phase passes. The 9.25 lane cycles that the deskew needs, behind the Interface's 9.3, come from a probe outside the repository (a patch of the far-end model, runs link-reset-answer-probe and link-reset-answer-probe-2 in runs/runs.csv), which no committed test repeats. In the two-engine testbench the check against a retry start that should not have been sent has not been seen to fail, because no faulty link control that was tried sends one; the unknown-value check there is two-state (two random starting states must give the same outputs); the time to link up is read by polling STATUS, to within about 60 lane cycles; the lane skews change only across a core reset of the receiving engine; and the traffic is posted writes only. Its session check allows one skipped number after a core reset that cut a start, which no run has used; it makes no two restarts of one engine before its start leaves, and on the one-session-bit link control of commit 8638448 (variant `one_bit_session`, outside `make ci`) it fails every seed on the session check alone, without ever reaching a stale answer. In the single-engine bench only the retry rounds of `test=reset_lane` and `test=reset_core` make the engine retry (three retries in all, each 2,048 cycles after the lost start), so the check that runs in every run has met a retry only there; the far-end model never retries itself, so two retry starts that cross are tested only in `make pair`; and the retry signal is a continuous assignment, which line coverage does not count, so the evidence that it fires is the bench's own count. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
+In full pass 17, check-floorplan, scan-shift, xcheck, clock-figures, cell-mix and lane-report passed; model-check passed at SS and FF, every port group within 6 ps of the block. The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The bench's clock generators round each half period to 1 ps, so `core_clk` runs at 910 ps and the receive lane clocks at 908 ps, about 2,200 ppm apart where the requirements allow 300; the two-engine testbench and the answer probe put their clocks on an absolute time grid instead. The answer-time check pairs an answer with the far end's newest start of the same session, so it does not judge whether the session is right; the engine's least answer time (9.78 lane cycles in the probe) is only about 0.1 lane cycle above the 9.7 that it checks, and the link control before the settle-cycle mend fails it in `test=reset_core` and in the 16 crossed-start rounds of `test=reset_lane`, while a single crossed start at a favourable phase passes. The 9.25 lane cycles that the deskew needs, behind the Interface's 9.3, come from a probe outside the repository (a patch of the far-end model, runs link-reset-answer-probe and link-reset-answer-probe-2 in runs/runs.csv), which no committed test repeats. In the two-engine testbench the check against a retry start that should not have been sent has not been seen to fail, because no faulty link control that was tried sends one; the unknown-value check there is two-state (two random starting states must give the same outputs); the time to link up is read by polling STATUS, to within about 60 lane cycles; the lane skews change only across a core reset of the receiving engine; and the traffic is posted writes only. Its session check allows one skipped number after a core reset that cut a start, which no run has used; it makes no two restarts of one engine before its start leaves, and on the one-session-bit link control of commit 8638448 (variant `one_bit_session`, outside `make ci`) it fails every seed on the session check alone, without ever reaching a stale answer. In the single-engine bench only the retry rounds of `test=reset_lane` and `test=reset_core` make the engine retry (three retries in all, each 2,048 cycles after the lost start), so the check that runs in every run has met a retry only there; the far-end model never retries itself, so two retry starts that cross are tested only in `make pair`; and the retry signal is a continuous assignment, which line coverage does not count, so the evidence that it fires is the bench's own count. The link-reset session checks of the single-engine bench (each start carries its engine's last number plus one, and a credit init goes only after a far-end start, or the answer to the engine's newest start, has reached it since its last restart) have these limits. One skipped number is allowed after a core reset that cut a start, seen at the pins (the restart's alignment beat on the reset's first edge) or hidden (a start of the engine's own was due on that edge); for a lane reset the earliest edge of its start is taken as 11 cycles after the lane's reset pin rises, a measured figure with no margin that the Interface does not give, so a faster engine fails the check rather than passing it, and a skip can be allowed at a reset where the engine took none. The credit-init check places the engine's last restart up to 20 lane cycles early and counts T-PDUs that the engine's own lanes lost as received, and the check that no stale credit init is taken looks only at the first request after it. The three-start and core-reset rounds run on an idle link and give the same result on every seed, the engine's own count never wraps in any test (the far end's wraps from 0xFFF4), the two messages for a credit init with no justifying T-PDU have never been seen to fail, and `make test-session` needs commit 8638448 in the clone. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
 
 ## Closed and open
 
