@@ -8,7 +8,7 @@
 
 ## Targets and results
 
-The bench, coverage and mutant figures are from CI run ci-22 (`signoff run --only lock,design,bench,mutants,coverage` inside `make ci`) on commit 4060c50, the current RTL. Every other figure is full pass 17's, of the RTL before the two link reset mends, the flow of commit 546bc0e after full pass 16's functional ECO: sign-off on the extracted final layout, and the project's own checks on the same database (runs `full-17-*` in runs/runs.csv).
+The bench, coverage and mutant figures are from CI run ci-23 (`signoff run --only lock,design,bench,mutants,coverage` inside `make ci`) on commit 06642ff, the current RTL and testbench. Every other figure is full pass 17's, of the RTL before the two link reset mends, the flow of commit 546bc0e after full pass 16's functional ECO: sign-off on the extracted final layout, and the project's own checks on the same database (runs `full-17-*` in runs/runs.csv).
 
 | Target (SS 0.63 V 100 C unless noted) | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The bench, coverage and mutant figures are from CI run ci-22 (`signoff run --onl
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,mutants,coverage`, the bench's lane-edge fault case, the lane pointer check (`make lane-pointer`, a lane reset inside the setup and hold window of the edge that writes the lane FIFO, on the lane's netlist with timed flops) with its faulty case, the two-engine test (`make pair`) with its faulty case, the flow to the legalized placement with the floorplan check and its fault case, and `signoff run --early` on that placement (18.1 minutes on 3 cores in run ci-22, beside full pass 18's ECO stages) |
+| `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,mutants,coverage`, the bench's lane-edge fault case, the link-reset session fault cases (`make test-session`, the one-bit session of commit 8638448, and `make test-session-skip`, three false skips of the session number), the lane pointer check (`make lane-pointer`, a lane reset inside the setup and hold window of the edge that writes the lane FIFO, on the lane's netlist with timed flops) with its faulty case, the two-engine test (`make pair`) with its faulty case, the flow to the legalized placement with the floorplan check and its fault case, and `signoff run --early` on that placement (19.4 minutes on 3 cores in run ci-23, beside full pass 19's ECO stages) |
 | `make pair` | Two engines back to back through resets of either end (tb/tte_pair_tb.sv): clocks on an absolute time grid up to 300 ppm apart, lane skew up to 3 lane cycles each way, power-up, core, lane and register resets alone and together, posted writes both ways; both links must come up within the bound derived in the testbench, every retry start is checked for its time and cause, and every start for the session number after its engine's last. Seeds 1 to 20 in 5 min 43 s with the build on 2 jobs; `make test-pair` expects it to fail on the link control without the retry |
 | `make signoff` | The block from a clean checkout to the GDS and the hand-off views, then `signoff run signoff/tte.toml` and the project's own checks; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv. About 5.7 hours to the GDS on 12 cores (full pass 16), and 12 minutes more for the receive clock ECO (full pass 17), and an hour for sign-off |
 | `make handoff` | GDS, LEF, netlist, SPEF, the SDC of both modes and the SS and FF timing models (late and early), in build/tte/handoff |
