@@ -277,6 +277,8 @@ The block is not signed off. Full pass 17's ``signoff run`` (runs/full-17.rst) e
      - Full pass 17 is the layout of the RTL before the link control's settle-cycle mend. After a start that arrives during its own link reset, it can send the alignment beat ahead of its answer 8.7 lane cycles after the start's header, short of the 9.3 that the Interface's "Link reset" asks of a far end. The RTL of this revision sends it 9.7 lane cycles or more after, as the Interface states, and no layout of it has been finished yet
    * - Link reset retry
      - Full pass 17 has no retry, so two such blocks can both stay in link reset for good after lane resets at both ends a few lane cycles apart. The RTL of this revision sends a new start after 2,048 cycles, as the Interface's "Link reset" states
+   * - Link reset session
+     - Full pass 17 keeps one session bit, inverted at every restart of its own, so after three starts before the far end's answer to the first, or a restart whose start a core reset cut, it can take an answer to an older start as fresh and lose a far-end write (review rows N9 and N10). The RTL of this revision counts its starts in a 16-bit session number, as the Interface's "Link reset" states
    * - Antennas
      - Not checked, because the kit's technology LEF has no antenna rules and the platform has no diode cell
 
