@@ -274,7 +274,7 @@ The block is not signed off. Full pass 17's ``signoff run`` (runs/full-17.rst) e
    * - Slew
      - 113 pins over the limit at SS and 11 at TT, in both modes; none at FF and no load miss
    * - Link reset answer
-     - Full pass 17 is the layout of the RTL before the link control's settle-cycle mend. After a start that arrives during its own link reset, it can send the alignment beat ahead of its answer 8.7 lane cycles after the start's header, short of the 9.3 that the Interface's "Link reset" asks of a far end. The RTL of this revision sends it 9.7 lane cycles or more after, as the Interface states, and no layout of it has been finished yet
+     - Full pass 17 is the layout of the RTL before the link control's settle-cycle mend. After a start that arrives during its own link reset, it can send the alignment beat ahead of its answer 8.7 lane cycles after the start's header, short of the 9.3 that the Interface's "Link reset" asks of a far end. The RTL of this revision sends it 9.7 lane cycles or more after, as the Interface states. Full pass 19 lays out that RTL, and its sign-off ended in SIGNOFF FAIL on hold at FF, slew and one routing marker (runs/full-19.rst), so these notes keep full pass 17's figures
    * - Link reset retry
      - Full pass 17 has no retry, so two such blocks can both stay in link reset for good after lane resets at both ends a few lane cycles apart. The RTL of this revision sends a new start after 2,048 cycles, as the Interface's "Link reset" states
    * - Link reset session

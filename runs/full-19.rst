@@ -132,3 +132,45 @@ A probe of threshold swaps to slower flavours on the data cells of hold misses
 (scripts/hold_swap_probe.tcl, both corners loaded, on 6_final with its SPEF) stopped with a
 segmentation fault in OpenSTA's path expansion (``sta::PathExpanded::expand``) in its first
 round, after reading -4.8 ps of hold, so it gave no figure.
+
+Sign-off
+--------
+
+``signoff run signoff/tte.toml -j 10 --record`` on commit 7a8ade8 took 62 minutes and ended in
+SIGNOFF FAIL (runs/full-19_signoff.txt): 25 checks passed, and three failed.
+
+* slack: setup -78.8 ps at SS (45 endpoints, on the pending list), hold -7.6 ps in functional
+  mode and -9.0 ps in scan shift at FF, on 5 and 9 endpoints, from ``tlp_in_data[103]`` and
+  its neighbours into the ingress skid register.
+* electrical: slew at SS (143 pins), TT (60) and FF (57) in both modes, worst 632.2 ps at SS.
+* routing: one M3 corner-spacing marker between ``clknet_leaf_1996_core_clk_root`` and
+  ``net4693`` at (136.719, 52.404) um, which the router's own check does not judge.
+
+The hold, FF slew and routing items were not on the pending list when the run started, and
+signoff/pending lists them now. Every port register lies within 23.8 ps of its clock's mean
+arrival at every corner, IR drop is 1.05% on VDD and 1.01% on VSS, and power 141.5 mW on the
+workload at TT. LVS, DRC (98 of 486 windows), gate simulation (24 of 24), equivalence and
+crossings pass.
+
+Own checks
+----------
+
+``make handoff`` wrote every view. Of ``make own-checks``, check-floorplan, scan-shift (16
+chains), xcheck, cell-mix (53.16% at the floorplan, 63.22% at the end, SLVT 21.95% of 165,313
+cells) and lane-report (every transmit lane within the window at SS with 1.0 ps or more) passed.
+clock-figures failed::
+
+    core_clk insertion delay                          337.8     <= 350 ps  pass
+    core_clk skew                                      60.4      <= 80 ps  pass
+    tx_lclk0-3 spread at the pins                      12.7      <= 60 ps  pass
+    rx_lclk0 insertion delay                          169.0     <= 150 ps  FAIL
+    rx_lclk0 skew                                      32.5      <= 25 ps  FAIL
+
+The receive clock ECO found nothing to mend on lane 0 in this pass, where in full pass 17 it
+removed a repeater and a top buffer in series; the lane 0 tree of this pass has not been read.
+model-check had not finished when this record was written.
+
+What the pass gives back against full pass 17: hold at FF in both modes, the ``rx_lclk0``
+insertion delay and skew, slew at FF and the routing marker. Setup (-78.8 ps) and slew (143, 60
+and 57 pins) stay inside release 1.0's figures (-122.2 ps; 291, 95 and 73 pins). The hold
+misses come from the whole-block reroute, after which the flow repairs no hold.
