@@ -168,7 +168,11 @@ clock-figures failed::
 
 The receive clock ECO found nothing to mend on lane 0 in this pass, where in full pass 17 it
 removed a repeater and a top buffer in series; the lane 0 tree of this pass has not been read.
-model-check had not finished when this record was written.
+model-check was stopped before it finished, so it has no result on this pass.
+
+Excerpts: runs/full-19_excerpts.txt (stage logs, congestion), runs/full-19_signoff.txt,
+runs/full-19_paths.txt (worst setup and hold paths, slew violators), runs/full-19_utilization.txt,
+runs/full-19_clock_figures.txt and the picture runs/full-19_final.png.
 
 What the pass gives back against full pass 17: hold at FF in both modes, the ``rx_lclk0``
 insertion delay and skew, slew at FF and the routing marker. Setup (-78.8 ps) and slew (143, 60

@@ -59,11 +59,11 @@ The project's own checks cover what `signoff` does not measure. Each fails on a 
 | `lane-report` | each TX lane's data-to-clock offsets and each RX lane's capture slack, SS and FF |
 | `model-check` | the Liberty models against the extracted block at the PCIe, lane, ring and scan ports, within 6 ps |
 
-In full pass 19, check-floorplan, scan-shift, xcheck, cell-mix and lane-report passed and clock-figures failed on `rx_lclk0`; model-check had not finished when these figures were written (in full pass 17 every own check passed, model-check within 6 ps at SS and FF). The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The bench's clock generators round each half period to 1 ps, so `core_clk` runs at 910 ps and the receive lane clocks at 908 ps, about 2,200 ppm apart where the requirements allow 300; the two-engine testbench and the answer probe put their clocks on an absolute time grid instead. The answer-time check pairs an answer with the far end's newest start of the same session, so it does not judge whether the session is right; the engine's least answer time (9.78 lane cycles in the probe) is only about 0.1 lane cycle above the 9.7 that it checks, and the link control before the settle-cycle mend fails it in `test=reset_core` and in the 16 crossed-start rounds of `test=reset_lane`, while a single crossed start at a favourable phase passes. The 9.25 lane cycles that the deskew needs, behind the Interface's 9.3, come from a probe outside the repository (a patch of the far-end model, runs link-reset-answer-probe and link-reset-answer-probe-2 in runs/runs.csv), which no committed test repeats. In the two-engine testbench the check against a retry start that should not have been sent has not been seen to fail, because no faulty link control that was tried sends one; the unknown-value check there is two-state (two random starting states must give the same outputs); the time to link up is read by polling STATUS, to within about 60 lane cycles; the lane skews change only across a core reset of the receiving engine; and the traffic is posted writes only. Its session check allows one skipped number after a core reset that cut a start, which no run has used; it makes no two restarts of one engine before its start leaves, and on the one-session-bit link control of commit 8638448 (variant `one_bit_session`, outside `make ci`) it fails every seed on the session check alone, without ever reaching a stale answer. In the single-engine bench only the retry rounds of `test=reset_lane` and `test=reset_core` make the engine retry (three retries in all, each 2,048 cycles after the lost start), so the check that runs in every run has met a retry only there; the far-end model never retries itself, so two retry starts that cross are tested only in `make pair`; and the retry signal is a continuous assignment, which line coverage does not count, so the evidence that it fires is the bench's own count. The link-reset session checks of the single-engine bench (each start carries its engine's last number plus one, and a credit init goes only after a far-end start, or the answer to the engine's newest start, has reached it since its last restart) have these limits. One skipped number is allowed after a core reset that cut a start, seen at the pins (the restart's alignment beat on the reset's first edge) or hidden (a start of the engine's own was due on that edge); for a lane reset the earliest edge of its start is taken as 11 cycles after the lane's reset pin rises, a measured figure with no margin that the Interface does not give, so a faster engine fails the check rather than passing it, and a skip can be allowed at a reset where the engine took none. The credit-init check places the engine's last restart up to 20 lane cycles early and counts T-PDUs that the engine's own lanes lost as received, and the check that no stale credit init is taken looks only at the first request after it. The three-start and core-reset rounds run on an idle link and give the same result on every seed, the engine's own count never wraps in any test (the far end's wraps from 0xFFF4), the two messages for a credit init with no justifying T-PDU have never been seen to fail, and `make test-session` needs commit 8638448 in the clone. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
+In full pass 19, check-floorplan, scan-shift, xcheck, cell-mix and lane-report passed and clock-figures failed on `rx_lclk0`; model-check was stopped before it finished and has no result (in full pass 17 every own check passed, model-check within 6 ps at SS and FF). The bench's known weaknesses, from the six mutants that survive (run records Mends 1 and Mends 2): three cannot show at the ports in functional mode (the second stage of lane 3's reset synchronizer, a lane write pointer clear inside the core's flush, and the scan clock mux), two change no figure that the specification bounds (the count of earlier writes that a read waits for, and the segmenter's every-other-cycle pick promise), and one (a tag's age reset value) is equivalent by inspection but not proved. The defect test of a T-PDU between a link reset's alignment beat and its link-reset T-PDU hits its window in 2 of 15 attempts, and one deep-deskew test uses alignment beats closer together than a far end of this kind sends them. The bench's clock generators round each half period to 1 ps, so `core_clk` runs at 910 ps and the receive lane clocks at 908 ps, about 2,200 ppm apart where the requirements allow 300; the two-engine testbench and the answer probe put their clocks on an absolute time grid instead. The answer-time check pairs an answer with the far end's newest start of the same session, so it does not judge whether the session is right; the engine's least answer time (9.78 lane cycles in the probe) is only about 0.1 lane cycle above the 9.7 that it checks, and the link control before the settle-cycle mend fails it in `test=reset_core` and in the 16 crossed-start rounds of `test=reset_lane`, while a single crossed start at a favourable phase passes. The 9.25 lane cycles that the deskew needs, behind the Interface's 9.3, come from a probe outside the repository (a patch of the far-end model, runs link-reset-answer-probe and link-reset-answer-probe-2 in runs/runs.csv), which no committed test repeats. In the two-engine testbench the check against a retry start that should not have been sent has not been seen to fail, because no faulty link control that was tried sends one; the unknown-value check there is two-state (two random starting states must give the same outputs); the time to link up is read by polling STATUS, to within about 60 lane cycles; the lane skews change only across a core reset of the receiving engine; and the traffic is posted writes only. Its session check allows one skipped number after a core reset that cut a start, which no run has used; it makes no two restarts of one engine before its start leaves, and on the one-session-bit link control of commit 8638448 (variant `one_bit_session`, outside `make ci`) it fails every seed on the session check alone, without ever reaching a stale answer. In the single-engine bench only the retry rounds of `test=reset_lane` and `test=reset_core` make the engine retry (three retries in all, each 2,048 cycles after the lost start), so the check that runs in every run has met a retry only there; the far-end model never retries itself, so two retry starts that cross are tested only in `make pair`; and the retry signal is a continuous assignment, which line coverage does not count, so the evidence that it fires is the bench's own count. The link-reset session checks of the single-engine bench (each start carries its engine's last number plus one, and a credit init goes only after a far-end start, or the answer to the engine's newest start, has reached it since its last restart) have these limits. One skipped number is allowed after a core reset that cut a start, seen at the pins (the restart's alignment beat on the reset's first edge) or hidden (a start of the engine's own was due on that edge); for a lane reset the earliest edge of its start is taken as 11 cycles after the lane's reset pin rises, a measured figure with no margin that the Interface does not give, so a faster engine fails the check rather than passing it, and a skip can be allowed at a reset where the engine took none. The credit-init check places the engine's last restart up to 20 lane cycles early and counts T-PDUs that the engine's own lanes lost as received, and the check that no stale credit init is taken looks only at the first request after it. The three-start and core-reset rounds run on an idle link and give the same result on every seed, the engine's own count never wraps in any test (the far end's wraps from 0xFFF4), the two messages for a credit init with no justifying T-PDU have never been seen to fail, and `make test-session` needs commit 8638448 in the clone. The rounds that time out every tag before TIMEOUT is lowered lean on the engine's internals (nine free tags to take a read, lowest free tag first, four one-beat completions in the egress), and fail rather than pass if those change.
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models, the RTL (mended after release 1.0, run records Mends 1 and Mends 2, with the review rows N1 to N6, and in the link reset by rows N7 to N10), the testbench with its reference model, coverage and mutants, the constraints of both modes, the flow from synthesis to the GDS, the hand-off views (written from full pass 19), the die area (held at release 1.0's outline), IR drop and the transmit lane window on full pass 19, and, on full pass 17 only, every clock tree figure (the `rx_lclkN` insertion delay and skew among them), hold in both modes at every corner, the transmit lane window, IR drop and every own check. No layout of the current RTL has been finished (full pass 18 below).
+Closed: the specification (doc/interface.rst, doc/plan.rst), the review table (doc/design_review.rst), the Murphi models, the RTL (mended after release 1.0, run records Mends 1 and Mends 2, with the review rows N1 to N6, and in the link reset by rows N7 to N10), the testbench with its reference model, coverage and mutants, the constraints of both modes, the flow from synthesis to the GDS, the hand-off views (written from full pass 19), the die area (held at release 1.0's outline), and, on full pass 19, the layout of the current RTL: IR drop, the port register skew, the transmit lane window, the `core_clk` and `tx_lclk` figures, LVS, DRC, gate simulation, equivalence, crossings, and the own checks check-floorplan, scan-shift, xcheck, cell-mix and lane-report. Open on full pass 19 and met on full pass 17 (the RTL before the three link reset mends): hold at FF in both modes, the `rx_lclk0` insertion delay and skew, slew at FF and a clean routing check. model-check was stopped on full pass 19 before it finished, so it has no result there.
 
 The receive clock ECO (stage 5_3_eco_clock, runs/full-17.rst) mends three misses of full pass 16 at their causes ahead of the whole-block ECO route: it moves a register that the tree builder left on a branch net of `rx_lclk1` to a leaf (skew 28.9 to 4.2 ps), lets lane 0's input buffer drive its two branch buffers in place of a repeater and a top buffer in series (`rx_lclk0` insertion 162.1 to 134.5 ps), and lengthens the receive lanes' `scan_clk` delay chains on the write pointers' paths into their synchronizers (shift hold at FF from -20.6 ps to a pass). The whole-block reroute after the ECO then took setup from the first route's figures to -60.6 ps, and the swap stage to -50.3 ps, 10.6 ps worse than full pass 16; the worst path now runs from the tags' `release_group[0]` through four BUFx3 fan-out stages into `release_timed_out` (runs/full-17_paths.txt). The reroute lays weak drivers' nets longer than the first route did (ECO route probe 1, runs/eco-probe-1.rst). ECO route probe 2 (runs/eco-probe-2.rst) held every untouched wire as a special net, and its variant that frees the nets next to the touched cells has not been run to the end; a partial route of the receive clock ECO's three nets with the stored pin access (scripts/eco_clock_route_probe.tcl) stopped in the router.
 
@@ -84,7 +84,7 @@ Open, each with its figure and cause in signoff/pending (earlier passes' figures
 | Stale credit init with a reset at each end (review row N11) | not checked against the design | With one reset at each engine, the message model finds credit exceeded: an engine takes a credit init that the far end sent before its own restart, because a start received since its own restart makes it acceptable, and sends a write that the far end's next grant does not count (doc/models.rst, "Findings for the specification"). Outside the configured model; whether the reset lengths and the time a start takes to leave allow it in the design has not been checked |
 | Antennas | not applicable | The kit's LEF has no antenna rules and the platform no diode cell |
 
-Records: runs/runs.csv lists every run and probe. runs/full-19.rst records full pass 19, the layout of the current RTL, with its stage-log excerpts (runs/full-19_excerpts.txt), sign-off excerpt (runs/full-19_signoff.txt) and final picture (runs/full-19_final.png). runs/full-18.rst records full pass 18 up to its GDS, before any sign-off, with its stage-log excerpts (runs/full-18_excerpts.txt), worst paths (runs/full-18_paths.txt), utilization (runs/full-18_utilization.txt) and final picture (runs/full-18_final.png), and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build) scripts/final_paths.tcl (e2de5d7, on full pass 18's final database) and scripts/hold_swap_probe.tcl (4a3acd3, on full pass 19's final database, where it crashed in OpenSTA).
+Records: runs/runs.csv lists every run and probe. runs/full-19.rst records full pass 19, the layout of the current RTL, with its stage-log excerpts and congestion table (runs/full-19_excerpts.txt), sign-off excerpt (runs/full-19_signoff.txt), worst paths and slew violators (runs/full-19_paths.txt), utilization (runs/full-19_utilization.txt), clock figures and lane report summary (runs/full-19_clock_figures.txt) and final picture (runs/full-19_final.png). runs/full-18.rst records full pass 18 up to its GDS, before any sign-off, with its stage-log excerpts (runs/full-18_excerpts.txt), worst paths (runs/full-18_paths.txt), utilization (runs/full-18_utilization.txt) and final picture (runs/full-18_final.png), and runs.csv the pass 18a that stopped when the retry changed the RTL. runs/full-17.rst is the record of the last finished layout, with its causes, ECO, route and swap rounds and sign-off excerpt (runs/full-17_signoff.txt), the stage logs' congestion, route and swap lines (runs/full-17_excerpts.txt), its worst paths and slew violators (runs/full-17_paths.txt), utilization (runs/full-17_utilization.txt), clock figures (runs/full-17_clock_figures.txt) and the final picture (runs/full-17_final.png). runs/full-16.rst holds full pass 16, on which it builds, with its own excerpts. runs/mends-2.rst holds the tag reuse mend, its tests and the Interface's two new limits; runs/mends-1.rst the earlier mends, their tests, the model runs and the review of the mends; runs/eco-probe-1.rst and runs/eco-probe-2.rst the ECO route probes. runs/full-15.rst (the mended RTL in a grown die, not released), runs/full-14.rst (release 1.0) and runs/full-13.rst, full-12, full-10, full-9, full-7 and full-4 hold the earlier passes. Probes outside the build and CI stay in scripts/ with the commit at which they ran: scripts/layer_rc_fit.py (dc543f9), scripts/layer_rc_probe.tcl (3215c37), scripts/eco_route_probe.tcl (23a92ee), scripts/eco_held_route_probe.tcl (495768e) scripts/eco_clock_route_probe.tcl (a809847, on full pass 16's build) scripts/final_paths.tcl (e2de5d7, on full pass 18's final database) and scripts/hold_swap_probe.tcl (4a3acd3, on full pass 19's final database, where it crashed in OpenSTA).
 
 ## Tools
 
